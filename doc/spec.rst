@@ -1,0 +1,304 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : specification of the frx block
+.. ---------------------------------------------------------------------------
+
+=========================================================
+FRX flit receive and selective-NAK reorder block
+=========================================================
+
+1 Design
+========
+
+The frx block receives corrected 256-byte flits of an x8 PCIe 6.0 link from
+the port's FEC decoder, four 512-bit beats a flit, on the rx clock. It checks
+each flit's 64-bit CRC, stores good payload flits in a 128-flit reorder
+buffer indexed by sequence number, answers with cumulative ACKs and selective
+NAKs, and releases flits in order to a TLP parser on the core clock. The
+parser delivers a 128-bit header stream and a packed 512-bit data stream to
+the switch fabric. The far end's ACK/NAK and flow-control updates are passed
+to the port's transmit layer. Control and counters sit behind a 32-bit APB.
+
+The block is one level, named ``frx``, implemented in ASAP7 at 1.125 GHz. It
+is hardened once and placed in each of the 18 ports of the switch. Ports and
+registers are specified in the interface document (doc/interface.rst).
+
+2 Flit format
+=============
+
+The flit format is the project's own, modelled on PCIe 6.0 Flit Mode.
+
+2.1 Bytes and beats
+-------------------
+
+A flit is 256 bytes, sent as beats 0 to 3. Byte ``k`` of the flit is
+``rx_dat[8*(k%64)+7 : 8*(k%64)]`` of beat ``k/64``. Double word (DW) ``n`` is
+bytes ``4n`` to ``4n+3`` and lies in ``rx_dat[32*(n%16)+31 : 32*(n%16)]`` of
+beat ``n/16``, with byte ``4n`` in its bits 7:0. Flit bit ``i`` is bit
+``i%512`` of beat ``i/512``.
+
+The flit is divided as follows.
+
+======== ============ =====================================================
+Bytes    Flit bits    Content
+======== ============ =====================================================
+0-235    0-1887       TLP area, DW 0 to 58
+236-241  1888-1935    data link payload (DLP)
+242-249  1936-1999    CRC
+250-255  2000-2047    FEC check bytes, ignored
+======== ============ =====================================================
+
+2.2 Data link payload
+---------------------
+
+The DLP fields are given as bit offsets from flit bit 1888.
+
+====== ================ ===================================================
+Bits   Field            Meaning
+====== ================ ===================================================
+1:0    type             0 NOP, 1 payload, 2 boundary NOP, 3 reserved
+11:2   seq              payload: own sequence number; NOP and boundary
+                        NOP: sequence number of the last payload flit sent
+13:12  acknak kind      0 none, 1 ACK, 2 NAK, 3 reserved
+23:14  acknak seq       sequence number of the far end's ACK or NAK
+24     fc valid         a flow-control update is present
+27:25  fc type          flow-control type
+35:28  fc hdr           header credits
+47:36  fc data          data credits
+====== ================ ===================================================
+
+Only payload flits are stored. A boundary NOP is a NOP that the transmitter
+sends only while no TLP is in progress, so that the next payload flit starts
+with a TLP header. The transmitter sends boundary NOPs at link start, and
+sends one at least every 4096 flits while it has no TLP to send.
+
+2.3 CRC
+-------
+
+The CRC is CRC-64 with the polynomial 0x42F0E1EBA9EA3693 (ECMA-182), not
+reflected. It covers flit bits 0 to 1935, taken in ascending order. With a
+64-bit state ``s`` that starts at all ones, each bit ``b`` gives
+``f = s[63] ^ b`` and then ``s = (s << 1) ^ (f ? POLY : 0)``. The CRC is
+``s`` XOR all ones after bit 1935, and flit bits 1936+j hold bit j of it.
+
+2.4 Flit verdict
+----------------
+
+A flit is bad when ``rx_fec_uncorr`` is set on its beat 3, when the parity
+of any of its beats fails, or when its CRC fails. The bad flit is counted
+once, under the first of these three that applies. The fields of a bad flit
+are not used. A good flit of type 3 is discarded and counted as a framing
+error.
+
+2.5 TLPs in the TLP area
+------------------------
+
+TLPs are carried in the TLP areas of consecutive payload flits, in sequence
+order, and may cross flit boundaries. A TLP starts with a header of 3 or 4
+DWs, followed by its payload DWs.
+
+=========== ========= =====================================================
+Header DW0  Field     Meaning
+=========== ========= =====================================================
+31:29       fmt       bit 29 set: 4-DW header; bit 30 set: payload follows
+28:24       type      TLP type, passed through
+9:0         length    payload DWs when bit 30 is set (0 means 1024)
+=========== ========= =====================================================
+
+A DW whose bits 31:24 are all zero, at the place where a header would start,
+marks the rest of that flit's TLP area as padding. The next TLP then starts
+at DW 0 of the next payload flit.
+
+3 Link protocol
+===============
+
+3.1 Window and pointers
+-----------------------
+
+Sequence numbers are 10 bits and wrap. The receiver keeps three pointers in
+the core domain.
+
+=========== ==============================================================
+Pointer     Meaning
+=========== ==============================================================
+release     the next sequence number to be released to the parser
+received    the first sequence number not yet received in order
+highest     the highest sequence number known to have been sent
+=========== ==============================================================
+
+``release <= received <= highest + 1`` holds at all times, counted modulo
+1024 from ``release``. A flit with sequence number ``s`` lies at distance
+``d = (s - release) mod 1024``. The reorder buffer slot of ``s`` is
+``s mod 128``, in bank ``s[0]`` at addresses ``{s[6:1], beat}``.
+
+A good payload flit is handled by its distance.
+
+=============== ==========================================================
+Distance        Outcome
+=============== ==========================================================
+d < 128         inside the window. If its slot is pending or present the
+                flit is a duplicate: discarded, counted, and an ACK is
+                sent again. Otherwise it is committed.
+128 <= d < 512  ahead of the window: discarded and counted as out of
+                window.
+512 <= d        behind the window, already released: discarded, counted
+                as a duplicate, and an ACK is sent again.
+=============== ==========================================================
+
+A committed flit sets its slot's pending bit. The write of its last beat to
+the bank sets the presence bit. The release reads only present slots. A slot's
+pending and presence bits are cleared as its last beat is read for release.
+``received`` advances over slots that are pending or present, one slot a
+cycle. ``highest`` moves up to the sequence number of every committed flit,
+and to the sequence number carried by a good NOP or boundary NOP when that
+number lies inside the window and beyond ``highest``.
+
+3.2 Acknowledgements
+--------------------
+
+An ACK is cumulative. ``tx_ack_nak`` low with ``tx_ack_seq = received - 1``
+says that every flit up to that number has been received. A selective NAK,
+``tx_ack_nak`` high with ``tx_ack_seq = received``, asks for that one flit to
+be sent again.
+
+A gap is open while ``received != highest + 1``. A NAK is sent when a bad
+flit arrives, when a gap opens, when ``received`` advances and a gap is still
+open, and each time the NAK repeat timer expires while a gap is open. The
+timer counts core cycles and restarts at each NAK. Its interval is the
+NAK_INTERVAL register, and an interval of 0 stops the repeats.
+
+An ACK is sent when ``received`` has moved since the last ACK, and again
+after each duplicate. When an ACK and a NAK are due in the same cycle, the
+NAK is sent and the ACK follows in the next free cycle. ``tx_ack_valid`` is
+high for one cycle per message. No ACK or NAK is sent before the receiver is
+synchronized (section 3.4).
+
+3.3 Forwarding
+--------------
+
+Every good flit of type 0 to 2, including duplicates and flits that arrive
+before synchronization, passes its ACK/NAK field to the ``tx_rack`` group
+(kind 1 or 2) and its flow-control field to the ``tx_fc`` group (fc valid
+set), each as a one-cycle pulse, in arrival order.
+
+3.4 Synchronization after reset
+-------------------------------
+
+After a core reset the receiver is not synchronized. It discards payload
+flits, without counting them as errors, until a good boundary NOP arrives.
+It then sets ``release`` and ``received`` to that NOP's sequence number plus
+one, and ``highest`` to the NOP's sequence number, and is synchronized. At
+link start the transmitter's first boundary NOP carries 1023, so that the
+first payload flit is number 0.
+
+4 Resets
+========
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer in its own clock domain. Each domain's reset state reaches the
+other two through synchronizers.
+
+============ ==============================================================
+Reset        Outcome
+============ ==============================================================
+rst_rx_n     rx_in and rx_crc restart. The beat FIFO is emptied at both
+             ends. The core side reads nothing until both domains are out
+             of reset. rx then drops beats until the next beat 0, and the
+             core discards a partly assembled flit. Core state is kept.
+rst_core_n   All core state is cleared: pointers, bitmaps, pool, parser,
+             header queue, output buffers and counters. The beat FIFO is
+             emptied, and rx drops beats until both domains are out of
+             reset and the next beat 0 arrives. The receiver then
+             synchronizes as in section 3.4.
+rst_apb_n    The APB registers return to their reset values, and the core
+             uses the reset NAK_INTERVAL. Core and rx state is kept.
+============ ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset every fabric and transmit-layer valid output is low. During an APB
+reset ``apb_pready`` is low. An APB access to a core register while the core
+domain is in reset completes at once with ``apb_pslverr`` set.
+
+In test modes (``test_mode`` high) the reset synchronizers are bypassed and
+each reset pin acts directly.
+
+5 Units
+=======
+
+The units follow the data from west to east.
+
+=========== ====== =========================================================
+Unit        Clock  Function
+=========== ====== =========================================================
+rx_in       rx     input register, beat order, parity check
+rx_crc      rx     CRC-64 over 512 bits a cycle, verdict with beat 3
+cdc_fifo    rx/core asynchronous beat FIFO of DEPTH entries, Gray pointers
+flit_dec    core   DLP fields, window and duplicate checks
+wr_pool     core   12-beat write pool, speculative write
+rob_ctl     core   pending and presence bitmaps, pointers, bank grant,
+                   read credits, SRAM address and control
+bank_slice  core   four instances, 128 bits each: bank write registers, two
+                   SRAMs, read mux and read-capture flops
+acknak      core   ACK and NAK generation, repeat timer, forwarding
+tlp_parser  core   TLP extraction across flits, DW packing
+hdr_queue   core   128-entry header queue on two two-port SRAMs
+fab_out     core   registered ready and two-entry skid buffers
+apb_regs    apb,   APB slave, registers, counters in the core domain
+            core
+clocking    all    reset synchronizers
+=========== ====== =========================================================
+
+5.1 Boundaries between units
+----------------------------
+
+The beat FIFO carries 520-bit entries from rx_in and rx_crc to the core.
+
+================== ====== ==================================================
+Field              Bits   Meaning
+================== ====== ==================================================
+data               512    the beat
+beat               2      beat index
+par_err            1      this beat's parity failed
+frame_err          1      on beat 0: beats were dropped before it
+crc_ok             1      on beat 3: the CRC of the flit is good
+fec_uncorr         1      on beat 3: rx_fec_uncorr
+fec_corr           2      on beat 3: rx_fec_corr
+================== ====== ==================================================
+
+rx_in forwards beats only in the order 0, 1, 2, 3. A beat out of that order
+is dropped with the rest of its flit, and the next beat 0 carries
+``frame_err``.
+
+The reorder buffer passes released beats to the parser as ``rel_valid``,
+``rel_data[511:0]`` and ``rel_beat[1:0]``. The parser returns a one-cycle
+``rel_credit`` for each beat that leaves its input buffer. rob_ctl starts
+with 4 credits and issues a read only with a credit in hand.
+
+Core units report events to apb_regs as one-cycle strobes, and apb_regs
+passes ``nak_interval[15:0]`` to acknak.
+
+6 Memories and throughput
+=========================
+
+The reorder data uses eight fakeram_256x128 macros, two banks by flit
+parity, four 128-bit slices a bank, 64 flits a bank. The header queue uses
+two fakeregfile_128x64 macros, one 128-bit header across the pair, 128
+entries. Each reorder macro has its own clock gate, enabled by its chip
+enable.
+
+The write pool holds 12 beats. Beats 0 to 2 of a flit are written
+speculatively, as they arrive, to the slot of ``highest + 1`` when that slot
+lies inside the window. A committed flit whose sequence number was predicted
+needs only its beat 3 written; any other committed flit is written again from
+the pool. In each cycle the read gets its bank, and the pool writes its
+oldest waiting beat whose bank is free. Once 8 committed beats wait, the
+pool's oldest beat takes its bank from the read.
+
+One flit every four cycles is sustained, in on the rx clock and out on the
+core clock, with TLPs of 64 payload bytes or more.
+
+7 Latency
+=========
+
+From the last beat of an error-free, in-order flit at the rx pins to the
+first fabric output beat that carries its TLP bytes, with no back-pressure
+and no backlog, the block takes at most 20 core cycles.
