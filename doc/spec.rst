@@ -302,3 +302,114 @@ core clock, with TLPs of 64 payload bytes or more.
 From the last beat of an error-free, in-order flit at the rx pins to the
 first fabric output beat that carries its TLP bytes, with no back-pressure
 and no backlog, the block takes at most 20 core cycles.
+
+7.1 Latency budget
+------------------
+
+The budget below counts core cycles for an error-free, in-order flit with no
+back-pressure and no backlog.
+
+============================================== =======
+Step                                           Cycles
+============================================== =======
+rx_in and rx_crc, three rx cycles              3.4
+FIFO write pointer synchronizer and read       4
+flit_dec and pool commit                       1
+write of beat 3, presence set                  1
+release decision                               1
+SRAM read and read capture                     2
+parser                                         3
+fab_out register                               1
+Total                                          16.4
+============================================== =======
+
+A flit whose first TLP header starts in beat 3 adds three read cycles, 19.4
+in all. Without the speculative write of beats 0 to 2 the commit would be
+followed by four single-port writes, and the total would pass 20.
+
+8 Clocks and modes
+==================
+
+=========== ======== ============ ===================== ==================
+Clock       Pin      Period (ps)  Uncertainty setup /   Reset pin
+                                  hold (ps)
+=========== ======== ============ ===================== ==================
+core        clk_core 888.9        26.7 / 8              rst_core_n
+rx          clk_rx   1000         30 / 8                rst_rx_n
+apb         clk_apb  10000        300 / 8               rst_apb_n
+test        all three 10000       300 / 8               as in func
+=========== ======== ============ ===================== ==================
+
+The three functional clocks are asynchronous to one another. Every crossing
+is bounded by one core period with the clock latencies left out, and has no
+hold check.
+
+The block has three modes. In shift and capture the tester drives one
+100 MHz clock on all three pins, so every domain pair is synchronous and
+every crossing becomes a timed path.
+
+======== ======== ========== =====================
+Mode     scan_en  test_mode  Clocks
+======== ======== ========== =====================
+func     0        0          core, rx, apb
+shift    1        1          test
+capture  0        1          test
+======== ======== ========== =====================
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS, TT and FF (0.77 V,
+0 C), in all three modes, with 5% on-chip variation on cells and nets and
+10% on the SRAMs, whose timing views are typical only. Figures that rest on
+those views are estimates.
+
+9 Main sizes
+============
+
+9.1 Window and sequence space
+-----------------------------
+
+The reorder buffer holds 128 flits, at one flit every 4 ns of line rate
+512 ns of traffic. A NAKed flit must be replayed within that time, so the
+window covers a link round trip of up to about 500 ns. The 10-bit sequence
+space is eight windows, and a flit up to 512 numbers behind the release
+pointer is taken as an old duplicate rather than a new flit.
+
+9.2 NAK repeat interval
+-----------------------
+
+The reset interval is 1024 core cycles (910 ns). It is longer than the
+round trip that the window allows, so a repeated NAK is sent only when the
+replay it asked for has had time to arrive.
+
+9.3 Write pool
+--------------
+
+At line rate the pool writes 8 beats every 9 core cycles, and a backlog
+drain reads one beat a cycle, so the two banks carry 1.89 accesses a cycle
+out of 2. A flit's four beats lie in one bank, and a pool that writes
+whenever its bank is free phase-locks with the read. A cycle model of
+line-rate input against a continuous drain gave a largest occupancy of 8
+beats with one cycle of decode and 10 with three. Replays that all fall in
+one bank raise it to 12 with the bank override of section 6. The pool is
+therefore 12 beats.
+
+9.4 Beat FIFO depth
+-------------------
+
+A beat written on the rx clock is seen by the core side after the write
+pointer's two synchronizer flops and one read register, about three core
+cycles. The core side reads one entry a cycle, faster than rx writes, so at
+line rate the FIFO holds about three beats. The write side sees the read
+pointer two rx cycles late, which adds two entries. A depth of 6 keeps the
+write side from ever finding the FIFO full at line rate. Entries are 520
+bits of flops and cost about 1,500 cells each, so the depth (4 to 8) is the
+size parameter set at the first synthesis.
+
+9.5 Throughput
+--------------
+
+The parser emits at most one header and one data beat a cycle. With TLPs of
+64 payload bytes or more a flit holds at most four TLP starts, and because
+the data stream is packed a flit's payload needs at most (236 - 12n)/64
+beats for n TLPs, under 3.7 beats. The reorder buffer drains a backlog at
+one flit every four core cycles while flits still arrive at one every four
+rx cycles.

@@ -1,0 +1,164 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+=====================================
+FRX design review
+=====================================
+
+1 First review
+==============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a failing case. The plan was fixed for all of them, and the table
+gives the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Counted honestly, an in-order flit took 20.4 core cycles, 21.4 with
+       its first header in beat 3, against 20 allowed.
+     - high
+     - Speculative write of beats 0 to 2 to the slot of highest + 1, header
+       queue bypass while empty. Budget 16.4 cycles, 19.4 with the header
+       in beat 3.
+     - workload run, ``FIGURE release_latency_cycles``
+   * - R2
+     - One TLP a data beat gives 5.9 beats a flit for 68-byte payloads
+       against 4.5 cycles a flit at line rate, so the window fills.
+     - high
+     - Packed data stream, split by header length, at most 3.7 beats a
+       flit.
+     - workload run, ``FIGURE cycles_per_flit``
+   * - R3
+     - Replays of six odd flits during a drain push the pool to 13 to 15
+       beats, with no bound.
+     - high
+     - Pool of 12 beats, and the pool's oldest beat takes its bank from
+       the read once 8 committed beats wait.
+     - replay run (same-parity burst, RTL assertion on overflow), release
+       pipeline model
+   * - R4
+     - A second copy of flit 10, arriving before the first is written,
+       finds no presence bit, is committed and later released as flit 138.
+     - high
+     - Pending bit set at commit, duplicate test on pending or present.
+     - both models, replay run (back-to-back duplicates)
+   * - R5
+     - A reset of rx or core alone leaves the beat FIFO pointers apart and
+       the window at 0 against the far end's number.
+     - high
+     - Reset state crosses the domains, both pointers flushed, rx drops
+       to the next beat 0, the pool drops a partial flit, and the receiver
+       synchronizes after a core reset.
+     - resets run
+   * - R6
+     - A bad last flit followed only by NOPs, or a lost replay, is never
+       NAKed.
+     - high
+     - NAK on every bad flit and every gap, a repeat timer, and NOPs that
+       carry the last payload number.
+     - message model, errors and replay runs
+   * - R7
+     - With scan_en at 1 in shift, every clock gate is held open in the
+       timer, which then passes no edge, so the gated registers get no
+       hold repair.
+     - medium
+     - The flow repairs from constraints that leave scan_en and test_mode
+       free, and only the sign-off modes hold them by case analysis.
+     - shift rows of the hold table (routed database)
+   * - R8
+     - Sign-off's power count puts about 3.3 W/mm2 on the SRAM band, and
+       feeds 50 um apart read 5.6% of drop against 3%.
+     - high
+     - Drop budgeted from sign-off's power, mesh fed over bump
+       footprints, densest straps over the SRAMs, idle SRAM clocks gated.
+     - sign-off ir check on the first full layout
+
+The lesser findings were fixed in the plan and need no run of their own
+beyond the one named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Failing case
+     - Fix and coverage
+   * - Reads issued without downstream credit put about 7 beats in flight
+       when ready drops, against a two-entry skid buffer.
+     - Reads only against credits (back-pressure run).
+   * - An APB read of a core counter during a core reset held PREADY low
+       for the whole reset.
+     - The access completes at once with PSLVERR (resets run).
+   * - Core sinks lie 355 um from the west clock pin, about 240 ps of wire
+       at SS against the 350 ps insertion limit.
+     - Placed trunk on M6 and M7 at double width and spacing (clock tree
+       report).
+   * - Trees matched at one corner drift apart at FF.
+     - Matched within 30 ps at every corner, padding built like the trunk
+       (clock tree report).
+   * - fab_dat_ready drove about 1,060 enables with 40 ps of slack.
+     - Ready pins feed flops only, registered ready and skid buffer
+       (back-pressure run, timing report).
+   * - The CRC estimate needs heavy XOR sharing, so the total may pass
+       60,000 cells.
+     - Counted at the first synthesis, DEPTH then set (synthesis record).
+   * - The order of a TLP's header and its data was unstated.
+     - Header no later than its first data beat (back-pressure run).
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Flit 0 of a link holds the start of a TLP and fails its CRC. Taking
+       up the number of the first good flit puts flit 0 behind the window,
+       and the parser reads payload of flit 1 as a header. A core reset
+       alone does the same whenever the next flit starts inside a TLP.
+     - high
+     - Flit type 2, a boundary NOP, is sent only between TLPs and at link
+       start. After a core reset the receiver discards payload flits until
+       a good boundary NOP and takes up its number plus one.
+     - resets run, message model
+   * - S2
+     - With an ACK per good flit, ACK 12 while 11 is missing frees 11 at a
+       cumulative transmitter. A replay of a released flit whose ACK was
+       lost is discarded and never ACKed again.
+     - high
+     - The ACK is cumulative (last number before the first gap) and is
+       sent again after every duplicate.
+     - replay run, message model
+   * - S3
+     - In shift, case analysis holds every gate's test enable at 1 and the
+       timer passes no edge, so a hold miss between two gated flops on a
+       chain is not reported.
+     - medium
+     - A shift timing run of the project's own on the routed database,
+       with the test enables left free, at every hold corner, which fails
+       on any scan flop without a clock.
+     - not built yet: the run belongs to the routed database
+   * - S4
+     - A 68-byte write followed only by NOPs leaves one DW in a beat that
+       a literal packer never sends.
+     - medium
+     - A beat that ends a TLP's payload is sent partly filled when no
+       further payload DW is available, marked by fab_dat_dwen.
+     - errors run (lost last flit case), workload run
