@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// icg_model.v : behavioural model of the clock-gate cell
+// ----------------------------------------------------------------------------
+module ICGx1_ASAP7_75t_R (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latched;
+
+  // Transparent while the clock is low, as in the cell.
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
