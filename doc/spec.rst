@@ -87,7 +87,8 @@ A flit is bad when ``rx_fec_uncorr`` is set on its beat 3, when the parity
 of any of its beats fails, or when its CRC fails. The bad flit is counted
 once, under the first of these three that applies. The fields of a bad flit
 are not used. A good flit of type 3 is discarded and counted as a framing
-error.
+error, and its corrected-symbol count still adds to FEC_CORR. Bad flits are
+counted also before the receiver is synchronized.
 
 2.5 TLPs in the TLP area
 ------------------------
@@ -106,7 +107,8 @@ Header DW0  Field     Meaning
 
 A DW whose bits 31:24 are all zero, at the place where a header would start,
 marks the rest of that flit's TLP area as padding. The next TLP then starts
-at DW 0 of the next payload flit.
+at DW 0 of the next payload flit. A TLP with fmt 000 and type 00000 can
+therefore not be carried.
 
 3 Link protocol
 ===============
@@ -170,7 +172,13 @@ An ACK is sent when ``received`` has moved since the last ACK, and again
 after each duplicate. When an ACK and a NAK are due in the same cycle, the
 NAK is sent and the ACK follows in the next free cycle. ``tx_ack_valid`` is
 high for one cycle per message. No ACK or NAK is sent before the receiver is
-synchronized (section 3.4).
+synchronized (section 3.4), and the first message after synchronization is
+an ACK of the boundary NOP's number.
+
+Both messages wait while ``received`` is still advancing over slots that
+are already filled, so a NAK always names a missing flit and an ACK never
+lags a fill that is under way. A bad flit is NAKed even when no gap is
+open, because its sequence number cannot be read.
 
 3.3 Forwarding
 --------------
@@ -276,6 +284,20 @@ with 4 credits and issues a read only with a credit in hand.
 Core units report events to apb_regs as one-cycle strobes, and apb_regs
 passes ``nak_interval[15:0]`` to acknak.
 
+A credit can be spent in the cycle in which its pulse arrives, and
+``rel_credit`` leaves the parser from a register. The parser finds at most
+one TLP start a cycle, and finishing a header that crossed a beat boundary
+uses that cycle's start. A partial beat that ends a TLP in the same cycle as
+a full beat leaves in the next cycle, so beat boundaries depend only on the
+TLP stream. The header queue raises almost-full at 127 entries, because two
+more headers can still arrive after the parser sees it.
+
+fab_out holds two entries for each stream. Its outputs come from a 2:1
+multiplexer of entry flops whose select is a flop, so the ready inputs reach
+only about 15 narrow flops. A data beat is offered only after the headers of
+every TLP that starts in it have been accepted in an earlier cycle, which
+meets the header-first rule of the interface with a cycle to spare.
+
 6 Memories and throughput
 =========================
 
@@ -283,7 +305,9 @@ The reorder data uses eight fakeram_256x128 macros, two banks by flit
 parity, four 128-bit slices a bank, 64 flits a bank. The header queue uses
 two fakeregfile_128x64 macros, one 128-bit header across the pair, 128
 entries. Each reorder macro has its own clock gate, enabled by its chip
-enable.
+enable. The other clock gates, all with their test enable on scan_en, sit on
+the bank write registers, the twelve entries of the write pool and the
+parser's buffer and pipeline registers.
 
 The write pool holds 12 beats. Beats 0 to 2 of a flit are written
 speculatively, as they arrive, to the slot of ``highest + 1`` when that slot
