@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# Makefile : build targets of the frx block
+# ----------------------------------------------------------------------------
+
+NETLIST   ?= build/synth/frx.v
+FLOW_SDC  ?= constraints/flow.sdc
+FLOW_DIR  ?= build/flow
+PIN_FILE  := constraints/frx.pins
+
+include $(wildcard tools/*.mk)
+
+.PHONY: FORCE floorplan global-place place check-floorplan check-floorplan-bad \
+        layout-picture signoff-early flow-times pins-file check-pins-file clean-flow
+
+# ---------------------------------------------------------------- layout stages
+# A stage is redone when the hash of its inputs changes: the database before
+# it, its script, its own part of the settings and the files it reads.
+define stage
+$(FLOW_DIR)/$(1).hash: $(3) flow/$(2).tcl flow/load.tcl FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$(filter-out FORCE,$$^); \
+	   awk '/^# -+ [a-z_]+$$$$/ {part = $$$$NF} part == "common" || part == "$(2)"' \
+	     flow/settings.tcl; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	$$(call run_stage,$(1),$(2))
+endef
+
+# Constraint files source one another, so every one of them counts.
+SDC_INPUTS := $(FLOW_SDC) $(wildcard constraints/*.sdc)
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST) $(SDC_INPUTS)))
+$(eval $(call stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,3_pins,pins,$(FLOW_DIR)/2_macros.odb $(PIN_FILE)))
+$(eval $(call stage,4_taps,taps,$(FLOW_DIR)/3_pins.odb))
+$(eval $(call stage,5_pdn,pdn,$(FLOW_DIR)/4_taps.odb))
+$(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
+$(eval $(call stage,7_gpl,gpl,$(FLOW_DIR)/6_scan_swap.odb $(SDC_INPUTS)))
+$(eval $(call stage,8_scan,scan_stitch,$(FLOW_DIR)/7_gpl.odb))
+$(eval $(call stage,9_repair,repair,$(FLOW_DIR)/8_scan.odb $(SDC_INPUTS)))
+$(eval $(call stage,10_place,dpl,$(FLOW_DIR)/9_repair.odb $(SDC_INPUTS)))
+
+floorplan: $(FLOW_DIR)/5_pdn.odb
+
+# What CI runs: through global placement and the stitched chains
+global-place: $(FLOW_DIR)/8_scan.odb
+
+place: $(FLOW_DIR)/10_place.odb
+
+flow-times:
+	@cat $(FLOW_DIR)/logs/*.time | sort -n
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ---------------------------------------------------------------- floorplan checks
+check-floorplan: $(FLOW_DIR)/10_place.odb
+	$(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/10_place.odb)
+
+# The bad case must fail every check that its header names.
+check-floorplan-bad: $(FLOW_DIR)/10_place.odb
+	@expected=$$(sed -n 's/^# expect: //p' tests/cases/floorplan_bad.tcl); \
+	if $(call run_check,scripts/check_floorplan.tcl,$(FLOW_DIR)/10_place.odb,tests/cases/floorplan_bad.tcl) \
+	     > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "bad floorplan passed the check"; exit 1; fi; \
+	for name in $$expected; do \
+	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_floorplan_bad.log || \
+	    { echo "bad floorplan was not caught by $$name"; exit 1; }; \
+	done; \
+	echo "bad floorplan failed as expected: $$expected"
+
+pins-file:
+	python3 scripts/make_pins.py rtl/frx.v > $(PIN_FILE)
+
+check-pins-file:
+	python3 scripts/make_pins.py rtl/frx.v | diff -q - $(PIN_FILE)
+
+# ---------------------------------------------------------------- placed views
+# Cells are drawn only at a quarter micron a pixel or finer.
+layout-picture: $(FLOW_DIR)/10_place.odb
+	DEF_FILE=$(FLOW_DIR)/10_place.def IMAGE_FILE=runs/frx_placed.png RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+signoff-early: $(FLOW_DIR)/10_place.odb
+	signoff run signoff/frx.toml --early $(FLOW_DIR)/10_place.def
