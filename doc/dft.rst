@@ -1,0 +1,239 @@
+.. ---------------------------------------------------------------------------
+.. dft.rst : scan architecture of frx and its two simulation checks
+.. ---------------------------------------------------------------------------
+
+=====================================
+FRX design for test
+=====================================
+
+1 Scan architecture
+===================
+
+The block has full scan. Every flop except the six reset synchronizer flops
+is an SDFH scan flop, and the flops form eight chains between ``scan_in[7:0]``
+and ``scan_out[7:0]``. Shift and capture use one 100 MHz test clock on all
+three clock pins, as the FRX specification defines in section 8. The layout
+flow swaps the flops after the floorplan and stitches the chains by location
+after a first global placement.
+
+1.1 Chains as built
+-------------------
+
+The table below lists the chains of the placed netlist. Each clock domain is
+stitched in turn (apb, rx, core), along a serpentine of 10 um stripes, and
+the combined order is cut into eight chains whose lengths differ by one flop
+at most.
+
+===== ========= ======================= ============================== ========
+Chain Flops     Domains in shift order  Lockup latch                   Inverts
+===== ========= ======================= ============================== ========
+0     2427      apb 84, rx 2343         scan_lockup_0_0 (apb to rx)    yes
+1     2426      rx 2026, core 400       scan_lockup_1_1 (rx to core)   no
+2     2426      core                                                   no
+3     2426      core                                                   no
+4     2426      core                                                   no
+5     2426      core                                                   no
+6     2426      core                                                   no
+7     2426      core                                                   no
+===== ========= ======================= ============================== ========
+
+The 19,409 scan flops are 19,403 SDFHx1 and 6 SDFHx2. A synchronizer's first
+stage is always followed by its second stage in the same chain, so that no
+chain ends on a first stage.
+
+1.2 Polarity and lockup latches
+-------------------------------
+
+SDFH has only an inverted output, and each flop's QN drives the next scan
+input. A bit therefore leaves a chain of L flops after L test clock cycles,
+inverted when L is odd. Buffers placed by timing repair do not change this,
+and an inverter on a scan path would add one inversion. The placed netlist
+has no inverter on any scan path.
+
+Where a chain changes domain, a DLLx1 latch is placed between the last flop
+of the old domain and the first flop of the new one. It is clocked by the
+old domain's clock and is open while that clock is low, so it holds the
+last bit of the old domain through the high phase. This covers skew between
+the trees of the two domains and adds no cycle to the chain.
+
+1.3 Resets in test modes
+------------------------
+
+The six reset synchronizer flops keep their asynchronous reset and stay off
+the chains. With ``test_mode`` high each domain's reset follows its pin
+directly, so the tester controls every reset during capture. During shift
+the scan enable selects the scan input of every flop, and the synchronous
+resets have no effect.
+
+1.4 Not on the chains
+---------------------
+
+The ten SRAM macros are not scanned, and the block has no memory built-in
+self-test. The bank write registers and read-capture flops around them are
+on the chains. The clock gates pass the clock in shift because their test
+enable is ``scan_en``.
+
+2 Scan shift simulation
+=======================
+
+The scan shift check runs on any netlist with stitched chains, the placed
+netlist by default and the routed one later. It first traces every chain in
+the netlist, from ``scan_out`` back through buffers, inverters, lockup
+latches and scan flops to ``scan_in``. The traced members must equal the
+chain order written by the stitching step, flop for flop and latch for
+latch, and every scan flop of the netlist must lie on a chain. The
+inversions counted on the way give each chain's expected polarity, and the
+chain order gives its delay.
+
+The simulator then runs the netlist in four states from an unknown start,
+with ``test_mode`` and ``scan_en`` high, the resets released and one 10 ns
+clock on all three clock pins. Each chain is shifted with its own pattern:
+``0011`` repeated, with a phase that differs by chain, for as many bits as
+the longest chain, then 64 bits with a single one at bit 4 + 7 x chain. The
+pattern is followed by zeros until its last bit has left the chain, 4,918
+cycles in all. Every ``scan_out`` bit from the cycle at which the pattern's
+first bit must appear is compared with the delayed and inverted pattern, so
+an unknown value, a wrong polarity or a delay error of any size fails.
+
+The cell models are the kit's Verilog models without their specify blocks.
+The run makes a copy of them with a 0.1 ns clock-to-output delay on every
+flop and latch, because a gated or buffered clock reaches its flops some
+zero-time steps after the clock pin and would otherwise race the data.
+
+2.1 What it proves
+------------------
+
+The check shows that every scan flop of the netlist is on one of the eight
+chains in the stitched order, that each chain shifts with the expected
+delay and polarity through its lockup latch and clock gates, and that every
+flop shifts with ``scan_en`` high, starting from any state.
+
+2.2 What it leaves out
+----------------------
+
+The run has ideal clocks and no cell or wire delays, so hold and setup in
+shift are left to static timing in the shift mode. Capture is not
+simulated, no test patterns are generated and no fault coverage is
+measured. The reset pins are held inactive, so the reset bypass is not
+exercised by this check, and the six reset synchronizer flops are neither
+set nor observed by it.
+
+3 Four-state reset simulation
+=============================
+
+The reset check runs the RTL and the placed netlist in four states. Every
+flop and every SRAM word starts unknown, and the data inputs are unknown
+whenever their valid or select is low. The run data of the testbench's
+workload run provides the flits, starting with the boundary NOP, and both
+ready inputs are high three cycles in four. The table below gives the
+schedule, with the clocks running throughout.
+
+============= ==============================================================
+Phase         Action
+============= ==============================================================
+power-up      All three resets are low from the start and are released in
+              the order rx, core, apb. Flits start with a boundary NOP.
+              Reads of ID, STATUS and FLITS_GOOD and a write of
+              NAK_INTERVAL start in the second APB cycle after the release.
+rx reset      ``rst_rx_n`` is low for 20 rx cycles in mid-traffic, and the
+              same accesses follow its release.
+core reset    ``rst_core_n`` is low for 60 core cycles in mid-traffic, with
+              accesses during it and after it. Flits start again from the
+              boundary NOP.
+apb reset     ``rst_apb_n`` is low for 5 APB cycles, and the same accesses
+              follow its release.
+============= ==============================================================
+
+The control outputs below are sampled at every falling edge of their clock.
+Each group is checked from the fourth rising edge of its clock after its
+reset pin first rises, and from then on to the end of the run, through
+every later reset. A sample that holds X or Z in any bit fails.
+
+=================== ========= ===============================================
+Group               Clock     Outputs
+=================== ========= ===============================================
+fabric              core      ``fab_hdr_valid``, ``fab_dat_valid``,
+                              ``fab_dat_sop``, ``fab_dat_eop``,
+                              ``fab_dat_dwen``
+transmit layer      core      ``tx_ack_valid``, ``tx_ack_nak``,
+                              ``tx_rack_valid``, ``tx_rack_nak``,
+                              ``tx_fc_valid``
+APB                 apb       ``apb_pready``, ``apb_pslverr``
+=================== ========= ===============================================
+
+The run must also show that it started from an unknown state and that
+traffic reached every checked output: at least one header and one data beat
+accepted by the fabric, one ACK, one NAK, one forwarded ACK/NAK and
+flow-control update, one completed APB access and one that ended in an
+error. A run that misses any of these fails.
+
+3.1 What it proves and leaves out
+---------------------------------
+
+The check shows that, with this traffic and after each reset alone, no
+state that a reset leaves unknown reaches a control output, in the netlist
+as well as in the RTL. The netlist run also catches unknown state that the
+RTL's optimistic X handling hides. It does not judge the outputs' values, which the
+testbench does, and it does not check data outputs, ``apb_prdata`` or
+``scan_out``. States that this traffic does not reach, other reset orders and
+overlapping resets are not covered. Gate-level X pessimism can make the
+netlist fail where the RTL passes, and such a failure must be traced before
+it is taken as a missing reset.
+
+4 Commands and results
+======================
+
+The make targets below run the two checks and their fault cases. Each check
+takes the netlist from ``DFT_NETLIST`` (default build/flow/10_place.v) and
+writes under build/dft.
+
+=================== ==========================================================
+Target              Action
+=================== ==========================================================
+scan-shift          chain trace and scan shift simulation
+scan-shift-bad      the same on two faulty netlist copies, which must fail
+reset-xcheck        reset X check on the RTL and on the netlist
+reset-xcheck-bad    the same on a faulty RTL copy and a faulty netlist copy,
+                    which must fail
+=================== ==========================================================
+
+The fault cases are made by tests/cases/dft_faults.py and
+tests/cases/xcheck_no_reset.patch, and each must fail for its own reason.
+
+=================== =========================================================
+Case                Expected failure
+=================== =========================================================
+link-skip           Flop 1000 of chain 3 takes its scan input from the net
+                    that feeds flop 999. The trace reports the missing flop,
+                    and chain 3 shows wrong bits at ``scan_out``.
+enable-low          The scan enable of flop 1200 of chain 5 is tied low.
+                    The trace passes, and only chain 5 shows wrong bits.
+RTL without reset   ``hold_valid`` of the header queue loses its reset, and
+                    ``fab_hdr_valid`` is unknown.
+hold-stuck          The netlist flop of ``hold_valid`` loads its own value,
+                    and ``fab_hdr_valid`` is unknown.
+=================== =========================================================
+
+The results on the placed netlist are given below. Each target took less
+than 40 s of wall time with 4 threads, most of it in reading the netlist.
+
+=================== ==========================================================
+Target              Result
+=================== ==========================================================
+scan-shift          Pass with 8 chains, 19,409 flops and 4,918 cycles, no
+                    mismatch.
+scan-shift-bad      link-skip fails in the trace and with 1,215 of 2,492
+                    bits wrong on chain 3. enable-low fails with 1,802 of
+                    2,492 bits wrong on chain 5 only.
+reset-xcheck        Pass on the RTL and on the netlist, with no unknown
+                    sample, 119 headers, 206 data beats, 58 ACKs, 7 NAKs and
+                    18 completed APB accesses in each.
+reset-xcheck-bad    Both copies fail on ``fab_hdr_valid`` (2,339 unknown
+                    samples).
+=================== ==========================================================
+
+Note that an APB access whose setup phase falls in the first two APB cycles
+after ``rst_apb_n`` rises is never answered. The access is started while
+the synchronized APB reset still holds, the slave misses its setup phase and
+``apb_pready`` stays low. The reset check reports each such access and goes
+on after 32 APB cycles. It happens after the power-up and the APB reset.
