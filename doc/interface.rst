@@ -104,7 +104,18 @@ The APB is APB3, with a setup phase and one or more access phases. Registers
 in the APB domain complete in the first access phase. Registers in the core
 domain take a few APB cycles, with ``apb_pready`` low meanwhile. An unmapped
 address completes at once with ``apb_pslverr`` set and read data 0. A write
-to a read-only register is ignored without error.
+to a read-only register is ignored without error. Error responses return
+read data 0. A write takes effect at the end of its setup phase.
+
+An access whose setup phase falls inside the APB reset, or in the two APB
+cycles in which the released reset passes its synchronizer, is answered
+from its access phase, one cycle late. An access to a core register that
+starts up to about two APB cycles after a core reset ends can still be
+refused with ``apb_pslverr``, because the APB side sees the core reset
+through a synchronizer. A counter clear that reaches the core during a core
+reset is not carried out. NAK_INTERVAL reaches the core about three APB
+cycles after a write, and the core copy is reloaded after every core
+reset.
 
 2 Registers
 ===========

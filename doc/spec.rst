@@ -274,7 +274,11 @@ fec_corr           2      on beat 3: rx_fec_corr
 
 rx_in forwards beats only in the order 0, 1, 2, 3. A beat out of that order
 is dropped with the rest of its flit, and the next beat 0 carries
-``frame_err``.
+``frame_err``. A beat 0 always starts a new flit, and carries ``frame_err``
+when it cuts a flit short. Beats dropped because of a reset or a FIFO flush
+raise no ``frame_err``, so the core discards a partly assembled flit
+whenever a beat 0 arrives. The FEC fields are zero on beats 0 to 2, and
+``crc_ok`` is meaningful on beat 3 only.
 
 The reorder buffer passes released beats to the parser as ``rel_valid``,
 ``rel_data[511:0]`` and ``rel_beat[1:0]``. The parser returns a one-cycle
@@ -419,14 +423,17 @@ therefore 12 beats.
 9.4 Beat FIFO depth
 -------------------
 
-A beat written on the rx clock is seen by the core side after the write
-pointer's two synchronizer flops and one read register, about three core
-cycles. The core side reads one entry a cycle, faster than rx writes, so at
-line rate the FIFO holds about three beats. The write side sees the read
-pointer two rx cycles late, which adds two entries. A depth of 6 keeps the
-write side from ever finding the FIFO full at line rate. Entries are 520
-bits of flops and cost about 1,500 cells each, so the depth (4 to 8) is the
-size parameter set at the first synthesis.
+The beat FIFO has no back-pressure, because the rx side has none, and so it
+has no full flag and no read pointer crossing back to rx. An entry written
+on an rx edge is seen by the core side after the write pointer's two
+synchronizer flops, with up to one core cycle of phase, and is read into a
+register one cycle later: at most four core cycles, 3.56 ns. The writer
+returns to the same entry DEPTH rx cycles later. The data path across the
+crossing is bounded by one core period (0.89 ns), so the entry must stay
+unchanged for 3.56 + 0.89 = 4.45 ns, and DEPTH must be at least 5. Entries
+are 520 bits of flops and cost about 1,600 cells each, so the depth (4 to 8
+in the plan) is the size parameter. DEPTH is 5, the smallest safe value,
+which also comes nearest the planned size.
 
 9.5 Throughput
 --------------
