@@ -7,6 +7,9 @@ FLOW_SDC  ?= constraints/flow.sdc
 FLOW_DIR  ?= build/flow
 PIN_FILE  := constraints/frx.pins
 
+# The first target is the default.
+all: place
+
 include $(wildcard tools/*.mk)
 
 .PHONY: FORCE floorplan global-place place check-floorplan check-floorplan-bad \
@@ -84,3 +87,34 @@ layout-picture: $(FLOW_DIR)/10_place.odb
 
 signoff-early: $(FLOW_DIR)/10_place.odb
 	signoff run signoff/frx.toml --early $(FLOW_DIR)/10_place.def
+
+# ---------------------------------------------------------------- continuous integration
+SIGNOFF_JOBS ?= 8
+CI_CHECKS    ?= ci-function ci-place ci-floorplan ci-eqcheck ci-early
+
+.PHONY: all ci $(CI_CHECKS)
+
+ci-function:
+	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	  --out build/signoff/ci_function
+
+ci-place: place
+
+ci-floorplan: check-floorplan check-floorplan-bad
+
+ci-eqcheck: eqcheck
+
+ci-early:
+	$(MAKE) signoff-early
+
+# Every check runs, and the summary line counts them.
+ci:
+	@passed=0; failed=0; missed=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

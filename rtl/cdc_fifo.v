@@ -2,7 +2,7 @@
 // cdc_fifo.v : asynchronous beat FIFO from rx to core
 // ----------------------------------------------------------------------------
 module cdc_fifo #(
-  parameter DEPTH = 6
+  parameter DEPTH = 5
 ) (
   input  wire         clk_rx,
   input  wire         rx_reset,
