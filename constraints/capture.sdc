@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# capture.sdc : scan capture mode
+# ----------------------------------------------------------------------------
+
+set constraint_dir [file dirname [info script]]
+source $constraint_dir/common.sdc
+
+# Scan shift off, so flops capture their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+# Reset synchronizers bypassed, so the tester drives every reset.
+set_case_analysis 1 [get_ports test_mode]
+
+source $constraint_dir/test.sdc
