@@ -72,7 +72,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=replay",
+      "+test=backpressure",
+      "+test=backpressure +seed=7",
+      "+test=resets",
+      "+test=apb",
+      "+test=testmode",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,329 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst : test plan of the frx top-level testbench
+.. ---------------------------------------------------------------------------
+
+=====================================
+FRX verification
+=====================================
+
+1 Testbench
+===========
+
+The testbench ``frx_tb`` (tb/frx_tb.sv) instantiates the block once as
+``dut`` and drives it only through its ports. A reference model in Python
+(model/refmodel) builds every flit, plays the far end's transmitter and a
+lossy channel, and predicts what the block must put out. The case generator
+(scripts/gen_cases.py) writes each run into tests/cases/NAME/, and the
+testbench reads those files with ``$readmemh`` from the project root. A run
+is chosen with ``+test=NAME``. ``+seed=N`` changes the bench's own random
+draws (fabric ready and idle-cycle filler), and ``+period_ns`` sets the
+core clock period (0.8889 ns by default). The rx clock runs at 1.0 ns and
+the APB clock at 10 ns, all three free of each other in phase.
+
+Every input changes on a falling edge of its own clock, so that no input
+changes at an edge where the block samples it. Resets are asserted between
+edges and released on a falling edge. Checks start once the power-on reset
+has been applied for three APB cycles, so nothing that a netlist puts out
+from a random start is judged. Each run ends with ``BENCH PASS`` when no
+check failed and ``BENCH FAIL`` otherwise, and a watchdog given in the run
+data stops a run that hangs.
+
+1.1 Run data
+------------
+
+The files of one run are listed below. Each starts with a comment line that
+names its generator.
+
+============= ==============================================================
+File          Content
+============= ==============================================================
+config.hex    counts, the throughput window, the watchdog and the start of
+              each reset epoch in every expected stream
+ops.hex       the run script: beats, idle cycles, ready modes, resets, APB
+              steps and waits (64-bit steps, code in bits 63:60)
+beats.hex     512-bit beats, four per distinct flit
+events.hex    per complete flit sent: the received pointer before and after
+              it, gap open, synchronized, NAK allowed, release number
+hdr.hex       expected 128-bit headers in order
+dw.hex        expected payload DWs in order, with first and last DW of
+              their TLP, TLP number and release number
+rel.hex       per released flit: first header and first DW that carry its
+              bytes, first header that starts in it, measured for latency
+rack.hex      expected ``tx_rack`` messages in order
+fc.hex        expected ``tx_fc`` messages in order
+apb.hex       APB steps: address, data, mask, expected error and whether the
+              access must complete in its first access phase
+============= ==============================================================
+
+1.2 Commands
+------------
+
+The make targets below run the model, the generator and the testbench.
+
+==================== =======================================================
+Target               Action
+==================== =======================================================
+make test-model      self-tests of the reference model
+make cases           rewrites tests/cases from the generator
+make check-cases     the committed run data equals a fresh generation
+make bench           every run in the two-state simulator, as sign-off
+                     builds the bench
+make bench-NAME      one run, two-state
+make sim             every run in the four-state simulator
+make sim-NAME        one run, four-state
+==================== =======================================================
+
+2 Reference model
+=================
+
+The model follows the specification's flit format, CRC, DLP fields, TLP
+format, window and ACK/NAK rules. Its transmitter numbers payload flits,
+keeps them for replay and sends NOPs carrying the last payload number. Its
+receiver takes whole flits and returns the counters, the released flits in
+order, the header stream, the packed DW stream and the forwarded messages.
+
+The model decides each flit's outcome at flit level, without the block's
+timing. The one timing-dependent input is the release pointer, which lies
+anywhere between a lower bound and ``received``. The outcome of every flit
+is computed for each release pointer in that range, and the generator stops
+with an error when they differ. The lower bound moves only when the run
+script waits for output that proves a release, so every expected outcome in
+tests/cases holds for any legal timing of the block.
+
+The self-tests check the CRC against a bit-serial form of the
+specification's definition and the catalogue value of CRC-64/WE, the DLP
+and beat layout, and the TLP packing against hand-worked examples (64, 68
+and 132-byte payloads in one flit pair, a header split across two flits, a
+header in beat 3, padding, the smallest header, and a length field of 0).
+They were seen to fail on a copy of the model with one bit of the CRC
+polynomial changed, and on one whose padding test ignored bit 24.
+
+3 Checks
+========
+
+The checks below run in every run, on every core cycle after the power-on
+reset.
+
+=================================== =========================================
+Check                               Rule
+=================================== =========================================
+header stream                       each accepted header equals the next
+                                    expected one, all 128 bits
+data stream                         each accepted DW equals the next expected
+                                    one; beat boundaries are free
+``fab_dat_dwen``                    1 to 16 DWs, contiguous from DW 0
+partly filled beat                  its last DW is the last DW of a TLP
+``fab_dat_sop``, ``fab_dat_eop``    set exactly when the beat holds the
+                                    first or last payload DW of a TLP
+header before data                  a beat is accepted only when the headers
+                                    of all its TLPs have been accepted, in
+                                    the same cycle or before, and is offered
+                                    only when the headers of the TLPs that
+                                    start in it were accepted in an earlier
+                                    cycle
+held outputs                        a valid header or data beat that is not
+                                    accepted stays valid and unchanged
+``tx_rack``, ``tx_fc``              each message equals the next expected
+                                    one, in order
+ACK                                 ``seq + 1`` is the settled ``received``
+                                    of some current state, ACKs never
+                                    decrease, modulo the window, and the
+                                    first message after synchronization is
+                                    an ACK of the boundary NOP's number
+NAK                                 ``seq`` is the first missing number of a
+                                    current state with a gap open or a bad
+                                    flit just taken; none before
+                                    synchronization
+core reset                          every valid output low from the second
+                                    core edge of the reset
+APB reset                           ``apb_pready`` low from the second APB
+                                    edge of the reset
+APB responses                       each access ends within 64 cycles, in
+                                    its first access phase where the
+                                    interface says so, with the expected
+                                    ``apb_pslverr``, and read data 0 on an
+                                    error
+unknown values                      valid outputs and ``apb_pready`` are
+                                    never X or Z
+end of run                          every expected header, DW, ``tx_rack``
+                                    and ``tx_fc`` message was seen, the last
+                                    ACK is the final ``received - 1``, and
+                                    the counters read over APB match
+=================================== =========================================
+
+A state is the receiver state after a flit, as the model gives it. It counts
+as current from the rx edge that takes that flit's last beat until 48 core
+cycles, plus one cycle for each slot that the next flit makes ``received``
+pass, after the next flit's last beat. NAKS_SENT and ACKS_SENT are compared
+with the NAKs and ACKs seen at the port since the last core reset or clear,
+because their number depends on the block's timing.
+
+Waits in the run script also check liveness: a NAK of a given number must
+appear within a given number of core cycles after a mark (a bad flit, a gap,
+a lost replay), an ACK after each duplicate, and the output must reach a
+given point within 40,000 core cycles.
+
+3.1 Figures
+-----------
+
+The workload run prints two figures for the goals of the limits file.
+
+``FIGURE release_latency_cycles N`` is the worst latency over the flits of
+the latency phase (in order, error free, ready high, no backlog, 60 idle rx
+cycles between flits). For each flit it counts core edges from the rx edge
+that takes the flit's last beat to the core edge after which the first
+output beat that carries the flit's TLP bytes is valid. For a flit in which
+a TLP header starts, the latency of that header is taken too, and the larger
+value counts, so that the flit with its first header in beat 3 is measured
+by that header.
+
+``FIGURE cycles_per_flit X`` is the core cycles per flit over 65 flits of a
+backlog of 80, built with both ready inputs low and drained while flits
+still arrive at line rate. It is the slope of a least-squares line through
+the cycles of each flit's first output, so that one flit out a cycle early
+or late does not move it. The window starts 16 flits into the drain.
+
+4 Runs
+======
+
+The runs below make up the bench, each selected by ``+test=NAME``. The
+backpressure run is made a second time with ``+seed=7``, which gives other
+ready patterns on the same run data.
+
+============ ====================================================== ==========
+Run          Content                                                Covers
+============ ====================================================== ==========
+workload     link start on a boundary NOP; 23 spaced flits for      R1, R2,
+             latency, one with its first header in beat 3; a        S1, S4
+             68-byte write that ends the queue (partial last beat);
+             80 flits at line rate with ready low, then 100 more at
+             line rate while the backlog drains; payloads of 64, 68
+             and 132 bytes
+errors       corrected symbols on good and bad flits; CRC errors in R6, S2,
+             the TLP area, DLP and CRC field; parity errors alone   S4
+             and with a CRC error; FEC uncorrectable alone and with
+             both; a bad NOP with no gap; a lost last flit followed
+             only by NOPs (NAK from the NOP's number, STATUS with
+             the gap open); four framing errors and three flits cut
+             short by a beat 0; reserved flit type
+             and ACK/NAK kind; each lost or bad payload flit NAKed
+             and replayed
+replay       NAK_INTERVAL 200; link start at 980; selective NAK and R3, R4,
+             replay; a lost replay repeated by the timer; sequence  R6, S2
+             wrap; back-to-back duplicates in order and ahead of a
+             gap; six odd replays at line rate into a drain of 100
+             flits, then a duplicate of the last; a full window
+             (127 flits behind a gap, the 128th out of window, a
+             NOP beyond it, flits 300 ahead and 400 behind);
+             duplicates of released flits re-ACKed
+backpressure both ready inputs random (50%, 80%, 20%); header ready R2
+             low with data ready high and the reverse; the header
+             queue filled to its limit by header-only TLPs; both
+             held low for 40 flits; payloads of 1 to 64 DWs,
+             header-only TLPs, NOPs inside TLPs, a 1024-DW TLP
+             (length field 0)
+resets       rx reset in mid-flit with beats during it and a beat 0 R5, S1
+             in the first rx cycle after; APB reset during an
+             access, with an access in the first APB cycle after,
+             NAK_INTERVAL back to 1024 and used; APB resets during
+             core accesses with core accesses 2 to 5 cycles after;
+             a core access met by a core reset (it must end);
+             core reset in
+             mid-flit and inside a TLP, APB accesses during it, a
+             beat 0 in the first rx cycle after, unsynchronized
+             flits inside the TLP, then a boundary NOP and new TLPs
+apb          reset values of every register; NAK_INTERVAL write and S1
+             read; writes to ID and STATUS ignored; seven unmapped
+             addresses; every counter moved, cleared, moved again;
+             NAK repeat intervals 100 and 300, then 0 (no repeats);
+             TLPS_OUT cleared while a header is accepted in every
+             cycle; core registers during a core reset; link start
+             again at 500
+testmode     ``test_mode`` high and one 10 ns clock on all three    reset
+             clock pins, so the reset pins act without their        bypass
+             synchronizers; link start, 18 flits, a CRC error and
+             its replay
+random       NAK_INTERVAL 7, so that repeats meet other NAK causes; R3, R4,
+             320 random steps with ready random at 70%: new flits,  R6, S2
+             CRC, parity and FEC errors, losses, replays (some bad
+             again), NOPs, bad NOPs, duplicates and idle cycles
+============ ====================================================== ==========
+
+The findings are those of section 1 of the FRX design review. R3 is
+covered by stimulus only: the pool's overflow assertion is in the RTL,
+because the bench does not reach inside the block, and the bench checks the
+outputs that follow. R7 and R8 concern timing and the power grid and have
+no testbench run. The cases are those of section 2 of the same review: S1
+synchronization on a boundary NOP after a core reset and at link start, S2
+the cumulative ACK and the re-ACK of a duplicate of a released flit, S4 the
+partly filled last beat when no further payload is available. S3, timing of
+gated registers in shift, belongs to a timing run and not to the bench.
+
+5 Decisions
+===========
+
+The specification leaves the points below open. The bench checks them as
+stated here.
+
+#. Repeated NAKs from the timer are N or N + 1 core cycles apart, for a
+   NAK_INTERVAL of N.
+#. A beat at the pins before the rx reset synchronizer releases is dropped,
+   so the beat 0 sent in the first rx cycle after ``rst_rx_n`` rises starts
+   no flit.
+#. Good NOPs that arrive before synchronization are counted in FLITS_NOP.
+#. When a counter is cleared while it counts a header in every cycle, its
+   value after the clear lies between the increments after the access's
+   completion and those after its setup phase. The clear's own core cycle
+   is not visible at the ports, so the rule that the clear wins is checked
+   only within that range.
+#. With ``test_mode`` high, ``scan_en`` low and one clock on all three pins
+   (capture mode), the block works as in functional mode.
+#. Once the first output of a flit has left with ready high, the flit is
+   fully read within 100 rx cycles. This pins the release pointer for the
+   full-window and STATUS checks.
+
+6 Not checked
+=============
+
+The points below are not checked by any run.
+
+* The cycle in which a repeated NAK follows a change of NAK_INTERVAL, and
+  when repeats resume after the interval is raised from 0.
+* Bits 31:16 of NAK_INTERVAL.
+* Addresses that are not multiples of 4.
+* Corrected symbols on flits before synchronization.
+* Whether a partly filled beat was sent as soon as no further payload DW
+  was available; only that it was sent, and that it ends a TLP.
+* The pool never overflowing, which only the RTL's own assertion sees.
+
+7 Checks of the checks
+======================
+
+The bench was run against the empty top level (ports only), and every run
+failed. It was also run against a behavioural stand-in of the block, built
+for this purpose outside the repository, on which every run passed; the
+stand-in was then given one planted fault at a time. The table lists the
+faults and the runs that failed on each. The last two rows are faults of
+the stand-in's first version, which the bench found before any were
+planted. Two more planted faults (a duplicate test on presence alone, and
+a one-stage rx reset synchronizer) changed nothing that the stand-in puts
+out, so no run could see them.
+
+============================================= ================================
+Planted fault                                 Runs that failed
+============================================= ================================
+``received`` skips a slot                     all
+ACK one too high                              all
+NAK repeat timer never fires                  resets, apb
+3-DW header with bits 127:96 not zero         all
+``fab_dat_sop`` stuck low                     all
+no partly filled beat at the end of a TLP     all but resets
+reserved ACK/NAK kind forwarded               errors
+FEC_CORR counts bad flits                     errors, resets, random
+NAK_INTERVAL kept over an APB reset           resets, apb
+data beat withdrawn under back-pressure       backpressure, random
+data beat offered before its header           all
+no ACK after a duplicate                      replay
+header count off by one at the data check     backpressure
+``received`` compare without 10-bit wrap      replay
+============================================= ================================

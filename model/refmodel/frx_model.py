@@ -1,0 +1,268 @@
+# ----------------------------------------------------------------------------
+# frx_model.py : reference receiver and TLP parser
+# ----------------------------------------------------------------------------
+
+from .flit import (TLP_DWS, TYPE_BOUNDARY, TYPE_NOP, TYPE_PAYLOAD,
+                   TYPE_RESERVED, KIND_ACK, KIND_NAK, flit_crc_ok, flit_dlp,
+                   flit_tlp_dws)
+from .tlp import header_lengths
+
+WINDOW = 128
+SPACE = 1024
+
+COUNTERS = [
+    ("FLITS_GOOD", 0x104),
+    ("FLITS_NOP", 0x108),
+    ("ERR_CRC", 0x10C),
+    ("ERR_PARITY", 0x110),
+    ("ERR_FEC", 0x114),
+    ("FEC_CORR", 0x118),
+    ("DUPLICATES", 0x11C),
+    ("OUT_OF_WINDOW", 0x120),
+    ("FRAMING", 0x124),
+    ("NAKS_SENT", 0x128),
+    ("ACKS_SENT", 0x12C),
+    ("FLITS_RELEASED", 0x130),
+    ("TLPS_OUT", 0x134),
+]
+
+
+class AmbiguousCase(Exception):
+    """The outcome would depend on timing that the specification leaves free."""
+
+
+class Streams:
+    """Expected outputs of one run, over all its reset epochs."""
+
+    def __init__(self):
+        self.headers = []
+        self.dws = []
+        self.rack = []
+        self.fc = []
+        self.released = []
+
+    def marks(self):
+        return (len(self.headers), len(self.dws), len(self.rack), len(self.fc),
+                len(self.released))
+
+
+class Released:
+    def __init__(self, seq):
+        self.seq = seq
+        self.first_header = None
+        self.first_dw = None
+        self.header_start = None
+        self.measure = False
+
+
+class Parser:
+    """Splits the TLP areas of released flits into headers and payload DWs."""
+
+    def __init__(self, streams):
+        self.streams = streams
+        self.reset()
+
+    def reset(self):
+        self.header = []
+        self.header_dws = 0
+        self.header_first_rel = 0
+        self.payload_left = 0
+        self.payload_total = 0
+
+    def flit(self, seq, dws):
+        out = self.streams
+        rel = len(out.released)
+        entry = Released(seq)
+        out.released.append(entry)
+        if self.header or self.payload_left:
+            if self.header:
+                entry.first_header = len(out.headers)
+        for dw in dws[:TLP_DWS]:
+            if not self.header and not self.payload_left:
+                if dw >> 24 == 0:
+                    break
+                self.header = [dw]
+                self.header_dws, self.payload_total = header_lengths(dw)
+                self.header_first_rel = rel
+                if entry.first_header is None:
+                    entry.first_header = len(out.headers)
+            elif self.header:
+                self.header.append(dw)
+            else:
+                first = self.payload_left == self.payload_total
+                last = self.payload_left == 1
+                if entry.first_dw is None:
+                    entry.first_dw = len(out.dws)
+                out.dws.append((dw, first, last, len(out.headers) - 1, rel))
+                self.payload_left -= 1
+                continue
+            if self.header and len(self.header) == self.header_dws:
+                value = 0
+                for i, word in enumerate(self.header):
+                    value |= word << (32 * i)
+                if self.header_first_rel == rel and entry.header_start is None:
+                    entry.header_start = len(out.headers)
+                out.headers.append((value, self.header_first_rel, rel))
+                self.header = []
+                self.payload_left = self.payload_total
+
+
+class Receiver:
+    """Flit-level reference of the receive side, checked for timing freedom."""
+
+    def __init__(self, streams=None):
+        self.streams = streams if streams is not None else Streams()
+        self.parser = Parser(self.streams)
+        self.epochs = [self.streams.marks()]
+        self.counts = {name: 0 for name, _ in COUNTERS}
+        self.flits = {}
+        self._clear()
+
+    def _clear(self):
+        self.synced = False
+        self.release_min = 0
+        self.received = 0
+        self.highest = SPACE - 1
+        self.have = set()
+        self.seq_of_rel = {}
+
+    # ---------------------------------------------------------------- state
+    def gap_open(self):
+        return self.synced and self.received != (self.highest + 1) % SPACE
+
+    def release_range(self):
+        span = (self.received - self.release_min) % SPACE
+        assert span <= WINDOW
+        return [(self.release_min + i) % SPACE for i in range(span + 1)]
+
+    def core_reset(self):
+        self.parser.reset()
+        self._clear()
+        self.counts = {name: 0 for name, _ in COUNTERS}
+        self.epochs.append(self.streams.marks())
+
+    def set_release_min(self, seq):
+        if (seq - self.release_min) % SPACE <= (self.received - self.release_min) % SPACE:
+            self.release_min = seq
+
+    # ---------------------------------------------------------------- outcome
+    def _payload_class(self, seq, release):
+        distance = (seq - release) % SPACE
+        if distance < WINDOW:
+            behind_received = distance < (self.received - release) % SPACE
+            if behind_received or seq in self.have:
+                return "duplicate"
+            return "commit"
+        if distance < 512:
+            return "out_of_window"
+        return "duplicate"
+
+    def _nop_moves(self, seq, release):
+        ahead = (seq - release + 1) % SPACE
+        if not 1 <= ahead <= WINDOW:
+            return False
+        return ahead > (self.highest - release + 1) % SPACE
+
+    def _decide(self, function, seq):
+        outcomes = {function(seq, release) for release in self.release_range()}
+        if len(outcomes) != 1:
+            raise AmbiguousCase("seq %d, release %d..%d, received %d: %s"
+                                % (seq, self.release_min, self.received,
+                                   self.received, sorted(map(str, outcomes))))
+        return outcomes.pop()
+
+    def payload_outcome(self, seq):
+        if not self.synced:
+            return "unsynced"
+        return self._decide(self._payload_class, seq)
+
+    def _advance(self):
+        while self.received in self.have:
+            self.have.discard(self.received)
+            self.seq_of_rel[len(self.streams.released)] = self.received
+            self.parser.flit(self.received, self.flits[self.received])
+            self.counts["FLITS_RELEASED"] += 1
+            self.received = (self.received + 1) % SPACE
+
+    # ---------------------------------------------------------------- flits
+    def flit(self, flit, par_err=False, fec_uncorr=False, fec_corr=0):
+        """Takes one complete flit; returns the event record for the bench."""
+        event = {"recv_before": self.received, "bad": False, "rel": None,
+                 "outcome": None}
+        crc_ok = flit_crc_ok(flit)
+        if fec_uncorr or par_err or not crc_ok:
+            event["bad"] = True
+            if fec_uncorr:
+                self.counts["ERR_FEC"] += 1
+                event["outcome"] = "err_fec"
+            elif par_err:
+                self.counts["ERR_PARITY"] += 1
+                event["outcome"] = "err_parity"
+            else:
+                self.counts["ERR_CRC"] += 1
+                event["outcome"] = "err_crc"
+            return self._close(event)
+
+        dlp = flit_dlp(flit)
+        if dlp.ftype == TYPE_RESERVED:
+            self.counts["FEC_CORR"] += fec_corr
+            self.counts["FRAMING"] += 1
+            event["outcome"] = "reserved"
+            return self._close(event)
+
+        self.counts["FEC_CORR"] += fec_corr
+        if dlp.kind in (KIND_ACK, KIND_NAK):
+            self.streams.rack.append((1 if dlp.kind == KIND_NAK else 0, dlp.ack_seq))
+        if dlp.fc_valid:
+            self.streams.fc.append((dlp.fc_type, dlp.fc_hdr, dlp.fc_data))
+
+        if dlp.ftype in (TYPE_NOP, TYPE_BOUNDARY):
+            self.counts["FLITS_NOP"] += 1
+            if not self.synced:
+                if dlp.ftype == TYPE_BOUNDARY:
+                    self.synced = True
+                    self.received = (dlp.seq + 1) % SPACE
+                    self.release_min = self.received
+                    self.highest = dlp.seq
+                    event["recv_before"] = self.received
+                    event["outcome"] = "sync"
+                else:
+                    event["outcome"] = "nop_unsynced"
+                return self._close(event)
+            if self._decide(self._nop_moves, dlp.seq):
+                self.highest = dlp.seq
+            event["outcome"] = "nop"
+            return self._close(event)
+
+        outcome = self.payload_outcome(dlp.seq)
+        event["outcome"] = outcome
+        if outcome == "duplicate":
+            self.counts["DUPLICATES"] += 1
+        elif outcome == "out_of_window":
+            self.counts["OUT_OF_WINDOW"] += 1
+        elif outcome == "commit":
+            self.counts["FLITS_GOOD"] += 1
+            seq = dlp.seq
+            self.flits[seq] = flit_tlp_dws(flit)
+            in_order = seq == self.received
+            if (seq - self.highest) % SPACE < 512 and seq != self.highest:
+                self.highest = seq
+            self.have.add(seq)
+            if in_order:
+                event["rel"] = len(self.streams.released)
+            self._advance()
+        event["seq"] = dlp.seq
+        return self._close(event)
+
+    def _close(self, event):
+        event["recv_after"] = self.received
+        event["gap"] = self.gap_open()
+        event["synced"] = self.synced
+        event["nak_ok"] = self.synced and (event["gap"] or event["bad"])
+        return event
+
+    def framing(self):
+        self.counts["FRAMING"] += 1
+
+    def tlp_accepted_total(self):
+        return len(self.streams.headers) - self.epochs[-1][0]

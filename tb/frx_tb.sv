@@ -1,0 +1,1382 @@
+// ----------------------------------------------------------------------------
+// frx_tb.sv : self-checking top-level testbench of frx
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module frx_tb;
+
+  // ==========================================================================
+  // Sizes and codes
+  // ==========================================================================
+  localparam OPS_MAX    = 32768;
+  localparam BEATS_MAX  = 16384;
+  localparam EVENTS_MAX = 8192;
+  localparam HDRS_MAX   = 16384;
+  localparam DWS_MAX    = 65536;
+  localparam RELS_MAX   = 4096;
+  localparam MSGS_MAX   = 8192;
+  localparam APBS_MAX   = 512;
+
+  localparam OP_END        = 4'd0;
+  localparam OP_BEAT       = 4'd1;
+  localparam OP_IDLE       = 4'd2;
+  localparam OP_READY      = 4'd3;
+  localparam OP_RESET      = 4'd4;
+  localparam OP_WAIT_RESET = 4'd5;
+  localparam OP_APB        = 4'd6;
+  localparam OP_APB_WAIT   = 4'd7;
+  localparam OP_MARK       = 4'd8;
+  localparam OP_WAIT_NAK   = 4'd9;
+  localparam OP_WAIT_ACK   = 4'd10;
+  localparam OP_WAIT_OUT   = 4'd11;
+  localparam OP_REPEAT     = 4'd12;
+  localparam OP_QUIET      = 4'd13;
+  localparam OP_PHASE      = 4'd14;
+
+  localparam APB_NAK_COUNT   = 4'd1;
+  localparam APB_ACK_COUNT   = 4'd2;
+  localparam APB_CLEAR_RACE  = 4'd3;
+  localparam APB_RACE_READ   = 4'd4;
+  localparam APB_RESET_ABORT = 4'd5;
+  localparam APB_RESET_ONLY  = 4'd6;
+  localparam APB_ANY_END     = 4'd7;
+  localparam APB_IDLE        = 4'd8;
+
+  localparam NONE14 = 14'h3FFF;
+  localparam NONE20 = 20'hFFFFF;
+  localparam NONE22 = 22'h3FFFFF;
+
+  // Settling time of a flit's effect on the ACK/NAK state, in core cycles,
+  // from its last beat at the pins. One more cycle is allowed for each slot
+  // that the received pointer sweeps.
+  localparam SETTLE_CYCLES = 48;
+  localparam WAIT_OUT_CYCLES = 40000;
+  localparam MAX_ERRORS = 20;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  reg          clk_core;
+  reg          clk_rx;
+  reg          clk_apb;
+  reg          rst_core_n;
+  reg          rst_rx_n;
+  reg          rst_apb_n;
+
+  reg  [511:0] rx_dat;
+  reg          rx_valid;
+  reg  [1:0]   rx_beat;
+  reg          rx_fec_uncorr;
+  reg  [1:0]   rx_fec_corr;
+  reg  [1:0]   rx_par;
+
+  wire [127:0] fab_hdr;
+  wire         fab_hdr_valid;
+  reg          fab_hdr_ready;
+  wire [511:0] fab_dat;
+  wire         fab_dat_valid;
+  wire         fab_dat_sop;
+  wire         fab_dat_eop;
+  wire [15:0]  fab_dat_dwen;
+  reg          fab_dat_ready;
+
+  wire         tx_ack_valid;
+  wire         tx_ack_nak;
+  wire [9:0]   tx_ack_seq;
+  wire         tx_rack_valid;
+  wire         tx_rack_nak;
+  wire [9:0]   tx_rack_seq;
+  wire         tx_fc_valid;
+  wire [2:0]   tx_fc_type;
+  wire [7:0]   tx_fc_hdr;
+  wire [11:0]  tx_fc_data;
+
+  reg          apb_psel;
+  reg          apb_penable;
+  reg          apb_pwrite;
+  reg  [11:0]  apb_paddr;
+  reg  [31:0]  apb_pwdata;
+  wire [31:0]  apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  wire [7:0]   scan_out;
+  reg          test_mode;
+
+  frx dut (
+    .clk_core      (clk_core),
+    .clk_rx        (clk_rx),
+    .clk_apb       (clk_apb),
+    .rst_core_n    (rst_core_n),
+    .rst_rx_n      (rst_rx_n),
+    .rst_apb_n     (rst_apb_n),
+    .rx_dat        (rx_dat),
+    .rx_valid      (rx_valid),
+    .rx_beat       (rx_beat),
+    .rx_fec_uncorr (rx_fec_uncorr),
+    .rx_fec_corr   (rx_fec_corr),
+    .rx_par        (rx_par),
+    .fab_hdr       (fab_hdr),
+    .fab_hdr_valid (fab_hdr_valid),
+    .fab_hdr_ready (fab_hdr_ready),
+    .fab_dat       (fab_dat),
+    .fab_dat_valid (fab_dat_valid),
+    .fab_dat_sop   (fab_dat_sop),
+    .fab_dat_eop   (fab_dat_eop),
+    .fab_dat_dwen  (fab_dat_dwen),
+    .fab_dat_ready (fab_dat_ready),
+    .tx_ack_valid  (tx_ack_valid),
+    .tx_ack_nak    (tx_ack_nak),
+    .tx_ack_seq    (tx_ack_seq),
+    .tx_rack_valid (tx_rack_valid),
+    .tx_rack_nak   (tx_rack_nak),
+    .tx_rack_seq   (tx_rack_seq),
+    .tx_fc_valid   (tx_fc_valid),
+    .tx_fc_type    (tx_fc_type),
+    .tx_fc_hdr     (tx_fc_hdr),
+    .tx_fc_data    (tx_fc_data),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_in       (8'h00),
+    .scan_en       (1'b0),
+    .test_mode     (test_mode),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run data
+  // ==========================================================================
+  reg [63:0]  ops      [0:OPS_MAX-1];
+  reg [511:0] beat_mem [0:BEATS_MAX-1];
+  reg [39:0]  ev_mem   [0:EVENTS_MAX-1];
+  reg [127:0] hdr_mem  [0:HDRS_MAX-1];
+  reg [63:0]  dw_mem   [0:DWS_MAX-1];
+  reg [63:0]  rel_mem  [0:RELS_MAX-1];
+  reg [10:0]  rack_mem [0:MSGS_MAX-1];
+  reg [22:0]  fc_mem   [0:MSGS_MAX-1];
+  reg [99:0]  apb_mem  [0:APBS_MAX-1];
+  reg [31:0]  cfg      [0:63];
+
+  string      test_name;
+  string      folder;
+  real        core_period;
+  integer     seed;
+
+  integer     hdr_total;
+  integer     dw_total;
+  integer     rack_total;
+  integer     fc_total;
+  integer     rel_total;
+  integer     epoch_count;
+  integer     rate_first;
+  integer     rate_last;
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+  integer     errors;
+  integer     cyc;
+  integer     phase;
+
+  task automatic fail(input string text);
+    begin
+      errors = errors + 1;
+      $display("ERROR %0.3f ns, core cycle %0d, phase %0d: %s", $realtime, cyc, phase, text);
+      if (errors >= MAX_ERRORS) begin
+        $display("too many errors, run stopped");
+        $display("BENCH FAIL");
+        $finish;
+        forever #1000;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Random numbers of the bench's own
+  // ==========================================================================
+  reg [31:0] lfsr;
+
+  function automatic [31:0] next_random(input [31:0] state);
+    reg [31:0] value;
+    begin
+      value = state;
+      value = value ^ (value << 13);
+      value = value ^ (value >> 17);
+      value = value ^ (value << 5);
+      next_random = value;
+    end
+  endfunction
+
+  task automatic random_word(output [31:0] value);
+    begin
+      lfsr = next_random(lfsr);
+      value = lfsr;
+    end
+  endtask
+
+  task automatic random_beat(output [511:0] value);
+    integer i;
+    reg [31:0] word;
+    begin
+      for (i = 0; i < 16; i = i + 1) begin
+        random_word(word);
+        value[32*i +: 32] = word;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Set-up and clocks
+  // ==========================================================================
+  initial begin : setup
+    errors = 0;
+    cyc = 0;
+    phase = 0;
+    seed = 1;
+    core_period = 0.8889;
+    test_name = "workload";
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("no +test given, running workload");
+    end
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core period %0.4f ns", core_period);
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      $display("seed %0d", seed);
+    end
+    lfsr = 32'h9E3779B9 ^ seed;
+    if (lfsr == 0) lfsr = 1;
+
+    folder = {"tests/cases/", test_name, "/"};
+    $readmemh({folder, "config.hex"}, cfg);
+    $readmemh({folder, "ops.hex"}, ops);
+    $readmemh({folder, "beats.hex"}, beat_mem);
+    $readmemh({folder, "events.hex"}, ev_mem);
+    hdr_total   = cfg[1];
+    dw_total    = cfg[2];
+    rack_total  = cfg[3];
+    fc_total    = cfg[4];
+    rel_total   = cfg[5];
+    rate_first  = cfg[6];
+    rate_last   = cfg[7];
+    epoch_count = cfg[9];
+    if (hdr_total > 0) $readmemh({folder, "hdr.hex"}, hdr_mem);
+    if (dw_total > 0) $readmemh({folder, "dw.hex"}, dw_mem);
+    if (rel_total > 0) $readmemh({folder, "rel.hex"}, rel_mem);
+    if (rack_total > 0) $readmemh({folder, "rack.hex"}, rack_mem);
+    if (fc_total > 0) $readmemh({folder, "fc.hex"}, fc_mem);
+    if (cfg[12] > 0) $readmemh({folder, "apb.hex"}, apb_mem);
+    $display("run %s: %0d steps, %0d headers, %0d payload DWs, %0d flits released",
+             test_name, cfg[0], hdr_total, dw_total, rel_total);
+  end
+
+  // In a test-mode run one 10 ns clock drives all three clock pins.
+  real rx_period;
+  real rx_phase;
+  real apb_phase;
+
+  initial begin : clock_plan
+    test_mode = 1'b0;
+    rx_period = 1.0;
+    rx_phase = 0.13;
+    apb_phase = 0.31;
+    #0.0005;
+    if (cfg[13][0]) begin
+      test_mode = 1'b1;
+      core_period = 10.0;
+      rx_period = 10.0;
+      rx_phase = 0.0;
+      apb_phase = 0.0;
+      $display("test mode: one 10 ns clock on all clock pins");
+    end
+  end
+
+  initial begin : core_clock
+    integer edges;
+    clk_core = 1'b0;
+    edges = 0;
+    #0.001;
+    forever begin
+      edges = edges + 1;
+      #(edges * core_period / 2.0 - $realtime) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : rx_clock
+    integer edges;
+    clk_rx = 1'b0;
+    edges = 0;
+    #0.001;
+    forever begin
+      edges = edges + 1;
+      #(rx_phase + edges * rx_period / 2.0 - $realtime) clk_rx = ~clk_rx;
+    end
+  end
+
+  initial begin : apb_clock
+    integer edges;
+    clk_apb = 1'b0;
+    edges = 0;
+    #0.001;
+    forever begin
+      edges = edges + 1;
+      #(apb_phase + edges * 5.0 - $realtime) clk_apb = ~clk_apb;
+    end
+  end
+
+  always @(posedge clk_core) cyc <= cyc + 1;
+
+  initial begin : watchdog
+    #1;
+    #(cfg[8] * 1000.0);
+    fail($sformatf("watchdog: run not finished after %0d us", cfg[8]));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  integer core_reset_reqs;
+  integer core_reset_done;
+  integer core_reset_len;
+  integer rx_reset_reqs;
+  integer rx_reset_done;
+  integer rx_reset_len;
+  reg     core_in_reset;
+  integer core_reset_edges;
+  reg     apb_in_reset;
+  reg     reset_acted;
+
+  // The reset pins fall just after time 0, so that the asynchronous
+  // assertion acts before the first clock edge from any start state.
+  initial begin : power_on_reset
+    rst_core_n = 1'b1;
+    rst_rx_n = 1'b1;
+    rst_apb_n = 1'b1;
+    #0.0002;
+    rst_core_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_apb_n = 1'b0;
+    core_in_reset = 1'b1;
+    apb_in_reset = 1'b1;
+    core_reset_edges = 0;
+    reset_acted = 1'b0;
+    core_reset_reqs = 0;
+    core_reset_done = 0;
+    rx_reset_reqs = 0;
+    rx_reset_done = 0;
+    repeat (3) @(posedge clk_apb);
+    reset_acted = 1'b1;
+    repeat (20) @(posedge clk_rx);
+    @(negedge clk_rx);
+    rst_rx_n = 1'b1;
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    @(negedge clk_apb);
+    rst_apb_n = 1'b1;
+    apb_in_reset = 1'b0;
+  end
+
+  // Every input changes on a falling edge of its clock, so that no input
+  // changes at an edge where the design samples it. Resets are asserted
+  // between edges and released on a falling edge.
+  initial begin : core_reset_driver
+    #2;
+    forever begin
+      wait (core_reset_reqs > core_reset_done);
+      @(posedge clk_core);
+      #(core_period * 0.4);
+      rst_core_n = 1'b0;
+      core_in_reset = 1'b1;
+      core_reset_edges = 0;
+      new_epoch();
+      repeat (core_reset_len) @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      core_in_reset = 1'b0;
+      core_reset_done = core_reset_done + 1;
+    end
+  end
+
+  initial begin : rx_reset_driver
+    #2;
+    forever begin
+      wait (rx_reset_reqs > rx_reset_done);
+      #0.37;
+      rst_rx_n = 1'b0;
+      repeat (rx_reset_len) @(posedge clk_rx);
+      @(negedge clk_rx);
+      rst_rx_n = 1'b1;
+      rx_reset_done = rx_reset_done + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Fabric ready
+  // ==========================================================================
+  reg [1:0] hdr_mode;
+  reg [1:0] dat_mode;
+  integer   ready_percent;
+
+  initial begin
+    hdr_mode = 2'd0;
+    dat_mode = 2'd0;
+    ready_percent = 50;
+    fab_hdr_ready = 1'b1;
+    fab_dat_ready = 1'b1;
+  end
+
+  function automatic ready_value(input [1:0] mode, input [31:0] draw);
+    begin
+      if (mode == 2'd0) ready_value = 1'b1;
+      else if (mode == 2'd1) ready_value = 1'b0;
+      else ready_value = (draw % 100) < ready_percent;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin : ready_driver
+    reg [31:0] draw_hdr;
+    reg [31:0] draw_dat;
+    random_word(draw_hdr);
+    random_word(draw_dat);
+    fab_hdr_ready = ready_value(hdr_mode, draw_hdr);
+    fab_dat_ready = ready_value(dat_mode, draw_dat);
+  end
+
+  // ==========================================================================
+  // Expected streams and epochs
+  // ==========================================================================
+  integer epoch;
+  integer hdr_idx;
+  integer dw_idx;
+  integer rack_idx;
+  integer fc_idx;
+  integer rel_ptr;
+  integer start_ptr;
+  integer hdr_end;
+  integer dw_end;
+  integer rack_end;
+  integer fc_end;
+  integer rel_end;
+  integer hdr_accepted;
+
+  integer ev_sent;
+  integer ev_epoch_start;
+  real    ev_time  [0:EVENTS_MAX-1];
+  integer in_cyc   [0:RELS_MAX-1];
+  integer out_cyc  [0:RELS_MAX-1];
+  integer head_cyc [0:RELS_MAX-1];
+
+  reg     hdr_held;
+  reg [127:0] hdr_held_value;
+  reg     dat_held;
+  reg [530:0] dat_held_value;
+
+  reg     ack_seen;
+  reg     epoch_message;
+  reg [9:0] ack_last;
+  integer nak_count;
+  integer ack_count;
+  integer msg_serial;
+  integer nak_serial [0:1023];
+  integer ack_serial [0:1023];
+  integer last_msg_serial;
+  integer last_msg_cyc;
+  reg     last_msg_nak;
+  reg [9:0] last_msg_seq;
+  integer nak_total;
+
+  task automatic set_epoch(input integer number);
+    begin
+      hdr_idx  = cfg[16 + 5*number];
+      dw_idx   = cfg[17 + 5*number];
+      rack_idx = cfg[18 + 5*number];
+      fc_idx   = cfg[19 + 5*number];
+      rel_ptr  = cfg[20 + 5*number];
+      start_ptr = rel_ptr;
+      if (number + 1 < epoch_count) begin
+        hdr_end  = cfg[21 + 5*number];
+        dw_end   = cfg[22 + 5*number];
+        rack_end = cfg[23 + 5*number];
+        fc_end   = cfg[24 + 5*number];
+        rel_end  = cfg[25 + 5*number];
+      end else begin
+        hdr_end  = hdr_total;
+        dw_end   = dw_total;
+        rack_end = rack_total;
+        fc_end   = fc_total;
+        rel_end  = rel_total;
+      end
+    end
+  endtask
+
+  // A core reset loses whatever the old epoch had in flight, so the check
+  // moves on to the streams that the model gives after the reset.
+  task automatic new_epoch();
+    begin
+      epoch = epoch + 1;
+      if (epoch >= epoch_count) begin
+        fail("core reset that the run data does not expected");
+      end else begin
+        $display("core reset at %0.3f ns: epoch %0d, %0d of %0d headers and %0d of %0d DWs were out",
+                 $realtime, epoch, hdr_idx, hdr_end, dw_idx, dw_end);
+        set_epoch(epoch);
+      end
+      ev_epoch_start = ev_sent;
+      ack_seen = 1'b0;
+      epoch_message = 1'b0;
+      nak_count = 0;
+      ack_count = 0;
+      hdr_held = 1'b0;
+      dat_held = 1'b0;
+    end
+  endtask
+
+  initial begin : stream_setup
+    integer i;
+    #0.002;
+    epoch = 0;
+    set_epoch(0);
+    hdr_accepted = 0;
+    ev_sent = 0;
+    ev_epoch_start = 0;
+    hdr_held = 1'b0;
+    dat_held = 1'b0;
+    ack_seen = 1'b0;
+    epoch_message = 1'b0;
+    ack_last = 10'd0;
+    nak_count = 0;
+    ack_count = 0;
+    msg_serial = 0;
+    last_msg_serial = 0;
+    last_msg_cyc = 0;
+    last_msg_nak = 1'b0;
+    last_msg_seq = 10'd0;
+    nak_total = 0;
+    for (i = 0; i < 1024; i = i + 1) begin
+      nak_serial[i] = 0;
+      ack_serial[i] = 0;
+    end
+    for (i = 0; i < RELS_MAX; i = i + 1) begin
+      in_cyc[i] = -1;
+      out_cyc[i] = -1;
+      head_cyc[i] = -1;
+    end
+  end
+
+  // ==========================================================================
+  // ACK/NAK legality
+  // ==========================================================================
+  function automatic integer sweep_of(input integer index);
+    reg [9:0] start_value;
+    reg [9:0] end_value;
+    reg [9:0] slots;
+    begin
+      start_value = ev_mem[index][9:0];
+      end_value = ev_mem[index][19:10];
+      slots = end_value - start_value;
+      sweep_of = slots;
+    end
+  endfunction
+
+  // The state after event j can still be the current one at this time
+  // until event j+1 has had time to act.
+  function automatic possible_state(input integer j);
+    real ends;
+    begin
+      if (j + 1 >= ev_sent) begin
+        possible_state = 1'b1;
+      end else begin
+        ends = ev_time[j+1] + (SETTLE_CYCLES + sweep_of(j+1)) * core_period;
+        possible_state = $realtime < ends;
+      end
+    end
+  endfunction
+
+  function automatic nak_legal(input [9:0] seq);
+    integer j;
+    reg [39:0] state;
+    begin
+      nak_legal = 1'b0;
+      for (j = ev_sent - 1; j >= ev_epoch_start && j >= ev_sent - 200; j = j - 1) begin
+        state = ev_mem[j];
+        if (possible_state(j) && state[21] && state[22] && state[19:10] == seq) begin
+          nak_legal = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic ack_legal(input [9:0] seq);
+    integer j;
+    reg [39:0] state;
+    reg [9:0] next;
+    begin
+      ack_legal = 1'b0;
+      next = seq + 10'd1;
+      for (j = ev_sent - 1; j >= ev_epoch_start && j >= ev_sent - 200; j = j - 1) begin
+        state = ev_mem[j];
+        if (possible_state(j) && state[21] && next == state[19:10]) begin
+          ack_legal = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic first_ack_legal(input [9:0] seq);
+    integer j;
+    reg [39:0] state;
+    reg found;
+    begin
+      first_ack_legal = 1'b0;
+      found = 1'b0;
+      for (j = ev_epoch_start; j < ev_sent && !found; j = j + 1) begin
+        state = ev_mem[j];
+        if (state[21]) begin
+          found = 1'b1;
+          first_ack_legal = state[19:10] == seq + 10'd1;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : ack_checker
+    reg [9:0] step;
+    if (reset_acted && !core_in_reset) begin
+      if (tx_ack_valid !== 1'b0 && tx_ack_valid !== 1'b1) begin
+        fail("tx_ack_valid unknown");
+      end else if (tx_ack_valid) begin
+        msg_serial = msg_serial + 1;
+        last_msg_serial = msg_serial;
+        last_msg_cyc = cyc;
+        last_msg_nak = tx_ack_nak;
+        last_msg_seq = tx_ack_seq;
+        if (!epoch_message) begin
+          epoch_message = 1'b1;
+          if (tx_ack_nak || !first_ack_legal(tx_ack_seq)) begin
+            fail($sformatf("first message after synchronization is %s of %0d, not an ACK of the boundary NOP's number",
+                           tx_ack_nak ? "a NAK" : "an ACK", tx_ack_seq));
+          end
+        end
+        if (tx_ack_nak) begin
+          nak_count = nak_count + 1;
+          nak_total = nak_total + 1;
+          nak_serial[tx_ack_seq] = msg_serial;
+          if (!nak_legal(tx_ack_seq)) begin
+            fail($sformatf("NAK of %0d is not the first missing flit of any state of the last %0d cycles",
+                           tx_ack_seq, SETTLE_CYCLES));
+          end
+        end else begin
+          ack_count = ack_count + 1;
+          ack_serial[tx_ack_seq] = msg_serial;
+          if (!ack_legal(tx_ack_seq)) begin
+            fail($sformatf("ACK of %0d claims a flit not yet received in order", tx_ack_seq));
+          end
+          step = tx_ack_seq - ack_last;
+          if (ack_seen && step > 10'd128) begin
+            fail($sformatf("ACK went back from %0d to %0d", ack_last, tx_ack_seq));
+          end
+          ack_seen = 1'b1;
+          ack_last = tx_ack_seq;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Forwarded ACK/NAK and flow control
+  // ==========================================================================
+  always @(posedge clk_core) begin : forward_checker
+    reg [10:0] seen;
+    reg [22:0] fc_seen;
+    if (reset_acted && !core_in_reset) begin
+      if (tx_rack_valid !== 1'b0 && tx_rack_valid !== 1'b1) fail("tx_rack_valid unknown");
+      if (tx_fc_valid !== 1'b0 && tx_fc_valid !== 1'b1) fail("tx_fc_valid unknown");
+      if (tx_rack_valid === 1'b1) begin
+        seen = {tx_rack_nak, tx_rack_seq};
+        if (rack_idx >= rack_end) begin
+          fail($sformatf("tx_rack message %0d (nak %0d seq %0d) beyond the %0d expected",
+                         rack_idx, seen[10], seen[9:0], rack_end));
+        end else if (seen !== rack_mem[rack_idx]) begin
+          fail($sformatf("tx_rack message %0d: expected nak %0d seq %0d, seen nak %0d seq %0d",
+                         rack_idx, rack_mem[rack_idx][10], rack_mem[rack_idx][9:0], seen[10], seen[9:0]));
+        end
+        rack_idx = rack_idx + 1;
+      end
+      if (tx_fc_valid === 1'b1) begin
+        fc_seen = {tx_fc_data, tx_fc_hdr, tx_fc_type};
+        if (fc_idx >= fc_end) begin
+          fail($sformatf("tx_fc message %0d beyond the %0d expected", fc_idx, fc_end));
+        end else if (fc_seen !== fc_mem[fc_idx]) begin
+          fail($sformatf("tx_fc message %0d: expected type %0d hdr %0d data %0d, seen type %0d hdr %0d data %0d",
+                         fc_idx, fc_mem[fc_idx][2:0], fc_mem[fc_idx][10:3], fc_mem[fc_idx][22:11],
+                         tx_fc_type, tx_fc_hdr, tx_fc_data));
+        end
+        fc_idx = fc_idx + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Fabric streams
+  // ==========================================================================
+  function automatic integer dwen_count(input [15:0] dwen);
+    integer i;
+    begin
+      dwen_count = -1;
+      for (i = 1; i <= 16; i = i + 1) begin
+        if (dwen == ((17'h1 << i) - 1)) dwen_count = i;
+      end
+    end
+  endfunction
+
+  always @(posedge clk_core) begin : fabric_checker
+    integer count;
+    integer i;
+    reg [63:0] expect_dw;
+    reg sop_expect;
+    reg eop_expect;
+    reg [15:0] tlp_last;
+    reg [63:0] rel_word;
+    reg done;
+    integer hdr_before;
+    if (core_in_reset) begin
+      core_reset_edges = core_reset_edges + 1;
+      if (reset_acted && core_reset_edges > 2) begin
+        if ({fab_hdr_valid, fab_dat_valid, tx_ack_valid, tx_rack_valid, tx_fc_valid} !== 5'b0) begin
+          fail("a valid output is not low during the core reset");
+        end
+      end
+    end else if (reset_acted) begin
+      if (fab_hdr_valid !== 1'b0 && fab_hdr_valid !== 1'b1) fail("fab_hdr_valid unknown");
+      if (fab_dat_valid !== 1'b0 && fab_dat_valid !== 1'b1) fail("fab_dat_valid unknown");
+
+      // valid outputs hold under back-pressure
+      if (hdr_held && (fab_hdr_valid !== 1'b1 || fab_hdr !== hdr_held_value)) begin
+        fail("header withdrawn or changed while not accepted");
+      end
+      if (dat_held && (fab_dat_valid !== 1'b1 ||
+                       {fab_dat, fab_dat_sop, fab_dat_eop, fab_dat_dwen} !== dat_held_value)) begin
+        fail("data beat withdrawn or changed while not accepted");
+      end
+      hdr_held = fab_hdr_valid === 1'b1 && !fab_hdr_ready;
+      hdr_held_value = fab_hdr;
+      dat_held = fab_dat_valid === 1'b1 && !fab_dat_ready;
+      dat_held_value = {fab_dat, fab_dat_sop, fab_dat_eop, fab_dat_dwen};
+
+      // header stream
+      hdr_before = hdr_idx;
+      if (fab_hdr_valid === 1'b1 && fab_hdr_ready) begin
+        if (hdr_idx >= hdr_end) begin
+          fail($sformatf("header %0d beyond the %0d expected: %h", hdr_idx, hdr_end, fab_hdr));
+        end else if (fab_hdr !== hdr_mem[hdr_idx]) begin
+          fail($sformatf("header %0d: expected %h, seen %h", hdr_idx, hdr_mem[hdr_idx], fab_hdr));
+        end
+        hdr_idx = hdr_idx + 1;
+        hdr_accepted = hdr_accepted + 1;
+      end
+
+      // a beat is offered only once the headers of the TLPs that start in it
+      // were accepted in an earlier cycle
+      if (fab_dat_valid === 1'b1) begin
+        count = dwen_count(fab_dat_dwen);
+        for (i = 0; i < count && dw_idx + i < dw_end; i = i + 1) begin
+          expect_dw = dw_mem[dw_idx + i];
+          if (expect_dw[32] && expect_dw[49:34] >= hdr_before) begin
+            fail($sformatf("data beat with the first DW of TLP %0d offered before its header was accepted (%0d headers out)",
+                           expect_dw[49:34], hdr_before));
+            i = count;
+          end
+        end
+      end
+
+      // data stream, compared DW by DW
+      if (fab_dat_valid === 1'b1 && fab_dat_ready) begin
+        count = dwen_count(fab_dat_dwen);
+        if (count < 0) begin
+          fail($sformatf("fab_dat_dwen %h is not contiguous from DW 0", fab_dat_dwen));
+          count = 16;
+        end
+        sop_expect = 1'b0;
+        eop_expect = 1'b0;
+        tlp_last = 16'd0;
+        for (i = 0; i < count; i = i + 1) begin
+          if (dw_idx + i >= dw_end) begin
+            if (i == 0) fail($sformatf("data beat beyond the %0d DWs expected", dw_end));
+          end else begin
+            expect_dw = dw_mem[dw_idx + i];
+            if (fab_dat[32*i +: 32] !== expect_dw[31:0]) begin
+              fail($sformatf("payload DW %0d (beat DW %0d): expected %h, seen %h",
+                             dw_idx + i, i, expect_dw[31:0], fab_dat[32*i +: 32]));
+            end
+            sop_expect = sop_expect | expect_dw[32];
+            eop_expect = eop_expect | expect_dw[33];
+            tlp_last = expect_dw[49:34];
+            if (i == count - 1 && count < 16 && !expect_dw[33]) begin
+              fail($sformatf("partly filled beat (%0d DWs) does not end a TLP at DW %0d", count, dw_idx + i));
+            end
+          end
+        end
+        if (dw_idx < dw_end) begin
+          if (fab_dat_sop !== sop_expect) begin
+            fail($sformatf("fab_dat_sop %b, expected %b for DWs %0d to %0d", fab_dat_sop, sop_expect,
+                           dw_idx, dw_idx + count - 1));
+          end
+          if (fab_dat_eop !== eop_expect) begin
+            fail($sformatf("fab_dat_eop %b, expected %b for DWs %0d to %0d", fab_dat_eop, eop_expect,
+                           dw_idx, dw_idx + count - 1));
+          end
+          if (tlp_last >= hdr_idx) begin
+            fail($sformatf("data of TLP %0d accepted before its header (%0d headers out)", tlp_last, hdr_idx));
+          end
+        end
+        dw_idx = dw_idx + count;
+      end
+
+      // first output of each released flit
+      done = 1'b0;
+      while (!done && rel_ptr < rel_end) begin
+        rel_word = rel_mem[rel_ptr];
+        if (rel_word[19:0] == NONE20 && rel_word[41:20] == NONE22) begin
+          rel_ptr = rel_ptr + 1;
+        end else if ((rel_word[19:0] != NONE20 && hdr_idx > rel_word[19:0]) ||
+                     (rel_word[41:20] != NONE22 && dw_idx > rel_word[41:20])) begin
+          out_cyc[rel_ptr] = cyc;
+          rel_ptr = rel_ptr + 1;
+        end else begin
+          done = 1'b1;
+        end
+      end
+      done = 1'b0;
+      while (!done && start_ptr < rel_end) begin
+        rel_word = rel_mem[start_ptr];
+        if (rel_word[61:42] == NONE20) begin
+          start_ptr = start_ptr + 1;
+        end else if (hdr_idx > rel_word[61:42]) begin
+          head_cyc[start_ptr] = cyc;
+          start_ptr = start_ptr + 1;
+        end else begin
+          done = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  integer apb_queue [0:APBS_MAX-1];
+  integer apb_tail;
+  integer apb_head;
+  integer apb_reset_edges;
+  integer race_at_setup;
+  integer race_at_done;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    apb_tail = 0;
+    apb_head = 0;
+    race_at_setup = 0;
+    race_at_done = 0;
+    apb_reset_edges = 0;
+  end
+
+  function automatic integer ops_apb_index(input integer position);
+    begin
+      ops_apb_index = apb_queue[position];
+    end
+  endfunction
+
+  // A registered pready may still be high at the first edge of the reset.
+  always @(posedge clk_apb) begin
+    if (apb_in_reset) begin
+      apb_reset_edges = apb_reset_edges + 1;
+      if (reset_acted && apb_reset_edges > 1 && apb_pready !== 1'b0) begin
+        fail("apb_pready not low during the APB reset");
+      end
+    end
+  end
+
+  task automatic apb_reset(input integer cycles);
+    begin
+      #3.0;
+      rst_apb_n = 1'b0;
+      apb_in_reset = 1'b1;
+      apb_reset_edges = 0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      repeat (cycles) @(posedge clk_apb);
+      @(negedge clk_apb);
+      rst_apb_n = 1'b1;
+      apb_in_reset = 1'b0;
+    end
+  endtask
+
+  task automatic apb_transfer(input [99:0] entry);
+    reg [11:0] addr;
+    reg        write;
+    reg        expect_err;
+    reg        at_once;
+    reg        check;
+    reg [3:0]  kind;
+    reg [31:0] data;
+    reg [31:0] mask;
+    reg [31:0] expected;
+    reg [31:0] rdata;
+    reg [31:0] junk;
+    reg        slverr;
+    integer    waits;
+    integer    low;
+    integer    high;
+    reg        finished;
+    begin
+      addr = entry[11:0];
+      write = entry[12];
+      expect_err = entry[13];
+      at_once = entry[14];
+      check = entry[15];
+      kind = entry[19:16];
+      data = entry[51:20];
+      mask = entry[83:52];
+
+      // setup phase in this cycle, called on a falling edge
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = write;
+      apb_paddr = addr;
+      apb_pwdata = write ? data : 32'hDEAD_BEEF;
+      if (kind == APB_CLEAR_RACE) race_at_setup = hdr_accepted;
+      @(posedge clk_apb);
+      @(negedge clk_apb);
+      apb_penable = 1'b1;
+      if (kind == APB_RESET_ABORT) begin
+        @(posedge clk_apb);
+        apb_reset(entry[99:84]);
+      end else begin
+        waits = 0;
+        finished = 1'b0;
+        while (!finished) begin
+          @(posedge clk_apb);
+          waits = waits + 1;
+          if (apb_pready === 1'b1) begin
+            finished = 1'b1;
+          end else if (apb_pready !== 1'b0) begin
+            fail($sformatf("apb_pready unknown in an access to %h", addr));
+            finished = 1'b1;
+          end else if (waits > 64) begin
+            fail($sformatf("APB access to %h not complete after 64 cycles", addr));
+            finished = 1'b1;
+          end
+        end
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        @(negedge clk_apb);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        random_word(junk);
+        apb_paddr = junk[11:0];
+        apb_pwdata = junk;
+        if (at_once && waits != 1) begin
+          fail($sformatf("APB access to %h took %0d access cycles, expected to complete at once", addr, waits));
+        end
+        if (!write && slverr === 1'b1 && rdata !== 32'd0) begin
+          fail($sformatf("APB read %h ended with pslverr and read data %h, not 0", addr, rdata));
+        end
+        if (kind == APB_ANY_END) begin
+          // either outcome is allowed; completing at all is the check
+        end else if (slverr !== expect_err) begin
+          fail($sformatf("APB %s %h: pslverr %b, expected %b", write ? "write" : "read", addr, slverr, expect_err));
+        end
+        if (!write) begin
+          case (kind)
+            APB_NAK_COUNT: begin
+              expected = nak_count;
+              check = 1'b1;
+              mask = 32'hFFFF_FFFF;
+            end
+            APB_ACK_COUNT: begin
+              expected = ack_count;
+              check = 1'b1;
+              mask = 32'hFFFF_FFFF;
+            end
+            default: expected = entry[51:20];
+          endcase
+          if (kind == APB_ANY_END) begin
+          end else if (kind == APB_RACE_READ) begin
+            low = hdr_accepted - race_at_done;
+            high = hdr_accepted - race_at_setup;
+            if (rdata < low || rdata > high) begin
+              fail($sformatf("counter at %h after a clear: %0d, expected %0d to %0d", addr, rdata, low, high));
+            end
+          end else if (check && ((rdata & mask) !== (expected & mask))) begin
+            fail($sformatf("APB read %h: expected %h (mask %h), seen %h", addr, expected, mask, rdata));
+          end
+        end else begin
+          if (kind == APB_CLEAR_RACE) race_at_done = hdr_accepted;
+          if (addr == 12'h128 && !expect_err) nak_count = 0;
+          if (addr == 12'h12C && !expect_err) ack_count = 0;
+        end
+      end
+    end
+  endtask
+
+  initial begin : apb_master
+    #2;
+    @(negedge clk_apb);
+    forever begin
+      @(negedge clk_apb);
+      while (apb_head < apb_tail) begin
+        if (apb_mem[ops_apb_index(apb_head)][19:16] == APB_RESET_ONLY) begin
+          apb_reset(apb_mem[ops_apb_index(apb_head)][99:84]);
+        end else if (apb_mem[ops_apb_index(apb_head)][19:16] == APB_IDLE) begin
+          repeat (apb_mem[ops_apb_index(apb_head)][99:84]) @(negedge clk_apb);
+        end else begin
+          apb_transfer(apb_mem[ops_apb_index(apb_head)]);
+        end
+        apb_head = apb_head + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Run script
+  // ==========================================================================
+  task automatic drive_idle();
+    reg [511:0] junk;
+    reg [31:0] word;
+    begin
+      random_beat(junk);
+      random_word(word);
+      rx_dat = junk;
+      rx_valid = 1'b0;
+      rx_beat = word[1:0];
+      rx_fec_uncorr = word[2];
+      rx_fec_corr = word[4:3];
+      rx_par = word[6:5];
+    end
+  endtask
+
+  task automatic send_beat(input [63:0] op);
+    reg [511:0] data;
+    integer index;
+    integer event_index;
+    reg [39:0] ev;
+    begin
+      data = beat_mem[op[15:0] * 4 + op[17:16]];
+      if (drive_now) drive_now = 1'b0;
+      else @(negedge clk_rx);
+      rx_dat = data;
+      rx_valid = 1'b1;
+      rx_beat = op[19:18];
+      rx_fec_uncorr = op[20];
+      rx_fec_corr = op[22:21];
+      rx_par = {^data[511:256], ^data[255:0]} ^ op[24:23];
+      @(posedge clk_rx);
+      event_index = op[40:25];
+      if (event_index != 0) begin
+        index = event_index - 1;
+        if (index != ev_sent) fail($sformatf("run data: event %0d out of order", index));
+        ev_time[index] = $realtime;
+        ev = ev_mem[index];
+        if (ev[37:24] != NONE14) in_cyc[ev[37:24]] = cyc;
+        ev_sent = index + 1;
+      end
+    end
+  endtask
+
+  // The pins hold a beat only for its own cycle, so a step that takes time
+  // first returns them to idle.
+  task automatic go_idle();
+    begin
+      if (rx_valid && !drive_now) begin
+        @(negedge clk_rx);
+        drive_idle();
+      end
+    end
+  endtask
+
+  task automatic wait_core(input integer cycles);
+    begin
+      repeat (cycles) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic wait_message(input reg nak, input [9:0] seq, input integer timeout, input integer mark);
+    integer waited;
+    integer serial;
+    begin
+      waited = 0;
+      serial = nak ? nak_serial[seq] : ack_serial[seq];
+      while (serial <= mark && waited < timeout) begin
+        @(negedge clk_core);
+        waited = waited + 1;
+        serial = nak ? nak_serial[seq] : ack_serial[seq];
+      end
+      if (serial <= mark) begin
+        fail($sformatf("no %s of %0d within %0d core cycles", nak ? "NAK" : "ACK", seq, timeout));
+      end
+    end
+  endtask
+
+  task automatic wait_last_ack(input [9:0] seq, input integer timeout);
+    integer waited;
+    begin
+      waited = 0;
+      while (!(ack_seen && ack_last == seq) && waited < timeout) begin
+        @(negedge clk_core);
+        waited = waited + 1;
+      end
+      if (!(ack_seen && ack_last == seq)) begin
+        fail($sformatf("last ACK is %0d (seen %b), expected %0d within %0d core cycles", ack_last, ack_seen, seq, timeout));
+      end
+    end
+  endtask
+
+  task automatic check_repeat(input [9:0] seq, input integer interval, input integer count);
+    integer start;
+    integer previous;
+    integer i;
+    integer waited;
+    integer serial;
+    begin
+      start = msg_serial;
+      wait_message(1'b1, seq, 2 * interval + 400, start);
+      previous = last_msg_cyc;
+      serial = last_msg_serial;
+      for (i = 0; i < count; i = i + 1) begin
+        waited = 0;
+        while (last_msg_serial == serial && waited < interval + 64) begin
+          @(negedge clk_core);
+          waited = waited + 1;
+        end
+        if (last_msg_serial == serial) begin
+          fail($sformatf("NAK of %0d not repeated within %0d cycles of the last", seq, interval + 64));
+          i = count;
+        end else begin
+          if (!last_msg_nak || last_msg_seq != seq) begin
+            fail($sformatf("repeat %0d: expected NAK of %0d, seen %s of %0d", i,
+                           seq, last_msg_nak ? "NAK" : "ACK", last_msg_seq));
+          end
+          if (last_msg_cyc - previous < interval || last_msg_cyc - previous > interval + 1) begin
+            fail($sformatf("NAK repeat after %0d core cycles, interval is %0d", last_msg_cyc - previous, interval));
+          end
+          previous = last_msg_cyc;
+          serial = last_msg_serial;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_out(input integer headers, input integer dws);
+    integer waited;
+    begin
+      waited = 0;
+      while ((hdr_idx < headers || dw_idx < dws) && waited < WAIT_OUT_CYCLES) begin
+        @(negedge clk_core);
+        waited = waited + 1;
+      end
+      if (hdr_idx < headers || dw_idx < dws) begin
+        fail($sformatf("output stalled: %0d of %0d headers and %0d of %0d DWs after %0d cycles",
+                       hdr_idx, headers, dw_idx, dws, WAIT_OUT_CYCLES));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    integer r;
+    integer worst;
+    integer latency;
+    integer measured;
+    integer points;
+    real rate;
+    real sum_r;
+    real sum_t;
+    real sum_rt;
+    real sum_rr;
+    begin
+      if (hdr_idx != hdr_end) fail($sformatf("%0d of %0d headers out at the end", hdr_idx, hdr_end));
+      if (dw_idx != dw_end) fail($sformatf("%0d of %0d payload DWs out at the end", dw_idx, dw_end));
+      if (rack_idx != rack_end) fail($sformatf("%0d of %0d tx_rack messages seen", rack_idx, rack_end));
+      if (fc_idx != fc_end) fail($sformatf("%0d of %0d tx_fc messages seen", fc_idx, fc_end));
+
+      worst = -1;
+      measured = 0;
+      for (r = 0; r < rel_total; r = r + 1) begin
+        if (rel_mem[r][62]) begin
+          measured = measured + 1;
+          if (in_cyc[r] < 0 || out_cyc[r] < 0) begin
+            fail($sformatf("no latency for released flit %0d", r));
+          end else begin
+            latency = out_cyc[r] - in_cyc[r];
+            if (rel_mem[r][61:42] != NONE20 && head_cyc[r] - in_cyc[r] > latency) begin
+              latency = head_cyc[r] - in_cyc[r];
+            end
+            if (latency > worst) worst = latency;
+          end
+        end
+      end
+      if (measured > 0) begin
+        $display("latency measured over %0d flits", measured);
+        $display("FIGURE release_latency_cycles %0d", worst);
+      end
+      if (rate_first >= 0 && rate_last > rate_first) begin
+        // slope of a least-squares line through the first outputs, so that
+        // one flit out early or late at either end does not move the figure
+        sum_r = 0.0;
+        sum_t = 0.0;
+        points = 0;
+        for (r = rate_first; r <= rate_last; r = r + 1) begin
+          if (out_cyc[r] < 0) begin
+            fail($sformatf("backlog drain: no output seen for released flit %0d", r));
+          end else begin
+            sum_r = sum_r + r;
+            sum_t = sum_t + out_cyc[r];
+            points = points + 1;
+          end
+        end
+        if (points == rate_last - rate_first + 1) begin
+          sum_rt = 0.0;
+          sum_rr = 0.0;
+          for (r = rate_first; r <= rate_last; r = r + 1) begin
+            sum_rt = sum_rt + (r - sum_r / points) * (out_cyc[r] - sum_t / points);
+            sum_rr = sum_rr + (r - sum_r / points) * (r - sum_r / points);
+          end
+          rate = sum_rt / sum_rr;
+          $display("backlog drain: flits %0d to %0d out in core cycles %0d to %0d",
+                   rate_first, rate_last, out_cyc[rate_first], out_cyc[rate_last]);
+          $display("FIGURE cycles_per_flit %0.3f", rate);
+        end
+      end
+      $display("%0d headers, %0d payload DWs, %0d NAKs and %0d ACKs seen in the last epoch",
+               hdr_idx, dw_idx, nak_count, ack_count);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  reg drive_now;
+
+  initial begin : run_script
+    integer pc;
+    reg [63:0] op;
+    integer mark;
+    integer position;
+    integer quiet_start;
+    drive_now = 1'b0;
+    drive_idle();
+    mark = 0;
+    #3;
+    wait (rst_apb_n === 1'b1 && rst_core_n === 1'b1 && rst_rx_n === 1'b1);
+    repeat (40) @(posedge clk_rx);
+    pc = 0;
+    forever begin
+      op = ops[pc];
+      pc = pc + 1;
+      if (op[63:60] != OP_BEAT && op[63:60] != OP_IDLE && op[63:60] != OP_MARK &&
+          op[63:60] != OP_PHASE && op[63:60] != OP_READY &&
+          !(op[63:60] == OP_APB && !op[16]) && !(op[63:60] == OP_RESET && !op[18])) begin
+        go_idle();
+      end
+      case (op[63:60])
+        OP_END: begin
+          finish_run();
+          forever @(posedge clk_rx);
+        end
+        OP_BEAT: begin
+          send_beat(op);
+        end
+        OP_IDLE: begin
+          if (drive_now) drive_now = 1'b0;
+          else @(negedge clk_rx);
+          drive_idle();
+          repeat (op[31:0]) @(posedge clk_rx);
+        end
+        OP_READY: begin
+          hdr_mode = op[1:0];
+          dat_mode = op[3:2];
+          ready_percent = op[10:4];
+        end
+        OP_RESET: begin
+          if (op[1:0] == 2'd0) begin
+            core_reset_len = op[17:2];
+            core_reset_reqs = core_reset_reqs + 1;
+            if (op[18]) wait (core_reset_done == core_reset_reqs);
+          end else begin
+            rx_reset_len = op[17:2];
+            rx_reset_reqs = rx_reset_reqs + 1;
+            if (op[18]) wait (rx_reset_done == rx_reset_reqs);
+          end
+        end
+        OP_WAIT_RESET: begin
+          // the next beat goes to the pins at once, for the first rx edge
+          if (op[1:0] == 2'd0) begin
+            if (core_reset_done == core_reset_reqs) fail("run data: core reset already over");
+            wait (core_reset_done == core_reset_reqs);
+          end else begin
+            if (rx_reset_done == rx_reset_reqs) fail("run data: rx reset already over");
+            wait (rx_reset_done == rx_reset_reqs);
+          end
+          drive_now = 1'b1;
+        end
+        OP_APB: begin
+          position = apb_tail;
+          apb_queue[position] = op[15:0];
+          apb_tail = apb_tail + 1;
+          if (op[16]) begin
+            wait (apb_head > position);
+          end
+        end
+        OP_APB_WAIT: begin
+          wait (apb_head == apb_tail);
+        end
+        OP_MARK: begin
+          mark = msg_serial;
+        end
+        OP_WAIT_NAK: begin
+          wait_message(1'b1, op[9:0], op[39:12], mark);
+        end
+        OP_WAIT_ACK: begin
+          if (op[40]) wait_last_ack(op[9:0], op[39:12]);
+          else wait_message(1'b0, op[9:0], op[39:12], mark);
+        end
+        OP_WAIT_OUT: begin
+          wait_out(op[19:0], op[41:20]);
+        end
+        OP_REPEAT: begin
+          check_repeat(op[9:0], op[25:10], op[29:26]);
+        end
+        OP_QUIET: begin
+          quiet_start = nak_total;
+          wait_core(op[31:0]);
+          if (nak_total != quiet_start) begin
+            fail($sformatf("%0d NAKs in %0d cycles with repeats stopped", nak_total - quiet_start, op[31:0]));
+          end
+        end
+        OP_PHASE: begin
+          phase = op[15:0];
+          $display("phase %0d at %0.3f ns", phase, $realtime);
+        end
+        default: begin
+          fail($sformatf("run data: unknown step %h at %0d", op, pc - 1));
+          finish_run();
+          forever @(posedge clk_rx);
+        end
+      endcase
+    end
+  end
+
+endmodule
