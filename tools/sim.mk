@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------------
+# sim.mk : top-level testbench runs, reference model and cases
+# ----------------------------------------------------------------------------
+
+BENCH_BUILD   ?= build/tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD  := 0.8889
+BENCH_RUNS    := workload errors replay backpressure backpressure-seed7 resets apb testmode random
+
+# plusargs of each run; a run is +test=NAME unless listed here
+BENCH_ARGS_backpressure-seed7 := +test=backpressure +seed=7
+
+BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/frx_tb.sv
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_EXE   := $(BENCH_BUILD)/verilator/frx_tb
+CASE_NAMES  := workload errors replay backpressure resets apb testmode random
+
+bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
+
+# A run passes only when the last line that the bench prints is BENCH PASS.
+# Verilator's closing report lines start with "- ".
+define bench_verdict
+	@grep -v '^- ' $(1) | tail -n 1 | grep -qx "BENCH PASS" || { echo "FAIL $(2): see $(1)"; exit 1; }
+	@grep '^FIGURE' $(1) || true
+	@echo "PASS $(2)"
+endef
+
+.PHONY: bench sim test-model cases check-cases
+
+# ---------------------------------------------------------------- Verilator
+$(BENCH_EXE): $(BENCH_FILES) design.json $(BENCH_RTL)
+	@mkdir -p $(BENCH_BUILD)/verilator $(BENCH_BUILD)/logs
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  -j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS) \
+	  --top-module frx_tb -Mdir $(BENCH_BUILD)/verilator/obj -o ../frx_tb \
+	  -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BENCH_BUILD)/logs/verilator_build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_BUILD)/logs/verilator_build.log; exit 1; }
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+bench-%: $(BENCH_EXE)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@/usr/bin/time -f "%e s" -o $(BENCH_BUILD)/logs/bench-$*.time \
+	  $(BENCH_EXE) $(call bench_args,$*) > $(BENCH_BUILD)/logs/bench-$*.log 2>&1 || true
+	$(call bench_verdict,$(BENCH_BUILD)/logs/bench-$*.log,bench-$* ($$(cat $(BENCH_BUILD)/logs/bench-$*.time)))
+
+# ---------------------------------------------------------------- poppy
+sim: $(addprefix sim-,$(BENCH_RUNS))
+
+sim-%: $(BENCH_FILES) design.json
+	@mkdir -p $(BENCH_BUILD)/poppy $(BENCH_BUILD)/logs
+	@printf '%s\n' $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/poppy/files.f
+	poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) -v $(BENCH_CELLS) \
+	  -f $(BENCH_BUILD)/poppy/files.f --top frx_tb $(call bench_args,$*) \
+	  > $(BENCH_BUILD)/logs/sim-$*.log 2>&1 || true
+	$(call bench_verdict,$(BENCH_BUILD)/logs/sim-$*.log,sim-$*)
+
+# ---------------------------------------------------------------- model and cases
+test-model:
+	python3 -m unittest discover -s model -t model -p 'test_*.py' -v
+
+cases:
+	python3 scripts/gen_cases.py $(CASE_NAMES)
+
+check-cases:
+	@rm -rf $(BENCH_BUILD)/cases
+	python3 scripts/gen_cases.py --out $(BENCH_BUILD)/cases $(CASE_NAMES)
+	@for run in $(CASE_NAMES); do diff -r -q $(BENCH_BUILD)/cases/$$run tests/cases/$$run || exit 1; done
+	@echo "tests/cases matches scripts/gen_cases.py"
