@@ -71,6 +71,12 @@ only. Beats must arrive in the order 0, 1, 2, 3, with any number of idle
 cycles between them. A beat out of that order drops the partly received flit,
 and reception restarts at the next beat 0.
 
+The rx reset is released through a two-flop synchronizer, so beats driven in
+the first two rx cycles after ``rst_rx_n`` rises are dropped. A flit whose
+beat 0 is dropped this way is lost as a whole and is recovered by the NAK
+that its gap causes. The same holds in the core domain after ``rst_core_n``
+rises.
+
 1.2 Fabric streams
 ------------------
 
@@ -135,7 +141,8 @@ Address Name            Type Reset       Meaning
                                          open, bits 11:2 release pointer,
                                          bits 21:12 last ACKed number
 0x104   FLITS_GOOD      RC   0           payload flits committed
-0x108   FLITS_NOP       RC   0           good NOP and boundary NOP flits
+0x108   FLITS_NOP       RC   0           good NOP and boundary NOP flits,
+                                         also before synchronization
 0x10C   ERR_CRC         RC   0           flits failing the CRC only
 0x110   ERR_PARITY      RC   0           flits failing parity, FEC good
 0x114   ERR_FEC         RC   0           flits marked uncorrectable
