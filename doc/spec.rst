@@ -167,9 +167,7 @@ flit arrives, when a gap opens, when ``received`` advances and a gap is still
 open, and each time the NAK repeat timer expires while a gap is open. The
 timer counts core cycles and restarts at each NAK. Its interval is the
 NAK_INTERVAL register, and an interval of 0 stops the repeats. Repeated
-NAKs leave N or N + 1 core cycles apart for an interval of N, because a
-NAK that meets an ACK in one cycle still goes first and the timer restarts
-from the cycle of the NAK.
+NAKs leave N or N + 1 core cycles apart for an interval of N.
 
 An ACK is sent when ``received`` has moved since the last ACK, and again
 after each duplicate. When an ACK and a NAK are due in the same cycle, the
