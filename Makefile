@@ -90,15 +90,19 @@ signoff-early: $(FLOW_DIR)/10_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 SIGNOFF_JOBS ?= 8
-CI_CHECKS    ?= ci-function ci-place ci-floorplan ci-eqcheck ci-early
+CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-eqcheck ci-early ci-dft
 
 .PHONY: all ci $(CI_CHECKS)
 
 ci-function:
-	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function
 
+ci-model: test-model check-cases
+
 ci-place: place
+
+ci-dft: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
