@@ -423,6 +423,7 @@ module frx (
   hdr_queue u_hdr_queue (
     .clk_core    (clk_core),
     .core_reset  (core_reset),
+    .scan_en     (scan_en),
     .push        (hdr_push),
     .push_data   (hdr_push_data),
     .almost_full (hdr_almost_full),

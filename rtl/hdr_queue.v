@@ -4,6 +4,7 @@
 module hdr_queue (
   input  wire         clk_core,
   input  wire         core_reset,
+  input  wire         scan_en,
 
   // headers from the parser
   input  wire         push,
@@ -77,6 +78,7 @@ module hdr_queue (
   // --------------------------------------------------------------------------
   regfile_128x64 u_ram_lo (
     .clk           (clk_core),
+    .test_enable   (scan_en),
     .write_enable  (push_to_ram),
     .write_address (write_address),
     .write_data    (push_data[63:0]),
@@ -87,6 +89,7 @@ module hdr_queue (
 
   regfile_128x64 u_ram_hi (
     .clk           (clk_core),
+    .test_enable   (scan_en),
     .write_enable  (push_to_ram),
     .write_address (write_address),
     .write_data    (push_data[127:64]),

@@ -74,6 +74,7 @@ module fabric_chain_tb;
   hdr_queue u_hdr_queue (
     .clk_core    (clk_core),
     .core_reset  (core_reset),
+    .scan_en     (1'b0),
     .push        (hdr_push),
     .push_data   (hdr_push_data),
     .almost_full (hdr_almost_full),

@@ -19,6 +19,7 @@ module hdr_queue_tb;
   hdr_queue dut (
     .clk_core    (clk_core),
     .core_reset  (core_reset),
+    .scan_en     (1'b0),
     .push        (push),
     .push_data   (push_data),
     .almost_full (almost_full),
