@@ -13,7 +13,7 @@ FABRIC_THREADS       ?= 4
 
 FABRIC_PARSER_FILES  = tests/unit/tlp_parser/tlp_parser_tb.sv rtl/tlp_parser.v rtl/tlp_parser_pack.v \
                        rtl/tlp_parser_rotate.v rtl/clock_gate.v tests/unit/tlp_parser/icg_model.v
-FABRIC_QUEUE_FILES   = tests/unit/hdr_queue/hdr_queue_tb.sv rtl/hdr_queue.v rtl/regfile_128x64.v \
+FABRIC_QUEUE_FILES   = tests/unit/hdr_queue/hdr_queue_tb.sv rtl/hdr_queue.v rtl/regfile_128x64.v rtl/clock_gate.v tests/unit/tlp_parser/icg_model.v \
                        tb/models/fakeregfile_128x64.v
 FABRIC_OUT_FILES     = tests/unit/fab_out/fab_out_tb.sv rtl/fab_out.v
 FABRIC_CHAIN_FILES   = tests/unit/fab_out/fabric_chain_tb.sv rtl/tlp_parser.v rtl/tlp_parser_pack.v \
