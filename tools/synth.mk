@@ -28,7 +28,13 @@ EQ_NETLIST ?= $(FLOW_DIR)/10_place.v
 # ---------------------------------------------------------------- synthesis
 synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
-$(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl design.json $(SYNTH_RTL) $(wildcard constraints/*.sdc)
+# Synthesis is redone when the hash of its inputs changes, not their dates.
+$(SYNTH_DIR)/inputs.hash: tools/synth.tcl design.json $(SYNTH_RTL) $(wildcard constraints/*.sdc) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_DIR)/inputs.hash
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -63,6 +69,9 @@ eqcheck-synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
 	$(call eq_job,synth,$(SYNTH_DIR)/$(SYNTH_TOP).v,tools/eqcheck/synth.yaml,)
 
 # Placed netlist against the RTL; scan outputs are dropped from both sides
+# The project's name for the proof of the last layout netlist
+equivalence: eqcheck
+
 eqcheck: $(SYNTH_DIR)/$(SYNTH_TOP).v $(EQ_NETLIST)
 	$(call eq_job,layout,$(EQ_NETLIST),tools/eqcheck/layout.yaml,scan_out)
 
