@@ -90,7 +90,7 @@ signoff-early: $(FLOW_DIR)/10_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 SIGNOFF_JOBS ?= 8
-CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-eqcheck ci-early ci-dft
+CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-equivalence ci-early ci-dft
 
 .PHONY: all ci $(CI_CHECKS)
 
@@ -106,7 +106,7 @@ ci-dft: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
 ci-floorplan: check-floorplan check-floorplan-bad
 
-ci-eqcheck: eqcheck
+ci-equivalence: equivalence
 
 ci-early:
 	$(MAKE) signoff-early
