@@ -1,0 +1,24 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst : table of layout and sign-off runs
+.. ---------------------------------------------------------------------------
+
+==========
+FRX runs
+==========
+
+Each row is one run of the flow, named by the commit it ran at. Slack is in
+ps at SS for setup and at the worst hold corner for hold. Runs up to
+placement use ideal clocks and estimated wires. Overflow and DRC count are
+empty where the run stopped before global or detailed routing.
+
+========= ================== ========= ======= ======= ======== ========== ===== ============
+Commit    Stage reached      WNS core  WNS rx  TNS     Hold     Overflow   DRC   Cell area
+                             (ps)      (ps)    (ps)    (ps)                      (um2)
+========= ================== ========= ======= ======= ======== ========== ===== ============
+89b9f15   detailed placement +51.4     +47.0   0       +49.6                     11,900
+54715cd   detailed placement +47.9     +33.7   0       +48.9                     11,900
+========= ================== ========= ======= ======= ======== ========== ===== ============
+
+The records beside this table describe each run that decided something.
+
+- 01-trial-placement.rst: first full-size placement, DEPTH set to 5.
