@@ -303,6 +303,34 @@ only about 15 narrow flops. A data beat is offered only after the headers of
 every TLP that starts in it have been accepted in an earlier cycle, which
 meets the header-first rule of the interface with a cycle to spare.
 
+5.2 Size
+--------
+
+The plan estimated about 50,000 cells. The first synthesis of the full RTL
+at SS, with registers kept and DEPTH 5, counted the cells below, so the
+planned size is about 55,000 cells. The limit of the sign-off configuration
+stays at twice the estimate.
+
+=============== ======== ======== =====================================
+Unit            Plan     Counted  Note
+=============== ======== ======== =====================================
+rx_in           1,200    1,170
+rx_crc          11,000   6,378    two matrices of XOR trees
+cdc_fifo        9,000    8,050    5 entries of 520 bits
+flit_dec        800      119
+wr_pool         17,000   6,997    entries behind clock gates
+rob_ctl         1,800    1,809
+bank_slice x4   6,400    5,832
+acknak          1,600    267
+tlp_parser      8,000    14,118   four-beat buffer, three stages
+hdr_queue       800      636
+fab_out         2,200    3,112    two entries a stream, output mux
+apb_regs        2,500    2,392
+clocking        300      9
+across units             4,008    logic merged across unit borders
+Total           57,000   54,897
+=============== ======== ======== =====================================
+
 6 Memories and throughput
 =========================
 
