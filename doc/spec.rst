@@ -320,7 +320,7 @@ cdc_fifo        9,000    8,050    5 entries of 520 bits
 flit_dec        800      119
 wr_pool         17,000   6,997    entries behind clock gates
 rob_ctl         1,800    1,809
-bank_slice x4   6,400    5,832
+bank_slice      1,600    1,458    each of four instances
 acknak          1,600    267
 tlp_parser      8,000    14,118   four-beat buffer, three stages
 hdr_queue       800      636
