@@ -48,7 +48,8 @@ hdr.hex       expected 128-bit headers in order
 dw.hex        expected payload DWs in order, with first and last DW of
               their TLP, TLP number and release number
 rel.hex       per released flit: first header and first DW that carry its
-              bytes, first header that starts in it, measured for latency
+              bytes, first header that starts in it and the beat of its
+              first DW, measured for latency
 rack.hex      expected ``tx_rack`` messages in order
 fc.hex        expected ``tx_fc`` messages in order
 apb.hex       APB steps: address, data, mask, expected error and whether the
@@ -134,7 +135,7 @@ NAK                                 ``seq`` is the first missing number of a
                                     current state with a gap open or a bad
                                     flit just taken; none before
                                     synchronization
-core reset                          every valid output low from the second
+core reset                          every valid output low after the first
                                     core edge of the reset
 APB reset                           ``apb_pready`` low from the second APB
                                     edge of the reset
@@ -142,7 +143,8 @@ APB responses                       each access ends within 64 cycles, in
                                     its first access phase where the
                                     interface says so, with the expected
                                     ``apb_pslverr``, and read data 0 on an
-                                    error
+                                    error; an address that is not a multiple
+                                    of 4 is unmapped
 unknown values                      valid outputs and ``apb_pready`` are
                                     never X or Z
 end of run                          every expected header, DW, ``tx_rack``
@@ -150,6 +152,9 @@ end of run                          every expected header, DW, ``tx_rack``
                                     ACK is the final ``received - 1``, and
                                     the counters read over APB match
 =================================== =========================================
+
+The workload run also checks the release latency of every measured flit
+(section 3.1).
 
 A state is the receiver state after a flit, as the model gives it. It counts
 as current from the rx edge that takes that flit's last beat until 48 core
@@ -169,19 +174,33 @@ given point within 40,000 core cycles.
 The workload run prints two figures for the goals of the limits file.
 
 ``FIGURE release_latency_cycles N`` is the worst latency over the flits of
-the latency phase (in order, error free, ready high, no backlog, 60 idle rx
-cycles between flits). For each flit it counts core edges from the rx edge
-that takes the flit's last beat to the core edge after which the first
-output beat that carries the flit's TLP bytes is valid. For a flit in which
-a TLP header starts, the latency of that header is taken too, and the larger
-value counts, so that the flit with its first header in beat 3 is measured
-by that header.
+the two latency phases (in order, error free, ready high, no backlog), 23
+flits with 60 idle rx cycles between them and 32 flits at line rate. A
+backlog drains at one flit every 4 core cycles and line rate brings one every
+4.5, so a flit at line rate does not wait for the one before it. For each
+flit the figure counts core edges from the rx edge that takes the flit's
+last beat to the core edge after which the first output beat that carries
+the flit's TLP bytes is valid. For a flit in which a TLP header starts, the
+latency of that header is taken too, and the larger value counts, so that
+the flit with its first header in beat 3 is measured by that header.
+
+The run fails when the figure exceeds the limit of 20 core cycles, and when
+a flit's latency, taken as time rather than counted edges, exceeds its share
+of the latency budget of the specification: 16.4 core cycles, plus one for
+each beat that comes before the first header that starts in the flit (19.4
+for a header in beat 3). A data beat that carries the start of that header's
+payload waits for the header, so the same allowance holds for the first
+output.
 
 ``FIGURE cycles_per_flit X`` is the core cycles per flit over 65 flits of a
 backlog of 80, built with both ready inputs low and drained while flits
 still arrive at line rate. It is the slope of a least-squares line through
 the cycles of each flit's first output, so that one flit out a cycle early
-or late does not move it. The window starts 16 flits into the drain.
+or late does not move it. The window starts 16 flits into the drain. The run
+does not fail on this figure. The drain reads one beat a cycle, so the true
+value is exactly the limit of 4.0, and the TLP mix of the drained flits moves
+the slope by a few thousandths either way. A check at the limit would
+therefore fail on a change of run data alone.
 
 4 Runs
 ======
@@ -197,12 +216,15 @@ workload     link start on a boundary NOP; 23 spaced flits for      R1, R2,
              latency, one with its first header in beat 3; a        S1, S4
              68-byte write that ends the queue (partial last beat);
              80 flits at line rate with ready low, then 100 more at
-             line rate while the backlog drains; payloads of 64, 68
+             line rate while the backlog drains; 32 flits at line
+             rate with ready high for latency; payloads of 64, 68
              and 132 bytes
 errors       corrected symbols on good and bad flits; CRC errors in R6, S2,
              the TLP area, DLP and CRC field; parity errors alone   S4
              and with a CRC error; FEC uncorrectable alone and with
-             both; a bad NOP with no gap; a lost last flit followed
+             both; a bad NOP with no gap; a bad NOP while
+             ``received`` passes 40 filled slots after a replay,
+             with no gap left; a lost last flit followed
              only by NOPs (NAK from the NOP's number, STATUS with
              the gap open); four framing errors and three flits cut
              short by a beat 0; reserved flit type
@@ -212,7 +234,11 @@ replay       NAK_INTERVAL 200; link start at 980; selective NAK and R3, R4,
              replay; a lost replay repeated by the timer; sequence  R6, S2
              wrap; back-to-back duplicates in order and ahead of a
              gap; six odd replays at line rate into a drain of 100
-             flits, then a duplicate of the last; a full window
+             flits, then a duplicate of the last; four backlogs of
+             120 flits whose odd flits are all bad, replayed into
+             the drain with 0 and 3, then 1 and 2 idle rx cycles
+             between replays, so that the pool stays near its
+             bound through many orders of its entries; a full window
              (127 flits behind a gap, the 128th out of window, a
              NOP beyond it, flits 300 ahead and 400 behind);
              duplicates of released flits re-ACKed
@@ -227,17 +253,21 @@ resets       rx reset in mid-flit with beats during it and a beat 0 R5, S1
              access, with an access in the first APB cycle after,
              NAK_INTERVAL back to 1024 and used; APB resets during
              core accesses with core accesses 2 to 5 cycles after;
-             a core access met by a core reset (it must end);
-             core reset in
+             NAK_INTERVAL 1 with a gap open, so that a NAK is due
+             at the first edge of the core reset; a core access
+             met by a core reset (it must end); core reset in
              mid-flit and inside a TLP, APB accesses during it, a
              beat 0 in the first rx cycle after, unsynchronized
              flits inside the TLP, then a boundary NOP and new TLPs
 apb          reset values of every register; NAK_INTERVAL write and S1
              read; writes to ID and STATUS ignored; seven unmapped
-             addresses; every counter moved, cleared, moved again;
-             NAK repeat intervals 100 and 300, then 0 (no repeats);
-             TLPS_OUT cleared while a header is accepted in every
-             cycle; core registers during a core reset; link start
+             addresses and six that are not multiples of 4; every
+             counter moved, cleared, moved again; NAK repeat
+             intervals 100 and 300, then 0 (no repeats); TLPS_OUT
+             cleared while a header is accepted in every cycle; a
+             core reset about one core cycle after the setup phase
+             of a counter read, which reaches the core during the
+             reset; core registers during the reset; link start
              again at 500
 testmode     ``test_mode`` high and one 10 ns clock on all three    reset
              clock pins, so the reset pins act without their        bypass
@@ -281,6 +311,18 @@ stated here.
 #. Once the first output of a flit has left with ready high, the flit is
    fully read within 100 rx cycles. This pins the release pointer for the
    full-window and STATUS checks.
+#. An address that is not a multiple of 4 is unmapped. The access completes
+   at once with ``apb_pslverr`` and read data 0, and a write to it changes
+   nothing.
+#. In-order flits at line rate with ready high have no backlog, because the
+   block drains one flit every 4 core cycles and line rate brings one every
+   4.5. The latency limit and budget apply to them.
+#. The latency budget of the specification holds for every measured flit,
+   with one cycle more for each beat before the first header that starts in
+   the flit (section 3.1).
+#. A counter read whose setup phase comes just before a core reset ends
+   either with ``apb_pslverr`` and read data 0, or with the counter's value
+   from before the reset, or with 0.
 
 6 Not checked
 =============
@@ -290,11 +332,15 @@ The points below are not checked by any run.
 * The cycle in which a repeated NAK follows a change of NAK_INTERVAL, and
   when repeats resume after the interval is raised from 0.
 * Bits 31:16 of NAK_INTERVAL.
-* Addresses that are not multiples of 4.
 * Corrected symbols on flits before synchronization.
 * Whether a partly filled beat was sent as soon as no further payload DW
   was available; only that it was sent, and that it ends a TLP.
 * The pool never overflowing, which only the RTL's own assertion sees.
+* The chip enable of an idle reorder macro. An enable held high reads the
+  macro in cycles in which no flit is read, which changes ``rel_data`` only
+  while ``rel_valid`` is low. No register takes it then, so no output
+  changes.
+* The backlog drain rate against its limit (section 3.1).
 
 7 Checks of the checks
 ======================
@@ -326,4 +372,28 @@ data beat offered before its header           all
 no ACK after a duplicate                      replay
 header count off by one at the data check     backpressure
 ``received`` compare without 10-bit wrap      replay
+============================================= ================================
+
+Faults were later planted one at a time in a copy of the block's RTL. The
+first six are the faults that sign-off's mutant check found unseen by every
+run. Five are now seen by a sharper run, and the sixth changes no output. The
+table lists the runs that failed. The last fault was run on the workload
+only.
+
+============================================= ================================
+Fault in a copy of the RTL                    Runs that failed
+============================================= ================================
+speculative write never a hit, so every flit  workload: 9 flits over their
+is written again from the pool                budget, figure 19
+pool write order: entry 3 taken as oldest     replay: output stalled
+while the older entry 10 still waits
+``tx_ack_valid`` not cleared by a core reset  resets
+bad flit not held for its NAK while           errors
+``received`` passes filled slots
+core registers decoded without address        apb
+bits 1:0
+chip enable of the bank 0 macro of slice 3    none: every output port, valid
+held high                                     or not, equal in every cycle
+rx inputs six rx cycles late                  workload: figure 23, over the
+                                              limit of 20
 ============================================= ================================

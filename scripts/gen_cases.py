@@ -126,6 +126,13 @@ def workload():
     script.rate = (first + 16, first + 16 + 64)
     flits(script, 100)
 
+    # Back-to-back flits drain faster than they arrive, so none waits for
+    # an earlier one and each is held to the same budget.
+    script.phase("latency at line rate, ready high")
+    script.wait_out_for(script.tx.last_seq)
+    script.idle(60)
+    flits(script, 32, measure=True)
+
     end_run(script)
     return script
 
@@ -175,6 +182,17 @@ def errors():
 
     script.phase("bad NOP with no gap open")
     script.idle(100)
+    script.mark()
+    script.send(script.corrupt(script.tx.nop(fields=QUIET_FIELDS)))
+    script.wait_nak(script.rx.received)
+
+    script.phase("bad NOP while received passes a filled gap")
+    lost, _ = script.payload(lost=True)
+    script.mark()
+    flits(script, 40)
+    script.wait_nak(lost)
+    script.idle(20)
+    script.send(script.tx.replay(lost))
     script.mark()
     script.send(script.corrupt(script.tx.nop(fields=QUIET_FIELDS)))
     script.wait_nak(script.rx.received)
@@ -329,6 +347,30 @@ def replay():
         script.send(script.tx.replay(seq))
     script.send(script.tx.replay(burst[-1]))
     flits(script, 20)
+
+    # Every odd flit of a 120-flit backlog is replayed, at two spacings, so
+    # that the pool stays near its bound through many orders of its entries.
+    script.phase("long same-parity replay bursts during drains")
+    for gaps in ((0, 3), (1, 2), (0, 3), (1, 2)):
+        script.wait_out_for(script.tx.last_seq)
+        script.idle(50)
+        script.ready(READY_LOW, READY_LOW)
+        burst = []
+        script.mark()
+        for _ in range(120):
+            fill(script, 59)
+            seq, flit = script.tx.payload(script.random_fields())
+            if seq % 2 == 1:
+                burst.append(seq)
+                script.send(script.corrupt(flit))
+            else:
+                script.send(flit)
+        script.wait_nak(burst[0])
+        script.ready(READY_HIGH, READY_HIGH)
+        for index, seq in enumerate(burst):
+            script.send(script.tx.replay(seq))
+            script.idle(gaps[index % 2])
+        flits(script, 10)
 
     script.phase("full window")
     script.wait_out_for(script.tx.last_seq)
@@ -502,13 +544,21 @@ def resets():
         script.apb_read(COUNTER_ADDR["FLITS_GOOD"], expect=script.rx.counts["FLITS_GOOD"])
     script.apb_wait()
 
-    script.phase("core reset in mid-traffic and inside a TLP")
+    # A NAK interval of 1 repeats the NAK of a lost flit in every cycle, so a
+    # message is due at the first edge of the core reset.
+    script.phase("core reset in mid-traffic and inside a TLP, NAKs in every cycle")
     script.apb_wait()
-    script.idle(7)
-    script.apb_read(COUNTER_ADDR["FLITS_GOOD"], kind=APB_ANY_END, wait=False)
+    script.apb_write(REG_NAK_INTERVAL, 1)
+    script.idle(60)
     finish_tlp(script)
     script.tx.packer.push(make_tlp(script.rng, 1024, four_dw=True))
     script.payload()
+    lost, _ = script.payload(lost=True)
+    script.mark()
+    script.payload()
+    script.wait_nak(lost)
+    script.repeat(lost, 1, 4)
+    script.apb_read(COUNTER_ADDR["FLITS_GOOD"], kind=APB_ANY_END, wait=False)
     script.payload()
     seq, flit = script.tx.payload()
     script.send_raw([(flit, 0, 0), (flit, 1, 1)])
@@ -521,6 +571,7 @@ def resets():
     script.apb_write(COUNTER_ADDR["ERR_CRC"], 0, err=True, at_once=True)
     script.apb_read(REG_STATUS, err=True, at_once=True)
     script.apb_read(REG_ID, expect=ID_VALUE)
+    script.apb_write(REG_NAK_INTERVAL, NAK_INTERVAL_RESET)
     script.apb_wait()
     script.wait_reset(CORE)
     seq, flit = script.tx.payload(fields=QUIET_FIELDS)
@@ -562,7 +613,8 @@ def apb():
     script.apb_read(REG_ID, expect=ID_VALUE)
     script.apb_write(REG_STATUS, 0xFFFFFFFF)
     script.apb_read(REG_STATUS, expect=0)
-    for addr in (0x008, 0x0FC, 0x138, 0x1FC, 0x200, 0x7F0, 0xFFC):
+    for addr in (0x008, 0x0FC, 0x138, 0x1FC, 0x200, 0x7F0, 0xFFC,
+                 0x001, 0x006, 0x101, 0x106, 0x10B, 0x135):
         script.apb_read(addr)
         script.apb_write(addr, 0xFFFFFFFF)
     script.apb_read(REG_NAK_INTERVAL, expect=NAK_INTERVAL_RESET)
@@ -655,7 +707,7 @@ def apb():
     script.drain()
     script.idle(50)
     script.apb_wait()
-    script.reset(CORE, 400, wait=False)
+    script.apb_core_reset(COUNTER_ADDR["FLITS_GOOD"], 600, expect=script.rx.counts["FLITS_GOOD"])
     script.idle(60)
     script.apb_read(COUNTER_ADDR["FLITS_GOOD"], err=True, at_once=True)
     script.apb_write(COUNTER_ADDR["FLITS_GOOD"], 0, err=True, at_once=True)

@@ -41,6 +41,7 @@ module frx_tb;
   localparam APB_RESET_ONLY  = 4'd6;
   localparam APB_ANY_END     = 4'd7;
   localparam APB_IDLE        = 4'd8;
+  localparam APB_CORE_RESET  = 4'd9;
 
   localparam NONE14 = 14'h3FFF;
   localparam NONE20 = 20'hFFFFF;
@@ -52,6 +53,10 @@ module frx_tb;
   localparam SETTLE_CYCLES = 48;
   localparam WAIT_OUT_CYCLES = 40000;
   localparam MAX_ERRORS = 20;
+
+  // Release latency limit and budget, in core cycles
+  localparam      LATENCY_LIMIT  = 20;
+  localparam real LATENCY_BUDGET = 16.4;
 
   // ==========================================================================
   // Design under test
@@ -157,7 +162,7 @@ module frx_tb;
   reg [39:0]  ev_mem   [0:EVENTS_MAX-1];
   reg [127:0] hdr_mem  [0:HDRS_MAX-1];
   reg [63:0]  dw_mem   [0:DWS_MAX-1];
-  reg [63:0]  rel_mem  [0:RELS_MAX-1];
+  reg [65:0]  rel_mem  [0:RELS_MAX-1];
   reg [10:0]  rack_mem [0:MSGS_MAX-1];
   reg [22:0]  fc_mem   [0:MSGS_MAX-1];
   reg [99:0]  apb_mem  [0:APBS_MAX-1];
@@ -475,6 +480,9 @@ module frx_tb;
   integer in_cyc   [0:RELS_MAX-1];
   integer out_cyc  [0:RELS_MAX-1];
   integer head_cyc [0:RELS_MAX-1];
+  real    in_time  [0:RELS_MAX-1];
+  real    out_time [0:RELS_MAX-1];
+  real    head_time[0:RELS_MAX-1];
 
   reg     hdr_held;
   reg [127:0] hdr_held_value;
@@ -746,12 +754,15 @@ module frx_tb;
     reg sop_expect;
     reg eop_expect;
     reg [15:0] tlp_last;
-    reg [63:0] rel_word;
+    reg [65:0] rel_word;
     reg done;
     integer hdr_before;
+    // The reset pin acts at once and every valid register clears on the
+    // first core edge of the reset, so its outputs are checked from the
+    // second edge on, which samples what the first one left.
     if (core_in_reset) begin
       core_reset_edges = core_reset_edges + 1;
-      if (reset_acted && core_reset_edges > 2) begin
+      if (reset_acted && core_reset_edges > 1) begin
         if ({fab_hdr_valid, fab_dat_valid, tx_ack_valid, tx_rack_valid, tx_fc_valid} !== 5'b0) begin
           fail("a valid output is not low during the core reset");
         end
@@ -851,6 +862,7 @@ module frx_tb;
         end else if ((rel_word[19:0] != NONE20 && hdr_idx > rel_word[19:0]) ||
                      (rel_word[41:20] != NONE22 && dw_idx > rel_word[41:20])) begin
           out_cyc[rel_ptr] = cyc;
+          out_time[rel_ptr] = $realtime - core_period;
           rel_ptr = rel_ptr + 1;
         end else begin
           done = 1'b1;
@@ -863,6 +875,7 @@ module frx_tb;
           start_ptr = start_ptr + 1;
         end else if (hdr_idx > rel_word[61:42]) begin
           head_cyc[start_ptr] = cyc;
+          head_time[start_ptr] = $realtime - core_period;
           start_ptr = start_ptr + 1;
         end else begin
           done = 1'b1;
@@ -960,6 +973,13 @@ module frx_tb;
       apb_pwdata = write ? data : 32'hDEAD_BEEF;
       if (kind == APB_CLEAR_RACE) race_at_setup = hdr_accepted;
       @(posedge clk_apb);
+
+      // A core reset that starts about one core cycle after the setup edge
+      // meets the request in the core domain, before the core answers it.
+      if (kind == APB_CORE_RESET) begin
+        core_reset_len = entry[99:84];
+        core_reset_reqs = core_reset_reqs + 1;
+      end
       @(negedge clk_apb);
       apb_penable = 1'b1;
       if (kind == APB_RESET_ABORT) begin
@@ -995,7 +1015,7 @@ module frx_tb;
         if (!write && slverr === 1'b1 && rdata !== 32'd0) begin
           fail($sformatf("APB read %h ended with pslverr and read data %h, not 0", addr, rdata));
         end
-        if (kind == APB_ANY_END) begin
+        if (kind == APB_ANY_END || kind == APB_CORE_RESET) begin
           // either outcome is allowed; completing at all is the check
         end else if (slverr !== expect_err) begin
           fail($sformatf("APB %s %h: pslverr %b, expected %b", write ? "write" : "read", addr, slverr, expect_err));
@@ -1015,6 +1035,11 @@ module frx_tb;
             default: expected = entry[51:20];
           endcase
           if (kind == APB_ANY_END) begin
+          end else if (kind == APB_CORE_RESET) begin
+            $display("APB read %h met by a core reset: pslverr %b, read data %h", addr, slverr, rdata);
+            if (slverr !== 1'b1 && rdata !== expected && rdata !== 32'd0) begin
+              fail($sformatf("APB read %h met by a core reset: %h, expected %h or 0", addr, rdata, expected));
+            end
           end else if (kind == APB_RACE_READ) begin
             low = hdr_accepted - race_at_done;
             high = hdr_accepted - race_at_setup;
@@ -1091,7 +1116,10 @@ module frx_tb;
         if (index != ev_sent) fail($sformatf("run data: event %0d out of order", index));
         ev_time[index] = $realtime;
         ev = ev_mem[index];
-        if (ev[37:24] != NONE14) in_cyc[ev[37:24]] = cyc;
+        if (ev[37:24] != NONE14) begin
+          in_cyc[ev[37:24]] = cyc;
+          in_time[ev[37:24]] = $realtime;
+        end
         ev_sent = index + 1;
       end
     end
@@ -1199,6 +1227,9 @@ module frx_tb;
     integer r;
     integer worst;
     integer latency;
+    integer over_budget;
+    real    exact;
+    real    budget;
     integer measured;
     integer points;
     real rate;
@@ -1212,8 +1243,13 @@ module frx_tb;
       if (rack_idx != rack_end) fail($sformatf("%0d of %0d tx_rack messages seen", rack_idx, rack_end));
       if (fc_idx != fc_end) fail($sformatf("%0d of %0d tx_fc messages seen", fc_idx, fc_end));
 
+      // The figure counts core edges, which rounds a latency up to whole
+      // cycles, and the budget is checked on the time itself. A header that
+      // starts in beat b waits for b more beat reads, and so can a data beat
+      // that carries the start of its payload.
       worst = -1;
       measured = 0;
+      over_budget = 0;
       for (r = 0; r < rel_total; r = r + 1) begin
         if (rel_mem[r][62]) begin
           measured = measured + 1;
@@ -1221,8 +1257,20 @@ module frx_tb;
             fail($sformatf("no latency for released flit %0d", r));
           end else begin
             latency = out_cyc[r] - in_cyc[r];
-            if (rel_mem[r][61:42] != NONE20 && head_cyc[r] - in_cyc[r] > latency) begin
-              latency = head_cyc[r] - in_cyc[r];
+            exact = (out_time[r] - in_time[r]) / core_period;
+            budget = LATENCY_BUDGET;
+            if (rel_mem[r][61:42] != NONE20) begin
+              budget = LATENCY_BUDGET + rel_mem[r][64:63];
+              if (head_cyc[r] < 0) begin
+                fail($sformatf("no latency for the header that starts in released flit %0d", r));
+              end else begin
+                if (head_cyc[r] - in_cyc[r] > latency) latency = head_cyc[r] - in_cyc[r];
+                if ((head_time[r] - in_time[r]) / core_period > exact) exact = (head_time[r] - in_time[r]) / core_period;
+              end
+            end
+            if (exact > budget) begin
+              over_budget = over_budget + 1;
+              $display("released flit %0d: out after %0.2f core cycles, over its budget of %0.1f", r, exact, budget);
             end
             if (latency > worst) worst = latency;
           end
@@ -1231,6 +1279,12 @@ module frx_tb;
       if (measured > 0) begin
         $display("latency measured over %0d flits", measured);
         $display("FIGURE release_latency_cycles %0d", worst);
+        if (worst > LATENCY_LIMIT) begin
+          fail($sformatf("release latency of %0d core cycles, over the limit of %0d", worst, LATENCY_LIMIT));
+        end
+        if (over_budget > 0) begin
+          fail($sformatf("%0d release latencies over their budget", over_budget));
+        end
       end
       if (rate_first >= 0 && rate_last > rate_first) begin
         // slope of a least-squares line through the first outputs, so that

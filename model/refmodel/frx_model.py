@@ -52,6 +52,7 @@ class Released:
         self.first_header = None
         self.first_dw = None
         self.header_start = None
+        self.header_beat = 0
         self.measure = False
 
 
@@ -66,6 +67,7 @@ class Parser:
         self.header = []
         self.header_dws = 0
         self.header_first_rel = 0
+        self.header_position = 0
         self.payload_left = 0
         self.payload_total = 0
 
@@ -77,11 +79,12 @@ class Parser:
         if self.header or self.payload_left:
             if self.header:
                 entry.first_header = len(out.headers)
-        for dw in dws[:TLP_DWS]:
+        for position, dw in enumerate(dws[:TLP_DWS]):
             if not self.header and not self.payload_left:
                 if dw >> 24 == 0:
                     break
                 self.header = [dw]
+                self.header_position = position
                 self.header_dws, self.payload_total = header_lengths(dw)
                 self.header_first_rel = rel
                 if entry.first_header is None:
@@ -102,6 +105,7 @@ class Parser:
                     value |= word << (32 * i)
                 if self.header_first_rel == rel and entry.header_start is None:
                     entry.header_start = len(out.headers)
+                    entry.header_beat = self.header_position // 16
                 out.headers.append((value, self.header_first_rel, rel))
                 self.header = []
                 self.payload_left = self.payload_total

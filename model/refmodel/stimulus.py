@@ -45,6 +45,7 @@ APB_RESET_ABORT = 5
 APB_RESET_ONLY = 6
 APB_ANY_END = 7
 APB_IDLE = 8
+APB_CORE_RESET = 9
 
 REG_ID = 0x000
 REG_NAK_INTERVAL = 0x004
@@ -276,6 +277,13 @@ class Script:
         else:
             self.apb_op(abort_addr, kind=APB_RESET_ABORT, param=cycles, wait=False)
 
+    def apb_core_reset(self, addr, cycles, expect=None):
+        """A core access whose setup phase is followed at once by a core reset."""
+        self.apb_op(addr, data=expect or 0, check=expect is not None, kind=APB_CORE_RESET,
+                    param=cycles, wait=False)
+        self.rx.core_reset()
+        self.tlp_base = 0
+
     def wait_reset(self, domain):
         self.op(OP_WAIT_RESET, domain)
 
@@ -396,8 +404,9 @@ class Script:
             word |= (NONE22 if entry.first_dw is None else entry.first_dw) << 20
             word |= (NONE20 if entry.header_start is None else entry.header_start) << 42
             word |= int(entry.measure) << 62
+            word |= entry.header_beat << 63
             rels.append(word)
-        dump("rel.hex", rels, 16)
+        dump("rel.hex", rels, 17)
         dump("rack.hex", [nak << 10 | seq for nak, seq in out.rack], 3)
         dump("fc.hex", [t | (h << 3) | (d << 11) for t, h, d in out.fc], 6)
         dump("apb.hex", self.apb, 25)

@@ -163,6 +163,8 @@ class PackingTest(unittest.TestCase):
         self.assertEqual(areas[1][48:51], b.header)
         out = self.released(areas)
         self.assertEqual(out.released[1].header_start, 1)
+        self.assertEqual(out.released[1].header_beat, 3)
+        self.assertEqual(out.released[0].header_beat, 0)
         self.assertEqual(out.released[1].first_dw, 56)
 
     def test_padding_and_no_payload(self):

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# backend_bad.tcl : routed design with planted clock, cell and hold faults
+# ----------------------------------------------------------------------------
+# expect: utilization clock_insertion clock_skew test_tree_match slvt_share hold_buffer_area cell_count hold_table
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Starting utilization off its target
+[odb::dbDoubleProperty_find $block starting_utilization] setValue 60.0
+
+# Eight slow cells ahead of one core tap and of the apb tap
+foreach tap {core_tap_south0 apb_tap_west} {
+  set inst [$block findInst $tap]
+  lassign [$inst getLocation] x y
+  for {set count 0} {$count < 8} {incr count} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $tap/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name planted_delay -net_name planted_delay
+  }
+}
+
+# Two cells in five turned to SLVT
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[incr count] % 5 < 2 && [regsub {_R$} $name {_SL} slvt_name]} {
+    set slvt [$db findMaster $slvt_name]
+    if {$slvt ne "NULL"} {
+      $inst swapMaster $slvt
+    }
+  }
+}
+
+# Unused cells named as hold cells, enough to pass both the hold area and
+# the cell count limits
+set buffer [$db findMaster BUFx24_ASAP7_75t_R]
+for {set count 0} {$count < 30000} {incr count} {
+  odb::dbInst_create $block $buffer hold_planted_$count
+}
+
+# One chain of hold cells bypassed, so that its path misses hold
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [string match hold_planted* [$inst getName]]} {
+    continue
+  }
+  set source [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  # Follow the chain to the register input that it feeds.
+  set net [[$inst findITerm Y] getNet]
+  set end ""
+  while {$end eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match hold* [[$iterm getInst] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+          set end $iterm
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  if {$end ne ""} {
+    $end disconnect
+    $end connect $source
+    puts "planted hold miss at [[$end getInst] getName]"
+    break
+  }
+}
+
+# The edits leave the routed wires open, so the checks time the placement.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
