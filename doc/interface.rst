@@ -109,7 +109,8 @@ and ``tx_rack`` and ``tx_fc`` follow section 3.3.
 The APB is APB3, with a setup phase and one or more access phases. Registers
 in the APB domain complete in the first access phase. Registers in the core
 domain take a few APB cycles, with ``apb_pready`` low meanwhile. An unmapped
-address completes at once with ``apb_pslverr`` set and read data 0. A write
+address completes at once with ``apb_pslverr`` set and read data 0. An
+address that is not a multiple of 4 is unmapped. A write
 to a read-only register is ignored without error. Error responses return
 read data 0. A write takes effect at the end of its setup phase.
 

@@ -382,7 +382,10 @@ Total                                          16.4
 
 A flit whose first TLP header starts in beat 3 adds three read cycles, 19.4
 in all. Without the speculative write of beats 0 to 2 the commit would be
-followed by four single-port writes, and the total would pass 20.
+followed by four single-port writes, and a flit with its header in beat 3
+would take 20 cycles, with no margin left. The budget binds each flit, with
+one cycle more for each beat before its first header. In-order flits at
+line rate with the ready inputs high count as having no backlog.
 
 8 Clocks and modes
 ==================
