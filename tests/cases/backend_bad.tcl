@@ -20,7 +20,7 @@ foreach tap {core_tap_south0 apb_tap_west} {
   }
 }
 
-# Two cells in five turned to SLVT
+# Two cells in five turned to SLVT, and SLVT cells planted below
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 
 # Unused cells named as hold cells, enough to pass both the hold area and
 # the cell count limits
-set buffer [$db findMaster BUFx24_ASAP7_75t_R]
+set buffer [$db findMaster BUFx24_ASAP7_75t_SL]
 for {set count 0} {$count < 30000} {incr count} {
   odb::dbInst_create $block $buffer hold_planted_$count
 }

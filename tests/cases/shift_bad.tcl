@@ -1,8 +1,17 @@
 # ----------------------------------------------------------------------------
-# shift_bad.tcl : shift run with the clock gates' test enables held
+# shift_bad.tcl : shift run with one scan flop cut from its clock
 # ----------------------------------------------------------------------------
 # expect: scan_clocks
 
-# Sign-off's own shift constraint: no clock gate then passes an edge, and
-# the registers behind the gates lose their clock.
+# A chain flop whose clock pin lost its net, as a broken tree would leave it
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    puts "planted: [$inst getName] without a clock"
+    break
+  }
+}
+
+# Sign-off's own shift constraint, which holds every clock gate open
 set_case_analysis 1 [get_ports scan_en]

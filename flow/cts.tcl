@@ -1,0 +1,688 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trunks, trees below their taps, SRAM clocks
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+# ---------------------------------------------------------------- procedures
+proc new_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+proc behind_gate {net} {
+  set driver [driver_of $net]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [driver_of [$input getNet]]
+  }
+  return 0
+}
+
+proc macro_behind {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc region_at {regions x y} {
+  set best ""
+  set best_distance ""
+  foreach {name box} $regions {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    set distance [expr {$dx + $dy}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Halves of a set of end points, cut across their longer side
+proc bisect {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set points [lsort -integer -index $index $points]
+  set half [expr {[llength $points] / 2}]
+  return [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+}
+
+# Drivers of a tree over the trunk's end points, four branches a level
+proc build_trunk_level {domain points net} {
+  if {[llength $points] <= $::TRUNK_FANOUT} {
+    foreach point $points {
+      [lindex $point 3] connect $net
+    }
+    return {}
+  }
+  set groups {}
+  foreach half [bisect $points] {
+    if {[llength $half] <= $::TRUNK_FANOUT / 2} {
+      lappend groups $half
+    } else {
+      lappend groups {*}[bisect $half]
+    }
+  }
+  set nets {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set name ${domain}_trunk_[incr ::trunk_count]
+    set driver [new_cell $::TRUNK_DRIVER $name \
+      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    [$driver findITerm A] connect $net
+    set branch [new_clock_net $name]
+    [$driver findITerm Y] connect $branch
+    lappend nets $branch {*}[build_trunk_level $domain $group $branch]
+  }
+  return $nets
+}
+
+# Root at the pin, a feed to the common centre, and a bisected tree to a
+# tap in each region that holds registers of the domain and to each clock
+# gate, so that gated registers are not a gate's delay behind the others.
+proc build_trunk {domain port regions centre_x centre_y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+
+  set groups [dict create]
+  set gates {}
+  foreach iterm [$port_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+      continue
+    }
+    lassign [centre [$iterm getInst]] x y
+    dict lappend groups [region_at $regions $x $y] $iterm
+  }
+
+  # Small groups join the nearest larger one.
+  foreach name [dict keys $groups] {
+    if {![dict exists $groups $name]} {
+      continue
+    }
+    set members [dict get $groups $name]
+    if {[llength $members] >= $::MIN_TAP_SINKS || [dict size $groups] == 1} {
+      continue
+    }
+    lassign [centroid $members] x y
+    set nearest ""
+    foreach {other others} $groups {
+      if {$other eq $name} {
+        continue
+      }
+      lassign [centroid $others] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    dict lappend groups $nearest {*}$members
+    dict unset groups $name
+  }
+
+  # End points: name, x, y and the input pin that the trunk drives
+  set points {}
+  set taps {}
+  foreach name [dict keys $groups] {
+    set members [dict get $groups $name]
+    lassign [centroid $members] x y
+    set tap [new_cell $::TRUNK_CELL ${domain}_tap_$name $x $y]
+    set tap_net [new_clock_net ${domain}_tap_$name]
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend taps $tap_net
+    lappend points [list $name [expr {round($x)}] [expr {round($y)}] [$tap findITerm A]]
+    puts [format "%-5s tap %-9s %5d sinks at %6.1f %6.1f um" $domain $name \
+      [llength $members] [um $x] [um $y]]
+  }
+  # Clock gates of a region share a tap of their own, with no tree below it.
+  # The gate taps hang on the feed itself, so that the gate and the tree
+  # behind it start early.
+  set gate_points {}
+  set gate_groups [dict create]
+  foreach iterm $gates {
+    lassign [centre [$iterm getInst]] x y
+    dict lappend gate_groups [region_at $regions $x $y] $iterm
+  }
+  foreach name [dict keys $gate_groups] {
+    set members [dict get $gate_groups $name]
+    lassign [centroid $members] x y
+    set tap [new_cell $::TRUNK_DRIVER ${domain}_gate_tap_$name $x $y]
+    set tap_net [new_clock_net ${domain}_gate_tap_$name]
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend gate_points [list gate_$name [expr {round($x)}] [expr {round($y)}] [$tap findITerm A]]
+  }
+  puts "$domain trunk: [llength $taps] taps and [llength $gates] clock gates"
+
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set root [new_cell $::TRUNK_DRIVER ${domain}_trunk_root \
+    [expr {[$core xMin] + [dbu 1.0]}] [$pin_box yMin]]
+  [$root findITerm A] connect $port_net
+  set feed [new_clock_net ${domain}_trunk_feed]
+  [$root findITerm Y] connect $feed
+
+  set centre [new_cell $::TRUNK_DRIVER ${domain}_trunk_centre $centre_x $centre_y]
+  [$centre findITerm A] connect $feed
+  set spine [new_clock_net ${domain}_trunk_centre]
+  [$centre findITerm Y] connect $spine
+
+  set trunk [list $feed $spine {*}[build_trunk_level $domain $points $spine]]
+  foreach point $gate_points {
+    [lindex $point 3] connect $feed
+  }
+  set ends $gates
+  foreach point $points {
+    lappend ends [lindex $point 3]
+  }
+  return [dict create taps $taps trunk $trunk ends $ends]
+}
+
+# Clock nets of the domain's tree near a point, with the arrival at their drivers
+proc clock_nets_near {port x y reach} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]] ||
+        [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[catch {clock_port $net} net_port] || $net_port ne $port || [behind_gate $net]} {
+      continue
+    }
+    lassign [centre [$driver getInst]] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > $reach} {
+      continue
+    }
+    lappend found [list $net [arrival $driver]]
+  }
+  return [lsort -real -index 1 $found]
+}
+
+# Registers that reach a macro's pins through buffers and inverters alone
+proc macro_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          set master [$inst getMaster]
+          if {$inst eq $macro || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          if {[$master isSequential]} {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL"} {
+              lappend registers $clock
+            }
+          } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+            # Upstream from an input, downstream from an output
+            foreach pin [$inst getITerms] {
+              set pin_net [$pin getNet]
+              if {$pin_net eq "NULL" || $pin_net eq $net || [$pin getSigType] ne "SIGNAL"} {
+                continue
+              }
+              if {([$iterm isInputSignal] && [$pin isInputSignal]) ||
+                  ([$iterm isOutputSignal] && [$pin isOutputSignal])} {
+                lappend next $pin_net
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Hangs a macro clock pin on the tree net that brings it closest to, and not
+# later than, the target, then pads it with tree cells.
+proc hang_macro_clock {macro pin advance} {
+  set registers [macro_registers $macro]
+  if {[llength $registers] == 0} {
+    error "[$macro getName] has no registers at its pins"
+  }
+  set sum 0.0
+  foreach clock $registers {
+    set sum [expr {$sum + [arrival $clock]}]
+  }
+  set target [expr {$sum / [llength $registers] - $advance}]
+  foreach name {clk wclk} {
+    set macro_pin [$macro findITerm $name]
+    if {$macro_pin ne "NULL"} {
+      break
+    }
+  }
+
+  # A clock pin of the macro itself is heavy: a tree cell of its own drives
+  # it, so that the net it is hung on keeps its delay.
+  if {[$pin getInst] eq $macro} {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver [new_cell $::PAD_CELL "[$macro getName]_[[$pin getMTerm] getName]_driver" $x $y]
+    set net [new_clock_net "[$macro getName]_[[$pin getMTerm] getName]"]
+    [$driver findITerm Y] connect $net
+    $pin connect $net
+    set pin [$driver findITerm A]
+  }
+
+  lassign [centre [$pin getInst]] x y
+  set candidates [clock_nets_near clk_core $x $y [dbu 80.0]]
+  if {[llength $candidates] == 0} {
+    error "no core clock net near [$macro getName]"
+  }
+  lassign [lindex $candidates 0] net net_arrival
+  $pin connect $net
+  estimate_parasitics -placement
+  set offset [expr {[arrival $macro_pin] - $net_arrival}]
+  foreach candidate $candidates {
+    lassign $candidate other other_arrival
+    if {$other_arrival + $offset <= $target} {
+      set net $other
+    }
+  }
+  $pin disconnect
+  $pin connect $net
+  estimate_parasitics -placement
+
+  set pads 0
+  while {$pads < 6} {
+    set late [arrival $macro_pin]
+    if {$late + $::PAD_STEP / 2 > $target} {
+      break
+    }
+    set location [centre [$pin getInst]]
+    insert_buffer -buffer_cell $::PAD_CELL -load_pins [get_pins [pin_name $pin]] \
+      -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+      -buffer_name macro_clock_pad -net_name macro_clock_pad
+    incr pads
+    estimate_parasitics -placement
+  }
+  set late [arrival $macro_pin]
+  puts [format "%-36s %-5s registers %6.1f ps, clock %6.1f ps, %d pads" [$macro getName] \
+    [[$macro_pin getMTerm] getName] [expr {$target + $advance}] $late $pads]
+}
+
+# Latest register clock arrival below a trunk end point
+proc end_latest {iterm} {
+  set latest 0.0
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [tree_sinks [$output getNet]] {
+      if {![[[$sink getInst] getMaster] isBlock]} {
+        set latest [expr {max($latest, [arrival $sink])}]
+      }
+    }
+  }
+  return $latest
+}
+
+proc compare_ends {ends first second} {
+  set values [dict create {*}$ends]
+  return [expr {[dict get $values $second] < [dict get $values $first] ? -1 : 1}]
+}
+
+# Trunk cells go in front of end points that finish early, as many as the
+# shortfall against the latest end takes. The target stays that of the first
+# measurement, so that ends never chase each other upwards.
+proc balance_ends {ends report_file} {
+  set target ""
+  for {set round 0} {$round < 4} {incr round} {
+    set latest 0.0
+    foreach iterm $ends {
+      set end($iterm) [end_latest $iterm]
+      set latest [expr {max($latest, $end($iterm))}]
+    }
+    if {$target eq ""} {
+      set target $latest
+    }
+    set padded 0
+    foreach iterm $ends {
+      set count [expr {int(floor(($target - $end($iterm)) / $::TRUNK_STEP))}]
+      set location [centre [$iterm getInst]]
+      for {set pad 0} {$pad < $count} {incr pad} {
+        insert_buffer -buffer_cell $::TRUNK_CELL -load_pins [get_pins [pin_name $iterm]] \
+          -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
+          -buffer_name trunk_pad -net_name trunk_pad
+        incr padded
+      }
+    }
+    puts [format "balance round %d: target %.1f ps, latest %.1f ps, %d trunk cells added" \
+      $round $target $latest $padded]
+    if {$round == 0} {
+      set report [open $report_file w]
+      foreach iterm [lsort -command [list compare_ends [array get end]] $ends] {
+        puts $report [format "%-56s %7.1f ps" [pin_name $iterm] $end($iterm)]
+      }
+      close $report
+    }
+    if {$padded == 0} {
+      return
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Latency and skew of each clock, from its registers
+proc report_clock_trees {file} {
+  set report [open $file w]
+  foreach {domain port} {core clk_core rx clk_rx apb clk_apb} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set first ""
+    set last ""
+    set count 0
+    foreach iterm [tree_sinks $net] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set value [arrival $iterm]
+      if {$first eq "" || $value < $first} {
+        set first $value
+      }
+      if {$last eq "" || $value > $last} {
+        set last $value
+      }
+      incr count
+    }
+    puts $report [format "%-5s %6d registers, arrival %6.1f to %6.1f ps, spread %5.1f ps" \
+      $domain $count $first $last [expr {$last - $first}]]
+  }
+  close $report
+  puts [exec cat $file]
+}
+
+load_stage 10_place
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+
+# ---------------------------------------------------------------- regions
+# Above the band: the west strip, each slice's channel and the east end.
+# The south strip is cut into columns of about equal width.
+set reorder_macros {}
+set header_macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $REORDER_MACRO} {
+    lappend reorder_macros $inst
+  } elseif {$master eq $HEADER_MACRO} {
+    lappend header_macros $inst
+  }
+}
+if {[llength $reorder_macros] != 8 || [llength $header_macros] != 2} {
+  error "expected 8 reorder and 2 header macros"
+}
+
+set band_bottom [$core yMax]
+set band_west [$core xMax]
+set band_east [$core xMin]
+foreach inst $reorder_macros {
+  set box [$inst getBBox]
+  set band_bottom [expr {min($band_bottom, [$box yMin])}]
+  set band_west [expr {min($band_west, [$box xMin])}]
+  set band_east [expr {max($band_east, [$box xMax])}]
+}
+
+set regions [list west [list [$core xMin] $band_bottom $band_west [$core yMax]]]
+for {set slice 0} {$slice < 4} {incr slice} {
+  set bank0 [[$block findInst "u_slice$slice.u_bank0.u_macro"] getBBox]
+  set bank1 [[$block findInst "u_slice$slice.u_bank1.u_macro"] getBBox]
+  lappend regions channel$slice [list [$bank0 xMax] $band_bottom [$bank1 xMin] [$core yMax]]
+}
+lappend regions east [list $band_east $band_bottom [$core xMax] [$core yMax]]
+
+set SOUTH_COLUMNS 6
+set column_width [expr {[$core dx] / $SOUTH_COLUMNS}]
+for {set column 0} {$column < $SOUTH_COLUMNS} {incr column} {
+  set left [expr {[$core xMin] + $column * $column_width}]
+  lappend regions south$column [list $left [$core yMin] [expr {$left + $column_width}] $band_bottom]
+}
+
+# ---------------------------------------------------------------- clock gates
+# The wrapper's gate is the smallest. An SRAM clock pin takes 25 fF and a
+# gated tree starts with a buffer behind a weak gate, so every gate is sized
+# up before the trees are planned.
+set GATE_CELL ICGx4_ASAP7_75t_R
+set gate_master [$db findMaster $GATE_CELL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Each gate moves to the centre of what it drives, so that the tree behind
+# it stays short. Placement left some far from their registers.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    # An SRAM's gate goes next to the macro's clock pin.
+    set box [[lindex $loads 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [centroid $loads] x y
+  }
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
+}
+
+# ---------------------------------------------------------------- macro clock pins
+# SRAM clock gates and header-queue clock pins leave the tree builder's view.
+# They are hung on the register tree afterwards, ahead of their registers.
+# A macro behind a clock gate of its own is hung by the gate's clock pin.
+set macro_clock_pins {}
+foreach inst [concat $reorder_macros $header_macros] {
+  foreach pin {clk wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
+    if {[lsearch -exact [lmap entry $macro_clock_pins {lindex $entry 1}] $iterm] < 0} {
+      lappend macro_clock_pins [list $inst $iterm]
+    }
+  }
+}
+foreach entry $macro_clock_pins {
+  [lindex $entry 1] disconnect
+}
+
+# ---------------------------------------------------------------- trunks
+# Each domain's trunk runs from its west pin to a common centre and on, four
+# branches a level, to a tap in every region that holds its registers. The
+# clock gates of a region hang on the feed through a tap of their own. The
+# three trunks are alike in cells and wire, so that their delays track each
+# other at every corner in the test modes.
+set TRUNK_CELL        BUFx16f_ASAP7_75t_L
+set TRUNK_DRIVER      BUFx24_ASAP7_75t_L
+set TRUNK_FANOUT      4
+set TRUNK_STEP        17.0
+set TRUNK_NDR         clock_trunk
+set MIN_TAP_SINKS     24
+set trunk_centre_x    [expr {([$core xMin] + [$core xMax]) / 2}]
+set trunk_centre_y    [expr {$band_bottom - [dbu 6.0]}]
+
+# The kit allows only listed widths on M6 and M7 (0.032, 0.16, 0.288 um and
+# up), and a wire of twice the least width is tapered back to it. The trunk
+# therefore takes the next allowed width, 0.16 um, at twice the spacing.
+create_ndr -name $TRUNK_NDR -width {M6:M7 0.16} -spacing {M6:M7 *2}
+
+set tap_nets {}
+set trunk_nets {}
+set trunk_ends {}
+set trunk_count 0
+foreach {domain port} {core clk_core rx clk_rx apb clk_apb} {
+  set result [build_trunk $domain $port $regions $trunk_centre_x $trunk_centre_y]
+  lappend tap_nets {*}[dict get $result taps]
+  lappend trunk_nets {*}[dict get $result trunk]
+  lappend trunk_ends {*}[dict get $result ends]
+}
+set trunk_net_names {}
+foreach net $trunk_nets {
+  assign_ndr -ndr $TRUNK_NDR -net [$net getName]
+  lappend trunk_net_names [$net getName]
+}
+stage_hook cts
+
+# Trunk cells are legalized once and then held.
+detailed_placement
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
+
+# ---------------------------------------------------------------- trees
+# The builder works below the taps and behind every clock gate that drives
+# registers; an SRAM's own gate drives one pin and needs no tree.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [macro_behind $net]} {
+    continue
+  }
+  lappend gated_nets $net
+}
+
+set build_nets {}
+foreach net [concat $tap_nets $gated_nets] {
+  lappend build_nets [$net getName]
+}
+puts "Tree below [llength $tap_nets] taps and [llength $gated_nets] clock gates."
+
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_args {}
+if {[info exists ::env(CTS_ARGS)]} {
+  set cts_args $::env(CTS_ARGS)
+}
+clock_tree_synthesis -clk_nets $build_nets -buf_list $CTS_BUFFERS \
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_size 60 \
+  -sink_clustering_max_diameter 60 {*}$cts_args
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- balance
+# Taps that end early get trunk cells in front of them, until every tree
+# ends within a few picoseconds of the latest.
+balance_ends $trunk_ends $::env(REPORTS_DIR)/11_cts_ends.rpt
+
+# ---------------------------------------------------------------- SRAM clocks
+# Each macro's clock reaches it about 40 ps ahead of its registers, which
+# takes most hold repair off its inputs, whose hold time is 50 ps.
+set MACRO_CLOCK_LEAD 40.0
+set PAD_CELL BUFx4_ASAP7_75t_L
+set PAD_STEP 12.0
+foreach entry $macro_clock_pins {
+  lassign $entry macro pin
+  hang_macro_clock $macro $pin $MACRO_CLOCK_LEAD
+}
+
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_clock_trees $::env(REPORTS_DIR)/11_cts_clocks.rpt
+
+save_stage 11_cts
+write_def $::env(RESULTS_DIR)/11_cts.def

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl : setup and hold repair of every mode and corner
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+load_scene_stage 11_cts
+stage_hook cts_repair
+
+estimate_parasitics -placement
+report_scenes $::env(REPORTS_DIR)/12_cts_repair_before.rpt
+
+# ---------------------------------------------------------------- electrical
+repair_design -slew_margin 10 -cap_margin 10
+
+# ---------------------------------------------------------------- setup
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# ---------------------------------------------------------------- hold
+# Every scene is repaired together. The margin covers the step from these
+# estimates to extracted wires. Hold cells take the room that placement left
+# free beside the short paths. The cap counts cells, not area: the scan hops
+# alone need about one buffer in ten cells, while their area stays far below
+# the tenth of the cell area that the hold-buffer check allows.
+set HOLD_MARGIN       8
+set HOLD_BUFFER_CAP   25
+repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_CAP
+
+detailed_placement
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+report_scenes $::env(REPORTS_DIR)/12_cts_repair.rpt
+report_design_area
+report_cell_usage > $::env(REPORTS_DIR)/12_cts_repair_cells.rpt
+
+save_stage 12_cts_repair
+write_def $::env(RESULTS_DIR)/12_cts_repair.def

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# groute.tcl : global routing, judged for overflow, and repair on its wires
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+load_scene_stage 12_cts_repair
+stage_hook groute
+
+# ---------------------------------------------------------------- route
+# Capacity kept back on the lower layers for pin access; the trunk and the
+# tree roots keep their non-default rules.
+set_global_routing_layer_adjustment M2-M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# The route stops with an error on overflow, so detailed routing never
+# starts on a congested design.
+global_route -congestion_report_file $::env(REPORTS_DIR)/13_groute_congestion.rpt \
+  -guide_file $::env(RESULTS_DIR)/13_groute.guide
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -global_routing
+report_scenes $::env(REPORTS_DIR)/13_groute_before.rpt
+
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/13_groute_congestion.rpt
+
+check_placement -verbose
+check_supplies
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -global_routing
+report_scenes $::env(REPORTS_DIR)/13_groute.rpt
+report_design_area
+
+save_stage 13_groute
+write_def $::env(RESULTS_DIR)/13_groute.def

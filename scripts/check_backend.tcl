@@ -1,0 +1,347 @@
+# ----------------------------------------------------------------------------
+# check_backend.tcl : routed design against clock, cell and hold targets
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] .. flow scenes.tcl]
+
+# ---------------------------------------------------------------- targets
+set target_utilization    54.0
+set utilization_tolerance 0.5
+set final_utilization_max 75.0
+set insertion_max         350.0
+set insertion_domains     {core rx}
+set skew_max              80.0
+set test_match_max        30.0
+set slvt_share_max        32.0
+set hold_area_share_max   10.0
+set planned_cells         50000
+
+# Sign-off's modes, each at every corner
+set check_modes {func shift capture}
+set check_corners {SS TT FF}
+set clock_ports {core clk_core rx clk_rx apb clk_apb}
+
+# The limit of placed cells, from the locked limits
+set limits [open signoff/frx.limits.toml]
+set limits_text [read $limits]
+close $limits
+if {![regexp -line {^cells\s*=\s*([0-9]+)} $limits_text -> cells_max]} {
+  error "signoff/frx.limits.toml gives no cell limit"
+}
+
+# ---------------------------------------------------------------- design
+set read {}
+foreach corner $check_corners {
+  foreach file [corner_libraries $corner] {
+    if {$file ni $read} {
+      read_liberty $file
+      lappend read $file
+    }
+  }
+}
+read_db $::env(CHECK_DB)
+set ::clock_tree_built 1
+foreach mode $check_modes {
+  set_mode $mode
+  foreach corner $check_corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+  }
+  read_sdc -mode $mode constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+source $PLATFORM_DIR/setRC.tcl
+if {$::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+set routed [time_wires $::env(RESULTS_DIR)/[file rootname [file tail [info script]]].spef]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set failures 0
+
+# Each check runs apart; one that cannot run fails.
+proc check {name body} {
+  global failures
+  set details {}
+  if {[catch {uplevel 1 [list apply [list {} $body]]} result]} {
+    set ok 0
+    set details "could not run: $result"
+  } else {
+    lassign $result ok details
+  }
+  puts [format "%-4s %-20s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $details]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc physical {master} {
+  return [expr {[$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]] ||
+                [string match DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]}]
+}
+
+proc area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Standard cells that count for area and shares, without taps and fill
+set cells {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area $master]}]
+  } elseif {![physical $master]} {
+    lappend cells $inst
+    set cell_area [expr {$cell_area + [area $master]}]
+  }
+}
+
+# Hold cells are those that hold repair named so.
+proc is_hold_cell {inst} {
+  return [string match hold* [$inst getName]]
+}
+
+# ---------------------------------------------------------------- utilization
+check utilization {
+  set property [odb::dbDoubleProperty_find $::block starting_utilization]
+  if {$property eq "NULL"} {
+    error "the database holds no starting utilization"
+  }
+  set start [$property getValue]
+  set core_area [expr {[um [$::core dx]] * [um [$::core dy]]}]
+  set final [expr {100.0 * ($::cell_area + $::macro_area) / $core_area}]
+  set ok [expr {abs($start - $::target_utilization) <= $::utilization_tolerance &&
+                $final <= $::final_utilization_max}]
+  list $ok [format "start %.1f%% (target %.1f%%), routed %.1f%% (at most %.1f%%)" \
+    $start $::target_utilization $final $::final_utilization_max]
+}
+
+# ---------------------------------------------------------------- clock trees
+# Latest arrival at each domain's register clock pins in functional mode.
+# The SRAM clock pins run early on purpose and are left out of skew.
+proc tree_arrivals {port scene} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set values {}
+  foreach iterm [tree_sinks $net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [pin_name $iterm]]
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      error "[pin_name $iterm] has no clock arrival in $scene"
+    }
+    lappend values $value
+  }
+  if {[llength $values] == 0} {
+    error "no registers below $port"
+  }
+  return $values
+}
+
+set_mode func
+set tree_table {}
+foreach corner $check_corners {
+  set_scene func_$corner
+  foreach {domain port} $clock_ports {
+    set values [lsort -real [tree_arrivals $port func_$corner]]
+    dict set tree_table $domain $corner [list [lindex $values 0] [lindex $values end]]
+  }
+}
+
+check clock_insertion {
+  set wrong {}
+  set text {}
+  foreach domain $::insertion_domains {
+    lassign [dict get $::tree_table $domain SS] first last
+    lappend text [format "%s %.0f ps" $domain $last]
+    if {$last > $::insertion_max} {
+      lappend wrong $domain
+    }
+  }
+  list [expr {[llength $wrong] == 0}] "at SS: [join $text {, }] (at most $::insertion_max ps)"
+}
+
+check clock_skew {
+  set worst 0.0
+  set where ""
+  dict for {domain corners} $::tree_table {
+    dict for {corner span} $corners {
+      lassign $span first last
+      if {$last - $first > $worst} {
+        set worst [expr {$last - $first}]
+        set where "$domain at $corner"
+      }
+    }
+  }
+  list [expr {$worst <= $::skew_max}] [format "largest %.1f ps, %s (at most %.0f ps)" $worst $where $::skew_max]
+}
+
+# In capture mode the test clock drives all three trees.
+set_mode capture
+check test_tree_match {
+  set worst 0.0
+  set text {}
+  foreach corner $::check_corners {
+    set_scene capture_$corner
+    set means {}
+    foreach {domain port} $::clock_ports {
+      set values [tree_arrivals $port capture_$corner]
+      lappend means [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set means [lsort -real $means]
+    set spread [expr {[lindex $means end] - [lindex $means 0]}]
+    set worst [expr {max($worst, $spread)}]
+    lappend text [format "%s %.1f" $corner $spread]
+  }
+  list [expr {$worst <= $::test_match_max}] \
+    "mean insertion apart by [join $text {, }] ps (at most $::test_match_max ps)"
+}
+
+# ---------------------------------------------------------------- cells
+check slvt_share {
+  set slvt 0
+  foreach inst $::cells {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / [llength $::cells]}]
+  list [expr {$share <= $::slvt_share_max}] \
+    [format "%.1f%% of %d cells (at most %.0f%%)" $share [llength $::cells] $::slvt_share_max]
+}
+
+set hold_area 0.0
+set hold_count 0
+foreach inst $cells {
+  if {[is_hold_cell $inst]} {
+    set hold_area [expr {$hold_area + [area [$inst getMaster]]}]
+    incr hold_count
+  }
+}
+
+check hold_buffer_area {
+  set share [expr {100.0 * $::hold_area / $::cell_area}]
+  list [expr {$share <= $::hold_area_share_max}] \
+    [format "%d cells, %.1f um2, %.2f%% of %.1f um2 (at most %.0f%%)" \
+      $::hold_count $::hold_area $share $::cell_area $::hold_area_share_max]
+}
+
+check cell_count {
+  set count [llength $::cells]
+  list [expr {$count <= $::cells_max}] \
+    [format "%d cells, %.2f times the planned %d (at most %d)" \
+      $count [expr {double($count) / $::planned_cells}] $::planned_cells $::cells_max]
+}
+
+# ---------------------------------------------------------------- hold table
+# Worst hold slack by mode, corner and launch and capture clock, and the area
+# of the hold cells on the paths of each pair. A chain of hold cells counts
+# for the pair of the worst hold path through the pin that it drives.
+proc chain_area {pin_iterm} {
+  set area 0.0
+  set net [$pin_iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_hold_cell [$driver getInst]] ||
+        [info exists ::counted([$driver getInst])]} {
+      break
+    }
+    set ::counted([$driver getInst]) 1
+    set area [expr {$area + [area [[$driver getInst] getMaster]]}]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $area
+}
+
+set chain_ends {}
+foreach inst $cells {
+  if {![is_hold_cell $inst]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal] && ![is_hold_cell [$iterm getInst]]} {
+      lappend chain_ends $iterm
+    }
+  }
+}
+
+proc clock_name {clock} {
+  return [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
+}
+
+set table_rows {}
+foreach mode $check_modes {
+  set_mode $mode
+  array unset ::counted
+  set pair_area [dict create]
+  foreach iterm $chain_ends {
+    set area [chain_area $iterm]
+    if {$area == 0.0} {
+      continue
+    }
+    set paths [find_timing_paths -to [get_pins [pin_name $iterm]] -path_delay min \
+      -scenes ${mode}_FF -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set path [lindex $paths 0]
+    set pair "[clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]"
+    dict set pair_area $pair [expr {[expr {[dict exists $pair_area $pair] ? [dict get $pair_area $pair] : 0.0}] + $area}]
+  }
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  foreach corner $check_corners {
+    foreach launch $clocks {
+      foreach capture $clocks {
+        set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+          -path_delay min -scenes ${mode}_$corner -group_path_count 1]
+        if {[llength $paths] == 0} {
+          continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        set pair "$launch $capture"
+        set area [expr {[dict exists $pair_area $pair] ? [dict get $pair_area $pair] : 0.0}]
+        lappend table_rows [list $mode $corner $launch $capture $slack $area]
+      }
+    }
+  }
+}
+
+set table_file $::env(REPORTS_DIR)/hold_table.rpt
+set table [open $table_file w]
+puts $table [format "%-8s %-6s %-7s %-7s %12s %14s" mode corner launch capture hold_slack_ps hold_cells_um2]
+foreach row $table_rows {
+  puts $table [format "%-8s %-6s %-7s %-7s %12.1f %14.1f" {*}$row]
+}
+close $table
+puts [exec cat $table_file]
+
+check hold_table {
+  set worst ""
+  set where ""
+  foreach row $::table_rows {
+    lassign $row mode corner launch capture slack
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set where "$mode $corner $launch to $capture"
+    }
+  }
+  if {$worst eq ""} {
+    error "no hold path was found"
+  }
+  list [expr {$worst >= 0.0}] [format "%d rows, worst %.1f ps, %s" [llength $::table_rows] $worst $where]
+}
+
+if {!$routed} {
+  puts "note: the database has no routed wires, so timing rests on placement estimates"
+}
+if {$failures > 0} {
+  error "$failures checks failed"
+}
