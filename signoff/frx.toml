@@ -7,6 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/frx.v"
+def   = "build/flow/final/frx.def"
+gds   = "build/flow/final/frx.gds"
 
 # ---------------------------------------------------------------- modes
 # Each mode file reads the port drive and derates, holds the test pins, then
