@@ -1,0 +1,460 @@
+.. ---------------------------------------------------------------------------
+.. models.rst : Murphi models of the link protocol and release pipeline
+.. ---------------------------------------------------------------------------
+
+=========================================================
+FRX protocol and release pipeline models
+=========================================================
+
+1 Models
+========
+
+The link protocol and the core-domain release pipeline are model-checked in
+Murphi, at the smallest sizes at which requests collide. ``make model``
+generates each verifier with Rumur, compiles it with ``cc -O2 -mcx16`` and
+runs it on 4 threads under a limit of 300 s. It then runs the variants of
+sections 5 and 6, each of which must fail with its own message. The target
+runs outside CI, and its build folder is build/model. Rumur comes from
+Debian's package rumur, version 2025.02.02.
+
+The two models are listed below.
+
+============ ================== ==========================================
+Model        File               Contents
+============ ================== ==========================================
+link         frx_link.m         far-end transmitter with replay buffer,
+                                lossy link, receiver of section 3 of the
+                                specification, lossy return path
+release      frx_release.m      write pool, speculative write, commit,
+                                bank grant with override, bitmaps, release
+                                pointer, cycle by cycle
+============ ================== ==========================================
+
+Each model reports an error for any property that fails, any read of an
+undefined value, any state with no enabled rule, and any cover statement
+that is never reached. Fields that carry nothing (an empty queue entry, a
+free slot's data, a beat without a target) are undefined, so they add no
+states.
+
+2 Link protocol model
+=====================
+
+2.1 Contents
+------------
+
+The far end sends payload flits from its replay buffer and frees them on a
+cumulative ACK. On a selective NAK it sends the named flit again, and it
+ignores a NAK of the number it has not yet sent. When it has nothing new
+to send it sends a NOP or a boundary NOP carrying its last payload number.
+Its replay timer sends its oldest unacknowledged flit again, but only while
+the receiver has no gap open, so that the model cannot close a gap without
+the receiver's own NAKs.
+
+The link is a queue that may drop or corrupt its head flit and never
+reorders. The return path carries ACKs and NAKs and may drop them. A core
+reset of the receiver clears its state, and the receiver then resynchronizes
+on a boundary NOP.
+
+The receiver follows section 3 of the specification with the decisions of
+section 7. Its ACK and NAK wait while received advances over filled slots,
+and a NAK raised by a gap that has closed by then is dropped. A flit's data
+is its true number before the wrap, so a flit taken for another is always
+seen. The write of a committed flit's last beat is a separate event at any
+later time, which sets the presence bit.
+
+2.2 Sizes
+---------
+
+The model's sizes are compared with the design's below.
+
+=========================== ============ ===================================
+Quantity                    Design       Model
+=========================== ============ ===================================
+sequence numbers            1024         8
+window                      128          4
+duplicate class             d >= 512     d >= 4
+far-end replay buffer       not stated   4 flits
+payload flits sent          unbounded    5, crossing the wrap of 7 to 0
+flits on the link           unbounded    2
+ACKs and NAKs on the path   unbounded    2
+core resets                 any          1
+=========================== ============ ===================================
+
+At these sizes the class of flits ahead of the window is empty, because the
+duplicate class starts at the window's end. A window slot is reused by the
+fifth flit, and the far end fills its replay buffer and stalls.
+
+2.3 Properties
+--------------
+
+The model checks the properties below.
+
+========================================== ====================================
+Property                                   Meaning
+========================================== ====================================
+slot held by two flits                     ownership: a commit finds its slot
+                                           free
+flit committed to the wrong slot           data: a committed flit is the one
+                                           whose number owns the slot
+duplicate test hit another flit            a flit taken as a duplicate matches
+                                           the flit that its slot holds
+released flit has the wrong data           data and order: the release returns
+                                           the flits in order, none lost or
+                                           repeated
+sync point behind released flits           a resynchronization never goes back
+ACK of a flit not sent                     the far end never gets an unexpected
+                                           ACK
+NAK of a flit already freed                the far end never gets an unexpected
+                                           NAK
+NAK of a flit already held                 a NAK never asks for a flit the
+                                           receiver holds
+NAK with no gap open                       a NAK follows a bad flit or names
+                                           the first missing flit of an open
+                                           gap
+pointer order                              release <= received <= highest + 1
+checker tracks release                     the checker's count matches release
+present implies pending                    presence is set only on pending
+                                           slots
+slot holds the flit of its window position each pending slot holds the flit of
+                                           its own window position
+free slot holds nothing                    a free slot holds no data
+received slots are held                    every slot below received is held
+every flit released and acknowledged       liveness: from every state a run
+                                           with no further faults delivers and
+                                           acknowledges every flit
+========================================== ====================================
+
+The liveness property is checked through a rule that ends all faults, so a
+corrupted flit can never be what recovers the link. After a core reset the
+flits in flight are lost, so the order check restarts at the number after
+the boundary NOP.
+
+2.4 Cases reached
+-----------------
+
+Cover statements show that the model reaches each of the cases below.
+
+============================================== ===============================
+Cover                                          Case
+============================================== ===============================
+NOP reveals a lost last flit                   last flit lost, only NOPs follow
+replay lost                                    a replay is lost on the link
+NAK repeated after a lost replay or NAK        repeat timer
+duplicate of a released flit                   ACK lost, far end replays
+duplicate of a committed, unwritten flit       design review finding R4
+resynchronized after a core reset              section 3.4 of the specification
+window full                                    all four slots pending
+far end stalled by a full replay buffer        replay buffer full
+============================================== ===============================
+
+2.5 Left out
+------------
+
+The model leaves out the beat level, CRC and FEC details (a corrupted flit
+is one bad flit), the NAK_INTERVAL value (the timer may expire at any time
+while a gap is open, and an interval of 0 is not modelled), flow-control
+and far-end ACK/NAK forwarding, counters, and the ahead-of-window class. The
+far end replays only its oldest flit on a time-out and sends idle flits only
+onto an empty link, and plain NOPs only inside a TLP, to keep the state
+count within the time limit. Two messages on the return path instead of
+one nearly tripled the state count, and the model keeps two.
+
+3 Release pipeline model
+========================
+
+3.1 Cycle
+---------
+
+One rule is one core cycle. Its inputs are an idle cycle or the next beat
+from the beat FIFO, the kind and number of a flit at its beat 3, and
+whether a read credit is available. Every decision uses the registers at
+the start of the cycle, in the order below.
+
+#. The release reads the next beat of the release pointer's slot when the
+   slot is present and a credit is available.
+#. The pool counts its committed beats that wait for a write. When at least
+   THRESHOLD wait and the oldest waiting beat needs the read's bank, the
+   read waits this cycle (the override).
+#. The pool writes its oldest waiting beat whose bank is free, one beat a
+   cycle.
+#. The read of beat 3 clears the slot's pending and presence bits and
+   advances the release pointer.
+#. The write of a committed beat 3 sets the slot's presence bit.
+#. received advances by one slot over a pending or present slot.
+#. An arriving beat 0 to 2 enters the pool. Beat 0 fixes the speculation
+   target, ``highest + 1``, when it lies inside the window, and beats 1
+   and 2 keep it. A beat with a target waits for its write.
+#. Beat 3 is decoded. A good payload flit inside the window whose slot is
+   neither pending nor present is committed, and its pending bit is set.
+   If the target was its number, its written beats leave the pool and the
+   rest keep waiting. Otherwise all its beats wait to be written again.
+   Any other flit leaves the pool.
+
+A beat's data is its flit's number and its beat index. Data written
+speculatively into a slot that the flit does not own becomes undefined at
+decode, so a slot whose presence bit is set over it fails at once.
+
+3.2 Sizes
+---------
+
+The model's sizes are compared with the design's below.
+
+=========================== =============== ================================
+Quantity                    Design          Model
+=========================== =============== ================================
+sequence numbers            1024            8
+slots                       128, 2 banks    4, 2 banks
+beats a flit                4               4
+write pool                  12 beats        5 beats
+override threshold          8 beats         2 beats
+read credits                4               any cycle may lack one
+=========================== =============== ================================
+
+A window of 8 slots did not finish within 10 minutes, so the model keeps
+4.
+
+3.3 Properties
+--------------
+
+The model checks the properties below.
+
+============================================== ================================
+Property                                       Meaning
+============================================== ================================
+write pool overflow                            a beat arrives at a full pool
+slot held by two flits                         ownership at commit
+read of a beat still in the pool               a read never precedes the write
+                                               of its beat
+read returns the wrong beat                    data and order at the parser
+write to a slot not owned                      a committed beat goes to its own
+                                               pending, not present slot
+speculative write into a held slot             speculation never touches a
+                                               pending or present slot
+pointer order                                  as in the link model
+present implies pending                        as in the link model
+pending flits lie between release and highest  commit keeps highest up to date
+received slots are held                        as in the link model
+no stale presence bit                          every present slot holds all
+                                               four beats of its own flit
+committed beats belong to owned slots          every committed beat in the pool
+                                               targets its own pending slot
+pipeline drains                                liveness: from every state the
+                                               pool and bitmaps can empty
+============================================== ================================
+
+The covers show a speculative write kept and one repeated, the override
+taking the bank from the read, a duplicate of a committed, unwritten flit,
+a full pool and a full window.
+
+3.4 Pool size and threshold
+---------------------------
+
+``make model-sweep`` runs the model for each pool size and threshold, and
+without the override, in about 2 minutes. Its results are summarized below.
+
+========= ================= ===============================================
+Pool      Without override  With override
+========= ================= ===============================================
+4         overflow          no overflow at threshold 1, overflow at 2 and 3
+5         overflow          no overflow at 1 and 2, overflow at 3 and 4
+6         overflow          no overflow at 1 to 3, overflow at 4 and 5
+7         overflow          no overflow at 1 to 4, overflow at 5 and 6
+8         no overflow       no overflow
+========= ================= ===============================================
+
+The pool therefore needs the override at every size up to 7 beats, and
+the threshold must lie at least 3 beats below the pool size. The limit of
+8 without the override comes from the window of 4 slots and does not hold
+at full size, where far more committed flits can wait. The margin comes
+from the flit being assembled, whose three held beats and beat 3 arrive
+while the override writes one beat a cycle, so it should not depend on the
+window, but it is checked only at a window of 4. The design's pool of 12
+with a threshold of 8 meets it with one beat to spare. At threshold 1 the pool writes every committed beat at once, and
+a duplicate never finds its flit unwritten. A pool of 4 works only at that
+threshold, where every committed beat goes before the read. The model uses
+the smallest pool that works with a threshold above 1, a pool of 5 with a
+threshold of 2.
+
+3.5 Left out
+------------
+
+The model leaves out resets and synchronization (it starts synchronized at
+0), ACK and NAK generation, the read pipeline after the SRAM (a read is
+checked when it is made), the parser and its credit count (a credit is a
+free choice each cycle, which allows more reads than the design can make),
+the line rate of 8 beats in 9 cycles (a beat may arrive every cycle), and
+the FIFO and rx domain.
+
+4 Runs
+======
+
+``make model`` gave the figures below on 4 threads, and took 620 s in all
+with the variants. The run times are those of the verifiers.
+
+============ ============ ============== ========
+Model        States       Rules fired    Time (s)
+============ ============ ============== ========
+link         5,960,228    38,614,873     122
+release      16,256       163,584        2
+============ ============ ============== ========
+
+The variants of section 5 that fail on liveness run through the whole
+state space first. link_no_repeat took 126 s and link_tlp_span 195 s,
+which is the longest single run. A machine under heavier load may push
+it past the limit, and the target then fails.
+
+5 Counterexamples
+=================
+
+Each variant below changes one rule or size of a model to another reading
+of the specification or another far end, and each one fails. Its
+counterexample is written as a short trace in tests/cases/model_cex, named
+after the variant, for the testbench to turn into a directed test.
+
+======================= =================================== ==================
+Variant                 Change                              Fails on
+======================= =================================== ==================
+link_dup_present        duplicate test on presence alone    slot held by two
+                                                            flits
+link_no_repeat          no NAK repeat timer                 liveness
+link_no_wait            ACK and NAK sent while received     NAK of a flit
+                        advances                            already held
+link_nak_closed         NAK of a closed gap still sent      NAK with no gap
+                                                            open
+link_tlp_span           payload flits may end inside a TLP  liveness
+link_replay_5           far end with 5 unacknowledged       flit committed to
+                        flits                               the wrong slot
+release_no_override     read always has priority            write pool
+                                                            overflow
+release_late_override   threshold 3 with a pool of 5        write pool
+                                                            overflow
+release_dup_present     duplicate test on presence alone    slot held by two
+                                                            flits
+release_late_target     speculation target from highest     speculative write
+                        one cycle late                      into a held slot
+======================= =================================== ==================
+
+**link_dup_present.** The far end's replay of flit 0 arrives after flit 0
+is committed but before its last beat is written. With the duplicate test
+on the presence bit alone the copy is committed a second time (design
+review finding R4). The pending bit makes it a duplicate.
+
+**link_no_repeat.** Flit 3 is corrupted, a NOP carrying 3 opens the gap,
+and both NAKs are lost. Without the repeat timer nothing asks for flit 3
+again (finding R6). The same holds for a lost replay.
+
+**link_no_wait.** received advances one slot a cycle, so after an in-order
+commit it differs from ``highest + 1`` for a cycle or more. A NAK sent in
+that cycle names the flit just committed. The wait of section 3.2 removes
+this.
+
+**link_nak_closed.** The same commit opens a gap in the sense of section
+3.2 until received passes the flit. If the NAK that this raises is sent once
+received has settled, it names the next number, which is not missing, and
+the far end sends the next flit twice for every in-order flit. Decision 1 of section 7 removes
+this.
+
+**link_tlp_span.** After a core reset the receiver waits for a boundary
+NOP. A far end inside a TLP with a full replay buffer can send none, so the
+link never recovers on its own. Section 7, decision 8, states what the
+specification must say.
+
+**link_replay_5.** A far end with more unacknowledged flits than the
+sequence space allows replays its oldest flit after a resynchronization,
+and the flit falls inside the window as a newer number. The trace tests
+the distance classes at full size.
+
+**release_no_override.** Flits 1, 0 and 2 arrive out of order, so flit 0
+and flit 2 wait for bank 0 while the read of flit 0 holds it. With the read
+always first, the pool of 5 overflows (finding R3).
+
+**release_late_override.** With a threshold of 3 the override starts too
+late to absorb the flit being assembled, and the pool of 5 overflows.
+
+**release_dup_present.** The pipeline form of finding R4. A second copy of
+flit 2 arrives while flit 2's beats still wait for bank 0.
+
+**release_late_target.** Beat 0 of the next flit arrives in the cycle after
+beat 3 of flit 0. If its target comes from highest one cycle late, it is
+written into the slot of flit 0, which is already pending.
+
+6 Property self-test
+====================
+
+Every property of both models is seen to fail once. ``make model`` runs
+the variants below, which break one rule of the design, and each must fail
+with the property named. The counterexamples of section 5 cover the rest.
+
+========================= ==================================================
+Variant                   Fails on
+========================= ==================================================
+link_overrun              link overrun (a modelling check of the queue)
+link_sync_stale           sync point behind released flits
+link_dup_slot             duplicate test hit another flit
+link_ack_ahead            ACK of a flit not sent
+link_nak_release          NAK of a flit already freed
+link_release_slot         released flit has the wrong data
+link_received_past        pointer order
+link_sync_release         checker tracks release
+link_keep_present         present implies pending
+link_slot_shift           slot holds the flit of its window position
+link_keep_data            free slot holds nothing
+link_received_skip        received slots are held
+link_no_timer             cover of the repeat timer not reached
+release_read_pending      read of a beat still in the pool
+release_read_order        read returns the wrong beat
+release_wrong_slot        write to a slot not owned
+release_received_past     pointer order
+release_keep_present      present implies pending
+release_no_highest        pending flits lie between release and highest
+release_received_skip     received slots are held
+release_present_early     no stale presence bit
+release_no_retarget       committed beats belong to owned slots
+release_stall_3           pipeline drains
+release_no_speculation    cover of a kept speculative write not reached
+release_deadlock          deadlock (a state with no enabled rule)
+========================= ==================================================
+
+The edit of each variant is given in tools/model.mk.
+
+7 Decisions
+===========
+
+The models needed the rules below, which the specification does not state.
+They are proposed for sections 3 and 6 of the specification.
+
+#. A NAK raised by a gap (its opening, an advance of received or the
+   repeat timer) is sent only if the gap is still open once received has
+   settled, and is dropped otherwise. Without this every in-order flit
+   causes a NAK of the next number (link_nak_closed). A NAK raised by a bad
+   flit is always sent.
+#. received stops at ``highest + 1``. It must not advance over the slot of
+   ``release + 128``, which is the release slot.
+#. ``highest`` can equal ``release - 1``, so the comparisons of section 3.1
+   that place a number beyond ``highest`` are made as distances from
+   ``release - 1``.
+#. A slot is released only after received has passed it. The pipeline
+   model shows that the timing keeps ``release <= received`` with received
+   advancing one slot a cycle, so no interlock is needed.
+#. The speculation target of a beat 0 is ``highest + 1`` including a commit
+   decoded in the previous cycle (release_late_target). A pipelined decode
+   must bypass its update of highest to the target.
+#. Beats 0 to 2 are written from the pool no earlier than the cycle after
+   they arrive, under the same grant as other pool beats. Decode compares
+   a flit with the pointers and bitmaps at the start of its cycle, before
+   the same cycle's release clears a slot.
+#. The override threshold counts committed beats only, the override gives
+   the bank to the oldest waiting beat, and the pool must exceed the
+   threshold by at least 3 beats (section 3.4).
+#. A core reset alone depends on the far end sending a boundary NOP. A far
+   end inside a TLP with a full replay buffer sends none, and only its own
+   recovery, such as a retrain, resynchronizes the link (link_tlp_span).
+   The specification should state this.
+#. The far end must keep at most 512 flits unacknowledged. Beyond 512 a
+   replayed old flit falls in the ahead class and is not acknowledged
+   again. Beyond 896 it falls inside the window and is stored as a newer
+   flit (link_replay_5). Up to 384 every new flit beyond the window is
+   counted as out of window, and beyond that some are counted as
+   duplicates.
+#. A NAK for a bad flit when no gap is open names the next number, which
+   the far end may not have sent yet. The far end ignores such a NAK.
