@@ -15,8 +15,9 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
+# Net names end in _net, because a net named like a cell breaks netlist readers.
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -83,6 +84,35 @@ proc centroid {iterms} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# A chain of trunk cells from a driver to a sink pin, one cell for each
+# segment, along the x leg and then the y leg. Every trunk net is then short,
+# so that its delay is set by cells and tracks them from SS to FF.
+proc repeat_to {domain driver x0 y0 sink x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil(double($length) / $::TRUNK_SEGMENT)) - 1)}]
+  set nets {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($length) * $index / ($count + 1)}]
+    set x_leg [expr {abs($x1 - $x0)}]
+    if {$along <= $x_leg} {
+      set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $x_leg)}]
+    }
+    set name ${domain}_trunk_[incr ::trunk_count]
+    set cell [new_cell $::TRUNK_DRIVER $name $x $y]
+    set net [new_clock_net $name]
+    [$cell findITerm A] connect [$driver getNet]
+    [$cell findITerm Y] connect $net
+    lappend nets $net
+    set driver [$cell findITerm Y]
+  }
+  $sink connect [$driver getNet]
+  return $nets
+}
+
 # Halves of a set of end points, cut across their longer side
 proc bisect {points} {
   set xs {}
@@ -99,13 +129,17 @@ proc bisect {points} {
   return [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
 }
 
-# Drivers of a tree over the trunk's end points, four branches a level
-proc build_trunk_level {domain points net} {
+# A driver at (x, y) reaches its end points directly where they are few, and
+# otherwise through a trunk cell for each quarter of them, placed where the
+# quarter's bounding box is nearest to the driver, so that no branch turns back.
+proc build_level {domain driver x y points} {
+  set nets {}
   if {[llength $points] <= $::TRUNK_FANOUT} {
     foreach point $points {
-      [lindex $point 3] connect $net
+      lassign $point name point_x point_y sink
+      lappend nets {*}[repeat_to $domain $driver $x $y $sink $point_x $point_y]
     }
-    return {}
+    return $nets
   }
   set groups {}
   foreach half [bisect $points] {
@@ -115,46 +149,29 @@ proc build_trunk_level {domain points net} {
       lappend groups {*}[bisect $half]
     }
   }
-  set nets {}
   foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach point $group {
-      incr sum_x [lindex $point 1]
-      incr sum_y [lindex $point 2]
-    }
+    set xs [lsort -integer [lmap point $group {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $group {lindex $point 2}]]
+    set group_x [expr {max([lindex $xs 0], min([lindex $xs end], $x))}]
+    set group_y [expr {max([lindex $ys 0], min([lindex $ys end], $y))}]
     set name ${domain}_trunk_[incr ::trunk_count]
-    set driver [new_cell $::TRUNK_DRIVER $name \
-      [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    [$driver findITerm A] connect $net
-    set branch [new_clock_net $name]
-    [$driver findITerm Y] connect $branch
-    lappend nets $branch {*}[build_trunk_level $domain $group $branch]
+    set cell [new_cell $::TRUNK_DRIVER $name $group_x $group_y]
+    set net [new_clock_net $name]
+    [$cell findITerm Y] connect $net
+    lappend nets {*}[repeat_to $domain $driver $x $y [$cell findITerm A] $group_x $group_y]
+    lappend nets $net {*}[build_level $domain [$cell findITerm Y] $group_x $group_y $group]
   }
   return $nets
 }
 
-# Root at the pin, a feed to the common centre, and a bisected tree to a
-# tap in each region that holds registers of the domain and to each clock
-# gate, so that gated registers are not a gate's delay behind the others.
-proc build_trunk {domain port regions centre_x centre_y} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-
+# Sink pins by the region that holds them. Small groups join the nearest
+# larger one.
+proc region_groups {regions sinks} {
   set groups [dict create]
-  set gates {}
-  foreach iterm [$port_net getITerms] {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates $iterm
-      continue
-    }
+  foreach iterm $sinks {
     lassign [centre [$iterm getInst]] x y
     dict lappend groups [region_at $regions $x $y] $iterm
   }
-
-  # Small groups join the nearest larger one.
   foreach name [dict keys $groups] {
     if {![dict exists $groups $name]} {
       continue
@@ -179,6 +196,51 @@ proc build_trunk {domain port regions centre_x centre_y} {
     dict lappend groups $nearest {*}$members
     dict unset groups $name
   }
+  return $groups
+}
+
+# End points in groups whose members lie within CLUSTER_SPAN of the first
+proc cluster_points {points} {
+  set remaining [lsort -integer -index 1 $points]
+  set clusters {}
+  while {[llength $remaining] > 0} {
+    lassign [lindex $remaining 0] name x y
+    set members {}
+    set others {}
+    foreach point $remaining {
+      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$distance <= $::CLUSTER_SPAN} {
+        lappend members $point
+      } else {
+        lappend others $point
+      }
+    }
+    lappend clusters $members
+    set remaining $others
+  }
+  return $clusters
+}
+
+# Root at the pin, a spine of trunk cells running east below the band, and a
+# branch from the nearest spine cell to a tap in each region that holds
+# registers of the domain and to a tap for the clock gates of each region.
+# Every end point is then about its Manhattan distance from the pin.
+proc build_trunk {domain port regions spine_y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+
+  set sinks {}
+  set gates {}
+  foreach iterm [$port_net getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set groups [region_groups $regions $sinks]
 
   # End points: name, x, y and the input pin that the trunk drives
   set points {}
@@ -198,49 +260,104 @@ proc build_trunk {domain port regions centre_x centre_y} {
     puts [format "%-5s tap %-9s %5d sinks at %6.1f %6.1f um" $domain $name \
       [llength $members] [um $x] [um $y]]
   }
-  # Clock gates of a region share a tap of their own, with no tree below it.
-  # The gate taps hang on the feed itself, so that the gate and the tree
-  # behind it start early.
-  set gate_points {}
-  set gate_groups [dict create]
+
+  # Every clock gate is an end point of its own, driven by its branch
+  # without a tap, because the tree behind a gate is the longest.
   foreach iterm $gates {
     lassign [centre [$iterm getInst]] x y
-    dict lappend gate_groups [region_at $regions $x $y] $iterm
-  }
-  foreach name [dict keys $gate_groups] {
-    set members [dict get $gate_groups $name]
-    lassign [centroid $members] x y
-    set tap [new_cell $::TRUNK_DRIVER ${domain}_gate_tap_$name $x $y]
-    set tap_net [new_clock_net ${domain}_gate_tap_$name]
-    [$tap findITerm Y] connect $tap_net
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $tap_net
-    }
-    lappend gate_points [list gate_$name [expr {round($x)}] [expr {round($y)}] [$tap findITerm A]]
+    $iterm disconnect
+    lappend points [list gate_[[$iterm getInst] getName] [expr {round($x)}] [expr {round($y)}] $iterm]
   }
   puts "$domain trunk: [llength $taps] taps and [llength $gates] clock gates"
 
+  set ends $gates
+  foreach point $points {
+    if {![string match gate_* [lindex $point 0]]} {
+      lappend ends [lindex $point 3]
+    }
+  }
+
+  # Root and spine
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set root [new_cell $::TRUNK_DRIVER ${domain}_trunk_root \
-    [expr {[$core xMin] + [dbu 1.0]}] [$pin_box yMin]]
+  set root_x [expr {[$core xMin] + [dbu 1.0]}]
+  set root_y [$pin_box yMin]
+  set root [new_cell $::TRUNK_DRIVER ${domain}_trunk_root $root_x $root_y]
   [$root findITerm A] connect $port_net
   set feed [new_clock_net ${domain}_trunk_feed]
   [$root findITerm Y] connect $feed
+  set trunk [list $feed]
 
-  set centre [new_cell $::TRUNK_DRIVER ${domain}_trunk_centre $centre_x $centre_y]
-  [$centre findITerm A] connect $feed
-  set spine [new_clock_net ${domain}_trunk_centre]
-  [$centre findITerm Y] connect $spine
-
-  set trunk [list $feed $spine {*}[build_trunk_level $domain $points $spine]]
-  foreach point $gate_points {
-    [lindex $point 3] connect $feed
-  }
-  set ends $gates
+  set spine_y [expr {min($spine_y, $root_y)}]
+  set east $root_x
   foreach point $points {
-    lappend ends [lindex $point 3]
+    set east [expr {max($east, [lindex $point 1])}]
   }
+  set spine_count [expr {int(floor(double($east - $root_x) / $::TRUNK_SEGMENT))}]
+  set spine [list [list $root_x $root_y [$root findITerm Y]]]
+  set driver [$root findITerm Y]
+  for {set index 1} {$index <= $spine_count} {incr index} {
+    set x [expr {$root_x + $index * $::TRUNK_SEGMENT}]
+    set cell [new_cell $::TRUNK_DRIVER ${domain}_trunk_spine_$index $x $spine_y]
+    set net [new_clock_net ${domain}_trunk_spine_$index]
+    [$cell findITerm A] connect [$driver getNet]
+    [$cell findITerm Y] connect $net
+    lappend trunk $net
+    lappend spine [list $x $spine_y [$cell findITerm Y]]
+    set driver [$cell findITerm Y]
+  }
+
+  # The end points of each spine cell, those west of the next one, hang on
+  # cells of their own beside it, so that the spine nets carry no branch
+  # wire. Clock gates, whose trees are the deepest, take the shortest way:
+  # gates close together share one cell, and a spine cell's gates are driven
+  # without further levels.
+  set attached [dict create]
+  foreach point $points {
+    set index [expr {int(floor(double([lindex $point 1] - $root_x) / $::TRUNK_SEGMENT))}]
+    set index [expr {max(0, min($spine_count, $index))}]
+    set kind [expr {[string match gate_* [lindex $point 0]] ? "gates" : "taps"}]
+    dict lappend attached [list $index $kind] $point
+  }
+  dict for {key group} $attached {
+    lassign $key index kind
+    lassign [lindex $spine $index] node_x node_y node_pin
+    set name ${domain}_trunk_[incr ::trunk_count]
+    set cell [new_cell $::TRUNK_DRIVER $name $node_x $node_y]
+    set net [new_clock_net $name]
+    [$cell findITerm A] connect [$node_pin getNet]
+    [$cell findITerm Y] connect $net
+    lappend trunk $net
+    if {$kind eq "taps"} {
+      lappend trunk {*}[build_level $domain [$cell findITerm Y] $node_x $node_y $group]
+      continue
+    }
+    set singles {}
+    foreach cluster [cluster_points $group] {
+      if {[llength $cluster] < $::CLUSTER_MIN} {
+        lappend singles {*}[lmap point $cluster {list $point}]
+      } else {
+        lappend singles [list {*}$cluster]
+      }
+    }
+    foreach cluster $singles {
+      if {[llength $cluster] == 1} {
+        lassign [lindex $cluster 0] point_name x y sink
+      } else {
+        lassign [centroid [lmap point $cluster {lindex $point 3}]] x y
+        set name ${domain}_trunk_[incr ::trunk_count]
+        set shared [new_cell $::TRUNK_DRIVER $name $x $y]
+        set shared_net [new_clock_net $name]
+        [$shared findITerm Y] connect $shared_net
+        foreach point $cluster {
+          [lindex $point 3] connect $shared_net
+        }
+        lappend trunk $shared_net
+        set sink [$shared findITerm A]
+      }
+      lappend trunk {*}[repeat_to $domain [$cell findITerm Y] $node_x $node_y $sink $x $y]
+    }
+  }
+
   return [dict create taps $taps trunk $trunk ends $ends]
 }
 
@@ -372,7 +489,7 @@ proc hang_macro_clock {macro pin advance} {
     set location [centre [$pin getInst]]
     insert_buffer -buffer_cell $::PAD_CELL -load_pins [get_pins [pin_name $pin]] \
       -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
-      -buffer_name macro_clock_pad -net_name macro_clock_pad
+      -buffer_name macro_clock_pad -net_name macro_clock_pad_net
     incr pads
     estimate_parasitics -placement
   }
@@ -418,21 +535,25 @@ proc balance_ends {ends report_file} {
     }
     set padded 0
     foreach iterm $ends {
-      set count [expr {int(floor(($target - $end($iterm)) / $::TRUNK_STEP))}]
+      set count [expr {int(floor(($target - $end($iterm)) / $::TRUNK_STEP + 0.3))}]
       set location [centre [$iterm getInst]]
       for {set pad 0} {$pad < $count} {incr pad} {
         insert_buffer -buffer_cell $::TRUNK_CELL -load_pins [get_pins [pin_name $iterm]] \
           -location [list [um [lindex $location 0]] [um [lindex $location 1]]] \
-          -buffer_name trunk_pad -net_name trunk_pad
+          -buffer_name trunk_pad -net_name trunk_pad_net
         incr padded
       }
     }
     puts [format "balance round %d: target %.1f ps, latest %.1f ps, %d trunk cells added" \
       $round $target $latest $padded]
+    foreach iterm [lrange [lsort -command [list compare_ends [array get end]] $ends] 0 4] {
+      puts [format "  %-56s %7.1f ps" [pin_name $iterm] $end($iterm)]
+    }
     if {$round == 0} {
       set report [open $report_file w]
+      puts $report [format "%-56s %9s %9s" end latest_ps pin_ps]
       foreach iterm [lsort -command [list compare_ends [array get end]] $ends] {
-        puts $report [format "%-56s %7.1f ps" [pin_name $iterm] $end($iterm)]
+        puts $report [format "%-56s %9.1f %9.1f" [pin_name $iterm] $end($iterm) [arrival $iterm]]
       }
       close $report
     }
@@ -524,7 +645,7 @@ for {set column 0} {$column < $SOUTH_COLUMNS} {incr column} {
 # The wrapper's gate is the smallest. An SRAM clock pin takes 25 fF and a
 # gated tree starts with a buffer behind a weak gate, so every gate is sized
 # up before the trees are planned.
-set GATE_CELL ICGx4_ASAP7_75t_R
+set GATE_CELL ICGx4_ASAP7_75t_SL
 set gate_master [$db findMaster $GATE_CELL]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -581,35 +702,38 @@ foreach entry $macro_clock_pins {
 }
 
 # ---------------------------------------------------------------- trunks
-# Each domain's trunk runs from its west pin to a common centre and on, four
-# branches a level, to a tap in every region that holds its registers. The
-# clock gates of a region hang on the feed through a tap of their own. The
-# three trunks are alike in cells and wire, so that their delays track each
-# other at every corner in the test modes.
-set TRUNK_CELL        BUFx16f_ASAP7_75t_L
-set TRUNK_DRIVER      BUFx24_ASAP7_75t_L
+# Each domain's trunk runs from its west pin along a spine below the band,
+# with a branch to a tap in every region that holds its registers and to a
+# tap for the region's clock gates. No trunk net is longer than one segment.
+# The three trunks are alike in cells and wire, so that their delays track
+# each other at every corner in the test modes.
+set TRUNK_CELL        BUFx16f_ASAP7_75t_SL
+set TRUNK_DRIVER      BUFx24_ASAP7_75t_SL
+set TRUNK_STEP        21.0
 set TRUNK_FANOUT      4
-set TRUNK_STEP        17.0
+set CLUSTER_SPAN      [dbu 30.0]
+set CLUSTER_MIN       4
 set TRUNK_NDR         clock_trunk
 set MIN_TAP_SINKS     24
-set trunk_centre_x    [expr {([$core xMin] + [$core xMax]) / 2}]
-set trunk_centre_y    [expr {$band_bottom - [dbu 6.0]}]
+set TRUNK_SEGMENT     [dbu 80.0]
+set trunk_spine_y     [expr {$band_bottom - [dbu 6.0]}]
 
-# The kit allows only listed widths on M6 and M7 (0.032, 0.16, 0.288 um and
-# up), and a wire of twice the least width is tapered back to it. The trunk
-# therefore takes the next allowed width, 0.16 um, at twice the spacing.
-create_ndr -name $TRUNK_NDR -width {M6:M7 0.16} -spacing {M6:M7 *2}
+# The extraction rules hold one width for each layer, so a wider wire is read
+# at the resistance of the least width. The trunk keeps the least width, at
+# twice the spacing to lower its coupling.
+create_ndr -name $TRUNK_NDR -width {M6:M7 0.032} -spacing {M6:M7 *2}
 
 set tap_nets {}
 set trunk_nets {}
 set trunk_ends {}
 set trunk_count 0
 foreach {domain port} {core clk_core rx clk_rx apb clk_apb} {
-  set result [build_trunk $domain $port $regions $trunk_centre_x $trunk_centre_y]
+  set result [build_trunk $domain $port $regions $trunk_spine_y]
   lappend tap_nets {*}[dict get $result taps]
   lappend trunk_nets {*}[dict get $result trunk]
   lappend trunk_ends {*}[dict get $result ends]
 }
+
 set trunk_net_names {}
 foreach net $trunk_nets {
   assign_ndr -ndr $TRUNK_NDR -net [$net getName]
@@ -648,13 +772,13 @@ foreach net [concat $tap_nets $gated_nets] {
 }
 puts "Tree below [llength $tap_nets] taps and [llength $gated_nets] clock gates."
 
-set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set CTS_BUFFERS {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
   set cts_args $::env(CTS_ARGS)
 }
 clock_tree_synthesis -clk_nets $build_nets -buf_list $CTS_BUFFERS \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_size 60 \
+  -root_buf BUFx12f_ASAP7_75t_SL -sink_clustering_size 60 \
   -sink_clustering_max_diameter 60 {*}$cts_args
 
 set_propagated_clock [all_clocks]
