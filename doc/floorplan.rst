@@ -240,43 +240,59 @@ M8, M9  power mesh, block supply pins (M9)
 -------------
 
 The grid has rails on M1 and M2, straps on M5 and M6 over the whole core, a
-dense M5 grid over each SRAM, and a mesh on M7, M8 and M9. The M7 straps lie
-under the M9 straps and only join M6 to the mesh. The table gives the grid
-as built at commit 54715cd.
+dense M5 grid over each SRAM and a mesh on M7, M8 and M9. Each M7 strap lies
+under an M9 strap of its net and only joins M6 to M8. The table gives the
+grid.
 
-======= ============ ========== ====================== ====================
-Layer   Direction    Width (um) Pitch per net (um)     Extent
-======= ============ ========== ====================== ====================
-M1, M2  horizontal   0.018      0.54 (every row edge)  every row
-M5      vertical     0.12       5.4                    core
-M5      vertical     0.216      1.2                    each SRAM
-M6      horizontal   0.288      5.4                    core
-M7      vertical     0.544      16, paired east of     under the M9 straps
-                                x = 52 um
-M8      horizontal   1.6        16, paired north of    core
-                                y = 68 um
-M9      vertical     1.6        16, paired east of     core, block pins
-                                x = 52 um
-======= ============ ========== ====================== ====================
+======= ============ ========== =================== ===========================
+Layer   Direction    Width (um) Pitch per net (um)  Extent
+======= ============ ========== =================== ===========================
+M1, M2  horizontal   0.018      0.54 (row edges)    every row
+M5      vertical     0.12       2.7                 core
+M5      vertical     0.216      1.2                 each SRAM
+M6      horizontal   0.288      5.4                 core
+M6      horizontal   0.288      2.16                header-queue SRAMs
+M7      vertical     0.544      7.14                core, under the M9 straps
+M7      vertical     0.544      4.18                header-queue SRAMs
+M8      horizontal   1.5        7.14                core
+M9      vertical     1.5        7.14                core, block pins
+======= ============ ========== =================== ===========================
 
-The M5 straps over each SRAM cross its M4 supply stripes and carry the
-macro's current up to M6. A VSS strap lies 8 um west of each VDD strap on
-M7, M8 and M9. Where the mesh is paired, a second strap of each net stands
-4 um from the first, so each net has two straps in every 16 um. The VDD
-straps on M9 stand at x = 12.37, 28.37 and 44.37 um and then in pairs at
-60.37 and 64.37 um and every 16 um to 284.37 um. The via arrays between the
-mesh layers use the cut pitches that the kit's spacing rules accept: 0.078 um
-from M6 to M7 (4 x 7 cuts) and 0.114 um from M8 to M9 (14 x 14 cuts).
+The M8 and M9 pitch is one seventh of the 50 um bump pitch, and the straps
+line up with the bump map of section 7.2. The VDD straps stand 3.57 um
+either side of each VDD bump centre, at x = 8.93, 16.07 and every 7.14 um to
+280.36 um from the die origin, and the VSS straps half a pitch further, at
+x = 5.36 to 283.93 um. Every footprint therefore covers two straps of its
+own net, and the two nets alternate 3.57 um apart. The M8 rows follow the
+same rule in y. An odd divisor of the bump pitch is needed for this, because
+the VSS bumps stand half a bump pitch from the VDD bumps. At one ninth
+(5.56 um) the two nets would stand 2.78 um apart, which leaves room for
+straps of only 0.78 um, because the grid generator needs a gap of 2 um
+between the nets. At one seventh a strap of 1.5 um leaves 2.07 um. With
+1.6 um straps the generator builds no straps of the second net, which
+check_power_grid then reports.
+
+Each header-queue SRAM has a grid of its own, with M6 straps every 2.16 um
+and two M7 straps of each net over the macro, joined to the core's M8 rows.
+Its halo is zero to the north and south, so the grids of the two stacked
+SRAMs meet at y = 108.96 um without cutting back each other's M5 straps
+over the top supply stripe of u_ram_lo. The via arrays between the upper
+layers use the cut pitches that the kit's spacing rules accept: 0.078 um
+from M6 to M7 and 0.114 um from M8 to M9.
 
 7.2 Feed
 --------
 
-The M9 straps are the block's supply pins. The mesh is fed on M9 under the
-footprints of the chip's bumps, which are 16 x 16 um and stand 50 um apart on
-each rail. The analysis places the VDD bumps at x = 12.5 + 50i and
-y = 12.5 + 50j um from the die origin and the VSS bumps 25 um further in both
-directions. A 16 um footprint always covers part of at least one M9 strap of
-its net, because the straps of one net are at most 16 um apart.
+The M9 straps are the block's supply pins. The chip feeds each copy from
+bumps of 16 x 16 um, 50 um apart on each rail. The VDD bumps stand at
+x = 12.5 + 50i and y = 12.5 + 50j um from the die origin and the VSS bumps
+25 um further in both directions. Sign-off feeds each net at its power
+sources, which scripts/bump_sources.py derives from the die size and the
+grid settings: points 4 um apart along every strap of the net under each
+footprint. For the die of 289.332 x 144.72 um these are 144 points on VDD
+and 121 on VSS, because the east column of VSS bumps (x = 287.5 um) covers
+one strap inside the core and the north row of VSS bumps (y = 137.5 um) ends
+at the core edge.
 
 7.3 Power count
 ---------------
@@ -293,160 +309,197 @@ The table gives the count.
 Item                          Count  Each (mW)                      Total
                                                                     (mW)
 ============================= ====== ============================== ========
-fakeram_256x128               8      4.0 + 3.03 + 0.13 = 7.16       57.2
-fakeregfile_128x64            2      2.5 + 2 x 3.03 + 0.13 = 8.68   17.4
-standard cells                                                      111.8
-total                                                               186.4
+fakeram_256x128               8      4.0 + 3.03 + 0.13 = 7.16       57.3
+fakeregfile_128x64            2      2.5 + 2 x 3.03 + 0.13 = 8.69   17.4
+standard cells                                                      107.5
+total                                                               182.2
 ============================= ====== ============================== ========
 
-The reorder figure is an upper bound, because each reorder SRAM has its own
-clock gate that stops its clock while it is idle. The header-queue SRAMs have
-no clock gate, and both of their clock pins run on the core clock, so their
-6.05 mW of clock power is always drawn. The standard-cell figure is an
-estimate from OpenROAD's report_power at the typical corner on the DEF of
-``make place`` at commit 54715cd, with an input activity of 0.1 and ideal
-clocks. The clock trees come on top of it, and sign-off replaces it with the
-activity of the workload run.
+Both SRAM figures are upper bounds, because every SRAM has its own clock
+gate, which stops its clock while it is idle. The header-queue SRAMs are
+clocked only while a header is written or read, and the queue is bypassed
+while it is empty, so without back-pressure their power approaches
+2.5 + 0.13 = 2.63 mW. The standard-cell figure is an estimate from
+report_power at the typical corner on the DEF of the run of section 7.6,
+with an input activity of 0.1 and ideal clocks. The clock trees come on top
+of it, and sign-off replaces it with the activity of the workload run.
 
-The table gives the power density of each kind of region.
+The power of the cells is far from even. The table gives the mean and the
+largest density of the standard cells over squares of three sizes, from the
+same estimate.
 
-============================ ==================== ============ ============
-Region                       Power                Area (um2)   W/mm2
-============================ ==================== ============ ============
-one reorder SRAM             7.16 mW              1,404.5      5.1
-reorder band                 57.2 mW + channels   17,116       3.3 or more
-logic outside the SRAMs      111.8 mW             28,135       4.0
-header-queue stack           17.4 mW              561.8        30.9
-============================ ==================== ============ ============
+================================ ============= ===========================
+Square                           Density       Place
+                                 (W/mm2)
+================================ ============= ===========================
+core outside the SRAMs (mean)    3.8
+50 x 50 um                       10.6          rx_crc, x = 50 to 100 um
+20 x 20 um                       19.2          rx_crc, x = 60 to 80 um
+10 x 10 um                       27.9          cdc_fifo, x = 90 to 100 um
+================================ ============= ===========================
 
-At 4.0 W/mm2 the logic regions are as dense as the reorder band, so the
-mesh density that the band needs is needed over the logic too.
+The CRC is the densest logic of the block because every beat passes through
+its XOR trees, and its activity in the workload can exceed the 0.1 of this
+count. The reorder SRAMs draw 5.1 W/mm2 over their own area, and the
+header-queue stack draws 17.4 mW over 561.8 um2 (31 W/mm2) at the upper
+bound.
 
 7.4 Layer resistance
 --------------------
 
-The kit's technology LEF gives no layer resistance, so the resistances are
-taken from the kit's extraction rules (rcx_patterns.rules of the platform),
-which give the resistance per micron of each layer at its minimum width.
+The resistances are the platform's layer values for M1 to M7. The
+technology LEF gives none for M8 and M9, and they are taken at 10 ohm/um at
+the minimum width of 0.04 um, the value that sign-off's ir check uses (its
+closing notes, section asap7). The table gives them with the resistance of
+each strap.
 
-======= ================ ============= ============= ==================
-Layer   Ohm/um at min    Min width     Sheet         Strap as built
-        width            (um)          (ohm/sq)      (ohm/um)
-======= ================ ============= ============= ==================
-M1      31.29            0.018         0.563         31.3 (rail)
-M2      29.71            0.018         0.535         29.7 (rail)
-M5      18.99            0.024         0.456         3.80 (0.12 um)
-M6      11.88            0.032         0.380         1.32 (0.288 um)
-M7      12.51            0.032         0.400         0.735 (0.544 um)
-M8      8.45             0.040         0.338         0.211 (1.6 um)
-M9      8.89             0.040         0.356         0.222 (1.6 um)
-======= ================ ============= ============= ==================
+======= ================ =========== =========== ===================
+Layer   Ohm/um at min    Min width   Sheet       Strap
+        width            (um)        (ohm/sq)    (ohm/um)
+======= ================ =========== =========== ===================
+M1      70.4             0.018       1.27        70.4 (rail)
+M2      46.2             0.018       0.83        46.2 (rail)
+M5      19.3             0.024       0.46        3.86 (0.12 um)
+M6      11.9             0.032       0.38        1.32 (0.288 um)
+M7      12.5             0.032       0.40        0.74 (0.544 um)
+M8, M9  10.0             0.040       0.40        0.27 (1.5 um)
+======= ================ =========== =========== ===================
 
-7.5 Static drop and the mesh pitch
-----------------------------------
+A cut has 17.2 ohm from V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and
+V7 and 6.3 ohm on V8. A stack from the rails to M5 has 3, 2 and 2 cuts
+(20.2 ohm), and a via from a 0.12 um M5 strap to M6 has 2 cuts (5.9 ohm).
+
+7.5 Drop budget and pitches
+---------------------------
 
 The specification's limit is a static drop of 3% of 0.7 V, that is 21 mV on
-each rail. The drop from a bump footprint to a cell has two parts: the
-spread through the M8 and M9 mesh between the bumps, and the path down
-through M7, M6, M5 and the rails to the cell.
+each rail. The drop from a bump footprint to a cell has two parts. The
+spread through the M8 and M9 mesh is set by the mean density over the share
+of a bump, and the path down through M7, M6, M5 and the rails is set by the
+density over a few microns. Each part is worked out per A/mm2 of current
+density below, and then taken at the worst densities of section 7.3.
 
-The mesh acts as a sheet. A net with n straps of width w in every pitch P
-has a sheet resistance of Rs = rho x P / (n x w) in the straps' direction.
-M9 carries the north-south current and M8 the east-west current, so the
-spread sees the mean of the two:
-
-* one strap per net every 16 um: M9 0.356 x 16 / 1.6 = 3.56 ohm/sq, M8
-  3.38 ohm/sq, mean sqrt(3.56 x 3.38) = 3.47 ohm/sq
-* two straps per net every 16 um: 1.73 ohm/sq
-* paired M9 and single M8: 2.45 ohm/sq
-
-Each bump feeds its 50 x 50 um share of the block. That share is taken as a
-disc of equal area (radius R = 28.2 um) fed at its centre over a contact of
-radius r0, with a current density J. The drop from the contact to the edge
-of the disc is then
+The mesh acts as a sheet. One strap of width w every pitch P on each layer
+gives Rs = rho x P / w, with rho = 0.40 ohm/sq on M8 and M9. Each bump
+feeds its 50 x 50 um share, taken as a disc of equal area (radius
+R = 28.2 um) fed over a contact of radius r0 at its centre. With a current
+density J the drop from the contact to the edge of the disc is
 
   dV = Rs x J x (R^2 x ln(R / r0) - (R^2 - r0^2) / 2) / 2
 
-A footprint lands on a 16 um length of one strap, whose equal radius is
-about 4 um, and that gives a factor of 582 um2 after Rs x J. Two straps under
-a footprint give r0 of about 6 um and a factor of 426 um2.
+Two straps under a footprint give r0 of about 5 um, and the bracket over 2
+is then 495 um2. The table gives the mesh part for two pitches that line up
+with the bumps and for the grid of commit 54715cd over rx_crc, where paired
+M9 and single M8 straps give 2.83 ohm/sq and a footprint covers one strap
+(582 um2).
 
-At the logic's mean density of 4.0 W/mm2, J = 4.0 / 0.7 = 5.7 A/mm2. The
-path below the mesh is counted at the same density with the strap
-resistances of section 7.4, each strap fed from the nearest crossing above
-it (drop = r x j x L^2 / 2 over the half span L) and each via array by its
-cut count. The table gives the parts.
+=================================== ========== ====================
+Mesh                                Rs         Drop per A/mm2
+                                    (ohm/sq)   (mV)
+=================================== ========== ====================
+commit 54715cd                      2.83       1.65
+pitch 10 um (bump pitch / 5), 1.6   2.50       1.24
+pitch 7.14 um (bump pitch / 7), 1.5 1.90       0.94
+=================================== ========== ====================
 
-============================================= =========== ===========
-Part of the path                              Single      Paired
-                                              (mV)        (mV)
-============================================= =========== ===========
-mesh spread, 3.47 or 1.73 ohm/sq              11.5        4.2
-M7 strap, half span 8 or 6 um                 2.2         0.6
-M6 strap, half span 8 or 6 um                 1.3         0.7
-M5 strap, half span 2.7 um                    0.4         0.4
-rails on M1 and M2, half span 2.7 um          0.2         0.2
-vias from the rails to M5, 3, 2 and 2 cuts    0.3         0.3
-vias M5 to M9                                 0.4         0.2
-total at 4.0 W/mm2                            16.3        6.6
-total at 1.5 x the mean density               24.5        9.9
-============================================= =========== ===========
+Each strap below the mesh is fed from the nearest crossing above it, and
+drops r x j x L^2 / 2 over its half span L, where j is the current that it
+collects per micron. Each via array drops its current times its resistance.
+The table gives each part per A/mm2 for the grid of commit 54715cd in its
+paired region and for the grid of section 7.1.
 
-Placement packs cells up to its target density of 0.65, about one and a half
-times their mean density of 0.42 outside the SRAMs, so the power density
-reaches about 1.5 times its mean in places. With one strap per net every
-16 um such a spot passes the 21 mV limit. With two
-straps per net every 16 um it takes under half of the limit, and the rest is
-left for what this count leaves out: the clock trees, the block edges, where
-a bump feeds from one side only, and the header-queue stack. The mesh pitch
-is therefore 16 um, equal to the bump footprint, with two straps of 1.6 um
-of each net in every pitch on both M8 and M9. A denser mesh would lower the
-drop further, but every M9 strap has an M7 strap under it, and M7 carries
-signals and the clock trunks. Two straps of each net in 16 um already take
-4 x 0.544 = 2.2 um of every 16 um of M7, about 14% of its width.
+=================================== ============== ==============
+Part of the path                    Commit 54715cd Section 7.1
+                                    (mV)           (mV)
+=================================== ============== ==============
+rails, half span 2.7 or 1.35 um     0.055          0.014
+vias from the rails to M5           0.059          0.030
+M5 straps, half span 2.7 um         0.076          0.038
+vias from M5 to M6                  0.172          0.086
+M6 straps, half span 4 or 3.57 um   0.057          0.045
+M7 straps and vias up to M8         0.064          0.048
+total                               0.483          0.261
+=================================== ============== ==============
 
-The header-queue stack needs more than the mesh pitch. Its 24.8 mA on each
-rail is drawn over 8.4 x 67.2 um at the east edge, so it is fed from the
-west only. The VDD current of each 5.4 um of the stack crosses up to 4.6 um of
-M6 (3.3 mV), climbs through the one VDD strap of M7 over the stack, which
-carries it up to 6 um to the next M8 crossing (3.9 mV), and then runs about
-18 um west on nine M8 straps to the nearest bump column (10.5 mV). That is
-about 18 mV before the bump's other loads, so the stack needs a second strap
-of each net on M7 and M9 over it, or clock gates on the header-queue SRAMs.
+The vias from M5 to M6 and the rails carry the largest share, and both fall
+by half when the M5 pitch is halved, which costs 2 x 0.12 um of every 2.7 um
+of M5 (9%). Under every second M9 strap only, M7 would take half the
+tracks, but the M6 half span would double and the path would read
+0.445 mV per A/mm2.
 
-7.6 Grid as built
------------------
+At the worst 50 um square of section 7.3 (10.6 W/mm2, 15.1 A/mm2) and the
+worst 20 um square (19.2 W/mm2, 27.4 A/mm2) the two parts add up as the
+table shows.
 
-The grid of commit 54715cd pairs the M9 and M7 straps only east of x = 52 um
-and the M8 straps only north of y = 68 um, that is from the reorder band's
-west and south edges to the far edges of the core. The south strip
-therefore has single M8 straps, and its west end single straps on both
-layers. The stack has one strap of each net on M7 and M9 over it.
+=================================== ============== ==============
+Part                                Commit 54715cd Section 7.1
+                                    (mV)           (mV)
+=================================== ============== ==============
+mesh spread                         24.9           14.2
+path below the mesh                 13.2           7.2
+total                               38.1           21.4
+=================================== ============== ==============
 
-An estimate with OpenROAD's analyze_power_grid on the DEF of ``make place``
-at commit 54715cd, with the power of section 7.3 and the feed of section
-7.2, gives the worst drops below.
+The disc spreads the worst density over the whole share and ignores the
+current that cooler neighbours take, so it overstates the drop. The estimate
+of section 7.6 reads 22.1 mV for the grid of commit 54715cd and 15.9 mV for
+this grid over rx_crc, so the model only ranks the choices, and the grid is
+held to the estimate. The mesh is at the densest pitch that lines up with
+the bumps, because M8 and M9 carry no signals. M7 lies under every M9 strap
+and takes 2 x 0.544 um of every 7.14 um (15%) of M7, against 4 x 0.544 um in
+16 um (14%) where the grid of commit 54715cd was paired. Taken through
+detailed routing in build/pdn2/run1, the layout routed without a violation.
+Global routing reported 1,202 gcell edges over their adjusted capacity,
+all with free tracks, against 163 for the grid of commit 54715cd on the
+same netlist and flow, and the signal wire grew from 744,183 to 745,377 um.
 
-======= ========== ======= ===================================================
-Rail    Drop (mV)  Drop    Worst place
-======= ========== ======= ===================================================
-VDD     21.4       3.06%   u_ram_hi of the header queue, and the south strip
-                           at x = 94 um, y = 45 um (21.0 mV)
-VSS     20.9       2.99%   u_rx_crc in the south strip at x = 64 um, y = 42 um
-======= ========== ======= ===================================================
+The header-queue stack is fed from the west only. Its VDD current crosses
+about 15 um of M8 from the nearest VDD footprint (x = 254.5 to 270.5 um)
+on the nine VDD rows over the stack, about 0.45 ohm in all, so 24.8 mA at the
+upper bound of section 7.3 costs over 11 mV before the bump's other loads.
+At 2.63 mW a macro, with the clock gated, the same path costs about 3.4 mV.
 
-The drops depend on where the bumps fall. With the VDD bump grid centred on
-the block (VDD bumps from x = 19.37 um and y = 22.36 um) the same estimate
-reads 23.0 mV (3.28%) on VDD at the south edge and 39.3 mV (5.61%) on VSS at
-the header-queue stack, which then lies 40 um from the nearest VSS bump. The
-position of each copy on the chip's bump grid is therefore part of the
-design, and the integration notes fix it.
+7.6 Estimate
+------------
 
-The estimate passes the limit on VDD before the clock trees are counted, so
-the grid as built does not keep the static drop within the limit. The M8
-pairs must reach the south edge, the M9 pairs the west edge, and the stack
-must get its second strap of each net. The figure that counts is sign-off's
-ir check on the first full layout, which is not run yet.
+The drop was estimated with OpenROAD's analyze_power_grid on the DEF of
+``make place FLOW_DIR=build/pdn2/run1`` with the grid of section 7.1, on
+the synthesized netlist of commit 8db9ec3, the last change of the RTL (die
+289.332 x 144.72 um). The power is that of section 7.3 (input activity 0.1,
+ideal clocks), the resistances are those of section 7.4, and each net is
+fed at the points that scripts/bump_sources.py gives for the die. The first
+column is the same estimate on the grid of commit 54715cd, on the same
+netlist, fed over the full bump footprints because its straps do not follow
+the bump map. The second and third columns count the header-queue SRAMs at
+their upper bound and with their clocks gated (2.63 mW each). The reorder
+SRAMs stay at their upper bound.
+
+======= ============== ============= ============= ========================
+Rail    Commit 54715cd Upper bound   Header queue  Worst place
+        (mV)           (mV)          gated (mV)
+======= ============== ============= ============= ========================
+VDD     22.1 (3.16%)   24.1 (3.45%)  15.9 (2.27%)  u_ram_hi, then rx_crc
+                                                   and cdc_fifo at x = 80
+                                                   to 97 um, y = 36 to
+                                                   46 um
+VSS     21.9 (3.13%)   14.3 (2.04%)  14.2 (2.03%)  south edge outputs at
+                                                   x = 255 um, and rx_crc
+======= ============== ============= ============= ========================
+
+Outside the header-queue stack the worst drop is 15.9 mV (2.27%) on VDD and
+14.3 mV (2.04%) on VSS, against 22.1 and 21.9 mV for the grid of commit
+54715cd. The stack itself reads 24.1 mV on VDD at the upper bound, while the
+cells beside it read 12 to 13 mV. The difference lies inside the macros' own
+grid, and a denser M5 grid over the stack (0.6 um pitch, run
+build/pdn2/try6) lowered it by only 0.6 mV. With the clocks gated the stack
+reads 14.7 mV. The grid therefore meets the limit only while each
+header-queue SRAM draws well under its upper bound, that is while its clock
+gate keeps its clock stopped for most of the workload. The figure that
+counts is sign-off's ir check with the power of the workload run.
+
+The estimate leaves out the clock trees, and the CRC may toggle more in the
+workload than the input activity of 0.1 assumes. Both add to the drop over
+rx_crc, where the estimate leaves 5 mV of the limit.
 
 8 Clock trees
 =============

@@ -19,19 +19,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- core grid
-# Mesh pairs are centred on the core: a VDD strap every pitch and a VSS
-# strap halfway between.
-proc mesh_offset {length} {
-  set pitch $::PDN_MESH_PITCH
-  set pairs [expr {int(($length - $pitch / 2.0 - $::PDN_MESH_WIDTH) / $pitch) + 1}]
-  return [expr {($length - ($pairs - 1) * $pitch - $pitch / 2.0) / 2.0}]
-}
-
-set core_width [um [$core dx]]
-set core_height [um [$core dy]]
-set column_offset [mesh_offset $core_width]
-set row_offset [mesh_offset $core_height]
-
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width $PDN_RAIL_WIDTH -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $PDN_RAIL_WIDTH -followpins
@@ -39,47 +26,45 @@ add_pdn_stripe -grid core_grid -layer M5 -width $PDN_M5_WIDTH \
   -pitch $PDN_M5_PITCH -offset $PDN_M5_OFFSET
 add_pdn_stripe -grid core_grid -layer M6 -width $PDN_M6_WIDTH \
   -pitch $PDN_M6_PITCH -offset $PDN_M6_OFFSET
-add_pdn_stripe -grid core_grid -layer M7 -width $PDN_M7_WIDTH \
-  -pitch $PDN_MESH_PITCH -offset $column_offset
-add_pdn_stripe -grid core_grid -layer M8 -width $PDN_MESH_WIDTH \
-  -pitch $PDN_MESH_PITCH -offset $row_offset
-add_pdn_stripe -grid core_grid -layer M9 -width $PDN_MESH_WIDTH \
-  -pitch $PDN_MESH_PITCH -offset $column_offset
 
-# ---------------------------------------------------------------- macro mesh
-# From the SRAM band's west and south edges to the core's far edges, a second
-# set of pairs a quarter pitch on halves the distance between straps of one
-# net.
-set macro_left [$core xMax]
-set macro_bottom [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set macro_left [expr {min($macro_left, [$box xMin])}]
-    set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
-  }
+# ---------------------------------------------------------------- mesh
+# Each net's straps stand half a pitch either side of its bump centres, so
+# the VDD and VSS straps alternate evenly only where the VSS shift is an odd
+# number of half pitches.
+set half_pitch [expr {$PDN_MESH_PITCH / 2.0}]
+if {abs(fmod($PDN_BUMP_VSS_SHIFT, $PDN_MESH_PITCH) - $half_pitch) > 1e-3} {
+  error "mesh pitch $PDN_MESH_PITCH does not alternate the nets\
+    under a bump shift of $PDN_BUMP_VSS_SHIFT"
 }
 
-# Offset and strap count of the second set, from start to the core's end
-proc macro_mesh {start length offset} {
-  set pitch $::PDN_MESH_PITCH
-  set first [expr {ceil(($start - $offset - $pitch / 4.0) / $pitch)}]
-  set offset [expr {$offset + $pitch / 4.0 + $first * $pitch}]
-  set pairs [expr {int(($length - $offset - $pitch / 2.0 - $::PDN_MESH_WIDTH) / $pitch) + 1}]
-  return [list $offset [expr {2 * $pairs}]]
+# Offset from the core edge to the centre of the first strap that fits, and
+# the number of straps that fit, at the given pitch
+proc mesh_straps {core_start core_end bump_centre pitch} {
+  set width $::PDN_MESH_WIDTH
+  set mesh_pitch $::PDN_MESH_PITCH
+  set centre [expr {$bump_centre + $mesh_pitch / 2.0}]
+  set shift [expr {ceil(($core_start + $width / 2.0 - $centre) / $mesh_pitch)}]
+  set centre [expr {$centre + $mesh_pitch * $shift}]
+  set count [expr {int(floor(($core_end - $width / 2.0 - $centre) / $pitch)) + 1}]
+  return [list [expr {$centre - $core_start}] $count]
 }
 
-lassign [macro_mesh [um [expr {$macro_left - [$core xMin]}]] $core_width $column_offset] \
-  offset straps
-add_pdn_stripe -grid core_grid -layer M7 -width $PDN_M7_WIDTH \
-  -pitch $PDN_MESH_PITCH -offset $offset -number_of_straps $straps
-add_pdn_stripe -grid core_grid -layer M9 -width $PDN_MESH_WIDTH \
-  -pitch $PDN_MESH_PITCH -offset $offset -number_of_straps $straps
+set die [$block getDieArea]
+set m7_pitch [expr {$PDN_M7_EVERY * $PDN_MESH_PITCH}]
+foreach {net shift} [list VDD 0.0 VSS $PDN_BUMP_VSS_SHIFT] {
+  set bump_x [expr {[um [$die xMin]] + $PDN_BUMP_ORIGIN + $shift}]
+  set bump_y [expr {[um [$die yMin]] + $PDN_BUMP_ORIGIN + $shift}]
 
-lassign [macro_mesh [um [expr {$macro_bottom - [$core yMin]}]] $core_height $row_offset] \
-  offset straps
-add_pdn_stripe -grid core_grid -layer M8 -width $PDN_MESH_WIDTH \
-  -pitch $PDN_MESH_PITCH -offset $offset -number_of_straps $straps
+  lassign [mesh_straps [um [$core xMin]] [um [$core xMax]] $bump_x $m7_pitch] offset count
+  add_pdn_stripe -grid core_grid -layer M7 -nets $net -width $PDN_M7_WIDTH \
+    -pitch $m7_pitch -offset $offset -number_of_straps $count
+  lassign [mesh_straps [um [$core xMin]] [um [$core xMax]] $bump_x $PDN_MESH_PITCH] offset count
+  add_pdn_stripe -grid core_grid -layer M9 -nets $net -width $PDN_MESH_WIDTH \
+    -pitch $PDN_MESH_PITCH -offset $offset -number_of_straps $count
+  lassign [mesh_straps [um [$core yMin]] [um [$core yMax]] $bump_y $PDN_MESH_PITCH] offset count
+  add_pdn_stripe -grid core_grid -layer M8 -nets $net -width $PDN_MESH_WIDTH \
+    -pitch $PDN_MESH_PITCH -offset $offset -number_of_straps $count
+}
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
@@ -88,15 +73,34 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch $PDN_M6_M7_CUT_PITCH
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $PDN_M8_M9_CUT_PITCH
 
-# ---------------------------------------------------------------- macro grids
+# ---------------------------------------------------------------- reorder grids
 # Dense M5 straps cross the SRAMs' M4 supply stripes and carry the macro
 # current up to M6.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
-  -cells [list $REORDER_MACRO $HEADER_MACRO] -halo {0.5 0.5 0.5 0.5}
+  -cells $REORDER_MACRO -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram_grid -layer M5 -width $PDN_MACRO_M5_WIDTH \
   -pitch $PDN_MACRO_M5_PITCH -offset $PDN_MACRO_M5_OFFSET
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
+
+# ---------------------------------------------------------------- stack grids
+# The header-queue SRAMs get M6 and M7 straps of their own: their current
+# leaves the east edge westwards only, and the core straps over them are too
+# sparse for it. The halo is zero to the north and south, because a halo there
+# cuts back the other SRAM's M5 straps and drops their vias to its top stripe.
+define_pdn_grid -name stack_grid -voltage_domains CORE -macro \
+  -cells $HEADER_MACRO -halo {0.5 0.0 0.0 0.0}
+add_pdn_stripe -grid stack_grid -layer M5 -width $PDN_MACRO_M5_WIDTH \
+  -pitch $PDN_MACRO_M5_PITCH -offset $PDN_MACRO_M5_OFFSET
+add_pdn_stripe -grid stack_grid -layer M6 -width $PDN_STACK_M6_WIDTH \
+  -pitch $PDN_STACK_M6_PITCH -offset 0.3
+add_pdn_stripe -grid stack_grid -layer M7 -width $PDN_M7_WIDTH \
+  -pitch $PDN_STACK_M7_PITCH -offset 0.5 \
+  -spacing [expr {$PDN_STACK_M7_PITCH / 2.0 - $PDN_M7_WIDTH}]
+add_pdn_connect -grid stack_grid -layers {M4 M5}
+add_pdn_connect -grid stack_grid -layers {M5 M6}
+add_pdn_connect -grid stack_grid -layers {M6 M7} -cut_pitch $PDN_M6_M7_CUT_PITCH
+add_pdn_connect -grid stack_grid -layers {M7 M8}
 
 pdngen
 
