@@ -87,7 +87,7 @@ set ROW_MIN_WIDTH      10.0
 # ---------------------------------------------------------------- pdn
 set PDN_RAIL_WIDTH     0.018
 set PDN_M5_WIDTH       0.12
-set PDN_M5_PITCH       5.4
+set PDN_M5_PITCH       2.7
 set PDN_M5_OFFSET      0.3
 set PDN_M6_WIDTH       0.288
 set PDN_M6_PITCH       5.4
@@ -98,13 +98,29 @@ set PDN_MACRO_M5_WIDTH  0.216
 set PDN_MACRO_M5_PITCH  1.2
 set PDN_MACRO_M5_OFFSET 0.3
 
-# M7 straps only join M6 to the mesh and lie under the M9 straps.
-set PDN_M7_WIDTH       0.544
-set PDN_MESH_WIDTH     1.6
-set PDN_MESH_PITCH     16.0
+# Bump map of the chip, in microns from the die origin: VDD bumps at
+# origin + pitch * (i, j), VSS bumps a further offset in both axes
+set PDN_BUMP_PITCH     50.0
+set PDN_BUMP_ORIGIN    12.5
+set PDN_BUMP_VSS_SHIFT 25.0
+set PDN_BUMP_SIZE      16.0
 
-# The mesh pitch is halved over the SRAM band and the header stack, which
-# draw about 3 W/mm2.
+# M8 and M9 mesh, one strap of each net every pitch. The pitch is the bump
+# pitch over 7, so every footprint covers two straps of its net, one each
+# side of its centre. Straps of 1.5 um keep the 2 um gap between the nets
+# that the grid generator needs. At 1.6 um it builds no VSS straps.
+set PDN_MESH_WIDTH     1.5
+set PDN_MESH_PITCH     7.142857
+
+# M7 straps only join M6 to M8. They lie under every M9 strap of their net
+# (1) or every second one (2).
+set PDN_M7_WIDTH       0.544
+set PDN_M7_EVERY       1
+
+# Header-queue stack, which draws several times the density of the band
+set PDN_STACK_M6_WIDTH  0.288
+set PDN_STACK_M6_PITCH  2.16
+set PDN_STACK_M7_PITCH  4.18
 
 # Via cut pitches that the kit's spacing rules accept
 set PDN_M6_M7_CUT_PITCH {0.078 0.078}
