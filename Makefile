@@ -123,3 +123,39 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 include flow/backend.mk
+
+# ---------------------------------------------------------------- sign-off
+# The IR check feeds each supply at the bumps over its footprints. The feed
+# points follow the die, so the committed file must match the final layout.
+POWER_SOURCES := signoff/frx_power.toml
+
+power-sources: $(FLOW_DIR)/17_final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/final/frx.def > $(POWER_SOURCES)
+
+check-power-sources: $(FLOW_DIR)/17_final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/final/frx.def | diff -q - $(POWER_SOURCES)
+
+# Everything from a clean checkout to GDS, the whole sign-off, then the
+# project's own checks on the routed layout.
+SIGNOFF_OWN := check-power-sources check-backend check-shift
+signoff: views gds
+	@passed=0; failed=0; missed=""; \
+	for check in signoff-run $(SIGNOFF_OWN) signoff-scan signoff-xcheck; do \
+	  echo "==== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run:
+	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS)
+
+signoff-scan:
+	$(MAKE) scan-shift DFT_NETLIST=$(FLOW_DIR)/final/frx.v
+
+signoff-xcheck:
+	$(MAKE) reset-xcheck DFT_NETLIST=$(FLOW_DIR)/final/frx.v
+
+.PHONY: power-sources check-power-sources signoff signoff-run signoff-scan signoff-xcheck

@@ -2,7 +2,7 @@
 # frx.toml : sign-off configuration of the frx block
 # ----------------------------------------------------------------------------
 
-include = "signoff/frx.limits.toml"
+include = ["signoff/frx.limits.toml", "signoff/frx_power.toml"]
 design  = "design.json"
 
 [files]
@@ -70,7 +70,7 @@ reason = "no register takes write data above bit 15"
 scheme = "synchroniser"
 from   = ["u_cdc_fifo.wr_gray", "u_cdc_fifo.rx_busy", "u_cdc_fifo.core_busy",
           "u_apb_regs.req_toggle", "u_apb_regs.nak_toggle", "u_apb_regs.ack_toggle",
-          "u_apb_regs.nak_ack_toggle", "u_apb_regs.nak_stale"]
+          "u_apb_regs.nak_stale"]
 reason = "Gray write pointer and flush states of the beat FIFO, and the toggles of the APB request and acknowledge handshakes"
 
 [[crossing]]
@@ -95,7 +95,7 @@ reason = "the assertion passes the clear of the reset synchronizer to registers 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc_fifo.storage"]
+from   = ["u_cdc_fifo.entry[*].word"]
 reason = "FIFO words, read only once the synchronized write pointer shows them"
 
 [[crossing]]
