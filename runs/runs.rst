@@ -18,9 +18,11 @@ Commit    Stage reached      WNS core  WNS rx  TNS     Hold     Overflow   DRC  
 89b9f15   detailed placement +51.4     +47.0   0       +49.6                     11,900
 54715cd   detailed placement +47.9     +33.7   0       +48.9                     11,900
 004e089   routed, sign-off   -27.2     met     -187    -18.4    0          0     13,668
+4c28598   routed, sign-off   +52.4     met     0       +8.4     0          0     12,489
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
 
 - 01-trial-placement.rst: first full-size placement, DEPTH set to 5.
 - 02-first-signoff.rst: first routed layout and whole sign-off.
+- 03-second-signoff.rst: clock net names fixed, timing met in sign-off.
