@@ -178,8 +178,10 @@ an ACK of the boundary NOP's number.
 
 Both messages wait while ``received`` is still advancing over slots that
 are already filled, so a NAK always names a missing flit and an ACK never
-lags a fill that is under way. A bad flit is NAKed even when no gap is
-open, because its sequence number cannot be read.
+lags a fill that is under way. A NAK raised by a gap, by an advance of
+``received`` or by the timer is dropped if the gap has closed once
+``received`` settles. A bad flit is NAKed even when no gap is open,
+because its sequence number cannot be read.
 
 3.3 Forwarding
 --------------
@@ -197,7 +199,14 @@ flits, without counting them as errors, until a good boundary NOP arrives.
 It then sets ``release`` and ``received`` to that NOP's sequence number plus
 one, and ``highest`` to the NOP's sequence number, and is synchronized. At
 link start the transmitter's first boundary NOP carries 1023, so that the
-first payload flit is number 0.
+first payload flit is number 0. A core reset alone therefore relies on the
+far end to send a boundary NOP. A far end that stays inside a TLP with a
+full replay buffer never sends one, and the link then recovers only through
+the far end's own retrain.
+
+The far end keeps at most 512 flits unacknowledged. A replay older than
+that would not be ACKed again, and one older than 896 would be taken as a
+new flit.
 
 4 Resets
 ========

@@ -53,12 +53,15 @@ foreach inst $cells {
 }
 
 # ---------------------------------------------------------------- order
-# Each domain in turn, along a serpentine of horizontal stripes
+# Each domain in turn, and in it each clock net in turn, so that a hop
+# between two flops stays under one clock gate, where launch and capture
+# share most of the tree. A net's flops follow a serpentine of horizontal
+# stripes, and the nets go in the order of their lowest stripe.
 set core_bottom [$core yMin]
 set stripe [dbu $SCAN_STRIPE]
 set order {}
 foreach {domain_name port} $SCAN_DOMAINS {
-  set keyed {}
+  set keyed [dict create]
   foreach inst $cells {
     if {$domain_of($inst) ne $domain_name || [info exists follower($inst)]} {
       continue
@@ -66,12 +69,19 @@ foreach {domain_name port} $SCAN_DOMAINS {
     lassign [$inst getLocation] x y
     set row [expr {($y - $core_bottom) / $stripe}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    dict lappend keyed [[[$inst findITerm CLK] getNet] getName] [list $row $along $inst]
   }
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
-  foreach entry $keyed {
-    lappend order [lindex $entry 2]
+  set groups {}
+  dict for {net entries} $keyed {
+    set entries [lsort -integer -index 1 $entries]
+    set entries [lsort -integer -index 0 $entries]
+    lappend groups [list [lindex $entries 0 0] [lindex $entries 0 1] $entries]
+  }
+  puts "$domain_name: [dict size $keyed] clock nets"
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $groups]] {
+    foreach entry [lindex $group 2] {
+      lappend order [lindex $entry 2]
+    }
   }
 }
 

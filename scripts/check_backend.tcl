@@ -120,26 +120,70 @@ check utilization {
 }
 
 # ---------------------------------------------------------------- clock trees
-# Latest arrival at each domain's register clock pins in functional mode.
-# The SRAM clock pins run early on purpose and are left out of skew.
+# Clock arrival at each domain's register clock pins, in one scene. A pin's
+# arrival property is the latest or earliest over all scenes, so the arrival
+# in a scene is taken from the hold paths into the register instead, as the
+# capture clock's arrival. A register that no timed path ends at, such as a
+# synchronizer's tied first stage, has none and is named in the results. The
+# SRAM clock pins run early on purpose and are left out of skew.
+set untimed [dict create]
+proc scene_arrivals {scene} {
+  global scene_arrival_cache
+  if {[info exists scene_arrival_cache($scene)]} {
+    return $scene_arrival_cache($scene)
+  }
+  set pins {}
+  foreach {domain port} $::clock_ports {
+    foreach iterm [tree_sinks [[[ord::get_db_block] findBTerm $port] getNet]] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach name {D SI} {
+        if {[$inst findITerm $name] ne "NULL"} {
+          lappend pins [get_pins [$inst getName]/$name]
+        }
+      }
+    }
+  }
+  set arrivals [dict create]
+  foreach path [find_timing_paths -path_delay min -scenes $scene -to $pins \
+                  -endpoint_path_count 1 -group_path_count 1000000] {
+    set inst [get_name [get_property [get_property $path endpoint] instance]]
+    dict set arrivals $inst [expr {1e12 * [$path target_clk_delay]}]
+  }
+
+  set scene_arrival_cache($scene) $arrivals
+  return $arrivals
+}
+
 proc tree_arrivals {port scene} {
+  set arrivals [scene_arrivals $scene]
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set values {}
   foreach iterm [tree_sinks $net] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set pin [get_pins [pin_name $iterm]]
-    set value [get_property $pin arrival_max_rise]
-    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
-      error "[pin_name $iterm] has no clock arrival in $scene"
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![dict exists $arrivals $name]} {
+      dict set ::untimed $name 1
+      continue
     }
-    lappend values $value
+    lappend values [dict get $arrivals $name]
   }
   if {[llength $values] == 0} {
     error "no registers below $port"
   }
   return $values
+}
+
+proc untimed_note {} {
+  set names [dict keys $::untimed]
+  if {[llength $names] == 0} {
+    return ""
+  }
+  return "; [llength $names] registers without a timed input left out: [join $names {, }]"
 }
 
 set_mode func
@@ -162,7 +206,7 @@ check clock_insertion {
       lappend wrong $domain
     }
   }
-  list [expr {[llength $wrong] == 0}] "at SS: [join $text {, }] (at most $::insertion_max ps)"
+  list [expr {[llength $wrong] == 0}] "at SS: [join $text {, }] (at most $::insertion_max ps)[untimed_note]"
 }
 
 check clock_skew {
@@ -177,7 +221,7 @@ check clock_skew {
       }
     }
   }
-  list [expr {$worst <= $::skew_max}] [format "largest %.1f ps, %s (at most %.0f ps)" $worst $where $::skew_max]
+  list [expr {$worst <= $::skew_max}] [format "largest %.1f ps, %s (at most %.0f ps)%s" $worst $where $::skew_max [untimed_note]]
 }
 
 # In capture mode the test clock drives all three trees.
