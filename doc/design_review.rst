@@ -30,28 +30,32 @@ gives the test or run that covers each.
      - Speculative write of beats 0 to 2 to the slot of highest + 1, header
        queue bypass while empty. Budget 16.4 cycles, 19.4 with the header
        in beat 3.
-     - workload run, ``FIGURE release_latency_cycles``
+     - workload run, ``FIGURE release_latency_cycles``: 16 cycles, and
+       every flit held to its own budget (sign-off run 03)
    * - R2
      - One TLP a data beat gives 5.9 beats a flit for 68-byte payloads
        against 4.5 cycles a flit at line rate, so the window fills.
      - high
      - Packed data stream, split by header length, at most 3.7 beats a
        flit.
-     - workload run, ``FIGURE cycles_per_flit``
+     - workload run, ``FIGURE cycles_per_flit``: 3.998 against 4.0
+       (sign-off run 03)
    * - R3
      - Replays of six odd flits during a drain push the pool to 13 to 15
        beats, with no bound.
      - high
      - Pool of 12 beats, and the pool's oldest beat takes its bank from
        the read once 8 committed beats wait.
-     - replay run (same-parity burst, RTL assertion on overflow), release
-       pipeline model
+     - replay run (same-parity burst, RTL assertion on overflow, which
+       fires with the override removed), release pipeline model (overflow
+       without the override at every size up to 7)
    * - R4
      - A second copy of flit 10, arriving before the first is written,
        finds no presence bit, is committed and later released as flit 138.
      - high
      - Pending bit set at commit, duplicate test on pending or present.
-     - both models, replay run (back-to-back duplicates)
+     - both models (counterexample without the pending bit), replay run
+       (back-to-back duplicates)
    * - R5
      - A reset of rx or core alone leaves the beat FIFO pointers apart and
        the window at 0 against the far end's number.
@@ -59,14 +63,14 @@ gives the test or run that covers each.
      - Reset state crosses the domains, both pointers flushed, rx drops
        to the next beat 0, the pool drops a partial flit, and the receiver
        synchronizes after a core reset.
-     - resets run
+     - resets run, four-state reset simulation on the routed netlist
    * - R6
      - A bad last flit followed only by NOPs, or a lost replay, is never
        NAKed.
      - high
      - NAK on every bad flit and every gap, a repeat timer, and NOPs that
        carry the last payload number.
-     - message model, errors and replay runs
+     - message model (lost last flit, lost replay), errors and replay runs
    * - R7
      - With scan_en at 1 in shift, every clock gate is held open in the
        timer, which then passes no edge, so the gated registers get no
@@ -74,14 +78,16 @@ gives the test or run that covers each.
      - medium
      - The flow repairs from constraints that leave scan_en and test_mode
        free, and only the sign-off modes hold them by case analysis.
-     - shift rows of the hold table (routed database)
+     - shift rows of the hold table from the routed database: +40.5,
+       +19.8 and +11.3 ps at SS, TT and FF in sign-off run 03
    * - R8
      - Sign-off's power count puts about 3.3 W/mm2 on the SRAM band, and
        feeds 50 um apart read 5.6% of drop against 3%.
      - high
      - Drop budgeted from sign-off's power, mesh fed over bump
        footprints, densest straps over the SRAMs, idle SRAM clocks gated.
-     - sign-off ir check on the first full layout
+     - sign-off ir check, fed at the bump footprints (run 04); the grid
+       pitch is derived in the floorplan document
 
 The lesser findings were fixed in the plan and need no run of their own
 beyond the one named.
@@ -154,11 +160,14 @@ A second reading of the plan against the requirements gave four more cases.
      - A shift timing run of the project's own on the routed database,
        with the test enables left free, at every hold corner, which fails
        on any scan flop without a clock.
-     - not built yet: the run belongs to the routed database
+     - the project's shift timing run (``make check-shift``) on the
+       routed database: every scan flop has a clock, and hold was +10.1 ps
+       at FF on run 03 (it failed by 17 to 20 ps on an earlier layout)
    * - S4
      - A 68-byte write followed only by NOPs leaves one DW in a beat that
        a literal packer never sends.
      - medium
      - A beat that ends a TLP's payload is sent partly filled when no
        further payload DW is available, marked by fab_dat_dwen.
-     - errors run (lost last flit case), workload run
+     - errors run (a 68-byte write followed only by NOPs completes),
+       workload run
