@@ -24,5 +24,5 @@ Commit    Stage reached      WNS core  WNS rx  TNS     Hold     Overflow   DRC  
 The records beside this table describe each run that decided something.
 
 - 01-trial-placement.rst: first full-size placement, DEPTH set to 5.
-- 02-first-signoff.rst: first routed layout and whole sign-off.
-- 03-second-signoff.rst: clock net names fixed, timing met in sign-off.
+- 02a-first-signoff.rst: first routed layout and whole sign-off.
+- 02b-second-signoff.rst: clock net names fixed, timing met in sign-off.

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. 02-first-signoff.rst : first routed layout and whole sign-off
+.. 02a-first-signoff.rst : first routed layout and whole sign-off
 .. ---------------------------------------------------------------------------
 
 =====================================

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. 03-second-signoff.rst : routed layout after the clock net names fix
+.. 02b-second-signoff.rst : routed layout after the clock net names fix
 .. ---------------------------------------------------------------------------
 
 =====================================
