@@ -70,7 +70,10 @@ Diagnosis and fix
   and drop the toggle.
 - The IR check passed at 0.65% because the configuration gave no feed
   points, so sign-off fed the grid over every M9 strap. The bump feed points
-  are now generated from the final DEF (signoff/frx_power.toml).
+  are now generated from the final DEF (signoff/frx_power.toml). With them,
+  and the crossing entries mended, ``signoff run --only crossings,ir`` on the
+  same layout passed both: 11 of 11 crossing items, and a static drop of
+  7.0 mV (1.01%) fed at 144 VDD and 121 VSS points.
 - The skew of the project's own check is the spread of the register clock
   arrivals of a domain over its whole tree, while sign-off judges skew at
   the port registers (11.6 ps) and passed. Insertion delay and the
