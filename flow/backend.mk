@@ -15,7 +15,7 @@ PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
         check-shift check-shift-bad backend-checks
 
 # ---------------------------------------------------------------- stages
-$(eval $(call stage,11_cts,cts,$(FLOW_DIR)/10_place.odb flow/scenes.tcl $(BACKEND_SDC) $(wildcard $(PNR_HOOK_DIR)/cts.tcl)))
+$(eval $(call stage,11_cts,cts,$(FLOW_DIR)/10_place.odb flow/scenes.tcl $(BACKEND_SDC) tools/pnr_backend.mk $(wildcard $(PNR_HOOK_DIR)/cts.tcl)))
 $(eval $(call stage,12_cts_repair,cts_repair,$(FLOW_DIR)/11_cts.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/cts_repair.tcl)))
 $(eval $(call stage,13_groute,groute,$(FLOW_DIR)/12_cts_repair.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/groute.tcl)))
 $(eval $(call stage,14_droute,droute,$(FLOW_DIR)/13_groute.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/droute.tcl)))

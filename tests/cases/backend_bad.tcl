@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # Unused cells named as hold cells, enough to pass both the hold area and
 # the cell count limits
 set buffer [$db findMaster BUFx24_ASAP7_75t_SL]
-for {set count 0} {$count < 30000} {incr count} {
+for {set count 0} {$count < 40000} {incr count} {
   odb::dbInst_create $block $buffer hold_planted_$count
 }
 
