@@ -508,24 +508,34 @@ rx_crc, where the estimate leaves 5 mV of the limit.
 -------------
 
 Each of the three clocks has its own tree, built from its west-edge pin. A
-root buffer at the pin drives a feed to a common centre 6 um below the middle
-of the band's south edge. From there a bisected trunk with four branches a
-level reaches one tap in each region that holds registers of the domain: the
-west strip, each of the four channels, the east end and six columns of the
-south strip. The tree builder then builds only below the taps and behind the
-clock gates that drive registers. The trunk follows the H-tree of "A
-full-custom clock tree built of inverters" (section 2), equal paths from a
-central driver to every region. Its clock mesh is not used, because a mesh
-can only be timed by circuit simulation (that document's section 3.3), and
-every tree of this block must be timed by the sign-off timer.
+root cell at the pin drives a spine of trunk cells that runs east 6 um below
+the south edge of the SRAM band, one cell every 90 um. Each region tap and
+each clock gate is reached from the last spine cell west of it through a
+branch cell of its own. A long branch is cut into segments of at most one
+spine step, and a group of more than four end points gets a driver where
+its bounding box is nearest, so that no branch turns back. The tree builder
+then builds only below the taps and behind the clock gates. The trunk keeps
+the idea of "A full-custom clock tree built of inverters" (section 2):
+placed, repeated stages of equal drive from the pin to every region. Its
+clock mesh is not used, because a mesh can only be timed by circuit
+simulation (that document's section 3.3), and every tree of this block must
+be timed by the sign-off timer.
 
-The trunk is made of BUFx16f_ASAP7_75t_L, and its nets run on M6 and M7 at
-double width and spacing. The core sinks reach about 365 um from the
-core clock pin. On the platform's estimate for clock wire (51.4 ohm/um,
-0.145 fF/um) that length alone would cost 0.5 x r x c x L^2 = 495 ps
-unbuffered at the slow corner. On M7 at double width (0.064 um) the wire has
-6.25 ohm/um, and the same length costs 61 ps, so the trunk's delay is set by
-its buffers.
+The trunk wire runs on M6 and M7 at the least width and twice the spacing.
+The extraction rules hold one width for each layer, so a wider wire would be
+extracted at the resistance of the least width all the same. An unrepeated
+feed of that wire over the 380 um from the pin to the band was an RC line of
+6.4 kohm and 60 fF, whose delay barely moves from SS to FF while the gated
+branches are cell delay, so a tree balanced at SS came apart at FF (run
+record 03). The repeated spine removes that line.
+
+The trunk, tree buffers and clock gates are SLVT cells (BUFx24 and BUFx16f,
+ICGx4), because an LVT spine stage takes 40 to 50 ps at SS and the trees
+behind the write-pool and slice gates, whose registers spread over 140 um,
+take up to 210 ps after the gate. The SLVT clock cells add about 1,000 SLVT
+cells, and the share stays under 10% against the specification's 32% (run
+record 04). The plan's LVT trunk at double width is replaced by this
+structure.
 
 8.2 Insertion and skew budget
 -----------------------------
@@ -582,5 +592,8 @@ leave scan_en and test_mode free.
 8.5 Status
 ----------
 
-The clock trees are not built at commit 54715cd, so none of the figures of
-this section has been measured.
+The figures of the routed layout are given in the README and in runs/.
+The header-queue SRAM clocks arrive about 10 ps after their registers, not
+40 ps ahead, and hold repair covers their inputs. The insertion delay keeps
+8 ps of margin on the bump-fed grid, set by one write-pool entry whose
+registers spread over 140 um (run record 06).

@@ -48,7 +48,7 @@ Results
 =======
 
 The table compares the first routed run with this one (``make backend
-check-backend FLOW_DIR=build/be2/run1``, laypnr's extraction).
+check-backend FLOW_DIR=build/be2/run1``, the router's extraction).
 
 ===================================== ============ ============
 Check                                 Before       Run 03

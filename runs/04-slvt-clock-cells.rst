@@ -78,8 +78,8 @@ Sign-off's failing ends are all test-mode inputs into apb registers:
 Open
 ====
 
-Sign-off's extraction reads the trunk nets much faster than the router's.
-Its core register at the mean arrival in shift mode is at 237 ps at SS and
-160 ps at FF, while the apb registers, whose tree is padding alone, are at
-297 and 198 ps. The router puts both near 300 ps at SS, so it sees no hold
-miss at the apb inputs. Run 05 gives those inputs extra hold margin.
+In sign-off the mean core register in shift mode came at 237 ps at SS and
+160 ps at FF, and the apb registers, whose tree is padding alone, at 297 and
+198 ps, while the router put both near 300 ps at SS. Run 05 traced this to
+the trunk nets' names. Sign-off's clock check had not finished after
+45 minutes and was stopped.

@@ -19,6 +19,10 @@ Commit    Stage reached      WNS core  WNS rx  TNS     Hold     Overflow   DRC  
 54715cd   detailed placement +47.9     +33.7   0       +48.9                     11,900
 004e089   routed, sign-off   -27.2     met     -187    -18.4    0          0     13,668
 4c28598   routed, sign-off   +52.4     met     0       +8.4     0          0     12,489
+run 03    routed             +70.4             0       +8.1     0          0
+run 04    routed, sign-off   met                       -8.7     0          0
+run 05    routed, sign-off   +51.2             0       +12.6    0          0
+run 06    routed, sign-off   +52.9             0       +10.9    0          0
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -26,3 +30,12 @@ The records beside this table describe each run that decided something.
 - 01-trial-placement.rst: first full-size placement, DEPTH set to 5.
 - 02a-first-signoff.rst: first routed layout and whole sign-off.
 - 02b-second-signoff.rst: clock net names fixed, timing met in sign-off.
+- 03-clock-spine.rst: repeated clock spine, scan order by clock net.
+- 04-slvt-clock-cells.rst: SLVT clock cells to meet the insertion limit.
+- 05-trunk-net-names.rst: test-mode hold at the apb inputs.
+- 06-bump-fed-grid.rst: the spine on the bump-fed grid.
+
+Runs 03 to 06 were made in their own build folders from the work tree of
+their day, and name in their records the state they ran; their commit is
+the one that took up those scripts. Their slack is the router's own timer
+(run 03) or sign-off's slack check alone (runs 04 to 06).
