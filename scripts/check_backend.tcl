@@ -358,7 +358,11 @@ foreach mode $check_modes {
   }
 }
 
+# A planted case writes its table beside the real one, never over it.
 set table_file $::env(REPORTS_DIR)/hold_table.rpt
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  set table_file $::env(REPORTS_DIR)/hold_table_case.rpt
+}
 set table [open $table_file w]
 puts $table [format "%-8s %-6s %-7s %-7s %12s %14s" mode corner launch capture hold_slack_ps hold_cells_um2]
 foreach row $table_rows {
