@@ -82,8 +82,14 @@ check-pins-file:
 # ---------------------------------------------------------------- placed views
 # Cells are drawn only at a quarter micron a pixel or finer.
 layout-picture: $(FLOW_DIR)/10_place.odb
-	DEF_FILE=$(FLOW_DIR)/10_place.def IMAGE_FILE=runs/frx_placed.png RESOLUTION=0.25 \
+	DEF_FILE=$(FLOW_DIR)/10_place.def IMAGE_FILE=$(FLOW_DIR)/placed.png RESOLUTION=0.25 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# The README's picture: the routed block, drawn fine and scaled to 640 pixels
+routed-picture: $(FLOW_DIR)/17_final.odb
+	DEF_FILE=$(FLOW_DIR)/final/frx.def IMAGE_FILE=$(FLOW_DIR)/routed.png RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	convert $(FLOW_DIR)/routed.png -resize 640x runs/frx_layout.png
 
 signoff-early: $(FLOW_DIR)/10_place.odb
 	signoff run signoff/frx.toml --early $(FLOW_DIR)/10_place.def
