@@ -31,7 +31,7 @@ gives the test or run that covers each.
        queue bypass while empty. Budget 16.4 cycles, 19.4 with the header
        in beat 3.
      - workload run, ``FIGURE release_latency_cycles``: 16 cycles, and
-       every flit held to its own budget (sign-off run 03)
+       every flit held to its own budget (run record 07)
    * - R2
      - One TLP a data beat gives 5.9 beats a flit for 68-byte payloads
        against 4.5 cycles a flit at line rate, so the window fills.
@@ -39,7 +39,7 @@ gives the test or run that covers each.
      - Packed data stream, split by header length, at most 3.7 beats a
        flit.
      - workload run, ``FIGURE cycles_per_flit``: 3.998 against 4.0
-       (sign-off run 03)
+       (run record 07)
    * - R3
      - Replays of six odd flits during a drain push the pool to 13 to 15
        beats, with no bound.
@@ -78,16 +78,17 @@ gives the test or run that covers each.
      - medium
      - The flow repairs from constraints that leave scan_en and test_mode
        free, and only the sign-off modes hold them by case analysis.
-     - shift rows of the hold table from the routed database: +40.5,
-       +19.8 and +11.3 ps at SS, TT and FF in sign-off run 03
+     - shift rows of the hold table from the routed database: +50.2,
+       +26.7 and +10.9 ps at SS, TT and FF in sign-off (run record 07)
    * - R8
      - Sign-off's power count puts about 3.3 W/mm2 on the SRAM band, and
        feeds 50 um apart read 5.6% of drop against 3%.
      - high
      - Drop budgeted from sign-off's power, mesh fed over bump
        footprints, densest straps over the SRAMs, idle SRAM clocks gated.
-     - sign-off ir check, fed at the bump footprints (run 04); the grid
-       pitch is derived in the floorplan document
+     - sign-off ir check, fed at the bump footprints: 7.06 mV, 1.01%
+       (run record 07); the grid pitch is derived in the floorplan
+       document
 
 The lesser findings were fixed in the plan and need no run of their own
 beyond the one named.
@@ -161,8 +162,9 @@ A second reading of the plan against the requirements gave four more cases.
        with the test enables left free, at every hold corner, which fails
        on any scan flop without a clock.
      - the project's shift timing run (``make check-shift``) on the
-       routed database: every scan flop has a clock, and hold was +10.1 ps
-       at FF on run 03 (it failed by 17 to 20 ps on an earlier layout)
+       routed database: every scan flop has a clock, and shift hold was
+       +12.2 ps at FF on the signed layout (it failed by 17 to 20 ps on an
+       earlier layout)
    * - S4
      - A 68-byte write followed only by NOPs leaves one DW in a beat that
        a literal packer never sends.

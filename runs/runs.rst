@@ -23,6 +23,7 @@ run 03    routed             +70.4             0       +8.1     0          0
 run 04    routed, sign-off   met                       -8.7     0          0
 run 05    routed, sign-off   +51.2             0       +12.6    0          0
 run 06    routed, sign-off   +52.9             0       +10.9    0          0
+15f11af   signed off         +52.9     met     0       +10.9    0          0     12,453
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -34,6 +35,7 @@ The records beside this table describe each run that decided something.
 - 04-slvt-clock-cells.rst: SLVT clock cells to meet the insertion limit.
 - 05-trunk-net-names.rst: test-mode hold at the apb inputs.
 - 06-bump-fed-grid.rst: the spine on the bump-fed grid.
+- 07-signoff-pass.rst: the layout that passed sign-off.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
