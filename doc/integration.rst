@@ -184,10 +184,10 @@ commit 54715cd and move with the outline until it is frozen.
 =======
 
 The block has one supply, VDD with ground VSS, at 0.7 V typical. Its supply
-pins are the M9 straps of its mesh, 1.6 um wide and running north to south
-over the whole core. The VDD straps stand at x = 12.37, 28.37 and 44.37 um
-and then in pairs at 60.37 and 64.37 um and every 16 um to 284.37 um, and a
-VSS strap lies 8 um west of each VDD strap.
+pins are the M9 straps of its mesh, 1.5 um wide and running north to south
+over the whole core, one strap of each net every 50/7 = 7.14 um, placed so
+that every bump footprint covers two straps of its own net. The floorplan
+document (section 7.1) gives their positions.
 
 The chip feeds each copy from its bumps, 50 um apart on each rail, over
 footprints of 16 x 16 um. The block's IR analysis puts the VDD bumps at
@@ -200,9 +200,10 @@ its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop.
 
-Each copy draws about 186 mW at the typical corner before its clock trees
-are counted, so the 18 copies draw about 3.4 W. This figure is an estimate
-with an input activity of 0.1 (floorplan document, section 7.3).
+Each copy draws 74.2 mW in sign-off's power count of the workload run at
+the typical corner, with the stated macro power added, so the 18 copies draw
+about 1.3 W. The static drop of that run was 1.01% on the worst rail (run
+record 07).
 
 8 Test modes
 ============
