@@ -94,3 +94,8 @@ max    = 4.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max    = 20
+
+# Outline of the frozen netlist at 54% starting utilization: 289.3 x 144.7 um
+[[goal]]
+figure = "die_area_um2"
+max    = 41873
