@@ -129,6 +129,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 include flow/backend.mk
+include flow/regions.mk
+include flow/macro_clocks.mk
 
 # ---------------------------------------------------------------- sign-off
 # The IR check feeds each supply at the bumps over its footprints. The feed
