@@ -14,14 +14,35 @@ PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 .PHONY: cts route eco final views gds backend check-backend check-backend-bad \
         check-shift check-shift-bad backend-checks
 
+# The ECO stage repairs what sign-off reports: it reads the parasitics that
+# sign-off extracts from the filled layout, in a timing run of its own.
+ECO_TIMING_DIR := $(FLOW_DIR)/signoff_eco
+ECO_TIMING     := $(ECO_TIMING_DIR)/parasitics.sha256
+ECO_TIMING_JOBS ?= 9
+# One session for each mode and corner, about 3 GB each
+PNR_ENV        += ECO_PARASITICS=$(ECO_TIMING_DIR)/parasitics
+
 # ---------------------------------------------------------------- stages
 $(eval $(call stage,11_cts,cts,$(FLOW_DIR)/10_place.odb flow/scenes.tcl $(BACKEND_SDC) tools/pnr_backend.mk $(wildcard $(PNR_HOOK_DIR)/cts.tcl)))
 $(eval $(call stage,12_cts_repair,cts_repair,$(FLOW_DIR)/11_cts.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/cts_repair.tcl)))
 $(eval $(call stage,13_groute,groute,$(FLOW_DIR)/12_cts_repair.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/groute.tcl)))
 $(eval $(call stage,14_droute,droute,$(FLOW_DIR)/13_groute.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/droute.tcl)))
 $(eval $(call stage,15_fill,fill,$(FLOW_DIR)/14_droute.odb flow/scenes.tcl $(wildcard $(PNR_HOOK_DIR)/fill.tcl)))
-$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/15_fill.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/eco.tcl)))
+$(eval $(call stage,16_eco,eco,$(FLOW_DIR)/15_fill.odb $(ECO_TIMING) $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/eco.tcl)))
 $(eval $(call stage,17_final,final,$(FLOW_DIR)/16_eco.odb $(SCENE_INPUTS)))
+
+# A failing slack check is what the ECO stage is for, so only a run that
+# ends without a verdict stops the build.
+$(ECO_TIMING): $(FLOW_DIR)/15_fill.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "sign-off timing of 15_fill"
+	@start=$$(date +%s); \
+	signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack -D layout=$(FLOW_DIR)/15_fill.def \
+	  --out $(ECO_TIMING_DIR) > $(FLOW_DIR)/logs/15_signoff_timing.log 2>&1; \
+	echo "15_signoff_timing $$(( $$(date +%s) - start ))" > $(FLOW_DIR)/logs/15_signoff_timing.time; \
+	grep -E "^SIGNOFF (PARTIAL|FAIL)" $(FLOW_DIR)/logs/15_signoff_timing.log || \
+	  { tail -20 $(FLOW_DIR)/logs/15_signoff_timing.log; exit 1; }
+	@sha256sum $(foreach corner,$(VIEW_CORNERS),$(ECO_TIMING_DIR)/parasitics/$(corner).spef) > $@
 
 cts: $(FLOW_DIR)/11_cts.odb
 route: $(FLOW_DIR)/14_droute.odb

@@ -166,7 +166,10 @@ proc build_level {domain driver x y points} {
 
 # Sink pins by the region that holds them. Small groups join the nearest
 # larger one.
-proc region_groups {regions sinks} {
+proc region_groups {regions sinks {least ""}} {
+  if {$least eq ""} {
+    set least $::MIN_TAP_SINKS
+  }
   set groups [dict create]
   foreach iterm $sinks {
     lassign [centre [$iterm getInst]] x y
@@ -177,7 +180,7 @@ proc region_groups {regions sinks} {
       continue
     }
     set members [dict get $groups $name]
-    if {[llength $members] >= $::MIN_TAP_SINKS || [dict size $groups] == 1} {
+    if {[llength $members] >= $least || [dict size $groups] == 1} {
       continue
     }
     lassign [centroid $members] x y
@@ -640,6 +643,96 @@ for {set column 0} {$column < $SOUTH_COLUMNS} {incr column} {
   set left [expr {[$core xMin] + $column * $column_width}]
   lappend regions south$column [list $left [$core yMin] [expr {$left + $column_width}] $band_bottom]
 }
+
+# ---------------------------------------------------------------- gate clones
+# A write-pool entry or a parser buffer feeds every bank, so its registers
+# spread across the die, and one gate's tree across them set the insertion
+# delay. Each region that holds enough of a gate's registers gets a copy of
+# the gate, with the same clock, enable and test enable, and a region's
+# share is halved until one copy drives at most GATE_LOADS_MOST registers,
+# so that every gated tree stays within a region and two levels deep.
+set GATE_REGION_LEAST 24
+set GATE_LOADS_MOST   128
+
+proc split_loads {loads most} {
+  if {[llength $loads] <= $most} {
+    return [list $loads]
+  }
+  set points {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    lappend points [list $iterm [expr {round($x)}] [expr {round($y)}]]
+  }
+  set parts {}
+  foreach half [bisect $points] {
+    lappend parts {*}[split_loads [lmap point $half {lindex $point 0}] $most]
+  }
+  return $parts
+}
+
+set clone_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [macro_behind $gated]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+
+  # Parts named by region, and numbered where a region is split
+  set parts {}
+  dict for {region members} [region_groups $regions $loads $GATE_REGION_LEAST] {
+    set pieces [split_loads $members $GATE_LOADS_MOST]
+    if {[llength $pieces] == 1} {
+      lappend parts $region [lindex $pieces 0]
+      continue
+    }
+    set index 0
+    foreach piece $pieces {
+      lappend parts ${region}_[incr index] $piece
+    }
+  }
+  if {[llength $parts] < 4} {
+    continue
+  }
+
+  # The largest part stays on the original gate.
+  set largest ""
+  foreach {name members} $parts {
+    if {$largest eq "" || [llength $members] > $largest_count} {
+      set largest $name
+      set largest_count [llength $members]
+    }
+  }
+  foreach {name members} $parts {
+    if {$name eq $largest} {
+      continue
+    }
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$name"]
+    lassign [centroid $members] x y
+    $clone setLocation [expr {round($x)}] [expr {round($y)}]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated getName]_${name}_net"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr clone_count
+  }
+}
+puts "Clock gates cloned by region and size: $clone_count copies."
 
 # ---------------------------------------------------------------- clock gates
 # The wrapper's gate is the smallest. An SRAM clock pin takes 25 fF and a

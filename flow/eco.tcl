@@ -5,11 +5,42 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
 
-load_scene_stage 15_fill
+# ---------------------------------------------------------------- scenes
+# The routed design is timed as sign-off times it: its three modes at every
+# corner, on the parasitics that sign-off extracted from this layout.
+foreach corner $SCENE_CORNERS {
+  foreach file [corner_libraries $corner] {
+    if {![info exists read_library($file)]} {
+      read_liberty $file
+      set read_library($file) 1
+    }
+  }
+}
+read_db $::env(RESULTS_DIR)/15_fill.odb
 stage_hook eco
 
-set spef $::env(RESULTS_DIR)/16_eco.spef
-extract_for_timing $spef
+set parasitics_dir $::env(ECO_PARASITICS)
+foreach corner $SCENE_CORNERS {
+  set spef $parasitics_dir/$corner.spef
+  if {![file exists $spef]} {
+    error "no sign-off parasitics $spef"
+  }
+  read_spef -name $corner $spef
+}
+set ::clock_tree_built 1
+set ECO_MODES {func shift capture}
+foreach mode $ECO_MODES {
+  set_mode $mode
+  foreach corner $SCENE_CORNERS {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] -spef $corner
+  }
+  read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
+  set_propagated_clock [all_clocks]
+}
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+  -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 report_scenes $::env(REPORTS_DIR)/16_eco_before.rpt
 
 proc failing {side} {
@@ -35,6 +66,11 @@ if {![info exists ::eco_setup_args]} {
   set ::eco_setup_args {}
 }
 
+# Sign-off's parasitics and the router's own extraction differ by a few ps
+# on a rerouted net, so the ECO repairs to a small margin.
+set ECO_HOLD_MARGIN 2
+set summary [open $::env(REPORTS_DIR)/16_eco_summary.rpt w]
+
 if {[failing -max] || [failing -min]} {
   remove_fillers
   set before [cell_states]
@@ -45,17 +81,40 @@ if {[failing -max] || [failing -min]} {
     repair_timing -setup -setup_margin 0 {*}$::eco_setup_args
   }
   if {[failing -min]} {
-    repair_timing -hold -hold_margin 1 -max_buffer_percent 25
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent 25
+  }
+
+  # Cells that the repair left alone are held while the new ones are
+  # legalized into the free sites nearest to them.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
+  set added 0
+  set changed 0
   set touched 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $state} {
       continue
+    }
+    if {[dict exists $before $name]} {
+      incr changed
+    } else {
+      incr added
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -65,19 +124,33 @@ if {[failing -max] || [failing -min]} {
       }
     }
   }
-  puts "ECO: wires of $touched nets removed"
   global_route -end_incremental
 
   set drc_report $::env(REPORTS_DIR)/16_eco_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set source [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $source]]
+    close $source
+  }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   check_placement -verbose
   check_supplies
 
-  extract_for_timing $spef
+  puts $summary "cells added     $added"
+  puts $summary "cells changed   $changed"
+  puts $summary "nets rerouted   $touched"
+  puts $summary "router DRC      $violations"
+
+  # The router's own extraction of the mended layout, for its report only;
+  # sign-off extracts afresh.
+  extract_for_timing $::env(RESULTS_DIR)/16_eco.spef
 } else {
-  puts "ECO: no scene fails, the database is kept as it is"
+  puts $summary "no scene fails on sign-off's parasitics: the database is kept as it is"
 }
+close $summary
+puts [exec cat $::env(REPORTS_DIR)/16_eco_summary.rpt]
 
 # ---------------------------------------------------------------- reports
 report_scenes $::env(REPORTS_DIR)/16_eco.rpt

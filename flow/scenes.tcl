@@ -8,10 +8,6 @@
 set SCENE_CORNERS {SS TT FF}
 set SCENE_MODES   {func test}
 
-# Test-mode inputs that reach apb registers, and their extra hold margin in ps
-set TEST_HOLD_PORTS        {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in* rst_*}
-set TEST_INPUT_HOLD_MARGIN 25.0
-
 # One release of each group, the one that sign-off reads; the fast corner
 # ships a second release of the simple cells.
 proc corner_libraries {corner} {
@@ -64,15 +60,6 @@ proc load_scenes {database} {
     puts -nonewline $messages
     if {[regexp -line {^.*not found.*$} $messages missing]} {
       error "constraint matches nothing: $missing"
-    }
-
-    # The apb tree is padding alone, and sign-off's extraction reads it up to
-    # 60 ps later than the mean of the trunk-fed trees, which the router does
-    # not see. The test-mode inputs into apb registers therefore keep extra
-    # hold margin against the mean clock arrival.
-    if {$mode eq "test"} {
-      set test_edge [at_mean_arrival test]
-      set_input_delay {*}$test_edge -min -$::TEST_INPUT_HOLD_MARGIN [get_ports $::TEST_HOLD_PORTS]
     }
   }
 

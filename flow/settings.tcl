@@ -143,6 +143,7 @@ set SCAN_EXCLUDE       {*stage1_n* *stage2_n*}
 
 # ---------------------------------------------------------------- gpl
 set PLACE_DENSITY      0.65
+set HEADER_REGION_HEIGHT 12.0
 set GPL_TIMING_DRIVEN  1
 set GPL_ROUTABILITY_DRIVEN 1
 

@@ -5,9 +5,13 @@
 include = ["signoff/frx.limits.toml", "signoff/frx_power.toml"]
 design  = "design.json"
 
+# The ECO stage times the filled layout before it has final views.
+[vars]
+layout = "build/flow/final/frx.def"
+
 [files]
 synth = "build/synth/frx.v"
-def   = "build/flow/final/frx.def"
+def   = "$layout"
 gds   = "build/flow/final/frx.gds"
 
 # ---------------------------------------------------------------- modes
