@@ -464,15 +464,27 @@ proc hang_macro_clock {macro pin advance} {
     set pin [$driver findITerm A]
   }
 
+  # Where the gated trees around a macro leave no early net close by, the
+  # search reaches further, towards the trunk.
   lassign [centre [$pin getInst]] x y
-  set candidates [clock_nets_near clk_core $x $y [dbu 80.0]]
+  foreach reach $::MACRO_CLOCK_REACH {
+    set candidates [clock_nets_near clk_core $x $y [dbu $reach]]
+    if {[llength $candidates] == 0} {
+      continue
+    }
+    lassign [lindex $candidates 0] net net_arrival
+    $pin connect $net
+    estimate_parasitics -placement
+    set offset [expr {[arrival $macro_pin] - $net_arrival}]
+    $pin disconnect
+    if {$net_arrival + $offset <= $target} {
+      break
+    }
+  }
   if {[llength $candidates] == 0} {
     error "no core clock net near [$macro getName]"
   }
-  lassign [lindex $candidates 0] net net_arrival
   $pin connect $net
-  estimate_parasitics -placement
-  set offset [expr {[arrival $macro_pin] - $net_arrival}]
   foreach candidate $candidates {
     lassign $candidate other other_arrival
     if {$other_arrival + $offset <= $target} {
@@ -886,6 +898,7 @@ balance_ends $trunk_ends $::env(REPORTS_DIR)/11_cts_ends.rpt
 # Each macro's clock reaches it about 40 ps ahead of its registers, which
 # takes most hold repair off its inputs, whose hold time is 50 ps.
 set MACRO_CLOCK_LEAD 40.0
+set MACRO_CLOCK_REACH {80.0 160.0 320.0}
 set PAD_CELL BUFx4_ASAP7_75t_L
 set PAD_STEP 12.0
 foreach entry $macro_clock_pins {
