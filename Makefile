@@ -144,13 +144,28 @@ check-power-sources: $(FLOW_DIR)/17_final.odb
 	python3 scripts/power_sources.py $(FLOW_DIR)/final/frx.def | diff -q - $(POWER_SOURCES)
 
 # Everything from a clean checkout to GDS, the whole sign-off, then the
-# project's own checks on the routed layout.
-SIGNOFF_OWN := check-power-sources check-backend check-shift
+# project's own checks on the routed layout. The own checks read the final
+# layout and sign-off's parasitics only, so they run side by side, each with
+# its log, once the layout and its views are built.
+SIGNOFF_OWN  := check-power-sources check-backend check-shift hold-table macro-clocks \
+                hold-regions check-views signoff-scan signoff-xcheck
+SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
+BUILT        := $(foreach stage,16_eco 17_final,-o $(FLOW_DIR)/$(stage).odb)
+
 signoff: views gds
-	@passed=0; failed=0; missed=""; \
-	for check in signoff-run $(SIGNOFF_OWN) signoff-scan signoff-xcheck; do \
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; missed=""; \
+	echo "==== signoff-run"; \
+	if $(MAKE) --no-print-directory signoff-run; then passed=1; \
+	else failed=1; missed=" signoff-run"; fi; \
+	for check in $(SIGNOFF_OWN); do \
+	  { $(MAKE) --no-print-directory $(BUILT) $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$check.status; } & \
+	done; \
+	wait; \
+	for check in $(SIGNOFF_OWN); do \
 	  echo "==== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  grep -E "^(PASS|FAIL)" $(SIGNOFF_LOGS)/$$check.log || tail -5 $(SIGNOFF_LOGS)/$$check.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$check.status)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
@@ -158,7 +173,7 @@ signoff: views gds
 	[ $$failed -eq 0 ]
 
 signoff-run:
-	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --record
 
 signoff-scan:
 	$(MAKE) scan-shift DFT_NETLIST=$(FLOW_DIR)/final/frx.v

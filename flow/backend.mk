@@ -12,7 +12,7 @@ SCENE_INPUTS  := flow/scenes.tcl $(BACKEND_SDC)
 PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 
 .PHONY: cts route eco final views gds backend check-backend check-backend-bad \
-        check-shift check-shift-bad backend-checks
+        check-shift check-shift-bad check-views check-views-bad backend-checks
 
 # The ECO stage repairs what sign-off reports: it reads the parasitics that
 # sign-off extracts from the filled layout, in a timing run of its own.
@@ -50,11 +50,74 @@ eco: $(FLOW_DIR)/16_eco.odb
 final: $(FLOW_DIR)/17_final.odb
 
 # ---------------------------------------------------------------- views
-# Each corner's timing view is written in a session of its own.
-$(FINAL_DIR)/frx_%.lib: $(FLOW_DIR)/16_eco.odb flow/final.tcl flow/scenes.tcl $(VIEW_SDC)
+# The netlist, DEF and LEF come from 17_final. The parasitics, each corner's
+# timing view and each mode's constraints are written in a session of their
+# own. Parasitics and constraints are OpenROAD's, as sign-off makes them.
+VIEW_MODES := func shift capture
+
+# open_view NAME SETTING: one view in an OpenROAD session, with its log
+define open_view
+	@echo "view $(1)"
+	@RESULTS_DIR=$(FLOW_DIR) NUM_CORES=$(PNR_THREADS) VIEW_SDC_FILE=$(VIEW_SDC) $(2) \
+	  openroad -no_splash -exit -threads $(PNR_THREADS) flow/final.tcl > $(FLOW_DIR)/logs/17_view_$(1).log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/17_view_$(1).log; exit 1; }
+endef
+
+$(FINAL_DIR)/frx.spef: $(FLOW_DIR)/17_final.odb flow/final.tcl
+	$(call open_view,spef,VIEW_PARASITICS=1)
+
+$(FINAL_DIR)/frx_%.lib: $(FINAL_DIR)/frx.spef flow/final.tcl $(SCENE_INPUTS)
 	$(call run_view,$*)
 
-views: $(FLOW_DIR)/17_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/frx_$(corner).lib)
+$(FINAL_DIR)/frx_%.sdc: $(FINAL_DIR)/frx.spef flow/final.tcl $(SCENE_INPUTS)
+	$(call open_view,$*,VIEW_MODE=$*)
+
+views: $(FLOW_DIR)/17_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/frx_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/frx_$(mode).sdc)
+	$(write_manifest)
+
+# The manifest names each view, its size, the target and script that write
+# it and the commit that the tree was at.
+VIEW_TABLE := netlist:frx.v:views:flow/final.tcl \
+              DEF:frx.def:views:flow/final.tcl \
+              LEF:frx.lef:views:flow/final.tcl \
+              SPEF:frx.spef:views:flow/final.tcl \
+              $(foreach corner,$(VIEW_CORNERS),Liberty_$(corner):frx_$(corner).lib:views:flow/final.tcl) \
+              $(foreach mode,$(VIEW_MODES),SDC_$(mode):frx_$(mode).sdc:views:flow/final.tcl) \
+              GDS:frx.gds:gds:scripts/merge_gds.py
+
+define write_manifest
+	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo none); \
+	git diff --quiet HEAD -- 2>/dev/null || commit="$$commit+changes"; \
+	{ echo "# MANIFEST : hand-off views of frx, written by make"; \
+	  printf '%-12s %-16s %12s %-7s %-22s %s\n' view file bytes target generator commit; \
+	  for row in $(VIEW_TABLE); do \
+	    set -- $$(echo $$row | tr ':' ' '); \
+	    bytes=$$(stat -c %s $(FINAL_DIR)/$$2 2>/dev/null || echo missing); \
+	    printf '%-12s %-16s %12s %-7s %-22s %s\n' $$1 $$2 $$bytes $$3 $$4 $$commit; \
+	  done; } > $(FINAL_DIR)/MANIFEST
+endef
+
+# The views are checked in OpenSTA against the DEF, the pin file and the
+# project's own constraints. The bad case copies them with planted faults.
+VIEW_CHECK = VIEW_DIR=$(FINAL_DIR) VIEW_WORK=$(FLOW_DIR)/check_views NUM_CORES=$(PNR_THREADS) CHECK_CASE=$(1) \
+             sta -no_splash -exit -threads $(PNR_THREADS) scripts/check_views.tcl
+
+check-views: views gds
+	@mkdir -p $(FLOW_DIR)/logs
+	$(call VIEW_CHECK,)
+
+check-views-bad: views gds
+	@mkdir -p $(FLOW_DIR)/logs
+	@expected=$$(sed -n 's/^# expect: //p' tests/cases/views_bad.tcl); \
+	if $(call VIEW_CHECK,tests/cases/views_bad.tcl) > $(FLOW_DIR)/logs/check_views_bad.log 2>&1; then \
+	  echo "tests/cases/views_bad.tcl passed scripts/check_views.tcl"; exit 1; fi; \
+	for name in $$expected; do \
+	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_views_bad.log || \
+	    { echo "tests/cases/views_bad.tcl was not caught by $$name"; tail -20 $(FLOW_DIR)/logs/check_views_bad.log; exit 1; }; \
+	done; \
+	grep "^FAIL" $(FLOW_DIR)/logs/check_views_bad.log; \
+	echo "tests/cases/views_bad.tcl failed as expected: $$expected"
 
 # The SRAMs have no drawn layout, so they stay the black boxes of their LEF.
 GDS_TECH  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -71,10 +134,18 @@ $(FINAL_DIR)/frx.gds: $(FLOW_DIR)/17_final.odb scripts/merge_gds.py
 	@tail -1 $(FLOW_DIR)/logs/18_gds.log
 
 gds: $(FINAL_DIR)/frx.gds
+	$(write_manifest)
 
 backend: views gds
 
 # ---------------------------------------------------------------- checks
+# The clock figures, the shift run and the hold table time the final layout
+# on sign-off's own parasitics of each corner. They need the output folder
+# of a sign-off run that holds them, either a whole run or one of
+# 'signoff run signoff/frx.toml --only slack --out DIR', given as SIGNOFF_DIR=DIR.
+SIGNOFF_DIR ?= build/signoff/frx
+check-backend check-backend-bad check-shift check-shift-bad hold-table hold-table-bad: export SIGNOFF_DIR := $(SIGNOFF_DIR)
+
 # Each check script has a planted case that it must fail, as its header says.
 define expect_failures
 	@expected=$$(sed -n 's/^# expect: //p' $(2)); \
@@ -88,16 +159,16 @@ define expect_failures
 	echo "$(2) failed as expected: $$expected"
 endef
 
-check-backend: $(FLOW_DIR)/16_eco.odb
+check-backend: $(FLOW_DIR)/17_final.odb
 	@mkdir -p $(FLOW_DIR)/logs
-	$(call run_check,scripts/check_backend.tcl,$(FLOW_DIR)/16_eco.odb)
+	$(call run_check,scripts/check_backend.tcl,$(FLOW_DIR)/17_final.odb)
 
-check-backend-bad: $(FLOW_DIR)/16_eco.odb
-	$(call expect_failures,scripts/check_backend.tcl,tests/cases/backend_bad.tcl,$(FLOW_DIR)/16_eco.odb,check_backend_bad)
+check-backend-bad: $(FLOW_DIR)/17_final.odb
+	$(call expect_failures,scripts/check_backend.tcl,tests/cases/backend_bad.tcl,$(FLOW_DIR)/17_final.odb,check_backend_bad)
 
-# The shift run is OpenSTA's, on the final DEF and its parasitics.
+# The shift run is OpenSTA's, on the final DEF.
 SHIFT_CHECK = REPORTS_DIR=$(FLOW_DIR)/reports TEST_SDC_FILE=$(FLOW_TEST_SDC) \
-              CHECK_DEF=$(FINAL_DIR)/frx.def CHECK_SPEF=$(FINAL_DIR)/frx.spef CHECK_CASE=$(1) \
+              CHECK_DEF=$(FINAL_DIR)/frx.def CHECK_CASE=$(1) \
               openroad -no_splash -exit -threads $(PNR_THREADS) scripts/check_shift.tcl
 
 check-shift: $(FLOW_DIR)/17_final.odb
@@ -114,4 +185,54 @@ check-shift-bad: $(FLOW_DIR)/17_final.odb
 	grep "^FAIL" $(FLOW_DIR)/logs/check_shift_bad.log; \
 	echo "tests/cases/shift_bad.tcl failed as expected: $$expected"
 
-backend-checks: check-backend check-shift check-backend-bad check-shift-bad
+# The hold table takes one OpenSTA session a mode and corner, as sign-off
+# times them, HOLD_JOBS at a time, and a join of their rows that runs the
+# table's checks. A session holds about 3 GB.
+HOLD_MODES    := func shift capture
+HOLD_CORNERS  := SS TT FF
+HOLD_SESSIONS := $(foreach mode,$(HOLD_MODES),$(foreach corner,$(HOLD_CORNERS),$(mode)/$(corner)))
+HOLD_JOBS     ?= 3
+HOLD_THREADS  := 2
+
+# hold_sessions REPORTS CASE LOG SESSIONS: the sessions, each with its own log
+define hold_sessions
+	printf '%s\n' $(4) | tr / ' ' | \
+	xargs -P $(HOLD_JOBS) -n 2 sh -c 'REPORTS_DIR=$(1) CHECK_DEF=$(FINAL_DIR)/frx.def CHECK_CASE=$(2) \
+	  HOLD_MODE=$$0 HOLD_CORNER=$$1 openroad -no_splash -exit -threads $(HOLD_THREADS) scripts/hold_table.tcl \
+	  > $(FLOW_DIR)/logs/$(3)_$$0_$$1.log 2>&1 || { echo "session $$0 $$1 failed"; tail -5 $(FLOW_DIR)/logs/$(3)_$$0_$$1.log; exit 1; }'
+endef
+
+HOLD_JOIN = REPORTS_DIR=$(1) HOLD_SESSIONS="$(2)" tclsh scripts/hold_table_join.tcl
+
+hold-table: $(FLOW_DIR)/17_final.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@rm -f $(FLOW_DIR)/reports/hold_table*.rpt $(FLOW_DIR)/reports/hold_table*.tsv; \
+	status=0; \
+	start=$$(date +%s); \
+	$(call hold_sessions,$(FLOW_DIR)/reports,,hold_table,$(HOLD_SESSIONS)) || status=1; \
+	echo "hold table sessions: $$(( $$(date +%s) - start )) s at $(HOLD_JOBS) a time"; \
+	$(call HOLD_JOIN,$(FLOW_DIR)/reports,$(HOLD_SESSIONS)) > $(FLOW_DIR)/logs/hold_table.log 2>&1 || status=1; \
+	cat $(FLOW_DIR)/logs/hold_table.log; \
+	exit $$status
+
+# The planted case needs the functional and capture sessions at FF alone.
+HOLD_CASE_SESSIONS := func/FF capture/FF
+
+hold-table-bad: $(FLOW_DIR)/17_final.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports/hold_table_case
+	@rm -f $(FLOW_DIR)/reports/hold_table_case/*; \
+	expected=$$(sed -n 's/^# expect: //p' tests/cases/hold_table_bad.tcl); \
+	$(call hold_sessions,$(FLOW_DIR)/reports/hold_table_case,tests/cases/hold_table_bad.tcl,hold_table_bad,$(HOLD_CASE_SESSIONS)) || exit 1; \
+	if $(call HOLD_JOIN,$(FLOW_DIR)/reports/hold_table_case,$(HOLD_CASE_SESSIONS)) > $(FLOW_DIR)/logs/hold_table_bad.log 2>&1; then \
+	  echo "tests/cases/hold_table_bad.tcl passed scripts/hold_table.tcl"; exit 1; fi; \
+	for name in $$expected; do \
+	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/hold_table_bad.log || \
+	    { echo "tests/cases/hold_table_bad.tcl was not caught by $$name"; tail -20 $(FLOW_DIR)/logs/hold_table_bad.log; exit 1; }; \
+	done; \
+	grep -h "^planted" $(FLOW_DIR)/logs/hold_table_bad_*.log; \
+	grep "^FAIL" $(FLOW_DIR)/logs/hold_table_bad.log; \
+	echo "tests/cases/hold_table_bad.tcl failed as expected: $$expected"
+
+.PHONY: hold-table hold-table-bad
+
+backend-checks: check-backend check-shift hold-table check-backend-bad check-shift-bad hold-table-bad

@@ -8,6 +8,59 @@ source [file join [file dirname [info script]] scenes.tcl]
 set out_dir $::env(RESULTS_DIR)/final
 file mkdir $out_dir
 
+if {[info exists ::env(VIEW_PARASITICS)]} {
+  # ---------------------------------------------------------------- parasitics
+  # OpenROAD's extraction of the final DEF with the kit's rules
+  # (rcx_patterns.rules), as sign-off extracts. ASAP7 has one set of rules,
+  # so this one file serves every corner. The router's own extraction of the
+  # same layout gave 9% more capacitance (136.6 against 125.1 pF over all
+  # nets), which the views would carry and sign-off would not see.
+  read_lef $TECH_LEF
+  foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
+    read_lef $lef
+  }
+  read_def $out_dir/frx.def
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  write_spef $out_dir/frx.spef
+  exit
+}
+
+if {[info exists ::env(VIEW_MODE)]} {
+  # ---------------------------------------------------------------- constraints
+  # One mode in an OpenSTA session of its own, the timer of sign-off, on the
+  # final netlist and SPEF with a scene of every corner. The port budgets
+  # come out with the register nearest the mean clock arrival at all three
+  # corners as -reference_pin, so the file reads in any timer. The router's reading took
+  # a gated register in shift mode, which OpenSTA clocks on its falling edge
+  # only while the gate's test enable is held.
+  set mode $::env(VIEW_MODE)
+  read_lef $TECH_LEF
+  foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
+    read_lef $lef
+  }
+  set read {}
+  foreach corner $SCENE_CORNERS {
+    foreach file [corner_libraries $corner] {
+      if {$file ni $read} {
+        read_liberty $file
+        lappend read $file
+      }
+    }
+  }
+  read_verilog $out_dir/frx.v
+  link_design frx
+  set_mode $mode
+  foreach corner $SCENE_CORNERS {
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+  }
+  read_spef $out_dir/frx.spef
+  set ::clock_tree_built 1
+  read_sdc -mode $mode [file join [file dirname $::env(VIEW_SDC_FILE)] $mode.sdc]
+  write_sdc -no_timestamp $out_dir/frx_$mode.sdc
+  exit
+}
+
 if {[info exists ::env(VIEW_CORNER)]} {
   # ---------------------------------------------------------------- timing view
   # One corner in a session of its own, so that no other corner's delays
@@ -17,34 +70,33 @@ if {[info exists ::env(VIEW_CORNER)]} {
   foreach file [corner_libraries $corner] {
     read_liberty $file
   }
-  read_db $::env(RESULTS_DIR)/16_eco.odb
+  read_db $::env(RESULTS_DIR)/17_final.odb
   rename set_driving_cell {}
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC_FILE)
-  source $PLATFORM_DIR/setRC.tcl
-  extract_for_timing $out_dir/frx_$corner.spef
+  set_propagated_clock [all_clocks]
+  read_spef $out_dir/frx.spef
   write_timing_model -library_name frx_$corner $out_dir/frx_$corner.lib
   exit
 }
 
 # ---------------------------------------------------------------- layout views
 load_stage 16_eco
-set_propagated_clock [all_clocks]
-source $PLATFORM_DIR/setRC.tcl
 
 write_def $out_dir/frx.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/frx.v
-write_abstract_lef -bloat_occupied_layers $out_dir/frx.lef
 
-extract_for_timing $out_dir/frx.spef
-
-# Constraints of each sign-off mode, as the routed design reads them
-set ::clock_tree_built 1
-foreach mode {func shift capture} {
-  read_sdc -mode $mode [file join [file dirname $::env(VIEW_SDC_FILE)] $mode.sdc]
-  define_scene ${mode}_SS -mode $mode -liberty [corner_libraries SS]
-  write_sdc -mode $mode $out_dir/frx_$mode.sdc
+# Fill, decap and tap cells have no logic, so the netlist leaves them out.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
 }
+write_verilog -remove_cells $physical $out_dir/frx.v
+
+write_abstract_lef -bloat_occupied_layers $out_dir/frx.lef
 
 save_stage 17_final

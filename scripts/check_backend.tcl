@@ -17,8 +17,8 @@ set slvt_share_max        32.0
 set hold_area_share_max   10.0
 set planned_cells         50000
 
-# Sign-off's modes, each at every corner
-set check_modes {func shift capture}
+# The clock figures need the functional mode and one test mode at every corner.
+set check_modes {func capture}
 set check_corners {SS TT FF}
 set clock_ports {core clk_core rx clk_rx apb clk_apb}
 
@@ -28,6 +28,11 @@ set limits_text [read $limits]
 close $limits
 if {![regexp -line {^cells\s*=\s*([0-9]+)} $limits_text -> cells_max]} {
   error "signoff/frx.limits.toml gives no cell limit"
+}
+
+set signoff_dir build/signoff/frx
+if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+  set signoff_dir $::env(SIGNOFF_DIR)
 }
 
 # ---------------------------------------------------------------- design
@@ -41,20 +46,29 @@ foreach corner $check_corners {
   }
 }
 read_db $::env(CHECK_DB)
+
+# Clock arrivals are timed on sign-off's own extraction of each corner, read
+# before the constraints as sign-off reads it.
+foreach corner $check_corners {
+  set spef $signoff_dir/parasitics/$corner.spef
+  if {![file exists $spef]} {
+    puts [format "%-4s %-20s %s" FAIL parasitics "sign-off wrote no $spef"]
+    error "no sign-off parasitics"
+  }
+  read_spef -name $corner $spef
+}
 set ::clock_tree_built 1
 foreach mode $check_modes {
   set_mode $mode
   foreach corner $check_corners {
-    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] -spef $corner
   }
   read_sdc -mode $mode constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 }
-source $PLATFORM_DIR/setRC.tcl
 if {$::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
-set routed [time_wires $::env(RESULTS_DIR)/[file rootname [file tail [info script]]].spef]
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -281,115 +295,6 @@ check cell_count {
       $count [expr {double($count) / $::planned_cells}] $::planned_cells $::cells_max]
 }
 
-# ---------------------------------------------------------------- hold table
-# Worst hold slack by mode, corner and launch and capture clock, and the area
-# of the hold cells on the paths of each pair. A chain of hold cells counts
-# for the pair of the worst hold path through the pin that it drives.
-proc chain_area {pin_iterm} {
-  set area 0.0
-  set net [$pin_iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_hold_cell [$driver getInst]] ||
-        [info exists ::counted([$driver getInst])]} {
-      break
-    }
-    set ::counted([$driver getInst]) 1
-    set area [expr {$area + [area [[$driver getInst] getMaster]]}]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $area
-}
-
-set chain_ends {}
-foreach inst $cells {
-  if {![is_hold_cell $inst]} {
-    continue
-  }
-  set output_net [[$inst findITerm Y] getNet]
-  if {$output_net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal] && ![is_hold_cell [$iterm getInst]]} {
-      lappend chain_ends $iterm
-    }
-  }
-}
-
-proc clock_name {clock} {
-  return [expr {$clock eq "NULL" || $clock eq "" ? "none" : [get_name $clock]}]
-}
-
-set table_rows {}
-foreach mode $check_modes {
-  set_mode $mode
-  array unset ::counted
-  set pair_area [dict create]
-  foreach iterm $chain_ends {
-    set area [chain_area $iterm]
-    if {$area == 0.0} {
-      continue
-    }
-    set paths [find_timing_paths -to [get_pins [pin_name $iterm]] -path_delay min \
-      -scenes ${mode}_FF -group_path_count 1]
-    if {[llength $paths] == 0} {
-      continue
-    }
-    set path [lindex $paths 0]
-    set pair "[clock_name [get_property $path startpoint_clock]] [clock_name [get_property $path endpoint_clock]]"
-    dict set pair_area $pair [expr {[expr {[dict exists $pair_area $pair] ? [dict get $pair_area $pair] : 0.0}] + $area}]
-  }
-  set clocks [lmap clock [all_clocks] {get_name $clock}]
-  foreach corner $check_corners {
-    foreach launch $clocks {
-      foreach capture $clocks {
-        set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
-          -path_delay min -scenes ${mode}_$corner -group_path_count 1]
-        if {[llength $paths] == 0} {
-          continue
-        }
-        set slack [get_property [lindex $paths 0] slack]
-        set pair "$launch $capture"
-        set area [expr {[dict exists $pair_area $pair] ? [dict get $pair_area $pair] : 0.0}]
-        lappend table_rows [list $mode $corner $launch $capture $slack $area]
-      }
-    }
-  }
-}
-
-# A planted case writes its table beside the real one, never over it.
-set table_file $::env(REPORTS_DIR)/hold_table.rpt
-if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
-  set table_file $::env(REPORTS_DIR)/hold_table_case.rpt
-}
-set table [open $table_file w]
-puts $table [format "%-8s %-6s %-7s %-7s %12s %14s" mode corner launch capture hold_slack_ps hold_cells_um2]
-foreach row $table_rows {
-  puts $table [format "%-8s %-6s %-7s %-7s %12.1f %14.1f" {*}$row]
-}
-close $table
-puts [exec cat $table_file]
-
-check hold_table {
-  set worst ""
-  set where ""
-  foreach row $::table_rows {
-    lassign $row mode corner launch capture slack
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set where "$mode $corner $launch to $capture"
-    }
-  }
-  if {$worst eq ""} {
-    error "no hold path was found"
-  }
-  list [expr {$worst >= 0.0}] [format "%d rows, worst %.1f ps, %s" [llength $::table_rows] $worst $where]
-}
-
-if {!$routed} {
-  puts "note: the database has no routed wires, so timing rests on placement estimates"
-}
 if {$failures > 0} {
   error "$failures checks failed"
 }

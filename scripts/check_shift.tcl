@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] .. flow scenes.tcl]
 # Sign-off's shift mode holds scan_en at 1, and OpenSTA passes no edge through
 # a clock gate whose test enable is held at 1, so the gated registers would
 # go untimed. The run is OpenSTA's, as sign-off's is, on the routed DEF and
-# its parasitics, with scan_en free and only test_mode held.
+# sign-off's parasitics, with scan_en free and only test_mode held.
 set check_corners {SS TT FF}
 
 read_lef $TECH_LEF
@@ -26,10 +26,25 @@ foreach corner $check_corners {
 }
 read_def $::env(CHECK_DEF)
 
+# Each corner's scene has sign-off's own extraction of that corner, read
+# before the constraints as sign-off reads it.
+set signoff_dir build/signoff/frx
+if {[info exists ::env(SIGNOFF_DIR)] && $::env(SIGNOFF_DIR) ne ""} {
+  set signoff_dir $::env(SIGNOFF_DIR)
+}
+foreach corner $check_corners {
+  set spef $signoff_dir/parasitics/$corner.spef
+  if {![file exists $spef]} {
+    puts [format "%-4s %-20s %s" FAIL parasitics "sign-off wrote no $spef"]
+    error "no sign-off parasitics"
+  }
+  read_spef -name $corner $spef
+}
+
 set ::clock_tree_built 1
 set_mode shift
 foreach corner $check_corners {
-  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner] -spef $corner
 }
 read_sdc -mode shift $::env(TEST_SDC_FILE)
 set_case_analysis 1 [get_ports test_mode]
@@ -37,7 +52,6 @@ set_propagated_clock [all_clocks]
 if {$::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
-read_spef $::env(CHECK_SPEF)
 
 set failures 0
 proc check {name body} {

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # backend_bad.tcl : routed design with planted clock, cell and hold faults
 # ----------------------------------------------------------------------------
-# expect: utilization clock_insertion clock_skew test_tree_match slvt_share hold_buffer_area cell_count hold_table
+# expect: utilization clock_insertion clock_skew test_tree_match slvt_share hold_buffer_area cell_count
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,53 +37,4 @@ foreach inst [$block getInsts] {
 set buffer [$db findMaster BUFx24_ASAP7_75t_SL]
 for {set count 0} {$count < 40000} {incr count} {
   odb::dbInst_create $block $buffer hold_planted_$count
-}
-
-# One chain of hold cells bypassed, so that its path misses hold
-foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]] || [string match hold_planted* [$inst getName]]} {
-    continue
-  }
-  set source [[$inst findITerm A] getNet]
-  set driver ""
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  # Follow the chain to the register input that it feeds.
-  set net [[$inst findITerm Y] getNet]
-  set end ""
-  while {$end eq ""} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        if {[string match hold* [[$iterm getInst] getName]]} {
-          set next [[[$iterm getInst] findITerm Y] getNet]
-        } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-          set end $iterm
-        }
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    set net $next
-  }
-  if {$end ne ""} {
-    $end disconnect
-    $end connect $source
-    puts "planted hold miss at [[$end getInst] getName]"
-    break
-  }
-}
-
-# The edits leave the routed wires open, so the checks time the placement.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
 }
