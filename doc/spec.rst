@@ -249,7 +249,8 @@ Unit        Clock  Function
 =========== ====== =========================================================
 rx_in       rx     input register, beat order, parity check
 rx_crc      rx     CRC-64 over 512 bits a cycle, verdict with beat 3
-cdc_fifo    rx/core asynchronous beat FIFO of DEPTH entries, Gray pointers
+cdc_fifo    rx,    asynchronous beat FIFO of DEPTH entries, Gray pointers
+            core
 flit_dec    core   DLP fields, window and duplicate checks
 wr_pool     core   12-beat write pool, speculative write
 rob_ctl     core   pending and presence bitmaps, pointers, bank grant,

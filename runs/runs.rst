@@ -24,6 +24,10 @@ run 04    routed, sign-off   met                       -8.7     0          0
 run 05    routed, sign-off   +51.2             0       +12.6    0          0
 run 06    routed, sign-off   +52.9             0       +10.9    0          0
 15f11af   signed off         +52.9     met     0       +10.9    0          0     12,453
+run 08a   routed, slack      +59.5     met     0       +12.1    0          0
+run 08b   routed, sign-off   +53.8     met     0       +7.4     0          0     12,681
+run 08c   routed, slack      +50.6     met     0       +7.3     0          0     12,686
+cde7862   release, sign-off  +50.6     met     0       +7.3     0          0     12,686
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -36,8 +40,16 @@ The records beside this table describe each run that decided something.
 - 05-trunk-net-names.rst: test-mode hold at the apb inputs.
 - 06-bump-fed-grid.rst: the spine on the bump-fed grid.
 - 07-signoff-pass.rst: the layout that passed sign-off.
+- 08-closure.rst: clock gate copies, header slots over their pins, the
+  test-input margin removed, and the figures moved onto sign-off's
+  parasitics.
+- 09-release.rst: release 1.0, built and signed off from a clean checkout.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
 the one that took up those scripts. Their slack is the router's own timer
 (run 03) or sign-off's slack check alone (runs 04 to 06).
+
+Runs 08a to 08c were made the same way. Run 08c's flow inputs are those of
+commit e1160e5, and its slack is that of the sign-off timing run that the
+ECO stage makes; run 08b had a whole sign-off of its own.

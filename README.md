@@ -24,91 +24,106 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block built at commit 15f11af, drawn by `make
+The picture is the routed block of release 1.0, drawn by `make
 routed-picture`. The eight reorder SRAMs stand in four pairs along the north
 edge with a bank-register channel in each pair, the two header-queue SRAMs
 at the north end of the east edge, and the standard cells fill the south
 strip, the channels and the west strip. The lines are the clock spine and
-its branches.
+its branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
+cells of the same layout apart from the other cells.
 
-## Status
+## Release 1.0
 
-The block is signed off. The whole sign-off of the routed layout gave
-SIGNOFF PASS, with 28 checks passed and none failed (frozen, antenna,
-rebuilt, levels, faults and record are not applicable to this run), and
-every script of the project's own passes on the same layout. The figures
-below come from that layout, built at commit 15f11af, whose flow inputs are
-unchanged up to commit ee00762, at which the sign-off ran (34 min on 8
-threads). runs/signoff.csv holds its main figures.
+Release 1.0 of the block is commit cde7862. From a clean checkout of it,
+with an empty build folder, `make signoff` ran the whole flow, the ECO
+stage, the whole sign-off and every check of the project's own in
+2 h 13 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable). Every check of the project's own
+passed except two: the view check, whose Liberty views give three fab_hdr
+outputs an early clock-to-output up to 3.7 ps later than the block's own
+timing, beyond its 3 ps allowance, and the hold table's check that every
+hold cell serves a timed path (2 of 1,744 chains do not). Both misses stand
+in signoff/pending, so the release is not signed off by the project's own
+checks (runs/09-release.rst).
+The lock check was not applicable in the clean checkout, which has no
+locked limits beside it; the work tree's copy of the limits is checked equal
+by every sign-off run made from it (run 08b). The figures below come from
+the release run. Later commits add only its record and documents.
 
 The RTL is frozen at commit 8db9ec3. At 54% starting utilization the frozen
-netlist gives a die of 289.3 x 144.7 um (41,872 um2) and a core of 40,016
-um2. A later RTL change needs a reason from a report, a review or a failing
-test.
+netlist gives a die of 289.3 x 144.7 um (41,872 um2, the locked goal) and a
+core of 40,016 um2.
 
-The table gives each target with its measured figure and the run that made
-it: `signoff run signoff/frx.toml --record` at commit ee00762, and the
-project's own checks (`make check-backend check-shift signoff-scan
-signoff-xcheck`) on the same layout. Figures that rest on the SRAMs'
+The table gives each target with its measured figure and the check that
+made it, all from the release run. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 67,881 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
-| Starting utilization | 54% | 54.0%, 60.6% routed | `make check-backend` |
-| Setup, every mode at SS | slack >= 0 | +52.9 ps func, +1429 ps shift and capture (+155.9 and +208.4 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0 | func +50.2 / +27.7 / +12.9 ps, shift and capture +50.2 / +26.7 / +10.9 ps at SS / TT / FF | sign-off slack |
-| Hold buffers | at most 10% of cell area | 3,657 cells, 304 um2, 2.44% | `make check-backend` |
-| Skew per domain | at most 80 ps | 29.9 ps worst (core at SS) | `make check-backend` |
-| Insertion delay, core and rx | at most 350 ps at SS | 342 ps core, 336 ps rx | `make check-backend` |
-| Test-mode trees matched | within 30 ps | 14.0, 8.5, 6.1 ps at SS, TT, FF | `make check-backend` |
-| SLVT share | at most 32% of cells | 8.9% of 67,881 cells | `make check-backend` |
-| Static IR drop | at most 3% per rail | 7.06 mV, 1.01%, fed at the bump footprints (144 VDD and 121 VSS points), power 74.2 mW | sign-off ir |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 68,311 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
+| Starting utilization | 54% | 54.0%, 61.2% routed | `make check-backend` |
+| Setup, every mode at SS | slack >= 0 | +50.6 ps func, +1373 ps shift and capture (+150.3 and +198.1 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0 | func +39.3 / +17.1 / +7.3 ps, shift and capture +41.2 / +20.6 / +13.0 ps at SS / TT / FF | sign-off slack |
+| Hold buffers | at most 10% of cell area | 3,435 cells, 298.1 um2, 2.35% | `make check-backend` |
+| Skew per domain | at most 80 ps | 26.6 ps worst (core at SS) | `make check-backend` |
+| Insertion delay, core and rx | at most 350 ps at SS | 307 ps core, 302 ps rx | `make check-backend` |
+| Test-mode trees matched | within 30 ps | 7.6, 9.8, 10.7 ps at SS, TT, FF | `make check-backend` |
+| SLVT share | at most 32% of cells | 12.0% of 68,311 cells | `make check-backend` |
+| Static IR drop | at most 3% per rail | 5.70 mV, 0.81% (VSS; VDD 0.79%), fed at the bump footprints (144 VDD and 121 VSS points), power 80.0 mW (clock 16.8 mW, SRAMs 43.5 mW) | sign-off ir |
 | Scan | 8 chains within one flop | 8 chains of 2,360 and 2,361 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
 | Throughput | at most 4.0 core cycles per flit | 3.998 | sign-off bench, workload run |
 | Latency | at most 20 core cycles | 16 | sign-off bench, workload run |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 | sign-off coverage and mutants |
 
-The worst hold slack by mode, corner and launch/capture clock pair, with
-the hold-buffer area behind each pair, is the table below, from `make
-check-backend` (the router's timer with its own extraction) on the same
-layout. Sign-off's own hold figures by mode and corner are in the row
-above.
+Every figure of the clock trees, the hold table and the SRAM clocks is
+measured on sign-off's own extracted parasitics of each corner, with
+sign-off's constraints of each mode.
 
-| Mode | Corner | Launch | Capture | Hold slack (ps) | Hold cells (um2) |
-|---|---|---|---|---|---|
-| func | SS | core | core | 50.1 | 38.9 |
-| func | SS | rx | rx | 54.6 | 179.0 |
-| func | SS | apb | rx | 134.3 | 0.0 |
-| func | SS | apb | apb | 56.9 | 7.2 |
-| func | TT | core | core | 28.5 | 38.9 |
-| func | TT | rx | rx | 31.6 | 179.0 |
-| func | TT | apb | rx | 70.5 | 0.0 |
-| func | TT | apb | apb | 36.2 | 7.2 |
-| func | FF | core | core | 13.1 | 38.9 |
-| func | FF | rx | rx | 16.5 | 179.0 |
-| func | FF | apb | rx | 34.4 | 0.0 |
-| func | FF | apb | apb | 20.5 | 7.2 |
-| shift | SS | test | test | 122.6 | 228.6 |
-| shift | TT | test | test | 76.6 | 228.6 |
-| shift | FF | test | test | 47.8 | 228.6 |
-| capture | SS | test | test | 122.6 | 228.6 |
-| capture | TT | test | test | 76.6 | 228.6 |
-| capture | FF | test | test | 47.8 | 228.6 |
+The hold table, the worst hold slack by mode, corner, launch and capture
+tree and path class with the hold cells behind each row, is written by
+`make hold-table` to build/flow/reports/hold_table.rpt; runs/09-release.rst
+holds the release's table. Its worst row of each mode and corner equals
+sign-off's hold figure within 2 ps, as the check requires. The func rows at FF
+are these:
 
-The apb to rx rows are scan hops through the lockup latch between the two
-domains, which the flow constraints time because they leave scan_en free.
+```
+mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
+func     FF     apb_*      clk_apb    port to register           7.3     21      1.91  u_apb_regs.nak_register[15]$_DFFE_PP_/D
+func     FF     clk_core   clk_core   scan hop                  13.2    599     48.71  u_tlp_parser.gen_buffer[2].entry_beat[56]$_DFF_P_/SI
+func     FF     clk_core   clk_core   register to SRAM          13.4    508     39.51  u_slice1.u_bank1.u_macro/wd_in[124]
+func     FF     clk_rx     clk_rx     scan hop                  14.7    140     11.63  u_cdc_fifo.entry[4].word[178]$_DFFE_PP_/SI
+func     FF     clk_apb    clk_apb    scan hop                  20.1      0      0.00  u_apb_regs.apb_prdata[1]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     register to register      21.3     10      0.76  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_core   clk_core   register to register      21.4    242     18.69  u_wr_pool.g_entry[0].data[10]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    register to register      21.7      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_apb    clk_rx     scan hop                  27.6      0      0.00  u_rx_in.in_data[14]$_DFF_P_/SI
+func     FF     fab_*      clk_core   port to register          52.6      7      0.54  u_fab_out.data_valid_q$_DFF_P_/D
+func     FF     rx_*       clk_rx     port to register          56.1   1868    172.98  u_rx_in.in_data[329]$_DFF_P_/D
+func     FF     clk_apb    apb_*      register to port          66.7      0      0.00  apb_pslverr
+func     FF     clk_core   fab_*      register to port          73.9      0      0.00  fab_dat[69]
+func     FF     clk_core   clk_core   register to gate          76.1      0      0.00  u_tlp_parser.gen_header[1].u_clock_gate.u_icg/ENA
+func     FF     clk_core   tx_*       register to port          87.1      0      0.00  tx_rack_seq[9]
+func     FF     clk_core   clk_core   SRAM to register         144.0      0      0.00  u_slice0.rd_data[85]$_DFF_P_/D
+```
+
+Shift and capture at FF add the scan inputs, the reset pins and the
+crossings between trees, whose worst row is +13.0 ps (runs/09-release.rst).
 
 ## Checks
 
 Sign-off is the command `signoff`, configured in signoff/frx.toml with the
 locked limits of signoff/frx.limits.toml. The project's own scripts cover
 what it does not measure, and each was seen to fail on a planted bad case
-(the `-bad` targets).
+(the `-bad` targets). `make signoff` runs all of them after the whole
+sign-off.
 
 | Check | Target |
 |---|---|
-| Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, hold table, cell count | `make check-backend` |
+| Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics | `make check-backend` |
+| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off | `make hold-table` |
+| SRAM clocks ahead of the registers that drive their inputs | `make macro-clocks` |
+| Hold cells and utilization by region | `make hold-regions` |
+| Hand-off views against the layout, the pin file and the block's own timing | `make check-views` |
 | Shift-mode timing with the clock gates' test enables free, every scan flop clocked | `make check-shift` |
 | Scan shift simulation through all eight chains | `make scan-shift` (placed), `make signoff-scan` (routed) |
 | Four-state reset simulation, no control output unknown after reset | `make reset-xcheck`, `make signoff-xcheck` |
@@ -127,11 +142,13 @@ Every target runs from the root of a checkout and writes under build/.
 |---|---|
 | `make synth` | synthesized netlist build/synth/frx.v, cell count by unit in build/synth/units.txt |
 | `make place` | floorplan, SRAMs, pins, grid, scan, placement (build/flow/10_place.odb, .def, .v) |
-| `make backend` | clock trees, repair, routing, fill, ECO, final DEF, netlist, SPEF, Liberty per corner and GDS under build/flow/final |
-| `make signoff` | everything to GDS, the whole sign-off and the project's own checks on the routed layout |
+| `make backend` | clock trees, repair, routing, fill, the ECO stage, and the hand-off views under build/flow/final: netlist, DEF, abstract LEF, Liberty at SS, TT and FF, SPEF, one SDC per mode, GDS and a MANIFEST |
+| `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any failing mode and corner on sign-off's parasitics (doc/floorplan.rst, section 9) |
+| `make views gds` | the hand-off views alone, from the final routed database |
+| `make signoff` | everything to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks on the routed layout |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
 | `make model` | Murphi models (installs Debian's rumur when missing) |
-| `make routed-picture` | runs/frx_layout.png |
+| `make routed-picture`, `make hold-picture` | runs/frx_layout.png, runs/frx_hold_cells.png |
 | `make pins-file` | constraints/frx.pins from the port list of rtl/frx.v |
 
 Flow stages are redone only when the content of their inputs changes. The
@@ -158,24 +175,39 @@ that cannot run counts as failed.
 The project needs the sign-off command `signoff`, which alone decides
 sign-off. The tools for synthesis, layout, simulation and equivalence, with
 their versions and the step that each runs, are listed in tools/README.rst.
-OpenROAD draws the layout picture and runs the shift timing check, Verilator
-5 runs the testbench as sign-off builds it, KLayout's Python module merges
-the GDS, and Python 3 runs the project's scripts. GNU make drives every
-step. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
+OpenROAD draws the pictures, and its OpenSTA runs the shift timing check,
+the hold table, the SPEF and SDC views and the view check, where the
+router's timer was seen to differ from sign-off's (tools/README.rst,
+section 4). Verilator 5 runs the testbench as sign-off builds it, KLayout's
+Python module merges the GDS, Python 3 and tclsh run the project's scripts,
+and ImageMagick's convert scales the pictures. GNU make drives every step.
+The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
 Closed:
 
 - specification, interface, review table with the result behind each
-  finding, and the two Murphi models
+  finding (three reviews), and the two Murphi models
 - RTL of all units, frozen, with the top-level testbench passing its nine
   runs, 100% line and branch coverage and 29 of 30 and 20 of 20 mutants
 - the layout through GDS, with setup and hold met in every mode at every
-  corner and hold buffers at 2.44% of the cell area
-- the whole sign-off (SIGNOFF PASS) and the project's own checks
+  corner on sign-off's parasitics, and hold buffers at 2.35% of the cell area
+- the whole sign-off (SIGNOFF PASS, the die-area goal included) and every
+  check of the project's own but the view check and one part of the hold
+  table, from a clean checkout (release 1.0)
+- the hand-off views with their check, the integration notes
+  (doc/integration.rst) and the timing ECO stage (doc/floorplan.rst,
+  section 9)
 
 Open and weak points:
+
+- The view check fails on the release layout (signoff/pending): the
+  Liberty views give fab_hdr[53], fab_hdr[58] and fab_hdr[60] an early
+  clock-to-output 3.1 to 3.7 ps later than the block's own timing at a
+  23 fF load, beyond the 3 ps allowed, so a top that times hold from the
+  views sees those outputs up to 3.7 ps optimistic. The error lies in the
+  router's timing model; the layout itself meets hold.
 
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives.
   It changes only read data that no parser register takes, because every
@@ -184,14 +216,31 @@ Open and weak points:
   catch it (doc/verification.rst).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- The insertion delay keeps 8 ps of margin under 350 ps, set by one
-  write-pool entry whose registers spread over 140 um.
+- The hold table's own check fails (signoff/pending): 2 of 1,744 chains of
+  hold cells lie on no path that a sign-off mode times, such as the chain
+  to the SE pin of u_apb_regs.u_apb_reset_sync.stage2. The flow repairs
+  hold with scan_en free, and sign-off's modes hold it constant.
+- docutils reports a malformed table in doc/spec.rst (the clock table) and
+  in doc/verification.rst (the run table); both render, with an error
+  message.
+- The SRAM clocks reach 40 ps ahead of their registers, as planned, only
+  at three of the ten SRAMs. The others are 9 to 34 ps ahead at SS, and the
+  SRAM inputs carry 509 hold cells (39.6 um2, 13% of the hold area).
+- The ECO stage has never repaired a real miss: on every build since it
+  reads sign-off's parasitics, no mode or corner failed. Its sign-off
+  timing run adds about 20 minutes to a build.
+- The router's timer reads the setup of output budgets about 11 ps low,
+  so the ECO stage would repair such a path too much, never too little.
+- The Liberty views may be up to 20 ps pessimistic on a path through
+  conditional cells, and cover the functional mode only.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (doc/floorplan.rst,
   section 7).
-- The header-queue SRAM clocks arrive about 10 ps after their registers,
-  not 40 ps ahead as planned, and hold repair covers their inputs.
 - A core reset alone relies on the far end to send a boundary NOP
   (doc/spec.rst, section 3.4).
 - The Murphi pipeline model runs at a window of 4 only; the pool rule at
   full size rests on an argument (doc/models.rst).
+- Commit 92428de's message ("Specification: decisions of the protocol
+  models...") does not say that it also carried the scan-stitch order by
+  clock net, the test-input hold margin (since removed) and a fix of the
+  backend check.
