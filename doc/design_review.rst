@@ -173,3 +173,86 @@ A second reading of the plan against the requirements gave four more cases.
        further payload DW is available, marked by fab_dat_dwen.
      - errors run (a 68-byte write followed only by NOPs completes),
        workload run
+
+3 Closure review
+================
+
+The closure of the signed-off layout of run 07 was reviewed against
+sign-off's own parasitics, which gave six more cases. Each fix is part of
+the flow or its checks and is covered by the release run (run 09), which
+rebuilds the layout of run 08c from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The hold table was read on the router's single extraction and keyed
+       the test modes by one clock. It gave +47.8 ps at FF in shift and
+       capture where sign-off gave +10.9 ps, and the worst test-mode paths
+       (from scan_in and the APB inputs, and the removal check of
+       rst_apb_n) fell in no row.
+     - high
+     - A hold table timed in OpenSTA on sign-off's parasitics of each
+       corner, with rows by mode, corner, tree pair and path class. It
+       fails where an endpoint's worst path falls in no row, or where its
+       hold, output hold or removal slack of a mode and corner lies more
+       than 2 ps from sign-off's.
+     - ``make hold-table`` in the release run: 240 rows, every mode and
+       corner within 0.01 ps of sign-off (+7.3 ps in func and +13.0 ps in
+       shift and capture at FF). The check fails on 2 chains of hold cells
+       that no mode times.
+   * - C2
+     - The clock figures (insertion, skew, test-tree match) and the shift
+       check were read on the router's one SPEF, not on the parasitics
+       that sign-off times.
+     - medium
+     - ``make check-backend`` and ``make check-shift`` read sign-off's
+       parasitics of each corner.
+     - release run: 307 and 302 ps at SS, widest spread 26.6 ps, test
+       trees 7.6, 9.8 and 10.7 ps apart, shift hold +13.2 ps at FF with
+       every scan flop clocked
+   * - C3
+     - The insertion delay kept 8 ps of margin (342 and 336 ps at SS
+       against 350 ps), because one write-pool gate drove 512 registers
+       spread over 175 x 120 um.
+     - high
+     - Clock gates copied by region and size, at most 128 registers on
+       each copy.
+     - ``make check-backend``: 307 and 302 ps at SS (run 08c and the
+       release run)
+   * - C4
+     - The flow kept 25 ps of extra hold margin on the test-mode inputs
+       into the APB registers, and no measured difference justified it.
+     - low
+     - Margin removed. Test-mode hold stays positive on sign-off's
+       parasitics.
+     - sign-off slack: +13.0 ps at FF in shift and capture (run 08c and
+       the release run)
+   * - C5
+     - The floorplan's status had the header-queue SRAM clocks 10 ps after
+       their registers. On sign-off's parasitics of run 07 they were 25 to
+       32 ps ahead, with 0 and 8 hold cells on their inputs. The gate
+       copies of C3 then left the upper one 34 to 38 ps late at SS, with
+       155 hold cells (12.5 um2) on its inputs (run 08b).
+     - medium
+     - The search for an SRAM clock net reaches further towards the trunk
+       where nearby nets are late. The upper SRAM is 40 to 46 ps ahead at
+       SS with no hold cell on its inputs (run 08c).
+     - ``make macro-clocks`` in the release run: every SRAM clock ahead of
+       its registers, the least by 9.0 ps (rclk of u_ram_lo at SS)
+   * - C6
+     - The design's shortest paths need hold repair where room is least
+       (the south strip), and no report showed where the hold cells went.
+     - medium
+     - Hold cells and utilization by region, and a picture with the hold
+       cells drawn apart (``make hold-regions``, ``make hold-picture``).
+       The fabric header slots are kept over their pins.
+     - ``make hold-regions``: 2,446 hold cells (219.9 um2) in the south
+       strip in run 08c and the release run, against 2,693 (226.4 um2) in
+       run 07

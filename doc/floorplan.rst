@@ -38,6 +38,10 @@ Scan flops, port buffers and repair raise the placed utilization to 58.9%
 (``make check-floorplan`` at commit 54715cd).
 Global placement works at a target density of 0.65.
 
+The same steps on the netlist frozen at commit 8db9ec3 give a core of
+285.012 x 140.40 um and a die of 289.332 x 144.72 um (41,872 um2), which
+every later run keeps.
+
 2 Macro placement
 =================
 
@@ -91,8 +95,9 @@ missing, lies outside the core or overlaps another.
 3 Regions
 =========
 
-The regions follow the data from west to east. Placement is not fenced, so
-the pins and the SRAMs pull each unit into its region.
+The regions follow the data from west to east. Apart from the fabric header
+slots, placement is not fenced, so the pins and the SRAMs pull each unit
+into its region.
 
 ================== =========================================================
 Region             Content
@@ -100,6 +105,8 @@ Region             Content
 south-west         rx_in, rx_crc and the FIFO storage under the rx pins
 south centre       FIFO read side, flit_dec, wr_pool, rob_ctl
 south-east         tlp_parser and fab_out under the fabric pins
+fabric header      header slots and their select register in fab_out,
+                   in a placement region over the fab_hdr pins
 channels           bank write registers, SRAM clock gates, read multiplexer
                    and read-capture flops of each slice
 west strip         apb_regs, acknak, reset synchronizers, clock roots
@@ -128,6 +135,18 @@ The bank slices spread wider than their channels towards the write pool
 (u_slice2 from 34.8 to 176.7 um), and rob_ctl, which drives the address and
 control pins of all eight SRAMs, settles in the upper channels.
 
+The 257 fabric header registers (header_slot0, header_slot1 and
+header_read of u_fab_out) are the one group that is fenced. Global placement
+keeps them in a region that spans the fab_hdr pins in x (140.256 to
+165.048 um) and rises 12 um from the south core edge (HEADER_REGION_HEIGHT
+in flow/settings.tcl). The slots drive fab_hdr through a multiplexer alone,
+and the header-queue SRAMs that fill them stand at the east end. Left free,
+the slots settled beside those SRAMs, 110 to 135 um from their pins, so every
+fab_hdr output crossed the south strip through rebuffers within its 400 ps
+output budget while the strip over the pins stayed nearly empty (run record
+08). Kept over the pins, the slots put the long wire on the SRAM read path,
+which has the whole cycle.
+
 4 Pins
 ======
 
@@ -153,8 +172,8 @@ Group        Pins   Order from the west                          x (um)
 ============ ====== ============================================ ===========
 flit input   520    rx_dat[0:511], rx_valid, rx_beat[0:1],       22.188 to
                     rx_fec_uncorr, rx_fec_corr[0:1], rx_par[0:1] 121.836
-fabric       662    fab_hdr[0:127], fab_hdr_valid,               139.692 to
-                    fab_hdr_ready, fab_dat[0:511],               266.604
+fabric       662    fab_hdr[0:127], fab_hdr_valid,               140.268 to
+                    fab_hdr_ready, fab_dat[0:511],               267.180
                     fab_dat_valid, fab_dat_sop, fab_dat_eop,
                     fab_dat_dwen[0:15], fab_dat_ready
 ============ ====== ============================================ ===========
@@ -537,6 +556,22 @@ cells, and the share stays under 10% against the specification's 32% (run
 record 04). The plan's LVT trunk at double width is replaced by this
 structure.
 
+A write-pool entry or a parser buffer feeds every bank, so the registers
+behind one of their clock gates spread across the die. One write-pool
+gate drove 512 registers over 175 x 120 um, and its tree of about 190 ps
+set the insertion delay (run record 08). Before the trunks are built, the
+tree stage therefore copies such gates by region and size. The registers
+of each gate are grouped by the regions of the tree (the west strip, the
+four channels, the east end and six columns of the south strip), and a
+region that holds fewer than 24 of them joins the nearest other group. A
+group of more than 128 registers is halved across its longer side until
+each part holds at most 128. Where a gate's registers form four parts or
+more, the largest part stays on the gate, and each other part gets a copy
+of it at the centre of its registers, with the same clock, enable and test
+enable, so the logic is unchanged. A gate that is copied, and each of its
+copies, then drives the registers of one region. The release run has 139
+copies.
+
 8.2 Insertion and skew budget
 -----------------------------
 
@@ -569,8 +604,20 @@ in the block. Each SRAM clock is therefore hung on the register tree about
 little hold repair is needed at the SRAM inputs. The 40 ps comes out of the
 setup time of the paths into the SRAMs and is given to the read paths. A
 reorder SRAM's clock passes its own clock gate in the channel, and each
-clock pin of a header-queue SRAM gets a buffer of its own. The 40 ps are
-set with BUFx4_ASAP7_75t_L steps of about 12 ps.
+clock pin of a header-queue SRAM gets a buffer of its own.
+
+The SRAM clock is hung on a net of the core tree that is driven by a tree
+cell and lies behind no clock gate. The search takes such nets whose driver
+lies within 80 um of the SRAM's clock gate or clock buffer. When even the
+earliest of them cannot bring the clock 40 ps ahead, the search reaches 160
+and then 320 um towards the trunk (MACRO_CLOCK_REACH in flow/cts.tcl). Of
+the nets found, the latest that still meets the target is taken, and up to
+six BUFx4_ASAP7_75t_L pads of about 12 ps each then bring the clock closer
+to it. The gate copies left no early net within 80 um of the upper
+header-queue SRAM, whose clock then arrived 34 to 38 ps after its write
+registers at SS, and its inputs took 155 hold cells (run record 08). The
+wider search puts it 40 to 46 ps ahead again, with no hold cell on its
+inputs.
 
 8.4 Test modes
 --------------
@@ -592,8 +639,156 @@ leave scan_en and test_mode free.
 8.5 Status
 ----------
 
-The figures of the routed layout are given in the README and in runs/.
-The header-queue SRAM clocks arrive about 10 ps after their registers, not
-40 ps ahead, and hold repair covers their inputs. The insertion delay keeps
-8 ps of margin on the bump-fed grid, set by one write-pool entry whose
-registers spread over 140 um (run record 06).
+The clock trees of the release run (run 09) are those of run 08c, which it
+rebuilds from a clean checkout. The table gives their figures on sign-off's
+parasitics of each corner, from ``make check-backend`` and ``make
+macro-clocks``, against those of run 07, in ps except for the hold cells.
+The SRAM clock advance has a planned value rather than a limit.
+
+================================== ====== ================== ================
+Figure                             Target Run 07             Run 09
+================================== ====== ================== ================
+insertion at SS, core / rx         350    343 / 335          307 / 302
+widest spread in one tree          80     32.0               26.6
+test trees apart, SS / TT / FF     30     13.9 / 8.6 / 6.1   7.6 / 9.8 / 10.7
+least SRAM clock advance at SS     40     14.3               9.0
+hold cells on SRAM inputs (um2)           30.2 (367 cells)   39.6 (509 cells)
+================================== ====== ================== ================
+
+The gate copies of section 8.1 removed the long tree behind the write-pool
+gates, and the insertion delay now keeps 43 ps of margin, against 7 ps in
+run 07. Both header-queue SRAM clocks are ahead of their registers. The
+upper SRAM is 40 to 46 ps ahead at SS and needs no hold cell. Only its two
+clock pins (39.8 and 45.6 ps) and bank 0 of u_slice0 (41.6 ps) come near the
+planned 40 ps. The other SRAM clocks are 9.0 to 33.1 ps ahead, the least
+being the read clock of u_ram_lo, and hold repair covers their inputs.
+
+9 Timing ECO
+============
+
+9.1 Place in the flow
+---------------------
+
+The timing ECO is the last stage that can change the layout (16_eco,
+``make eco``). It runs in every build, after fill and before the final
+views, and mends whatever setup or hold miss sign-off would report on the
+filled layout. Hold repair after the tree and after global routing works on
+estimated parasitics, with margins of 8 and 5 ps (flow/cts_repair.tcl and
+flow/groute.tcl), and the ECO closes the step from those estimates to
+sign-off's extraction.
+
+Before the stage, a make rule runs sign-off's slack check alone on the
+filled DEF, in an output folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack \
+     -D layout=build/flow/15_fill.def --out build/flow/signoff_eco
+
+The configuration takes the DEF from its variable ``layout``, which defaults
+to the final DEF. The run's verdict may be a failure, because a failing
+slack is what the ECO is for, but a run that ends without a verdict stops
+the build. The rule records a hash of the three parasitics files that it
+wrote (build/flow/signoff_eco/parasitics.sha256), and the ECO stage depends
+on that file. Each file carries the date of its extraction, so the stage
+runs again after every new timing run. In the release run (run 09) the
+timing run took 1,243 s and the ECO stage 122 s.
+
+9.2 Inputs
+----------
+
+The stage reads the filled database 15_fill.odb and the parasitics that
+sign-off extracted from it for each corner
+(build/flow/signoff_eco/parasitics/SS.spef, TT.spef and FF.spef). It times
+sign-off's own three modes, from constraints/func.sdc, shift.sdc and
+capture.sdc, at SS, TT and FF, which gives nine scenes with clocks
+propagated. The flow's own constraints with scan_en and test_mode free are
+not used here, so the stage times the paths as sign-off times them.
+report_scenes writes the setup and hold slack of every scene to
+reports/16_eco_before.rpt.
+
+9.3 Changes
+-----------
+
+The stage changes the layout only when a scene has a negative setup or hold
+slack. The table gives what it may then do.
+
+=============================== ============================================
+Step                            Action
+=============================== ============================================
+setup repair                    resizing and buffering by the router's
+                                repair, with a margin of 0 ps, a few cells
+                                at a time
+hold repair                     hold buffers with a margin of 2 ps, within
+                                a cap of 25% of the cells
+legalization                    new and resized cells are placed into the
+                                free sites nearest to them, while every
+                                unchanged cell is locked
+routing                         the nets of added, resized or moved cells
+                                lose their wires and are routed again
+                                incrementally, global then detailed
+fill                            fill cells are removed before the repair and
+                                placed again after it, then placement and
+                                supply connections are checked
+=============================== ============================================
+
+Every other cell keeps its master and its place, and every other net keeps
+its wires, so the clock trees and the rest of the routing stay as they were
+routed. The hold margin is 2 ps because sign-off's extraction of a rerouted
+net can differ from the router's by a few ps. When no scene fails, the
+database passes to the final stage unchanged.
+
+9.4 Checks
+----------
+
+The stage writes its reports under build/flow/reports. 16_eco_before.rpt
+and 16_eco.rpt give the worst setup and hold slack and their total negative
+slack for the nine scenes, before and after the repair. 16_eco_summary.rpt
+gives the cells added, the cells changed, the nets routed again and the
+router's DRC count of the incremental route (listed in 16_eco_drc.rpt), or
+a single line saying that no scene failed. The changed layout is then
+judged by the whole sign-off of the final layout (``make signoff``), which
+extracts it afresh, and the ECO's own figures do not replace that run.
+
+9.5 Result of run 09
+--------------------
+
+In the release run no scene failed on sign-off's parasitics of the filled
+layout, so the stage changed nothing. Its summary (16_eco_summary.rpt)
+reads:
+
+.. code-block:: text
+
+   no scene fails on sign-off's parasitics: the database is kept as it is
+
+The DEF of 16_eco and the final DEF are equal byte for byte to that of
+15_fill. The table compares the stage's own reading of the nine scenes
+(16_eco_before.rpt) with the slack of sign-off's timing run on the same
+layout.
+
+========== ============ ============ ============ ============
+Scene      Setup,       Setup,       Hold,        Hold,
+           ECO stage    sign-off     ECO stage    sign-off
+           (ps)         (ps)         (ps)         (ps)
+========== ============ ============ ============ ============
+func SS    39.5         50.6         38.8         39.3
+func TT    149.2        150.3        16.8         17.1
+func FF    196.0        198.1        7.2          7.3
+shift SS   1332.5       1373.4       41.0         41.2
+shift TT   1427.6       1459.3       21.9         20.6
+shift FF   1480.7       1507.6       13.1         13.0
+capture SS 1332.5       1373.4       41.0         41.2
+capture TT 1427.6       1459.3       21.9         20.6
+capture FF 1480.7       1507.6       13.1         13.0
+========== ============ ============ ============ ============
+
+Hold agrees within 0.5 ps except in the test modes at TT, where the stage
+reads 1.3 ps more than sign-off. Setup at func SS reads 11.1 ps low, because
+the router counts an output budget from the reference register's late clock
+arrival where sign-off takes the early one ("Tools of the frx flow",
+section 4). In shift and capture the stage reads setup 27 to 41 ps low, on
+slack of more than 1.3 ns, and the cause was not traced. A setup reading
+that is too low makes the stage repair too much, never too little. Where the
+stage reads more hold slack than sign-off, as at TT in the test modes, a
+miss of up to that size can pass the ECO unrepaired, and the whole sign-off
+of the final layout then reports it.

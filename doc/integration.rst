@@ -10,57 +10,145 @@ FRX integration notes
 =======
 
 The frx block is one hardened level with the top module ``frx``. The same
-layout is placed once in each of the 18 ports of the switch. At commit
-54715cd the die is 288.738 x 144.72 um with the long edge south. The outline
-follows the synthesized area until the RTL is frozen, and is fixed from
-then on. The ports and registers are specified in the interface document
-(doc/interface.rst), and the floorplan, power grid and clock trees in the
-floorplan document (doc/floorplan.rst).
+layout is placed once in each of the 18 ports of the switch. The die is
+289.332 x 144.72 um (41,872 um2) with the long edge south, and it is fixed,
+because the RTL is frozen. The ports and registers are specified in the FRX
+interface document, and the floorplan, power grid and clock trees in the
+FRX floorplan and power grid document.
+
+The figures in these notes come from run 09, the release run. It is ``make
+signoff`` on a clean checkout of commit cde7862, which builds the layout
+from the RTL, runs the whole sign-off (``signoff run signoff/frx.toml
+--record``) and then the project's own checks on the routed layout. Figures
+measured by the project's own scripts say so where they appear.
+
+The sign-off gave SIGNOFF PASS with 27 checks passed and none failed. Lock,
+frozen, antenna, rebuilt, levels, faults and record were not applicable.
+The lock check compares the limits with a locked copy kept outside the
+repository, which a clean checkout does not hold, so it compared nothing in
+this run. Of the nine checks of the project's own, seven passed and two
+failed. The view check fails on the Liberty views at three fab_hdr arcs
+(section 2), and the hold table fails on two chains of hold cells that no
+mode times (section 8). Both misses stand in the pending list of the
+sign-off configuration (run record 09). The block is therefore not signed
+off by the project's own rule, which asks for both the sign-off and these
+checks to pass.
 
 2 Hand-off views
 ================
 
-The flow writes every hand-off view under build/flow. The table gives each
-view, the file and the make target that writes it. The routed views are not
-built at commit 54715cd. Until they are, the placed netlist and DEF of
-``make place`` stand for them.
+``make backend`` writes the views of the routed block into build/flow/final,
+and ``make`` records them in the manifest of that folder with their size,
+the target and script that wrote them and the commit of the tree. The
+manifest of run 09 reads:
 
-==================== ===================================== ====================
-View                 File                                  Target
-==================== ===================================== ====================
-netlist              build/flow/final/frx.v                ``make views``
-abstract LEF         build/flow/final/frx.lef              ``make views``
-timing views         build/flow/final/frx_SS.lib,          ``make views``
-                     frx_TT.lib, frx_FF.lib
-parasitics           build/flow/final/frx.spef             ``make views``
-DEF                  build/flow/final/frx.def              ``make views``
-constraints by mode  build/flow/final/frx_func.sdc,        ``make views``
-                     frx_shift.sdc, frx_capture.sdc
-GDS                  build/flow/final/frx.gds              ``make gds``
-pin file             constraints/frx.pins                  ``make pins-file``
-scan chain order     build/flow/reports/8_scan_chains.txt  ``make global-place``
-placed netlist, DEF  build/flow/10_place.v, 10_place.def   ``make place``
-==================== ===================================== ====================
+.. code-block:: text
 
-``make backend`` builds the views and the GDS together. Each timing view is
-written in a session of its own corner, so that no other corner's delays
-enter it, and without the port driving cells, so that the chip's own drivers
-are not counted twice. The SRAMs have no drawn layout in the kit, so the GDS
-holds them as empty cells of their LEF size. The constraint files of the
-views are written from the routed design. The source constraints
-(constraints/func.sdc, shift.sdc and capture.sdc) take the mean clock
-arrival at the port registers from a procedure of the sign-off command, so
-they read only where that command is installed.
+   view         file                    bytes target  generator              commit
+   netlist      frx.v                12153567 views   flow/final.tcl         cde7862
+   DEF          frx.def             140868009 views   flow/final.tcl         cde7862
+   LEF          frx.lef                204002 views   flow/final.tcl         cde7862
+   SPEF         frx.spef            146539255 views   flow/final.tcl         cde7862
+   Liberty_SS   frx_SS.lib            3401481 views   flow/final.tcl         cde7862
+   Liberty_TT   frx_TT.lib            3441763 views   flow/final.tcl         cde7862
+   Liberty_FF   frx_FF.lib            3449539 views   flow/final.tcl         cde7862
+   SDC_func     frx_func.sdc           550088 views   flow/final.tcl         cde7862
+   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         cde7862
+   SDC_capture  frx_capture.sdc        567485 views   flow/final.tcl         cde7862
+   GDS          frx.gds             150382556 gds     scripts/merge_gds.py   cde7862
 
-3 Instances
+The table gives the other files that the chip needs, with the target and
+the script that writes each.
+
+============== ========================= ============= ========================
+Item           File                      Target        Generator
+============== ========================= ============= ========================
+pin file       constraints/frx.pins      pins-file     scripts/make_pins.py
+scan order     build/flow/reports/       global-place  flow/scan_stitch.tcl
+               8_scan_chains.txt
+feed points    signoff/frx_power.toml    power-sources scripts/power_sources.py
+sign-off SPEF  build/signoff/frx/        signoff       the sign-off command
+               parasitics/SS.spef,
+               TT.spef, FF.spef
+============== ========================= ============= ========================
+
+The pin file and the bump feed points are committed with their generators.
+``make check-pins-file`` compares the pin file with the port list of
+rtl/frx.v, and ``make check-power-sources`` compares the feed points with
+the final DEF. The netlist leaves out the fill and tap cells. The SRAMs have
+no drawn layout in the kit, and the GDS holds them as empty cells of their
+LEF size.
+
+The parasitics view frx.spef is OpenROAD's extraction of the final DEF with
+the kit's rules, which sign-off also uses. The kit has one set of rules, so
+the one file serves every corner. Sign-off extracts the layout again for its
+own run, and every slack and clock figure of these notes rests on that
+extraction. The chip's flat timing should read sign-off's files, or extract
+the block's DEF afresh.
+
+Each timing view is the router's model of one corner, written in a session
+of its own, so that no other corner's delays enter it. It is timed on
+frx.spef from the functional constraints without the port driving cells, so
+that the chip's own drivers are not counted twice. The views model the
+functional mode only, and a chip that times the test modes must do so flat.
+Through a cell with conditional arcs the model takes the spread of the
+cell's arcs, where OpenSTA narrows them by logic values, so a view can read
+up to 20 ps pessimistic on such a path.
+
+The constraints of each mode are written in an OpenSTA session of their
+own, on the final netlist and frx.spef with a scene for every corner, from
+the project's constraints of that mode (constraints/func.sdc, shift.sdc and
+capture.sdc). These take the mean clock arrival of section 5.3 from a
+procedure of the sign-off command and read only where that command is
+installed. In the written files every port budget counts from the clock pin
+of the register nearest that mean at all three corners (``-reference_pin``),
+so they read in any timer. Section 5.3 names these registers.
+
+``make check-views`` checks the views against the layout and the project's
+constraints. It reads each SDC file alone, compares its commands with the
+project's constraints written out in the same way, and accepts another
+reference register only where its clock arrives within 0.5 ps of the
+project's at every corner. It times every arc of each Liberty view against
+OpenSTA's timing of the netlist and frx.spef, and allows 25 ps of pessimism
+and 3 ps of optimism.
+
+In run 09 the SDC files, the netlist, the LEF and the file set pass this
+check, and the Liberty views fail it. Three early clock-to-output arcs of
+fab_hdr[53], fab_hdr[58] and fab_hdr[60] at a load of 23.04 fF read 3.05 to
+3.67 ps later in the view than in OpenSTA's timing (three arcs at SS and at
+FF, one at TT), against the 3 ps allowed. A chip that times its fabric
+input registers against these views sees up to 3.7 ps more hold slack on
+those bits than the netlist has. The specified load of these ports is
+10 fF.
+
+3 Placement
 ===========
+
+3.1 Outline and orientation
+---------------------------
 
 Every copy is placed unmirrored (R0), with its south edge towards the
 channel beside the SerDes stripe that it shares with its FEC decoder and its
-fabric port. In R0 the south pins run in ascending bit order from the west,
-as the neighbours expect, and the power bumps fall where the block's IR
-analysis puts them (section 7). A copy in another orientation needs its own
-pin order check and its own IR analysis.
+fabric port. R0 is the only orientation that the block is built for, for
+two reasons:
+
+- In R0 the south pins run in ascending bit order from the west, as both
+  neighbours bring their bits into the channel. A copy mirrored about the
+  y axis reverses that order, so its wires cross in the channel, and a copy
+  mirrored about the x axis puts the wide pins on the edge away from it.
+- The static IR result rests on the bump map of section 9.1, counted from
+  the die origin of an R0 copy. A mirrored copy puts its densest logic in
+  other places against the same bumps.
+
+A copy in another orientation needs its own pin order check and its own IR
+analysis. The LEF declares no symmetry.
+
+The core is inset by 2.16 um on every side, which is the margin between the
+die and the rows. The chip routes no signal over the block. Its LEF blocks
+M1 to M9 over the whole die, and M8 and M9 carry the block's power mesh.
+
+3.2 Connections
+---------------
 
 The table gives the connections of one copy.
 
@@ -76,62 +164,213 @@ fab_*                the port's switch fabric input
 tx_*                 the port's transmit layer
 apb_*                the chip's APB, with a select of its own for each copy
                      and the 12 low address bits
-scan_in, scan_out    eight chains of the chip's scan (section 8)
+scan_in, scan_out    eight chains of the chip's scan (section 10)
 scan_en, test_mode   the chip's scan enable and test mode, shared by all
                      copies
 ==================== ======================================================
 
-The chip routes no signal over the block. Its LEF blocks every layer that
-the block uses, and M8 and M9 carry the block's power mesh.
+4 Pins
+======
 
-4 Clocks and resets
-===================
+Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
+and the coordinates below are its centre, measured from the die origin in
+the final DEF of run 09. Each group is placed in the order of the port list,
+with ascending bit order within each bus.
+
+The flit input and the fabric ports share the south edge, because both
+neighbours reach the block through one channel. The neighbours must bring
+their bits into the channel in the same order, so that no wires cross in it.
+The table gives the south groups, all on M5 at a pitch of 0.192 um, with the
+x of the first pin (rx_dat[0], fab_hdr[0]) and of the last (rx_par[1],
+fab_dat_ready).
+
+============ ===== =================================== ========= =========
+Group        Pins  Order from the west                 First x   Last x
+                                                       (um)      (um)
+============ ===== =================================== ========= =========
+flit input   520   rx_dat[0:511], rx_valid,            22.188    121.836
+                   rx_beat[0:1], rx_fec_uncorr,
+                   rx_fec_corr[0:1], rx_par[0:1]
+fabric       662   fab_hdr[0:127], fab_hdr_valid,      140.268   267.180
+                   fab_hdr_ready, fab_dat[0:511],
+                   fab_dat_valid, fab_dat_sop,
+                   fab_dat_eop, fab_dat_dwen[0:15],
+                   fab_dat_ready
+============ ===== =================================== ========= =========
+
+The west edge carries the clocks, resets and narrow ports on M4 at a pitch
+of 0.288 um. The table gives its groups from the south, with the y of the
+first and the last pin of each.
+
+============ ===== =================================== ========= =========
+Group        Pins  Order from the south                First y   Last y
+                                                       (um)      (um)
+============ ===== =================================== ========= =========
+rx clock     2     clk_rx, rst_rx_n                    12.204    12.492
+test         18    scan_in[0:7], scan_en, test_mode,   22.188    27.084
+                   scan_out[0:7]
+core clock   2     clk_core, rst_core_n                62.172    62.460
+transmit     48    tx_ack_valid, tx_ack_nak,           72.204    85.740
+                   tx_ack_seq[0:9], tx_rack_valid,
+                   tx_rack_nak, tx_rack_seq[0:9],
+                   tx_fc_valid, tx_fc_type[0:2],
+                   tx_fc_hdr[0:7], tx_fc_data[0:11]
+APB          83    clk_apb, rst_apb_n, apb_psel,       102.204   125.820
+                   apb_penable, apb_pwrite,
+                   apb_paddr[0:11], apb_pwdata[0:31],
+                   apb_prdata[0:31], apb_pready,
+                   apb_pslverr
+============ ===== =================================== ========= =========
+
+The pin file constraints/frx.pins lists every pin with its edge, layer and
+group in this order. The north and east edges carry no signal pins.
+
+5 Clocks
+========
+
+5.1 Clocks and uncertainty
+--------------------------
 
 The chip provides three clocks, asynchronous to one another. In the test
-modes the tester drives one clock on all three pins.
+modes the tester drives one clock on all three pins. The table gives each
+clock with the uncertainty that the block was closed with.
 
-=========== =============== ============ ===================================
-Pin         Clock           Period (ps)  Source
-=========== =============== ============ ===================================
-clk_core    core            888.9        the port clock (1.125 GHz)
-clk_rx      rx              1000         the FEC decoder, with the flit data
-clk_apb     apb             10000        the chip's APB clock
-all three   test            10000        the tester, in shift and capture
-=========== =============== ============ ===================================
+=========== ====== =========== ============ ============ ==================
+Pin         Clock  Period      Setup        Hold         Source
+                   (ps)        uncertainty  uncertainty
+                               (ps)         (ps)
+=========== ====== =========== ============ ============ ==================
+clk_core    core   888.9       26.67        8            port clock
+                                                         (1.125 GHz)
+clk_rx      rx     1000        30           8            FEC decoder, with
+                                                         the flit data
+clk_apb     apb    10000       300          8            chip's APB clock
+all three   test   10000       300          8            tester, in shift
+                                                         and capture
+=========== ====== =========== ============ ============ ==================
 
-The block was closed with a setup uncertainty of 26.7 ps on core, 30 ps on rx
-and 300 ps on apb and test, and a hold uncertainty of 8 ps on every clock.
-The jitter of each clock at its pin must stay within these figures.
+The setup uncertainty is 3% of each period. The jitter of each clock at its
+pin, and the chip's own skew between the block and its neighbours, must stay
+within these figures. The three functional clocks have no timed path
+between them. Every crossing is bounded to one core period and has no hold
+check.
 
-Each clock has its own tree inside the block, built from the west-edge pin.
-The insertion delay of the core and rx trees is at most 350 ps at the slow
-corner, and the timing views count it into their arcs from the clock pins.
-The chip balances its trees against the clock arrival at the block's port
-registers, not at its clock pins, because the port budgets of section 5
-count from there.
+5.2 Trees
+---------
+
+Each clock has its own tree inside the block, built from its west-edge pin
+(floorplan document, section 8). The table gives the tree figures of run 09
+against the specification's limits, as ``make check-backend`` measures them
+on sign-off's parasitics of each corner. Each arrival is the late arrival
+that a hold check takes for its capture clock, with the late derate of 5% on
+cells and wires. The SRAM clock pins are left out, and so is the first stage
+of each reset synchronizer, which no timed path ends at.
+
+==================================== ========== ===========================
+Figure                               Limit (ps) Run 09 (ps)
+==================================== ========== ===========================
+insertion at SS, latest register     350        307 (core), 302 (rx)
+widest spread of arrivals in a tree  80         26.6 (core at SS)
+test trees apart, SS / TT / FF       30         7.6 / 9.8 / 10.7
+==================================== ========== ===========================
+
+The last row compares the mean arrivals of the three trees in capture,
+where the test clock drives all of them.
+
+The insertion delay of core and rx keeps 43 ps under the limit at SS.
+Sign-off reports for the same run a clock skew of 43.4 ps, and a clock slew
+of 32.2 ps at TT against its limit of 60 ps.
+
+5.3 Arrival at the port registers
+---------------------------------
+
+Every port budget of section 7 counts from the mean clock arrival at the
+block's registers, not from the clock pin. The chip therefore balances its
+own trees against this arrival, and a neighbour's register that talks to
+the block must be clocked at the block's pin time plus the mean arrival,
+within the chip's share of the uncertainty. The table gives the mean
+arrival after the clock pin, as sign-off resolves it for the port budgets
+of run 09, and the register whose clock pin stands for it in the
+constraint files of the views (section 2).
+
+======= ======== ======== ======== ========================================
+Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
+======= ======== ======== ======== ========================================
+core    274.8    218.3    189.8    u_wr_pool.g_entry[11].data[389]
+rx      270.9    213.5    184.6    u_rx_in.beat_data[345]
+apb     269.9    210.7    180.9    u_apb_regs.apb_prdata[0]
+test    274.0    217.3    188.7    u_cdc_fifo.entry[0].word[73] (shift),
+                                   u_wr_pool.g_entry[11].data[392]
+                                   (capture)
+======= ======== ======== ======== ========================================
+
+The registers on port paths stay close to the mean, and one figure for each
+clock serves every port. In run 09 the farthest of them lies 13.3 ps from
+the mean on core (at SS, 1,380 port registers), 7.2 ps on rx, 1.1 ps on apb
+and 12.5 ps on test, against sign-off's limit of 5% of the period.
+
+6 Resets
+========
 
 The resets are active low. Each may be asserted at any time without regard
 to its clock, and is released inside the block through a two-flop
-synchronizer in its own domain. Each domain may be reset alone, with the
-outcome that the specification gives in its section 4. Every register except
-the synchronizers resets synchronously, so a clock must run while its reset
-is asserted and for two edges after its release. The path from a reset pin
-to its synchronizer is bounded to one core period.
+synchronizer in its own domain. The path from a reset pin to its
+synchronizer is bounded to one core period. Every register except the
+synchronizers resets synchronously, so a clock must run while its reset is
+asserted and for two edges after its release.
 
-In the test modes (test_mode high) the synchronizers are bypassed and the
-tester drives each reset pin directly, timed against the test clock.
+Each domain may be reset alone. The table gives the outcome, which the
+specification defines in its section 4.
 
-5 Port timing budgets
+============ ==============================================================
+Reset        Outcome
+============ ==============================================================
+rst_rx_n     rx_in and rx_crc restart, and the beat FIFO is emptied at both
+             ends. Core state is kept, and a partly assembled flit is
+             discarded.
+rst_core_n   All core state is cleared, the beat FIFO is emptied, and the
+             receiver synchronizes again on the far end's next boundary
+             NOP.
+rst_apb_n    The APB registers return to their reset values, and the core
+             takes the reset NAK_INTERVAL. Core and rx state is kept.
+============ ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset every fabric and transmit-layer valid output is low, and during
+an APB reset apb_pready is low. The chip should sequence its traffic as
+follows:
+
+- Beats driven in the first two rx cycles after rst_rx_n rises are dropped,
+  and the same holds for the core domain after rst_core_n rises. A flit
+  whose beat 0 is dropped is lost as a whole and is recovered by the NAK of
+  its gap, so the FEC decoder needs no hold-off.
+- An APB access must not start its setup phase during rst_apb_n or in the
+  two APB cycles after it rises. The interface document (FRX interface,
+  section 1.4) has such an access answered one cycle late, but the
+  four-state reset simulation saw one go unanswered (FRX design for test,
+  section 4).
+- An access to a core register up to about two APB cycles after rst_core_n
+  rises can still end with apb_pslverr, because the APB side sees the core
+  reset through a synchronizer.
+- A core reset alone relies on the far end to send a boundary NOP, as
+  section 11.2 requires.
+
+The four-state reset simulation releases the resets in the order rx, core,
+apb, and other orders and overlapping resets are not covered by it (FRX
+design for test, section 3.1). In the test modes (test_mode high) the
+synchronizers are bypassed and the tester drives each reset pin directly,
+timed against the test clock.
+
+7 Port timing budgets
 =====================
 
 The port budgets are the specification's limits. Every delay counts from the
-mean clock arrival at the block's port registers. An input delay is the time
-that the neighbour's path from its register to the pin takes after that
-edge, at most the first figure and at least the second. An output delay is
-the time that the neighbour's path from the pin to its register needs before
-the next edge, setup included, with the second figure as its least delay.
-Every input is driven as if by BUFx4_ASAP7_75t_R, and every output drives
-10 fF.
+mean clock arrival of section 5.3. An input delay is the time that the
+neighbour's path from its register to the pin takes after that edge, at most
+the first figure and at least the second. An output delay is the time that
+the neighbour's path from the pin to its register needs before the next
+edge, setup included, with the second figure as its least delay. Every input
+is driven as if by BUFx4_ASAP7_75t_R, and every output drives 10 fF.
 
 The table gives the budgets in the functional mode.
 
@@ -151,62 +390,150 @@ rst_apb_n                              synchronizers
 ======================== ====== ====== ============== ========== ==========
 
 In shift and capture every port other than the clocks has a budget of
-4000 / 0 ps against the test clock. In the functional mode the scan inputs
-are held at 0, and scan_en and test_mode at 0.
+4000 / 0 ps against the test clock. In the functional mode the scan inputs,
+scan_en and test_mode are held at 0.
 
-6 Pin order
-===========
+8 Hold margin for flat timing
+=============================
 
-The flit input and the fabric ports share the south edge, because both
-neighbours reach the block through one channel. Each group is placed in
-ascending bit order from the west, in the order of the port list, on M5 at a
-pitch of 0.192 um. The neighbours must bring their bits into the channel in
-the same order, so that no wires cross in it.
+Flat timing at the chip reads the hold slack inside a block 4 to 6 ps worse
+than the block alone, and the block keeps margin for it. The flow repairs
+hold in every mode at every corner, with a margin that shrinks as the
+parasitics come closer to the final ones. The table gives each step.
 
-============ ============================================== ==============
-Group        Order from the west                            x (um)
-============ ============================================== ==============
-flit input   rx_dat[0:511], rx_valid, rx_beat[0:1],         22.188 to
-             rx_fec_uncorr, rx_fec_corr[0:1], rx_par[0:1]   121.836
-fabric       fab_hdr[0:127], fab_hdr_valid, fab_hdr_ready,  139.692 to
-             fab_dat[0:511], fab_dat_valid, fab_dat_sop,    266.604
-             fab_dat_eop, fab_dat_dwen[0:15], fab_dat_ready
-============ ============================================== ==============
+=============================== ============ ===============================
+Step                            Hold margin  Parasitics
+                                (ps)
+=============================== ============ ===============================
+repair after the clock tree     8            placement estimate
+repair after global routing     5            global-route estimate
+timing ECO, when a scene fails  2            sign-off's extraction
+=============================== ============ ===============================
 
-The west edge carries the clocks, resets and narrow ports on M4 at a pitch
-of 0.288 um, from the south: clk_rx and rst_rx_n, the test ports,
-clk_core and rst_core_n, the transmit layer and the APB. The pin file
-constraints/frx.pins gives every pin with its edge and layer, and the
-floorplan document gives the position of each group. The positions hold at
-commit 54715cd and move with the outline until it is frozen.
+The project's hold table (``make hold-table``) times every mode and corner
+on sign-off's parasitics, with its rows by launch and capture tree and by
+kind of path. The table gives the least hold slack at FF of each kind in
+the functional mode of run 09, with the endpoint of the worst path. Every
+other corner has more, except on the SRAM read paths, whose least slack is
+133.0 ps at SS.
 
-7 Power
+========================== ========== =========================================
+Path                       Slack (ps) Endpoint of the worst path
+========================== ========== =========================================
+input port to register     7.3        u_apb_regs.nak_register[15]
+                                      (from apb_pwdata[15])
+register to scan input     13.2       u_tlp_parser.gen_buffer[2].entry_beat[56]
+register to SRAM input     13.4       u_slice1.u_bank1.u_macro (wd_in[124]),
+                                      an estimate
+register to register       21.3       u_clocking.u_rx_reset_sync.stage2_n
+register to output port    66.7       apb_pslverr
+register to gate enable    76.1       u_tlp_parser.gen_header[1].u_clock_gate
+SRAM to register           144.0      u_slice0.rd_data[85], an estimate
+========================== ========== =========================================
+
+At FF, shift and capture agree with each other and with this table except
+in the input and output rows. Their input row reads 13.0 ps on the same APB
+path and their output row 55.4 ps (fab_dat[69]). They add the scan inputs
+at 20.0 ps, the crossings between the trees at 25.0 ps and the removal
+checks of the reset pins at 34.6 ps (rst_rx_n). In every mode and corner
+the worst row agrees with sign-off's hold, output hold and removal slack to
+within 0.01 ps.
+
+Inside the block every register-to-register hold check, scan hops and SRAM
+inputs included, keeps at least 13.2 ps at FF, which covers the 4 to 6 ps
+of flat timing with 7 ps to spare. The worst path of all starts at an APB
+input and keeps 1.3 ps over 6 ps, provided that the chip's APB registers
+meet the least input delay of 0 ps against the mean arrival. The margin is
+thin there, and a chip whose APB registers are clocked ahead of the mean
+arrival of section 5.3 must add the difference as hold delay on its own
+side of the pin.
+
+``make hold-table`` fails in run 09 on its count of hold cells, and its
+slack rows pass. Of 3,435 hold cells in 1,744 chains, 2 chains lie on no
+path that any mode times, such as the one into the scan enable of
+u_apb_regs.u_apb_reset_sync.stage2. The flow repairs hold from constraints
+that leave scan_en free, while sign-off's three modes hold scan_en at a
+constant, so a path into a scan enable pin is timed only by the flow.
+
+9 Power
 =======
 
-The block has one supply, VDD with ground VSS, at 0.7 V typical. Its supply
-pins are the M9 straps of its mesh, 1.5 um wide and running north to south
-over the whole core, one strap of each net every 50/7 = 7.14 um, placed so
-that every bump footprint covers two straps of its own net. The floorplan
-document (section 7.1) gives their positions.
+9.1 Supply and bumps
+--------------------
 
-The chip feeds each copy from its bumps, 50 um apart on each rail, over
-footprints of 16 x 16 um. The block's IR analysis puts the VDD bumps at
-x = 12.5 + 50i and y = 12.5 + 50j um from the die origin of the copy and the
-VSS bumps 25 um further in both directions, so every copy must sit on the
-chip's bump grid with that offset.
+The block has one supply, VDD with ground VSS, at 0.7 V typical (0.63 V at
+SS and 0.77 V at FF). Its supply pins are the M9 straps of its mesh, 1.5 um
+wide, running north to south from y = 2.151 to 142.569 um. There are 39 VDD
+straps at x = 8.93 to 280.36 um and 40 VSS straps at x = 5.36 to 283.93 um,
+one strap of each net every 50/7 = 7.14 um, so that every bump footprint
+covers two straps of its own net. The floorplan document gives the grid in
+its section 7.
+
+The chip feeds each copy from bumps of 16 x 16 um, 50 um apart on each rail.
+The table gives the bump map that the block's IR analysis assumes, in the
+die coordinates of the copy.
+
+====== ================================ ============================== =====
+Rail   x of the bump centres (um)       y of the bump centres (um)     Bumps
+====== ================================ ============================== =====
+VDD    12.5 + 50i, i = 0 to 5           12.5 + 50j, j = 0 to 2         18
+VSS    37.5 + 50i, i = 0 to 5           37.5 + 50j, j = 0 to 2         18
+====== ================================ ============================== =====
+
+Every copy must therefore sit on the chip's bump grid with its origin 12.5 um
+south and west of a VDD bump. Sign-off feeds each net at points 4 um apart
+along every strap of the net under each footprint, 144 points on VDD and
+121 on VSS. The east column of VSS bumps (x = 287.5 um) covers one strap
+inside the core, and the north row of VSS bumps (y = 137.5 um) ends at the
+core edge. scripts/power_sources.py writes these points into
+signoff/frx_power.toml from the final DEF.
+
+9.2 Static drop
+---------------
 
 The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
-must be held within the chip's own share of the drop.
+must be held within the chip's own share of the drop. The table gives the
+worst static drop of run 09, with the power of the workload run and the
+stated SRAM power, fed at the points of section 9.1.
 
-Each copy draws 74.2 mW in sign-off's power count of the workload run at
-the typical corner, with the stated macro power added, so the 18 copies draw
-about 1.3 W. The static drop of that run was 1.01% on the worst rail (run
-record 07).
+====== =========== ============ ===================================
+Rail   Drop (mV)   Drop (%)     Place
+====== =========== ============ ===================================
+VDD    5.50        0.79         core_trunk_31 at (118.6, 84.5) um
+VSS    5.70        0.81         core_trunk_13 at (66.5, 102.1) um
+====== =========== ============ ===================================
 
-8 Test modes
-============
+The supplies at the feed points are ideal in this analysis, and the figures
+hold only where the chip's bumps match the map of section 9.1.
+
+9.3 Power by mode
+-----------------
+
+The table gives what is known of the power of one copy.
+
+======== ================================ =================================
+Mode     Power of one copy                Source
+======== ================================ =================================
+func     80.0 mW                          sign-off's power check of run 09,
+                                          workload run at TT, with the
+                                          stated SRAM power added
+shift    not measured                     no activity of a shift run exists
+capture  not measured                     no test patterns exist
+======== ================================ =================================
+
+Of the 80.0 mW, the SRAMs take 43.5 mW (37.0 mW stated and 6.5 mW from
+their Liberty views) and the clock trees 16.8 mW, and leakage is 1.5 mW.
+The 18 copies draw about 1.44 W in the functional mode. The SRAM figures
+are estimates, because the SRAM views are typical only and carry no power
+of their own beyond a clock-pin energy and leakage. No figure exists for
+the test modes, because no scan pattern set has been simulated for its
+activity. In shift every scan flop can toggle on each test clock edge, at
+100 MHz, and the chip must take this power from its own test analysis.
+
+10 Test modes
+=============
 
 The block has three modes. The chip selects them with scan_en and test_mode.
 
@@ -219,26 +546,41 @@ capture  0        1          the test clock on all three pins
 ======== ======== ========== ==============================================
 
 Every flop but the six reset synchronizer flops is a scan flop, and the
-flops form eight chains of equal length within one flop, from scan_in[k] to
-scan_out[k]. The chains take the apb flops first, then the rx flops and then
-the core flops, so only a chain in which one domain ends and the next begins
-changes domain, and it does so through a lockup latch. The clock gates
-pass the clock while scan_en is high. At commit 54715cd the chains hold 2,360
-or 2,361 flops each, with two lockup latches in all.
+18,885 scan flops form eight chains, from scan_in[k] to scan_out[k], whose
+lengths differ by one flop at most. The chains take the apb flops first, then
+the rx flops and then the core flops, so only a chain in which one domain
+ends and the next begins changes domain, and it does so through a lockup
+latch clocked by the domain that it leaves. The clock gates pass the clock
+while scan_en is high. The SRAMs are not scanned. The table gives the chains
+of run 09.
+
+===== ====== ============================ ============================ ========
+Chain Flops  Domains in shift order       Lockup latch                 Inverts
+===== ====== ============================ ============================ ========
+0     2,361  apb 81, rx 2,280             scan_lockup_0_0, apb to rx   yes
+1     2,361  rx 1,568, core 793           scan_lockup_1_1, rx to core  yes
+2     2,361  core                                                      yes
+3     2,361  core                                                      yes
+4     2,361  core                                                      yes
+5     2,360  core                                                      no
+6     2,360  core                                                      no
+7     2,360  core                                                      no
+===== ====== ============================ ============================ ========
 
 The scan flops have an inverted output only, so each chain inverts its data
-once for each flop that it passes. The chain order file
+once for each flop that it passes, and a chain of odd length inverts. A bit
+leaves a chain of L flops after L test clock cycles. The chain order file
 (build/flow/reports/8_scan_chains.txt) lists every chain with its length and
-its members in order, and the tester's chain description is made from it
-for each build. The chip connects the eight chains of each copy to its own
-scan, either as chains of their own or joined to others, and drives scan_en
-and test_mode of every copy from the same pins.
+its members in shift order, and the tester's chain description is made from
+it for each build. The chip connects the eight chains of each copy to its
+own scan, either as chains of their own or joined to others, and drives
+scan_en and test_mode of every copy from the same pins.
 
-9 Neighbours
-============
+11 Neighbours
+=============
 
-9.1 FEC decoder
----------------
+11.1 FEC decoder
+----------------
 
 The block expects the port's FEC decoder to deliver corrected flits on the
 rx clock as four beats of 512 bits, beat 0 to beat 3, with rx_valid high for
@@ -249,8 +591,8 @@ of corrected symbols on rx_fec_corr, both on beat 3, and it drives rx_par as
 the even parity of each 256-bit half of every beat. A beat out of order
 drops the flit, and reception restarts at the next beat 0.
 
-9.2 Transmit layer
-------------------
+11.2 Transmit layer
+-------------------
 
 The block expects the port's transmit layer to take each message of the
 tx_ack, tx_rack and tx_fc groups in the cycle in which its valid output is
@@ -266,11 +608,54 @@ TLP to send. It must replay a NAKed flit within the 128 flits of the reorder
 window, about 512 ns of traffic. While a gap stays open the block repeats
 its NAK every 1,024 or 1,025 core cycles (about 910 ns) by default.
 
-9.3 Fabric
-----------
+11.3 Fabric
+-----------
 
 The fabric takes the header and data streams with valid and ready. A valid
 output and its data stay unchanged until accepted, so the fabric may lower
 either ready in any cycle. A TLP's header is accepted no later than its first
 data beat, and the data stream is packed across TLP boundaries, so the
 fabric splits it by the length in each header.
+
+12 Known weak points
+====================
+
+The points below are known in the release and bear on the chip or on the
+confidence in the figures above.
+
+- The SRAM timing views are typical only. Sign-off derates them by 10%, and
+  every slack at an SRAM pin is an estimate.
+- The timing views cover the functional mode only. Through conditional
+  cells they can read up to 20 ps pessimistic, and the view check allows
+  25 ps of pessimism and 3 ps of optimism (section 2).
+- The SRAM clocks do not all stand 40 ps ahead of their registers as
+  planned. On sign-off's parasitics (``make macro-clocks``) the upper
+  header-queue SRAM is 39.8 to 45.6 ps ahead of the mean of its registers
+  at SS, the reorder SRAMs 10.1 to 41.6 ps and the lower header-queue SRAM
+  9.0 to 15.7 ps, the least being its read clock (rclk). Every SRAM clock
+  is ahead, so the check passes. Hold repair covers the SRAM inputs with
+  509 cells (39.6 um2, 13% of the hold-cell area), and sign-off's hold check
+  passes at every SRAM input.
+- The Liberty views read up to 3.7 ps optimistic on three early fab_hdr
+  arcs, 0.7 ps beyond what the view check allows (section 2).
+- Two chains of hold cells serve no path that a mode times, and the hold
+  table fails on them (section 8).
+- The lock check of sign-off compared nothing in the release run, because
+  the locked copy of the limits lies outside the repository (section 1).
+- The timing ECO changed nothing in runs 08a to 09, because no scene failed
+  on sign-off's parasitics, and no miss was planted to exercise it. Its
+  repair, legalization and incremental route have therefore not run on
+  this layout.
+- The IR drop of the header-queue stack depends on its SRAM clocks being
+  gated most of the time, as the workload gates them (floorplan document,
+  section 7.6).
+- The throughput of 3.998 core cycles per flit sits on the limit of 4.0 by
+  construction, because a drain reads one beat a cycle.
+- A core reset alone relies on the far end to send a boundary NOP
+  (specification, section 3.4).
+- No power figure exists for shift and capture (section 9.3).
+- Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives
+  the testbench, because it changes only read data that no register takes
+  (FRX verification).
+- The Murphi pipeline model runs at a window of 4 only, and the pool rule at
+  full size rests on an argument (FRX protocol and release pipeline models).

@@ -22,7 +22,8 @@ entry's clock gate drove 512 registers spread over 175 x 120 um, because an
 entry feeds every bank, and the tree behind one gate took about 190 ps. The
 tree stage now copies each gate for every region that holds 24 or more of
 its registers, and halves a region's share until one copy drives at most
-128 registers (126 copies). Each copy takes the original's clock, enable and
+128 registers (126 copies in run 08a, 139 from run 08b on, where
+placement differs). Each copy takes the original's clock, enable and
 test enable, so the logic is unchanged.
 
 The 25 ps of extra hold margin on the test-mode inputs into the apb
@@ -97,7 +98,7 @@ because the gate copies and their trees switch with the clock. The static
 drop stayed at 0.82% on the worst rail.
 
 The ECO stage's own timing of run 08c agreed with sign-off's hold within
-0.5 ps in every mode and corner. Its setup at func SS read 39.5 ps against
+1.3 ps in every mode and corner. Its setup at func SS read 39.5 ps against
 sign-off's 50.6 ps, because the router's timer counts an output budget from
 the reference register's late clock arrival ("Tools of the frx flow", section 4).
 
@@ -152,6 +153,7 @@ Unchecked
 
 Run 08c was not given a whole sign-off of its own: the release run, which
 rebuilds it from a clean checkout, is its whole sign-off. The plan's 40 ps
-SRAM clock advance is met only by three SRAMs; the others are 9 to 34 ps
+SRAM clock advance is met only at two SRAMs (the upper header-queue SRAM's
+write clock and bank 0 of slice 0); the other clock pins are 9 to 40 ps
 ahead and their inputs carry 39.6 um2 of hold cells, 13% of the hold area,
 against 30.2 um2 in run 07.

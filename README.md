@@ -224,7 +224,7 @@ Open and weak points:
   in doc/verification.rst (the run table); both render, with an error
   message.
 - The SRAM clocks reach 40 ps ahead of their registers, as planned, only
-  at three of the ten SRAMs. The others are 9 to 34 ps ahead at SS, and the
+  at two of the ten SRAMs. The other clock pins are 9 to 40 ps ahead at SS, and the
   SRAM inputs carry 509 hold cells (39.6 um2, 13% of the hold area).
 - The ECO stage has never repaired a real miss: on every build since it
   reads sign-off's parasitics, no mode or corner failed. Its sign-off
@@ -240,6 +240,8 @@ Open and weak points:
   (doc/spec.rst, section 3.4).
 - The Murphi pipeline model runs at a window of 4 only; the pool rule at
   full size rests on an argument (doc/models.rst).
+- A clean-checkout `make signoff` cannot compare the locked limits, which
+  lie outside the repository, so its lock check is not applicable there.
 - Commit 92428de's message ("Specification: decisions of the protocol
   models...") does not say that it also carried the scan-stitch order by
   clock net, the test-input hold margin (since removed) and a fix of the
