@@ -51,7 +51,6 @@ The verdict was SIGNOFF PASS. The lines below are taken from its report.
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 83 s
    PASS  size         2 of 2 items passed, 102 s
    N/A   antenna      the kit has no antenna rules
