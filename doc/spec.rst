@@ -400,15 +400,15 @@ line rate with the ready inputs high count as having no backlog.
 8 Clocks and modes
 ==================
 
-=========== ======== ============ ===================== ==================
-Clock       Pin      Period (ps)  Uncertainty setup /   Reset pin
-                                  hold (ps)
-=========== ======== ============ ===================== ==================
-core        clk_core 888.9        26.7 / 8              rst_core_n
-rx          clk_rx   1000         30 / 8                rst_rx_n
-apb         clk_apb  10000        300 / 8               rst_apb_n
-test        all three 10000       300 / 8               as in func
-=========== ======== ============ ===================== ==================
+=========== ========== ============ ===================== ==================
+Clock       Pin        Period (ps)  Uncertainty setup /   Reset pin
+                                    hold (ps)
+=========== ========== ============ ===================== ==================
+core        clk_core   888.9        26.7 / 8              rst_core_n
+rx          clk_rx     1000         30 / 8                rst_rx_n
+apb         clk_apb    10000        300 / 8               rst_apb_n
+test        all three  10000        300 / 8               as in func
+=========== ========== ============ ===================== ==================
 
 The three functional clocks are asynchronous to one another. Every crossing
 is bounded by one core period with the clock latencies left out, and has no

@@ -238,9 +238,10 @@ replay       NAK_INTERVAL 200; link start at 980; selective NAK and R3, R4,
              120 flits whose odd flits are all bad, replayed into
              the drain with 0 and 3, then 1 and 2 idle rx cycles
              between replays, so that the pool stays near its
-             bound through many orders of its entries; a full window
-             (127 flits behind a gap, the 128th out of window, a
-             NOP beyond it, flits 300 ahead and 400 behind);
+             bound through many orders of its entries; a full
+             window (127 flits behind a gap, the 128th out of
+             window, a NOP beyond it, flits 300 ahead and 400
+             behind);
              duplicates of released flits re-ACKed
 backpressure both ready inputs random (50%, 80%, 20%); header ready R2
              low with data ready high and the reverse; the header

@@ -220,9 +220,6 @@ Open and weak points:
   hold cells lie on no path that a sign-off mode times, such as the chain
   to the SE pin of u_apb_regs.u_apb_reset_sync.stage2. The flow repairs
   hold with scan_en free, and sign-off's modes hold it constant.
-- docutils reports a malformed table in doc/spec.rst (the clock table) and
-  in doc/verification.rst (the run table); both render, with an error
-  message.
 - The SRAM clocks reach 40 ps ahead of their registers, as planned, only
   at two of the ten SRAMs. The other clock pins are 9 to 40 ps ahead at SS, and the
   SRAM inputs carry 509 hold cells (39.6 um2, 13% of the hold area).
