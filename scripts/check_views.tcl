@@ -27,10 +27,12 @@ set view_files    {frx.v frx.def frx.lef frx.spef frx.gds frx_SS.lib frx_TT.lib 
 set arc_optimism_max   3.0
 set arc_pessimism_max  25.0
 
-# The view extends each output driver's table over the load axis without the
-# wire between driver and pin, so above a few tens of fF its early delay
-# runs late (7.5 ps at 92 fF and more). Loads above 25 fF, two and a half
-# times the specified port load of 10 fF, are reported and not judged.
+# The view puts each added load behind the whole resistance of the port
+# net, where OpenSTA shields part of it, so its clock-to-output grows a
+# little too fast with load (about 0.3 ohm for each ohm of the port net).
+# With the port buffers at their pins, loads above 25 fF, two and a half
+# times the specified port load of 10 fF, read up to 6 ps late at 92 fF.
+# They are reported and not judged.
 set arc_load_max       25.0
 
 # A reference register of a port budget other than the project's, in ps
