@@ -375,6 +375,11 @@ the view writer's tables are least exact. The layout itself meets hold; a
 top that times hold from the views reads those outputs up to 3.7 ps
 optimistic.
 
+Correction: run 10 found the diagnosis above wrong. These outputs had the
+longest port nets of the block (their buffers stood 10 to 17 um from the
+pins, outside the fabric header region), and the error followed the port
+net's resistance. With the buffers at their pins the check passed.
+
 The lock check was not applicable in the clean checkout, which has no
 locked limits beside it. The work tree's copy of the limits was found equal
 by the sign-off of run 08b.
