@@ -106,7 +106,8 @@ south-west         rx_in, rx_crc and the FIFO storage under the rx pins
 south centre       FIFO read side, flit_dec, wr_pool, rob_ctl
 south-east         tlp_parser and fab_out under the fabric pins
 fabric header      header slots and their select register in fab_out,
-                   in a placement region over the fab_hdr pins
+                   and the fab_hdr port buffers, in a placement region
+                   over the fab_hdr pins
 channels           bank write registers, SRAM clock gates, read multiplexer
                    and read-capture flops of each slice
 west strip         apb_regs, acknak, reset synchronizers, clock roots
@@ -136,7 +137,8 @@ The bank slices spread wider than their channels towards the write pool
 control pins of all eight SRAMs, settles in the upper channels.
 
 The 257 fabric header registers (header_slot0, header_slot1 and
-header_read of u_fab_out) are the one group that is fenced. Global placement
+header_read of u_fab_out) and the fab_hdr port buffers are the one group
+that is fenced. Global placement
 keeps them in a region that spans the fab_hdr pins in x (140.256 to
 165.048 um) and rises 12 um from the south core edge (HEADER_REGION_HEIGHT
 in flow/settings.tcl). The slots drive fab_hdr through a multiplexer alone,
@@ -146,6 +148,11 @@ fab_hdr output crossed the south strip through rebuffers within its 400 ps
 output budget while the strip over the pins stayed nearly empty (run record
 08). Kept over the pins, the slots put the long wire on the SRAM read path,
 which has the whole cycle.
+
+The region keeps out every cell outside its group, so the repair stage adds
+the 130 fab_hdr port buffers to the group and starts each at its pin. Left
+out, they were legalized 10 to 17 um away, and port nets of up to 524 ohm
+made the timing views' early clock-to-output run late (run record 10).
 
 4 Pins
 ======
