@@ -28,6 +28,8 @@ run 08a   routed, slack      +59.5     met     0       +12.1    0          0
 run 08b   routed, sign-off   +53.8     met     0       +7.4     0          0     12,681
 run 08c   routed, slack      +50.6     met     0       +7.3     0          0     12,686
 cde7862   release, sign-off  +50.6     met     0       +7.3     0          0     12,686
+run 10    routed, slack      +75.8     met     0       +10.2    0          0     12,776
+5bda013   release, sign-off  +75.8     met     0       +10.2    0          0     12,776
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -44,12 +46,17 @@ The records beside this table describe each run that decided something.
   test-input margin removed, and the figures moved onto sign-off's
   parasitics.
 - 09-release.rst: release 1.0, built and signed off from a clean checkout.
+- 10-port-buffers.rst: the fab_hdr port buffers kept at their pins, which
+  cleared the view check's misses.
+- 11-release.rst: release 1.1, built and signed off from a clean checkout.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
 the one that took up those scripts. Their slack is the router's own timer
 (run 03) or sign-off's slack check alone (runs 04 to 06).
 
-Runs 08a to 08c were made the same way. Run 08c's flow inputs are those of
-commit e1160e5, and its slack is that of the sign-off timing run that the
-ECO stage makes; run 08b had a whole sign-off of its own.
+Runs 08a to 08c and run 10 were made the same way. Run 08c's flow inputs
+are those of commit e1160e5, and its slack is that of the sign-off timing
+run that the ECO stage makes; run 08b had a whole sign-off of its own. Run
+10's flow inputs are those of commit 5bda013, and its slack is that of the
+ECO stage's sign-off timing run.
