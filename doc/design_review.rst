@@ -178,9 +178,13 @@ A second reading of the plan against the requirements gave four more cases.
 ================
 
 The closure of the signed-off layout of run 07 was reviewed against
-sign-off's own parasitics, which gave six more cases. Each fix is part of
-the flow or its checks and is covered by the release run (run 09), which
-rebuilds the layout of run 08c from a clean checkout.
+sign-off's own parasitics, which gave six more cases, and the view check of
+release 1.0 gave a seventh. Each fix is part of the flow or its checks. C1
+to C6 are covered by the release run of release 1.0 (run 09), which
+rebuilds the layout of run 08c from a clean checkout, and again by the
+release run of release 1.1 (run 11), which rebuilds the layout of run 10.
+C7 is covered by run 11. Where run 11 gives another figure than run 09, the
+table says so.
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +207,11 @@ rebuilds the layout of run 08c from a clean checkout.
        fails where an endpoint's worst path falls in no row, or where its
        hold, output hold or removal slack of a mode and corner lies more
        than 2 ps from sign-off's.
-     - ``make hold-table`` in the release run: 240 rows, every mode and
-       corner within 0.01 ps of sign-off (+7.3 ps in func and +13.0 ps in
-       shift and capture at FF). The check fails on 2 chains of hold cells
-       that no mode times.
+     - ``make hold-table`` in both release runs: 240 rows, every mode and
+       corner within 0.01 ps of sign-off. Run 11 gives +10.2 ps in func and
+       +12.5 ps in shift and capture at FF, where run 09 gave +7.3 and
+       +13.0 ps. The check fails on one chain of hold cells that no
+       mode times in run 11, and on two in run 09.
    * - C2
      - The clock figures (insertion, skew, test-tree match) and the shift
        check were read on the router's one SPEF, not on the parasitics
@@ -214,9 +219,10 @@ rebuilds the layout of run 08c from a clean checkout.
      - medium
      - ``make check-backend`` and ``make check-shift`` read sign-off's
        parasitics of each corner.
-     - release run: 307 and 302 ps at SS, widest spread 26.6 ps, test
-       trees 7.6, 9.8 and 10.7 ps apart, shift hold +13.2 ps at FF with
-       every scan flop clocked
+     - both release runs, with every scan flop clocked. Run 11 gives 314
+       and 305 ps at SS, widest spread 27.6 ps, test trees 8.9, 11.3 and
+       12.4 ps apart and shift hold +12.5 ps at FF, where run 09 gave 307
+       and 302 ps, 26.6 ps, 7.6, 9.8 and 10.7 ps and +13.2 ps.
    * - C3
      - The insertion delay kept 8 ps of margin (342 and 336 ps at SS
        against 350 ps), because one write-pool gate drove 512 registers
@@ -224,16 +230,17 @@ rebuilds the layout of run 08c from a clean checkout.
      - high
      - Clock gates copied by region and size, at most 128 registers on
        each copy.
-     - ``make check-backend``: 307 and 302 ps at SS (run 08c and the
-       release run)
+     - ``make check-backend``: 314 and 305 ps at SS in run 11, where run
+       08c and run 09 gave 307 and 302 ps
    * - C4
      - The flow kept 25 ps of extra hold margin on the test-mode inputs
        into the APB registers, and no measured difference justified it.
      - low
      - Margin removed. Test-mode hold stays positive on sign-off's
        parasitics.
-     - sign-off slack: +13.0 ps at FF in shift and capture (run 08c and
-       the release run)
+     - sign-off slack: +12.5 ps at FF in shift and capture in run 11,
+       where run 08c and run 09 gave +13.0 ps. The APB inputs keep
+       +17.2 ps there in run 11 (hold table).
    * - C5
      - The floorplan's status had the header-queue SRAM clocks 10 ps after
        their registers. On sign-off's parasitics of run 07 they were 25 to
@@ -244,8 +251,9 @@ rebuilds the layout of run 08c from a clean checkout.
      - The search for an SRAM clock net reaches further towards the trunk
        where nearby nets are late. The upper SRAM is 40 to 46 ps ahead at
        SS with no hold cell on its inputs (run 08c).
-     - ``make macro-clocks`` in the release run: every SRAM clock ahead of
-       its registers, the least by 9.0 ps (rclk of u_ram_lo at SS)
+     - ``make macro-clocks`` in both release runs: every SRAM clock ahead
+       of its registers. The least is 12.9 ps in run 11 (clk of bank 1 of
+       u_slice2 at SS), where run 09 gave 9.0 ps (rclk of u_ram_lo).
    * - C6
      - The design's shortest paths need hold repair where room is least
        (the south strip), and no report showed where the hold cells went.
@@ -253,6 +261,18 @@ rebuilds the layout of run 08c from a clean checkout.
      - Hold cells and utilization by region, and a picture with the hold
        cells drawn apart (``make hold-regions``, ``make hold-picture``).
        The fabric header slots are kept over their pins.
-     - ``make hold-regions``: 2,446 hold cells (219.9 um2) in the south
-       strip in run 08c and the release run, against 2,693 (226.4 um2) in
-       run 07
+     - ``make hold-regions``: 2,671 hold cells (239.0 um2) in the south
+       strip in run 11, where run 08c and run 09 had 2,446 (219.9 um2) and
+       run 07 had 2,693 (226.4 um2)
+   * - C7
+     - The timing views gave the early clock-to-output of fab_hdr[53],
+       fab_hdr[58] and fab_hdr[60] 3.1 to 3.7 ps later than the block's
+       own timing at 23 fF (run 09). The fenced header region had kept
+       the port buffers 10 to 17 um from their pins, on port nets of up
+       to 524 ohm.
+     - medium
+     - The port buffers join the header group and start at their pins
+       (run 10).
+     - ``make check-views`` in run 11: every Liberty view passes, at most
+       0.76, 0.70 and 0.68 ps optimistic at SS, TT and FF against 3 ps
+       allowed, for loads up to 25 fF

@@ -576,8 +576,8 @@ each part holds at most 128. Where a gate's registers form four parts or
 more, the largest part stays on the gate, and each other part gets a copy
 of it at the centre of its registers, with the same clock, enable and test
 enable, so the logic is unchanged. A gate that is copied, and each of its
-copies, then drives the registers of one region. The release run has 139
-copies.
+copies, then drives the registers of one region. The release run (run 11)
+has 139 copies.
 
 8.2 Insertion and skew budget
 -----------------------------
@@ -646,29 +646,31 @@ leave scan_en and test_mode free.
 8.5 Status
 ----------
 
-The clock trees of the release run (run 09) are those of run 08c, which it
-rebuilds from a clean checkout. The table gives their figures on sign-off's
-parasitics of each corner, from ``make check-backend`` and ``make
-macro-clocks``, against those of run 07, in ps except for the hold cells.
+The clock trees of the release run (run 11) are those of run 10, because
+it rebuilds the same filled layout, byte for byte, from a clean checkout.
+The table gives their figures on sign-off's parasitics of each corner,
+from ``make check-backend`` and ``make macro-clocks``, against those of
+run 07, in ps except for the hold cells.
 The SRAM clock advance has a planned value rather than a limit.
 
 ================================== ====== ================== ================
-Figure                             Target Run 07             Run 09
+Figure                             Target Run 07             Run 11
 ================================== ====== ================== ================
-insertion at SS, core / rx         350    343 / 335          307 / 302
-widest spread in one tree          80     32.0               26.6
-test trees apart, SS / TT / FF     30     13.9 / 8.6 / 6.1   7.6 / 9.8 / 10.7
-least SRAM clock advance at SS     40     14.3               9.0
-hold cells on SRAM inputs (um2)           30.2 (367 cells)   39.6 (509 cells)
+insertion at SS, core / rx         350    343 / 335          314 / 305
+widest spread in one tree          80     32.0               27.6
+test trees apart, SS / TT / FF     30     13.9 / 8.6 / 6.1   8.9 / 11.3 / 12.4
+least SRAM clock advance at SS     40     14.3               12.9
+hold cells on SRAM inputs (um2)           30.2 (367 cells)   37.9 (479 cells)
 ================================== ====== ================== ================
 
 The gate copies of section 8.1 removed the long tree behind the write-pool
-gates, and the insertion delay now keeps 43 ps of margin, against 7 ps in
+gates, and the insertion delay now keeps 36 ps of margin, against 7 ps in
 run 07. Both header-queue SRAM clocks are ahead of their registers. The
-upper SRAM is 40 to 46 ps ahead at SS and needs no hold cell. Only its two
-clock pins (39.8 and 45.6 ps) and bank 0 of u_slice0 (41.6 ps) come near the
-planned 40 ps. The other SRAM clocks are 9.0 to 33.1 ps ahead, the least
-being the read clock of u_ram_lo, and hold repair covers their inputs.
+upper SRAM is 44 to 47 ps ahead at SS and needs no hold cell. Only its two
+clock pins (44.3 and 46.9 ps), bank 0 of u_slice0 (38.8 ps) and bank 1 of
+u_slice1 (41.7 ps) come near the planned 40 ps. The other SRAM clocks are
+12.9 to 26.6 ps ahead, the least being the clock of bank 1 of u_slice2, and
+hold repair covers their inputs.
 
 9 Timing ECO
 ============
@@ -698,8 +700,8 @@ slack is what the ECO is for, but a run that ends without a verdict stops
 the build. The rule records a hash of the three parasitics files that it
 wrote (build/flow/signoff_eco/parasitics.sha256), and the ECO stage depends
 on that file. Each file carries the date of its extraction, so the stage
-runs again after every new timing run. In the release run (run 09) the
-timing run took 1,243 s and the ECO stage 122 s.
+runs again after every new timing run. In the release run (run 11) the
+timing run took 875 s and the ECO stage 71 s.
 
 9.2 Inputs
 ----------
@@ -757,7 +759,7 @@ a single line saying that no scene failed. The changed layout is then
 judged by the whole sign-off of the final layout (``make signoff``), which
 extracts it afresh, and the ECO's own figures do not replace that run.
 
-9.5 Result of run 09
+9.5 Result of run 11
 --------------------
 
 In the release run no scene failed on sign-off's parasitics of the filled
@@ -769,33 +771,35 @@ reads:
    no scene fails on sign-off's parasitics: the database is kept as it is
 
 The DEF of 16_eco and the final DEF are equal byte for byte to that of
-15_fill. The table compares the stage's own reading of the nine scenes
-(16_eco_before.rpt) with the slack of sign-off's timing run on the same
-layout.
+15_fill, which is in turn equal to the filled DEF of run 10. The table
+compares the stage's own reading of the nine scenes (16_eco_before.rpt)
+with the slack of sign-off's timing run on the same layout.
 
 ========== ============ ============ ============ ============
 Scene      Setup,       Setup,       Hold,        Hold,
            ECO stage    sign-off     ECO stage    sign-off
            (ps)         (ps)         (ps)         (ps)
 ========== ============ ============ ============ ============
-func SS    39.5         50.6         38.8         39.3
-func TT    149.2        150.3        16.8         17.1
-func FF    196.0        198.1        7.2          7.3
-shift SS   1332.5       1373.4       41.0         41.2
-shift TT   1427.6       1459.3       21.9         20.6
-shift FF   1480.7       1507.6       13.1         13.0
-capture SS 1332.5       1373.4       41.0         41.2
-capture TT 1427.6       1459.3       21.9         20.6
-capture FF 1480.7       1507.6       13.1         13.0
+func SS    75.2         75.8         43.3         44.0
+func TT    164.9        167.7        20.2         20.6
+func FF    209.2        212.5        10.0         10.2
+shift SS   1272.8       1314.1       46.2         46.4
+shift TT   1388.0       1420.2       26.0         26.2
+shift FF   1448.4       1476.7       12.5         12.5
+capture SS 1272.8       1314.1       46.2         46.4
+capture TT 1388.0       1420.2       26.0         26.2
+capture FF 1448.4       1476.7       12.5         12.5
 ========== ============ ============ ============ ============
 
-Hold agrees within 0.5 ps except in the test modes at TT, where the stage
-reads 1.3 ps more than sign-off. Setup at func SS reads 11.1 ps low, because
-the router counts an output budget from the reference register's late clock
-arrival where sign-off takes the early one ("Tools of the frx flow",
-section 4). In shift and capture the stage reads setup 27 to 41 ps low, on
-slack of more than 1.3 ns, and the cause was not traced. A setup reading
-that is too low makes the stage repair too much, never too little. Where the
-stage reads more hold slack than sign-off, as at TT in the test modes, a
-miss of up to that size can pass the ECO unrepaired, and the whole sign-off
-of the final layout then reports it.
+The stage reads hold within 0.7 ps of sign-off, never higher, and setup in
+the functional mode 0.6 to 3.3 ps low. The router counts an output budget
+from the reference register's late clock arrival where sign-off takes the
+early one ("Tools of the frx flow", section 4), which lowers its reading of
+the output paths. In run 11 sign-off's worst setup path at func SS runs
+between APB counter registers, and its worst output path has 27.1 ps more.
+In shift and capture the stage reads setup 28 to 41 ps low, on slack of more
+than 1.2 ns, and the cause was not traced. A setup reading that is too low
+makes the stage repair too much, never too little. Where the stage reads
+more hold slack than sign-off in some layout, a miss of up to that
+difference can pass the ECO unrepaired, and the whole sign-off of the final
+layout then reports it.

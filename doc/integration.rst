@@ -16,23 +16,25 @@ because the RTL is frozen. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 09, the release run. It is ``make
-signoff`` on a clean checkout of commit cde7862, which builds the layout
-from the RTL, runs the whole sign-off (``signoff run signoff/frx.toml
---record``) and then the project's own checks on the routed layout. Figures
-measured by the project's own scripts say so where they appear.
+The figures in these notes come from run 11, the release run of
+release 1.1. It is ``make signoff`` on a clean checkout of commit 5bda013,
+which builds the layout from the RTL, runs the whole sign-off (``signoff
+run signoff/frx.toml --record``) and then the project's own checks on the
+routed layout. Its filled layout is the same, byte for byte, as that of
+run 10. Figures measured by the project's own scripts say so where they
+appear.
 
 The sign-off gave SIGNOFF PASS with 27 checks passed and none failed. Lock,
 frozen, antenna, rebuilt, levels, faults and record were not applicable.
 The lock check compares the limits with a locked copy kept outside the
 repository, which a clean checkout does not hold, so it compared nothing in
-this run. Of the nine checks of the project's own, seven passed and two
-failed. The view check fails on the Liberty views at three fab_hdr arcs
-(section 2), and the hold table fails on two chains of hold cells that no
-mode times (section 8). Both misses stand in the pending list of the
-sign-off configuration (run record 09). The block is therefore not signed
-off by the project's own rule, which asks for both the sign-off and these
-checks to pass.
+this run. Of the nine checks of the project's own, eight passed and one
+failed. The hold table fails on one chain of hold cells that no mode times
+(section 8), and this miss stands in the pending list of the sign-off
+configuration. The view check, which failed in release 1.0, passes
+(section 2). ``make signoff`` therefore ended with an error, after 6,170 s.
+The block is not signed off by the project's own rule, which asks for both
+the sign-off and these checks to pass.
 
 2 Hand-off views
 ================
@@ -40,22 +42,25 @@ checks to pass.
 ``make backend`` writes the views of the routed block into build/flow/final,
 and ``make`` records them in the manifest of that folder with their size,
 the target and script that wrote them and the commit of the tree. The
-manifest of run 09 reads:
+manifest of run 11 reads as below. It was written again when the own
+checks ran, after the sign-off had recorded its figures in runs/signoff.csv
+of the checkout, so it marks the tree as changed. The views were built
+from commit 5bda013 as checked out.
 
 .. code-block:: text
 
    view         file                    bytes target  generator              commit
-   netlist      frx.v                12153567 views   flow/final.tcl         cde7862
-   DEF          frx.def             140868009 views   flow/final.tcl         cde7862
-   LEF          frx.lef                204002 views   flow/final.tcl         cde7862
-   SPEF         frx.spef            146539255 views   flow/final.tcl         cde7862
-   Liberty_SS   frx_SS.lib            3401481 views   flow/final.tcl         cde7862
-   Liberty_TT   frx_TT.lib            3441763 views   flow/final.tcl         cde7862
-   Liberty_FF   frx_FF.lib            3449539 views   flow/final.tcl         cde7862
-   SDC_func     frx_func.sdc           550088 views   flow/final.tcl         cde7862
-   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         cde7862
-   SDC_capture  frx_capture.sdc        567485 views   flow/final.tcl         cde7862
-   GDS          frx.gds             150382556 gds     scripts/merge_gds.py   cde7862
+   netlist      frx.v                12242900 views   flow/final.tcl         5bda013+changes
+   DEF          frx.def             140533219 views   flow/final.tcl         5bda013+changes
+   LEF          frx.lef                204002 views   flow/final.tcl         5bda013+changes
+   SPEF         frx.spef            145838283 views   flow/final.tcl         5bda013+changes
+   Liberty_SS   frx_SS.lib            3499630 views   flow/final.tcl         5bda013+changes
+   Liberty_TT   frx_TT.lib            3472030 views   flow/final.tcl         5bda013+changes
+   Liberty_FF   frx_FF.lib            3476606 views   flow/final.tcl         5bda013+changes
+   SDC_func     frx_func.sdc           556988 views   flow/final.tcl         5bda013+changes
+   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         5bda013+changes
+   SDC_capture  frx_capture.sdc        564821 views   flow/final.tcl         5bda013+changes
+   GDS          frx.gds             150057562 gds     scripts/merge_gds.py   5bda013+changes
 
 The table gives the other files that the chip needs, with the target and
 the script that writes each.
@@ -112,14 +117,26 @@ project's at every corner. It times every arc of each Liberty view against
 OpenSTA's timing of the netlist and frx.spef, and allows 25 ps of pessimism
 and 3 ps of optimism.
 
-In run 09 the SDC files, the netlist, the LEF and the file set pass this
-check, and the Liberty views fail it. Three early clock-to-output arcs of
-fab_hdr[53], fab_hdr[58] and fab_hdr[60] at a load of 23.04 fF read 3.05 to
-3.67 ps later in the view than in OpenSTA's timing (three arcs at SS and at
-FF, one at TT), against the 3 ps allowed. A chip that times its fabric
-input registers against these views sees up to 3.7 ps more hold slack on
-those bits than the netlist has. The specified load of these ports is
-10 fF.
+In run 11 every part of this check passes: the file set, the netlist, the
+LEF, the three SDC files with their port budgets and the three Liberty
+views. The table gives, for each view, the
+number of values judged and the largest difference from OpenSTA's timing.
+
+====== ======== ================= ==================
+View   Values   Most optimistic   Most pessimistic
+                (ps)              (ps)
+====== ======== ================= ==================
+SS     10,822   0.76              18.60
+TT     9,909    0.70              10.45
+FF     9,992    0.68              7.91
+====== ======== ================= ==================
+
+The check judges loads up to 25 fF, and the specified load of every output
+is 10 fF. The 6,000 values of each view above 25 fF are not judged, and
+they read up to 5.83 ps optimistic (at SS). A chip that drives more than
+25 fF from a block output should time that output flat. The pulse-width,
+period and clock-tree values of each view and its four combinational arcs
+are not judged either.
 
 3 Placement
 ===========
@@ -174,7 +191,7 @@ scan_en, test_mode   the chip's scan enable and test mode, shared by all
 
 Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
 and the coordinates below are its centre, measured from the die origin in
-the final DEF of run 09. Each group is placed in the order of the port list,
+the final DEF of run 11. Each group is placed in the order of the port list,
 with ascending bit order within each bus.
 
 The flit input and the fabric ports share the south edge, because both
@@ -259,7 +276,7 @@ check.
 ---------
 
 Each clock has its own tree inside the block, built from its west-edge pin
-(floorplan document, section 8). The table gives the tree figures of run 09
+(floorplan document, section 8). The table gives the tree figures of run 11
 against the specification's limits, as ``make check-backend`` measures them
 on sign-off's parasitics of each corner. Each arrival is the late arrival
 that a hold check takes for its capture clock, with the late derate of 5% on
@@ -267,19 +284,19 @@ cells and wires. The SRAM clock pins are left out, and so is the first stage
 of each reset synchronizer, which no timed path ends at.
 
 ==================================== ========== ===========================
-Figure                               Limit (ps) Run 09 (ps)
+Figure                               Limit (ps) Run 11 (ps)
 ==================================== ========== ===========================
-insertion at SS, latest register     350        307 (core), 302 (rx)
-widest spread of arrivals in a tree  80         26.6 (core at SS)
-test trees apart, SS / TT / FF       30         7.6 / 9.8 / 10.7
+insertion at SS, latest register     350        314 (core), 305 (rx)
+widest spread of arrivals in a tree  80         27.6 (core at SS)
+test trees apart, SS / TT / FF       30         8.9 / 11.3 / 12.4
 ==================================== ========== ===========================
 
 The last row compares the mean arrivals of the three trees in capture,
 where the test clock drives all of them.
 
-The insertion delay of core and rx keeps 43 ps under the limit at SS.
-Sign-off reports for the same run a clock skew of 43.4 ps, and a clock slew
-of 32.2 ps at TT against its limit of 60 ps.
+The insertion delay of core and rx keeps 36 ps under the limit at SS.
+Sign-off reports for the same run a clock skew of 39.5 ps, and a clock slew
+of 30.0 ps at TT against its limit of 60 ps.
 
 5.3 Arrival at the port registers
 ---------------------------------
@@ -290,24 +307,24 @@ own trees against this arrival, and a neighbour's register that talks to
 the block must be clocked at the block's pin time plus the mean arrival,
 within the chip's share of the uncertainty. The table gives the mean
 arrival after the clock pin, as sign-off resolves it for the port budgets
-of run 09, and the register whose clock pin stands for it in the
+of run 11, and the register whose clock pin stands for it in the
 constraint files of the views (section 2).
 
 ======= ======== ======== ======== ========================================
 Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
 ======= ======== ======== ======== ========================================
-core    274.8    218.3    189.8    u_wr_pool.g_entry[11].data[389]
-rx      270.9    213.5    184.6    u_rx_in.beat_data[345]
-apb     269.9    210.7    180.9    u_apb_regs.apb_prdata[0]
-test    274.0    217.3    188.7    u_cdc_fifo.entry[0].word[73] (shift),
-                                   u_wr_pool.g_entry[11].data[392]
+core    277.5    220.8    192.3    u_wr_pool.g_entry[1].data[282]
+rx      271.6    213.8    184.7    u_cdc_fifo.entry[1].word[89]
+apb     271.3    211.8    181.9    u_apb_regs.apb_prdata[1]
+test    276.2    219.4    190.7    u_cdc_fifo.entry[3].word[32] (shift),
+                                   u_wr_pool.g_entry[5].data[282]
                                    (capture)
 ======= ======== ======== ======== ========================================
 
 The registers on port paths stay close to the mean, and one figure for each
-clock serves every port. In run 09 the farthest of them lies 13.3 ps from
-the mean on core (at SS, 1,380 port registers), 7.2 ps on rx, 1.1 ps on apb
-and 12.5 ps on test, against sign-off's limit of 5% of the period.
+clock serves every port. In run 11 the farthest of them lies 8.9 ps from
+the mean on core (at SS, 1,380 port registers), 13.4 ps on rx, 1.2 ps on apb
+and 15.7 ps on test, against sign-off's limit of 5% of the period.
 
 6 Resets
 ========
@@ -410,50 +427,72 @@ repair after global routing     5            global-route estimate
 timing ECO, when a scene fails  2            sign-off's extraction
 =============================== ============ ===============================
 
+Sign-off's worst hold path of each mode and corner in run 11 is given
+below. Capture has the same paths as shift.
+
+=============== ====== ========== ==========================================
+Mode            Corner Slack (ps) Endpoint of the worst path
+=============== ====== ========== ==========================================
+func            SS     44.0       u_apb_regs.req_register[0]
+                                  (from apb_paddr[2])
+func            TT     20.6       u_apb_regs.req_register[0]
+                                  (from apb_paddr[2])
+func            FF     10.2       u_apb_regs.req_register[0]
+                                  (from apb_paddr[2])
+shift, capture  SS     46.4       u_tlp_parser.gen_buffer[0].entry_beat[125]
+                                  (scan hop)
+shift, capture  TT     26.2       u_apb_regs.req_register[0]
+                                  (from apb_paddr[2])
+shift, capture  FF     12.5       u_tlp_parser.gen_buffer[3].entry_beat[111]
+                                  (scan hop)
+=============== ====== ========== ==========================================
+
 The project's hold table (``make hold-table``) times every mode and corner
 on sign-off's parasitics, with its rows by launch and capture tree and by
 kind of path. The table gives the least hold slack at FF of each kind in
-the functional mode of run 09, with the endpoint of the worst path. Every
+the functional mode of run 11, with the endpoint of the worst path. Every
 other corner has more, except on the SRAM read paths, whose least slack is
-133.0 ps at SS.
+135.3 ps at SS.
 
 ========================== ========== =========================================
 Path                       Slack (ps) Endpoint of the worst path
 ========================== ========== =========================================
-input port to register     7.3        u_apb_regs.nak_register[15]
-                                      (from apb_pwdata[15])
-register to scan input     13.2       u_tlp_parser.gen_buffer[2].entry_beat[56]
-register to SRAM input     13.4       u_slice1.u_bank1.u_macro (wd_in[124]),
+input port to register     10.2       u_apb_regs.req_register[0]
+                                      (from apb_paddr[2])
+register to scan input     12.5       u_tlp_parser.gen_buffer[3].entry_beat[111]
+register to SRAM input     12.6       u_slice0.u_bank0.u_macro (wd_in[85]),
                                       an estimate
-register to register       21.3       u_clocking.u_rx_reset_sync.stage2_n
-register to output port    66.7       apb_pslverr
-register to gate enable    76.1       u_tlp_parser.gen_header[1].u_clock_gate
-SRAM to register           144.0      u_slice0.rd_data[85], an estimate
+register to register       17.1       u_wr_pool.g_entry[8].data[44]
+register to output port    66.4       apb_prdata[26]
+register to gate enable    86.0       u_tlp_parser.gen_header[2].u_clock_gate
+SRAM to register           145.8      u_slice0.rd_data[85], an estimate
 ========================== ========== =========================================
 
 At FF, shift and capture agree with each other and with this table except
-in the input and output rows. Their input row reads 13.0 ps on the same APB
-path and their output row 55.4 ps (fab_dat[69]). They add the scan inputs
-at 20.0 ps, the crossings between the trees at 25.0 ps and the removal
-checks of the reset pins at 34.6 ps (rst_rx_n). In every mode and corner
+in the input and output rows. Their input row reads 17.2 ps on the same APB
+path and their output row 59.0 ps (fab_dat[27]). They add the scan inputs
+at 22.6 ps, the crossings between the trees at 23.2 ps and the removal
+checks of the reset pins at 36.1 ps (rst_apb_n). In every mode and corner
 the worst row agrees with sign-off's hold, output hold and removal slack to
 within 0.01 ps.
 
 Inside the block every register-to-register hold check, scan hops and SRAM
-inputs included, keeps at least 13.2 ps at FF, which covers the 4 to 6 ps
-of flat timing with 7 ps to spare. The worst path of all starts at an APB
-input and keeps 1.3 ps over 6 ps, provided that the chip's APB registers
+inputs included, keeps at least 12.5 ps at FF, which covers the 4 to 6 ps
+of flat timing with 6.5 ps to spare. The worst path of all starts at an APB
+input and keeps 4.2 ps over 6 ps, provided that the chip's APB registers
 meet the least input delay of 0 ps against the mean arrival. The margin is
-thin there, and a chip whose APB registers are clocked ahead of the mean
-arrival of section 5.3 must add the difference as hold delay on its own
-side of the pin.
+smallest there, and a chip whose APB registers are clocked ahead of the
+mean arrival of section 5.3 must add the difference as hold delay on its
+own side of the pin.
 
-``make hold-table`` fails in run 09 on its count of hold cells, and its
-slack rows pass. Of 3,435 hold cells in 1,744 chains, 2 chains lie on no
-path that any mode times, such as the one into the scan enable of
-u_apb_regs.u_apb_reset_sync.stage2. The flow repairs hold from constraints
-that leave scan_en free, while sign-off's three modes hold scan_en at a
-constant, so a path into a scan enable pin is timed only by the flow.
+``make hold-table`` fails in run 11 on its count of hold cells, and its
+slack rows pass. Of 3,592 hold cells in 1,617 chains, one chain lies on no
+path that any mode times. It sits on the scan_en net in front of
+rebuffer4216, which drives the scan enables of twelve APB registers. The
+flow repairs hold from constraints that leave scan_en free, while
+sign-off's three modes hold scan_en at a constant, so a path into a scan
+enable pin is timed only by the flow. A further 13 chains are timed in
+some sessions and not in others, which the check accepts.
 
 9 Power
 =======
@@ -495,14 +534,14 @@ The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop. The table gives the
-worst static drop of run 09, with the power of the workload run and the
+worst static drop of run 11, with the power of the workload run and the
 stated SRAM power, fed at the points of section 9.1.
 
 ====== =========== ============ ===================================
 Rail   Drop (mV)   Drop (%)     Place
 ====== =========== ============ ===================================
-VDD    5.50        0.79         core_trunk_31 at (118.6, 84.5) um
-VSS    5.70        0.81         core_trunk_13 at (66.5, 102.1) um
+VDD    5.81        0.83         core_trunk_31 at (118.6, 84.5) um
+VSS    5.20        0.74         core_trunk_13 at (66.9, 102.1) um
 ====== =========== ============ ===================================
 
 The supplies at the feed points are ideal in this analysis, and the figures
@@ -516,16 +555,16 @@ The table gives what is known of the power of one copy.
 ======== ================================ =================================
 Mode     Power of one copy                Source
 ======== ================================ =================================
-func     80.0 mW                          sign-off's power check of run 09,
+func     80.6 mW                          sign-off's power check of run 11,
                                           workload run at TT, with the
                                           stated SRAM power added
 shift    not measured                     no activity of a shift run exists
 capture  not measured                     no test patterns exist
 ======== ================================ =================================
 
-Of the 80.0 mW, the SRAMs take 43.5 mW (37.0 mW stated and 6.5 mW from
-their Liberty views) and the clock trees 16.8 mW, and leakage is 1.5 mW.
-The 18 copies draw about 1.44 W in the functional mode. The SRAM figures
+Of the 80.6 mW, the SRAMs take 43.5 mW (37.0 mW stated and 6.5 mW from
+their Liberty views) and the clock trees 17.3 mW, and leakage is 1.5 mW.
+The 18 copies draw about 1.45 W in the functional mode. The SRAM figures
 are estimates, because the SRAM views are typical only and carry no power
 of their own beyond a clock-pin energy and leakage. No figure exists for
 the test modes, because no scan pattern set has been simulated for its
@@ -552,7 +591,7 @@ the rx flops and then the core flops, so only a chain in which one domain
 ends and the next begins changes domain, and it does so through a lockup
 latch clocked by the domain that it leaves. The clock gates pass the clock
 while scan_en is high. The SRAMs are not scanned. The table gives the chains
-of run 09.
+of run 11.
 
 ===== ====== ============================ ============================ ========
 Chain Flops  Domains in shift order       Lockup latch                 Inverts
@@ -630,19 +669,19 @@ confidence in the figures above.
   25 ps of pessimism and 3 ps of optimism (section 2).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
   planned. On sign-off's parasitics (``make macro-clocks``) the upper
-  header-queue SRAM is 39.8 to 45.6 ps ahead of the mean of its registers
-  at SS, the reorder SRAMs 10.1 to 41.6 ps and the lower header-queue SRAM
-  9.0 to 15.7 ps, the least being its read clock (rclk). Every SRAM clock
-  is ahead, so the check passes. Hold repair covers the SRAM inputs with
-  509 cells (39.6 um2, 13% of the hold-cell area), and sign-off's hold check
-  passes at every SRAM input.
-- The Liberty views read up to 3.7 ps optimistic on three early fab_hdr
-  arcs, 0.7 ps beyond what the view check allows (section 2).
-- Two chains of hold cells serve no path that a mode times, and the hold
-  table fails on them (section 8).
+  header-queue SRAM is 44.3 to 46.9 ps ahead of the mean of its registers
+  at SS, the reorder SRAMs 12.9 to 41.7 ps and the lower header-queue SRAM
+  13.8 to 15.2 ps. The least is the clock of bank 1 of u_slice2. Every SRAM
+  clock is ahead, so the check passes. Hold repair covers the SRAM inputs
+  with 479 cells (37.9 um2, 12% of the hold-cell area), and sign-off's hold
+  check passes at every SRAM input.
+- Above 25 fF of load the Liberty views read up to 5.8 ps optimistic, and
+  the view check does not judge those values (section 2).
+- One chain of hold cells, on the scan_en net, serves no path that a mode
+  times, and the hold table fails on it (section 8).
 - The lock check of sign-off compared nothing in the release run, because
   the locked copy of the limits lies outside the repository (section 1).
-- The timing ECO changed nothing in runs 08a to 09, because no scene failed
+- The timing ECO changed nothing in runs 08a to 11, because no scene failed
   on sign-off's parasitics, and no miss was planted to exercise it. Its
   repair, legalization and incremental route have therefore not run on
   this layout.
