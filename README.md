@@ -24,7 +24,7 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.0, drawn by `make
+The picture is the routed block of release 1.1, drawn by `make
 routed-picture`. The eight reorder SRAMs stand in four pairs along the north
 edge with a bank-register channel in each pair, the two header-queue SRAMs
 at the north end of the east edge, and the standard cells fill the south
@@ -32,23 +32,27 @@ strip, the channels and the west strip. The lines are the clock spine and
 its branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
 cells of the same layout apart from the other cells.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of the block is commit cde7862. From a clean checkout of it,
+Release 1.1 of the block is commit 5bda013. From a clean checkout of it,
 with an empty build folder, `make signoff` ran the whole flow, the ECO
 stage, the whole sign-off and every check of the project's own in
-2 h 13 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt,
-levels, faults and record not applicable). Every check of the project's own
-passed except two: the view check, whose Liberty views give three fab_hdr
-outputs an early clock-to-output up to 3.7 ps later than the block's own
-timing, beyond its 3 ps allowance, and the hold table's check that every
-hold cell serves a timed path (2 of 1,744 chains do not). Both misses stand
-in signoff/pending, so the release is not signed off by the project's own
-checks (runs/09-release.rst).
+1 h 43 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable). Every check of the
+project's own passed except one part of the hold table, its check that
+every hold cell serves a path that sign-off times: one chain of 1,617, a
+single cell on the scan_en net, does not. That miss stands in
+signoff/pending, so the release is not signed off by the project's own
+checks (runs/11-release.rst).
 The lock check was not applicable in the clean checkout, which has no
-locked limits beside it; the work tree's copy of the limits is checked equal
-by every sign-off run made from it (run 08b). The figures below come from
-the release run. Later commits add only its record and documents.
+locked limits beside it; the work tree at the release commit passed it
+(`signoff run --only lock`). The figures below come from the release run.
+Later commits add only its record and documents.
+
+Release 1.1 differs from release 1.0 (commit cde7862, runs/09-release.rst)
+by one flow change: the fab_hdr port buffers stay at their pins inside the
+fabric header region. In release 1.0 they stood 10 to 17 um away, and the
+view check failed on three fab_hdr outputs (runs/10-port-buffers.rst).
 
 The RTL is frozen at commit 8db9ec3. At 54% starting utilization the frozen
 netlist gives a die of 289.3 x 144.7 um (41,872 um2, the locked goal) and a
@@ -60,16 +64,16 @@ typical-only timing views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 68,311 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
-| Starting utilization | 54% | 54.0%, 61.2% routed | `make check-backend` |
-| Setup, every mode at SS | slack >= 0 | +50.6 ps func, +1373 ps shift and capture (+150.3 and +198.1 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0 | func +39.3 / +17.1 / +7.3 ps, shift and capture +41.2 / +20.6 / +13.0 ps at SS / TT / FF | sign-off slack |
-| Hold buffers | at most 10% of cell area | 3,435 cells, 298.1 um2, 2.35% | `make check-backend` |
-| Skew per domain | at most 80 ps | 26.6 ps worst (core at SS) | `make check-backend` |
-| Insertion delay, core and rx | at most 350 ps at SS | 307 ps core, 302 ps rx | `make check-backend` |
-| Test-mode trees matched | within 30 ps | 7.6, 9.8, 10.7 ps at SS, TT, FF | `make check-backend` |
-| SLVT share | at most 32% of cells | 12.0% of 68,311 cells | `make check-backend` |
-| Static IR drop | at most 3% per rail | 5.70 mV, 0.81% (VSS; VDD 0.79%), fed at the bump footprints (144 VDD and 121 VSS points), power 80.0 mW (clock 16.8 mW, SRAMs 43.5 mW) | sign-off ir |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 68,884 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
+| Starting utilization | 54% | 54.0%, 61.4% routed | `make check-backend` |
+| Setup, every mode at SS | slack >= 0 | +75.8 ps func, +1314 ps shift and capture (+167.7 and +212.5 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0 | func +44.0 / +20.6 / +10.2 ps, shift and capture +46.4 / +26.2 / +12.5 ps at SS / TT / FF | sign-off slack |
+| Hold buffers | at most 10% of cell area | 3,592 cells, 313.1 um2, 2.45% | `make check-backend` |
+| Skew per domain | at most 80 ps | 27.6 ps worst (core at SS) | `make check-backend` |
+| Insertion delay, core and rx | at most 350 ps at SS | 314 ps core, 305 ps rx | `make check-backend` |
+| Test-mode trees matched | within 30 ps | 8.9, 11.3, 12.4 ps at SS, TT, FF | `make check-backend` |
+| SLVT share | at most 32% of cells | 12.0% of 68,884 cells | `make check-backend` |
+| Static IR drop | at most 3% per rail | 5.81 mV, 0.83% (VDD; VSS 0.74%), fed at the bump footprints (144 VDD and 121 VSS points), power 80.6 mW (clock 17.3 mW, SRAMs 43.5 mW) | sign-off ir |
 | Scan | 8 chains within one flop | 8 chains of 2,360 and 2,361 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
 | Throughput | at most 4.0 core cycles per flit | 3.998 | sign-off bench, workload run |
 | Latency | at most 20 core cycles | 16 | sign-off bench, workload run |
@@ -81,33 +85,33 @@ sign-off's constraints of each mode.
 
 The hold table, the worst hold slack by mode, corner, launch and capture
 tree and path class with the hold cells behind each row, is written by
-`make hold-table` to build/flow/reports/hold_table.rpt; runs/09-release.rst
+`make hold-table` to build/flow/reports/hold_table.rpt; runs/11-release.rst
 holds the release's table. Its worst row of each mode and corner equals
 sign-off's hold figure within 2 ps, as the check requires. The func rows at FF
 are these:
 
 ```
 mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
-func     FF     apb_*      clk_apb    port to register           7.3     21      1.91  u_apb_regs.nak_register[15]$_DFFE_PP_/D
-func     FF     clk_core   clk_core   scan hop                  13.2    599     48.71  u_tlp_parser.gen_buffer[2].entry_beat[56]$_DFF_P_/SI
-func     FF     clk_core   clk_core   register to SRAM          13.4    508     39.51  u_slice1.u_bank1.u_macro/wd_in[124]
-func     FF     clk_rx     clk_rx     scan hop                  14.7    140     11.63  u_cdc_fifo.entry[4].word[178]$_DFFE_PP_/SI
-func     FF     clk_apb    clk_apb    scan hop                  20.1      0      0.00  u_apb_regs.apb_prdata[1]$_DFF_P_/SI
-func     FF     clk_rx     clk_rx     register to register      21.3     10      0.76  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_core   clk_core   register to register      21.4    242     18.69  u_wr_pool.g_entry[0].data[10]$_DFF_P_/D
+func     FF     apb_*      clk_apb    port to register          10.2     21      2.00  u_apb_regs.req_register[0]$_DFFE_PP_/D
+func     FF     clk_core   clk_core   scan hop                  12.5    561     45.56  u_tlp_parser.gen_buffer[3].entry_beat[111]$_DFF_P_/SI
+func     FF     clk_core   clk_core   register to SRAM          12.6    478     37.76  u_slice0.u_bank0.u_macro/wd_in[85]
+func     FF     clk_rx     clk_rx     scan hop                  16.2    130     11.49  u_cdc_fifo.entry[4].word[148]$_DFFE_PP_/SI
+func     FF     clk_core   clk_core   register to register      17.1    168     13.15  u_wr_pool.g_entry[8].data[44]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    scan hop                  19.8      0      0.00  u_apb_regs.apb_prdata[2]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     register to register      21.5     10      0.76  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
 func     FF     clk_apb    clk_apb    register to register      21.7      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_apb    clk_rx     scan hop                  27.6      0      0.00  u_rx_in.in_data[14]$_DFF_P_/SI
-func     FF     fab_*      clk_core   port to register          52.6      7      0.54  u_fab_out.data_valid_q$_DFF_P_/D
-func     FF     rx_*       clk_rx     port to register          56.1   1868    172.98  u_rx_in.in_data[329]$_DFF_P_/D
-func     FF     clk_apb    apb_*      register to port          66.7      0      0.00  apb_pslverr
-func     FF     clk_core   fab_*      register to port          73.9      0      0.00  fab_dat[69]
-func     FF     clk_core   clk_core   register to gate          76.1      0      0.00  u_tlp_parser.gen_header[1].u_clock_gate.u_icg/ENA
-func     FF     clk_core   tx_*       register to port          87.1      0      0.00  tx_rack_seq[9]
-func     FF     clk_core   clk_core   SRAM to register         144.0      0      0.00  u_slice0.rd_data[85]$_DFF_P_/D
+func     FF     clk_apb    clk_rx     scan hop                  44.8      1      0.07  u_rx_in.in_data[14]$_DFF_P_/SI
+func     FF     fab_*      clk_core   port to register          46.5     18      1.37  u_fab_out.header_occupied$_DFF_P_/D
+func     FF     rx_*       clk_rx     port to register          60.0   2169    197.98  u_rx_in.in_fec_corr[1]$_DFF_P_/D
+func     FF     clk_apb    apb_*      register to port          66.4      0      0.00  apb_prdata[26]
+func     FF     clk_core   fab_*      register to port          77.2      0      0.00  fab_dat[27]
+func     FF     clk_core   tx_*       register to port          85.0      0      0.00  tx_fc_type[0]
+func     FF     clk_core   clk_core   register to gate          86.0      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
+func     FF     clk_core   clk_core   SRAM to register         145.8      0      0.00  u_slice0.rd_data[85]$_DFF_P_/D
 ```
 
 Shift and capture at FF add the scan inputs, the reset pins and the
-crossings between trees, whose worst row is +13.0 ps (runs/09-release.rst).
+crossings between trees, whose worst row is +12.5 ps (runs/11-release.rst).
 
 ## Checks
 
@@ -192,22 +196,17 @@ Closed:
 - RTL of all units, frozen, with the top-level testbench passing its nine
   runs, 100% line and branch coverage and 29 of 30 and 20 of 20 mutants
 - the layout through GDS, with setup and hold met in every mode at every
-  corner on sign-off's parasitics, and hold buffers at 2.35% of the cell area
+  corner on sign-off's parasitics, and hold buffers at 2.45% of the cell area
 - the whole sign-off (SIGNOFF PASS, the die-area goal included) and every
-  check of the project's own but the view check and one part of the hold
-  table, from a clean checkout (release 1.0)
-- the hand-off views with their check, the integration notes
+  check of the project's own but one part of the hold table, from a clean
+  checkout (release 1.1)
+- the hand-off views with their check, which passes since release 1.1
+  (the fab_hdr port buffers at their pins, runs/10-port-buffers.rst), the
+  integration notes
   (doc/integration.rst) and the timing ECO stage (doc/floorplan.rst,
   section 9)
 
 Open and weak points:
-
-- The view check fails on the release layout (signoff/pending): the
-  Liberty views give fab_hdr[53], fab_hdr[58] and fab_hdr[60] an early
-  clock-to-output 3.1 to 3.7 ps later than the block's own timing at a
-  23 fF load, beyond the 3 ps allowed, so a top that times hold from the
-  views sees those outputs up to 3.7 ps optimistic. The error lies in the
-  router's timing model; the layout itself meets hold.
 
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives.
   It changes only read data that no parser register takes, because every
@@ -216,18 +215,28 @@ Open and weak points:
   catch it (doc/verification.rst).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- The hold table's own check fails (signoff/pending): 2 of 1,744 chains of
-  hold cells lie on no path that a sign-off mode times, such as the chain
-  to the SE pin of u_apb_regs.u_apb_reset_sync.stage2. The flow repairs
-  hold with scan_en free, and sign-off's modes hold it constant.
+- The hold table's own check fails (signoff/pending): 1 of 1,617 chains of
+  hold cells, one buffer on the scan_en net ahead of the scan enables of
+  twelve APB registers, lies on no path that a sign-off mode times. The
+  flow repairs hold with scan_en free, and sign-off's modes hold it
+  constant. Release 1.0 failed the same way on 2 chains.
 - The SRAM clocks reach 40 ps ahead of their registers, as planned, only
-  at two of the ten SRAMs. The other clock pins are 9 to 40 ps ahead at SS, and the
-  SRAM inputs carry 509 hold cells (39.6 um2, 13% of the hold area).
+  at two of the ten SRAMs (the upper header-queue SRAM and slice 1's bank
+  1). The other clock pins are 12.9 to 38.8 ps ahead at SS, and the SRAM
+  inputs carry 479 hold cells (37.9 um2, 12% of the hold area).
+- The 2,169 hold cells on the rx inputs (198.0 um2, 63% of the hold area)
+  leave at least 35.0 ps of hold slack at FF in shift and 60.0 ps in func,
+  well above the flow's 5 ps repair margin. Why the repair overshoots
+  there was not traced. Release 1.1 has 157 more hold cells than release
+  1.0, 301 more on the rx inputs and fewer elsewhere.
 - The ECO stage has never repaired a real miss: on every build since it
   reads sign-off's parasitics, no mode or corner failed. Its sign-off
   timing run adds about 20 minutes to a build.
 - The router's timer reads the setup of output budgets about 11 ps low,
-  so the ECO stage would repair such a path too much, never too little.
+  so the ECO stage would repair such a path too much, never too little. In
+  the test modes, whose worst setup path runs from a reset pin into an
+  output budget, the ECO stage's setup reads 28 to 41 ps below sign-off's
+  (run 11); whether the cause is the same was not checked.
 - The Liberty views may be up to 20 ps pessimistic on a path through
   conditional cells, and cover the functional mode only.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
@@ -239,6 +248,9 @@ Open and weak points:
   full size rests on an argument (doc/models.rst).
 - A clean-checkout `make signoff` cannot compare the locked limits, which
   lie outside the repository, so its lock check is not applicable there.
+- The views' manifest of a `make signoff` run names the commit with
+  "+changes", because the own checks write it again after the sign-off has
+  recorded its figures in runs/signoff.csv of the checkout.
 - Commit 92428de's message ("Specification: decisions of the protocol
   models...") does not say that it also carried the scan-stitch order by
   clock net, the test-input hold margin (since removed) and a fix of the
