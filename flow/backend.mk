@@ -77,7 +77,9 @@ views: $(FLOW_DIR)/17_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fr
 	$(write_manifest)
 
 # The manifest names each view, its size, the target and script that write
-# it and the commit that the tree was at.
+# it and the commit that the tree was at. Sign-off's record of its figures
+# in runs/signoff.csv does not count as a change, since the checks after it
+# write the manifest again.
 VIEW_TABLE := netlist:frx.v:views:flow/final.tcl \
               DEF:frx.def:views:flow/final.tcl \
               LEF:frx.lef:views:flow/final.tcl \
@@ -88,7 +90,7 @@ VIEW_TABLE := netlist:frx.v:views:flow/final.tcl \
 
 define write_manifest
 	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo none); \
-	git diff --quiet HEAD -- 2>/dev/null || commit="$$commit+changes"; \
+	git diff --quiet HEAD -- . ':(exclude)runs/signoff.csv' 2>/dev/null || commit="$$commit+changes"; \
 	{ echo "# MANIFEST : hand-off views of frx, written by make"; \
 	  printf '%-12s %-16s %12s %-7s %-22s %s\n' view file bytes target generator commit; \
 	  for row in $(VIEW_TABLE); do \

@@ -248,9 +248,10 @@ Open and weak points:
   full size rests on an argument (doc/models.rst).
 - A clean-checkout `make signoff` cannot compare the locked limits, which
   lie outside the repository, so its lock check is not applicable there.
-- The views' manifest of a `make signoff` run names the commit with
-  "+changes", because the own checks write it again after the sign-off has
-  recorded its figures in runs/signoff.csv of the checkout.
+- The views' manifest of release 1.1 names the commit with "+changes",
+  because the own checks wrote it again after the sign-off had recorded its
+  figures in runs/signoff.csv of the checkout. Later commits leave that
+  file out of the comparison.
 - Commit 92428de's message ("Specification: decisions of the protocol
   models...") does not say that it also carried the scan-stitch order by
   clock net, the test-input hold margin (since removed) and a fix of the
