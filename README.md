@@ -226,9 +226,13 @@ Open and weak points:
   inputs carry 479 hold cells (37.9 um2, 12% of the hold area).
 - The 2,169 hold cells on the rx inputs (198.0 um2, 63% of the hold area)
   leave at least 35.0 ps of hold slack at FF in shift and 60.0 ps in func,
-  well above the flow's 5 ps repair margin. Why the repair overshoots
-  there was not traced. Release 1.1 has 157 more hold cells than release
-  1.0, 301 more on the rx inputs and fewer elsewhere.
+  well above the flow's 5 ps repair margin. On one input traced
+  (rx_dat[128]), the tree stage's repair put two cells on the path, the
+  global-route estimate then gave +14.8 ps at FF in the flow's test mode,
+  and the global-route stage's hold repair still added a third cell;
+  sign-off's extraction gives +33.8 ps with three. Why that stage adds
+  cells above its margin was not traced. Release 1.1 has 157 more hold
+  cells than release 1.0, 301 more on the rx inputs and fewer elsewhere.
 - The ECO stage has never repaired a real miss: on every build since it
   reads sign-off's parasitics, no mode or corner failed. Its sign-off
   timing run adds about 20 minutes to a build.
