@@ -11,7 +11,7 @@ SCENE_INPUTS  := flow/scenes.tcl $(BACKEND_SDC)
 
 PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 
-.PHONY: cts route eco final views gds backend check-backend check-backend-bad \
+.PHONY: cts route eco eco-case final views gds backend check-backend check-backend-bad \
         check-shift check-shift-bad check-views check-views-bad backend-checks
 
 # The ECO stage repairs what sign-off reports: it reads the parasitics that
@@ -48,6 +48,31 @@ cts: $(FLOW_DIR)/11_cts.odb
 route: $(FLOW_DIR)/14_droute.odb
 eco: $(FLOW_DIR)/16_eco.odb
 final: $(FLOW_DIR)/17_final.odb
+
+# ---------------------------------------------------------------- ECO case
+# The ECO stage on a copy of the filled layout whose hold cells on one input
+# are taken out (tests/cases/eco_hold_miss.tcl). The stage must add cells,
+# reroute without a router violation, and pass sign-off's timing after.
+ECO_CASE_DIR := $(FLOW_DIR)/eco_case
+
+eco-case: $(FLOW_DIR)/15_fill.odb
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)/logs $(ECO_CASE_DIR)/reports
+	cp $(FLOW_DIR)/15_fill.odb $(ECO_CASE_DIR)/source.odb
+	$(PNR_ENV) CASE_DIR=$(ECO_CASE_DIR) $(PNR) tests/cases/eco_hold_miss.tcl \
+	  > $(ECO_CASE_DIR)/logs/plant.log 2>&1 || { tail -20 $(ECO_CASE_DIR)/logs/plant.log; exit 1; }
+	@grep "^planted:" $(ECO_CASE_DIR)/logs/plant.log
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_CASE_DIR) -o $(ECO_CASE_DIR)/15_fill.odb \
+	  $(ECO_CASE_DIR)/16_eco.odb
+	@cat $(ECO_CASE_DIR)/reports/16_eco_before.rpt $(ECO_CASE_DIR)/reports/16_eco_summary.rpt
+	@grep -q "^cells added *[1-9]" $(ECO_CASE_DIR)/reports/16_eco_summary.rpt || \
+	  { echo "the ECO stage added no cell"; exit 1; }
+	@grep -q "^router DRC *0$$" $(ECO_CASE_DIR)/reports/16_eco_summary.rpt || \
+	  { echo "the ECO stage left router violations"; exit 1; }
+	signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack -D layout=$(ECO_CASE_DIR)/16_eco.def \
+	  --out $(ECO_CASE_DIR)/signoff_after > $(ECO_CASE_DIR)/logs/signoff_after.log 2>&1; \
+	grep -E "^(PASS|FAIL) +slack" $(ECO_CASE_DIR)/logs/signoff_after.log; \
+	grep -qE "^PASS +slack" $(ECO_CASE_DIR)/logs/signoff_after.log
 
 # ---------------------------------------------------------------- views
 # The netlist, DEF and LEF come from 17_final. The parasitics, each corner's

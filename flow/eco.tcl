@@ -65,6 +65,9 @@ proc cell_states {} {
 if {![info exists ::eco_setup_args]} {
   set ::eco_setup_args {}
 }
+if {![info exists ::eco_hold_args]} {
+  set ::eco_hold_args {}
+}
 
 # Sign-off's parasitics and the router's own extraction differ by a few ps
 # on a rerouted net, so the ECO repairs to a small margin.
@@ -81,7 +84,7 @@ if {[failing -max] || [failing -min]} {
     repair_timing -setup -setup_margin 0 {*}$::eco_setup_args
   }
   if {[failing -min]} {
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent 25
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent 25 {*}$::eco_hold_args
   }
 
   # Cells that the repair left alone are held while the new ones are
@@ -102,9 +105,10 @@ if {[failing -max] || [failing -min]} {
   }
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
+  # The repair may have taken some of these wires off already.
   set added 0
   set changed 0
-  set touched 0
+  set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -118,9 +122,11 @@ if {[failing -max] || [failing -min]} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] 1
       }
     }
   }
@@ -140,7 +146,7 @@ if {[failing -max] || [failing -min]} {
 
   puts $summary "cells added     $added"
   puts $summary "cells changed   $changed"
-  puts $summary "nets rerouted   $touched"
+  puts $summary "nets rerouted   [dict size $touched]"
   puts $summary "router DRC      $violations"
 
   # The router's own extraction of the mended layout, for its report only;
