@@ -30,6 +30,8 @@ run 08c   routed, slack      +50.6     met     0       +7.3     0          0    
 cde7862   release, sign-off  +50.6     met     0       +7.3     0          0     12,686
 run 10    routed, slack      +75.8     met     0       +10.2    0          0     12,776
 5bda013   release, sign-off  +75.8     met     0       +10.2    0          0     12,776
+run 12a   ECO case, slack    +75.8     met     0       +10.2               0
+run 12b   ECO case, slack    +75.8     met     0       +9.9                0
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -49,6 +51,8 @@ The records beside this table describe each run that decided something.
 - 10-port-buffers.rst: the fab_hdr port buffers kept at their pins, which
   cleared the view check's misses.
 - 11-release.rst: release 1.1, built and signed off from a clean checkout.
+- 12-eco-case.rst: the ECO stage on a planted hold miss in a copy of the
+  filled layout, before and after it was told to mend only missed ends.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -59,4 +63,6 @@ Runs 08a to 08c and run 10 were made the same way. Run 08c's flow inputs
 are those of commit e1160e5, and its slack is that of the sign-off timing
 run that the ECO stage makes; run 08b had a whole sign-off of its own. Run
 10's flow inputs are those of commit 5bda013, and its slack is that of the
-ECO stage's sign-off timing run.
+ECO stage's sign-off timing run. Runs 12a and 12b mended a planted miss in
+a copy of the release layout; their slack is sign-off's timing of the
+mended copy, and the ECO stage's reroute is their DRC count.
