@@ -684,7 +684,9 @@ views, and mends whatever setup or hold miss sign-off would report on the
 filled layout. Hold repair after the tree and after global routing works on
 estimated parasitics, with margins of 8 and 5 ps (flow/cts_repair.tcl and
 flow/groute.tcl), and the ECO closes the step from those estimates to
-sign-off's extraction.
+sign-off's extraction. Those two repairs also pad ends that already meet
+their margins (section 9.6), which left the rx inputs 35 ps or more of hold
+slack at FF in run 11.
 
 Before the stage, a make rule runs sign-off's slack check alone on the
 filled DEF, in an output folder of its own:
@@ -728,8 +730,9 @@ Step                            Action
 setup repair                    resizing and buffering by the router's
                                 repair, with a margin of 0 ps, a few cells
                                 at a time
-hold repair                     hold buffers with a margin of 2 ps, within
-                                a cap of 25% of the cells
+hold repair                     hold buffers at the ends that miss a margin
+                                of 2 ps, and at no other end, within a cap
+                                of 25% of the cells
 legalization                    new and resized cells are placed into the
                                 free sites nearest to them, while every
                                 unchanged cell is locked
@@ -753,9 +756,10 @@ database passes to the final stage unchanged.
 The stage writes its reports under build/flow/reports. 16_eco_before.rpt
 and 16_eco.rpt give the worst setup and hold slack and their total negative
 slack for the nine scenes, before and after the repair. 16_eco_summary.rpt
-gives the cells added, the cells changed, the nets routed again and the
-router's DRC count of the incremental route (listed in 16_eco_drc.rpt), or
-a single line saying that no scene failed. The changed layout is then
+gives the cells added, the cells changed, the nets routed again (every
+net of an added, resized or moved cell) and the router's DRC count of the
+incremental route (listed in 16_eco_drc.rpt), or a single line saying that
+no scene failed. The changed layout is then
 judged by the whole sign-off of the final layout (``make signoff``), which
 extracts it afresh, and the ECO's own figures do not replace that run.
 
@@ -803,3 +807,21 @@ makes the stage repair too much, never too little. Where the stage reads
 more hold slack than sign-off in some layout, a miss of up to that
 difference can pass the ECO unrepaired, and the whole sign-off of the final
 layout then reports it.
+
+9.6 Planted miss
+----------------
+
+``make eco-case`` runs the stage on a copy of the filled layout in
+build/flow/eco_case, from which tests/cases/eco_hold_miss.tcl takes the
+three hold cells of rx_dat[128]. The target fails unless the stage adds
+cells, its incremental route ends without a violation, and sign-off's
+timing of the result passes. It takes about 40 minutes, most of it in the
+two timing runs, and is not part of ``make signoff``.
+
+In run 12 the planted miss was 16.2 ps at FF in shift and capture. The
+stage as released added 217 hold cells for it, because the router's hold
+repair keeps slack in hand at every end that meets the margin. With the
+repair told to mend only the ends that miss, the stage added 2 cells on the
+failing path and routed 3 nets again, without a router violation, and
+sign-off's timing passed with +9.9 ps on that path at FF (run record 12).
+A setup miss has not been planted.

@@ -47,7 +47,10 @@ checks (runs/11-release.rst).
 The lock check was not applicable in the clean checkout, which has no
 locked limits beside it; the work tree at the release commit passed it
 (`signoff run --only lock`). The figures below come from the release run.
-Later commits add only its record and documents.
+Later commits add its record and documents, leave the views' manifest
+unmarked by sign-off's record, and make the ECO stage repair only the ends
+that miss (run 12), which leaves the release layout as it is, since it has
+no miss.
 
 Release 1.1 differs from release 1.0 (commit cde7862, runs/09-release.rst)
 by one flow change: the fab_hdr port buffers stay at their pins inside the
@@ -148,6 +151,7 @@ Every target runs from the root of a checkout and writes under build/.
 | `make place` | floorplan, SRAMs, pins, grid, scan, placement (build/flow/10_place.odb, .def, .v) |
 | `make backend` | clock trees, repair, routing, fill, the ECO stage, and the hand-off views under build/flow/final: netlist, DEF, abstract LEF, Liberty at SS, TT and FF, SPEF, one SDC per mode, GDS and a MANIFEST |
 | `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any failing mode and corner on sign-off's parasitics (doc/floorplan.rst, section 9) |
+| `make eco-case` | the ECO stage on a copy of the filled layout with one input's hold cells taken out, and sign-off's timing after it (about 40 minutes, runs/12-eco-case.rst) |
 | `make views gds` | the hand-off views alone, from the final routed database |
 | `make signoff` | everything to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks on the routed layout |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
@@ -230,12 +234,17 @@ Open and weak points:
   (rx_dat[128]), the tree stage's repair put two cells on the path, the
   global-route estimate then gave +14.8 ps at FF in the flow's test mode,
   and the global-route stage's hold repair still added a third cell;
-  sign-off's extraction gives +33.8 ps with three. Why that stage adds
-  cells above its margin was not traced. Release 1.1 has 157 more hold
+  sign-off's extraction gives +33.8 ps with three. The router's hold repair
+  keeps slack in hand at ends that meet its margin unless told to mend only
+  the ends that miss (run 12); the tree and global-route stages still do,
+  and the option was not tried there, because it changes the layout. Release 1.1 has 157 more hold
   cells than release 1.0, 301 more on the rx inputs and fewer elsewhere.
-- The ECO stage has never repaired a real miss: on every build since it
-  reads sign-off's parasitics, no mode or corner failed. Its sign-off
-  timing run adds about 20 minutes to a build.
+- The ECO stage has never repaired a miss of the design: on every build
+  since it reads sign-off's parasitics, no mode or corner failed. It was
+  exercised on a planted hold miss in a copy of the layout (run 12), where
+  it first added 217 hold cells for one failing end and, told to mend only
+  the ends that miss, 2; its setup repair has not run. Its sign-off timing
+  run adds 15 to 20 minutes to a build.
 - The router's timer reads the setup of output budgets about 11 ps low,
   so the ECO stage would repair such a path too much, never too little. In
   the test modes, whose worst setup path runs from a reset pin into an
