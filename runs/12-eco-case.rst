@@ -78,6 +78,13 @@ shift      +1314.1    +1420.2    +1476.7      +42.0      +21.3       +9.9
 capture    +1314.1    +1420.2    +1476.7      +42.0      +21.3       +9.9
 ======== ========== ========== ========== ========== ========== ==========
 
+Run 12c was ``make eco-case`` from the start at commit 88b6a4a: the
+planted copy, sign-off's timing of it (1,082 s), the stage (137 s) and
+sign-off's timing after it (997 s). The target passed. The stage added the
+same 2 cells, routed 3 nets again with no violation, and wrote a DEF equal
+byte for byte to that of run 12b, and sign-off's slack was that of the
+table above.
+
 With no miss, the changed stage keeps the release layout as it is: run
 on the release database, it found no failing scene, and its DEF equals
 that of 15_fill byte for byte.

@@ -32,6 +32,7 @@ run 10    routed, slack      +75.8     met     0       +10.2    0          0    
 5bda013   release, sign-off  +75.8     met     0       +10.2    0          0     12,776
 run 12a   ECO case, slack    +75.8     met     0       +10.2               0
 run 12b   ECO case, slack    +75.8     met     0       +9.9                0
+88b6a4a   ECO case, slack    +75.8     met     0       +9.9                0
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
