@@ -206,9 +206,9 @@ Closed:
   checkout (release 1.1)
 - the hand-off views with their check, which passes since release 1.1
   (the fab_hdr port buffers at their pins, runs/10-port-buffers.rst), the
-  integration notes
-  (doc/integration.rst) and the timing ECO stage (doc/floorplan.rst,
-  section 9)
+  integration notes (doc/integration.rst) and the timing ECO stage
+  (doc/floorplan.rst, section 9), exercised on a planted hold miss
+  (runs/12-eco-case.rst)
 
 Open and weak points:
 
