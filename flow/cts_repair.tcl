@@ -25,7 +25,13 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # the tenth of the cell area that the hold-buffer check allows.
 set HOLD_MARGIN       8
 set HOLD_BUFFER_CAP   25
-repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_CAP
+# Options of the router's own that limit hold cells to the ends that miss
+# may come from the hook.
+if {![info exists ::cts_repair_hold_args]} {
+  set ::cts_repair_hold_args {}
+}
+repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_CAP \
+  {*}$::cts_repair_hold_args
 
 detailed_placement
 check_placement -verbose

@@ -43,9 +43,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 report_scenes $::env(REPORTS_DIR)/16_eco_before.rpt
 
+# Flat timing at the chip reads hold inside a block 4 to 6 ps worse than the
+# block alone, so the block keeps 6 ps of hold at every end and counts an end
+# under that as failing.
+set BLOCK_HOLD_TARGET 6
+
 proc failing {side} {
+  set target [expr {$side eq "-min" ? $::BLOCK_HOLD_TARGET : 0}]
   foreach scene [get_scenes] {
-    if {[worst_slack $side -scene [$scene name]] < 0} {
+    if {[worst_slack $side -scene [$scene name]] < $target} {
       return 1
     }
   }
@@ -70,8 +76,8 @@ if {![info exists ::eco_hold_args]} {
 }
 
 # Sign-off's parasitics and the router's own extraction differ by a few ps
-# on a rerouted net, so the ECO repairs to a small margin.
-set ECO_HOLD_MARGIN 2
+# on a rerouted net, so the ECO repairs 2 ps past the block's hold target.
+set ECO_HOLD_MARGIN [expr {$BLOCK_HOLD_TARGET + 2}]
 set summary [open $::env(REPORTS_DIR)/16_eco_summary.rpt w]
 
 if {[failing -max] || [failing -min]} {
@@ -153,7 +159,7 @@ if {[failing -max] || [failing -min]} {
   # sign-off extracts afresh.
   extract_for_timing $::env(RESULTS_DIR)/16_eco.spef
 } else {
-  puts $summary "no scene fails on sign-off's parasitics: the database is kept as it is"
+  puts $summary "no scene misses setup or the hold target on sign-off's parasitics: the database is kept as it is"
 }
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/16_eco_summary.rpt]

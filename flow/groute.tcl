@@ -26,7 +26,12 @@ report_scenes $::env(REPORTS_DIR)/13_groute_before.rpt
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25
+# Options of the router's own that limit hold cells to the ends that miss
+# may come from the hook.
+if {![info exists ::groute_hold_args]} {
+  set ::groute_hold_args {}
+}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25 {*}$::groute_hold_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/13_groute_congestion.rpt
 
