@@ -505,6 +505,13 @@ foreach {end count area} $chains {
 }
 set path_time [expr {[clock seconds] - $started}]
 
+# Layout repairs hold with the test pins free and no hold path from them
+# (constraints/flow_test.sdc), which holds only while every sign-off mode
+# keeps them constant and so times no hold path from them.
+set test_pin_paths [find_timing_paths -from [get_ports {scan_en test_mode}] -path_delay min \
+                      -group_path_count 1000000 -endpoint_path_count 1]
+set test_pin_ends [lmap path $test_pin_paths {plain [get_full_name [get_property $path endpoint]]}]
+
 # ---------------------------------------------------------------- table
 # The rows go to a table for reading and a list for the join, which holds
 # them and the session's own figures.
@@ -554,6 +561,7 @@ record $listing hold_cells $hold_total $credited [expr {[llength $chains] / 3}]
 foreach end $untimed {
   record $listing untimed $end
 }
+record $listing test_pin_paths [llength $test_pin_ends] [lindex $test_pin_ends 0]
 record $listing end
 close $listing
 

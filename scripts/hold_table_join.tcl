@@ -87,12 +87,20 @@ proc read_session {mode corner} {
       untimed {
         dict lappend session untimed [lindex $values 0]
       }
+      test_pin_paths {
+        lassign $values count first
+        if {![string is integer -strict $count]} {
+          error "unread line in $file: $line"
+        }
+        dict set session test_pin_paths $count
+        dict set session test_pin_first $first
+      }
       default {
         error "unread line in $file: $line"
       }
     }
   }
-  foreach key {signoff_dir hold_total} {
+  foreach key {signoff_dir hold_total test_pin_paths} {
     if {![dict exists $session $key]} {
       error "$file has no $key"
     }
@@ -229,6 +237,22 @@ check hold_cells {
     append text ", [llength $idle] chains on no timed path, such as the one to [lindex $idle 0]"
   }
   list [expr {[llength $wrong] == 0 && [llength $idle] == 0}] $text
+}
+
+# Layout leaves out hold from scan_en and test_mode, which is sound only
+# while no sign-off mode times a hold path from them.
+check test_pins {
+  set wrong {}
+  dict for {key session} $::data {
+    if {[dict get $session test_pin_paths] > 0} {
+      lappend wrong "$key [dict get $session test_pin_paths] (to [dict get $session test_pin_first])"
+    }
+  }
+  set text "no hold path from scan_en or test_mode in [dict size $::data] sessions"
+  if {[llength $wrong]} {
+    set text "hold paths from scan_en or test_mode: [join $wrong {, }]"
+  }
+  list [expr {[llength $wrong] == 0}] $text
 }
 
 check hold_rows {

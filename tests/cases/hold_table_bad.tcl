@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # hold_table_bad.tcl : hold table with a planted miss and a moved figure
 # ----------------------------------------------------------------------------
-# expect: hold_rows signoff_match
+# expect: hold_rows signoff_match test_pins
 
 # A 300 ps minimum delay to one capture-mode endpoint, which no path meets
 if {$mode eq "capture"} {
@@ -17,4 +17,10 @@ if {$mode eq "func"} {
     dict set signoff_items $kind [expr {[dict get $signoff_items $kind] + 5.0}]
   }
   puts "planted: sign-off's func figures at $corner read as $signoff_items ps"
+}
+
+# Capture mode with scan_en free, so that hold paths start at the test pins
+if {$mode eq "capture"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "planted: scan_en free in capture mode at $corner"
 }
