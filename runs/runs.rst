@@ -33,6 +33,8 @@ run 10    routed, slack      +75.8     met     0       +10.2    0          0    
 run 12a   ECO case, slack    +75.8     met     0       +10.2               0
 run 12b   ECO case, slack    +75.8     met     0       +9.9                0
 88b6a4a   ECO case, slack    +75.8     met     0       +9.9                0
+run 13a   routed, slack      +50.7     met     0       +2.4     0          0
+run 13b   ECO, slack         +50.7     met     0       +6.6     0          0
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -54,6 +56,8 @@ The records beside this table describe each run that decided something.
 - 11-release.rst: release 1.1, built and signed off from a clean checkout.
 - 12-eco-case.rst: the ECO stage on a planted hold miss in a copy of the
   filled layout, before and after it was told to mend only missed ends.
+- 13-hold-padding.rst: hold repair limited to the ends that miss, hold
+  left out from the test pins, and the ECO stage's 6 ps hold target.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -67,3 +71,9 @@ run that the ECO stage makes; run 08b had a whole sign-off of its own. Run
 ECO stage's sign-off timing run. Runs 12a and 12b mended a planted miss in
 a copy of the release layout; their slack is sign-off's timing of the
 mended copy, and the ECO stage's reroute is their DRC count.
+
+Runs 13a and 13b were made the same way. Run 13b's flow inputs are those
+of commit c5c9f65, and run 13a's differ only in the ECO stage, which was
+that of commit 186bea6. Run 13a's slack is that of the ECO stage's
+sign-off timing run, and run 13b's that of ``signoff run --only
+slack,electrical`` on the layout that the ECO stage mended.
