@@ -33,8 +33,9 @@ run 10    routed, slack      +75.8     met     0       +10.2    0          0    
 run 12a   ECO case, slack    +75.8     met     0       +10.2               0
 run 12b   ECO case, slack    +75.8     met     0       +9.9                0
 88b6a4a   ECO case, slack    +75.8     met     0       +9.9                0
-run 13a   routed, slack      +50.7     met     0       +2.4     0          0
-run 13b   ECO, slack         +50.7     met     0       +6.6     0          0
+run 13a   routed, slack      +57.9     +50.7   0       +2.4     0          0
+run 13b   ECO, slack         +57.9     +50.7   0       +6.6     0          0
+c5c9f65   release, sign-off  +57.9     +50.7   0       +6.6     0          0     12,572
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -58,6 +59,7 @@ The records beside this table describe each run that decided something.
   filled layout, before and after it was told to mend only missed ends.
 - 13-hold-padding.rst: hold repair limited to the ends that miss, hold
   left out from the test pins, and the ECO stage's 6 ps hold target.
+- 14-release.rst: release 1.2, built and signed off from a clean checkout.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is

@@ -24,7 +24,7 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.1, drawn by `make
+The picture is the routed block of release 1.2, drawn by `make
 routed-picture`. The eight reorder SRAMs stand in four pairs along the north
 edge with a bank-register channel in each pair, the two header-queue SRAMs
 at the north end of the east edge, and the standard cells fill the south
@@ -32,30 +32,29 @@ strip, the channels and the west strip. The lines are the clock spine and
 its branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
 cells of the same layout apart from the other cells.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 of the block is commit 5bda013. From a clean checkout of it,
+Release 1.2 of the block is commit c5c9f65. From a clean checkout of it,
 with an empty build folder, `make signoff` ran the whole flow, the ECO
 stage, the whole sign-off and every check of the project's own in
-1 h 43 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
+2 h 1 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
 rebuilt, levels, faults and record not applicable). Every check of the
-project's own passed except one part of the hold table, its check that
-every hold cell serves a path that sign-off times: one chain of 1,617, a
-single cell on the scan_en net, does not. That miss stands in
-signoff/pending, so the release is not signed off by the project's own
-checks (runs/11-release.rst).
-The lock check was not applicable in the clean checkout, which has no
-locked limits beside it; the work tree at the release commit passed it
-(`signoff run --only lock`). The figures below come from the release run.
-Later commits add its record and documents, leave the views' manifest
-unmarked by sign-off's record, and make the ECO stage repair only the ends
-that miss (run 12), which leaves the release layout as it is, since it has
-no miss.
+project's own passed (runs/14-release.rst). The lock check was not
+applicable in the clean checkout, which has no locked limits beside it;
+the work tree at the release commit passed it (`signoff run --only lock`).
+The figures below come from the release run. Later commits add its record
+and documents.
 
-Release 1.1 differs from release 1.0 (commit cde7862, runs/09-release.rst)
-by one flow change: the fab_hdr port buffers stay at their pins inside the
-fabric header region. In release 1.0 they stood 10 to 17 um away, and the
-view check failed on three fab_hdr outputs (runs/10-port-buffers.rst).
+Release 1.2 differs from release 1.1 (commit 5bda013, runs/11-release.rst)
+by three flow changes, tried first in run 13 (runs/13-hold-padding.rst).
+The hold repair of the tree and global-route stages mends only the ends
+that miss its margin, where it used to pad ends that already met it. The
+flow's test scene times no hold from scan_en and test_mode, which every
+sign-off mode holds constant. The ECO stage holds every end to 6 ps of
+hold on sign-off's parasitics, the margin that flat timing at the chip
+needs (doc/integration.rst, section 8). The hold cells fell from 3,592
+(313.1 um2) to 1,845 (160.1 um2), of which the ECO stage added 42, and
+hold at FF from +10.2 to +6.6 ps.
 
 The RTL is frozen at commit 8db9ec3. At 54% starting utilization the frozen
 netlist gives a die of 289.3 x 144.7 um (41,872 um2, the locked goal) and a
@@ -67,16 +66,16 @@ typical-only timing views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 68,884 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
-| Starting utilization | 54% | 54.0%, 61.4% routed | `make check-backend` |
-| Setup, every mode at SS | slack >= 0 | +75.8 ps func, +1314 ps shift and capture (+167.7 and +212.5 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0 | func +44.0 / +20.6 / +10.2 ps, shift and capture +46.4 / +26.2 / +12.5 ps at SS / TT / FF | sign-off slack |
-| Hold buffers | at most 10% of cell area | 3,592 cells, 313.1 um2, 2.45% | `make check-backend` |
-| Skew per domain | at most 80 ps | 27.6 ps worst (core at SS) | `make check-backend` |
-| Insertion delay, core and rx | at most 350 ps at SS | 314 ps core, 305 ps rx | `make check-backend` |
-| Test-mode trees matched | within 30 ps | 8.9, 11.3, 12.4 ps at SS, TT, FF | `make check-backend` |
-| SLVT share | at most 32% of cells | 12.0% of 68,884 cells | `make check-backend` |
-| Static IR drop | at most 3% per rail | 5.81 mV, 0.83% (VDD; VSS 0.74%), fed at the bump footprints (144 VDD and 121 VSS points), power 80.6 mW (clock 17.3 mW, SRAMs 43.5 mW) | sign-off ir |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 67,403 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
+| Starting utilization | 54% | 54.0%, 60.9% routed | `make check-backend` |
+| Setup, every mode at SS | slack >= 0 | +50.7 ps func, +1409 ps shift and capture (+156.2 and +200.2 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0 | func +40.3 / +20.6 / +6.6 ps, shift and capture +37.2 / +21.2 / +6.6 ps at SS / TT / FF | sign-off slack |
+| Hold buffers | at most 10% of cell area | 1,845 cells, 160.1 um2, 1.27% | `make check-backend` |
+| Skew per domain | at most 80 ps | 25.2 ps worst (core at SS) | `make check-backend` |
+| Insertion delay, core and rx | at most 350 ps at SS | 311 ps core, 305 ps rx | `make check-backend` |
+| Test-mode trees matched | within 30 ps | 7.9, 10.4, 11.4 ps at SS, TT, FF | `make check-backend` |
+| SLVT share | at most 32% of cells | 10.5% of 67,403 cells | `make check-backend` |
+| Static IR drop | at most 3% per rail | 5.8 mV, 0.83% (VDD; VSS 0.74%), fed at the bump footprints (144 VDD and 121 VSS points), power 80.3 mW | sign-off ir |
 | Scan | 8 chains within one flop | 8 chains of 2,360 and 2,361 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
 | Throughput | at most 4.0 core cycles per flit | 3.998 | sign-off bench, workload run |
 | Latency | at most 20 core cycles | 16 | sign-off bench, workload run |
@@ -88,33 +87,35 @@ sign-off's constraints of each mode.
 
 The hold table, the worst hold slack by mode, corner, launch and capture
 tree and path class with the hold cells behind each row, is written by
-`make hold-table` to build/flow/reports/hold_table.rpt; runs/11-release.rst
+`make hold-table` to build/flow/reports/hold_table.rpt; runs/14-release.rst
 holds the release's table. Its worst row of each mode and corner equals
-sign-off's hold figure within 2 ps, as the check requires. The func rows at FF
-are these:
+sign-off's hold figure within 2 ps, as the check requires. The func rows at
+FF are these:
 
 ```
 mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
+func     FF     clk_core   clk_core   scan hop                   6.6    167     12.84  u_wr_pool.g_entry[1].data[11]$_DFF_P_/SI
+func     FF     clk_core   clk_core   register to SRAM           7.0    180     14.11  u_slice0.u_bank1.u_macro/wd_in[36]
+func     FF     clk_rx     clk_rx     scan hop                   8.3     43      3.25  u_cdc_fifo.entry[0].word[29]$_DFFE_PP_/SI
 func     FF     apb_*      clk_apb    port to register          10.2     21      2.00  u_apb_regs.req_register[0]$_DFFE_PP_/D
-func     FF     clk_core   clk_core   scan hop                  12.5    561     45.56  u_tlp_parser.gen_buffer[3].entry_beat[111]$_DFF_P_/SI
-func     FF     clk_core   clk_core   register to SRAM          12.6    478     37.76  u_slice0.u_bank0.u_macro/wd_in[85]
-func     FF     clk_rx     clk_rx     scan hop                  16.2    130     11.49  u_cdc_fifo.entry[4].word[148]$_DFFE_PP_/SI
-func     FF     clk_core   clk_core   register to register      17.1    168     13.15  u_wr_pool.g_entry[8].data[44]$_DFF_P_/D
-func     FF     clk_apb    clk_apb    scan hop                  19.8      0      0.00  u_apb_regs.apb_prdata[2]$_DFF_P_/SI
-func     FF     clk_rx     clk_rx     register to register      21.5     10      0.76  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_core   clk_core   register to register      13.8      0      0.00  u_wr_pool.g_entry[1].data[364]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    scan hop                  19.7      0      0.00  u_apb_regs.apb_prdata[3]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     register to register      21.2      0      0.00  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
 func     FF     clk_apb    clk_apb    register to register      21.7      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_apb    clk_rx     scan hop                  44.8      1      0.07  u_rx_in.in_data[14]$_DFF_P_/SI
-func     FF     fab_*      clk_core   port to register          46.5     18      1.37  u_fab_out.header_occupied$_DFF_P_/D
-func     FF     rx_*       clk_rx     port to register          60.0   2169    197.98  u_rx_in.in_fec_corr[1]$_DFF_P_/D
+func     FF     rx_*       clk_rx     port to register          34.8   1406    125.77  u_rx_in.in_data[1]$_DFF_P_/D
+func     FF     clk_apb    clk_rx     scan hop                  36.2      0      0.00  u_rx_in.in_data[14]$_DFF_P_/SI
+func     FF     fab_*      clk_core   port to register          47.4      2      0.15  u_fab_out.header_full$_SDFF_PP0_/D
 func     FF     clk_apb    apb_*      register to port          66.4      0      0.00  apb_prdata[26]
-func     FF     clk_core   fab_*      register to port          77.2      0      0.00  fab_dat[27]
-func     FF     clk_core   tx_*       register to port          85.0      0      0.00  tx_fc_type[0]
-func     FF     clk_core   clk_core   register to gate          86.0      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
-func     FF     clk_core   clk_core   SRAM to register         145.8      0      0.00  u_slice0.rd_data[85]$_DFF_P_/D
+func     FF     clk_core   fab_*      register to port          76.6      0      0.00  fab_dat[84]
+func     FF     clk_core   clk_core   register to gate          85.3      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
+func     FF     clk_core   tx_*       register to port          87.4      0      0.00  tx_fc_hdr[1]
+func     FF     clk_core   clk_core   SRAM to register         142.9      0      0.00  u_slice0.rd_data[80]$_DFF_P_/D
 ```
 
 Shift and capture at FF add the scan inputs, the reset pins and the
-crossings between trees, whose worst row is +12.5 ps (runs/11-release.rst).
+crossings between trees. Their rows agree with these but for the ports:
+the rx inputs keep +9.4 ps there against +34.8 ps in func, and the worst
+crossing keeps +10.6 ps (runs/14-release.rst).
 
 ## Checks
 
@@ -127,7 +128,7 @@ sign-off.
 | Check | Target |
 |---|---|
 | Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics | `make check-backend` |
-| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off | `make hold-table` |
+| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path, no hold path from the test pins | `make hold-table` |
 | SRAM clocks ahead of the registers that drive their inputs | `make macro-clocks` |
 | Hold cells and utilization by region | `make hold-regions` |
 | Hand-off views against the layout, the pin file and the block's own timing | `make check-views` |
@@ -150,8 +151,8 @@ Every target runs from the root of a checkout and writes under build/.
 | `make synth` | synthesized netlist build/synth/frx.v, cell count by unit in build/synth/units.txt |
 | `make place` | floorplan, SRAMs, pins, grid, scan, placement (build/flow/10_place.odb, .def, .v) |
 | `make backend` | clock trees, repair, routing, fill, the ECO stage, and the hand-off views under build/flow/final: netlist, DEF, abstract LEF, Liberty at SS, TT and FF, SPEF, one SDC per mode, GDS and a MANIFEST |
-| `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any failing mode and corner on sign-off's parasitics (doc/floorplan.rst, section 9) |
-| `make eco-case` | the ECO stage on a copy of the filled layout with one input's hold cells taken out, and sign-off's timing after it (about 40 minutes, runs/12-eco-case.rst) |
+| `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any mode and corner that misses setup or the 6 ps hold target on sign-off's parasitics (doc/floorplan.rst, section 9) |
+| `make eco-case` | the ECO stage on a copy of the filled layout with one input's hold cells taken out, and sign-off's timing after it (about 40 minutes, runs/12-eco-case.rst and runs/14-release.rst) |
 | `make views gds` | the hand-off views alone, from the final routed database |
 | `make signoff` | everything to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks on the routed layout |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
@@ -193,6 +194,9 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
+The figures in this README come from the release run of commit c5c9f65
+(run 14).
+
 Closed:
 
 - specification, interface, review table with the result behind each
@@ -200,15 +204,14 @@ Closed:
 - RTL of all units, frozen, with the top-level testbench passing its nine
   runs, 100% line and branch coverage and 29 of 30 and 20 of 20 mutants
 - the layout through GDS, with setup and hold met in every mode at every
-  corner on sign-off's parasitics, and hold buffers at 2.45% of the cell area
+  corner on sign-off's parasitics, at least 6.6 ps of hold at every end,
+  and hold buffers at 1.27% of the cell area
 - the whole sign-off (SIGNOFF PASS, the die-area goal included) and every
-  check of the project's own but one part of the hold table, from a clean
-  checkout (release 1.1)
-- the hand-off views with their check, which passes since release 1.1
-  (the fab_hdr port buffers at their pins, runs/10-port-buffers.rst), the
-  integration notes (doc/integration.rst) and the timing ECO stage
-  (doc/floorplan.rst, section 9), exercised on a planted hold miss
-  (runs/12-eco-case.rst)
+  check of the project's own, from a clean checkout (release 1.2)
+- the hand-off views with their check, the integration notes
+  (doc/integration.rst) and the timing ECO stage (doc/floorplan.rst,
+  section 9), which repaired the ends under its hold target in the release
+  run and was exercised on a planted hold miss (runs/12-eco-case.rst)
 
 Open and weak points:
 
@@ -219,39 +222,34 @@ Open and weak points:
   catch it (doc/verification.rst).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- The hold table's own check fails (signoff/pending): 1 of 1,617 chains of
-  hold cells, one buffer on the scan_en net ahead of the scan enables of
-  twelve APB registers, lies on no path that a sign-off mode times. The
-  flow repairs hold with scan_en free, and sign-off's modes hold it
-  constant. Release 1.0 failed the same way on 2 chains.
+- Hold at FF is +6.6 ps in every mode, 0.6 ps over the 6 ps that flat
+  timing at the chip may take from it. The worst ends are scan hops in the
+  write pool and a bank's write-data register into its SRAM, which the ECO
+  stage repaired to its target.
+- Setup at SS fell from +75.8 ps in release 1.1 to +50.7 ps, on the rx
+  inputs into the CRC matrix. The global-route stage's setup repair ended
+  lower on a design with fewer hold cells; no cause beyond that was traced.
 - The SRAM clocks reach 40 ps ahead of their registers, as planned, only
-  at two of the ten SRAMs (the upper header-queue SRAM and slice 1's bank
-  1). The other clock pins are 12.9 to 38.8 ps ahead at SS, and the SRAM
-  inputs carry 479 hold cells (37.9 um2, 12% of the hold area).
-- The 2,169 hold cells on the rx inputs (198.0 um2, 63% of the hold area)
-  leave at least 35.0 ps of hold slack at FF in shift and 60.0 ps in func,
-  well above the flow's 5 ps repair margin. On one input traced
-  (rx_dat[128]), the tree stage's repair put two cells on the path, the
-  global-route estimate then gave +14.8 ps at FF in the flow's test mode,
-  and the global-route stage's hold repair still added a third cell;
-  sign-off's extraction gives +33.8 ps with three. The router's hold repair
-  keeps slack in hand at ends that meet its margin unless told to mend only
-  the ends that miss (run 12); the tree and global-route stages still do,
-  and the option was not tried there, because it changes the layout. Release 1.1 has 157 more hold
-  cells than release 1.0, 301 more on the rx inputs and fewer elsewhere.
-- The ECO stage has never repaired a miss of the design: on every build
-  since it reads sign-off's parasitics, no mode or corner failed. It was
-  exercised on a planted hold miss in a copy of the layout (run 12), where
-  it first added 217 hold cells for one failing end and, told to mend only
-  the ends that miss, 2; its setup repair has not run. Its sign-off timing
-  run adds 15 to 20 minutes to a build.
-- The router's timer reads the setup of output budgets about 11 ps low,
-  so the ECO stage would repair such a path too much, never too little. In
-  the test modes, whose worst setup path runs from a reset pin into an
-  output budget, the ECO stage's setup reads 28 to 41 ps below sign-off's
-  (run 11); whether the cause is the same was not checked.
+  at three of the ten SRAMs (the upper header-queue SRAM, slice 0's bank 0
+  and slice 1's bank 1). The other clock pins
+  are 13.1 to 27.2 ps ahead at SS, and the SRAM inputs carry 180 hold
+  cells (14.1 um2, 8.8% of the hold area).
+- The rx inputs carry 1,406 of the 1,845 hold cells (125.8 um2, 79% of the
+  hold area). They keep +9.4 ps of hold at FF in shift and capture and
+  +34.8 ps in func, whose input budget is wider.
+- The ECO stage's setup repair has never run, and its hold repair ran on a
+  real layout once, in the release run (42 cells). `make eco-case` was run
+  again on the release layout with the 6 ps target (runs/14-release.rst).
+  Its sign-off timing run adds about 17 minutes to a build.
+- The router's timer credits no common clock path between the reference
+  registers of an input and an output budget, so it reads the setup of a
+  path between two budgets up to 45 ps low in the test modes, and output
+  budgets about 11 ps low in func (tools/README.rst, section 4). The ECO
+  stage would repair such a path too much, never too little.
 - The Liberty views may be up to 20 ps pessimistic on a path through
-  conditional cells, and cover the functional mode only.
+  conditional cells (15.7 ps at most in the release run), cover the
+  functional mode only, and are not judged
+  above 25 fF of output load, where they read up to 3.6 ps optimistic.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (doc/floorplan.rst,
   section 7).
@@ -261,10 +259,6 @@ Open and weak points:
   full size rests on an argument (doc/models.rst).
 - A clean-checkout `make signoff` cannot compare the locked limits, which
   lie outside the repository, so its lock check is not applicable there.
-- The views' manifest of release 1.1 names the commit with "+changes",
-  because the own checks wrote it again after the sign-off had recorded its
-  figures in runs/signoff.csv of the checkout. Later commits leave that
-  file out of the comparison.
 - Commit 92428de's message ("Specification: decisions of the protocol
   models...") does not say that it also carried the scan-stitch order by
   clock net, the test-input hold margin (since removed) and a fix of the
