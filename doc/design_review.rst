@@ -178,13 +178,15 @@ A second reading of the plan against the requirements gave four more cases.
 ================
 
 The closure of the signed-off layout of run 07 was reviewed against
-sign-off's own parasitics, which gave six more cases, and the view check of
-release 1.0 gave a seventh. Each fix is part of the flow or its checks. C1
-to C6 are covered by the release run of release 1.0 (run 09), which
-rebuilds the layout of run 08c from a clean checkout, and again by the
-release run of release 1.1 (run 11), which rebuilds the layout of run 10.
-C7 is covered by run 11. Where run 11 gives another figure than run 09, the
-table says so.
+sign-off's own parasitics, which gave six more cases. The view check of
+release 1.0 gave a seventh, and the hold cells of release 1.1 an eighth.
+Each fix is part of the flow or its checks. C1 to C6 are covered by the
+release run of release 1.0 (run 09), which rebuilds the layout of run 08c
+from a clean checkout, by the release run of release 1.1 (run 11), which
+rebuilds the layout of run 10, and by the release run of release 1.2
+(run 14), which rebuilds the layouts of runs 13a and 13b. C7 is covered by
+runs 11 and 14, and C8 by run 14. Where a later run gives another figure
+than an earlier one, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +209,12 @@ table says so.
        fails where an endpoint's worst path falls in no row, or where its
        hold, output hold or removal slack of a mode and corner lies more
        than 2 ps from sign-off's.
-     - ``make hold-table`` in both release runs: 240 rows, every mode and
-       corner within 0.01 ps of sign-off. Run 11 gives +10.2 ps in func and
-       +12.5 ps in shift and capture at FF, where run 09 gave +7.3 and
-       +13.0 ps. The check fails on one chain of hold cells that no
-       mode times in run 11, and on two in run 09.
+     - ``make hold-table`` in the three release runs: 240 rows, every mode
+       and corner within 0.01 ps of sign-off. Run 14 gives +6.6 ps at FF in
+       every mode, where run 11 gave +10.2 ps in func and +12.5 ps in shift
+       and capture, and run 09 +7.3 and +13.0 ps. The check failed on one
+       chain of hold cells that no mode times in run 11 and on two in
+       run 09, and passes in run 14 (C8).
    * - C2
      - The clock figures (insertion, skew, test-tree match) and the shift
        check were read on the router's one SPEF, not on the parasitics
@@ -219,10 +222,12 @@ table says so.
      - medium
      - ``make check-backend`` and ``make check-shift`` read sign-off's
        parasitics of each corner.
-     - both release runs, with every scan flop clocked. Run 11 gives 314
-       and 305 ps at SS, widest spread 27.6 ps, test trees 8.9, 11.3 and
-       12.4 ps apart and shift hold +12.5 ps at FF, where run 09 gave 307
-       and 302 ps, 26.6 ps, 7.6, 9.8 and 10.7 ps and +13.2 ps.
+     - the three release runs, with every scan flop clocked. Run 14 gives
+       311 and 305 ps at SS, widest spread 25.2 ps, test trees 7.9, 10.4
+       and 11.4 ps apart and shift hold +6.6 ps at FF, where run 11 gave
+       314 and 305 ps, 27.6 ps, 8.9, 11.3 and 12.4 ps and +12.5 ps, and
+       run 09 gave 307 and 302 ps, 26.6 ps, 7.6, 9.8 and 10.7 ps and
+       +13.2 ps.
    * - C3
      - The insertion delay kept 8 ps of margin (342 and 336 ps at SS
        against 350 ps), because one write-pool gate drove 512 registers
@@ -230,17 +235,18 @@ table says so.
      - high
      - Clock gates copied by region and size, at most 128 registers on
        each copy.
-     - ``make check-backend``: 314 and 305 ps at SS in run 11, where run
-       08c and run 09 gave 307 and 302 ps
+     - ``make check-backend``: 311 and 305 ps at SS in run 14, where run 11
+       gave 314 and 305 ps and runs 08c and 09 gave 307 and 302 ps
    * - C4
      - The flow kept 25 ps of extra hold margin on the test-mode inputs
        into the APB registers, and no measured difference justified it.
      - low
      - Margin removed. Test-mode hold stays positive on sign-off's
        parasitics.
-     - sign-off slack: +12.5 ps at FF in shift and capture in run 11,
-       where run 08c and run 09 gave +13.0 ps. The APB inputs keep
-       +17.2 ps there in run 11 (hold table).
+     - sign-off slack: +6.6 ps at FF in shift and capture in run 14, on a
+       scan hop of the write pool, where run 11 gave +12.5 ps and runs 08c
+       and 09 gave +13.0 ps. The APB inputs keep +16.7 ps there in
+       run 14 and kept +17.2 ps in run 11 (hold table).
    * - C5
      - The floorplan's status had the header-queue SRAM clocks 10 ps after
        their registers. On sign-off's parasitics of run 07 they were 25 to
@@ -251,9 +257,10 @@ table says so.
      - The search for an SRAM clock net reaches further towards the trunk
        where nearby nets are late. The upper SRAM is 40 to 46 ps ahead at
        SS with no hold cell on its inputs (run 08c).
-     - ``make macro-clocks`` in both release runs: every SRAM clock ahead
-       of its registers. The least is 12.9 ps in run 11 (clk of bank 1 of
-       u_slice2 at SS), where run 09 gave 9.0 ps (rclk of u_ram_lo).
+     - ``make macro-clocks`` in the three release runs: every SRAM clock
+       ahead of its registers. The least is 13.1 ps in run 14 (clk of bank
+       1 of u_slice2 at SS), where run 11 gave 12.9 ps on the same pin and
+       run 09 gave 9.0 ps (rclk of u_ram_lo).
    * - C6
      - The design's shortest paths need hold repair where room is least
        (the south strip), and no report showed where the hold cells went.
@@ -261,9 +268,9 @@ table says so.
      - Hold cells and utilization by region, and a picture with the hold
        cells drawn apart (``make hold-regions``, ``make hold-picture``).
        The fabric header slots are kept over their pins.
-     - ``make hold-regions``: 2,671 hold cells (239.0 um2) in the south
-       strip in run 11, where run 08c and run 09 had 2,446 (219.9 um2) and
-       run 07 had 2,693 (226.4 um2)
+     - ``make hold-regions``: 1,545 hold cells (136.5 um2) in the south
+       strip in run 14, where run 11 had 2,671 (239.0 um2), runs 08c and
+       09 had 2,446 (219.9 um2) and run 07 had 2,693 (226.4 um2)
    * - C7
      - The timing views gave the early clock-to-output of fab_hdr[53],
        fab_hdr[58] and fab_hdr[60] 3.1 to 3.7 ps later than the block's
@@ -273,6 +280,28 @@ table says so.
      - medium
      - The port buffers join the header group and start at their pins
        (run 10).
-     - ``make check-views`` in run 11: every Liberty view passes, at most
-       0.76, 0.70 and 0.68 ps optimistic at SS, TT and FF against 3 ps
-       allowed, for loads up to 25 fF
+     - ``make check-views`` in runs 11 and 14: every Liberty view passes,
+       at most 0.78, 0.74 and 0.69 ps optimistic at SS, TT and FF in
+       run 14 (0.76, 0.70 and 0.68 ps in run 11) against 3 ps allowed, for
+       loads up to 25 fF
+   * - C8
+     - Release 1.1 (run 11) carried 3,592 hold cells, and every one is paid
+       18 times. 2,169 of them sat on the rx inputs, which kept at least
+       35 ps of hold slack at FF, because the tree-repair and global-route
+       stages padded ends that already met their margin. The global-route
+       stage added 1,474 cells while one end missed. One further hold cell
+       sat on the scan_en net, on no path that a sign-off mode times, and
+       failed the hold table's count of hold cells.
+     - medium
+     - The tree-repair and global-route stages mend only the ends that
+       miss their margin. The flow's test scene leaves out hold from
+       scan_en and test_mode, which every sign-off mode holds constant.
+       The ECO stage holds every end to 6 ps of hold on sign-off's
+       parasitics and repairs to 8 ps (run 13).
+     - run 14: 1,845 hold cells (160.1 um2, 1.27% of the cell
+       area) in ``make check-backend``. The rx inputs take 1,406 of them
+       and keep 9.4 ps at FF in shift and capture, where run 11 kept
+       35.0 ps (hold table). ``make hold-table`` passes, its hold_cells
+       and test_pins checks included. Sign-off's hold is +40.3, +20.6 and
+       +6.6 ps at SS, TT and FF in func and +37.2, +21.2 and +6.6 ps in
+       shift and capture.

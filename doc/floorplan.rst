@@ -576,8 +576,8 @@ each part holds at most 128. Where a gate's registers form four parts or
 more, the largest part stays on the gate, and each other part gets a copy
 of it at the centre of its registers, with the same clock, enable and test
 enable, so the logic is unchanged. A gate that is copied, and each of its
-copies, then drives the registers of one region. The release run (run 11)
-has 139 copies.
+copies, then drives the registers of one region. The release run of
+release 1.2 (run 14) has 139 copies.
 
 8.2 Insertion and skew budget
 -----------------------------
@@ -641,36 +641,43 @@ Timing repair treats every mode and corner at once, as in "Multi-corner
 multi-mode timing closure method" (section 3), where each scenario is a
 corner and mode pair and all of them are active together. The flow repairs
 the functional and the test mode at SS, TT and FF, from constraints that
-leave scan_en and test_mode free.
+leave scan_en and test_mode free. Hold from these two pins is left out of
+the test scene, because every sign-off mode holds both at a constant, and a
+hold cell on their nets would serve no path that sign-off times. The hold
+table checks in every mode and corner that sign-off times no hold path from
+them.
 
 8.5 Status
 ----------
 
-The clock trees of the release run (run 11) are those of run 10, because
-it rebuilds the same filled layout, byte for byte, from a clean checkout.
-The table gives their figures on sign-off's parasitics of each corner,
-from ``make check-backend`` and ``make macro-clocks``, against those of
-run 07, in ps except for the hold cells.
+The clock trees of the release run of release 1.2 (run 14) are those of
+release 1.1, because the DEF of the tree stage is the same, byte for byte,
+as that of run 11. The table gives their figures on the final layout and
+sign-off's parasitics of each corner, from ``make check-backend`` and
+``make macro-clocks``, against those of run 07, in ps except for the hold
+cells.
 The SRAM clock advance has a planned value rather than a limit.
 
 ================================== ====== ================== ================
-Figure                             Target Run 07             Run 11
+Figure                             Target Run 07             Run 14
 ================================== ====== ================== ================
-insertion at SS, core / rx         350    343 / 335          314 / 305
-widest spread in one tree          80     32.0               27.6
-test trees apart, SS / TT / FF     30     13.9 / 8.6 / 6.1   8.9 / 11.3 / 12.4
-least SRAM clock advance at SS     40     14.3               12.9
-hold cells on SRAM inputs (um2)           30.2 (367 cells)   37.9 (479 cells)
+insertion at SS, core / rx         350    343 / 335          311 / 305
+widest spread in one tree          80     32.0               25.2
+test trees apart, SS / TT / FF     30     13.9 / 8.6 / 6.1   7.9 / 10.4 / 11.4
+least SRAM clock advance at SS     40     14.3               13.1
+hold cells on SRAM inputs (um2)           30.2 (367 cells)   14.1 (180 cells)
 ================================== ====== ================== ================
 
 The gate copies of section 8.1 removed the long tree behind the write-pool
-gates, and the insertion delay now keeps 36 ps of margin, against 7 ps in
+gates, and the insertion delay now keeps 39 ps of margin, against 7 ps in
 run 07. Both header-queue SRAM clocks are ahead of their registers. The
 upper SRAM is 44 to 47 ps ahead at SS and needs no hold cell. Only its two
-clock pins (44.3 and 46.9 ps), bank 0 of u_slice0 (38.8 ps) and bank 1 of
-u_slice1 (41.7 ps) come near the planned 40 ps. The other SRAM clocks are
-12.9 to 26.6 ps ahead, the least being the clock of bank 1 of u_slice2, and
-hold repair covers their inputs.
+clock pins (44.0 and 46.6 ps), bank 0 of u_slice0 (42.4 ps) and bank 1 of
+u_slice1 (40.5 ps) come near the planned 40 ps. The other SRAM clocks are
+13.1 to 27.2 ps ahead, the least being the clock of bank 1 of u_slice2, and
+hold repair covers their inputs. The SRAM inputs took 479 hold cells
+(37.9 um2) in run 11, when the earlier repairs still padded ends that met
+their margin.
 
 9 Timing ECO
 ============
@@ -680,13 +687,20 @@ hold repair covers their inputs.
 
 The timing ECO is the last stage that can change the layout (16_eco,
 ``make eco``). It runs in every build, after fill and before the final
-views, and mends whatever setup or hold miss sign-off would report on the
-filled layout. Hold repair after the tree and after global routing works on
-estimated parasitics, with margins of 8 and 5 ps (flow/cts_repair.tcl and
+views, and mends whatever setup miss sign-off would report on the filled
+layout and every hold slack under the block's hold target of 6 ps. Flat
+timing at the chip reads hold inside a block 4 to 6 ps worse than the block
+alone (FRX integration notes, section 8), so the block keeps 6 ps of hold at
+every end on sign-off's parasitics, not just a positive slack.
+
+Hold repair after the tree and after global routing works on estimated
+parasitics, with margins of 8 and 5 ps (flow/cts_repair.tcl and
 flow/groute.tcl), and the ECO closes the step from those estimates to
-sign-off's extraction. Those two repairs also pad ends that already meet
-their margins (section 9.6), which left the rx inputs 35 ps or more of hold
-slack at FF in run 11.
+sign-off's extraction. Both repairs mend only the ends that miss their
+margins. Up to release 1.1 they also padded ends that already met them
+(section 9.6), which left the rx inputs 35 ps or more of hold slack at FF
+and 3,592 hold cells in the filled layout of run 11. Mending only the
+missed ends gave the same placement 1,803 hold cells (run record 13).
 
 Before the stage, a make rule runs sign-off's slack check alone on the
 filled DEF, in an output folder of its own:
@@ -702,8 +716,8 @@ slack is what the ECO is for, but a run that ends without a verdict stops
 the build. The rule records a hash of the three parasitics files that it
 wrote (build/flow/signoff_eco/parasitics.sha256), and the ECO stage depends
 on that file. Each file carries the date of its extraction, so the stage
-runs again after every new timing run. In the release run (run 11) the
-timing run took 875 s and the ECO stage 71 s.
+runs again after every new timing run. In the release run of release 1.2
+(run 14) the timing run took 1,019 s and the ECO stage 114 s.
 
 9.2 Inputs
 ----------
@@ -721,8 +735,9 @@ reports/16_eco_before.rpt.
 9.3 Changes
 -----------
 
-The stage changes the layout only when a scene has a negative setup or hold
-slack. The table gives what it may then do.
+The stage changes the layout only when a scene has a negative setup slack
+or a hold slack under the hold target of 6 ps. The table gives what it may
+then do.
 
 =============================== ============================================
 Step                            Action
@@ -731,7 +746,7 @@ setup repair                    resizing and buffering by the router's
                                 repair, with a margin of 0 ps, a few cells
                                 at a time
 hold repair                     hold buffers at the ends that miss a margin
-                                of 2 ps, and at no other end, within a cap
+                                of 8 ps, and at no other end, within a cap
                                 of 25% of the cells
 legalization                    new and resized cells are placed into the
                                 free sites nearest to them, while every
@@ -746,9 +761,10 @@ fill                            fill cells are removed before the repair and
 
 Every other cell keeps its master and its place, and every other net keeps
 its wires, so the clock trees and the rest of the routing stay as they were
-routed. The hold margin is 2 ps because sign-off's extraction of a rerouted
-net can differ from the router's by a few ps. When no scene fails, the
-database passes to the final stage unchanged.
+routed. The hold repair aims 2 ps past the target, at 8 ps, because
+sign-off's extraction of a rerouted net can differ from the router's by a
+few ps. When no scene fails, the database passes to the final stage
+unchanged.
 
 9.4 Checks
 ----------
@@ -759,54 +775,90 @@ slack for the nine scenes, before and after the repair. 16_eco_summary.rpt
 gives the cells added, the cells changed, the nets routed again (every
 net of an added, resized or moved cell) and the router's DRC count of the
 incremental route (listed in 16_eco_drc.rpt), or a single line saying that
-no scene failed. The changed layout is then
+no scene misses setup or the hold target. The changed layout is then
 judged by the whole sign-off of the final layout (``make signoff``), which
 extracts it afresh, and the ECO's own figures do not replace that run.
 
-9.5 Result of run 11
+9.5 Result of run 14
 --------------------
 
-In the release run no scene failed on sign-off's parasitics of the filled
-layout, so the stage changed nothing. Its summary (16_eco_summary.rpt)
-reads:
+The release run of release 1.2 (run 14) built the filled layout of run 13a
+again, the same byte for byte. On sign-off's parasitics of that layout every
+mode kept +2.4 ps of hold at FF, under the hold target, on a scan hop of the
+write pool (u_wr_pool.g_entry[10].data[458] into the scan input of
+data[434]). The stage therefore counted the three FF scenes as failing.
+Its hold repair found 38 ends under the margin of 8 ps and inserted 42 hold
+cells, and no setup repair ran. The summary (16_eco_summary.rpt) reads:
 
 .. code-block:: text
 
-   no scene fails on sign-off's parasitics: the database is kept as it is
+   cells added     42
+   cells changed   0
+   nets rerouted   84
+   router DRC      0
 
-The DEF of 16_eco and the final DEF are equal byte for byte to that of
-15_fill, which is in turn equal to the filled DEF of run 10. The table
-compares the stage's own reading of the nine scenes (16_eco_before.rpt)
-with the slack of sign-off's timing run on the same layout.
+The incremental detailed route of the 84 nets ended without a violation.
+The DEF of 16_eco is the same, byte for byte, as that of run 13b. The
+table gives the worst hold of each scene as the stage read it before and
+after the repair (16_eco_before.rpt and 16_eco.rpt), and sign-off's hold
+on the filled layout (its timing run before the stage) and on the final
+layout (the whole sign-off of the release run).
 
 ========== ============ ============ ============ ============
-Scene      Setup,       Setup,       Hold,        Hold,
-           ECO stage    sign-off     ECO stage    sign-off
+Scene      Stage,       Sign-off,    Stage,       Sign-off,
+           before       before       after        after
            (ps)         (ps)         (ps)         (ps)
 ========== ============ ============ ============ ============
-func SS    75.2         75.8         43.3         44.0
-func TT    164.9        167.7        20.2         20.6
-func FF    209.2        212.5        10.0         10.2
-shift SS   1272.8       1314.1       46.2         46.4
-shift TT   1388.0       1420.2       26.0         26.2
-shift FF   1448.4       1476.7       12.5         12.5
-capture SS 1272.8       1314.1       46.2         46.4
-capture TT 1388.0       1420.2       26.0         26.2
-capture FF 1448.4       1476.7       12.5         12.5
+func SS    35.9         35.9         40.9         40.3
+func TT    15.4         15.4         20.6         20.6
+func FF    2.4          2.4          7.8          6.6
+shift SS   35.9         35.9         37.6         37.2
+shift TT   15.4         15.4         19.9         21.2
+shift FF   2.4          2.4          7.8          6.6
+capture SS 35.9         35.9         37.6         37.2
+capture TT 15.4         15.4         19.9         21.2
+capture FF 2.4          2.4          7.8          6.6
 ========== ============ ============ ============ ============
 
-The stage reads hold within 0.7 ps of sign-off, never higher, and setup in
-the functional mode 0.6 to 3.3 ps low. The router counts an output budget
-from the reference register's late clock arrival where sign-off takes the
-early one ("Tools of the frx flow", section 4), which lowers its reading of
-the output paths. In run 11 sign-off's worst setup path at func SS runs
-between APB counter registers, and its worst output path has 27.1 ps more.
-In shift and capture the stage reads setup 28 to 41 ps low, on slack of more
-than 1.2 ns, and the cause was not traced. A setup reading that is too low
-makes the stage repair too much, never too little. Where the stage reads
-more hold slack than sign-off in some layout, a miss of up to that
-difference can pass the ECO unrepaired, and the whole sign-off of the final
-layout then reports it.
+Sign-off's hold at FF rose from +2.4 to +6.6 ps in every mode, 0.6 ps over
+the target, and its worst hold path there is now the scan hop from
+u_wr_pool.g_entry[1].data[218] into data[11]. Before the repair the stage
+read hold as sign-off did. After it, the stage's report rests on the
+router's own extraction of the mended layout, not on sign-off's, and read
+up to 1.2 ps more hold than sign-off (7.8 against 6.6 ps at FF), which is
+the kind of difference that the 2 ps past the target is kept for.
+
+The table gives the worst setup of each scene in the same way.
+
+========== ============ ============ ============ ============
+Scene      Stage,       Sign-off,    Stage,       Sign-off,
+           before       before       after        after
+           (ps)         (ps)         (ps)         (ps)
+========== ============ ============ ============ ============
+func SS    47.9         50.7         33.0         50.7
+func TT    155.6        156.0        155.0        156.2
+func FF    199.9        200.6        199.5        200.2
+shift SS   1364.6       1409.2       1371.4       1409.2
+shift TT   1448.8       1483.2       1454.4       1483.2
+shift FF   1495.5       1524.5       1500.4       1524.5
+capture SS 1364.6       1409.2       1371.4       1409.2
+capture TT 1448.8       1483.2       1454.4       1483.2
+capture FF 1495.5       1524.5       1500.4       1524.5
+========== ============ ============ ============ ============
+
+No scene missed setup, so the setup repair did not run, and sign-off's
+setup moved by at most 0.4 ps. Before the repair the stage read setup in
+the functional mode 0.4 to 2.8 ps low, and in shift and capture 29.0 to
+44.6 ps low. On the worst test-mode path the router credits no common
+clock path between the reference registers of an input and an output
+budget ("Tools of the frx flow", section 4). After the repair it read func
+SS 17.7 ps below sign-off on the router's own extraction, which gives about
+9% more capacitance than sign-off's (same section); the path behind that
+difference was not traced. A setup reading that is too
+low makes the stage repair too much, never too little. Where the stage
+reads more hold slack than sign-off, a miss of up to that difference can
+pass the ECO unrepaired, and the whole sign-off of the final layout then
+reports it.
 
 9.6 Planted miss
 ----------------
@@ -819,9 +871,10 @@ timing of the result passes. It takes about 40 minutes, most of it in the
 two timing runs, and is not part of ``make signoff``.
 
 In run 12 the planted miss was 16.2 ps at FF in shift and capture. The
-stage as released added 217 hold cells for it, because the router's hold
+stage of release 1.1 added 217 hold cells for it, because the router's hold
 repair keeps slack in hand at every end that meets the margin. With the
 repair told to mend only the ends that miss, the stage added 2 cells on the
 failing path and routed 3 nets again, without a router violation, and
 sign-off's timing passed with +9.9 ps on that path at FF (run record 12).
-A setup miss has not been planted.
+The planted case has not been run again since the stage took its hold
+target of 6 ps, and a setup miss has not been planted.

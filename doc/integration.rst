@@ -16,25 +16,25 @@ because the RTL is frozen. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 11, the release run of
-release 1.1. It is ``make signoff`` on a clean checkout of commit 5bda013,
+The figures in these notes come from run 14, the release run of
+release 1.2. It is ``make signoff`` on a clean checkout of commit c5c9f65,
 which builds the layout from the RTL, runs the whole sign-off (``signoff
 run signoff/frx.toml --record``) and then the project's own checks on the
 routed layout. Its filled layout is the same, byte for byte, as that of
-run 10. Figures measured by the project's own scripts say so where they
-appear.
+run 13a, and the timing ECO added 42 hold cells to it, which gave the
+layout of run 13b (section 8). Figures measured by the project's own
+scripts say so where they appear.
 
 The sign-off gave SIGNOFF PASS with 27 checks passed and none failed. Lock,
 frozen, antenna, rebuilt, levels, faults and record were not applicable.
 The lock check compares the limits with a locked copy kept outside the
 repository, which a clean checkout does not hold, so it compared nothing in
-this run. Of the nine checks of the project's own, eight passed and one
-failed. The hold table fails on one chain of hold cells that no mode times
-(section 8), and this miss stands in the pending list of the sign-off
-configuration. The view check, which failed in release 1.0, passes
-(section 2). ``make signoff`` therefore ended with an error, after 6,170 s.
-The block is not signed off by the project's own rule, which asks for both
-the sign-off and these checks to pass.
+this run. All nine checks of the project's own passed. Among them the hold
+table, which failed in release 1.1 on one chain of hold cells that no mode
+times, now passes (section 8). ``make signoff`` therefore ended without an
+error, after 7,284 s, and no miss of the run remains. The block is signed
+off by the project's own rule, which asks for both the sign-off and these
+checks to pass. The weak points of section 12 still stand.
 
 2 Hand-off views
 ================
@@ -42,25 +42,23 @@ the sign-off and these checks to pass.
 ``make backend`` writes the views of the routed block into build/flow/final,
 and ``make`` records them in the manifest of that folder with their size,
 the target and script that wrote them and the commit of the tree. The
-manifest of run 11 reads as below. It was written again when the own
-checks ran, after the sign-off had recorded its figures in runs/signoff.csv
-of the checkout, so it marks the tree as changed. The views were built
-from commit 5bda013 as checked out.
+manifest of run 14 reads as below. The views were built from commit c5c9f65
+as checked out.
 
 .. code-block:: text
 
    view         file                    bytes target  generator              commit
-   netlist      frx.v                12242900 views   flow/final.tcl         5bda013+changes
-   DEF          frx.def             140533219 views   flow/final.tcl         5bda013+changes
-   LEF          frx.lef                204002 views   flow/final.tcl         5bda013+changes
-   SPEF         frx.spef            145838283 views   flow/final.tcl         5bda013+changes
-   Liberty_SS   frx_SS.lib            3499630 views   flow/final.tcl         5bda013+changes
-   Liberty_TT   frx_TT.lib            3472030 views   flow/final.tcl         5bda013+changes
-   Liberty_FF   frx_FF.lib            3476606 views   flow/final.tcl         5bda013+changes
-   SDC_func     frx_func.sdc           556988 views   flow/final.tcl         5bda013+changes
-   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         5bda013+changes
-   SDC_capture  frx_capture.sdc        564821 views   flow/final.tcl         5bda013+changes
-   GDS          frx.gds             150057562 gds     scripts/merge_gds.py   5bda013+changes
+   netlist      frx.v                12150616 views   flow/final.tcl         c5c9f65
+   DEF          frx.def             141316452 views   flow/final.tcl         c5c9f65
+   LEF          frx.lef                204002 views   flow/final.tcl         c5c9f65
+   SPEF         frx.spef            147238509 views   flow/final.tcl         c5c9f65
+   Liberty_SS   frx_SS.lib            3497326 views   flow/final.tcl         c5c9f65
+   Liberty_TT   frx_TT.lib            3482797 views   flow/final.tcl         c5c9f65
+   Liberty_FF   frx_FF.lib            3482275 views   flow/final.tcl         c5c9f65
+   SDC_func     frx_func.sdc           556988 views   flow/final.tcl         c5c9f65
+   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         c5c9f65
+   SDC_capture  frx_capture.sdc        564821 views   flow/final.tcl         c5c9f65
+   GDS          frx.gds             150942248 gds     scripts/merge_gds.py   c5c9f65
 
 The table gives the other files that the chip needs, with the target and
 the script that writes each.
@@ -117,23 +115,25 @@ project's at every corner. It times every arc of each Liberty view against
 OpenSTA's timing of the netlist and frx.spef, and allows 25 ps of pessimism
 and 3 ps of optimism.
 
-In run 11 every part of this check passes: the file set, the netlist, the
+In run 14 every part of this check passes: the file set, the netlist, the
 LEF, the three SDC files with their port budgets and the three Liberty
-views. The table gives, for each view, the
-number of values judged and the largest difference from OpenSTA's timing.
+views. The capture file's reference register is not the project's, and
+its clock arrives within 0.031 ps of the project's at every corner. The
+table gives, for each view, the number of values judged and the largest
+difference from OpenSTA's timing.
 
 ====== ======== ================= ==================
 View   Values   Most optimistic   Most pessimistic
                 (ps)              (ps)
 ====== ======== ================= ==================
-SS     10,822   0.76              18.60
-TT     9,909    0.70              10.45
-FF     9,992    0.68              7.91
+SS     10,528   0.78              15.67
+TT     9,662    0.74              10.52
+FF     9,693    0.69              7.95
 ====== ======== ================= ==================
 
 The check judges loads up to 25 fF, and the specified load of every output
 is 10 fF. The 6,000 values of each view above 25 fF are not judged, and
-they read up to 5.83 ps optimistic (at SS). A chip that drives more than
+they read up to 3.64 ps optimistic (at FF). A chip that drives more than
 25 fF from a block output should time that output flat. The pulse-width,
 period and clock-tree values of each view and its four combinational arcs
 are not judged either.
@@ -191,7 +191,7 @@ scan_en, test_mode   the chip's scan enable and test mode, shared by all
 
 Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
 and the coordinates below are its centre, measured from the die origin in
-the final DEF of run 11. Each group is placed in the order of the port list,
+the final DEF of run 14. Each group is placed in the order of the port list,
 with ascending bit order within each bus.
 
 The flit input and the fabric ports share the south edge, because both
@@ -276,7 +276,7 @@ check.
 ---------
 
 Each clock has its own tree inside the block, built from its west-edge pin
-(floorplan document, section 8). The table gives the tree figures of run 11
+(floorplan document, section 8). The table gives the tree figures of run 14
 against the specification's limits, as ``make check-backend`` measures them
 on sign-off's parasitics of each corner. Each arrival is the late arrival
 that a hold check takes for its capture clock, with the late derate of 5% on
@@ -284,19 +284,19 @@ cells and wires. The SRAM clock pins are left out, and so is the first stage
 of each reset synchronizer, which no timed path ends at.
 
 ==================================== ========== ===========================
-Figure                               Limit (ps) Run 11 (ps)
+Figure                               Limit (ps) Run 14 (ps)
 ==================================== ========== ===========================
-insertion at SS, latest register     350        314 (core), 305 (rx)
-widest spread of arrivals in a tree  80         27.6 (core at SS)
-test trees apart, SS / TT / FF       30         8.9 / 11.3 / 12.4
+insertion at SS, latest register     350        311 (core), 305 (rx)
+widest spread of arrivals in a tree  80         25.2 (core at SS)
+test trees apart, SS / TT / FF       30         7.9 / 10.4 / 11.4
 ==================================== ========== ===========================
 
 The last row compares the mean arrivals of the three trees in capture,
 where the test clock drives all of them.
 
-The insertion delay of core and rx keeps 36 ps under the limit at SS.
-Sign-off reports for the same run a clock skew of 39.5 ps, and a clock slew
-of 30.0 ps at TT against its limit of 60 ps.
+The insertion delay of core and rx keeps 39 ps under the limit at SS.
+Sign-off reports for the same run a clock skew of 40.2 ps, and a clock slew
+of 30.7 ps at TT against its limit of 60 ps.
 
 5.3 Arrival at the port registers
 ---------------------------------
@@ -307,24 +307,24 @@ own trees against this arrival, and a neighbour's register that talks to
 the block must be clocked at the block's pin time plus the mean arrival,
 within the chip's share of the uncertainty. The table gives the mean
 arrival after the clock pin, as sign-off resolves it for the port budgets
-of run 11, and the register whose clock pin stands for it in the
+of run 14, and the register whose clock pin stands for it in the
 constraint files of the views (section 2).
 
 ======= ======== ======== ======== ========================================
 Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
 ======= ======== ======== ======== ========================================
-core    277.5    220.8    192.3    u_wr_pool.g_entry[1].data[282]
-rx      271.6    213.8    184.7    u_cdc_fifo.entry[1].word[89]
-apb     271.3    211.8    181.9    u_apb_regs.apb_prdata[1]
-test    276.2    219.4    190.7    u_cdc_fifo.entry[3].word[32] (shift),
-                                   u_wr_pool.g_entry[5].data[282]
+core    276.4    219.9    191.5    u_wr_pool.g_entry[1].data[334]
+rx      271.6    213.8    184.6    u_cdc_fifo.entry[1].word[89]
+apb     271.3    211.8    182.0    u_apb_regs.apb_prdata[3]
+test    275.4    218.6    190.0    u_cdc_fifo.entry[3].word[36] (shift),
+                                   u_wr_pool.g_entry[1].data[268]
                                    (capture)
 ======= ======== ======== ======== ========================================
 
 The registers on port paths stay close to the mean, and one figure for each
-clock serves every port. In run 11 the farthest of them lies 8.9 ps from
-the mean on core (at SS, 1,380 port registers), 13.4 ps on rx, 1.2 ps on apb
-and 15.7 ps on test, against sign-off's limit of 5% of the period.
+clock serves every port. In run 14 the farthest of them lies 9.4 ps from
+the mean on core (at SS, 1,380 port registers), 13.8 ps on rx, 1.2 ps on apb
+and 15.3 ps on test, against sign-off's limit of 5% of the period.
 
 6 Resets
 ========
@@ -415,8 +415,7 @@ scan_en and test_mode are held at 0.
 
 Flat timing at the chip reads the hold slack inside a block 4 to 6 ps worse
 than the block alone, and the block keeps margin for it. The flow repairs
-hold in every mode at every corner, with a margin that shrinks as the
-parasitics come closer to the final ones. The table gives each step.
+hold in every mode at every corner. The table gives each step.
 
 =============================== ============ ===============================
 Step                            Hold margin  Parasitics
@@ -424,75 +423,92 @@ Step                            Hold margin  Parasitics
 =============================== ============ ===============================
 repair after the clock tree     8            placement estimate
 repair after global routing     5            global-route estimate
-timing ECO, when a scene fails  2            sign-off's extraction
+timing ECO, hold under 6 ps     8            sign-off's extraction
 =============================== ============ ===============================
 
-Sign-off's worst hold path of each mode and corner in run 11 is given
+The first two repairs mend only the ends that miss their margin. The timing
+ECO holds the block to a hold target of 6 ps on sign-off's extraction, so
+that the 4 to 6 ps of flat timing is covered inside the block. A mode and
+corner whose worst hold is under 6 ps counts as failing, and the repair
+then aims at 8 ps, because sign-off's extraction of a rerouted net can
+differ from the router's by a few ps. In run 14 sign-off's hold at FF on
+the filled layout was +2.4 ps in every mode. The timing ECO added 42 hold
+cells at 38 ends and routed 84 nets again without a violation, which
+raised it to +6.6 ps (floorplan document, section 9.5).
+
+Sign-off's worst hold path of each mode and corner in run 14 is given
 below. Capture has the same paths as shift.
 
 =============== ====== ========== ==========================================
 Mode            Corner Slack (ps) Endpoint of the worst path
 =============== ====== ========== ==========================================
-func            SS     44.0       u_apb_regs.req_register[0]
-                                  (from apb_paddr[2])
+func            SS     40.3       u_wr_pool.g_entry[8].data[457]
+                                  (scan hop)
 func            TT     20.6       u_apb_regs.req_register[0]
                                   (from apb_paddr[2])
-func            FF     10.2       u_apb_regs.req_register[0]
-                                  (from apb_paddr[2])
-shift, capture  SS     46.4       u_tlp_parser.gen_buffer[0].entry_beat[125]
+func            FF     6.6        u_wr_pool.g_entry[1].data[11]
                                   (scan hop)
-shift, capture  TT     26.2       u_apb_regs.req_register[0]
-                                  (from apb_paddr[2])
-shift, capture  FF     12.5       u_tlp_parser.gen_buffer[3].entry_beat[111]
+shift, capture  SS     37.2       u_rx_in.in_data[1]
+                                  (from rx_dat[1])
+shift, capture  TT     21.2       u_wr_pool.g_entry[8].data[457]
+                                  (scan hop)
+shift, capture  FF     6.6        u_wr_pool.g_entry[1].data[11]
                                   (scan hop)
 =============== ====== ========== ==========================================
 
 The project's hold table (``make hold-table``) times every mode and corner
 on sign-off's parasitics, with its rows by launch and capture tree and by
 kind of path. The table gives the least hold slack at FF of each kind in
-the functional mode of run 11, with the endpoint of the worst path. Every
+the functional mode of run 14, with the endpoint of the worst path. Every
 other corner has more, except on the SRAM read paths, whose least slack is
-135.3 ps at SS.
+133.0 ps at SS.
 
 ========================== ========== =========================================
 Path                       Slack (ps) Endpoint of the worst path
 ========================== ========== =========================================
+register to scan input     6.6        u_wr_pool.g_entry[1].data[11]
+register to SRAM input     7.0        u_slice0.u_bank1.u_macro (wd_in[36]),
+                                      an estimate
 input port to register     10.2       u_apb_regs.req_register[0]
                                       (from apb_paddr[2])
-register to scan input     12.5       u_tlp_parser.gen_buffer[3].entry_beat[111]
-register to SRAM input     12.6       u_slice0.u_bank0.u_macro (wd_in[85]),
-                                      an estimate
-register to register       17.1       u_wr_pool.g_entry[8].data[44]
+register to register       13.8       u_wr_pool.g_entry[1].data[364]
 register to output port    66.4       apb_prdata[26]
-register to gate enable    86.0       u_tlp_parser.gen_header[2].u_clock_gate
-SRAM to register           145.8      u_slice0.rd_data[85], an estimate
+register to gate enable    85.3       u_tlp_parser.gen_header[2].u_clock_gate
+SRAM to register           142.9      u_slice0.rd_data[80], an estimate
 ========================== ========== =========================================
 
 At FF, shift and capture agree with each other and with this table except
-in the input and output rows. Their input row reads 17.2 ps on the same APB
-path and their output row 59.0 ps (fab_dat[27]). They add the scan inputs
-at 22.6 ps, the crossings between the trees at 23.2 ps and the removal
-checks of the reset pins at 36.1 ps (rst_apb_n). In every mode and corner
-the worst row agrees with sign-off's hold, output hold and removal slack to
-within 0.01 ps.
+in the input and output rows. Their input row reads 9.4 ps on the rx
+inputs (rx_dat[1]), whose least input delay is 0 ps in the test modes
+against 30 ps in the functional mode, and 16.7 ps on the same APB path.
+Their output row reads 57.0 ps (fab_dat[84]). They add the crossings
+between the trees at 10.6 ps (into u_apb_regs.u_req_sync), the scan inputs
+at 20.4 ps and the removal checks of the reset pins at 20.7 ps
+(rst_apb_n). In every mode and corner the worst row agrees with sign-off's
+hold, output hold and removal slack to within 0.01 ps.
 
 Inside the block every register-to-register hold check, scan hops and SRAM
-inputs included, keeps at least 12.5 ps at FF, which covers the 4 to 6 ps
-of flat timing with 6.5 ps to spare. The worst path of all starts at an APB
-input and keeps 4.2 ps over 6 ps, provided that the chip's APB registers
-meet the least input delay of 0 ps against the mean arrival. The margin is
-smallest there, and a chip whose APB registers are clocked ahead of the
-mean arrival of section 5.3 must add the difference as hold delay on its
-own side of the pin.
+inputs included, keeps at least 6.6 ps at FF, which is the timing ECO's
+target of 6 ps with 0.6 ps to spare. That covers the 4 to 6 ps of flat
+timing, but with little left over at the worst scan hops of the write pool
+and at the SRAM inputs (7.0 ps, an estimate). At the ports the least is
+9.4 ps on the rx inputs in the test modes and 10.2 ps on the APB inputs in
+the functional mode, provided that the chip's drivers meet the least input
+delay of 0 ps against the mean arrival. A chip that clocks the registers
+driving these inputs ahead of the mean arrival of section 5.3 must add the
+difference as hold delay on its own side of the pin.
 
-``make hold-table`` fails in run 11 on its count of hold cells, and its
-slack rows pass. Of 3,592 hold cells in 1,617 chains, one chain lies on no
-path that any mode times. It sits on the scan_en net in front of
-rebuffer4216, which drives the scan enables of twelve APB registers. The
-flow repairs hold from constraints that leave scan_en free, while
-sign-off's three modes hold scan_en at a constant, so a path into a scan
-enable pin is timed only by the flow. A further 13 chains are timed in
-some sessions and not in others, which the check accepts.
+``make hold-table`` passes in run 14. It counts 1,845 hold cells in 853
+chains, and every chain lies on a path that a sign-off mode times. Another
+8 chains are timed in some sessions and not in others, which the check
+accepts. The hold cells take 160.1 um2, 1.27% of the standard-cell area
+(``make check-backend``, against the limit of 10%), where release 1.1 had
+3,592 cells and 313.1 um2. The check's test_pins part finds no hold path
+from scan_en or test_mode in any of the nine sessions, which the flow's
+test scene relies on when it leaves hold from these pins out (floorplan
+document, section 8.4). In release 1.1 one hold cell sat on the scan_en
+net, on no path that a sign-off mode times, and failed the count of hold
+cells.
 
 9 Power
 =======
@@ -534,14 +550,14 @@ The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop. The table gives the
-worst static drop of run 11, with the power of the workload run and the
+worst static drop of run 14, with the power of the workload run and the
 stated SRAM power, fed at the points of section 9.1.
 
 ====== =========== ============ ===================================
 Rail   Drop (mV)   Drop (%)     Place
 ====== =========== ============ ===================================
-VDD    5.81        0.83         core_trunk_31 at (118.6, 84.5) um
-VSS    5.20        0.74         core_trunk_13 at (66.9, 102.1) um
+VDD    5.80        0.83         core_trunk_31 at (118.6, 84.5) um
+VSS    5.16        0.74         core_trunk_13 at (66.9, 102.1) um
 ====== =========== ============ ===================================
 
 The supplies at the feed points are ideal in this analysis, and the figures
@@ -555,14 +571,14 @@ The table gives what is known of the power of one copy.
 ======== ================================ =================================
 Mode     Power of one copy                Source
 ======== ================================ =================================
-func     80.6 mW                          sign-off's power check of run 11,
+func     80.3 mW                          sign-off's power check of run 14,
                                           workload run at TT, with the
                                           stated SRAM power added
 shift    not measured                     no activity of a shift run exists
 capture  not measured                     no test patterns exist
 ======== ================================ =================================
 
-Of the 80.6 mW, the SRAMs take 43.5 mW (37.0 mW stated and 6.5 mW from
+Of the 80.3 mW, the SRAMs take 43.5 mW (37.0 mW stated and 6.5 mW from
 their Liberty views) and the clock trees 17.3 mW, and leakage is 1.5 mW.
 The 18 copies draw about 1.45 W in the functional mode. The SRAM figures
 are estimates, because the SRAM views are typical only and carry no power
@@ -591,7 +607,7 @@ the rx flops and then the core flops, so only a chain in which one domain
 ends and the next begins changes domain, and it does so through a lockup
 latch clocked by the domain that it leaves. The clock gates pass the clock
 while scan_en is high. The SRAMs are not scanned. The table gives the chains
-of run 11.
+of run 14.
 
 ===== ====== ============================ ============================ ========
 Chain Flops  Domains in shift order       Lockup latch                 Inverts
@@ -669,22 +685,24 @@ confidence in the figures above.
   25 ps of pessimism and 3 ps of optimism (section 2).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
   planned. On sign-off's parasitics (``make macro-clocks``) the upper
-  header-queue SRAM is 44.3 to 46.9 ps ahead of the mean of its registers
-  at SS, the reorder SRAMs 12.9 to 41.7 ps and the lower header-queue SRAM
-  13.8 to 15.2 ps. The least is the clock of bank 1 of u_slice2. Every SRAM
+  header-queue SRAM is 44.0 to 46.6 ps ahead of the mean of its registers
+  at SS, the reorder SRAMs 13.1 to 42.4 ps and the lower header-queue SRAM
+  13.4 to 14.9 ps. The least is the clock of bank 1 of u_slice2. Every SRAM
   clock is ahead, so the check passes. Hold repair covers the SRAM inputs
-  with 479 cells (37.9 um2, 12% of the hold-cell area), and sign-off's hold
-  check passes at every SRAM input.
-- Above 25 fF of load the Liberty views read up to 5.8 ps optimistic, and
+  with 180 cells (14.1 um2, 8.8% of the hold-cell area), and sign-off's hold
+  check passes at every SRAM input with at least 7.0 ps at FF.
+- Above 25 fF of load the Liberty views read up to 3.6 ps optimistic, and
   the view check does not judge those values (section 2).
-- One chain of hold cells, on the scan_en net, serves no path that a mode
-  times, and the hold table fails on it (section 8).
+- Hold at FF keeps 6.6 ps inside the block, 0.6 ps over the block's hold
+  target of 6 ps, which is meant to cover the 4 to 6 ps that flat timing
+  takes (section 8).
 - The lock check of sign-off compared nothing in the release run, because
   the locked copy of the limits lies outside the repository (section 1).
-- The timing ECO changed nothing in runs 08a to 11, because no scene failed
-  on sign-off's parasitics, and no miss was planted to exercise it. Its
-  repair, legalization and incremental route have therefore not run on
-  this layout.
+- The timing ECO's hold repair, legalization and incremental route ran in
+  a release run for the first time in run 14, where the stage added 42 hold
+  cells and routed 84 nets again without a violation (section 8). Its setup
+  repair has not run on this layout, because no mode or corner missed
+  setup, and no setup miss has been planted.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (floorplan document,
   section 7.6).
