@@ -876,5 +876,11 @@ repair keeps slack in hand at every end that meets the margin. With the
 repair told to mend only the ends that miss, the stage added 2 cells on the
 failing path and routed 3 nets again, without a router violation, and
 sign-off's timing passed with +9.9 ps on that path at FF (run record 12).
-The planted case has not been run again since the stage took its hold
-target of 6 ps, and a setup miss has not been planted.
+On the layout of release 1.2 (run 14) the planted case takes out the two
+hold cells that rx_dat[128] has there. The miss was 19.4 ps at FF in shift
+and capture, and the functional mode kept +2.4 ps at FF on the release's
+own worst path. The stage found 39 ends under its margin, the 38 of the
+release layout and the planted one, added 44 hold cells, routed 87 nets
+again without a router violation, and sign-off's timing of the result
+passed with +6.6 ps of hold at FF, as the release layout has. A setup miss
+has not been planted.

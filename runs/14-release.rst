@@ -394,6 +394,22 @@ The paths are limited as follows.
   is a path from port to port between two budgets of 4,000 ps in the
   10 ns test period. The lockup latches follow with half a cycle each.
 
+ECO case
+========
+
+After the release run, ``make eco-case`` ran on the release layout in the
+same build folder (2,410 s). tests/cases/eco_hold_miss.tcl took out the two
+hold cells of rx_dat[128] (hold16265 and hold16264), where release 1.1 had
+three. Sign-off's timing of the copy then failed hold on that path alone,
+by 22.4, 20.2 and 19.4 ps at SS, TT and FF in shift and capture, and the
+functional mode kept +5.4, +5.9 and +2.4 ps. The ECO stage found 39 ends
+under its margin of 8 ps, the 38 of the release layout and the planted
+one, added 44 hold cells, changed no other cell and routed 87 nets again
+with no router violation. Sign-off's timing of the mended copy passed in
+every mode and corner with the figures of the release layout (hold +6.6 ps
+at FF), and the planted path is not among the ten worst hold paths of shift
+at FF, the last of which has +7.1 ps.
+
 Misses and what was not run
 ===========================
 

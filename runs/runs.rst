@@ -36,6 +36,7 @@ run 12b   ECO case, slack    +75.8     met     0       +9.9                0
 run 13a   routed, slack      +57.9     +50.7   0       +2.4     0          0
 run 13b   ECO, slack         +57.9     +50.7   0       +6.6     0          0
 c5c9f65   release, sign-off  +57.9     +50.7   0       +6.6     0          0     12,572
+c5c9f65   ECO case, slack    +57.9     +50.7   0       +6.6                0
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -78,4 +79,6 @@ Runs 13a and 13b were made the same way. Run 13b's flow inputs are those
 of commit c5c9f65, and run 13a's differ only in the ECO stage, which was
 that of commit 186bea6. Run 13a's slack is that of the ECO stage's
 sign-off timing run, and run 13b's that of ``signoff run --only
-slack,electrical`` on the layout that the ECO stage mended.
+slack,electrical`` on the layout that the ECO stage mended. The ECO case
+at c5c9f65 ran on the release layout after run 14, and is described in its
+record.

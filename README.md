@@ -237,10 +237,11 @@ Open and weak points:
 - The rx inputs carry 1,406 of the 1,845 hold cells (125.8 um2, 79% of the
   hold area). They keep +9.4 ps of hold at FF in shift and capture and
   +34.8 ps in func, whose input budget is wider.
-- The ECO stage's setup repair has never run, and its hold repair ran on a
-  real layout once, in the release run (42 cells). `make eco-case` was run
-  again on the release layout with the 6 ps target (runs/14-release.rst).
-  Its sign-off timing run adds about 17 minutes to a build.
+- The ECO stage's setup repair has never run. Its hold repair ran on a
+  real layout once, in the release run (42 cells), and on the planted miss
+  of `make eco-case` in a copy of the release layout (44 cells, sign-off's
+  timing passed after it, runs/14-release.rst). Its sign-off timing run
+  adds about 17 minutes to a build.
 - The router's timer credits no common clock path between the reference
   registers of an input and an output budget, so it reads the setup of a
   path between two budgets up to 45 ps low in the test modes, and output
