@@ -61,13 +61,13 @@ Step                Time (s)
 Sign-off
 ========
 
-The verdict was SIGNOFF PASS. The lines below are taken from its report.
+The verdict was SIGNOFF PASS. The lines below are taken from its report,
+but for the line of the lock check, which was not applicable.
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 51 s
    N/A   antenna      the kit has no antenna rules
    PASS  structure    7 of 7 items passed, 69 s
@@ -414,8 +414,9 @@ Misses and what was not run
 ===========================
 
 No check failed. The lock check was not applicable in the clean checkout,
-which has no locked limits beside it; the work tree at the release commit
-passed ``signoff run --only lock``.
+which has no locked limits beside it; the work tree, with the release
+commit's limits file, passed ``signoff run --only lock`` after the release
+run.
 
 Hold at FF is +6.6 ps, which covers the 4 to 6 ps by which flat timing at
 the chip reads hold inside a block worse than the block alone, with 0.6 ps

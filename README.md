@@ -41,7 +41,8 @@ stage, the whole sign-off and every check of the project's own in
 rebuilt, levels, faults and record not applicable). Every check of the
 project's own passed (runs/14-release.rst). The lock check was not
 applicable in the clean checkout, which has no locked limits beside it;
-the work tree at the release commit passed it (`signoff run --only lock`).
+the work tree passed it with the release commit's limits file
+(`signoff run --only lock`, run after the release run).
 The figures below come from the release run. Later commits add its record
 and documents.
 
