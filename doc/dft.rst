@@ -19,27 +19,27 @@ after a first global placement.
 1.1 Chains as built
 -------------------
 
-The table below lists the chains of the placed netlist. Each clock domain is
-stitched in turn (apb, rx, core), along a serpentine of 10 um stripes, and
-the combined order is cut into eight chains whose lengths differ by one flop
-at most.
+The table below lists the chains of run 14, the release run of release 1.2,
+as the stitching step wrote them. Each clock domain is stitched in turn
+(apb, rx, core), along a serpentine of 10 um stripes, and the combined order
+is cut into eight chains whose lengths differ by one flop at most.
 
 ===== ========= ======================= ============================== ========
 Chain Flops     Domains in shift order  Lockup latch                   Inverts
 ===== ========= ======================= ============================== ========
-0     2427      apb 84, rx 2343         scan_lockup_0_0 (apb to rx)    yes
-1     2426      rx 2026, core 400       scan_lockup_1_1 (rx to core)   no
-2     2426      core                                                   no
-3     2426      core                                                   no
-4     2426      core                                                   no
-5     2426      core                                                   no
-6     2426      core                                                   no
-7     2426      core                                                   no
+0     2361      apb 81, rx 2280         scan_lockup_0_0 (apb to rx)    yes
+1     2361      rx 1568, core 793       scan_lockup_1_1 (rx to core)   yes
+2     2361      core                                                   yes
+3     2361      core                                                   yes
+4     2361      core                                                   yes
+5     2360      core                                                   no
+6     2360      core                                                   no
+7     2360      core                                                   no
 ===== ========= ======================= ============================== ========
 
-The 19,409 scan flops are 19,403 SDFHx1 and 6 SDFHx2. A synchronizer's first
-stage is always followed by its second stage in the same chain, so that no
-chain ends on a first stage.
+The 18,885 scan flops of the routed netlist are 18,881 SDFHx1 and 4 SDFHx2.
+A synchronizer's first stage is always followed by its second stage in the
+same chain, so that no chain ends on a first stage.
 
 1.2 Polarity and lockup latches
 -------------------------------
@@ -47,8 +47,9 @@ chain ends on a first stage.
 SDFH has only an inverted output, and each flop's QN drives the next scan
 input. A bit therefore leaves a chain of L flops after L test clock cycles,
 inverted when L is odd. Buffers placed by timing repair do not change this,
-and an inverter on a scan path would add one inversion. The placed netlist
-has no inverter on any scan path.
+and an inverter on a scan path would add one inversion. The routed netlist
+of run 14 has inverters on some scan paths, an even number on each chain
+(176 on chain 0), so every chain keeps the polarity of its length.
 
 Where a chain changes domain, a DLLx1 latch is placed between the last flop
 of the old domain and the first flop of the new one. It is clocked by the
@@ -90,10 +91,11 @@ with ``test_mode`` and ``scan_en`` high, the resets released and one 10 ns
 clock on all three clock pins. Each chain is shifted with its own pattern:
 ``0011`` repeated, with a phase that differs by chain, for as many bits as
 the longest chain, then 64 bits with a single one at bit 4 + 7 x chain. The
-pattern is followed by zeros until its last bit has left the chain, 4,918
-cycles in all. Every ``scan_out`` bit from the cycle at which the pattern's
-first bit must appear is compared with the delayed and inverted pattern, so
-an unknown value, a wrong polarity or a delay error of any size fails.
+pattern is followed by zeros until its last bit has left the chain, 4,786
+cycles in all for the chains of run 14. Every ``scan_out`` bit from the
+cycle at which the pattern's first bit must appear is compared with the
+delayed and inverted pattern, so an unknown value, a wrong polarity or a
+delay error of any size fails.
 
 The cell models are the kit's Verilog models without their specify blocks.
 The run makes a copy of them with a 0.1 ns clock-to-output delay on every
@@ -214,26 +216,36 @@ hold-stuck          The netlist flop of ``hold_valid`` loads its own value,
                     and ``fab_hdr_valid`` is unknown.
 =================== =========================================================
 
-The results on the placed netlist are given below. Each target took less
-than 40 s of wall time with 4 threads, most of it in reading the netlist.
+The results below come from the CI run of commit 936ff7d on the placed
+netlist. That commit changes no RTL, script, constraint or test case after
+release 1.2, so its netlist and fault cases are those of the release. The release run (run 14)
+gave the same figures for scan-shift and reset-xcheck on the routed
+netlist.
 
 =================== ==========================================================
 Target              Result
 =================== ==========================================================
-scan-shift          Pass with 8 chains, 19,409 flops and 4,918 cycles, no
+scan-shift          Pass with 8 chains, 18,885 flops and 4,786 cycles, no
                     mismatch.
-scan-shift-bad      link-skip fails in the trace and with 1,215 of 2,492
-                    bits wrong on chain 3. enable-low fails with 1,802 of
-                    2,492 bits wrong on chain 5 only.
+scan-shift-bad      link-skip fails in the trace and with 1,183 of 2,425
+                    bits wrong on chain 3. enable-low fails with 1,243 of
+                    2,426 bits wrong on chain 5 only.
 reset-xcheck        Pass on the RTL and on the netlist, with no unknown
-                    sample, 119 headers, 206 data beats, 58 ACKs, 7 NAKs and
-                    18 completed APB accesses in each.
+                    sample, 119 headers, 206 data beats, 58 ACKs, 9 NAKs and
+                    20 completed APB accesses in each, 2 of them with an
+                    error and none timed out.
 reset-xcheck-bad    Both copies fail on ``fab_hdr_valid`` (2,339 unknown
                     samples).
 =================== ==========================================================
 
-Note that an APB access whose setup phase falls in the first two APB cycles
-after ``rst_apb_n`` rises is never answered. The access is started while
-the synchronized APB reset still holds, the slave misses its setup phase and
-``apb_pready`` stays low. The reset check reports each such access and goes
-on after 32 APB cycles. It happens after the power-up and the APB reset.
+Every access of the reset check is answered, the one that follows the APB
+reset included. Its setup phase falls in the second APB cycle after
+``rst_apb_n`` rises, while the synchronized APB reset still holds, so the
+slave misses that setup phase. The slave then takes the access from its
+first access phase after the reset, and ``apb_pready`` rises one APB cycle
+later than for an access that starts clear of the reset, as section 1.4 of
+the FRX interface document states. The reset check gives up on an access
+after 32 APB cycles and reports it as timed out, but only as a note, and
+does not fail on it. A hung access is failed by the testbench's resets run,
+which makes an access in the first APB cycle after an APB reset and allows
+each access 64 cycles.

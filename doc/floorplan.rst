@@ -535,7 +535,7 @@ rx_crc, where the estimate leaves 5 mV of the limit.
 
 Each of the three clocks has its own tree, built from its west-edge pin. A
 root cell at the pin drives a spine of trunk cells that runs east 6 um below
-the south edge of the SRAM band, one cell every 90 um. Each region tap and
+the south edge of the SRAM band, one cell every 80 um. Each region tap and
 each clock gate is reached from the last spine cell west of it through a
 branch cell of its own. A long branch is cut into segments of at most one
 spine step, and a group of more than four end points gets a driver where
@@ -675,8 +675,8 @@ upper SRAM is 44 to 47 ps ahead at SS and needs no hold cell. Only its two
 clock pins (44.0 and 46.6 ps), bank 0 of u_slice0 (42.4 ps) and bank 1 of
 u_slice1 (40.5 ps) come near the planned 40 ps. The other SRAM clocks are
 13.1 to 27.2 ps ahead, the least being the clock of bank 1 of u_slice2, and
-hold repair covers their inputs. The SRAM inputs took 479 hold cells
-(37.9 um2) in run 11, when the earlier repairs still padded ends that met
+hold repair covers their inputs. The SRAM inputs took 478 hold cells
+(37.76 um2) in run 11, when the earlier repairs still padded ends that met
 their margin.
 
 9 Timing ECO

@@ -98,6 +98,16 @@ Through a cell with conditional arcs the model takes the spread of the
 cell's arcs, where OpenSTA narrows them by logic values, so a view can read
 up to 20 ps pessimistic on such a path.
 
+The model's writer also leaves out every path exception that the
+constraints give with -to or -through, and the log of each view warns that
+the model may then be tighter than the constraints. In the functional
+constraints these are the one-period bounds and the waived hold checks
+between the three clocks and on scan_out. The exceptions of the reset pins
+are given with -from alone, which the warning does not cover. A path that
+one of the left-out exceptions relaxes can therefore read tighter in a view
+than in the block's own timing, and a chip that finds such a path critical
+should time it flat.
+
 The constraints of each mode are written in an OpenSTA session of their
 own, on the final netlist and frx.spef with a scene for every corner, from
 the project's constraints of that mode (constraints/func.sdc, shift.sdc and
@@ -130,6 +140,15 @@ SS     10,528   0.78              15.67
 TT     9,662    0.74              10.52
 FF     9,693    0.69              7.95
 ====== ======== ================= ==================
+
+The largest pessimism, 15.67 ps at SS on the setup of rst_core_n against
+clk_core, stays 9.3 ps inside the 25 ps that the check allows, and TT and FF
+stay 14.5 and 17.0 ps inside it. The allowance lies above the 20 ps that
+conditional arcs can add, so the check fails a view only where it is
+further off than that spread explains. The check times the netlist with the
+inputs on no clock, as the model's writer does, so its figures measure the
+delay calculation and do not show where a left-out exception would have
+relaxed a path.
 
 The check judges loads up to 25 fF, and the specified load of every output
 is 10 fF. The 6,000 values of each view above 25 fF are not judged, and
@@ -361,11 +380,12 @@ follows:
   and the same holds for the core domain after rst_core_n rises. A flit
   whose beat 0 is dropped is lost as a whole and is recovered by the NAK of
   its gap, so the FEC decoder needs no hold-off.
-- An APB access must not start its setup phase during rst_apb_n or in the
-  two APB cycles after it rises. The interface document (FRX interface,
-  section 1.4) has such an access answered one cycle late, but the
-  four-state reset simulation saw one go unanswered (FRX design for test,
-  section 4).
+- An APB access may start its setup phase during rst_apb_n or in the two
+  APB cycles after it rises. The block then misses that setup phase, takes
+  the access from its first access phase after the reset and completes it
+  one APB cycle later than usual (FRX interface, section 1.4). The
+  testbench's resets run and the four-state reset simulation both see such
+  an access answered (FRX design for test, section 4).
 - An access to a core register up to about two APB cycles after rst_core_n
   rises can still end with apb_pslverr, because the APB side sees the core
   reset through a synchronizer.
@@ -681,8 +701,14 @@ confidence in the figures above.
 - The SRAM timing views are typical only. Sign-off derates them by 10%, and
   every slack at an SRAM pin is an estimate.
 - The timing views cover the functional mode only. Through conditional
-  cells they can read up to 20 ps pessimistic, and the view check allows
-  25 ps of pessimism and 3 ps of optimism (section 2).
+  cells they can read up to 20 ps pessimistic. The view check allows 25 ps
+  of pessimism and 3 ps of optimism, and run 14 measured at most 15.67,
+  10.52 and 7.95 ps of pessimism at SS, TT and FF (section 2).
+- The timing views leave out the path exceptions that the constraints give
+  with -to or -through, which are the bounds and waived hold checks between
+  the clocks and on scan_out, so a view may time such a path tighter than
+  the block's constraints do. The view check does not measure this
+  (section 2).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
   planned. On sign-off's parasitics (``make macro-clocks``) the upper
   header-queue SRAM is 44.0 to 46.6 ps ahead of the mean of its registers

@@ -20,7 +20,7 @@ to the port's transmit layer. Control and counters sit behind a 32-bit APB.
 
 The block is one level, named ``frx``, implemented in ASAP7 at 1.125 GHz. It
 is hardened once and placed in each of the 18 ports of the switch. Ports and
-registers are specified in the interface document (doc/interface.rst).
+registers are specified in the interface document, "FRX interface".
 
 2 Flit format
 =============

@@ -398,3 +398,63 @@ held high                                     or not, equal in every cycle
 rx inputs six rx cycles late                  workload: figure 23, over the
                                               limit of 20
 ============================================= ================================
+
+8 Equivalence and crossings
+===========================
+
+Sign-off compares the final netlist with the synthesized netlist (its equiv
+check) and with the RTL (its rtl check), and it checks each clock-domain
+crossing against the scheme that the sign-off configuration lists for it
+(its crossings check). The table gives what each check covered in run 14,
+the release run of release 1.2, and what its report notes as left out.
+
+=========== ================================= ==================================
+Check       Covered in run 14                 Left out
+=========== ================================= ==================================
+equiv       742 of 742 outputs and 18,901 of  compared with scan_en at 0 only,
+            18,901 next states proved equal   and scan_out[7:0] not compared
+            to the synthesized netlist, with
+            every register's clock, edge,
+            reset and set
+rtl         742 of 742 outputs and 18,825 of  not a full proof: 76 next states
+            18,901 next states proved equal   rest on 64 random runs of 20,000
+            to the RTL, clocks, resets and    cycles, which found no
+            the 1,404 SRAM inputs included    difference; compared with scan_en
+                                              at 0 only, and scan_out[7:0] not
+                                              compared
+crossings   6,584 crossings in func and       the entry of scheme other for
+            capture, each with a listed       rst_core_n (1,677 crossings) is
+            scheme whose structure the        listed with a reason and not
+            netlist has                       verified; shift was not searched;
+                                              Gray coding, pulse widths and
+                                              the stability of data are left
+                                              to the testbench
+=========== ================================= ==================================
+
+The 76 next states that the rtl check did not prove are the 64 bits of
+u_rx_crc.data_part_q, six bits of u_rx_crc.check_q, bit 516 (the CRC
+verdict) of the five words of u_cdc_fifo and u_rx_in.beat_par_err, all in
+the CRC and parity logic. The final netlist is therefore not proved equal to the RTL at these
+points, only simulated equal. The flow's own equivalence job proves the
+placed netlist, scan stitched, equal to the RTL with scan_en held at 0. It
+passed in the CI run of commit 936ff7d, which has the RTL and flow of
+release 1.2, but it does not cover what the clock tree, repair, routing and
+ECO stages change after placement.
+
+The entry of scheme other names rst_core_n and rst_apb_n, and the report
+lists it under rst_core_n. The assertion of either pin clears its reset
+synchronizer at once, so the reset reaches registers with a synchronous
+reset at any point of their clock cycle. The reason written in the sign-off
+configuration is that the reset is held for two edges after its release,
+so such an assertion delays a register's reset by one cycle at most. The
+crossings check accepts the entry on that reason and checks no structure
+for it. The testbench's resets run asserts each reset alone in mid-traffic
+and checks the outputs that follow, but no run places an assertion near a
+clock edge on purpose.
+
+Shift mode was not searched, because it only shifts the chains, and a chain
+changes domain only through a lockup latch (FRX design for test, section
+1.2). The testbench does not reach inside the block, so the Gray coding of
+the FIFO write pointer, the pulse widths at the synchronizers and the
+stability of the FIFO words and the APB request are checked only through
+the outputs that depend on them.

@@ -42,11 +42,12 @@ hold cells in 15_fill               3,592        3,526     1,803
 =================================== ============ ========= =========
 
 Sign-off's timing of run 13a's filled layout passed in every mode and
-corner, but its hold at FF was +2.4 ps (u_wr_pool.g_entry[10].data[458],
-register to register). Flat timing at the chip reads hold inside a block 4
-to 6 ps worse than the block alone (doc/integration.rst, section 8), so
-+2.4 ps leaves the chip no margin. The ECO stage then counted only an end
-under 0 ps as failing, so it kept the database.
+corner, but its hold at FF was +2.4 ps, on a scan hop inside one write-pool
+entry (u_wr_pool.g_entry[10].data[458]/QN into the scan input of
+data[434]). Flat timing at the chip reads hold inside a block 4 to 6 ps
+worse than the block alone (FRX integration notes, section 8), so +2.4 ps
+leaves the chip no margin. The ECO stage then counted only an end under
+0 ps as failing, so it kept the database.
 
 Run 13b gave the ECO stage a hold target of 6 ps (flow/eco.tcl): a mode and
 corner whose worst hold on sign-off's parasitics is under 6 ps fails, and
@@ -73,13 +74,19 @@ capture  13a      +1409.2    +1483.2    +1524.5      +35.9      +15.4       +2.4
 capture  13b      +1409.2    +1483.2    +1524.5      +37.2      +21.2       +6.6
 ======== ====== ========== ========== ========== ========== ========== ==========
 
-After the ECO stage the worst hold path of every mode at FF ends at
-u_wr_pool.g_entry[1].data[218] (+6.6 ps). Setup at SS fell from +75.8 ps
-in release 1.1 to +50.7 ps. Its worst path runs from u_rx_in.in_data[330]
-into the CRC, and the global-route stage's setup repair, which ran on a
-design with fewer hold cells, ended at +20.2 ps on its own estimate against
-+65.9 ps in release 1.1. No cause beyond the different starting point of
-that repair was traced.
+After the ECO stage the worst hold path of every mode at FF is again a
+scan hop, from u_wr_pool.g_entry[1].data[218]/QN into the scan input of
+data[11] (+6.6 ps). Setup at SS fell from +75.8 ps in release 1.1 to
++50.7 ps. Its worst path runs from u_rx_in.in_data[330] into the CRC, and
+the global-route stage's setup repair, which ran on a design with fewer
+hold cells, ended at +20.2 ps on its own estimate against +65.9 ps in
+release 1.1. No cause beyond the different starting point of that repair
+was traced.
+
+Both worst hold paths above are named as sign-off's reports of run 14 give
+them. Its filled layout and its layout after the ECO stage are the same,
+byte for byte, as those of runs 13a and 13b, and its hold figures are the
+same.
 
 Not run
 =======

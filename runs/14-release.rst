@@ -16,11 +16,10 @@ PASS, and all ten steps that ``make signoff`` counts (the sign-off and
 nine own checks) passed.
 
 The release differs from release 1.1 (run 11) by three flow changes, which
-run 13 tried first (runs/13-hold-padding.rst). The tree-repair and
-global-route stages mend only the hold ends that miss their margins, the
-flow's test scene times no hold from scan_en and test_mode, which every
-sign-off mode holds constant, and the ECO stage holds every end to 6 ps of
-hold on sign-off's parasitics. The filled layout and the layout after the
+run 13 tried first. The tree-repair and global-route stages mend only the
+hold ends that miss their margins, the flow's test scene times no hold from
+scan_en and test_mode, which every sign-off mode holds constant, and the
+ECO stage holds every end to 6 ps of hold on sign-off's parasitics. The filled layout and the layout after the
 ECO stage were the same, byte for byte, as those of run 13 (the DEFs of
 15_fill and 16_eco had the same MD5 sums), so the flow repeated exactly.
 
@@ -420,4 +419,65 @@ run.
 
 Hold at FF is +6.6 ps, which covers the 4 to 6 ps by which flat timing at
 the chip reads hold inside a block worse than the block alone, with 0.6 ps
-to spare (doc/integration.rst, section 8).
+to spare (FRX integration notes, section 8).
+
+Sign-off passed every check it ran, but its report notes, check by check,
+what it left out, did not prove or took on trust. The notes of the release
+run are below, but for that of the lock check, which is covered above,
+and that of the surviving mutant 11, which changes no output (FRX
+verification, section 7).
+
+.. code-block:: text
+
+   mutants      all: set aside by rule, without proof, and redrawn: 18. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   equiv        compared only with scan_en = 0
+   equiv        outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   rtl          compared only with scan_en = 0
+   rtl          outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   rtl          not a full proof: 76 of 58829 compare points rest on 20000 random cycles (u_cdc_fifo.entry[0].word[516], u_cdc_fifo.entry[1].word[516], u_cdc_fifo.entry[2].word[516] and 73 more)
+   structure    latches that are listed: 2
+   structure    unread inputs that are listed: 16
+   crossings    mode shift only shifts scan chains, and was not searched
+   crossings    an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   crossings    listed with a reason, and not verified: other/rst_core_n
+   crossings    structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   routing      nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   power        activity comes from a run without cell delays, so glitch power is left out
+   power        the power of fakeregfile_128x64, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   ir           static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the 121 points of power.sources
+   drc          black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeregfile_128x64
+   drc          the deck ran on 87 of the die's 435 windows; --seed draws others
+   drc          113891 markers lie in 13 rules that stock blocks break too, and are not judged
+   lvs          black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeregfile_128x64
+   lvs          asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   corners      one set of RC rules serves the slow and the fast corner
+   slack        paths that touch fakeram_256x128, fakeregfile_128x64 are estimates: the timing views are typical only
+   electrical   neither Liberty nor the SDC limits fanout
+
+The notes that leave a check short of a full result are these.
+
+- The rtl check is not a full proof. 76 of its 58,829 compare points (the
+  64 bits of u_rx_crc.data_part_q, six bits of u_rx_crc.check_q, bit 516
+  of the five u_cdc_fifo words and u_rx_in.beat_par_err) were not proved
+  and rest on 64 random runs of 20,000 cycles, which found no difference.
+- The rtl and equiv checks compare the netlists with scan_en at 0 only and
+  leave out scan_out. The chains are checked by the scan shift simulation
+  on the routed netlist instead (``make signoff-scan``).
+- The crossings check took the entry of scheme other for rst_core_n
+  (1,677 crossings, the assertion of the reset pin reaching registers with
+  a synchronous reset) on its written reason, and did not verify it. It
+  did not search shift mode. It checks the structure of each scheme only,
+  and leaves the Gray coding, pulse widths and the stability of data to the
+  testbench, which sees them only through the outputs.
+- The mutant check set 18 drawn mutants aside by rule, without a proof that
+  they change nothing, and drew others in their place.
+- The DRC deck ran on 87 of the die's 435 windows, the fifth that the
+  run's seed drew, so about four fifths of the die was not checked for DRC
+  in this run. The 113,891 markers of the 13 rules that stock blocks also
+  break were not judged.
+- The LVS check traced metal and vias to the cells' pins and extracted no
+  device, because the kit has no LVS deck, and it took the SRAMs as their
+  LEF pins.
+
+The FRX verification document, section 8, describes the equivalence and
+crossing results in full.

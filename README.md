@@ -39,21 +39,21 @@ with an empty build folder, `make signoff` ran the whole flow, the ECO
 stage, the whole sign-off and every check of the project's own in
 2 h 1 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
 rebuilt, levels, faults and record not applicable). Every check of the
-project's own passed (runs/14-release.rst). The lock check was not
+project's own passed (run record 14). The lock check was not
 applicable in the clean checkout, which has no locked limits beside it;
 the work tree passed it with the release commit's limits file
 (`signoff run --only lock`, run after the release run).
 The figures below come from the release run. Later commits add its record
 and documents.
 
-Release 1.2 differs from release 1.1 (commit 5bda013, runs/11-release.rst)
-by three flow changes, tried first in run 13 (runs/13-hold-padding.rst).
+Release 1.2 differs from release 1.1 (commit 5bda013, run record 11) by
+three flow changes, tried first in run 13.
 The hold repair of the tree and global-route stages mends only the ends
 that miss its margin, where it used to pad ends that already met it. The
 flow's test scene times no hold from scan_en and test_mode, which every
 sign-off mode holds constant. The ECO stage holds every end to 6 ps of
 hold on sign-off's parasitics, the margin that flat timing at the chip
-needs (doc/integration.rst, section 8). The hold cells fell from 3,592
+needs (FRX integration notes, section 8). The hold cells fell from 3,592
 (313.1 um2) to 1,845 (160.1 um2), of which the ECO stage added 42, and
 hold at FF from +10.2 to +6.6 ps.
 
@@ -88,7 +88,7 @@ sign-off's constraints of each mode.
 
 The hold table, the worst hold slack by mode, corner, launch and capture
 tree and path class with the hold cells behind each row, is written by
-`make hold-table` to build/flow/reports/hold_table.rpt; runs/14-release.rst
+`make hold-table` to build/flow/reports/hold_table.rpt, and run record 14
 holds the release's table. Its worst row of each mode and corner equals
 sign-off's hold figure within 2 ps, as the check requires. The func rows at
 FF are these:
@@ -116,7 +116,7 @@ func     FF     clk_core   clk_core   SRAM to register         142.9      0     
 Shift and capture at FF add the scan inputs, the reset pins and the
 crossings between trees. Their rows agree with these but for the ports:
 the rx inputs keep +9.4 ps there against +34.8 ps in func, and the worst
-crossing keeps +10.6 ps (runs/14-release.rst).
+crossing keeps +10.6 ps (run record 14).
 
 ## Checks
 
@@ -152,8 +152,8 @@ Every target runs from the root of a checkout and writes under build/.
 | `make synth` | synthesized netlist build/synth/frx.v, cell count by unit in build/synth/units.txt |
 | `make place` | floorplan, SRAMs, pins, grid, scan, placement (build/flow/10_place.odb, .def, .v) |
 | `make backend` | clock trees, repair, routing, fill, the ECO stage, and the hand-off views under build/flow/final: netlist, DEF, abstract LEF, Liberty at SS, TT and FF, SPEF, one SDC per mode, GDS and a MANIFEST |
-| `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any mode and corner that misses setup or the 6 ps hold target on sign-off's parasitics (doc/floorplan.rst, section 9) |
-| `make eco-case` | the ECO stage on a copy of the filled layout with one input's hold cells taken out, and sign-off's timing after it (about 40 minutes, runs/12-eco-case.rst and runs/14-release.rst) |
+| `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any mode and corner that misses setup or the 6 ps hold target on sign-off's parasitics (FRX floorplan and power grid, section 9) |
+| `make eco-case` | the ECO stage on a copy of the filled layout with one input's hold cells taken out, and sign-off's timing after it (about 40 minutes, run records 12 and 14) |
 | `make views gds` | the hand-off views alone, from the final routed database |
 | `make signoff` | everything to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks on the routed layout |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
@@ -187,10 +187,10 @@ sign-off. The tools for synthesis, layout, simulation and equivalence, with
 their versions and the step that each runs, are listed in tools/README.rst.
 OpenROAD draws the pictures, and its OpenSTA runs the shift timing check,
 the hold table, the SPEF and SDC views and the view check, where the
-router's timer was seen to differ from sign-off's (tools/README.rst,
-section 4). Verilator 5 runs the testbench as sign-off builds it, KLayout's
-Python module merges the GDS, Python 3 and tclsh run the project's scripts,
-and ImageMagick's convert scales the pictures. GNU make drives every step.
+router's timer was seen to differ from sign-off's ("Tools of the frx
+flow", section 4). Verilator 5 runs the testbench as sign-off builds it,
+KLayout's Python module merges the GDS, Python 3 and tclsh run the
+project's scripts, and ImageMagick's convert scales the pictures. GNU make drives every step.
 The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
@@ -209,10 +209,10 @@ Closed:
   and hold buffers at 1.27% of the cell area
 - the whole sign-off (SIGNOFF PASS, the die-area goal included) and every
   check of the project's own, from a clean checkout (release 1.2)
-- the hand-off views with their check, the integration notes
-  (doc/integration.rst) and the timing ECO stage (doc/floorplan.rst,
-  section 9), which repaired the ends under its hold target in the release
-  run and was exercised on a planted hold miss (runs/12-eco-case.rst)
+- the hand-off views with their check, the FRX integration notes and the
+  timing ECO stage (FRX floorplan and power grid, section 9), which
+  repaired the ends under its hold target in the release run and was
+  exercised on a planted hold miss (run record 12)
 
 Open and weak points:
 
@@ -220,7 +220,7 @@ Open and weak points:
   It changes only read data that no parser register takes, because every
   register that reads it loads behind a clock gate enabled by rel_valid. A
   per-cycle dump of every output was equal in all nine runs, so no test can
-  catch it (doc/verification.rst).
+  catch it (FRX verification, section 7).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
 - Hold at FF is +6.6 ps in every mode, 0.6 ps over the 6 ps that flat
@@ -241,24 +241,49 @@ Open and weak points:
 - The ECO stage's setup repair has never run. Its hold repair ran on a
   real layout once, in the release run (42 cells), and on the planted miss
   of `make eco-case` in a copy of the release layout (44 cells, sign-off's
-  timing passed after it, runs/14-release.rst). Its sign-off timing run
+  timing passed after it, run record 14). Its sign-off timing run
   adds about 17 minutes to a build.
 - The router's timer credits no common clock path between the reference
   registers of an input and an output budget, so it reads the setup of a
   path between two budgets up to 45 ps low in the test modes, and output
-  budgets about 11 ps low in func (tools/README.rst, section 4). The ECO
-  stage would repair such a path too much, never too little.
+  budgets about 11 ps low in func ("Tools of the frx flow", section 4).
+  The ECO stage would repair such a path too much, never too little.
 - The Liberty views may be up to 20 ps pessimistic on a path through
-  conditional cells (15.7 ps at most in the release run), cover the
-  functional mode only, and are not judged
-  above 25 fF of output load, where they read up to 3.6 ps optimistic.
+  conditional cells (15.7 ps at most in the release run, against the
+  25 ps that the view check allows), cover the functional mode only, and
+  are not judged above 25 fF of output load, where they read up to 3.6 ps
+  optimistic. They also leave out the path exceptions that the
+  constraints give with -to or -through (the bounds and waived hold checks
+  between the clocks and on scan_out), so they may time such a path
+  tighter than the block's constraints (FRX integration notes, section 2).
+- No power figure exists for shift and capture. Only the functional mode
+  is measured (80.3 mW a copy), because no shift run or scan pattern set
+  has been simulated for its activity (FRX integration notes,
+  section 9.3).
+- Sign-off's rtl check is not a full proof. 76 of its 58,829 compare
+  points, all in the CRC and parity logic, rest on 64 random runs of
+  20,000 cycles, which found no difference. The rtl and equiv checks hold
+  scan_en at 0 and leave out scan_out, which the scan shift simulation
+  covers instead (FRX verification, section 8).
+- Sign-off's crossings check took the entry for the assertion of
+  rst_core_n (scheme other, 1,677 crossings) on its written reason and
+  did not verify it. It did not search shift mode, and it checks the
+  structure of each scheme only, leaving the Gray coding, pulse widths and
+  stability of data to the testbench, which sees them only through the
+  outputs (FRX verification, section 8).
+- Sign-off's DRC ran on 87 of the die's 435 windows, the fifth that its
+  seed drew, so about four fifths of the die was not checked for DRC in
+  the release run. Its mutant check set 18 drawn mutants aside by rule
+  without a proof, and its LVS traced metal and vias to the cell pins
+  without extracting devices (run record 14).
 - The IR drop of the header-queue stack depends on its SRAM clocks being
-  gated most of the time, as the workload gates them (doc/floorplan.rst,
-  section 7).
+  gated most of the time, as the workload gates them (FRX floorplan and
+  power grid, section 7.6).
 - A core reset alone relies on the far end to send a boundary NOP
-  (doc/spec.rst, section 3.4).
+  (the specification, section 3.4).
 - The Murphi pipeline model runs at a window of 4 only; the pool rule at
-  full size rests on an argument (doc/models.rst).
+  full size rests on an argument (FRX protocol and release pipeline
+  models, section 3.4).
 - A clean-checkout `make signoff` cannot compare the locked limits, which
   lie outside the repository, so its lock check is not applicable there.
 - Commit 92428de's message ("Specification: decisions of the protocol
