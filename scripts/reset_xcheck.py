@@ -118,8 +118,11 @@ def command_verdict(options):
     for name, reason in REQUIRED_FIGURES.items():
         if figures.get(name, 0) == 0:
             failures.append(f"{name} is 0: {reason}")
-    if figures.get("apb_timeouts", 0):
-        notes.append(f"{figures['apb_timeouts']} APB accesses did not complete")
+    # An access that never completes would hang the bus.
+    if "apb_timeouts" not in figures:
+        failures.append("apb_timeouts: no result in the log")
+    elif figures["apb_timeouts"]:
+        failures.append(f"{figures['apb_timeouts']} APB accesses did not complete")
 
     for note in notes:
         print(f"NOTE {note}")
