@@ -122,4 +122,11 @@ reset-xcheck-bad: dft-netlist $(DFT_CELLS)
 	    || { echo "FAIL the faulty $$run failed for another reason, see $$folder/verdict.log"; exit 1; }; \
 	  echo "faulty $$run:"; grep '^FAIL' $$folder/verdict.log; \
 	done
-	@echo "PASS reset-xcheck-bad: the faulty RTL and netlist failed as expected"
+	@sed 's/^XCHECK figure apb_timeouts .*/XCHECK figure apb_timeouts 1/' $(DFT_BUILD)/bad/xcheck_rtl/sim.log \
+	  > $(DFT_BUILD)/bad/apb_timeout.log
+	@if python3 scripts/reset_xcheck.py verdict --log $(DFT_BUILD)/bad/apb_timeout.log --status 0 \
+	    > $(DFT_BUILD)/bad/apb_timeout.verdict; then \
+	  echo "FAIL a run with an unanswered APB access passed the reset X check"; exit 1; fi
+	@grep '^FAIL 1 APB accesses did not complete' $(DFT_BUILD)/bad/apb_timeout.verdict \
+	  || { echo "FAIL the unanswered APB access was not caught"; exit 1; }
+	@echo "PASS reset-xcheck-bad: the faulty RTL and netlist and an unanswered APB access failed as expected"
