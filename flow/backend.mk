@@ -11,7 +11,7 @@ SCENE_INPUTS  := flow/scenes.tcl $(BACKEND_SDC)
 
 PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 
-.PHONY: cts route eco eco-case final views gds backend check-backend check-backend-bad \
+.PHONY: cts route eco eco-case eco-setup-case final views gds backend check-backend check-backend-bad \
         check-shift check-shift-bad check-views check-views-bad backend-checks
 
 # The ECO stage repairs what sign-off reports: it reads the parasitics that
@@ -20,7 +20,7 @@ ECO_TIMING_DIR := $(FLOW_DIR)/signoff_eco
 ECO_TIMING     := $(ECO_TIMING_DIR)/parasitics.sha256
 ECO_TIMING_JOBS ?= 9
 # One session for each mode and corner, about 3 GB each
-PNR_ENV        += ECO_PARASITICS=$(ECO_TIMING_DIR)/parasitics
+PNR_ENV        += ECO_PARASITICS=$(ECO_TIMING_DIR)/parasitics ECO_SIGNOFF_REPORT=$(ECO_TIMING_DIR)/report.json
 
 # ---------------------------------------------------------------- stages
 $(eval $(call stage,11_cts,cts,$(FLOW_DIR)/10_place.odb flow/scenes.tcl $(BACKEND_SDC) tools/pnr_backend.mk $(wildcard $(PNR_HOOK_DIR)/cts.tcl)))
@@ -49,30 +49,40 @@ route: $(FLOW_DIR)/14_droute.odb
 eco: $(FLOW_DIR)/16_eco.odb
 final: $(FLOW_DIR)/17_final.odb
 
-# ---------------------------------------------------------------- ECO case
-# The ECO stage on a copy of the filled layout whose hold cells on one input
-# are taken out (tests/cases/eco_hold_miss.tcl). The stage must add cells,
-# reroute without a router violation, and pass sign-off's timing after.
-ECO_CASE_DIR := $(FLOW_DIR)/eco_case
+# ---------------------------------------------------------------- ECO cases
+# The ECO stage on a copy of a routed layout with a planted miss: the filled
+# layout without the hold cells of one input (tests/cases/eco_hold_miss.tcl),
+# or the final layout with one CRC path moved to slower cells
+# (tests/cases/eco_setup_miss.tcl). The stage must change cells, reroute
+# without a router violation, and pass sign-off's timing after.
+ECO_CASE_DIR       := $(FLOW_DIR)/eco_case
+ECO_SETUP_CASE_DIR := $(FLOW_DIR)/eco_setup_case
+
+# eco_case DIR SOURCE CASE: plant, repair and time one case
+define eco_case
+	rm -rf $(1)
+	mkdir -p $(1)/logs $(1)/reports
+	cp $(2) $(1)/source.odb
+	$(PNR_ENV) CASE_DIR=$(1) $(PNR) $(3) > $(1)/logs/plant.log 2>&1 || \
+	  { tail -20 $(1)/logs/plant.log; exit 1; }
+	@grep "^planted:" $(1)/logs/plant.log
+	$(MAKE) --no-print-directory FLOW_DIR=$(1) -o $(1)/15_fill.odb $(1)/16_eco.odb
+	@cat $(1)/reports/16_eco_before.rpt $(1)/reports/16_eco_summary.rpt
+	@grep -qE "^cells (added|changed) *[1-9]" $(1)/reports/16_eco_summary.rpt || \
+	  { echo "the ECO stage changed no cell"; exit 1; }
+	@grep -q "^router DRC *0$$" $(1)/reports/16_eco_summary.rpt || \
+	  { echo "the ECO stage left router violations"; exit 1; }
+	signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack -D layout=$(1)/16_eco.def \
+	  --out $(1)/signoff_after > $(1)/logs/signoff_after.log 2>&1; \
+	grep -E "^(PASS|FAIL) +slack" $(1)/logs/signoff_after.log; \
+	grep -qE "^PASS +slack" $(1)/logs/signoff_after.log
+endef
 
 eco-case: $(FLOW_DIR)/15_fill.odb
-	rm -rf $(ECO_CASE_DIR)
-	mkdir -p $(ECO_CASE_DIR)/logs $(ECO_CASE_DIR)/reports
-	cp $(FLOW_DIR)/15_fill.odb $(ECO_CASE_DIR)/source.odb
-	$(PNR_ENV) CASE_DIR=$(ECO_CASE_DIR) $(PNR) tests/cases/eco_hold_miss.tcl \
-	  > $(ECO_CASE_DIR)/logs/plant.log 2>&1 || { tail -20 $(ECO_CASE_DIR)/logs/plant.log; exit 1; }
-	@grep "^planted:" $(ECO_CASE_DIR)/logs/plant.log
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_CASE_DIR) -o $(ECO_CASE_DIR)/15_fill.odb \
-	  $(ECO_CASE_DIR)/16_eco.odb
-	@cat $(ECO_CASE_DIR)/reports/16_eco_before.rpt $(ECO_CASE_DIR)/reports/16_eco_summary.rpt
-	@grep -q "^cells added *[1-9]" $(ECO_CASE_DIR)/reports/16_eco_summary.rpt || \
-	  { echo "the ECO stage added no cell"; exit 1; }
-	@grep -q "^router DRC *0$$" $(ECO_CASE_DIR)/reports/16_eco_summary.rpt || \
-	  { echo "the ECO stage left router violations"; exit 1; }
-	signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack -D layout=$(ECO_CASE_DIR)/16_eco.def \
-	  --out $(ECO_CASE_DIR)/signoff_after > $(ECO_CASE_DIR)/logs/signoff_after.log 2>&1; \
-	grep -E "^(PASS|FAIL) +slack" $(ECO_CASE_DIR)/logs/signoff_after.log; \
-	grep -qE "^PASS +slack" $(ECO_CASE_DIR)/logs/signoff_after.log
+	$(call eco_case,$(ECO_CASE_DIR),$(FLOW_DIR)/15_fill.odb,tests/cases/eco_hold_miss.tcl)
+
+eco-setup-case: $(FLOW_DIR)/16_eco.odb
+	$(call eco_case,$(ECO_SETUP_CASE_DIR),$(FLOW_DIR)/16_eco.odb,tests/cases/eco_setup_miss.tcl)
 
 # ---------------------------------------------------------------- views
 # The netlist, DEF and LEF come from 17_final. The parasitics, each corner's

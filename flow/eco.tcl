@@ -48,10 +48,26 @@ report_scenes $::env(REPORTS_DIR)/16_eco_before.rpt
 # under that as failing.
 set BLOCK_HOLD_TARGET 6
 
+# Sign-off's own figures of the filled layout, in ns
+set source [open $::env(ECO_SIGNOFF_REPORT)]
+set signoff_report [read $source]
+close $source
+proc signoff_slack {side mode corner} {
+  set name [expr {$side eq "-min" ? "hold" : "setup"}]_slack_${mode}_${corner}_ns
+  if {![regexp "\"$name\"\\s*:\\s*(-?\[0-9.eE+-\]+)" $::signoff_report -> value]} {
+    error "sign-off's report has no figure $name"
+  }
+  return [expr {1000.0 * $value}]
+}
+
+# On the same parasitics the stage read hold up to 0.7 ps above sign-off
+# (the ECO case of run 14), so a scene fails on either reading.
 proc failing {side} {
   set target [expr {$side eq "-min" ? $::BLOCK_HOLD_TARGET : 0}]
   foreach scene [get_scenes] {
-    if {[worst_slack $side -scene [$scene name]] < $target} {
+    lassign [split [$scene name] _] mode corner
+    if {[worst_slack $side -scene [$scene name]] < $target ||
+        [signoff_slack $side $mode $corner] < $target} {
       return 1
     }
   }
@@ -67,6 +83,22 @@ proc cell_states {} {
   return $states
 }
 
+# Shape of every net's wires, to find the nets that the route changed
+proc wire_states {} {
+  set states [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set states [$net getName] {}
+    } else {
+      set box [$wire getBBox]
+      dict set states [$net getName] [list [$wire getLength] [$wire length] [$wire count] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $states
+}
+
 # Options of the router's own that keep an ECO small may come from the hook.
 if {![info exists ::eco_setup_args]} {
   set ::eco_setup_args {}
@@ -75,14 +107,16 @@ if {![info exists ::eco_hold_args]} {
   set ::eco_hold_args {}
 }
 
-# Sign-off's parasitics and the router's own extraction differ by a few ps
-# on a rerouted net, so the ECO repairs 2 ps past the block's hold target.
+# The ECO repairs 2 ps past the block's hold target: 0.7 ps for its own
+# reading against sign-off's, and 1.2 ps by which sign-off read the routed
+# repair below the router's own extraction (run 14).
 set ECO_HOLD_MARGIN [expr {$BLOCK_HOLD_TARGET + 2}]
 set summary [open $::env(REPORTS_DIR)/16_eco_summary.rpt w]
 
 if {[failing -max] || [failing -min]} {
   remove_fillers
   set before [cell_states]
+  set wires_before [wire_states]
 
   # ---------------------------------------------------------------- repair
   global_route -start_incremental
@@ -111,9 +145,12 @@ if {[failing -max] || [failing -min]} {
   }
 
   # Nets of new, resized or moved cells lose their wires and are routed again.
-  # The repair may have taken some of these wires off already.
+  # The repair may have taken some of these wires off already. A cell that
+  # only changed its threshold keeps its place and its wires, because the
+  # kit draws the three thresholds with the same outline and pins.
   set added 0
   set changed 0
+  set swapped 0
   set touched [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -123,6 +160,13 @@ if {[failing -max] || [failing -min]} {
     }
     if {[dict exists $before $name]} {
       incr changed
+      lassign [dict get $before $name] old_master old_x old_y
+      if {[list $old_x $old_y] eq [$inst getLocation] &&
+          [regsub {_ASAP7_75t_(R|L|SL)$} $old_master {} ] eq
+          [regsub {_ASAP7_75t_(R|L|SL)$} [lindex $state 0] {}]} {
+        incr swapped
+        continue
+      }
     } else {
       incr added
     }
@@ -150,16 +194,35 @@ if {[failing -max] || [failing -min]} {
   check_placement -verbose
   check_supplies
 
+  # Every net whose wires differ, touched or not: the incremental routes
+  # also move neighbours and clock wires.
+  set rerouted {}
+  set clock_rerouted 0
+  dict for {name state} [wire_states] {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $state} {
+      lappend rerouted $name
+      if {[[[ord::get_db_block] findNet $name] getSigType] eq "CLOCK"} {
+        incr clock_rerouted
+      }
+    }
+  }
+  set listing [open $::env(REPORTS_DIR)/16_eco_nets.rpt w]
+  puts $listing [join $rerouted "\n"]
+  close $listing
+
   puts $summary "cells added     $added"
   puts $summary "cells changed   $changed"
-  puts $summary "nets rerouted   [dict size $touched]"
+  puts $summary "threshold only  $swapped"
+  puts $summary "nets touched    [dict size $touched]"
+  puts $summary "nets rerouted   [llength $rerouted]"
+  puts $summary "clock nets      $clock_rerouted"
   puts $summary "router DRC      $violations"
 
   # The router's own extraction of the mended layout, for its report only;
   # sign-off extracts afresh.
   extract_for_timing $::env(RESULTS_DIR)/16_eco.spef
 } else {
-  puts $summary "no scene misses setup or the hold target on sign-off's parasitics: the database is kept as it is"
+  puts $summary "no scene misses setup or the hold target, in sign-off's figures or the stage's reading: the database is kept as it is"
 }
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/16_eco_summary.rpt]
