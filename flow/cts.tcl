@@ -662,12 +662,31 @@ for {set column 0} {$column < $SOUTH_COLUMNS} {incr column} {
 # delay. Each region that holds enough of a gate's registers gets a copy of
 # the gate, with the same clock, enable and test enable, and a region's
 # share is halved until one copy drives at most GATE_LOADS_MOST registers,
-# so that every gated tree stays within a region and two levels deep.
+# so that every gated tree stays within a region and two levels deep. A
+# share that spans more than nine tenths of a spine step is halved too, so
+# that no gated tree is longer than a step of the trunk once repair and
+# legalization have moved its registers.
 set GATE_REGION_LEAST 24
 set GATE_LOADS_MOST   128
+set TRUNK_SEGMENT     [dbu 80.0]
+set GATE_SPAN_MOST    [expr {0.9 * $TRUNK_SEGMENT}]
+
+proc span {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
 
 proc split_loads {loads most} {
-  if {[llength $loads] <= $most} {
+  if {[llength $loads] <= $most &&
+      ([llength $loads] < 2 || [span $loads] <= $::GATE_SPAN_MOST)} {
     return [list $loads]
   }
   set points {}
@@ -697,6 +716,9 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
+  if {[llength $loads] == 0} {
+    continue
+  }
 
   # Parts named by region, and numbered where a region is split
   set parts {}
@@ -711,7 +733,7 @@ foreach inst [$block getInsts] {
       lappend parts ${region}_[incr index] $piece
     }
   }
-  if {[llength $parts] < 4} {
+  if {[llength $parts] < 4 && [span $loads] <= $GATE_SPAN_MOST} {
     continue
   }
 
@@ -820,7 +842,6 @@ set CLUSTER_SPAN      [dbu 30.0]
 set CLUSTER_MIN       4
 set TRUNK_NDR         clock_trunk
 set MIN_TAP_SINKS     24
-set TRUNK_SEGMENT     [dbu 80.0]
 set trunk_spine_y     [expr {$band_bottom - [dbu 6.0]}]
 
 # The extraction rules hold one width for each layer, so a wider wire is read
