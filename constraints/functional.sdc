@@ -71,7 +71,9 @@ if {[llength $chain_loads] > 0} {
 # The three clocks are asynchronous. Every path between them ends in a
 # synchronizer or in a word that a synchronized pointer or handshake qualifies.
 # Each is bounded to one core period, so a word always lands ahead of the
-# flag that releases it, and none has a hold check. No path joins rx and apb.
+# flag that releases it, and none has a hold check. No functional path joins
+# rx and apb. The one scan hop between them, from the apb chain through a
+# lockup latch into an rx register, keeps its setup and hold checks.
 
 # rx to core: FIFO Gray write pointer, FIFO words, rx flush state.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks rx] -to [get_clocks core]

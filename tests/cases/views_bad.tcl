@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # views_bad.tcl : hand-off views with planted faults, copied from the good ones
 # ----------------------------------------------------------------------------
-# expect: views netlist lef_size lef_pins liberty_corners liberty_SS liberty_TT liberty_FF sdc_shift budgets_shift sdc_capture budgets_capture budgets_func
+# expect: views netlist lef_size lef_pins liberty_corners liberty_SS liberty_TT liberty_FF sdc_shift budgets_shift sdc_capture budgets_capture sdc_func budgets_func
 
 set ::good_dir $::view_dir
 set ::view_dir [file join $::work_dir planted]
@@ -79,10 +79,11 @@ plant frx_FF.lib {
 }
 
 # ---------------------------------------------------------------- constraints
-# func: one input budget 10 ps off the project's
+# func: one input budget 10 ps off the project's, and a command that no
+# timer reads as SDC
 plant frx_func.sdc {
   regsub -line {set_input_delay 450.0000( -clock \[get_clocks \{rx\}\] -max -add_delay .*?\[get_ports \{rx_dat\[0\]\}\])} $text {set_input_delay 440.0000\1} text
-  set text
+  insert_at $text [after_match $text {current_design frx\n}] "report_checks -path_delay max\n"
 }
 
 # shift: fab_hdr_ready without its input delays
