@@ -175,10 +175,30 @@ signoff: views gds
 signoff-run:
 	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --record
 
+# The planted bad cases of the own checks of the routed layout, on a built
+# layout. Each must fail as its header says.
+BAD_CASES := check-backend-bad check-shift-bad hold-table-bad macro-clocks-bad \
+             hold-regions-bad check-views-bad
+
+bad-cases:
+	@mkdir -p $(SIGNOFF_LOGS); missed=""; \
+	for case in $(BAD_CASES); do \
+	  { $(MAKE) --no-print-directory $(BUILT) $$case > $(SIGNOFF_LOGS)/$$case.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$case.status; } & \
+	done; \
+	wait; \
+	for case in $(BAD_CASES); do \
+	  echo "==== $$case"; \
+	  grep -E "^FAIL|failed as expected" $(SIGNOFF_LOGS)/$$case.log || tail -5 $(SIGNOFF_LOGS)/$$case.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$case.status)" = 0 ] || missed="$$missed $$case"; \
+	done; \
+	[ -z "$$missed" ] || { echo "not caught:$$missed"; exit 1; }; \
+	echo "every planted case failed as expected"
+
 signoff-scan:
 	$(MAKE) scan-shift DFT_NETLIST=$(FLOW_DIR)/final/frx.v
 
 signoff-xcheck:
 	$(MAKE) reset-xcheck DFT_NETLIST=$(FLOW_DIR)/final/frx.v
 
-.PHONY: power-sources check-power-sources signoff signoff-run signoff-scan signoff-xcheck
+.PHONY: power-sources check-power-sources signoff signoff-run bad-cases signoff-scan signoff-xcheck

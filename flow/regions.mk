@@ -9,8 +9,10 @@ HOLD_DEF ?= $(FLOW_DIR)/final/frx.def
 
 # ---------------------------------------------------------------- report
 # Any saved stage can be read, for example HOLD_DB=$(FLOW_DIR)/12_cts_repair.odb.
+# The filled layout, before the ECO stage, is read too.
 hold-regions: $(HOLD_DB)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(call run_check,scripts/hold_regions.tcl,$(FLOW_DIR)/15_fill.odb)
 	$(call run_check,scripts/hold_regions.tcl,$(HOLD_DB))
 
 hold-regions-bad: $(HOLD_DB)

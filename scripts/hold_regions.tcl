@@ -254,7 +254,7 @@ lappend lines [table_line band "" [group_row $band]]
 lappend lines [table_line total "" [group_row $names]]
 
 # A planted case writes its table beside the real one, never over it.
-set table_file $::env(REPORTS_DIR)/hold_regions.rpt
+set table_file $::env(REPORTS_DIR)/hold_regions_[file rootname [file tail $::env(CHECK_DB)]].rpt
 if {$::env(CHECK_CASE) ne ""} {
   set table_file $::env(REPORTS_DIR)/hold_regions_case.rpt
 }
