@@ -662,31 +662,12 @@ for {set column 0} {$column < $SOUTH_COLUMNS} {incr column} {
 # delay. Each region that holds enough of a gate's registers gets a copy of
 # the gate, with the same clock, enable and test enable, and a region's
 # share is halved until one copy drives at most GATE_LOADS_MOST registers,
-# so that every gated tree stays within a region and two levels deep. A
-# share that spans more than nine tenths of a spine step is halved too, so
-# that no gated tree is longer than a step of the trunk once repair and
-# legalization have moved its registers.
+# so that every gated tree stays within a region and two levels deep.
 set GATE_REGION_LEAST 24
 set GATE_LOADS_MOST   128
-set TRUNK_SEGMENT     [dbu 80.0]
-set GATE_SPAN_MOST    [expr {0.9 * $TRUNK_SEGMENT}]
-
-proc span {loads} {
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [centre [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
-}
 
 proc split_loads {loads most} {
-  if {[llength $loads] <= $most &&
-      ([llength $loads] < 2 || [span $loads] <= $::GATE_SPAN_MOST)} {
+  if {[llength $loads] <= $most} {
     return [list $loads]
   }
   set points {}
@@ -716,9 +697,6 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] == 0} {
-    continue
-  }
 
   # Parts named by region, and numbered where a region is split
   set parts {}
@@ -733,7 +711,7 @@ foreach inst [$block getInsts] {
       lappend parts ${region}_[incr index] $piece
     }
   }
-  if {[llength $parts] < 4 && [span $loads] <= $GATE_SPAN_MOST} {
+  if {[llength $parts] < 4} {
     continue
   }
 
@@ -842,6 +820,7 @@ set CLUSTER_SPAN      [dbu 30.0]
 set CLUSTER_MIN       4
 set TRUNK_NDR         clock_trunk
 set MIN_TAP_SINKS     24
+set TRUNK_SEGMENT     [dbu 80.0]
 set trunk_spine_y     [expr {$band_bottom - [dbu 6.0]}]
 
 # The extraction rules hold one width for each layer, so a wider wire is read

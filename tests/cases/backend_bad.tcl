@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # backend_bad.tcl : routed design with planted clock, cell and hold faults
 # ----------------------------------------------------------------------------
-# expect: utilization clock_insertion clock_skew test_tree_match gate_span slvt_share hold_buffer_area cell_count
+# expect: utilization clock_insertion clock_skew test_tree_match slvt_share hold_buffer_area cell_count
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -17,25 +17,6 @@ foreach tap {core_tap_south0 apb_tap_west} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $tap/A] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name planted_delay -net_name planted_delay
-  }
-}
-
-# One register behind a clock gate moved 150 um away from the others
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-  set register [[lindex $sinks 0] getInst]
-  if {[llength $sinks] > 1 && ![[$register getMaster] isBlock]} {
-    lassign [$register getLocation] x y
-    set core [$block getCoreArea]
-    if {$x - [dbu 150.0] > [$core xMin]} {
-      $register setLocation [expr {$x - [dbu 150.0]}] $y
-    } else {
-      $register setLocation [expr {$x + [dbu 150.0]}] $y
-    }
-    break
   }
 }
 
