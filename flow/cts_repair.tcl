@@ -12,17 +12,23 @@ estimate_parasitics -placement
 report_scenes $::env(REPORTS_DIR)/12_cts_repair_before.rpt
 
 # ---------------------------------------------------------------- electrical
+# On the busiest pins of run 14, sign-off read slew 12% above these
+# estimates at the median and 33% at the 95th percentile, and load alike.
 repair_design -slew_margin 10 -cap_margin 10
 
 # ---------------------------------------------------------------- setup
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# No margin: these estimates read setup below sign-off's on the routed
+# layout (+24.9 ps here against +50.7 ps at SS in run 14).
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # ---------------------------------------------------------------- hold
 # Every scene is repaired together. The margin covers the step from these
-# estimates to extracted wires. Hold cells take the room that placement left
-# free beside the short paths. The cap counts cells, not area: the scan hops
-# alone need about one buffer in ten cells, while their area stays far below
-# the tenth of the cell area that the hold-buffer check allows.
+# estimates to the global route's, which took 5.2 ps (func) and 10.8 ps
+# (test) off the worst hold at FF in run 14. Hold cells take the room that
+# placement left free beside the short paths. The cap counts cells, not
+# area: the scan hops alone need about one buffer in ten cells, while their
+# area stays far below the tenth of the cell area that the hold-buffer check
+# allows.
 set HOLD_MARGIN       8
 set HOLD_BUFFER_CAP   25
 # Options of the router's own that limit hold cells to the ends that miss

@@ -24,8 +24,16 @@ estimate_parasitics -global_routing
 report_scenes $::env(REPORTS_DIR)/13_groute_before.rpt
 
 global_route -start_incremental
+# On the busiest pins of run 14, sign-off's slew and load came out up to 15%
+# above this estimate (95th percentile) and about equal at the median.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5
+# No setup margin: on every end that this estimate put under 80 ps in
+# run 14, sign-off read at least 6 ps more (32 ps at the median).
+repair_timing -setup -setup_margin 0
+# On ends under 15 ps in run 14, sign-off read hold 0.1 ps above this
+# estimate at the median, 4.1 ps below it at the 5th percentile and 8.3 ps
+# below at worst. The margin covers all but the last few ends, which the ECO
+# stage mends on sign-off's own parasitics.
 # Options of the router's own that limit hold cells to the ends that miss
 # may come from the hook.
 if {![info exists ::groute_hold_args]} {
