@@ -37,6 +37,9 @@ run 13a   routed, slack      +57.9     +50.7   0       +2.4     0          0
 run 13b   ECO, slack         +57.9     +50.7   0       +6.6     0          0
 c5c9f65   release, sign-off  +57.9     +50.7   0       +6.6     0          0     12,572
 c5c9f65   ECO case, slack    +57.9     +50.7   0       +6.6                0
+run 15a   ECO case, slack    +57.9     +31.0   0       +6.6                0
+run 15b   ECO case, slack    +57.9     +24.9   0       +6.6                0
+run 16a   routed, slack      +42.0     +67.0   0       +0.2     0          0
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -82,3 +85,10 @@ sign-off timing run, and run 13b's that of ``signoff run --only
 slack,electrical`` on the layout that the ECO stage mended. The ECO case
 at c5c9f65 ran on the release layout after run 14, and is described in its
 record.
+
+Runs 15a and 15b mended a planted setup miss in a copy of the release 1.2
+layout (run record 15); their slack is sign-off's timing of the mended
+copy. Run 16a's flow inputs are those of commit 781d56d with the setup
+margins of commit d1f4e90, but for its ECO stage, which also rerouted the
+nets of a cell whose threshold alone changed (it changed one cell). Its
+slack is that of the ECO stage's sign-off timing run (run record 16).
