@@ -150,7 +150,7 @@ check-power-sources: $(FLOW_DIR)/17_final.odb
 SIGNOFF_OWN  := check-power-sources check-backend check-shift hold-table macro-clocks \
                 hold-regions check-views signoff-scan signoff-xcheck
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
-BUILT        := $(foreach stage,16_eco 17_final,-o $(FLOW_DIR)/$(stage).odb)
+BUILT        := $(foreach stage,16_eco 16_eco2 17_final,-o $(FLOW_DIR)/$(stage).odb)
 
 signoff: views gds
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; missed=""; \

@@ -14,13 +14,18 @@ PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 .PHONY: cts route eco eco-case eco-setup-case final views gds backend check-backend check-backend-bad \
         check-shift check-shift-bad check-views check-views-bad backend-checks
 
-# The ECO stage repairs what sign-off reports: it reads the parasitics that
-# sign-off extracts from the filled layout, in a timing run of its own.
-ECO_TIMING_DIR := $(FLOW_DIR)/signoff_eco
-ECO_TIMING     := $(ECO_TIMING_DIR)/parasitics.sha256
+# The ECO stage repairs what sign-off reports: each round reads the
+# parasitics and figures of sign-off's timing of the stage before it, in a
+# timing run of its own. The second round mends what the first round's
+# rerouted nets lost, and keeps the database where nothing misses.
+ECO_TIMING_DIR  := $(FLOW_DIR)/signoff_eco
+ECO_TIMING      := $(ECO_TIMING_DIR)/parasitics.sha256
+ECO2_TIMING_DIR := $(FLOW_DIR)/signoff_eco2
+ECO2_TIMING     := $(ECO2_TIMING_DIR)/parasitics.sha256
 ECO_TIMING_JOBS ?= 9
 # One session for each mode and corner, about 3 GB each
-PNR_ENV        += ECO_PARASITICS=$(ECO_TIMING_DIR)/parasitics ECO_SIGNOFF_REPORT=$(ECO_TIMING_DIR)/report.json
+PNR_ENV += ECO_INPUT=15_fill ECO_OUTPUT=16_eco ECO_PARASITICS=$(ECO_TIMING_DIR)/parasitics \
+           ECO_SIGNOFF_REPORT=$(ECO_TIMING_DIR)/report.json
 
 # ---------------------------------------------------------------- stages
 $(eval $(call stage,11_cts,cts,$(FLOW_DIR)/10_place.odb flow/scenes.tcl $(BACKEND_SDC) tools/pnr_backend.mk $(wildcard $(PNR_HOOK_DIR)/cts.tcl)))
@@ -29,24 +34,36 @@ $(eval $(call stage,13_groute,groute,$(FLOW_DIR)/12_cts_repair.odb $(SCENE_INPUT
 $(eval $(call stage,14_droute,droute,$(FLOW_DIR)/13_groute.odb $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/droute.tcl)))
 $(eval $(call stage,15_fill,fill,$(FLOW_DIR)/14_droute.odb flow/scenes.tcl $(wildcard $(PNR_HOOK_DIR)/fill.tcl)))
 $(eval $(call stage,16_eco,eco,$(FLOW_DIR)/15_fill.odb $(ECO_TIMING) $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/eco.tcl)))
-$(eval $(call stage,17_final,final,$(FLOW_DIR)/16_eco.odb $(SCENE_INPUTS)))
+$(eval $(call stage,16_eco2,eco,$(FLOW_DIR)/16_eco.odb $(ECO2_TIMING) $(SCENE_INPUTS) $(wildcard $(PNR_HOOK_DIR)/eco.tcl)))
+$(eval $(call stage,17_final,final,$(FLOW_DIR)/16_eco2.odb $(SCENE_INPUTS)))
 
-# A failing slack check is what the ECO stage is for, so only a run that
-# ends without a verdict stops the build.
-$(ECO_TIMING): $(FLOW_DIR)/15_fill.odb
+$(FLOW_DIR)/16_eco2.odb: private PNR_ENV += ECO_INPUT=16_eco ECO_OUTPUT=16_eco2 \
+  ECO_PARASITICS=$(ECO2_TIMING_DIR)/parasitics ECO_SIGNOFF_REPORT=$(ECO2_TIMING_DIR)/report.json
+
+# eco_timing STAGE FOLDER: sign-off's timing of a stage. A failing slack
+# check is what the ECO stage is for, so only a run that ends without a
+# verdict stops the build.
+define eco_timing
 	@mkdir -p $(FLOW_DIR)/logs
-	@echo "sign-off timing of 15_fill"
+	@echo "sign-off timing of $(1)"
 	@start=$$(date +%s); \
-	signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack -D layout=$(FLOW_DIR)/15_fill.def \
-	  --out $(ECO_TIMING_DIR) > $(FLOW_DIR)/logs/15_signoff_timing.log 2>&1; \
-	echo "15_signoff_timing $$(( $$(date +%s) - start ))" > $(FLOW_DIR)/logs/15_signoff_timing.time; \
-	grep -E "^SIGNOFF (PARTIAL|FAIL)" $(FLOW_DIR)/logs/15_signoff_timing.log || \
-	  { tail -20 $(FLOW_DIR)/logs/15_signoff_timing.log; exit 1; }
-	@sha256sum $(foreach corner,$(VIEW_CORNERS),$(ECO_TIMING_DIR)/parasitics/$(corner).spef) > $@
+	signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack -D layout=$(FLOW_DIR)/$(1).def \
+	  --out $(2) > $(FLOW_DIR)/logs/$(1)_signoff_timing.log 2>&1; \
+	echo "$(1)_signoff_timing $$(( $$(date +%s) - start ))" > $(FLOW_DIR)/logs/$(1)_signoff_timing.time; \
+	grep -E "^SIGNOFF (PARTIAL|FAIL)" $(FLOW_DIR)/logs/$(1)_signoff_timing.log || \
+	  { tail -20 $(FLOW_DIR)/logs/$(1)_signoff_timing.log; exit 1; }
+	@sha256sum $(foreach corner,$(VIEW_CORNERS),$(2)/parasitics/$(corner).spef) > $@
+endef
+
+$(ECO_TIMING): $(FLOW_DIR)/15_fill.odb
+	$(call eco_timing,15_fill,$(ECO_TIMING_DIR))
+
+$(ECO2_TIMING): $(FLOW_DIR)/16_eco.odb
+	$(call eco_timing,16_eco,$(ECO2_TIMING_DIR))
 
 cts: $(FLOW_DIR)/11_cts.odb
 route: $(FLOW_DIR)/14_droute.odb
-eco: $(FLOW_DIR)/16_eco.odb
+eco: $(FLOW_DIR)/16_eco2.odb
 final: $(FLOW_DIR)/17_final.odb
 
 # ---------------------------------------------------------------- ECO cases

@@ -16,7 +16,10 @@ foreach corner $SCENE_CORNERS {
     }
   }
 }
-read_db $::env(RESULTS_DIR)/15_fill.odb
+# A round reads the stage before it and sign-off's timing of that stage.
+set eco_input  $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+read_db $::env(RESULTS_DIR)/$eco_input.odb
 stage_hook eco
 
 set parasitics_dir $::env(ECO_PARASITICS)
@@ -41,7 +44,7 @@ source $PLATFORM_DIR/setRC.tcl
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
   -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-report_scenes $::env(REPORTS_DIR)/16_eco_before.rpt
+report_scenes $::env(REPORTS_DIR)/${eco_output}_before.rpt
 
 # Flat timing at the chip reads hold inside a block 4 to 6 ps worse than the
 # block alone, so the block keeps 6 ps of hold at every end and counts an end
@@ -111,7 +114,7 @@ if {![info exists ::eco_hold_args]} {
 # reading against sign-off's, and 1.2 ps by which sign-off read the routed
 # repair below the router's own extraction (run 14).
 set ECO_HOLD_MARGIN [expr {$BLOCK_HOLD_TARGET + 2}]
-set summary [open $::env(REPORTS_DIR)/16_eco_summary.rpt w]
+set summary [open $::env(REPORTS_DIR)/${eco_output}_summary.rpt w]
 
 if {[failing -max] || [failing -min]} {
   remove_fillers
@@ -182,7 +185,7 @@ if {[failing -max] || [failing -min]} {
   }
   global_route -end_incremental
 
-  set drc_report $::env(REPORTS_DIR)/16_eco_drc.rpt
+  set drc_report $::env(REPORTS_DIR)/${eco_output}_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
@@ -206,7 +209,7 @@ if {[failing -max] || [failing -min]} {
       }
     }
   }
-  set listing [open $::env(REPORTS_DIR)/16_eco_nets.rpt w]
+  set listing [open $::env(REPORTS_DIR)/${eco_output}_nets.rpt w]
   puts $listing [join $rerouted "\n"]
   close $listing
 
@@ -220,15 +223,15 @@ if {[failing -max] || [failing -min]} {
 
   # The router's own extraction of the mended layout, for its report only;
   # sign-off extracts afresh.
-  extract_for_timing $::env(RESULTS_DIR)/16_eco.spef
+  extract_for_timing $::env(RESULTS_DIR)/$eco_output.spef
 } else {
   puts $summary "no scene misses setup or the hold target, in sign-off's figures or the stage's reading: the database is kept as it is"
 }
 close $summary
-puts [exec cat $::env(REPORTS_DIR)/16_eco_summary.rpt]
+puts [exec cat $::env(REPORTS_DIR)/${eco_output}_summary.rpt]
 
 # ---------------------------------------------------------------- reports
-report_scenes $::env(REPORTS_DIR)/16_eco.rpt
+report_scenes $::env(REPORTS_DIR)/$eco_output.rpt
 
-save_stage 16_eco
-write_def $::env(RESULTS_DIR)/16_eco.def
+save_stage $eco_output
+write_def $::env(RESULTS_DIR)/$eco_output.def

@@ -82,7 +82,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 # ---------------------------------------------------------------- layout views
-load_stage 16_eco
+load_stage 16_eco2
 
 write_def $out_dir/frx.def
 
