@@ -11,6 +11,30 @@ stage_hook cts_repair
 estimate_parasitics -placement
 report_scenes $::env(REPORTS_DIR)/12_cts_repair_before.rpt
 
+# ---------------------------------------------------------------- port buffers
+# The port buffers stay at their pins. Moved by the setup repair, the fabric
+# output buffers ended up to 30 um from their pins and the timing views'
+# early clock-to-output ran 3 ps late (run 17).
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $port_buffers] == 0} {
+  error "no port buffer found"
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Port buffers held: [llength $port_buffers]"
+
 # ---------------------------------------------------------------- electrical
 # On the busiest pins of run 14, sign-off read slew 12% above these
 # estimates at the median and 33% at the 95th percentile, and load alike.
