@@ -67,11 +67,12 @@ eco: $(FLOW_DIR)/16_eco2.odb
 final: $(FLOW_DIR)/17_final.odb
 
 # ---------------------------------------------------------------- ECO cases
-# The ECO stage on a copy of a routed layout with a planted miss: the filled
-# layout without the hold cells of one input (tests/cases/eco_hold_miss.tcl),
-# or the final layout with one CRC path moved to slower cells
-# (tests/cases/eco_setup_miss.tcl). The stage must change cells, reroute
-# without a router violation, and pass sign-off's timing after.
+# The first round of the ECO stage on a copy of a routed layout with a
+# planted miss: the filled layout without the hold cells of one input
+# (tests/cases/eco_hold_miss.tcl), or the final layout with one CRC path
+# moved to slower cells (tests/cases/eco_setup_miss.tcl). The stage must
+# change cells, reroute without a router violation, and pass sign-off's
+# timing after.
 ECO_CASE_DIR       := $(FLOW_DIR)/eco_case
 ECO_SETUP_CASE_DIR := $(FLOW_DIR)/eco_setup_case
 
@@ -98,8 +99,8 @@ endef
 eco-case: $(FLOW_DIR)/15_fill.odb
 	$(call eco_case,$(ECO_CASE_DIR),$(FLOW_DIR)/15_fill.odb,tests/cases/eco_hold_miss.tcl)
 
-eco-setup-case: $(FLOW_DIR)/16_eco.odb
-	$(call eco_case,$(ECO_SETUP_CASE_DIR),$(FLOW_DIR)/16_eco.odb,tests/cases/eco_setup_miss.tcl)
+eco-setup-case: $(FLOW_DIR)/16_eco2.odb
+	$(call eco_case,$(ECO_SETUP_CASE_DIR),$(FLOW_DIR)/16_eco2.odb,tests/cases/eco_setup_miss.tcl)
 
 # ---------------------------------------------------------------- views
 # The netlist, DEF and LEF come from 17_final. The parasitics, each corner's
