@@ -185,7 +185,9 @@ release run of release 1.0 (run 09), which rebuilds the layout of run 08c
 from a clean checkout, by the release run of release 1.1 (run 11), which
 rebuilds the layout of run 10, and by the release run of release 1.2
 (run 14), which rebuilds the layouts of runs 13a and 13b. C7 is covered by
-runs 11 and 14, and C8 by run 14. Where a later run gives another figure
+runs 11 and 14, and C8 by run 14. Run 17, the clean-checkout build of
+commit d1f4e90, ran the same checks and stands beside them, though it was
+not declared a release (section 4). Where a later run gives another figure
 than an earlier one, the table says so.
 
 .. list-table::
@@ -209,12 +211,13 @@ than an earlier one, the table says so.
        fails where an endpoint's worst path falls in no row, or where its
        hold, output hold or removal slack of a mode and corner lies more
        than 2 ps from sign-off's.
-     - ``make hold-table`` in the three release runs: 240 rows, every mode
-       and corner within 0.01 ps of sign-off. Run 14 gives +6.6 ps at FF in
-       every mode, where run 11 gave +10.2 ps in func and +12.5 ps in shift
-       and capture, and run 09 +7.3 and +13.0 ps. The check failed on one
-       chain of hold cells that no mode times in run 11 and on two in
-       run 09, and passes in run 14 (C8).
+     - ``make hold-table`` in the three release runs and in run 17: 240
+       rows, every mode and corner within 0.01 ps of sign-off. Run 14 gives
+       +6.6 ps at FF in every mode, where run 11 gave +10.2 ps in func and
+       +12.5 ps in shift and capture, and run 09 +7.3 and +13.0 ps. Run 17
+       gave +5.9 ps, on an SRAM input (an estimate). The check failed on
+       one chain of hold cells that no mode times in run 11 and on two in
+       run 09, and passes in runs 14 and 17 (C8).
    * - C2
      - The clock figures (insertion, skew, test-tree match) and the shift
        check were read on the router's one SPEF, not on the parasitics
@@ -222,12 +225,13 @@ than an earlier one, the table says so.
      - medium
      - ``make check-backend`` and ``make check-shift`` read sign-off's
        parasitics of each corner.
-     - the three release runs, with every scan flop clocked. Run 14 gives
-       311 and 305 ps at SS, widest spread 25.2 ps, test trees 7.9, 10.4
-       and 11.4 ps apart and shift hold +6.6 ps at FF, where run 11 gave
-       314 and 305 ps, 27.6 ps, 8.9, 11.3 and 12.4 ps and +12.5 ps, and
-       run 09 gave 307 and 302 ps, 26.6 ps, 7.6, 9.8 and 10.7 ps and
-       +13.2 ps.
+     - the three release runs and run 17, with every scan flop clocked.
+       Run 14 gives 311 and 305 ps at SS, widest spread 25.2 ps, test trees
+       7.9, 10.4 and 11.4 ps apart and shift hold +6.6 ps at FF, where
+       run 11 gave 314 and 305 ps, 27.6 ps, 8.9, 11.3 and 12.4 ps and
+       +12.5 ps, and run 09 gave 307 and 302 ps, 26.6 ps, 7.6, 9.8 and
+       10.7 ps and +13.2 ps. Run 17 gave 313 and 306 ps, 28.4 ps, 7.9, 10.5
+       and 11.6 ps and +8.0 ps.
    * - C3
      - The insertion delay kept 8 ps of margin (342 and 336 ps at SS
        against 350 ps), because one write-pool gate drove 512 registers
@@ -236,7 +240,8 @@ than an earlier one, the table says so.
      - Clock gates copied by region and size, at most 128 registers on
        each copy.
      - ``make check-backend``: 311 and 305 ps at SS in run 14, where run 11
-       gave 314 and 305 ps and runs 08c and 09 gave 307 and 302 ps
+       gave 314 and 305 ps and runs 08c and 09 gave 307 and 302 ps. Run 17
+       gave 313 and 306 ps.
    * - C4
      - The flow kept 25 ps of extra hold margin on the test-mode inputs
        into the APB registers, and no measured difference justified it.
@@ -245,8 +250,9 @@ than an earlier one, the table says so.
        parasitics.
      - sign-off slack: +6.6 ps at FF in shift and capture in run 14, on a
        scan hop of the write pool, where run 11 gave +12.5 ps and runs 08c
-       and 09 gave +13.0 ps. The APB inputs keep +16.7 ps there in
-       run 14 and kept +17.2 ps in run 11 (hold table).
+       and 09 gave +13.0 ps. The APB inputs keep +16.7 ps there in run 14
+       and kept +17.2 ps in run 11 (hold table). Run 17 gave +5.9 ps, on an
+       SRAM input (an estimate), and +16.5 ps on the APB inputs.
    * - C5
      - The floorplan's status had the header-queue SRAM clocks 10 ps after
        their registers. On sign-off's parasitics of run 07 they were 25 to
@@ -257,10 +263,11 @@ than an earlier one, the table says so.
      - The search for an SRAM clock net reaches further towards the trunk
        where nearby nets are late. The upper SRAM is 40 to 46 ps ahead at
        SS with no hold cell on its inputs (run 08c).
-     - ``make macro-clocks`` in the three release runs: every SRAM clock
-       ahead of its registers. The least is 13.1 ps in run 14 (clk of bank
-       1 of u_slice2 at SS), where run 11 gave 12.9 ps on the same pin and
-       run 09 gave 9.0 ps (rclk of u_ram_lo).
+     - ``make macro-clocks`` in the three release runs and in run 17:
+       every SRAM clock ahead of its registers. The least is 13.1 ps in
+       run 14 (clk of bank 1 of u_slice2 at SS), where run 11 gave 12.9 ps
+       on the same pin and run 09 gave 9.0 ps (rclk of u_ram_lo). Run 17
+       gave 10.3 ps on the same pin as run 14.
    * - C6
      - The design's shortest paths need hold repair where room is least
        (the south strip), and no report showed where the hold cells went.
@@ -269,8 +276,10 @@ than an earlier one, the table says so.
        cells drawn apart (``make hold-regions``, ``make hold-picture``).
        The fabric header slots are kept over their pins.
      - ``make hold-regions``: 1,545 hold cells (136.5 um2) in the south
-       strip in run 14, where run 11 had 2,671 (239.0 um2), runs 08c and
-       09 had 2,446 (219.9 um2) and run 07 had 2,693 (226.4 um2)
+       strip in run 14, of 1,845 in all, where run 11 had 2,671
+       (239.0 um2), runs 08c and 09 had 2,446 (219.9 um2) and run 07 had
+       2,693 (226.4 um2). Run 17 had 1,512 (134.7 um2) before the timing
+       ECO and 1,523 (135.5 um2) after it, of 1,773 and 1,817.
    * - C7
      - The timing views gave the early clock-to-output of fab_hdr[53],
        fab_hdr[58] and fab_hdr[60] 3.1 to 3.7 ps later than the block's
@@ -283,7 +292,9 @@ than an earlier one, the table says so.
      - ``make check-views`` in runs 11 and 14: every Liberty view passes,
        at most 0.78, 0.74 and 0.69 ps optimistic at SS, TT and FF in
        run 14 (0.76, 0.70 and 0.68 ps in run 11) against 3 ps allowed, for
-       loads up to 25 fF
+       loads up to 25 fF. In run 17 the views passed at 2.85, 2.72 and
+       2.98 ps, because the kept setup repair had moved fabric port
+       buffers off their pins (D10).
    * - C8
      - Release 1.1 (run 11) carried 3,592 hold cells, and every one is paid
        18 times. 2,169 of them sat on the rx inputs, which kept at least
@@ -304,4 +315,162 @@ than an earlier one, the table says so.
        35.0 ps (hold table). ``make hold-table`` passes, its hold_cells
        and test_pins checks included. Sign-off's hold is +40.3, +20.6 and
        +6.6 ps at SS, TT and FF in func and +37.2, +21.2 and +6.6 ps in
-       shift and capture.
+       shift and capture. Run 17 had 1,817 hold cells (158.7 um2, 1.25%),
+       1,398 of them on the rx inputs at 9.8 ps, and sign-off's hold of
+       +38.6, +19.6 and +5.9 ps in func and +32.0, +19.6 and +5.9 ps in
+       shift and capture, under the ECO's target at FF (D9).
+
+4 Review after release 1.2
+==========================
+
+The hand-off of release 1.2 (run 14) was reviewed against its layout, its
+reports and the documents, which gave eight more cases (D1 to D8). Each fix
+is part of the flow or its checks after release 1.2, and runs 15 and 16 or
+run 17, the clean-checkout build of commit d1f4e90, cover it where a run
+can.
+
+Run 17 gave SIGNOFF PASS, and all nine checks of the project's own passed,
+but two cases found after it (D9 and D10) kept it from being declared a
+release. Hold at FF is +5.9 ps in every mode, 0.1 ps under the block's
+target of 6 ps, on an end that read +7.6 ps before the timing ECO, which
+did not repair it. The kept setup repair of the tree-repair stage moved
+fabric output port buffers as far as 30 um from their pins, and the timing
+views' early clock-to-output ran up to 2.98 ps late at FF, against the
+3 ps that the view check allows (0.69 ps in release 1.2), and up to
+14.57 ps above 25 fF (3.64 ps in release 1.2). Release 1.2 stays the
+declared release and the hand-off. The fixes of D9 and D10 are in the
+flow, and no clean-checkout build has run them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The timing ECO decided whether a mode and corner failed on its own
+       timing alone. On the same parasitics it read hold at TT 0.7 ps above
+       sign-off in the ECO case of run 14, so a scene that sign-off failed
+       by less than that would have passed unrepaired.
+     - medium
+     - A scene fails on sign-off's own figure of the filled layout as well
+       as on the stage's reading (floorplan document, section 9.3).
+     - run 15: a planted miss read -82.8 ps by sign-off and -94.2 ps by the
+       stage was mended. In run 17 sign-off read +2.3 ps at FF on the filled
+       layout and the stage +3.0 ps, and both failed the FF scenes.
+   * - D2
+     - The timing ECO counted only the nets of the cells that it changed. In
+       run 14 its incremental route gave new wires to 109 nets against the
+       84 counted, and 20 of the 25 left out were clock nets
+       (core_trunk_11_net, rx_trunk_34_net). The floorplan document and the
+       integration notes said that every other net, and so every clock tree,
+       kept its wires.
+     - medium
+     - Every net whose wires changed is counted and listed
+       (16_eco_nets.rpt), with the clock nets apart, and the documents say
+       that the incremental route can move any net.
+     - run 17: the timing ECO gave new wires to 151 nets for 44 hold cells,
+       the 88 nets of the new cells and 63 others, 40 of them clock nets. A
+       comparison of the DEFs finds 4 more nets whose wires moved within the
+       same length, shape count and bounding box, which the count misses
+       (floorplan document, section 9.5).
+   * - D3
+     - No release layout had missed setup, so the setup repair of the timing
+       ECO had never run.
+     - medium
+     - ``make eco-setup-case`` moves the worst setup path of a copy of the
+       first ECO round's layout to the regular threshold and runs the stage
+       on it. A
+       cell whose repair changed only its threshold keeps its wires.
+     - run 15: a planted miss of -82.8 ps at SS was mended by 3 threshold
+       changes, with 7 nets rerouted and no router violation, and sign-off's
+       timing passed with +24.9 ps. The case is not part of
+       ``make signoff``.
+   * - D4
+     - The setup margins of the tree-repair and global-route stages (10 and
+       5 ps) rested on no measured difference. Their estimates read setup
+       below sign-off's, and with its 10 ps the tree repair of release 1.2
+       took back its whole setup repair.
+     - low
+     - No setup margin at either stage. The hold, slew and load margins
+       stay, each with the measured spread that it covers (floorplan
+       document, section 9.1).
+     - run 16: every end under 80 ps on the global-route estimate read at
+       least 6 ps more at sign-off. In run 17 the tree repair kept its setup
+       repair (+39.4 ps at SS on its estimate) and added 1,757 hold cells at
+       792 ends, against 1,782 at 797 in run 14. Sign-off's setup at SS was
+       +60.9 ps, against +50.7 ps in release 1.2.
+   * - D5
+     - Six gated trees of release 1.2 spanned more than one spine step of
+       80 um, the widest 107.5 um (u_slice2.u_write_gate.u_icg_west).
+     - low
+     - None to the tree. Splitting every share to 72 um (run 16a) put all
+       trees within a step but cost 483 more hold cells (2,328 against
+       1,845) and no insertion delay (314 against 311 ps on core), so the
+       span is reported by ``make check-backend`` as a note.
+     - run 16a. In run 17 ``make check-backend`` notes 177 gated trees, 5 of
+       them over 80 um, the widest 105.0 um
+       (u_slice2.u_write_gate.u_icg_west).
+   * - D6
+     - The reset X check passed a run in which an APB access never
+       completed, because it counted such an access as a note.
+     - medium
+     - The check fails on an APB access that does not complete within 32 APB
+       cycles, and on a log without that count. ``make reset-xcheck-bad``
+       also plants an unanswered access.
+     - run 17: the reset X check passes on the RTL and the routed netlist,
+       with 20 APB accesses completed and none timed out.
+       ``make reset-xcheck-bad`` on the placed netlist of release 1.2,
+       which run 17 placed again unchanged, fails the planted log on "1 APB
+       accesses did not complete", beside the faulty RTL and netlist.
+   * - D7
+     - The documents disagreed on an APB access whose setup phase falls in
+       the first two APB cycles after rst_apb_n rises. The design-for-test
+       document said that it is never answered, while the interface document
+       has it answered one APB cycle late.
+     - low
+     - Documents corrected to the interface document (commit 6984c1e).
+     - run 17: the testbench's resets run passes in sign-off's bench check,
+       and the reset X check sees the access after the APB reset answered
+       (FRX design for test, section 4).
+   * - D8
+     - Hold cells by region were reported only for the final layout, so the
+       cells that the timing ECO adds could not be told from those of the
+       flow.
+     - low
+     - ``make hold-regions`` reports the filled layout before the ECO as
+       well as the final one (hold_regions_15_fill.rpt and
+       hold_regions_17_final.rpt).
+     - run 17: 1,773 hold cells before the ECO and 1,817 after it, 1,512 and
+       1,523 of them in the south strip. The ECO put 33 of its 44 cells in
+       the band (floorplan document, section 5).
+   * - D9
+     - The timing ECO's incremental route took an end that the stage did
+       not repair below the block's hold target. In run 17
+       u_slice0.wr_data_q[74] into wd_in[74] of u_slice0.u_bank1.u_macro
+       read +7.6 ps at FF on the filled layout and +5.9 ps on the final
+       layout, and wd_in[12] of the same SRAM went from +7.7 to +5.98 ps
+       (both estimates). The stage judged only the layout before its
+       repair, so the loss was seen first in the whole sign-off.
+     - medium
+     - The ECO stage runs a second round on sign-off's timing of the first
+       round's layout, mends any end that then misses, and keeps the
+       database where nothing misses (commit 9e84808, floorplan document,
+       section 9.1).
+     - run 18, the second round on a copy of run 17's build, is being
+       made.
+   * - D10
+     - The port buffers left their pins under the kept setup repair. In
+       run 17 the tree-repair stage moved output10728 of fab_hdr[30] from
+       (145.9, 2.4) to (163.3, 13.2) um and output10157 of fab_dat[10]
+       11.0 um east. The timing views' early clock-to-output ran up to
+       2.98 ps late at FF, against 3 ps allowed and 0.69 ps in release 1.2,
+       and up to 14.57 ps above 25 fF, against 3.64 ps.
+     - medium
+     - Every port buffer is held (dont_touch) from the tree-repair stage
+       on (commit 956ed48, floorplan document, section 3).
+     - run 19, run 17's build repeated from the tree-repair stage on with
+       the buffers held, is being made.

@@ -20,9 +20,11 @@ after a first global placement.
 -------------------
 
 The table below lists the chains of run 14, the release run of release 1.2,
-as the stitching step wrote them. Each clock domain is stitched in turn
-(apb, rx, core), along a serpentine of 10 um stripes, and the combined order
-is cut into eight chains whose lengths differ by one flop at most.
+as the stitching step wrote them. Run 17, the clean-checkout build of
+commit d1f4e90, stitched the same chains, and its chain order file is the
+same byte for byte. Each clock domain is stitched in turn
+(apb, rx, core), along a serpentine of 10 um stripes, and the combined
+order is cut into eight chains whose lengths differ by one flop at most.
 
 ===== ========= ======================= ============================== ========
 Chain Flops     Domains in shift order  Lockup latch                   Inverts
@@ -49,7 +51,8 @@ input. A bit therefore leaves a chain of L flops after L test clock cycles,
 inverted when L is odd. Buffers placed by timing repair do not change this,
 and an inverter on a scan path would add one inversion. The routed netlist
 of run 14 has inverters on some scan paths, an even number on each chain
-(176 on chain 0), so every chain keeps the polarity of its length.
+(176 on chain 0, where run 17 has 132), so every chain keeps the polarity
+of its length.
 
 Where a chain changes domain, a DLLx1 latch is placed between the last flop
 of the old domain and the first flop of the new one. It is clocked by the
@@ -167,7 +170,10 @@ The run must also show that it started from an unknown state and that
 traffic reached every checked output: at least one header and one data beat
 accepted by the fabric, one ACK, one NAK, one forwarded ACK/NAK and
 flow-control update, one completed APB access and one that ended in an
-error. A run that misses any of these fails.
+error. A run that misses any of these fails. The check gives up on an APB
+access after 32 APB cycles, and a run with such an unanswered access, or
+whose log gives no count of them, fails as well, because an access that
+never completes would hang the chip's APB.
 
 3.1 What it proves and leaves out
 ---------------------------------
@@ -196,11 +202,15 @@ scan-shift          chain trace and scan shift simulation
 scan-shift-bad      the same on two faulty netlist copies, which must fail
 reset-xcheck        reset X check on the RTL and on the netlist
 reset-xcheck-bad    the same on a faulty RTL copy and a faulty netlist copy,
-                    which must fail
+                    and the verdict on a log with an unanswered APB access,
+                    which must all fail
 =================== ==========================================================
 
 The fault cases are made by tests/cases/dft_faults.py and
 tests/cases/xcheck_no_reset.patch, and each must fail for its own reason.
+The unanswered access is planted in the log of the faulty RTL run, which
+is copied with its count of timed-out APB accesses set to 1, and the
+verdict on the copy must name that access.
 
 =================== =========================================================
 Case                Expected failure
@@ -214,13 +224,18 @@ RTL without reset   ``hold_valid`` of the header queue loses its reset, and
                     ``fab_hdr_valid`` is unknown.
 hold-stuck          The netlist flop of ``hold_valid`` loads its own value,
                     and ``fab_hdr_valid`` is unknown.
+unanswered APB      One APB access of the run does not complete within 32
+access              APB cycles.
 =================== =========================================================
 
 The results below come from the CI run of commit 936ff7d on the placed
 netlist. That commit changes no RTL, script, constraint or test case after
-release 1.2, so its netlist and fault cases are those of the release. The release run (run 14)
-gave the same figures for scan-shift and reset-xcheck on the routed
-netlist.
+release 1.2, so its netlist and fault cases are those of the release. The
+release run (run 14) gave the same figures for scan-shift and reset-xcheck
+on the routed netlist, and so did run 17. The planted log of an unanswered
+access came after release 1.2. Its result comes from reset-xcheck-bad with
+the reset check of commit 459432c, which commit d1f4e90 keeps unchanged,
+on the placed netlist of release 1.2, which run 17 placed again unchanged.
 
 =================== ==========================================================
 Target              Result
@@ -235,7 +250,8 @@ reset-xcheck        Pass on the RTL and on the netlist, with no unknown
                     20 completed APB accesses in each, 2 of them with an
                     error and none timed out.
 reset-xcheck-bad    Both copies fail on ``fab_hdr_valid`` (2,339 unknown
-                    samples).
+                    samples). The planted log fails on "1 APB accesses did
+                    not complete".
 =================== ==========================================================
 
 Every access of the reset check is answered, the one that follows the APB
@@ -244,8 +260,8 @@ reset included. Its setup phase falls in the second APB cycle after
 slave misses that setup phase. The slave then takes the access from its
 first access phase after the reset, and ``apb_pready`` rises one APB cycle
 later than for an access that starts clear of the reset, as section 1.4 of
-the FRX interface document states. The reset check gives up on an access
-after 32 APB cycles and reports it as timed out, but only as a note, and
-does not fail on it. A hung access is failed by the testbench's resets run,
-which makes an access in the first APB cycle after an APB reset and allows
-each access 64 cycles.
+the FRX interface document states. In release 1.2 the reset check counted
+an access that timed out only as a note and passed, which has been changed
+since (FRX design review, section 4). The testbench's resets run also fails
+a hung access. It makes an access in the first APB cycle after an APB
+reset and allows each access 64 cycles.

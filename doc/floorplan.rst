@@ -154,6 +154,20 @@ the 130 fab_hdr port buffers to the group and starts each at its pin. Left
 out, they were legalized 10 to 17 um away, and port nets of up to 524 ohm
 made the timing views' early clock-to-output run late (run record 10).
 
+From the tree-repair stage on, every port buffer is held (dont_touch), so
+that the later repairs leave it at its pin. In run 17, the clean-checkout
+build of commit d1f4e90, the tree-repair stage kept its setup repair, which
+release 1.2 had taken back. That repair moved the buffer of fab_hdr[30]
+(output10728) from (145.9, 2.4) to (163.3, 13.2) um and that of
+fab_dat[10] (output10157) 11.0 um east, and in the final layout fabric
+output buffers stood up to 30.6 um (x plus y) from their pins. The timing
+views' early clock-to-output then ran up to 2.98 ps late at FF
+(fab_dat[10]), against the 3 ps that the view check allows and 0.69 ps in
+release 1.2, and up to 14.57 ps above 25 fF (fab_hdr[30] at SS), against
+3.64 ps. The hold came with commit 956ed48, after run 17, and no release
+has been built with it. Run 19, which repeats run 17's build from the
+tree-repair stage on with the buffers held, is being made.
+
 4 Pins
 ======
 
@@ -240,6 +254,44 @@ cells. Clock, reset, scan and test ports do not count. At commit 54715cd
 global placement pads 1,186 flops. The padding keeps room for hold buffers
 beside the flops that need them. The hold-buffer limit of 10% of the
 standard-cell area is about 1,170 um2 at placement.
+
+``make hold-regions`` counts the hold cells and the utilization of each
+region, on the filled layout before the timing ECO (hold_regions_15_fill.rpt)
+and on the final layout (hold_regions_17_final.rpt). The south strip is cut
+into eight columns of 35.6 um, and the band above it into the west strip,
+the four channels and the east end. The table gives the final layout of
+release 1.2 (run 14) and, beside it, both layouts of run 17. Utilization is
+that of the final layout, in percent of the free row area.
+
+============ ============= ============= ============= =============
+Region       Run 14,       Run 17,       Run 17,       Utilization,
+             final         before ECO    final         run 14 /
+             cells (um2)   cells (um2)   cells (um2)   run 17 (%)
+============ ============= ============= ============= =============
+south0       75 (6.4)      67 (5.8)      67 (5.8)      30.8 / 30.6
+south1       677 (59.2)    665 (58.6)    666 (58.7)    60.2 / 63.0
+south2       638 (58.3)    636 (58.5)    637 (58.6)    58.7 / 60.4
+south3       108 (8.8)     100 (8.3)     105 (8.6)     47.8 / 47.8
+south4       10 (0.9)      10 (0.9)      10 (0.9)      58.4 / 58.4
+south5       16 (1.2)      14 (1.0)      18 (1.3)      53.5 / 53.6
+south6       19 (1.4)      18 (1.3)      18 (1.3)      60.9 / 60.9
+south7       2 (0.1)       2 (0.1)       2 (0.1)       43.8 / 43.6
+west         80 (6.5)      75 (6.1)      77 (6.3)      43.3 / 43.3
+channel0     112 (8.3)     102 (7.5)     121 (8.9)     60.7 / 60.6
+channel1     31 (2.3)      16 (1.2)      24 (1.8)      52.1 / 52.5
+channel2     59 (5.2)      54 (4.9)      54 (4.9)      62.7 / 63.1
+channel3     17 (1.2)      14 (1.1)      18 (1.4)      46.8 / 47.0
+east         1 (0.1)       0 (0.0)       0 (0.0)       12.9 / 12.9
+south strip  1,545 (136.5) 1,512 (134.7) 1,523 (135.5) 51.7 / 52.2
+band         300 (23.6)    261 (20.9)    294 (23.3)    41.2 / 41.3
+total        1,845 (160.1) 1,773 (155.5) 1,817 (158.7) 47.3 / 47.7
+============ ============= ============= ============= =============
+
+The columns under the rx pins (south1 and south2) hold 1,315 of the 1,845
+hold cells of release 1.2 and stay at 60.2% and 58.7%. Release 1.2 had
+1,803 hold cells before the ECO, 1,524 of them in the south strip. In
+run 17 the same columns hold 1,303 of 1,817 cells, and of the 44 cells that
+its timing ECO added, 33 went into the band, 19 of them into channel0.
 
 6 Routing layers
 ================
@@ -547,13 +599,17 @@ clock mesh is not used, because a mesh can only be timed by circuit
 simulation (that document's section 3.3), and every tree of this block must
 be timed by the sign-off timer.
 
-The trunk wire runs on M6 and M7 at the least width and twice the spacing.
-The extraction rules hold one width for each layer, so a wider wire would be
-extracted at the resistance of the least width all the same. An unrepeated
-feed of that wire over the 380 um from the pin to the band was an RC line of
-6.4 kohm and 60 fF, whose delay barely moves from SS to FF while the gated
-branches are cell delay, so a tree balanced at SS came apart at FF (run
-record 03). The repeated spine removes that line.
+The trunk wire runs on M6 and M7 at the least width and twice the spacing,
+but not all of it. In release 1.2 (run 14), 6 of the 597 trunk nets leave
+these layers for 0.01 to 0.52 um each, the most on core_trunk_11_net (0.52
+of its 40.6 um). Run 17 also had 6 such nets, with 0.02 to 0.70 um each
+(trunk_pad_net12895 for 0.70 of its 3.8 um, and core_trunk_11_net for 0.13
+of its 37.4 um). The extraction rules hold one width for each layer, so a
+wider wire would be extracted at the resistance of the least width all the
+same. An unrepeated feed of that wire over the 380 um from the pin to the
+band was an RC line of 6.4 kohm and 60 fF, whose delay barely moves from SS
+to FF while the gated branches are cell delay, so a tree balanced at SS came
+apart at FF (run record 03). The repeated spine removes that line.
 
 The trunk, tree buffers and clock gates are SLVT cells (BUFx24 and BUFx16f,
 ICGx4), because an LVT spine stage takes 40 to 50 ps at SS and the trees
@@ -576,8 +632,34 @@ each part holds at most 128. Where a gate's registers form four parts or
 more, the largest part stays on the gate, and each other part gets a copy
 of it at the centre of its registers, with the same clock, enable and test
 enable, so the logic is unchanged. A gate that is copied, and each of its
-copies, then drives the registers of one region. The release run of
-release 1.2 (run 14) has 139 copies.
+copies, then drives the registers of one region. Release 1.2 (run 14) has
+139 copies, and run 17 built the same.
+
+The channels and the west strip are 84 um high, and a share of fewer than 24
+registers joins the nearest group, so the registers of a gate or copy can
+still span more than the spine step of 80 um. ``make check-backend`` reports
+the span of each (the larger of the width and the height of its registers'
+box) in a NOTE line, and judges none. In release 1.2 six gated trees spanned
+more than 80 um, the widest 107.5 um behind
+u_slice2.u_write_gate.u_icg_west. Run 16a also halved every share wider than
+72 um. That put all 209 gated trees within a step, the widest at 71.1 um,
+but it gained no insertion delay (314 ps on core against 311 ps) and needed
+483 more hold cells in the final layout (2,328 against 1,845). Most of the
+extra cells sat on scan hops of the write pool between registers of one gate
+that then hung on different copies, whose trees are balanced only coarsely.
+Because every hold cell is paid in each of the 18 ports, that build was not
+kept (run record 16). In run 17 the note lists 177 gated trees, 5 of them
+over one step:
+
+=========================================== ==========
+Clock gate                                  Span (um)
+=========================================== ==========
+u_slice2.u_write_gate.u_icg_west            105.0
+u_slice0.u_write_gate.u_icg                 82.9
+u_wr_pool.g_entry[7].u_gate.u_icg_channel0  82.9
+u_wr_pool.g_entry[11].u_gate.u_icg          82.9
+u_wr_pool.g_entry[8].u_gate.u_icg_channel1  82.1
+=========================================== ==========
 
 8.2 Insertion and skew budget
 -----------------------------
@@ -650,34 +732,37 @@ them.
 8.5 Status
 ----------
 
-The clock trees of the release run of release 1.2 (run 14) are those of
-release 1.1, because the DEF of the tree stage is the same, byte for byte,
-as that of run 11. The table gives their figures on the final layout and
-sign-off's parasitics of each corner, from ``make check-backend`` and
-``make macro-clocks``, against those of run 07, in ps except for the hold
-cells.
-The SRAM clock advance has a planned value rather than a limit.
+The clock trees of release 1.2 (run 14) are those of release 1.1, because
+the DEF of the tree stage is the same, byte for byte, as that of run 11.
+Run 17 built them once more (the same MD5 sum), but its repair and routing
+stages differ. The table gives the figures of the trees on the final layout
+and sign-off's parasitics of each corner, from ``make check-backend`` and
+``make macro-clocks``, for release 1.2 and, beside it, run 17, in ps except
+for the hold cells. The SRAM clock advance has a planned value rather than
+a limit.
 
-================================== ====== ================== ================
-Figure                             Target Run 07             Run 14
-================================== ====== ================== ================
-insertion at SS, core / rx         350    343 / 335          311 / 305
-widest spread in one tree          80     32.0               25.2
-test trees apart, SS / TT / FF     30     13.9 / 8.6 / 6.1   7.9 / 10.4 / 11.4
-least SRAM clock advance at SS     40     14.3               13.1
-hold cells on SRAM inputs (um2)           30.2 (367 cells)   14.1 (180 cells)
-================================== ====== ================== ================
+================================== ====== ================== =================
+Figure                             Target Run 14             Run 17
+================================== ====== ================== =================
+insertion at SS, core / rx         350    311 / 305          313 / 306
+widest spread in one tree          80     25.2               28.4
+test trees apart, SS / TT / FF     30     7.9 / 10.4 / 11.4  7.9 / 10.5 / 11.6
+least SRAM clock advance at SS     40     13.1               10.3
+hold cells on SRAM inputs (um2)           14.1 (180 cells)   13.7 (172 cells)
+================================== ====== ================== =================
 
 The gate copies of section 8.1 removed the long tree behind the write-pool
-gates, and the insertion delay now keeps 39 ps of margin, against 7 ps in
-run 07. Both header-queue SRAM clocks are ahead of their registers. The
-upper SRAM is 44 to 47 ps ahead at SS and needs no hold cell. Only its two
-clock pins (44.0 and 46.6 ps), bank 0 of u_slice0 (42.4 ps) and bank 1 of
-u_slice1 (40.5 ps) come near the planned 40 ps. The other SRAM clocks are
-13.1 to 27.2 ps ahead, the least being the clock of bank 1 of u_slice2, and
-hold repair covers their inputs. The SRAM inputs took 478 hold cells
-(37.76 um2) in run 11, when the earlier repairs still padded ends that met
-their margin.
+gates, and the insertion delay of release 1.2 keeps 39 ps of margin, against
+7 ps in run 07 (343 and 335 ps at SS). Every SRAM clock is ahead of its
+registers. The upper header-queue SRAM is 44.0 ps (rclk) and 46.6 ps (wclk)
+ahead at SS and needs no hold cell. Only these two clock pins, bank 0 of
+u_slice0 (42.4 ps) and bank 1 of u_slice1 (40.5 ps) come near the planned
+40 ps. The other SRAM clocks are 13.1 to 27.2 ps ahead, the least being the
+clock of bank 1 of u_slice2, and hold repair covers their inputs. Run 17
+read the upper SRAM 40.2 and 42.6 ps ahead, the two banks 40.1 and 41.7 ps
+and the others 10.3 to 25.9 ps, with the least on the same pin. The SRAM
+inputs took 478 hold cells (37.76 um2) in run 11, when the earlier repairs
+still padded ends that met their margin.
 
 9 Timing ECO
 ============
@@ -685,58 +770,123 @@ their margin.
 9.1 Place in the flow
 ---------------------
 
-The timing ECO is the last stage that can change the layout (16_eco,
-``make eco``). It runs in every build, after fill and before the final
-views, and mends whatever setup miss sign-off would report on the filled
-layout and every hold slack under the block's hold target of 6 ps. Flat
-timing at the chip reads hold inside a block 4 to 6 ps worse than the block
-alone (FRX integration notes, section 8), so the block keeps 6 ps of hold at
-every end on sign-off's parasitics, not just a positive slack.
+The timing ECO is the last stage that can change the layout (``make eco``).
+It runs in every build, after fill and before the final views, and mends
+whatever setup miss sign-off would report and every hold slack under the
+block's hold target of 6 ps. Flat timing at the chip reads hold inside a
+block 4 to 6 ps worse than the block alone (FRX integration notes,
+section 8), so the block is to keep 6 ps of hold at every end on sign-off's
+parasitics, not just a positive slack. Release 1.2 (run 14) keeps 6.6 ps.
+Run 17 kept 5.9 ps and missed the target by 0.1 ps (section 9.5).
 
-Hold repair after the tree and after global routing works on estimated
-parasitics, with margins of 8 and 5 ps (flow/cts_repair.tcl and
-flow/groute.tcl), and the ECO closes the step from those estimates to
-sign-off's extraction. Both repairs mend only the ends that miss their
-margins. Up to release 1.1 they also padded ends that already met them
-(section 9.6), which left the rx inputs 35 ps or more of hold slack at FF
-and 3,592 hold cells in the filled layout of run 11. Mending only the
-missed ends gave the same placement 1,803 hold cells (run record 13).
+Repair after the tree and after global routing works on estimated
+parasitics (flow/cts_repair.tcl and flow/groute.tcl), and the ECO closes
+the step from those estimates to sign-off's extraction. Each margin of
+these two stages is set from the difference between its estimate and
+sign-off's extraction of the final layout, measured pin by pin on the
+build of run 14 (run record 16). The table gives the margins and the
+differences behind them.
 
-Before the stage, a make rule runs sign-off's slack check alone on the
-filled DEF, in an output folder of its own:
+============== ========== ============ =====================================
+Repair         Tree stage Global-route Measured against sign-off (run 14)
+                          stage
+============== ========== ============ =====================================
+setup          none       none         every end that the global-route
+                                       estimate put under 80 ps read at
+                                       least 6 ps more at sign-off, and
+                                       32.4 ps more at the median
+hold           8 ps       5 ps         the global-route estimate read the
+                                       worst hold at FF 5.2 ps (func) and
+                                       10.8 ps (test) below the tree
+                                       stage's. On ends under 15 ps,
+                                       sign-off read 0.1 ps above the
+                                       route's estimate at the median and
+                                       8.3 ps below it at worst
+slew and load  10%        5%           sign-off's slew 1.12 times the tree
+                                       stage's estimate at the median and
+                                       1.33 times at the 95th percentile,
+                                       and 0.99 and 1.15 times the route's
+============== ========== ============ =====================================
+
+A setup margin would only repair paths that sign-off passes. With 10 ps
+at the tree stage, the setup repair of release 1.2 ended worse than it
+began and was taken back. With none it is kept, and the tree stage of
+run 17 ends at +39.4 ps of setup at SS on its own estimate, as run record
+16 found on the same tree. The few hold ends that the global-route margin
+does not cover are mended by the ECO on sign-off's parasitics.
+
+Both hold repairs mend only the ends that miss their margins. Up to
+release 1.1 they also padded ends that already met them (section 9.6),
+which left the rx inputs 35 ps or more of hold slack at FF and 3,592 hold
+cells in the filled layout of run 11. Mending only the missed ends gave
+the same placement 1,803 hold cells (run record 13).
+
+The stage runs in two rounds, and each round repairs one layout on
+sign-off's timing of that layout. The table gives the two rounds.
+
+====== ============== ================================= ==============
+Round  Reads          Sign-off timing of its input      Writes
+====== ============== ================================= ==============
+first  15_fill.odb    build/flow/signoff_eco            16_eco.odb
+second 16_eco.odb     build/flow/signoff_eco2           16_eco2.odb
+====== ============== ================================= ==============
+
+The final stage (17_final) reads 16_eco2. The first round judges only the
+layout before its repair, and its incremental route can take hold slack
+from ends that it did not repair (section 9.5). The second round times the
+first round's result on sign-off's extraction and mends any end that now
+misses. A round in which no scene fails keeps the database as it is, so
+when the first round leaves nothing to mend, 16_eco2 holds the layout of
+16_eco unchanged. The second round came with commit 9e84808, after run 17,
+and no release has been built with it yet. Release 1.2 and run 17 ran the
+first round alone. Run 18, which runs the second round on a copy of
+run 17's build, is being made.
+
+Before each round, a make rule runs sign-off's slack check alone on the DEF
+that the round reads, in an output folder of its own. The first round's
+rule runs
 
 .. code-block:: text
 
    signoff run signoff/frx.toml -j $(ECO_TIMING_JOBS) --only slack \
      -D layout=build/flow/15_fill.def --out build/flow/signoff_eco
 
-The configuration takes the DEF from its variable ``layout``, which defaults
-to the final DEF. The run's verdict may be a failure, because a failing
-slack is what the ECO is for, but a run that ends without a verdict stops
-the build. The rule records a hash of the three parasitics files that it
-wrote (build/flow/signoff_eco/parasitics.sha256), and the ECO stage depends
-on that file. Each file carries the date of its extraction, so the stage
-runs again after every new timing run. In the release run of release 1.2
-(run 14) the timing run took 1,019 s and the ECO stage 114 s.
+and the second round's rule reads build/flow/16_eco.def and writes
+build/flow/signoff_eco2. The configuration takes the DEF from its variable
+``layout``, which defaults to the final DEF. The run's verdict may be a
+failure, because a failing slack is what the ECO is for, but a run that
+ends without a verdict stops the build. Each rule records a hash of the
+three parasitics files that it wrote (parasitics.sha256 in its folder), and
+its round depends on that file. Each file carries the date of its
+extraction, so a round runs again after every new timing run. In run 14
+the timing run took 1,019 s and the ECO stage 114 s, and in run 17 951 s
+and 128 s. The second round adds a second timing run to every build.
 
 9.2 Inputs
 ----------
 
-The stage reads the filled database 15_fill.odb and the parasitics that
-sign-off extracted from it for each corner
-(build/flow/signoff_eco/parasitics/SS.spef, TT.spef and FF.spef). It times
-sign-off's own three modes, from constraints/func.sdc, shift.sdc and
-capture.sdc, at SS, TT and FF, which gives nine scenes with clocks
-propagated. The flow's own constraints with scan_en and test_mode free are
-not used here, so the stage times the paths as sign-off times them.
-report_scenes writes the setup and hold slack of every scene to
-reports/16_eco_before.rpt.
+Each round reads the database that it repairs, the parasitics that
+sign-off extracted from that layout for each corner (parasitics/SS.spef,
+TT.spef and FF.spef in the round's timing folder) and the worst setup and
+hold slack of each mode and corner from the report of that timing run
+(report.json in the same folder). It times sign-off's own three modes, from
+constraints/func.sdc, shift.sdc and capture.sdc, at SS, TT and FF, which
+gives nine scenes with clocks propagated. The flow's own constraints with
+scan_en and test_mode free are not used here, so the stage times the paths
+as sign-off times them. report_scenes writes the setup and hold slack of
+every scene to reports/16_eco_before.rpt in the first round and to
+reports/16_eco2_before.rpt in the second.
 
 9.3 Changes
 -----------
 
-The stage changes the layout only when a scene has a negative setup slack
-or a hold slack under the hold target of 6 ps. The table gives what it may
+A scene fails when its worst setup slack is negative or its worst hold
+slack is under the hold target of 6 ps, either in sign-off's own figures of
+the layout that the round reads or in the stage's reading. Both are needed, because the
+two can differ on the same parasitics. In the ECO case of run 14 the stage
+read hold at TT 0.7 ps above sign-off, so a scene that sign-off failed by
+less than that would have passed on the stage's reading alone. The stage
+changes the layout only when a scene fails. The table gives what it may
 then do.
 
 =============================== ============================================
@@ -753,80 +903,179 @@ legalization                    new and resized cells are placed into the
                                 unchanged cell is locked
 routing                         the nets of added, resized or moved cells
                                 lose their wires and are routed again
-                                incrementally, global then detailed
+                                incrementally, global then detailed. A cell
+                                whose repair changed only its threshold
+                                keeps its wires, because the kit draws the
+                                three thresholds with the same outline and
+                                pins
 fill                            fill cells are removed before the repair and
                                 placed again after it, then placement and
                                 supply connections are checked
 =============================== ============================================
 
-Every other cell keeps its master and its place, and every other net keeps
-its wires, so the clock trees and the rest of the routing stay as they were
-routed. The hold repair aims 2 ps past the target, at 8 ps, because
-sign-off's extraction of a rerouted net can differ from the router's by a
-few ps. When no scene fails, the database passes to the final stage
+Every other cell keeps its master and its place, but the nets do not all
+keep their wires. The incremental route also gives new wires to nets that
+the repair did not touch, clock nets among them, so the trees are not
+exactly as they were routed. In release 1.2 (run 14) 109 nets had new wires
+after the stage, against the 84 nets of changed cells that its summary
+counted, and 20 of the 25 others were clock nets (core_trunk_11_net and
+rx_trunk_34_net among them). The stage therefore compares the wires of every
+net before and after the repair (their length, number of shapes and bounding
+box) and counts every net whose wires changed. The moved clock nets are
+timed by the whole sign-off of the final layout, which extracts it afresh,
+and the first round's are also timed by the second round's timing run.
+
+The hold repair aims 2 ps past the target, at 8 ps. Of these, 0.7 ps cover
+the stage's reading against sign-off's and 1.2 ps the amount by which
+sign-off read the mended layout of run 14 below the router's own
+extraction. When no scene fails, the round writes the database it read
 unchanged.
 
 9.4 Checks
 ----------
 
-The stage writes its reports under build/flow/reports. 16_eco_before.rpt
-and 16_eco.rpt give the worst setup and hold slack and their total negative
-slack for the nine scenes, before and after the repair. 16_eco_summary.rpt
-gives the cells added, the cells changed, the nets routed again (every
-net of an added, resized or moved cell) and the router's DRC count of the
-incremental route (listed in 16_eco_drc.rpt), or a single line saying that
-no scene misses setup or the hold target. The changed layout is then
-judged by the whole sign-off of the final layout (``make signoff``), which
-extracts it afresh, and the ECO's own figures do not replace that run.
+The stage writes its reports under build/flow/reports, named after the
+database that the round writes (16_eco in the first round, 16_eco2 in the
+second). 16_eco_before.rpt and 16_eco.rpt give the worst setup and hold
+slack and their total negative slack for the nine scenes, before and after
+the repair. 16_eco_nets.rpt lists every net whose wires changed.
+16_eco_summary.rpt gives the figures below, or a single line saying that no
+scene misses setup or the hold target in sign-off's figures or the stage's
+reading.
 
-9.5 Result of run 14
---------------------
+=============== ============================================================
+Line            Count
+=============== ============================================================
+cells added     new cells (hold buffers and buffers of the setup repair)
+cells changed   cells whose master or place changed
+threshold only  changed cells that kept their wires (threshold change only)
+nets touched    nets of added, resized or moved cells, taken off and routed
+                again
+nets rerouted   every net whose wires differ after the repair, touched or
+                not, the length of 16_eco_nets.rpt
+clock nets      the clock nets among the nets rerouted
+router DRC      violations left by the incremental route (16_eco_drc.rpt)
+=============== ============================================================
 
-The release run of release 1.2 (run 14) built the filled layout of run 13a
-again, the same byte for byte. On sign-off's parasitics of that layout every
-mode kept +2.4 ps of hold at FF, under the hold target, on a scan hop of the
-write pool (u_wr_pool.g_entry[10].data[458] into the scan input of
-data[434]). The stage therefore counted the three FF scenes as failing.
-Its hold repair found 38 ends under the margin of 8 ps and inserted 42 hold
-cells, and no setup repair ran. The summary (16_eco_summary.rpt) reads:
+The changed layout is then judged by the whole sign-off of the final
+layout (``make signoff``), which extracts it afresh, and the ECO's own
+figures do not replace that run.
+
+9.5 Results
+-----------
+
+Release 1.2 (run 14) and run 17 ran the first round alone, each on
+sign-off's timing of its own filled layout. The table compares them.
+
+========================================== ============ ============
+Figure                                     Run 14       Run 17
+========================================== ============ ============
+sign-off's hold at FF, filled layout (ps)  +2.4         +2.3
+ends under the margin of 8 ps              38           42
+hold cells added                           42           44
+nets that the stage counted as rerouted    84           151
+nets with new wires, DEF against DEF       109          155
+clock nets among them                      20           41
+router violations left                     0            0
+sign-off's hold at FF, final layout (ps)   +6.6         +5.9
+sign-off's setup at SS, final layout (ps)  +50.7        +60.9
+========================================== ============ ============
+
+The stage of release 1.2 counted only the 84 nets of its new cells, and
+the 25 other nets that its route moved, 20 of them clock nets, went
+uncounted (section 9.3). Its filled layout was that of run 13a, the same
+byte for byte, and its worst hold at FF was a scan hop of the write pool
+(u_wr_pool.g_entry[10].data[458] into the scan input of data[434]). After
+the repair the worst hold at FF was the scan hop from
+u_wr_pool.g_entry[1].data[218] into data[11], at +6.6 ps, 0.6 ps over the
+target, and the DEF of 16_eco was the same, byte for byte, as that of
+run 13b.
+
+Run 17, the clean-checkout build of commit d1f4e90, ran ``make signoff``
+as a release run does. The whole sign-off gave SIGNOFF PASS, and all nine
+checks of the project's own passed. It was not declared a release, for two
+reasons found after the run:
+
+- Hold at FF is +5.9 ps in every mode, 0.1 ps under the block's hold target
+  of 6 ps, on u_slice0.wr_data_q[74] into wd_in[74] of
+  u_slice0.u_bank1.u_macro. The stage did not repair that end, which read
+  +7.6 ps before it, and after the stage's incremental route it read
+  +5.9 ps.
+- The setup repair of the tree-repair stage, kept in this build, moved
+  fabric output port buffers off their pins, up to 30.6 um away in the
+  final layout (section 3). The timing views' early clock-to-output then
+  ran up to 2.98 ps late at FF, against the 3 ps that the view check allows
+  and 0.69 ps in release 1.2, and up to 14.57 ps above 25 fF, against
+  3.64 ps.
+
+Release 1.2 therefore stays the declared release and the hand-off. The rest
+of this section gives run 17's ECO in detail.
+
+Run 17 places the design and builds its clock trees exactly as run 14 did
+(the DEFs of 10_place and 11_cts have the same MD5 sums). The tree repair,
+now without a setup margin, keeps its setup repair, so the filled layout
+differs from that of release 1.2. On sign-off's parasitics of the filled
+layout every mode kept +2.3 ps of hold at FF, under the hold target, on
+the write data of u_slice1 into its bank 0 SRAM (u_slice1.wr_data_q[71],
+an estimate, because the SRAM's timing view is typical only). The stage
+read +3.0 ps there, 0.7 ps more than sign-off on the same parasitics. Both
+readings count the three FF scenes as failing. The hold repair found 42
+ends under the margin of 8 ps and inserted 44 hold cells, and no setup
+repair ran. The summary (16_eco_summary.rpt) reads:
 
 .. code-block:: text
 
-   cells added     42
+   cells added     44
    cells changed   0
-   nets rerouted   84
+   threshold only  0
+   nets touched    88
+   nets rerouted   151
+   clock nets      40
    router DRC      0
 
-The incremental detailed route of the 84 nets ended without a violation.
-The DEF of 16_eco is the same, byte for byte, as that of run 13b. The
-table gives the worst hold of each scene as the stage read it before and
-after the repair (16_eco_before.rpt and 16_eco.rpt), and sign-off's hold
-on the filled layout (its timing run before the stage) and on the final
-layout (the whole sign-off of the release run).
+The 88 nets touched are those of the 44 hold cells. The incremental route
+gave new wires to 63 other nets, and 40 of these are clock nets: the trunk
+nets core_trunk_1_net, core_trunk_11_net and core_trunk_13_net, 28 trunk
+padding nets and 9 nets of the trees behind the write-pool clock gates.
+Its first detailed pass left 11 violations, and the route ended with none.
+A comparison of the DEFs of 15_fill and 16_eco, net by net, finds four more
+nets with other wires (155 in all, 41 of them clock nets). Each of the four
+moved a piece of wire by less than 0.25 um and kept its length, its number
+of shapes and its bounding box, which are what the stage compares, so the
+count can miss such a net.
+
+The table gives the worst hold of each scene as the stage read it before
+and after the repair (16_eco_before.rpt and 16_eco.rpt), and sign-off's
+hold on the filled layout (its timing run before the stage) and on the
+final layout (the whole sign-off of run 17).
 
 ========== ============ ============ ============ ============
 Scene      Stage,       Sign-off,    Stage,       Sign-off,
            before       before       after        after
            (ps)         (ps)         (ps)         (ps)
 ========== ============ ============ ============ ============
-func SS    35.9         35.9         40.9         40.3
-func TT    15.4         15.4         20.6         20.6
-func FF    2.4          2.4          7.8          6.6
-shift SS   35.9         35.9         37.6         37.2
-shift TT   15.4         15.4         19.9         21.2
-shift FF   2.4          2.4          7.8          6.6
-capture SS 35.9         35.9         37.6         37.2
-capture TT 15.4         15.4         19.9         21.2
-capture FF 2.4          2.4          7.8          6.6
+func SS    38.6         38.6         36.8         38.6
+func TT    19.6         19.6         18.4         19.6
+func FF    3.0          2.3          7.0          5.9
+shift SS   32.8         32.2         34.0         32.0
+shift TT   19.6         19.6         18.4         19.6
+shift FF   3.0          2.3          7.0          5.9
+capture SS 32.8         32.2         34.0         32.0
+capture TT 19.6         19.6         18.4         19.6
+capture FF 3.0          2.3          7.0          5.9
 ========== ============ ============ ============ ============
 
-Sign-off's hold at FF rose from +2.4 to +6.6 ps in every mode, 0.6 ps over
-the target, and its worst hold path there is now the scan hop from
-u_wr_pool.g_entry[1].data[218] into data[11]. Before the repair the stage
-read hold as sign-off did. After it, the stage's report rests on the
-router's own extraction of the mended layout, not on sign-off's, and read
-up to 1.2 ps more hold than sign-off (7.8 against 6.6 ps at FF), which is
-the kind of difference that the 2 ps past the target is kept for.
+Sign-off's hold at FF rose from +2.3 to +5.9 ps in every mode, 0.1 ps under
+the hold target of 6 ps. Two ends of the final layout are under the target,
+both on the write data of bank 1 of u_slice0 and both estimates (wd_in[74]
+at +5.87 ps and wd_in[12] at +5.98 ps). Sign-off read them at +7.6 and
++7.7 ps on the filled layout, so the stage did not repair them. Neither
+their data nets nor the clock nets of their registers and SRAM got new
+wires, and the cause of the loss was not traced. After the repair the stage
+read +7.0 ps at FF on the router's own extraction, 1.1 ps more than
+sign-off. The first round judges only the layout before its repair, so a
+loss of this kind was seen first in the whole sign-off. The second round of
+section 9.1 times the first round's result for this reason.
 
 The table gives the worst setup of each scene in the same way.
 
@@ -835,30 +1084,32 @@ Scene      Stage,       Sign-off,    Stage,       Sign-off,
            before       before       after        after
            (ps)         (ps)         (ps)         (ps)
 ========== ============ ============ ============ ============
-func SS    47.9         50.7         33.0         50.7
-func TT    155.6        156.0        155.0        156.2
-func FF    199.9        200.6        199.5        200.2
-shift SS   1364.6       1409.2       1371.4       1409.2
-shift TT   1448.8       1483.2       1454.4       1483.2
-shift FF   1495.5       1524.5       1500.4       1524.5
-capture SS 1364.6       1409.2       1371.4       1409.2
-capture TT 1448.8       1483.2       1454.4       1483.2
-capture FF 1495.5       1524.5       1500.4       1524.5
+func SS    60.5         60.9         40.3         60.9
+func TT    165.3        166.5        161.8        166.0
+func FF    213.2        214.7        210.1        214.2
+shift SS   1344.9       1389.4       1345.3       1389.4
+shift TT   1436.5       1468.7       1438.1       1468.7
+shift FF   1487.2       1514.5       1489.4       1514.5
+capture SS 1344.9       1389.4       1345.3       1389.4
+capture TT 1436.5       1468.7       1438.1       1468.7
+capture FF 1487.2       1514.5       1489.4       1514.5
 ========== ============ ============ ============ ============
 
 No scene missed setup, so the setup repair did not run, and sign-off's
-setup moved by at most 0.4 ps. Before the repair the stage read setup in
-the functional mode 0.4 to 2.8 ps low, and in shift and capture 29.0 to
-44.6 ps low. On the worst test-mode path the router credits no common
+setup moved by at most 0.5 ps. Sign-off's setup at SS in func is
++60.9 ps, against +50.7 ps in release 1.2, whose tree repair took its
+setup repair back (section 9.1). Before the repair the stage read setup in
+the functional mode 0.4 to 1.5 ps low, and in shift and capture 27.3 to
+44.5 ps low. On the worst test-mode path the router credits no common
 clock path between the reference registers of an input and an output
 budget ("Tools of the frx flow", section 4). After the repair it read func
-SS 17.7 ps below sign-off on the router's own extraction, which gives about
-9% more capacitance than sign-off's (same section); the path behind that
-difference was not traced. A setup reading that is too
-low makes the stage repair too much, never too little. Where the stage
-reads more hold slack than sign-off, a miss of up to that difference can
-pass the ECO unrepaired, and the whole sign-off of the final layout then
-reports it.
+SS 20.6 ps below sign-off on the router's own extraction, which gives about
+9% more capacitance than sign-off's (same section). Run 14 showed 17.7 ps,
+and the path behind that difference was not traced. A setup reading that
+is too low makes the stage repair too much, never too little. Where the
+stage reads more hold slack than sign-off, a miss of up to that difference
+can pass the ECO unrepaired, and the whole sign-off of the final layout
+then reports it.
 
 9.6 Planted miss
 ----------------
@@ -867,8 +1118,9 @@ reports it.
 build/flow/eco_case, from which tests/cases/eco_hold_miss.tcl takes the
 three hold cells of rx_dat[128]. The target fails unless the stage adds
 cells, its incremental route ends without a violation, and sign-off's
-timing of the result passes. It takes about 40 minutes, most of it in the
-two timing runs, and is not part of ``make signoff``.
+timing of the result passes. It runs the first round alone, takes about
+40 minutes, most of it in the two timing runs, and is not part of
+``make signoff``.
 
 In run 12 the planted miss was 16.2 ps at FF in shift and capture. The
 stage of release 1.1 added 217 hold cells for it, because the router's hold
@@ -880,7 +1132,24 @@ On the layout of release 1.2 (run 14) the planted case takes out the two
 hold cells that rx_dat[128] has there. The miss was 19.4 ps at FF in shift
 and capture, and the functional mode kept +2.4 ps at FF on the release's
 own worst path. The stage found 39 ends under its margin, the 38 of the
-release layout and the planted one, added 44 hold cells, routed 87 nets
-again without a router violation, and sign-off's timing of the result
-passed with +6.6 ps of hold at FF, as the release layout has. A setup miss
-has not been planted.
+release layout and the planted one, added 44 hold cells, routed the 87
+nets of the new cells again without a router violation (the stage did not
+yet count the other nets that its route moved), and sign-off's timing of
+the result passed with +6.6 ps of hold at FF, as the release layout has.
+
+``make eco-setup-case`` plants a setup miss in a copy of the first round's
+layout (16_eco, the final layout of release 1.2) in
+build/flow/eco_setup_case. tests/cases/eco_setup_miss.tcl moves every
+gate of the worst setup path of release 1.2 (u_rx_in.in_data[330] to
+u_rx_crc.data_part_q[60]) from the low or super-low threshold to the
+regular one, which changes no wire. The target fails on the same
+conditions as ``make eco-case``, where a changed cell counts as well as an
+added one. On the final layout of release 1.2 three gates moved, and
+sign-off's timing of the copy failed setup at SS in func by 82.8 ps, where
+the stage read -94.2 ps. The stage's setup repair ran there for the first
+time (run record 15). It changed the threshold of 3 cells and added none,
+the cells kept their wires, and the router rerouted 7 nets to clear its
+markers, with no violation left. Sign-off's timing of the result passed
+with +24.9 ps of setup at SS. A miss spread over many paths, or one that
+needs buffers, has not been planted, and neither case is part of
+``make signoff``.

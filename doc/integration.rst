@@ -453,8 +453,16 @@ corner whose worst hold is under 6 ps counts as failing, and the repair
 then aims at 8 ps, because sign-off's extraction of a rerouted net can
 differ from the router's by a few ps. In run 14 sign-off's hold at FF on
 the filled layout was +2.4 ps in every mode. The timing ECO added 42 hold
-cells at 38 ends and routed 84 nets again without a violation, which
-raised it to +6.6 ps (floorplan document, section 9.5).
+cells at 38 ends, which raised it to +6.6 ps (floorplan document,
+section 9.5). Its summary counted 84 nets routed again, those of the new
+cells, but its incremental route gave new wires to 109 nets and ended
+without a violation. The repair did not touch the other 25, and 20 of them
+are clock nets (core_trunk_11_net and rx_trunk_34_net among them), so the
+clock trees of the final layout are not exactly as the detailed route left
+them. The slack and clock figures of these notes rest on sign-off's own
+extraction of the final layout (section 2), which includes these nets. The
+stage now counts every net whose wires changed, and lists the clock nets
+apart.
 
 Sign-off's worst hold path of each mode and corner in run 14 is given
 below. Capture has the same paths as shift.
@@ -726,9 +734,13 @@ confidence in the figures above.
   the locked copy of the limits lies outside the repository (section 1).
 - The timing ECO's hold repair, legalization and incremental route ran in
   a release run for the first time in run 14, where the stage added 42 hold
-  cells and routed 84 nets again without a violation (section 8). Its setup
-  repair has not run on this layout, because no mode or corner missed
+  cells and its route gave new wires to 109 nets without a violation, not
+  only to the 84 nets of the new cells that it counted (section 8). Its
+  setup repair has not run on this layout, because no mode or corner missed
   setup, and no setup miss has been planted.
+- The timing ECO's incremental route rewires clock nets that its repair did
+  not touch (20 in run 14, section 8). Sign-off's timing of the final
+  layout covers them, because it extracts that layout afresh.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (floorplan document,
   section 7.6).

@@ -432,14 +432,19 @@ crossings   6,584 crossings in func and       the entry of scheme other for
 =========== ================================= ==================================
 
 The 76 next states that the rtl check did not prove are the 64 bits of
-u_rx_crc.data_part_q, six bits of u_rx_crc.check_q, bit 516 (the CRC
-verdict) of the five words of u_cdc_fifo and u_rx_in.beat_par_err, all in
-the CRC and parity logic. The final netlist is therefore not proved equal to the RTL at these
-points, only simulated equal. The flow's own equivalence job proves the
-placed netlist, scan stitched, equal to the RTL with scan_en held at 0. It
-passed in the CI run of commit 936ff7d, which has the RTL and flow of
-release 1.2, but it does not cover what the clock tree, repair, routing and
-ECO stages change after placement.
+u_rx_crc.data_part_q, six bits of u_rx_crc.check_q (bits 7, 13, 26, 27, 34
+and 57), bit 516 (the CRC verdict) of the five words of u_cdc_fifo and
+u_rx_in.beat_par_err, all in the CRC and parity logic. The final netlist
+is therefore not proved equal to the RTL at these points, only simulated
+equal. Run 17, the clean-checkout build of commit d1f4e90, covered the
+same in all three checks, except that its rtl check proved 18,829 next
+states and left 72 unproved, with bits 7 and 27 of u_rx_crc.check_q alone.
+The flow's own equivalence job proves the placed netlist, scan stitched,
+equal to the RTL with scan_en held at 0. It passed in the CI run of commit
+936ff7d, which has the RTL and flow of release 1.2 up to placement. Run 17
+placed the same netlist (the same MD5 sum), so the proof holds for it as
+well. It does not cover what the clock tree, repair, routing and ECO
+stages change after placement.
 
 The entry of scheme other names rst_core_n and rst_apb_n, and the report
 lists it under rst_core_n. The assertion of either pin clears its reset
