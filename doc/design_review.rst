@@ -460,8 +460,10 @@ flow, and no clean-checkout build has run them yet.
        round's layout, mends any end that then misses, and keeps the
        database where nothing misses (commit 9e84808, floorplan document,
        section 9.1).
-     - run 18, the second round on a copy of run 17's build, is being
-       made.
+     - run 18, the second round on a copy of run 17's build: 8 hold cells
+       added, 43 nets rerouted (21 clock nets), no router violation, and
+       sign-off's hold at FF +7.6 ps in every mode (slack and electrical
+       checks only).
    * - D10
      - The port buffers left their pins under the kept setup repair. In
        run 17 the tree-repair stage moved output10728 of fab_hdr[30] from
@@ -473,4 +475,7 @@ flow, and no clean-checkout build has run them yet.
      - Every port buffer is held (dont_touch) from the tree-repair stage
        on (commit 956ed48, floorplan document, section 3).
      - run 19, run 17's build repeated from the tree-repair stage on with
-       the buffers held, is being made.
+       the buffers held: every port buffer at its pin, and the views at
+       most 0.79, 0.73 and 0.73 ps optimistic at SS, TT and FF (``make
+       check-views``), with setup +67.0 ps and hold +7.5 ps at sign-off
+       (slack and electrical checks only).

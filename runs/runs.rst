@@ -40,6 +40,9 @@ c5c9f65   ECO case, slack    +57.9     +50.7   0       +6.6                0
 run 15a   ECO case, slack    +57.9     +31.0   0       +6.6                0
 run 15b   ECO case, slack    +57.9     +24.9   0       +6.6                0
 run 16a   routed, slack      +42.0     +67.0   0       +0.2     0          0
+d1f4e90   routed, sign-off   +62.8     +60.9   0       +5.9     0          0     12,669
+run 18    ECO, slack         +62.8     +60.9   0       +7.6                0
+run 19    routed, slack      +67.0     +77.8   0       +7.5     0          0     12,696
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -92,3 +95,11 @@ copy. Run 16a's flow inputs are those of commit 781d56d with the setup
 margins of commit d1f4e90, but for its ECO stage, which also rerouted the
 nets of a cell whose threshold alone changed (it changed one cell). Its
 slack is that of the ECO stage's sign-off timing run (run record 16).
+
+The row of commit d1f4e90 is run 17, a clean-checkout ``make signoff`` that
+was not declared a release (run record 17). Run 18 ran the second ECO
+round of commit 9e84808 on a copy of run 17's build, and its slack is that
+of ``signoff run --only slack,electrical`` on the result (run record 18).
+Run 19 repeated run 17's build from the tree-repair stage on at commit
+956ed48, and its slack is that of the same two checks on its final layout
+(run record 19).

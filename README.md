@@ -118,24 +118,60 @@ crossings between trees. Their rows agree with these but for the ports:
 the rx inputs keep +9.4 ps there against +34.8 ps in func, and the worst
 crossing keeps +10.6 ps (run record 14).
 
+## After release 1.2
+
+Release 1.2 stays the hand-off. The runs after it, each with its record
+in runs/:
+
+- Run 15 planted a setup miss of -82.8 ps at SS in a copy of the release
+  layout. The ECO stage's setup repair, run for the first time, changed the
+  threshold of 3 cells, rerouted 7 nets with no router violation, and
+  sign-off's timing passed after it (+24.9 ps).
+- Run 16 traced the setup loss from release 1.1 to 1.2 to the router's
+  setup repair at the tree stage, which release 1.2 took back whole after
+  its test-scene change. It measured the flow's estimates against
+  sign-off's, pin by pin, as the basis of each repair margin, and tried
+  copying gates until every gated tree spanned one spine step at most,
+  which cost 483 hold cells and no insertion delay and was not kept.
+- Run 17 was a clean-checkout `make signoff` of commit d1f4e90, which has
+  the ECO stage's new failing rule and net count and no setup margins. It
+  gave SIGNOFF PASS, passed all ten steps and set setup at SS to +60.9 ps
+  with 1,817 hold cells, but was not declared a release. Hold at FF came
+  out at +5.9 ps, 0.1 ps under the block's 6 ps target, on an end that the
+  ECO stage's route had moved from +7.6 ps. The kept setup repair moved
+  fabric output port buffers off their pins (one by 17.4 um in x and
+  10.8 um in y), and the timing views' early clock-to-output ran up to
+  2.98 ps late at FF, against 3 ps allowed and 0.69 ps in release 1.2.
+- Two flow changes followed. The ECO stage runs a second round on
+  sign-off's timing of the first round's layout (commit 9e84808), and the
+  port buffers are held at their pins from the tree-repair stage on
+  (commit 956ed48). Run 18 ran the second round on run 17's layout: it
+  added 8 hold cells, and hold at FF rose to +7.6 ps. Run 19 repeated
+  run 17's build from the tree-repair stage on with both changes. The port
+  buffers stayed at their pins, the second round found nothing to mend,
+  and sign-off's timing gave setup +67.0 ps at SS and hold +7.5 ps at FF,
+  with 1,844 hold cells and views at most 0.79 ps optimistic. Runs 18 and
+  19 had sign-off's slack and electrical checks only, and the flow at HEAD
+  has had no clean-checkout build; the next release is to come from it.
+
 ## Checks
 
 Sign-off is the command `signoff`, configured in signoff/frx.toml with the
 locked limits of signoff/frx.limits.toml. The project's own scripts cover
 what it does not measure, and each was seen to fail on a planted bad case
-(the `-bad` targets). `make signoff` runs all of them after the whole
-sign-off.
+(the `-bad` targets; `make bad-cases` runs those of the routed layout).
+`make signoff` runs all of them after the whole sign-off.
 
 | Check | Target |
 |---|---|
-| Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics | `make check-backend` |
+| Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics; the span of each gated tree as a note | `make check-backend` |
 | Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path, no hold path from the test pins | `make hold-table` |
 | SRAM clocks ahead of the registers that drive their inputs | `make macro-clocks` |
-| Hold cells and utilization by region | `make hold-regions` |
+| Hold cells and utilization by region, before and after the ECO stage | `make hold-regions` |
 | Hand-off views against the layout, the pin file and the block's own timing | `make check-views` |
 | Shift-mode timing with the clock gates' test enables free, every scan flop clocked | `make check-shift` |
 | Scan shift simulation through all eight chains | `make scan-shift` (placed), `make signoff-scan` (routed) |
-| Four-state reset simulation, no control output unknown after reset | `make reset-xcheck`, `make signoff-xcheck` |
+| Four-state reset simulation, no control output unknown after reset, every APB access answered | `make reset-xcheck`, `make signoff-xcheck` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` |
 | Bump feed points of the IR check match the final die | `make check-power-sources` |
 | Murphi models of the link protocol and the release pipeline | `make model` (outside CI) |
@@ -152,8 +188,10 @@ Every target runs from the root of a checkout and writes under build/.
 | `make synth` | synthesized netlist build/synth/frx.v, cell count by unit in build/synth/units.txt |
 | `make place` | floorplan, SRAMs, pins, grid, scan, placement (build/flow/10_place.odb, .def, .v) |
 | `make backend` | clock trees, repair, routing, fill, the ECO stage, and the hand-off views under build/flow/final: netlist, DEF, abstract LEF, Liberty at SS, TT and FF, SPEF, one SDC per mode, GDS and a MANIFEST |
-| `make eco` | the timing ECO stage on the filled layout: sign-off's timing of it, then repair of any mode and corner that misses setup or the 6 ps hold target on sign-off's parasitics (FRX floorplan and power grid, section 9) |
+| `make eco` | the timing ECO stage on the filled layout in two rounds, each after sign-off's timing of the layout before it, repairing any mode and corner that misses setup or the 6 ps hold target in sign-off's figures or on sign-off's parasitics (FRX floorplan and power grid, section 9; release 1.2 ran one round) |
 | `make eco-case` | the ECO stage on a copy of the filled layout with one input's hold cells taken out, and sign-off's timing after it (about 40 minutes, run records 12 and 14) |
+| `make eco-setup-case` | the ECO stage on a copy of the final layout with one CRC path moved to slower cells, and sign-off's timing after it (about 45 minutes, run record 15) |
+| `make bad-cases` | the planted bad cases of the routed layout's own checks, side by side |
 | `make views gds` | the hand-off views alone, from the final routed database |
 | `make signoff` | everything to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks on the routed layout |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
@@ -196,7 +234,8 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 ## Closed and open
 
 The figures in this README come from the release run of commit c5c9f65
-(run 14).
+(run 14), but for those of the section "After release 1.2", which come
+from the runs that it names, at the commits that it names.
 
 Closed:
 
@@ -228,8 +267,12 @@ Open and weak points:
   write pool and a bank's write-data register into its SRAM, which the ECO
   stage repaired to its target.
 - Setup at SS fell from +75.8 ps in release 1.1 to +50.7 ps, on the rx
-  inputs into the CRC matrix. The global-route stage's setup repair ended
-  lower on a design with fewer hold cells; no cause beyond that was traced.
+  inputs into the CRC matrix. Run 16 traced it to the router's setup repair
+  at the tree stage, which release 1.2 took back whole after its test-scene
+  change, so that the global-route stage repaired from another design. The
+  repair keeps or takes back its work on small changes of its input (run
+  17 kept it and reached +60.9 ps), so setup at sign-off is not stable
+  from one flow change to the next.
 - The SRAM clocks reach 40 ps ahead of their registers, as planned, only
   at three of the ten SRAMs (the upper header-queue SRAM, slice 0's bank 0
   and slice 1's bank 1). The other clock pins
@@ -238,11 +281,30 @@ Open and weak points:
 - The rx inputs carry 1,406 of the 1,845 hold cells (125.8 um2, 79% of the
   hold area). They keep +9.4 ps of hold at FF in shift and capture and
   +34.8 ps in func, whose input budget is wider.
-- The ECO stage's setup repair has never run. Its hold repair ran on a
-  real layout once, in the release run (42 cells), and on the planted miss
-  of `make eco-case` in a copy of the release layout (44 cells, sign-off's
-  timing passed after it, run record 14). Its sign-off timing run
-  adds about 17 minutes to a build.
+- The ECO stage's setup repair has run on one planted path only (run 15),
+  where it changed thresholds and added no buffer. Its hold repair ran on
+  two release-style layouts (runs 14 and 17) and on a planted miss (run
+  record 14). Its incremental route gives new wires to nets it did not
+  touch, clock nets among them (20 in release 1.2, 40 in run 17), and in
+  run 17 that moved an untouched end under the block's hold target. Each
+  sign-off timing run adds about 17 minutes to a build.
+- The flow at HEAD differs from release 1.2 (runs 15 to 19) and has had no
+  clean-checkout `make signoff`. Release 1.2's figures come from commit
+  c5c9f65 only. In run 19, the nearest build to HEAD, the views read up to
+  5.68 ps optimistic above 25 fF (3.64 ps in release 1.2) and up to
+  19.59 ps pessimistic (15.67 ps), which was not traced.
+- The flow's stage reports time the functional scene with the flow's own
+  constraints, not sign-off's func.sdc, so their setup figures are not
+  sign-off's (24.9 against 31.9 ps on the tree-repair stage of run 14).
+  Sign-off times the flops with its own copy of the SEQ libraries, and the
+  flow reads setup 2.8 ps lower on the same parasitics.
+- The global-route estimate reads hold on the write-data inputs of
+  u_slice1.u_bank1 11 to 14.5 ps above sign-off's figure, more than its
+  5 ps margin; the ECO stage mends them (run 16).
+- Five or six gated trees span more than one spine step (80 um; the widest
+  107.5 um behind u_slice2.u_write_gate.u_icg_west in release 1.2). The
+  span is reported, not judged: splitting them cost hold cells and no
+  insertion delay (run 16).
 - The router's timer credits no common clock path between the reference
   registers of an input and an output budget, so it reads the setup of a
   path between two budgets up to 45 ps low in the test modes, and output
