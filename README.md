@@ -251,7 +251,8 @@ Closed:
 - the hand-off views with their check, the FRX integration notes and the
   timing ECO stage (FRX floorplan and power grid, section 9), which
   repaired the ends under its hold target in the release run and was
-  exercised on a planted hold miss (run record 12)
+  exercised on a planted hold miss (run record 12) and a planted setup
+  miss (run record 15)
 
 Open and weak points:
 
