@@ -13,7 +13,8 @@ all: place
 include $(wildcard tools/*.mk)
 
 .PHONY: FORCE floorplan global-place place check-floorplan check-floorplan-bad \
-        layout-picture signoff-early flow-times pins-file check-pins-file clean-flow
+        layout-picture signoff-early flow-times pins-file check-pins-file clean-flow \
+        scan-stitch-bad
 
 # ---------------------------------------------------------------- layout stages
 # A stage is redone when the hash of its inputs changes: the database before
@@ -42,7 +43,8 @@ $(eval $(call stage,6_scan_swap,scan_swap,$(FLOW_DIR)/5_pdn.odb))
 $(eval $(call stage,7_gpl,gpl,$(FLOW_DIR)/6_scan_swap.odb $(SDC_INPUTS)))
 $(eval $(call stage,8_scan,scan_stitch,$(FLOW_DIR)/7_gpl.odb))
 $(eval $(call stage,9_repair,repair,$(FLOW_DIR)/8_scan.odb $(SDC_INPUTS)))
-$(eval $(call stage,10_place,dpl,$(FLOW_DIR)/9_repair.odb $(SDC_INPUTS)))
+$(eval $(call stage,9_spares,spares,$(FLOW_DIR)/9_repair.odb))
+$(eval $(call stage,10_place,dpl,$(FLOW_DIR)/9_spares.odb $(SDC_INPUTS)))
 
 floorplan: $(FLOW_DIR)/5_pdn.odb
 
@@ -72,6 +74,24 @@ check-floorplan-bad: $(FLOW_DIR)/10_place.odb
 	    { echo "bad floorplan was not caught by $$name"; exit 1; }; \
 	done; \
 	echo "bad floorplan failed as expected: $$expected"
+
+# The stitch stage walks its chains. The bad case takes a flop off one of
+# them in a scratch folder, which must fail the walk.
+STITCH_CASE_DIR := $(FLOW_DIR)/stitch_case
+
+scan-stitch-bad: $(FLOW_DIR)/7_gpl.odb
+	@rm -rf $(STITCH_CASE_DIR); mkdir -p $(STITCH_CASE_DIR)/reports
+	@cp $(FLOW_DIR)/7_gpl.odb $(STITCH_CASE_DIR)/
+	@if $(PNR_ENV) RESULTS_DIR=$(STITCH_CASE_DIR) REPORTS_DIR=$(STITCH_CASE_DIR)/reports \
+	     STITCH_CASE=tests/cases/stitch_bad.tcl $(PNR) flow/scan_stitch.tcl \
+	     > $(STITCH_CASE_DIR)/stitch.log 2>&1; then \
+	  echo "tests/cases/stitch_bad.tcl passed flow/scan_stitch.tcl"; exit 1; fi; \
+	grep "^planted" $(STITCH_CASE_DIR)/stitch.log; \
+	grep "^FAIL chains 1 flops" $(STITCH_CASE_DIR)/stitch.log || \
+	  { echo "tests/cases/stitch_bad.tcl was not caught by chains"; tail -5 $(STITCH_CASE_DIR)/stitch.log; exit 1; }; \
+	grep -q "spare_planted_flop" $(STITCH_CASE_DIR)/stitch.log && \
+	  { echo "the spare flop was counted off a chain"; exit 1; }; \
+	echo "tests/cases/stitch_bad.tcl failed as expected: chains"
 
 pins-file:
 	python3 scripts/make_pins.py rtl/frx.v > $(PIN_FILE)

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 9_repair
+load_stage 9_spares
 read_constraints
 
 pad_hold_room

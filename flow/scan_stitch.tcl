@@ -20,7 +20,7 @@ foreach {domain port} $SCAN_DOMAINS {
 set cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} {
+  if {![string match SDF* $master] || [string match $SPARE_PREFIX* [$inst getName]]} {
     continue
   }
   if {[string match SDFL* $master]} {
@@ -217,6 +217,73 @@ foreach members $chains {
   lappend lengths [llength $members]
 }
 puts "Stitched $SCAN_CHAINS chains of $lengths flops with $lockups lockup latches."
+
+# ---------------------------------------------------------------- chain walk
+# Each chain is walked from its scan input to its scan output. Every
+# flip-flop must be met on the way, but for the reset synchronizers and the
+# spares, which are left out by name.
+if {[info exists ::env(STITCH_CASE)] && $::env(STITCH_CASE) ne ""} {
+  source $::env(STITCH_CASE)
+}
+
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set master [[$iterm getInst] getMaster]
+    if {($pin eq "SI" && [string match SDF* [$master getName]]) ||
+        ($pin eq "D" && [$master getName] eq $::SCAN_LOCKUP_CELL)} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set walked [dict create]
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+  set net [port_net "$SCAN_IN_PORT\[$chain\]"]
+  while 1 {
+    set loads [chain_loads $net]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      error "chain $chain forks at net [$net getName]"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[dict exists $walked $inst]} {
+      error "chain $chain meets [$inst getName] twice"
+    }
+    dict set walked $inst $chain
+    set net [[$inst findITerm [expr {[string match SDF* [[$inst getMaster] getName]] ? "QN" : "Q"}]] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+}
+set off_chain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {![regexp {^S?DFF|^SDF} [$master getName]] ||
+      [string match $SPARE_PREFIX* $name] || [dict exists $walked $inst]} {
+    continue
+  }
+  set excluded 0
+  foreach pattern $SCAN_EXCLUDE {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {!$excluded} {
+    lappend off_chain $name
+  }
+}
+if {[llength $off_chain] > 0} {
+  puts "FAIL chains [llength $off_chain] flops on no chain: [lrange $off_chain 0 9]"
+  error "[llength $off_chain] flops are on no scan chain"
+}
+puts "PASS chains every flop walked from its scan input, but for the reset synchronizers and spares"
 
 check_supplies
 

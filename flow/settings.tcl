@@ -39,6 +39,10 @@ set MIN_CLK_ROUTING_LAYER M4
 # global placement on
 set HOLD_ROOM_PADDING  4
 
+# Spare cells carry this prefix alone, and every check that counts flops,
+# chains or hold cells leaves them out by it.
+set SPARE_PREFIX       spare_
+
 # Ports whose paths are not counted among the short ones
 set HOLD_ROOM_SKIP_PORTS {clk_* rst_* scan_* test_mode}
 
@@ -170,6 +174,39 @@ set CAP_MARGIN         10
 set MAX_WIRE_LENGTH    200
 set SETUP_SLACK_MARGIN 0
 set TNS_END_PERCENT    100
+
+# ---------------------------------------------------------------- spares
+# One group: master and count. The kit has no two-input multiplexer, so an
+# AO22 with one of the inverters on its select stands in for one.
+set SPARE_GROUP {
+  INVx2_ASAP7_75t_R     2
+  BUFx2_ASAP7_75t_R     1
+  BUFx4_ASAP7_75t_R     1
+  NAND2x1_ASAP7_75t_R   2
+  NOR2x1_ASAP7_75t_R    2
+  NAND3x1_ASAP7_75t_R   1
+  NOR3x1_ASAP7_75t_R    1
+  AOI22x1_ASAP7_75t_R   1
+  OAI22x1_ASAP7_75t_R   1
+  AO22x1_ASAP7_75t_R    1
+  XOR2x1_ASAP7_75t_R    1
+  XNOR2x1_ASAP7_75t_R   1
+  DFFHQNx1_ASAP7_75t_R  1
+}
+set SPARE_TIE_CELL     TIELOx1_ASAP7_75t_R
+
+# Groups by logic area, in square tiles
+set SPARE_TILE         30.0
+set SPARE_AREA_PER_GROUP 200.0
+
+# Every logic cell lies within SPARE_REACH of a spare of each kind. Placement
+# aims at SPARE_PLAN_REACH and leaves the rest to legalization.
+set SPARE_REACH        25.0
+set SPARE_PLAN_REACH   20.0
+set SPARE_ROW_WIDTH    3.0
+
+# No group nearer the south core edge than this
+set SPARE_PIN_STRIP    15.0
 
 # ---------------------------------------------------------------- dpl
 set DETAIL_PLACEMENT_MAX_DISPLACEMENT {50 10}
