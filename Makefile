@@ -118,7 +118,7 @@ signoff-early: $(FLOW_DIR)/10_place.odb
 SIGNOFF_JOBS ?= 8
 CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-equivalence ci-early ci-dft
 
-.PHONY: all ci $(CI_CHECKS)
+.PHONY: all ci ci-spares $(CI_CHECKS)
 
 ci-function:
 	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
@@ -130,7 +130,11 @@ ci-place: place
 
 ci-dft: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 
-ci-floorplan: check-floorplan check-floorplan-bad
+ci-floorplan: check-floorplan check-floorplan-bad scan-stitch-bad ci-spares
+
+# The spare check on the placed layout, before the clock tree
+ci-spares:
+	$(MAKE) --no-print-directory check-spares check-spares-bad SPARES_DB=$(FLOW_DIR)/10_place.odb
 
 ci-equivalence: equivalence
 
@@ -167,7 +171,7 @@ check-power-sources: $(FLOW_DIR)/17_final.odb
 # project's own checks on the routed layout. The own checks read the final
 # layout and sign-off's parasitics only, so they run side by side, each with
 # its log, once the layout and its views are built.
-SIGNOFF_OWN  := check-power-sources check-backend check-shift hold-table macro-clocks \
+SIGNOFF_OWN  := check-power-sources check-backend check-spares check-shift hold-table macro-clocks \
                 hold-regions check-views signoff-scan signoff-xcheck
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 BUILT        := $(foreach stage,16_eco 16_eco2 17_final,-o $(FLOW_DIR)/$(stage).odb)
@@ -192,12 +196,18 @@ signoff: views gds
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# A candidate records its figures in runs/signoff.csv. A release run, from
+# a clean checkout of the commit that holds that record, applies sign-off's
+# release bars instead and compares its figures with the record:
+# make signoff RELEASE=1.
+SIGNOFF_MODE := $(if $(RELEASE),--release,--record)
+
 signoff-run:
-	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE)
 
 # The planted bad cases of the own checks of the routed layout, on a built
 # layout. Each must fail as its header says.
-BAD_CASES := check-backend-bad check-shift-bad hold-table-bad macro-clocks-bad \
+BAD_CASES := check-backend-bad check-spares-bad check-shift-bad hold-table-bad macro-clocks-bad \
              hold-regions-bad check-views-bad
 
 bad-cases:

@@ -12,6 +12,7 @@ SCENE_INPUTS  := flow/scenes.tcl $(BACKEND_SDC)
 PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 
 .PHONY: cts route eco eco-case eco-setup-case final views gds backend check-backend check-backend-bad \
+        check-spares check-spares-bad spare-picture drc-seeds drc-windows \
         check-shift check-shift-bad check-views check-views-bad backend-checks
 
 # The ECO stage repairs what sign-off reports: each round reads the
@@ -220,6 +221,51 @@ check-backend: $(FLOW_DIR)/17_final.odb
 
 check-backend-bad: $(FLOW_DIR)/17_final.odb
 	$(call expect_failures,scripts/check_backend.tcl,tests/cases/backend_bad.tcl,$(FLOW_DIR)/17_final.odb,check_backend_bad)
+
+# Spare groups: kinds, regions, reach and ties. CI runs it on the placed
+# layout with SPARES_DB=$(FLOW_DIR)/10_place.odb.
+SPARES_DB ?= $(FLOW_DIR)/17_final.odb
+
+check-spares: $(SPARES_DB)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(call run_check,scripts/check_spares.tcl,$(SPARES_DB))
+
+check-spares-bad: $(SPARES_DB)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(call expect_failures,scripts/check_spares.tcl,tests/cases/spares_bad.tcl,$(SPARES_DB),check_spares_bad)
+
+# The map of the spares: their cells filled, the others in outline
+spare-picture: $(FLOW_DIR)/17_final.odb
+	DEF_FILE=$(FINAL_DIR)/frx.def IMAGE_FILE=$(FLOW_DIR)/spares.png RESOLUTION=0.25 \
+	HIGHLIGHT_CELLS='$(shell sed -n 's/^set SPARE_PREFIX *//p' flow/settings.tcl)*' \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl
+	convert $(FLOW_DIR)/spares.png -resize 640x runs/frx_spares.png
+
+# ---------------------------------------------------------------- DRC draws
+# Sign-off's DRC checks a fifth of the die's windows, drawn by its seed.
+# Further seeds run side by side on the final layout, each in its own
+# folder, and the windows of all draws are joined with the release run's.
+DRC_SEEDS ?= 1 2 3 4 5 6 7
+DRC_JOBS  ?= 2
+DRC_DIR   := build/signoff/drc_seeds
+
+drc-seeds: $(FINAL_DIR)/frx.gds
+	@mkdir -p $(DRC_DIR)
+	@for seed in $(DRC_SEEDS); do \
+	  { signoff run signoff/frx.toml -j $(DRC_JOBS) --only drc --seed $$seed --out $(DRC_DIR)/seed$$seed \
+	      > $(DRC_DIR)/seed$$seed.log 2>&1; \
+	    grep -E "^(PASS|FAIL) +drc" $(DRC_DIR)/seed$$seed.log || tail -3 $(DRC_DIR)/seed$$seed.log; } & \
+	done; wait
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DIR)/frx.def \
+	  --regions $(FLOW_DIR)/reports/hold_regions_17_final.rpt \
+	  release=$(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DIR)/seed$(seed)) \
+	  | tee $(DRC_DIR)/windows.rpt
+
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DIR)/frx.def \
+	  --regions $(FLOW_DIR)/reports/hold_regions_17_final.rpt \
+	  release=$(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DIR)/seed$(seed)) \
+	  | tee $(DRC_DIR)/windows.rpt
 
 # The shift run is OpenSTA's, on the final DEF.
 SHIFT_CHECK = REPORTS_DIR=$(FLOW_DIR)/reports TEST_SDC_FILE=$(FLOW_TEST_SDC) \

@@ -301,6 +301,18 @@ puts [format "%-4s %-20s %d gates, %d of them over one spine step (%.0f um)%s" N
   [expr {[llength $wide] ? ": [join $wide {, }]" : ""}]]
 
 # ---------------------------------------------------------------- cells
+# Spares are regular-threshold cells, so they count in the SLVT share and
+# the cell count, each also given without them, and stay out of the cell
+# area under the hold cells, which they would dilute.
+set spares 0
+set spare_area 0.0
+foreach inst $cells {
+  if {[string match $SPARE_PREFIX* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [area [$inst getMaster]]}]
+  }
+}
+
 check slvt_share {
   set slvt 0
   foreach inst $::cells {
@@ -309,8 +321,10 @@ check slvt_share {
     }
   }
   set share [expr {100.0 * $slvt / [llength $::cells]}]
-  list [expr {$share <= $::slvt_share_max}] \
-    [format "%.1f%% of %d cells (at most %.0f%%)" $share [llength $::cells] $::slvt_share_max]
+  set without [expr {100.0 * $slvt / ([llength $::cells] - $::spares)}]
+  list [expr {$share <= $::slvt_share_max && $without <= $::slvt_share_max}] \
+    [format "%.1f%% of %d cells, %.1f%% without the %d spares (at most %.0f%%)" \
+      $share [llength $::cells] $without $::spares $::slvt_share_max]
 }
 
 set hold_area 0.0
@@ -323,17 +337,18 @@ foreach inst $cells {
 }
 
 check hold_buffer_area {
-  set share [expr {100.0 * $::hold_area / $::cell_area}]
+  set logic_area [expr {$::cell_area - $::spare_area}]
+  set share [expr {100.0 * $::hold_area / $logic_area}]
   list [expr {$share <= $::hold_area_share_max}] \
-    [format "%d cells, %.1f um2, %.2f%% of %.1f um2 (at most %.0f%%)" \
-      $::hold_count $::hold_area $share $::cell_area $::hold_area_share_max]
+    [format "%d cells, %.1f um2, %.2f%% of %.1f um2 without spares (at most %.0f%%)" \
+      $::hold_count $::hold_area $share $logic_area $::hold_area_share_max]
 }
 
 check cell_count {
   set count [llength $::cells]
   list [expr {$count <= $::cells_max}] \
-    [format "%d cells, %.2f times the planned %d (at most %d)" \
-      $count [expr {double($count) / $::planned_cells}] $::planned_cells $::cells_max]
+    [format "%d cells with %d spares, %.2f times the planned %d (at most %d)" \
+      $count $::spares [expr {double($count) / $::planned_cells}] $::planned_cells $::cells_max]
 }
 
 if {$failures > 0} {
