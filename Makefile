@@ -73,6 +73,8 @@ check-floorplan-bad: $(FLOW_DIR)/10_place.odb
 	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_floorplan_bad.log || \
 	    { echo "bad floorplan was not caught by $$name"; exit 1; }; \
 	done; \
+	grep -q "^FAIL.*spare_planted_flop" $(FLOW_DIR)/logs/check_floorplan_bad.log && \
+	  { echo "the planted spare flop was reported"; exit 1; }; \
 	echo "bad floorplan failed as expected: $$expected"
 
 # The stitch stage walks its chains. The bad case takes a flop off one of

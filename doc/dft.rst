@@ -77,6 +77,19 @@ self-test. The bank write registers and read-capture flops around them are
 on the chains. The clock gates pass the clock in shift because their test
 enable is ``scan_en``.
 
+Two groups of flops are plain flops and stay off the chains: the six reset
+synchronizer flops (section 1.3) and the spare flops. Each spare gate group
+for metal-only changes holds one DFFHQNx1 with its data input tied low,
+clocked from the clock pin of its domain. The checks tell both groups by
+instance name, never by cell. The synchronizers match the ``SCAN_EXCLUDE``
+patterns of the layout settings, and the name of every spare cell starts
+with the reserved prefix ``SPARE_PREFIX`` (``spare_``). The chain walk of
+the stitching step, the floorplan check and the scan shift simulation fail
+on any other flip-flop, plain or scan, that is on no chain. The shift
+timing check requires a clock at every scan flop and lockup latch, and
+leaves out any cell under the prefix. The planted case of each of these checks adds a spare-named flop
+off the chains, which must not be reported.
+
 2 Scan shift simulation
 =======================
 
@@ -85,9 +98,10 @@ netlist by default and the routed one later. It first traces every chain in
 the netlist, from ``scan_out`` back through buffers, inverters, lockup
 latches and scan flops to ``scan_in``. The traced members must equal the
 chain order written by the stitching step, flop for flop and latch for
-latch, and every scan flop of the netlist must lie on a chain. The
-inversions counted on the way give each chain's expected polarity, and the
-chain order gives its delay.
+latch, and every flip-flop of the netlist must lie on a chain but for the
+reset synchronizers and the spares (section 1.4). The inversions counted
+on the way give each chain's expected polarity, and the chain order gives
+its delay.
 
 The simulator then runs the netlist in four states from an unknown start,
 with ``test_mode`` and ``scan_en`` high, the resets released and one 10 ns
@@ -108,10 +122,11 @@ zero-time steps after the clock pin and would otherwise race the data.
 2.1 What it proves
 ------------------
 
-The check shows that every scan flop of the netlist is on one of the eight
-chains in the stitched order, that each chain shifts with the expected
-delay and polarity through its lockup latch and clock gates, and that every
-flop shifts with ``scan_en`` high, starting from any state.
+The check shows that every flip-flop of the netlist but those of section
+1.4 is on one of the eight chains in the stitched order, that each chain
+shifts with the expected delay and polarity through its lockup latch and
+clock gates, and that every flop shifts with ``scan_en`` high, starting
+from any state.
 
 2.2 What it leaves out
 ----------------------
@@ -199,7 +214,7 @@ writes under build/dft.
 Target              Action
 =================== ==========================================================
 scan-shift          chain trace and scan shift simulation
-scan-shift-bad      the same on two faulty netlist copies, which must fail
+scan-shift-bad      the same on three faulty netlist copies, which must fail
 reset-xcheck        reset X check on the RTL and on the netlist
 reset-xcheck-bad    the same on a faulty RTL copy and a faulty netlist copy,
                     and the verdict on a log with an unanswered APB access,
@@ -220,6 +235,10 @@ link-skip           Flop 1000 of chain 3 takes its scan input from the net
                     and chain 3 shows wrong bits at ``scan_out``.
 enable-low          The scan enable of flop 1200 of chain 5 is tied low.
                     The trace passes, and only chain 5 shows wrong bits.
+plain-flop          A plain DFFHQNx1 clocked by ``clk_core`` is added off
+                    every chain, and a spare-named one beside it. The
+                    trace reports the plain flop alone, and every chain
+                    shifts correctly.
 RTL without reset   ``hold_valid`` of the header queue loses its reset, and
                     ``fab_hdr_valid`` is unknown.
 hold-stuck          The netlist flop of ``hold_valid`` loads its own value,

@@ -283,6 +283,8 @@ check-shift-bad: $(FLOW_DIR)/17_final.odb
 	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_shift_bad.log || \
 	    { echo "tests/cases/shift_bad.tcl was not caught by $$name"; exit 1; }; \
 	done; \
+	grep -q "^FAIL.*spare_planted_flop" $(FLOW_DIR)/logs/check_shift_bad.log && \
+	  { echo "the planted spare flop was reported"; exit 1; }; \
 	grep "^FAIL" $(FLOW_DIR)/logs/check_shift_bad.log; \
 	echo "tests/cases/shift_bad.tcl failed as expected: $$expected"
 

@@ -388,14 +388,21 @@ foreach {domain port} $SCAN_DOMAINS {
   set domain_of_port($port) $domain
 }
 
+# Spares are left out by name, whatever their cell.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[string match SDF* $name]} {
+  if {![string match SDF* $name] && ![string match DFF* $name]} {
+    continue
+  }
+  if {[string match $SPARE_PREFIX* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $name]} {
     lappend scan_flops $inst
-  } elseif {[string match DFF* $name]} {
+  } else {
     lappend plain_flops $inst
   }
 }
@@ -413,7 +420,7 @@ check scan_flops {
       lappend wrong [$inst getName]
     }
   }
-  set details "[llength $::scan_flops] scan flops, [llength $::plain_flops] plain flops"
+  set details "[llength $::scan_flops] scan flops, [llength $::plain_flops] plain flops, $::spare_flops spares left out"
   if {[llength $wrong]} {
     append details ", not reset synchronizers: [lrange $wrong 0 2]"
   }
@@ -528,8 +535,18 @@ check chains {
   }
   set total [tcl::mathop::+ {*}$lengths]
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  set ok [expr {[llength $::chain_trouble] == 0 && $total == [llength $::scan_flops] && $spread <= 1}]
-  list $ok [string trimright "lengths $lengths, $total of [llength $::scan_flops] scan flops; [join $::chain_trouble {, }]" "; "]
+  set off_chain {}
+  foreach inst $::scan_flops {
+    if {![dict exists $::on_chain $inst]} {
+      lappend off_chain [$inst getName]
+    }
+  }
+  set trouble $::chain_trouble
+  if {[llength $off_chain]} {
+    lappend trouble "[llength $off_chain] on no chain, such as [lindex $off_chain 0]"
+  }
+  set ok [expr {[llength $trouble] == 0 && $total == [llength $::scan_flops] && $spread <= 1}]
+  list $ok [string trimright "lengths $lengths, $total of [llength $::scan_flops] scan flops; [join $trouble {, }]" "; "]
 }
 
 check chain_lockups {

@@ -70,10 +70,14 @@ proc check {name body} {
 }
 
 # ---------------------------------------------------------------- scan cells
+# Spares are left out by name, whatever their cell.
 set scan_cells {}
 set lockups {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $SPARE_PREFIX* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master]} {
     lappend scan_cells $inst
   } elseif {[string match DLL* $master]} {
@@ -94,7 +98,7 @@ check scan_clocks {
   }
   set text "[llength $::scan_cells] scan flops and [llength $::lockups] lockup latches"
   if {[llength $missing]} {
-    append text ", [llength $missing] without a clock, such as [lindex $missing 0]"
+    append text ", [llength $missing] without a clock: [join [lrange $missing 0 2] {, }]"
   }
   list [expr {[llength $missing] == 0}] $text
 }

@@ -8,6 +8,7 @@
 """
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -16,6 +17,7 @@ import sys
 CHAINS = 8
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
 
 # The pattern runs this many bits past the longest chain, and its tail
 # holds one marker bit per chain, so that a delay error of any size shows.
@@ -265,6 +267,18 @@ def read_chain_report(path):
     return chains
 
 
+# ---------------------------------------------------------------- left out
+def read_settings(path):
+    """Spare prefix and the reset synchronizers' patterns of the layout flow."""
+    with open(path) as handle:
+        text = handle.read()
+    prefix = re.search(r"^set SPARE_PREFIX\s+(\S+)\s*$", text, re.MULTILINE)
+    exclude = re.search(r"^set SCAN_EXCLUDE\s+\{([^}]*)\}\s*$", text, re.MULTILINE)
+    if not prefix or not exclude or not exclude.group(1).split():
+        raise NetlistError(f"{path} gives no SPARE_PREFIX or SCAN_EXCLUDE")
+    return prefix.group(1), exclude.group(1).split()
+
+
 # ---------------------------------------------------------------- trace
 def base_cell(cell):
     return re.sub(r"_ASAP7_75t_\w+$", "", cell)
@@ -405,10 +419,17 @@ def prepare(options):
                          "traced_flops": sum(1 for kind, _ in traced if kind == "flop"),
                          "inversions": inversions, "polarity": inversions % 2})
 
-    scan_flops = {name for name, cell in netlist.cells.items() if base_cell(cell).startswith("SDF")}
+    # Every flip-flop, plain or scan, must be traced, but for the reset
+    # synchronizers and the spares, which are left out by name.
+    spare_prefix, excluded = read_settings(SETTINGS)
+    flops = {name for name, cell in netlist.cells.items() if base_cell(cell).startswith(("DFF", "SDF"))}
+    spares = {name for name in flops if name.startswith(spare_prefix)}
+    synchronizers = {name for name in flops - spares
+                     if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)}
+    scan_flops = flops - spares - synchronizers
     missing = sorted(scan_flops - traced_flops)
     if missing:
-        faults.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
+        faults.append(f"{len(missing)} flops are on no chain: {' '.join(missing[:3])}")
 
     cycles = write_vectors(os.path.join(options.out, "vectors.hex"),
                            [entry["length"] for entry in summary],
@@ -423,6 +444,7 @@ def prepare(options):
     for entry in summary:
         print(f"chain {entry['chain']}  flops {entry['length']:5d}  lockups {entry['lockups']}  "
               f"inversions {entry['inversions']:5d}  polarity {entry['polarity']}")
+    print(f"left out by name: {len(synchronizers)} reset synchronizer flops, {len(spares)} spare flops")
     for fault in faults:
         print(f"FAULT {fault}")
     print(f"{cycles} shift cycles written")

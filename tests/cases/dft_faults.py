@@ -5,12 +5,14 @@
 """Usage: dft_faults.py CASE --netlist V --chains TXT --out V"""
 
 import argparse
+import os
 import re
 import sys
 
 LINK_CHAIN, LINK_POSITION = 3, 1000
 ENABLE_CHAIN, ENABLE_POSITION = 5, 1200
 HOLD_FLOP = re.compile(r"^u_hdr_queue\.hold_valid\$")
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "settings.tcl")
 
 
 def chain_flops(path, chain):
@@ -108,7 +110,24 @@ def hold_stuck(text, chains):
     return text
 
 
-CASES = {"link-skip": link_skip, "enable-low": enable_low, "hold-stuck": hold_stuck}
+# A plain flop that no chain passes, as if the scan swap had missed it, and
+# a spare flop beside it that the check must leave out by its name.
+def plain_flop(text, chains):
+    with open(SETTINGS) as handle:
+        prefix = re.search(r"^set SPARE_PREFIX\s+(\S+)\s*$", handle.read(), re.MULTILINE)
+    if not prefix:
+        sys.exit(f"dft_faults: no SPARE_PREFIX in {SETTINGS}")
+    spare = prefix.group(1) + "dft_fault_flop"
+    cells = " TIELOx1_ASAP7_75t_R dft_fault_tie (.L(dft_fault_low));\n"
+    for name in ("dft_fault_plain_flop", spare):
+        cells += f" DFFHQNx1_ASAP7_75t_R {name} (.CLK(clk_core),\n    .D(dft_fault_low));\n"
+    text = add_lines(text, " wire dft_fault_low;\n", cells)
+    print(f"dft_fault_plain_flop and {spare} on no chain")
+    return text
+
+
+CASES = {"link-skip": link_skip, "enable-low": enable_low, "hold-stuck": hold_stuck,
+         "plain-flop": plain_flop}
 
 
 def main():

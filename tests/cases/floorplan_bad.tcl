@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # floorplan_bad.tcl : placed design with planted floorplan and scan faults
 # ----------------------------------------------------------------------------
-# expect: utilization_setting routing_layers macro_orientation keepout_gap pin_sides pin_order chains chain_lockups
+# expect: utilization_setting routing_layers macro_orientation keepout_gap pin_sides pin_order scan_flops chains chain_lockups
 
 set block [ord::get_db_block]
 
@@ -47,6 +47,15 @@ foreach inst [$block getInsts] {
     [$inst findITerm SI] disconnect
     break
   }
+}
+
+# A plain flop off every chain, as if the swap had missed it, and a spare
+# flop beside it that must not be reported
+set plain_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+set clock [[$block findBTerm clk_core] getNet]
+foreach name [list planted_plain_flop ${SPARE_PREFIX}planted_flop] {
+  set flop [odb::dbInst_create $block $plain_master $name]
+  [$flop findITerm CLK] connect $clock
 }
 
 # First lockup latch bypassed

@@ -6,12 +6,18 @@
 # A chain flop whose clock pin lost its net, as a broken tree would leave it
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] &&
+      ![string match $SPARE_PREFIX* [$inst getName]]} {
     [$inst findITerm CLK] disconnect
     puts "planted: [$inst getName] without a clock"
     break
   }
 }
+
+# A spare scan flop, with no clock either, which must not be reported
+set spare [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] \
+  ${SPARE_PREFIX}planted_flop]
+puts "planted: [$spare getName] without a clock"
 
 # Sign-off's own shift constraint, which holds every clock gate open
 set_case_analysis 1 [get_ports scan_en]
