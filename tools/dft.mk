@@ -54,6 +54,8 @@ scan-shift-bad: dft-netlist $(DFT_CELLS)
 	  --out $(DFT_BUILD)/bad/link-skip.v
 	python3 $(DFT_FAULTS) enable-low --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) \
 	  --out $(DFT_BUILD)/bad/enable-low.v
+	python3 $(DFT_FAULTS) plain-flop --netlist $(DFT_NETLIST) --chains $(DFT_CHAINS) \
+	  --out $(DFT_BUILD)/bad/plain-flop.v
 	@if $(MAKE) --no-print-directory scan-shift DFT_NETLIST=$(DFT_BUILD)/bad/link-skip.v \
 	    DFT_BUILD=$(DFT_BUILD)/bad/link-skip-run DFT_CELLS=$(DFT_CELLS) > $(DFT_BUILD)/bad/link-skip.log 2>&1; then \
 	  echo "FAIL link-skip passed the scan shift check"; exit 1; fi
@@ -68,7 +70,14 @@ scan-shift-bad: dft-netlist $(DFT_CELLS)
 	  && grep -q '^FAIL chain 5: [0-9]* of [0-9]* bits wrong' $(DFT_BUILD)/bad/enable-low.log \
 	  || { echo "FAIL enable-low failed for another reason, see $(DFT_BUILD)/bad/enable-low.log"; exit 1; }
 	@grep '^FAIL' $(DFT_BUILD)/bad/enable-low.log
-	@echo "PASS scan-shift-bad: both faulty netlists failed as expected"
+	@if $(MAKE) --no-print-directory scan-shift DFT_NETLIST=$(DFT_BUILD)/bad/plain-flop.v \
+	    DFT_BUILD=$(DFT_BUILD)/bad/plain-flop-run DFT_CELLS=$(DFT_CELLS) > $(DFT_BUILD)/bad/plain-flop.log 2>&1; then \
+	  echo "FAIL plain-flop passed the scan shift check"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(DFT_BUILD)/bad/plain-flop.log)" = 1 \
+	  && grep -q '^FAIL 1 flops are on no chain: dft_fault_plain_flop$$' $(DFT_BUILD)/bad/plain-flop.log \
+	  || { echo "FAIL plain-flop failed for another reason, see $(DFT_BUILD)/bad/plain-flop.log"; exit 1; }
+	@grep '^FAIL' $(DFT_BUILD)/bad/plain-flop.log
+	@echo "PASS scan-shift-bad: the three faulty netlists failed as expected"
 
 # ---------------------------------------------------------------- reset X check
 # reset_xcheck SOURCES FOLDER: one four-state run and its verdict, whose
