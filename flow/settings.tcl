@@ -202,7 +202,7 @@ set SPARE_AREA_PER_GROUP 200.0
 # Every logic cell lies within SPARE_REACH of a spare of each kind. Placement
 # aims at SPARE_PLAN_REACH and leaves the rest to legalization.
 set SPARE_REACH        25.0
-set SPARE_PLAN_REACH   20.0
+set SPARE_PLAN_REACH   18.0
 set SPARE_ROW_WIDTH    3.0
 
 # No group nearer the south core edge than this

@@ -130,12 +130,19 @@ set sites [lmap site $sites {clear_of_strip $site}]
 # Where a logic cell is still farther than SPARE_PLAN_REACH from every group,
 # a group is added at the cell nearest the centroid of the cells around the
 # farthest one. The reach left to legalization is SPARE_REACH less this.
+# The clock tree roots count too, although the tree comes later, because
+# they stand at the clock pins, in the corner of the pin strip (run 20).
 set reach [dbu $SPARE_PLAN_REACH]
 proc distance {x0 y0 x1 y1} {
   return [expr {hypot($x1 - $x0, $y1 - $y0)}]
 }
+set targets $logic
+foreach {domain port} $SCAN_DOMAINS {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  lappend targets [list [expr {[$core xMin] + [dbu 1.0]}] [$pin_box yMin] 0.0 ""]
+}
 set nearest {}
-foreach entry $logic {
+foreach entry $targets {
   lassign $entry x y
   set best inf
   foreach site $sites {
@@ -147,7 +154,7 @@ set added 0
 while 1 {
   set worst -1
   set worst_distance 0
-  for {set index 0} {$index < [llength $logic]} {incr index} {
+  for {set index 0} {$index < [llength $targets]} {incr index} {
     if {[lindex $nearest $index] > $worst_distance} {
       set worst $index
       set worst_distance [lindex $nearest $index]
@@ -156,15 +163,18 @@ while 1 {
   if {$worst_distance <= $reach} {
     break
   }
-  lassign [lindex $logic $worst] worst_x worst_y
+  lassign [lindex $targets $worst] worst_x worst_y
   set around {}
   foreach entry $logic {
     if {[distance $worst_x $worst_y [lindex $entry 0] [lindex $entry 1]] <= $reach} {
       lappend around $entry
     }
   }
-  set site [clear_of_strip [part_site $around]]
-  if {[distance $worst_x $worst_y [lindex $site 0] [lindex $site 1]] > $reach} {
+  set site ""
+  if {[llength $around] > 0} {
+    set site [clear_of_strip [part_site $around]]
+  }
+  if {$site eq "" || [distance $worst_x $worst_y [lindex $site 0] [lindex $site 1]] > $reach} {
     set site [clear_of_strip [list $worst_x $worst_y $around]]
   }
   lappend sites $site
@@ -173,7 +183,7 @@ while 1 {
     error "spares: no cover within $SPARE_PLAN_REACH um after 200 added groups"
   }
   set updated {}
-  foreach entry $logic best $nearest {
+  foreach entry $targets best $nearest {
     lappend updated [expr {min($best, [distance [lindex $entry 0] [lindex $entry 1] [lindex $site 0] [lindex $site 1]])}]
   }
   set nearest $updated
