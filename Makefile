@@ -157,6 +157,7 @@ ci:
 include flow/backend.mk
 include flow/regions.mk
 include flow/macro_clocks.mk
+include flow/test_power.mk
 
 # ---------------------------------------------------------------- sign-off
 # The IR check feeds each supply at the bumps over its footprints. The feed
@@ -174,7 +175,7 @@ check-power-sources: $(FLOW_DIR)/17_final.odb
 # layout and sign-off's parasitics only, so they run side by side, each with
 # its log, once the layout and its views are built.
 SIGNOFF_OWN  := check-power-sources check-backend check-spares check-shift hold-table macro-clocks \
-                hold-regions check-views signoff-scan signoff-xcheck
+                hold-regions check-views signoff-scan signoff-xcheck test-power
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 BUILT        := $(foreach stage,16_eco 16_eco2 17_final,-o $(FLOW_DIR)/$(stage).odb)
 

@@ -32,6 +32,7 @@ module frx_tb;
   localparam OP_REPEAT     = 4'd12;
   localparam OP_QUIET      = 4'd13;
   localparam OP_PHASE      = 4'd14;
+  localparam OP_SHIFT      = 4'd15;
 
   localparam APB_NAK_COUNT   = 4'd1;
   localparam APB_ACK_COUNT   = 4'd2;
@@ -105,6 +106,8 @@ module frx_tb;
   wire         apb_pready;
   wire         apb_pslverr;
 
+  reg  [7:0]   scan_in;
+  reg          scan_en;
   wire [7:0]   scan_out;
   reg          test_mode;
 
@@ -148,8 +151,8 @@ module frx_tb;
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .scan_in       (8'h00),
-    .scan_en       (1'b0),
+    .scan_in       (scan_in),
+    .scan_en       (scan_en),
     .test_mode     (test_mode),
     .scan_out      (scan_out)
   );
@@ -172,6 +175,8 @@ module frx_tb;
   string      folder;
   real        core_period;
   integer     seed;
+  reg         shift_run;
+  integer     chain_length;
 
   integer     hdr_total;
   integer     dw_total;
@@ -245,6 +250,7 @@ module frx_tb;
     phase = 0;
     seed = 1;
     core_period = 0.8889;
+    shift_run = 1'b0;
     test_name = "workload";
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("no +test given, running workload");
@@ -259,10 +265,14 @@ module frx_tb;
     if (lfsr == 0) lfsr = 1;
 
     folder = {"tests/cases/", test_name, "/"};
-    $readmemh({folder, "config.hex"}, cfg);
-    $readmemh({folder, "ops.hex"}, ops);
-    $readmemh({folder, "beats.hex"}, beat_mem);
-    $readmemh({folder, "events.hex"}, ev_mem);
+    if (test_name == "shift") begin
+      shift_plan();
+    end else begin
+      $readmemh({folder, "config.hex"}, cfg);
+      $readmemh({folder, "ops.hex"}, ops);
+      $readmemh({folder, "beats.hex"}, beat_mem);
+      $readmemh({folder, "events.hex"}, ev_mem);
+    end
     hdr_total   = cfg[1];
     dw_total    = cfg[2];
     rack_total  = cfg[3];
@@ -378,7 +388,9 @@ module frx_tb;
     rx_reset_reqs = 0;
     rx_reset_done = 0;
     repeat (3) @(posedge clk_apb);
-    reset_acted = 1'b1;
+    // A shift run leaves the output checkers off, because every output then
+    // follows the scan data.
+    reset_acted = !shift_run;
     repeat (20) @(posedge clk_rx);
     @(negedge clk_rx);
     rst_rx_n = 1'b1;
@@ -1077,6 +1089,98 @@ module frx_tb;
   end
 
   // ==========================================================================
+  // Scan shift
+  // ==========================================================================
+  localparam SHIFT_MAX = 16384;
+
+  reg [7:0] shift_sent [0:SHIFT_MAX-1];
+  reg [7:0] shift_seen [0:SHIFT_MAX-1];
+
+  initial begin
+    scan_in = 8'h00;
+    scan_en = 1'b0;
+  end
+
+  // The run data of a shift run is one shift step, on the test clock.
+  task automatic shift_plan();
+    integer i;
+    begin
+      shift_run = 1'b1;
+
+      // longest chain as stitched
+      chain_length = 2361;
+      if ($value$plusargs("chain_length=%d", chain_length)) begin
+        $display("chains of %0d flops", chain_length);
+      end
+      if (2 * chain_length > SHIFT_MAX) begin
+        fail($sformatf("chain length %0d over the bench's limit of %0d", chain_length, SHIFT_MAX / 2));
+        chain_length = SHIFT_MAX / 2;
+      end
+
+      // steps, watchdog at about twice the run in us, test mode
+      for (i = 0; i < 64; i = i + 1) cfg[i] = 32'd0;
+      cfg[0] = 32'd2;
+      cfg[8] = 20 + chain_length / 25;
+      cfg[13] = 32'd1;
+      ops[0] = {OP_SHIFT, 60'd0};
+      ops[1] = {OP_END, 60'd0};
+    end
+  endtask
+
+  // Random data is shifted in for one load of the longest chain and then
+  // for one more, the window in which every flop shifts random data. Each
+  // chain is then matched against scan_in delayed by one load, give or take
+  // a flop, in either polarity. The RTL has no chains, so a chain that does
+  // not follow is reported and not failed.
+  task automatic shift_chains();
+    integer cycle;
+    integer chain;
+    integer delay;
+    integer passing;
+    integer same;
+    integer inverse;
+    reg [31:0] word;
+    reg found;
+    begin
+      @(negedge clk_core);
+      scan_en = 1'b1;
+      $display("scan shift of %0d cycles from %0.3f ns", 2 * chain_length, $realtime);
+      for (cycle = 0; cycle < 2 * chain_length; cycle = cycle + 1) begin
+        if (cycle == chain_length) $display("FIGURE shift_window_from_ns %0.3f", $realtime);
+        shift_seen[cycle] = scan_out;
+        random_word(word);
+        scan_in = word[7:0];
+        shift_sent[cycle] = word[7:0];
+        @(negedge clk_core);
+      end
+      $display("FIGURE shift_window_to_ns %0.3f", $realtime);
+      scan_en = 1'b0;
+      scan_in = 8'h00;
+
+      passing = 0;
+      for (chain = 0; chain < 8; chain = chain + 1) begin
+        found = 1'b0;
+        for (delay = chain_length - 1; delay <= chain_length + 1 && !found; delay = delay + 1) begin
+          same = 0;
+          inverse = 0;
+          for (cycle = chain_length + 1; cycle < 2 * chain_length; cycle = cycle + 1) begin
+            if (shift_seen[cycle][chain] === shift_sent[cycle - delay][chain]) same = same + 1;
+            if (shift_seen[cycle][chain] === ~shift_sent[cycle - delay][chain]) inverse = inverse + 1;
+          end
+          if (same == chain_length - 1 || inverse == chain_length - 1) begin
+            found = 1'b1;
+            passing = passing + 1;
+            $display("scan chain %0d follows scan_in after %0d cycles%s", chain, delay,
+                     inverse == chain_length - 1 ? ", inverted" : "");
+          end
+        end
+        if (!found) $display("scan chain %0d does not follow scan_in", chain);
+      end
+      $display("FIGURE shift_chains_following %0d", passing);
+    end
+  endtask
+
+  // ==========================================================================
   // Run script
   // ==========================================================================
   task automatic drive_idle();
@@ -1423,6 +1527,9 @@ module frx_tb;
         OP_PHASE: begin
           phase = op[15:0];
           $display("phase %0d at %0.3f ns", phase, $realtime);
+        end
+        OP_SHIFT: begin
+          shift_chains();
         end
         default: begin
           fail($sformatf("run data: unknown step %h at %0d", op, pc - 1));
