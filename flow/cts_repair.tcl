@@ -25,14 +25,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[llength $iterms] == 1} {
     set inst [[lindex $iterms 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend port_buffers [$inst getName]
+      lappend port_buffers $inst
     }
   }
 }
 if {[llength $port_buffers] == 0} {
   error "no port buffer found"
 }
-set_dont_touch [get_cells $port_buffers]
+# The repair also moves cells off the supply rails that sag most, which
+# dont_touch does not stop, so each buffer is fixed in place as well (FIRM,
+# as the trunk cells). In the first build with spares that move took 30
+# port buffers up to 31 um from their pins, and the views' early
+# clock-to-output ran up to 5.3 ps late (run 21).
+foreach inst $port_buffers {
+  set_dont_touch [get_cells [$inst getName]]
+  $inst setPlacementStatus FIRM
+}
 puts "Port buffers held: [llength $port_buffers]"
 
 # ---------------------------------------------------------------- electrical
