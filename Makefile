@@ -210,7 +210,7 @@ signoff-run:
 
 # The planted bad cases of the own checks of the routed layout, on a built
 # layout. Each must fail as its header says.
-BAD_CASES := check-backend-bad check-spares-bad check-shift-bad hold-table-bad macro-clocks-bad \
+BAD_CASES := check-backend-bad check-spares-bad check-shift-bad hold-table-bad macro-clocks-bad test-power-bad \
              hold-regions-bad check-views-bad
 
 bad-cases:
