@@ -164,10 +164,18 @@ output buffers stood up to 30.6 um (x plus y) from their pins. The timing
 views' early clock-to-output then ran up to 2.98 ps late at FF
 (fab_dat[10]), against the 3 ps that the view check allows and 0.69 ps in
 release 1.2, and up to 14.57 ps above 25 fF (fab_hdr[30] at SS), against
-3.64 ps. The hold came with commit 956ed48, after run 17, and no release
-has been built with it. Run 19 repeated run 17's build from the
-tree-repair stage on with the buffers held: every port buffer stayed at its
-pin, and the views read at most 0.79 ps optimistic (``make check-views``).
+3.64 ps. The hold came with commit 956ed48, after run 17. Run 19 repeated
+run 17's build from the tree-repair stage on with the buffers held, and
+the views read at most 0.79 ps optimistic (``make check-views``).
+
+The hold alone was not enough. The router's repair also moves cells off the
+supply rails that sag most, and dont_touch does not stop that move. In run
+21, the first build with spare cells, it took 680 of the 1,307 port buffers
+off the sites that placement gave them, 355 by more than 5 um and the
+farthest by 39.6 um, and the view check failed with the early
+clock-to-output up to 5.3 ps late at 23 fF. Since commit a4dc4f5 every port
+buffer is also fixed in place (FIRM) at the start of the tree-repair
+stage, as the trunk cells are, and no later stage moves it.
 
 4 Pins
 ======
@@ -1156,3 +1164,131 @@ markers, with no violation left. Sign-off's timing of the result passed
 with +24.9 ps of setup at SS. A miss spread over many paths, or one that
 needs buffers, has not been planted, and neither case is part of
 ``make signoff``.
+
+10 Spare cells
+==============
+
+10.1 Purpose
+------------
+
+The block is built once and placed in each of the 18 ports, so a logic fix
+after tape-out must be made in metal alone, in all 18 copies at once. It
+can use only gates that already sit in the base layers near the logic that
+needs them. The layout therefore carries groups of spare cells, which a
+metal-only change connects in place of their ties.
+
+10.2 Mix
+--------
+
+Every group holds the cells below, chosen for what a fix in this logic would
+need: the CRC matrix and the write pool are XOR and multiplexer logic, the
+reorder control and the parser are AND-OR logic with flip-flops, and a long
+new connection needs a buffer. The kit has no two-input multiplexer, so an
+AO22 with one of the group's inverters on its select stands in for one.
+All are regular-threshold cells (SPARE_GROUP in flow/settings.tcl).
+
+====================== ====== ================================================
+Cell                   Count  Use
+====================== ====== ================================================
+INVx2                  2      inversion, the select of the AO22 multiplexer
+BUFx2, BUFx4           1, 1   a new or longer net, a clock branch delay
+NAND2x1, NOR2x1        2, 2   two-input logic
+NAND3x1, NOR3x1        1, 1   three-input logic
+AOI22x1, OAI22x1       1, 1   AND-OR and OR-AND terms
+AO22x1                 1      two-input multiplexer with an inverter
+XOR2x1, XNOR2x1        1, 1   parity and CRC terms, comparisons
+DFFHQNx1               1      a register
+TIELOx1                1      the tie of every input of the group
+====================== ====== ================================================
+
+A group is 17 cells and 2.07 um2.
+
+10.3 Amount and place
+---------------------
+
+The amount follows the logic area. The spares stage (flow/spares.tcl) runs
+after the scan stitch and the repair stage, on the global placement, and
+before detailed placement and the clock tree. It cuts the core into tiles
+of 30 um and gives each tile one group for every 200 um2 of logic cell area
+that it holds, and at least one where it holds any logic. A tile's cells
+are split into that many parts of equal area along its longer side, and
+each group stands at the logic cell nearest the centroid of its part, so
+that no group lands on a macro and the densest logic (the CRC and FIFO
+under the rx pins, the write pool, the bank channels and the parser) gets
+the most groups. Where any logic cell, or one of the three clock tree roots
+at the west clock pins, is still farther than 18 um from a group, a group
+is added among the cells around it, until none is. No group stands in the
+15 um strip along the south pins, which keeps its room for the hold cells
+of the input paths and the port buffers. Detailed placement then legalizes
+the groups with the rest.
+
+On the frozen netlist the stage places 87 groups, 70 by area and 17 for
+reach: 1,479 cells and 180.1 um2, 1.53% of the 11,742 um2 of logic at that
+stage. One group per 200 um2 of logic puts a group about every 19 um in the
+densest regions, so that a fix of a few gates finds its cells within a
+short wire of the logic that it changes. The groups raise the starting
+utilization from 54.0% to 54.5%, on the same locked outline.
+
+The table gives the groups by region with the local utilization, in
+percent of the free row area, without and with the spares, on the placed
+layout of commit 34df4d4 (``make check-spares SPARES_DB=build/flow/10_place.odb``).
+
+========= ======= ====== ====== =========== ============ ============
+Region    Logic   Groups Spares Spare area  Utilization  Utilization
+          cells                 (um2)       without (%)  with (%)
+========= ======= ====== ====== =========== ============ ============
+south0    2,393   4      68     8.3         27.7         28.1
+south1    6,918   7      119    14.5        55.8         56.5
+south2    6,684   6      102    12.4        54.5         55.2
+south3    4,003   7      119    13.4        44.4         45.1
+south4    4,815   6      102    13.5        55.1         55.8
+south5    4,309   4      68     8.3         50.2         50.7
+south6    7,071   6      102    12.4        59.2         59.8
+south7    5,307   7      119    14.5        42.4         43.2
+west      6,653   10     170    20.7        40.3         41.0
+channel0  3,056   4      68     8.3         55.0         55.7
+channel1  3,403   8      136    16.6        47.3         48.6
+channel2  4,144   5      85     10.4        58.5         59.4
+channel3  2,483   5      85     10.4        44.0         44.8
+east      1,785   8      136    16.6        12.2         12.8
+========= ======= ====== ====== =========== ============ ============
+
+No region gains more than 1.3 points. The east end holds few cells spread
+over the header-queue stack, so its groups are there for reach.
+
+10.4 Connections
+----------------
+
+Every input of a group's gates and its flop's data input are on the group's
+tie net, driven by its TIELO cell, and no output is connected. The gates,
+the tie cell and the tie net are held (dont_touch), so that no repair
+resizes, moves or removes them. The flop is left free, because the tree
+builder must connect its clock: the stage hangs it on the clock pin of the
+domain that clocks most flops of its part (70 on core, 16 on rx, 1 on
+apb), and the tree builder then makes it a sink of that domain's tap in
+its region. Sign-off sees every spare flop clocked, and a later change that
+uses one leaves the clock tree as it is. Spare flops are not scanned
+(FRX integration notes, section 10).
+
+Every spare carries the prefix spare_ (SPARE_PREFIX), and every check that
+counts flops, chains or hold cells leaves spares out by that prefix. The
+hold-buffer share is taken of the cell area without the spares, while the
+SLVT share and the cell count include them and are also given without them
+(``make check-backend``).
+
+10.5 Use in a metal-only change
+-------------------------------
+
+A change takes the nearest group of the kinds it needs. For each spare
+input that it uses, it cuts the input's wire from the tie net on M1 or M2
+above the pin, and connects the input and the output on M2 and above, up
+to M7, as every signal net of the block is routed. The base layers, the
+cells and the grid stay as they are. A spare flop's clock is already on
+its domain's tree, so a new register needs only its data input and output
+connected, and the tree keeps its balance. A spare's tie net may be left
+driving the inputs that the change does not use.
+
+``make check-spares`` checks the groups on the final layout, and the
+README lists it among the project's own checks. ``make spare-picture``
+draws the map of runs/frx_spares.png, with the spares filled and every
+other cell in outline.

@@ -43,6 +43,8 @@ run 16a   routed, slack      +42.0     +67.0   0       +0.2     0          0
 d1f4e90   routed, sign-off   +62.8     +60.9   0       +5.9     0          0     12,669
 run 18    ECO, slack         +62.8     +60.9   0       +7.6                0
 run 19    routed, slack      +67.0     +77.8   0       +7.5     0          0     12,696
+run 20    routed, sign-off   +36.9             0       +7.5     0          0     12,734
+53702fc   routed, sign-off   +77.0     +60.6   0       +8.1     0          0     12,775
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -67,6 +69,15 @@ The records beside this table describe each run that decided something.
 - 13-hold-padding.rst: hold repair limited to the ends that miss, hold
   left out from the test pins, and the ECO stage's 6 ps hold target.
 - 14-release.rst: release 1.2, built and signed off from a clean checkout.
+- 15-eco-setup-case.rst: the ECO stage's setup repair on a planted miss.
+- 16-tree-span-margins.rst: the setup loss traced, the repair margins
+  measured against sign-off, gated-tree spans.
+- 17-candidate.rst: clean-checkout build of d1f4e90, not declared.
+- 18-eco-second-round.rst: the ECO stage's second round.
+- 19-port-buffers-held.rst: run 17's build with the port buffers held.
+- 20-spares-trial.rst: the first layout with spare cells, reach missed.
+- 21-spares-candidate.rst: the first candidate for release 1.3, view check
+  failed on port buffers moved off their sites.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -103,3 +114,9 @@ of ``signoff run --only slack,electrical`` on the result (run record 18).
 Run 19 repeated run 17's build from the tree-repair stage on at commit
 956ed48, and its slack is that of the same two checks on its final layout
 (run record 19).
+
+Run 20 built the first spares stage (commit 04a9824 with the scan checks of
+commit 176828c) in a build folder of its own and had a whole sign-off; its
+core and rx groups were not noted apart (run record 20). The row of commit
+53702fc is run 21, a clean-checkout ``make signoff`` that was not declared
+(run record 21).
