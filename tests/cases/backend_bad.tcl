@@ -20,9 +20,13 @@ foreach tap {core_tap_south0 apb_tap_west} {
   }
 }
 
-# Two cells in five turned to SLVT, and SLVT cells planted below
+# Two cells in five turned to SLVT, and SLVT cells planted below. The
+# port buffers and spares are held (dont_touch) and keep their cells.
 set count 0
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
   set name [[$inst getMaster] getName]
   if {[incr count] % 5 < 2 && [regsub {_R$} $name {_SL} slvt_name]} {
     set slvt [$db findMaster $slvt_name]
