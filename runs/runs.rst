@@ -45,6 +45,8 @@ run 18    ECO, slack         +62.8     +60.9   0       +7.6                0
 run 19    routed, slack      +67.0     +77.8   0       +7.5     0          0     12,696
 run 20    routed, sign-off   +36.9             0       +7.5     0          0     12,734
 53702fc   routed, sign-off   +77.0     +60.6   0       +8.1     0          0     12,775
+a4dc4f5   routed, sign-off   +67.5     +74.3   0       +7.8     0          0     12,797
+00b42e5   release, sign-off  +67.5     +74.3   0       +7.8     0          0     12,797
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -78,6 +80,10 @@ The records beside this table describe each run that decided something.
 - 20-spares-trial.rst: the first layout with spare cells, reach missed.
 - 21-spares-candidate.rst: the first candidate for release 1.3, view check
   failed on port buffers moved off their sites.
+- 22-candidate.rst: the candidate of release 1.3, with the port buffers
+  fixed in place, whose record the release commit holds.
+- 23-release.rst: release 1.3, built and signed off from a clean checkout
+  with sign-off's release bars, with the DRC draws of further seeds.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -119,4 +125,7 @@ Run 20 built the first spares stage (commit 04a9824 with the scan checks of
 commit 176828c) in a build folder of its own and had a whole sign-off; its
 core and rx groups were not noted apart (run record 20). The row of commit
 53702fc is run 21, a clean-checkout ``make signoff`` that was not declared
-(run record 21).
+(run record 21). The row of commit a4dc4f5 is run 22, whose build took its
+stages up to the tree repair from run 21 and a trial of that stage (run
+record 22), and the row of commit 00b42e5 is run 23, the clean-checkout
+release run of release 1.3 (run record 23).
