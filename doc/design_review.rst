@@ -479,3 +479,72 @@ flow, and no clean-checkout build has run them yet.
        most 0.79, 0.73 and 0.73 ps optimistic at SS, TT and FF (``make
        check-views``), with setup +67.0 ps and hold +7.5 ps at sign-off
        (slack and electrical checks only).
+
+5 Review of release 1.2 for the 18 copies
+=========================================
+
+Release 1.2 was reviewed for what a chip team needs from a block that is
+placed 18 times, which gave four more cases (E1 to E4), and the first
+build with spares gave a fifth (E5). Release 1.3 (run 23, the release run
+of commit 00b42e5) carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The layout had no spare cells. A logic fix after tape-out in 18
+       copies can be made in metal only where spare gates already sit in
+       the base layers near the logic, so any fix would have needed new
+       masks for every layer.
+     - high
+     - 87 spare groups of 17 cells (1.53% of the logic area when placed,
+       1.43% of the final) are placed after the scan stitch and before the
+       clock tree, by logic area and within 18 um of every logic cell and
+       clock root, none in the south pin strip (FRX floorplan and power
+       grid, section 10). ``make check-spares`` checks kinds, regions,
+       reach, ties and outputs, and the scan and hold checks leave spares
+       out by name.
+     - run 23: ``make check-spares`` passes on the final layout, and its
+       planted case fails on five items. Run 20, the first layout with
+       spares, missed the 25 um reach by 1.6 um at the rx clock root.
+   * - E2
+     - No power figure existed for shift and capture, so the chip could not
+       budget test power and IR for 18 copies that shift together.
+     - medium
+     - A shift run of the bench, outside its listed runs, and one sign-off
+       configuration each for shift and capture, run with their power and
+       ir checks by ``make test-power`` (FRX integration notes, section
+       9.3).
+     - run 23: shift and capture power and drop of the release layout.
+   * - E3
+     - No release had been signed with sign-off's release bars, so the
+       record of its figures was never compared in a release run.
+     - medium
+     - ``make signoff RELEASE=1`` runs sign-off with ``--release`` in
+       place of ``--record``, on a clean checkout of the commit that holds
+       the candidate's record.
+     - run 23: SIGNOFF PASS with the record check applied.
+   * - E4
+     - Sign-off's DRC drew 87 of the 435 windows of the die in the release
+       run, favouring windows with more wires, so most lighter windows had
+       never been checked.
+     - medium
+     - ``make drc-seeds`` runs sign-off's drc with further seeds side by
+       side on the final layout, and scripts/drc_windows.py maps the
+       windows that each run drew and lists those never drawn by region.
+     - run 23: the draws of the release layout (run record 23).
+   * - E5
+     - The router's repair moves cells off the supply rails that sag most,
+       and dont_touch does not stop it. In run 21 it took 680 of the 1,307
+       port buffers off their placed sites, up to 39.6 um, and the timing
+       views' early clock-to-output ran up to 5.3 ps late.
+     - medium
+     - Every port buffer is fixed in place (FIRM) beside dont_touch from
+       the tree-repair stage on (FRX floorplan and power grid, section 3).
+     - run 23: ``make check-views`` passes on the release views.

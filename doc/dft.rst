@@ -22,7 +22,12 @@ after a first global placement.
 The table below lists the chains of run 14, the release run of release 1.2,
 as the stitching step wrote them. Run 17, the clean-checkout build of
 commit d1f4e90, stitched the same chains, and its chain order file is the
-same byte for byte. Each clock domain is stitched in turn
+same byte for byte. Release 1.3 (run 23) stitched the same chains again.
+Its chain order file gives every chain the length, domains and lockup latch
+of the table, and the scan shift check found the polarity of the table on
+its routed netlist. The 87 spare flops, whose names start with ``spare_``,
+are left out of the chains and of the scan checks by name, as the six reset
+synchronizer flops are (section 1.4). Each clock domain is stitched in turn
 (apb, rx, core), along a serpentine of 10 um stripes, and the combined
 order is cut into eight chains whose lengths differ by one flop at most.
 
@@ -39,7 +44,8 @@ Chain Flops     Domains in shift order  Lockup latch                   Inverts
 7     2360      core                                                   no
 ===== ========= ======================= ============================== ========
 
-The 18,885 scan flops of the routed netlist are 18,881 SDFHx1 and 4 SDFHx2.
+The 18,885 scan flops of the routed netlist are 18,881 SDFHx1 and 4 SDFHx2,
+in release 1.2 and in release 1.3.
 A synchronizer's first stage is always followed by its second stage in the
 same chain, so that no chain ends on a first stage.
 
@@ -251,10 +257,16 @@ The results below come from the CI run of commit 936ff7d on the placed
 netlist. That commit changes no RTL, script, constraint or test case after
 release 1.2, so its netlist and fault cases are those of the release. The
 release run (run 14) gave the same figures for scan-shift and reset-xcheck
-on the routed netlist, and so did run 17. The planted log of an unanswered
-access came after release 1.2. Its result comes from reset-xcheck-bad with
-the reset check of commit 459432c, which commit d1f4e90 keeps unchanged,
-on the placed netlist of release 1.2, which run 17 placed again unchanged.
+on the routed netlist, and so did run 17. Release 1.3 (run 23) gave them
+again on its routed netlist, which holds the spare cells. Its scan shift
+simulation passed with 8 chains, 18,885 flops, 4,786 cycles and no
+mismatch, and left out the 6 reset synchronizer flops and the 87 spare
+flops by name. Its reset check passed on the RTL and on the netlist with
+the counts of the table and no APB access timed out. The planted log of an
+unanswered access came after release 1.2. Its result comes from
+reset-xcheck-bad with the reset check of commit 459432c, which commit
+d1f4e90 keeps unchanged, on the placed netlist of release 1.2, which run 17
+placed again unchanged.
 
 =================== ==========================================================
 Target              Result

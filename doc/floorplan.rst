@@ -1256,6 +1256,14 @@ east      1,785   8      136    16.6        12.2         12.8
 No region gains more than 1.3 points. The east end holds few cells spread
 over the header-queue stack, so its groups are there for reach.
 
+On the final layout of release 1.3 the same check (``make check-spares``,
+run 23) finds the 87 groups in all 14 regions, and the farthest logic cell
+21.5 um from a spare of its kind. That cell, rebuffer12563, is a buffer
+that the tree-repair stage added after the spares stage, and every kind of
+spare lies within 19.3 to 21.5 um of it. Repair, hold cells and the tree
+raise the utilization of each region by 0.8 to 6.1 points from the table
+above, with the spares' share unchanged.
+
 10.4 Connections
 ----------------
 

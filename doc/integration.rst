@@ -16,25 +16,28 @@ because the RTL is frozen. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 14, the release run of
-release 1.2. It is ``make signoff`` on a clean checkout of commit c5c9f65,
-which builds the layout from the RTL, runs the whole sign-off (``signoff
-run signoff/frx.toml --record``) and then the project's own checks on the
-routed layout. Its filled layout is the same, byte for byte, as that of
-run 13a, and the timing ECO added 42 hold cells to it, which gave the
-layout of run 13b (section 8). Figures measured by the project's own
+The figures in these notes come from run 23, the release run of release
+1.3 (commit 00b42e5). It is ``make signoff RELEASE=1`` on a clean checkout
+with an empty build folder, which builds the layout from the RTL, runs the
+whole sign-off with its release bars (``signoff run signoff/frx.toml
+--release``), which compare its figures with the record of the candidate
+build (run 22), and then the project's own checks on the routed layout. Its
+final DEF is the same, byte for byte, as that of run 22. The timing ECO ran
+in two rounds, of which the first added 35 hold cells and the second found
+nothing to repair (section 8). Figures measured by the project's own
 scripts say so where they appear.
 
-The sign-off gave SIGNOFF PASS with 27 checks passed and none failed. Lock,
-frozen, antenna, rebuilt, levels, faults and record were not applicable.
-The lock check compares the limits with a locked copy kept outside the
-repository, which a clean checkout does not hold, so it compared nothing in
-this run. All nine checks of the project's own passed. Among them the hold
-table, which failed in release 1.1 on one chain of hold cells that no mode
-times, now passes (section 8). ``make signoff`` therefore ended without an
-error, after 7,284 s, and no miss of the run remains. The block is signed
-off by the project's own rule, which asks for both the sign-off and these
-checks to pass. The weak points of section 12 still stand.
+The sign-off gave SIGNOFF PASS with 29 checks passed and none failed, the
+record check among them, which found every recorded figure met again.
+Frozen, antenna, rebuilt, levels and faults were not applicable. The lock
+check passed. It compared the limits with the locked copy kept outside the
+repository, which sign-off finds beside the checkout, and found no locked
+file missing or changed. All eleven checks of the project's own passed,
+among them the spare check (section 12) and the power of the test modes
+(section 9.3), so ``make signoff`` counted 12 of its 12 steps passed and
+ended without an error, after 6,422 s. No miss of the run remains. The block
+is signed off by the project's own rule, which asks for both the sign-off
+and these checks to pass. The weak points of section 13 still stand.
 
 2 Hand-off views
 ================
@@ -42,23 +45,23 @@ checks to pass. The weak points of section 12 still stand.
 ``make backend`` writes the views of the routed block into build/flow/final,
 and ``make`` records them in the manifest of that folder with their size,
 the target and script that wrote them and the commit of the tree. The
-manifest of run 14 reads as below. The views were built from commit c5c9f65
-as checked out.
+manifest of run 23 reads as below. The views were built from commit
+00b42e5 as checked out.
 
 .. code-block:: text
 
    view         file                    bytes target  generator              commit
-   netlist      frx.v                12150616 views   flow/final.tcl         c5c9f65
-   DEF          frx.def             141316452 views   flow/final.tcl         c5c9f65
-   LEF          frx.lef                204002 views   flow/final.tcl         c5c9f65
-   SPEF         frx.spef            147238509 views   flow/final.tcl         c5c9f65
-   Liberty_SS   frx_SS.lib            3497326 views   flow/final.tcl         c5c9f65
-   Liberty_TT   frx_TT.lib            3482797 views   flow/final.tcl         c5c9f65
-   Liberty_FF   frx_FF.lib            3482275 views   flow/final.tcl         c5c9f65
-   SDC_func     frx_func.sdc           556988 views   flow/final.tcl         c5c9f65
-   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         c5c9f65
-   SDC_capture  frx_capture.sdc        564821 views   flow/final.tcl         c5c9f65
-   GDS          frx.gds             150942248 gds     scripts/merge_gds.py   c5c9f65
+   netlist      frx.v                12334997 views   flow/final.tcl         00b42e5
+   DEF          frx.def             142157957 views   flow/final.tcl         00b42e5
+   LEF          frx.lef                204002 views   flow/final.tcl         00b42e5
+   SPEF         frx.spef            148079698 views   flow/final.tcl         00b42e5
+   Liberty_SS   frx_SS.lib            3428524 views   flow/final.tcl         00b42e5
+   Liberty_TT   frx_TT.lib            3421928 views   flow/final.tcl         00b42e5
+   Liberty_FF   frx_FF.lib            3416625 views   flow/final.tcl         00b42e5
+   SDC_func     frx_func.sdc           558676 views   flow/final.tcl         00b42e5
+   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         00b42e5
+   SDC_capture  frx_capture.sdc        567485 views   flow/final.tcl         00b42e5
+   GDS          frx.gds             152450758 gds     scripts/merge_gds.py   00b42e5
 
 The table gives the other files that the chip needs, with the target and
 the script that writes each.
@@ -96,7 +99,7 @@ that the chip's own drivers are not counted twice. The views model the
 functional mode only, and a chip that times the test modes must do so flat.
 Through a cell with conditional arcs the model takes the spread of the
 cell's arcs, where OpenSTA narrows them by logic values, so a view can read
-up to 20 ps pessimistic on such a path.
+about 20 ps pessimistic on such a path.
 
 The model's writer also leaves out every path exception that the
 constraints give with -to or -through, and the log of each view warns that
@@ -125,10 +128,10 @@ project's at every corner. It times every arc of each Liberty view against
 OpenSTA's timing of the netlist and frx.spef, and allows 25 ps of pessimism
 and 3 ps of optimism.
 
-In run 14 every part of this check passes: the file set, the netlist, the
-LEF, the three SDC files with their port budgets and the three Liberty
+In release 1.3 every part of this check passes: the file set, the netlist,
+the LEF, the three SDC files with their port budgets and the three Liberty
 views. The capture file's reference register is not the project's, and
-its clock arrives within 0.031 ps of the project's at every corner. The
+its clock arrives within 0.093 ps of the project's at every corner. The
 table gives, for each view, the number of values judged and the largest
 difference from OpenSTA's timing.
 
@@ -136,23 +139,23 @@ difference from OpenSTA's timing.
 View   Values   Most optimistic   Most pessimistic
                 (ps)              (ps)
 ====== ======== ================= ==================
-SS     10,528   0.78              15.67
-TT     9,662    0.74              10.52
-FF     9,693    0.69              7.95
+SS     10,545   0.68              20.03
+TT     9,662    0.80              13.88
+FF     9,714    0.74              10.89
 ====== ======== ================= ==================
 
-The largest pessimism, 15.67 ps at SS on the setup of rst_core_n against
-clk_core, stays 9.3 ps inside the 25 ps that the check allows, and TT and FF
-stay 14.5 and 17.0 ps inside it. The allowance lies above the 20 ps that
-conditional arcs can add, so the check fails a view only where it is
-further off than that spread explains. The check times the netlist with the
-inputs on no clock, as the model's writer does, so its figures measure the
-delay calculation and do not show where a left-out exception would have
+The largest pessimism, 20.03 ps at SS on the setup of rst_core_n against
+clk_core, stays 5.0 ps inside the 25 ps that the check allows, and TT and FF
+stay 11.1 and 14.1 ps inside it. The allowance lies about 5 ps above the
+spread that conditional arcs add, so the check fails a view only where it
+is further off than that spread explains. The check times the netlist with
+the inputs on no clock, as the model's writer does, so its figures measure
+the delay calculation and do not show where a left-out exception would have
 relaxed a path.
 
 The check judges loads up to 25 fF, and the specified load of every output
 is 10 fF. The 6,000 values of each view above 25 fF are not judged, and
-they read up to 3.64 ps optimistic (at FF). A chip that drives more than
+they read up to 5.77 ps optimistic (at SS). A chip that drives more than
 25 fF from a block output should time that output flat. The pulse-width,
 period and clock-tree values of each view and its four combinational arcs
 are not judged either.
@@ -210,8 +213,8 @@ scan_en, test_mode   the chip's scan enable and test mode, shared by all
 
 Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
 and the coordinates below are its centre, measured from the die origin in
-the final DEF of run 14. Each group is placed in the order of the port list,
-with ascending bit order within each bus.
+the final DEF of release 1.3. Each group is placed in the order of the port
+list, with ascending bit order within each bus.
 
 The flit input and the fabric ports share the south edge, because both
 neighbours reach the block through one channel. The neighbours must bring
@@ -295,27 +298,28 @@ check.
 ---------
 
 Each clock has its own tree inside the block, built from its west-edge pin
-(floorplan document, section 8). The table gives the tree figures of run 14
-against the specification's limits, as ``make check-backend`` measures them
-on sign-off's parasitics of each corner. Each arrival is the late arrival
-that a hold check takes for its capture clock, with the late derate of 5% on
-cells and wires. The SRAM clock pins are left out, and so is the first stage
-of each reset synchronizer, which no timed path ends at.
+(floorplan document, section 8). The table gives the tree figures of
+release 1.3 against the specification's limits, as ``make check-backend``
+measures them on sign-off's parasitics of each corner. Each arrival is the
+late arrival that a hold check takes for its capture clock, with the late
+derate of 5% on cells and wires. The SRAM clock pins are left out, and so
+are the first stage of each reset synchronizer and the 87 spare flops, which
+no timed path ends at.
 
 ==================================== ========== ===========================
-Figure                               Limit (ps) Run 14 (ps)
+Figure                               Limit (ps) Release 1.3 (ps)
 ==================================== ========== ===========================
-insertion at SS, latest register     350        311 (core), 305 (rx)
-widest spread of arrivals in a tree  80         25.2 (core at SS)
-test trees apart, SS / TT / FF       30         7.9 / 10.4 / 11.4
+insertion at SS, latest register     350        309 (core), 301 (rx)
+widest spread of arrivals in a tree  80         22.7 (core at SS)
+test trees apart, SS / TT / FF       30         9.1 / 11.4 / 12.4
 ==================================== ========== ===========================
 
 The last row compares the mean arrivals of the three trees in capture,
 where the test clock drives all of them.
 
-The insertion delay of core and rx keeps 39 ps under the limit at SS.
-Sign-off reports for the same run a clock skew of 40.2 ps, and a clock slew
-of 30.7 ps at TT against its limit of 60 ps.
+The insertion delay of core and rx keeps 41 ps under the limit at SS.
+Sign-off reports for the same run a clock skew of 37.6 ps, and a clock slew
+of 29.9 ps at TT against its limit of 60 ps.
 
 5.3 Arrival at the port registers
 ---------------------------------
@@ -326,24 +330,25 @@ own trees against this arrival, and a neighbour's register that talks to
 the block must be clocked at the block's pin time plus the mean arrival,
 within the chip's share of the uncertainty. The table gives the mean
 arrival after the clock pin, as sign-off resolves it for the port budgets
-of run 14, and the register whose clock pin stands for it in the
+of release 1.3, and the register whose clock pin stands for it in the
 constraint files of the views (section 2).
 
 ======= ======== ======== ======== ========================================
 Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
 ======= ======== ======== ======== ========================================
-core    276.4    219.9    191.5    u_wr_pool.g_entry[1].data[334]
-rx      271.6    213.8    184.6    u_cdc_fifo.entry[1].word[89]
-apb     271.3    211.8    182.0    u_apb_regs.apb_prdata[3]
-test    275.4    218.6    190.0    u_cdc_fifo.entry[3].word[36] (shift),
-                                   u_wr_pool.g_entry[1].data[268]
+core    277.0    220.3    191.7    u_wr_pool.g_entry[1].data[485]
+rx      271.6    214.2    185.3    u_cdc_fifo.entry[4].word[396]
+apb     270.7    211.3    181.4    u_apb_regs.nak_register[4]
+test    275.8    219.0    190.4    u_cdc_fifo.entry[3].word[83] (shift),
+                                   u_cdc_fifo.entry[3].word[367]
                                    (capture)
 ======= ======== ======== ======== ========================================
 
 The registers on port paths stay close to the mean, and one figure for each
-clock serves every port. In run 14 the farthest of them lies 9.4 ps from
-the mean on core (at SS, 1,380 port registers), 13.8 ps on rx, 1.2 ps on apb
-and 15.3 ps on test, against sign-off's limit of 5% of the period.
+clock serves every port. In release 1.3 the farthest of them lies 8.4 ps
+from the mean on core (at SS, 1,380 port registers), 8.3 ps on rx, 0.9 ps
+on apb and 11.9 ps on test, each the most at any corner, against
+sign-off's limit of 5% of the period.
 
 6 Resets
 ========
@@ -451,90 +456,95 @@ ECO holds the block to a hold target of 6 ps on sign-off's extraction, so
 that the 4 to 6 ps of flat timing is covered inside the block. A mode and
 corner whose worst hold is under 6 ps counts as failing, and the repair
 then aims at 8 ps, because sign-off's extraction of a rerouted net can
-differ from the router's by a few ps. In run 14 sign-off's hold at FF on
-the filled layout was +2.4 ps in every mode. The timing ECO added 42 hold
-cells at 38 ends, which raised it to +6.6 ps (floorplan document,
-section 9.5). Its summary counted 84 nets routed again, those of the new
-cells, but its incremental route gave new wires to 109 nets and ended
-without a violation. The repair did not touch the other 25, and 20 of them
-are clock nets (core_trunk_11_net and rx_trunk_34_net among them), so the
-clock trees of the final layout are not exactly as the detailed route left
-them. The slack and clock figures of these notes rest on sign-off's own
-extraction of the final layout (section 2), which includes these nets. The
-stage now counts every net whose wires changed, and lists the clock nets
-apart.
+differ from the router's by a few ps. The stage runs in two rounds, each
+on sign-off's timing of the layout before it, so that the second round
+mends what the first round's rerouted nets lost (floorplan document,
+section 9). It counts every net whose wires changed and lists the clock
+nets apart.
 
-Sign-off's worst hold path of each mode and corner in run 14 is given
+In release 1.3 sign-off's hold at FF on the filled layout was +4.5 ps in
+every mode. The first round found 37 ends under its aim of 8 ps, added 35
+hold cells and resized 3 cells, and gave new wires to 72 nets, none of them
+a clock net, without a router violation. Sign-off's timing of its result
+read +7.8 ps at FF in every mode, so the second round found no mode and
+corner to repair and kept the layout. In release 1.2 the single round had
+rewired 20 clock nets that its repair did not touch. The slack and clock
+figures of these notes rest on sign-off's own extraction of the final
+layout (section 2).
+
+Sign-off's worst hold path of each mode and corner in release 1.3 is given
 below. Capture has the same paths as shift.
 
 =============== ====== ========== ==========================================
 Mode            Corner Slack (ps) Endpoint of the worst path
 =============== ====== ========== ==========================================
-func            SS     40.3       u_wr_pool.g_entry[8].data[457]
+func            SS     42.1       u_cdc_fifo.entry[3].word[26]
                                   (scan hop)
-func            TT     20.6       u_apb_regs.req_register[0]
-                                  (from apb_paddr[2])
-func            FF     6.6        u_wr_pool.g_entry[1].data[11]
+func            TT     19.8       u_apb_regs.req_register[2]
+                                  (from apb_paddr[4])
+func            FF     7.8        u_slice1.u_bank0.u_macro (wd_in[116]),
+                                  an estimate
+shift, capture  SS     40.0       u_apb_regs.nak_register[7]
+                                  (from scan_in[0])
+shift, capture  TT     21.8       u_tlp_parser.cur_data[378]
                                   (scan hop)
-shift, capture  SS     37.2       u_rx_in.in_data[1]
-                                  (from rx_dat[1])
-shift, capture  TT     21.2       u_wr_pool.g_entry[8].data[457]
-                                  (scan hop)
-shift, capture  FF     6.6        u_wr_pool.g_entry[1].data[11]
-                                  (scan hop)
+shift, capture  FF     7.8        u_slice1.u_bank0.u_macro (wd_in[116]),
+                                  an estimate
 =============== ====== ========== ==========================================
 
 The project's hold table (``make hold-table``) times every mode and corner
 on sign-off's parasitics, with its rows by launch and capture tree and by
 kind of path. The table gives the least hold slack at FF of each kind in
-the functional mode of run 14, with the endpoint of the worst path. Every
-other corner has more, except on the SRAM read paths, whose least slack is
-133.0 ps at SS.
+the functional mode of release 1.3, with the endpoint of the worst path.
+Every other corner has more, except on the SRAM read paths, whose least
+slack is 135.1 ps at SS.
 
 ========================== ========== =========================================
 Path                       Slack (ps) Endpoint of the worst path
 ========================== ========== =========================================
-register to scan input     6.6        u_wr_pool.g_entry[1].data[11]
-register to SRAM input     7.0        u_slice0.u_bank1.u_macro (wd_in[36]),
+register to SRAM input     7.8        u_slice1.u_bank0.u_macro (wd_in[116]),
                                       an estimate
-input port to register     10.2       u_apb_regs.req_register[0]
-                                      (from apb_paddr[2])
-register to register       13.8       u_wr_pool.g_entry[1].data[364]
-register to output port    66.4       apb_prdata[26]
-register to gate enable    85.3       u_tlp_parser.gen_header[2].u_clock_gate
-SRAM to register           142.9      u_slice0.rd_data[80], an estimate
+register to scan input     8.3        u_tlp_parser.cur_data[378]
+input port to register     9.6        u_apb_regs.req_register[2]
+                                      (from apb_paddr[4])
+register to register       12.7       u_wr_pool.g_entry[8].data[364]
+register to output port    66.1       apb_pslverr
+register to gate enable    78.8       u_tlp_parser.gen_header[1].u_clock_gate
+SRAM to register           144.9      u_slice0.rd_data[103], an estimate
 ========================== ========== =========================================
 
 At FF, shift and capture agree with each other and with this table except
-in the input and output rows. Their input row reads 9.4 ps on the rx
-inputs (rx_dat[1]), whose least input delay is 0 ps in the test modes
-against 30 ps in the functional mode, and 16.7 ps on the same APB path.
-Their output row reads 57.0 ps (fab_dat[84]). They add the crossings
-between the trees at 10.6 ps (into u_apb_regs.u_req_sync), the scan inputs
-at 20.4 ps and the removal checks of the reset pins at 20.7 ps
-(rst_apb_n). In every mode and corner the worst row agrees with sign-off's
+in the input and output rows. Their input row reads 13.2 ps on the rx
+inputs (rx_dat[25]), whose least input delay is 0 ps in the test modes
+against 30 ps in the functional mode, and 17.0 ps on the same APB path.
+Their output row reads 58.7 ps (apb_pslverr). They add the crossings
+between the trees at 12.5 ps (into u_cdc_fifo.u_core_busy_sync), the scan
+inputs at 14.4 ps and the removal checks of the reset pins at 19.8 ps
+(rst_rx_n). In every mode and corner the worst row agrees with sign-off's
 hold, output hold and removal slack to within 0.01 ps.
 
 Inside the block every register-to-register hold check, scan hops and SRAM
-inputs included, keeps at least 6.6 ps at FF, which is the timing ECO's
-target of 6 ps with 0.6 ps to spare. That covers the 4 to 6 ps of flat
-timing, but with little left over at the worst scan hops of the write pool
-and at the SRAM inputs (7.0 ps, an estimate). At the ports the least is
-9.4 ps on the rx inputs in the test modes and 10.2 ps on the APB inputs in
-the functional mode, provided that the chip's drivers meet the least input
+inputs included, keeps at least 7.8 ps at FF, which is the timing ECO's
+target of 6 ps with 1.8 ps to spare. That covers the 4 to 6 ps of flat
+timing. The least is at the SRAM write-data inputs (7.8 ps, an estimate),
+and the scan hops follow at 8.3 ps. At the ports the least is 9.6 ps on
+the APB inputs in the functional mode and 13.2 ps on the rx inputs in the
+test modes, provided that the chip's drivers meet the least input
 delay of 0 ps against the mean arrival. A chip that clocks the registers
 driving these inputs ahead of the mean arrival of section 5.3 must add the
 difference as hold delay on its own side of the pin.
 
-``make hold-table`` passes in run 14. It counts 1,845 hold cells in 853
-chains, and every chain lies on a path that a sign-off mode times. Another
-8 chains are timed in some sessions and not in others, which the check
-accepts. The hold cells take 160.1 um2, 1.27% of the standard-cell area
-(``make check-backend``, against the limit of 10%), where release 1.1 had
-3,592 cells and 313.1 um2. The check's test_pins part finds no hold path
-from scan_en or test_mode in any of the nine sessions, which the flow's
-test scene relies on when it leaves hold from these pins out (floorplan
-document, section 8.4). In release 1.1 one hold cell sat on the scan_en
+``make hold-table`` passes in release 1.3. It counts 2,023 hold cells in
+854 chains, and every chain lies on a path that a sign-off mode times.
+Another 9 chains are timed in some sessions and not in others, which the
+check accepts. The hold cells take 172.2 um2, 1.37% of the standard-cell
+area without the spares (``make check-backend``, against the limit of
+10%), where release 1.2 had 1,845 cells and 160.1 um2 and release 1.1 had
+3,592 cells and 313.1 um2. The rx input paths take 1,595 of the cells
+(138.6 um2). The check's test_pins part finds no hold path from scan_en or
+test_mode in any of the nine sessions, which the flow's test scene relies
+on when it leaves hold from these pins out (floorplan document,
+section 8.4). In release 1.1 one hold cell sat on the scan_en
 net, on no path that a sign-off mode times, and failed the count of hold
 cells.
 
@@ -578,14 +588,15 @@ The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop. The table gives the
-worst static drop of run 14, with the power of the workload run and the
-stated SRAM power, fed at the points of section 9.1.
+worst static drop of release 1.3 in the functional mode, with the power of
+the workload run and the stated SRAM power, fed at the points of
+section 9.1.
 
 ====== =========== ============ ===================================
 Rail   Drop (mV)   Drop (%)     Place
 ====== =========== ============ ===================================
-VDD    5.80        0.83         core_trunk_31 at (118.6, 84.5) um
-VSS    5.16        0.74         core_trunk_13 at (66.9, 102.1) um
+VDD    5.31        0.76         core_trunk_31 at (118.6, 84.5) um
+VSS    5.17        0.74         trunk_pad12996 at (68.5, 102.1) um
 ====== =========== ============ ===================================
 
 The supplies at the feed points are ideal in this analysis, and the figures
@@ -594,26 +605,63 @@ hold only where the chip's bumps match the map of section 9.1.
 9.3 Power by mode
 -----------------
 
-The table gives what is known of the power of one copy.
+Sign-off's power check gives the power of one copy at TT from the activity
+of a bench run, and each mode has its own configuration and run. The
+functional mode is signoff/frx.toml with the bench's workload run. Shift is
+signoff/frx_shift.toml with the bench's shift run (``+test=shift``), which
+shifts random data into all eight chains on the test clock with the
+functional checkers off. Its power is counted over the second load of the
+chains, after the first full load of 2,361 cycles, so that every scan flop
+shifts random data in the window. Capture is signoff/frx_capture.toml with
+the bench's test-mode run, which carries traffic on the test clock with
+scan_en low, counted over the whole run. ``make test-power`` runs the two
+test modes with sign-off's power and IR checks. The table gives the power
+of one copy in release 1.3, with the SRAMs apart from the cells.
 
-======== ================================ =================================
-Mode     Power of one copy                Source
-======== ================================ =================================
-func     80.3 mW                          sign-off's power check of run 14,
-                                          workload run at TT, with the
-                                          stated SRAM power added
-shift    not measured                     no activity of a shift run exists
-capture  not measured                     no test patterns exist
-======== ================================ =================================
+======== =========== =========== =========== ==============================
+Mode     Total (mW)  SRAMs (mW)  Cells (mW)  Source
+======== =========== =========== =========== ==============================
+func     79.9        43.5        36.4        sign-off, workload run
+shift    51.3        41.6        9.8         ``make test-power``, shift run
+capture  41.9        38.6        3.3         ``make test-power``, test-mode
+                                             run
+======== =========== =========== =========== ==============================
 
-Of the 80.3 mW, the SRAMs take 43.5 mW (37.0 mW stated and 6.5 mW from
-their Liberty views) and the clock trees 17.3 mW, and leakage is 1.5 mW.
-The 18 copies draw about 1.45 W in the functional mode. The SRAM figures
-are estimates, because the SRAM views are typical only and carry no power
-of their own beyond a clock-pin energy and leakage. No figure exists for
-the test modes, because no scan pattern set has been simulated for its
-activity. In shift every scan flop can toggle on each test clock edge, at
-100 MHz, and the chip must take this power from its own test analysis.
+The SRAM column holds the 37.0 mW that is stated for the ten SRAMs, counted
+in full in every mode, and 6.5, 4.6 and 1.6 mW from their Liberty views in
+func, shift and capture. In the functional mode the clock trees take
+16.7 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
+SRAM views are typical only and carry no power of their own beyond a
+clock-pin energy and leakage. The activity comes from runs without cell
+delays, so glitch power is left out.
+
+The table gives the power of the 18 copies.
+
+======== =========== =========== ===========
+Mode     Total (mW)  SRAMs (mW)  Cells (mW)
+======== =========== =========== ===========
+func     1,438.7     783.5       655.2
+shift    923.6       748.1       175.5
+capture  754.1       695.2       58.9
+======== =========== =========== ===========
+
+The test modes were also checked for static drop, on the same feed points
+as section 9.2 and against the same limit of 3% on each rail. The table
+gives the worst drop of one copy.
+
+======== ============ ============ ============ ============
+Mode     VDD (mV)     VDD (%)      VSS (mV)     VSS (%)
+======== ============ ============ ============ ============
+shift    5.33         0.76         2.14         0.31
+capture  4.42         0.63         1.93         0.28
+======== ============ ============ ============ ============
+
+In both test modes the worst VDD drop lies at the upper header-queue SRAM,
+u_hdr_queue.u_ram_hi at (283.0, 125.9) um, and the worst VSS drop at bank 0
+of u_slice2, at (153.4, 100.5) um. The figures rest on the bench's runs,
+not on a tester's pattern set, which has not been simulated. A pattern set
+that toggles more flops in shift, or more logic in capture, draws more
+power than these runs.
 
 10 Test modes
 =============
@@ -628,14 +676,17 @@ shift    1        1          the test clock on all three pins
 capture  0        1          the test clock on all three pins
 ======== ======== ========== ==============================================
 
-Every flop but the six reset synchronizer flops is a scan flop, and the
-18,885 scan flops form eight chains, from scan_in[k] to scan_out[k], whose
+Every flop but the six reset synchronizer flops and the 87 spare flops
+(section 12) is a scan flop. The synchronizer flops keep their
+asynchronous reset, and the spare flops hold a tied input and drive
+nothing, so neither has anything for a test to observe. The 18,885 scan
+flops form eight chains, from scan_in[k] to scan_out[k], whose
 lengths differ by one flop at most. The chains take the apb flops first, then
 the rx flops and then the core flops, so only a chain in which one domain
 ends and the next begins changes domain, and it does so through a lockup
 latch clocked by the domain that it leaves. The clock gates pass the clock
 while scan_en is high. The SRAMs are not scanned. The table gives the chains
-of run 14.
+of release 1.3.
 
 ===== ====== ============================ ============================ ========
 Chain Flops  Domains in shift order       Lockup latch                 Inverts
@@ -700,7 +751,49 @@ either ready in any cycle. A TLP's header is accepted no later than its first
 data beat, and the data stream is packed across TLP boundaries, so the
 fabric splits it by the length in each header.
 
-12 Known weak points
+12 Spare cells
+==============
+
+Each copy carries 87 groups of spare cells for a metal-only change, 1,479
+cells and 180.1 um2 in all, named with the prefix ``spare_``
+(``spare_g<N>_<cell>_<k>``).
+Every group holds two inverters, two buffers, two NAND2, two NOR2, a NAND3,
+a NOR3, an AOI22, an OAI22, an AO22 that serves as a multiplexer, an XOR2,
+an XNOR2, a flip-flop and the tie cell of its inputs (FRX floorplan and
+power grid, section 10). Every logic cell of the block must lie within
+25 um of a spare of each kind, and no group stands in the 15 um strip along
+the south pins.
+
+In release 1.3 ``make check-spares`` finds the 87 groups in all 14 layout
+regions and every one of the 67,740 logic cells within 21.5 um of a spare
+of each kind. All 3,045 spare inputs are tied, every spare flop is clocked
+on its domain, no spare output reaches a logic cell or port, and no spare
+lies on a chain or counts as a hold cell. The spares raise the starting
+utilization from 54.0% to 54.5%, and take 1.43% of the 12,610.9 um2 of
+logic.
+
+The table gives what the chip sees of them.
+
+================== ==========================================================
+Item               Spares
+================== ==========================================================
+inputs             on the group's TIELO net, to be cut on M1 or M2 for use
+outputs            unconnected
+flip-flops         clocked from their domain's tree (70 core, 16 rx, 1 apb),
+                   data tied low, not scanned, never read
+timing             no timed path, so they add nothing to the views but the
+                   load of 87 clock pins on the trees
+power              leakage and the clock pins of the 87 flops
+hand-off views     present in the netlist, DEF, GDS and SPEF as ordinary
+                   instances
+================== ==========================================================
+
+A change that uses a spare is made in the same way in all 18 copies, on
+M2 to M7 and their vias, with the base layers and the grid unchanged. A
+spare flop keeps its clock on the tree, so a register added this way needs
+no change to the clock tree.
+
+13 Known weak points
 ====================
 
 The points below are known in the release and bear on the chip or on the
@@ -709,9 +802,9 @@ confidence in the figures above.
 - The SRAM timing views are typical only. Sign-off derates them by 10%, and
   every slack at an SRAM pin is an estimate.
 - The timing views cover the functional mode only. Through conditional
-  cells they can read up to 20 ps pessimistic. The view check allows 25 ps
-  of pessimism and 3 ps of optimism, and run 14 measured at most 15.67,
-  10.52 and 7.95 ps of pessimism at SS, TT and FF (section 2).
+  cells they can read about 20 ps pessimistic. The view check allows 25 ps
+  of pessimism and 3 ps of optimism, and release 1.3 measured at most
+  20.03, 13.88 and 10.89 ps of pessimism at SS, TT and FF (section 2).
 - The timing views leave out the path exceptions that the constraints give
   with -to or -through, which are the bounds and waived hold checks between
   the clocks and on scan_out, so a view may time such a path tighter than
@@ -719,28 +812,25 @@ confidence in the figures above.
   (section 2).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
   planned. On sign-off's parasitics (``make macro-clocks``) the upper
-  header-queue SRAM is 44.0 to 46.6 ps ahead of the mean of its registers
-  at SS, the reorder SRAMs 13.1 to 42.4 ps and the lower header-queue SRAM
-  13.4 to 14.9 ps. The least is the clock of bank 1 of u_slice2. Every SRAM
+  header-queue SRAM is 39.0 to 42.0 ps ahead of the mean of its registers
+  at SS, the reorder SRAMs 12.5 to 42.0 ps and the lower header-queue SRAM
+  14.0 to 19.1 ps. The least is the clock of bank 1 of u_slice2. Every SRAM
   clock is ahead, so the check passes. Hold repair covers the SRAM inputs
-  with 180 cells (14.1 um2, 8.8% of the hold-cell area), and sign-off's hold
-  check passes at every SRAM input with at least 7.0 ps at FF.
-- Above 25 fF of load the Liberty views read up to 3.6 ps optimistic, and
+  with 177 cells (13.9 um2, 8.1% of the hold-cell area), and sign-off's hold
+  check passes at every SRAM input with at least 7.8 ps at FF.
+- Above 25 fF of load the Liberty views read up to 5.8 ps optimistic, and
   the view check does not judge those values (section 2).
-- Hold at FF keeps 6.6 ps inside the block, 0.6 ps over the block's hold
+- Hold at FF keeps 7.8 ps inside the block, 1.8 ps over the block's hold
   target of 6 ps, which is meant to cover the 4 to 6 ps that flat timing
-  takes (section 8).
-- The lock check of sign-off compared nothing in the release run, because
-  the locked copy of the limits lies outside the repository (section 1).
-- The timing ECO's hold repair, legalization and incremental route ran in
-  a release run for the first time in run 14, where the stage added 42 hold
-  cells and its route gave new wires to 109 nets without a violation, not
-  only to the 84 nets of the new cells that it counted (section 8). Its
-  setup repair has not run on this layout, because no mode or corner missed
-  setup, and no setup miss has been planted.
-- The timing ECO's incremental route rewires clock nets that its repair did
-  not touch (20 in run 14, section 8). Sign-off's timing of the final
-  layout covers them, because it extracts that layout afresh.
+  takes (section 8). The worst path ends at an SRAM write-data input, so
+  this figure is an estimate.
+- The timing ECO's setup repair has not run on a release layout, because
+  no mode or corner has missed setup. It has run only on a setup miss
+  planted in a copy of the layout of release 1.2 (run 15).
+- The timing ECO's incremental route can rewire clock nets that its repair
+  did not touch, as it did on 20 clock nets in release 1.2. In release 1.3
+  it rewired none (section 8). Sign-off's timing of the final layout would
+  cover such nets, because it extracts that layout afresh.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (floorplan document,
   section 7.6).
@@ -748,7 +838,19 @@ confidence in the figures above.
   construction, because a drain reads one beat a cycle.
 - A core reset alone relies on the far end to send a boundary NOP
   (specification, section 3.4).
-- No power figure exists for shift and capture (section 9.3).
+- The power of shift and capture comes from the bench's shift and
+  test-mode runs, not from a tester's pattern set (section 9.3).
+- Sign-off's DRC checks 87 of the die's 435 windows in a run. With the
+  draws of 12 further seeds on the same layout, 277 windows (63.7%) were
+  checked, with no marker. The 158 others, 105 of them over the SRAMs,
+  were never checked (run record 23).
+- No metal-only change has yet been made with the spare cells (section
+  12). Their reach, ties and clocks are checked, but no fix has been routed
+  through them.
+- The rx inputs carry 1,595 of the 2,023 hold cells. Fixing the input port
+  buffers at their pins cost about 200 of them against a layout whose
+  buffers had moved (run record 22), and fixing only the output buffers,
+  which the views need, has not been tried.
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives
   the testbench, because it changes only read data that no register takes
   (FRX verification).

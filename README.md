@@ -24,42 +24,50 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.2, drawn by `make
+The picture is the routed block of release 1.3, drawn by `make
 routed-picture`. The eight reorder SRAMs stand in four pairs along the north
 edge with a bank-register channel in each pair, the two header-queue SRAMs
 at the north end of the east edge, and the standard cells fill the south
 strip, the channels and the west strip. The lines are the clock spine and
 its branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
-cells of the same layout apart from the other cells.
+cells of the same layout apart from the other cells, and runs/frx_spares.png
+(`make spare-picture`) its spare cells.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 of the block is commit c5c9f65. From a clean checkout of it,
-with an empty build folder, `make signoff` ran the whole flow, the ECO
-stage, the whole sign-off and every check of the project's own in
-2 h 1 min, and gave SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable). Every check of the
-project's own passed (run record 14). The lock check was not
-applicable in the clean checkout, which has no locked limits beside it;
-the work tree passed it with the release commit's limits file
-(`signoff run --only lock`, run after the release run).
-The figures below come from the release run. Later commits add its record
-and documents.
+Release 1.3 of the block is commit 00b42e5. From a clean checkout of it,
+with an empty build folder, `make signoff RELEASE=1` ran the whole flow, the
+two-round ECO stage, the whole sign-off with its release bars (`signoff run
+signoff/frx.toml --release`, which compares the figures with the candidate's
+record in runs/signoff.csv) and every check of the project's own in 1 h 47
+min, and gave SIGNOFF PASS (29 checks passed, the lock and record checks
+among them; frozen, antenna, rebuilt, levels and faults not applicable). All
+twelve steps passed (run record 23). The figures below come from the release
+run, which repeated those of the candidate, run 22. Later commits add its
+record and documents.
 
-Release 1.2 differs from release 1.1 (commit 5bda013, run record 11) by
-three flow changes, tried first in run 13.
-The hold repair of the tree and global-route stages mends only the ends
-that miss its margin, where it used to pad ends that already met it. The
-flow's test scene times no hold from scan_en and test_mode, which every
-sign-off mode holds constant. The ECO stage holds every end to 6 ps of
-hold on sign-off's parasitics, the margin that flat timing at the chip
-needs (FRX integration notes, section 8). The hold cells fell from 3,592
-(313.1 um2) to 1,845 (160.1 um2), of which the ECO stage added 42, and
-hold at FF from +10.2 to +6.6 ps.
+Release 1.3 differs from release 1.2 (commit c5c9f65, run record 14) by
+these changes, each with its run record:
 
-The RTL is frozen at commit 8db9ec3. At 54% starting utilization the frozen
-netlist gives a die of 289.3 x 144.7 um (41,872 um2, the locked goal) and a
-core of 40,016 um2.
+- 87 groups of spare cells for metal-only changes in the 18 copies (1,479
+  cells, 180.1 um2, 1.43% of the logic area), placed before the clock tree
+  and checked by `make check-spares` (FRX floorplan and power grid,
+  section 10; runs 20 to 22).
+- Power and IR drop in shift and capture, measured by sign-off's power and
+  ir checks in a configuration for each mode (`make test-power`; FRX
+  integration notes, section 9.3).
+- The ECO stage runs a second round on sign-off's timing of the first
+  round's layout (run 18), the tree-repair and global-route stages repair
+  setup with no margin, with hold margins taken from measured differences
+  against sign-off (run 16), and the port buffers are held at their sites
+  from the tree-repair stage on, by dont_touch and a fixed placement (runs
+  19 and 21).
+- The release ran with sign-off's release bars, which no earlier release
+  did.
+
+The RTL is frozen at commit 8db9ec3. At 54% starting utilization without
+the spares (54.5% with them) the frozen netlist gives a die of 289.3 x
+144.7 um (41,872 um2, the locked goal) and a core of 40,016 um2.
 
 The table gives each target with its measured figure and the check that
 made it, all from the release run. Figures that rest on the SRAMs'
@@ -67,20 +75,23 @@ typical-only timing views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 67,403 placed with clock, repair and hold cells | sign-off size, `make check-backend` |
-| Starting utilization | 54% | 54.0%, 60.9% routed | `make check-backend` |
-| Setup, every mode at SS | slack >= 0 | +50.7 ps func, +1409 ps shift and capture (+156.2 and +200.2 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0 | func +40.3 / +20.6 / +6.6 ps, shift and capture +37.2 / +21.2 / +6.6 ps at SS / TT / FF | sign-off slack |
-| Hold buffers | at most 10% of cell area | 1,845 cells, 160.1 um2, 1.27% | `make check-backend` |
-| Skew per domain | at most 80 ps | 25.2 ps worst (core at SS) | `make check-backend` |
-| Insertion delay, core and rx | at most 350 ps at SS | 311 ps core, 305 ps rx | `make check-backend` |
-| Test-mode trees matched | within 30 ps | 7.9, 10.4, 11.4 ps at SS, TT, FF | `make check-backend` |
-| SLVT share | at most 32% of cells | 10.5% of 67,403 cells | `make check-backend` |
-| Static IR drop | at most 3% per rail | 5.8 mV, 0.83% (VDD; VSS 0.74%), fed at the bump footprints (144 VDD and 121 VSS points), power 80.3 mW | sign-off ir |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 69,353 placed with clock, repair, hold and 1,479 spare cells | sign-off size, `make check-backend` |
+| Starting utilization | 54% | 54.0% without spares, 54.5% with them, 61.5% routed | `make check-backend`, `make check-spares` |
+| Setup, every mode at SS | slack >= 0 | +67.5 ps func (core; rx +74.3 ps), +1422.9 ps shift and capture (+159.1 and +205.1 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +42.1 / +19.8 / +7.8 ps, shift and capture +40.0 / +21.8 / +7.8 ps at SS / TT / FF | sign-off slack |
+| Hold buffers | at most 10% of cell area | 2,023 cells, 172.2 um2, 1.37% of the cell area without spares | `make check-backend` |
+| Skew per domain | at most 80 ps | 22.7 ps worst (core at SS) | `make check-backend` |
+| Insertion delay, core and rx | at most 350 ps at SS | 309 ps core, 301 ps rx | `make check-backend` |
+| Test-mode trees matched | within 30 ps | 9.1, 11.4, 12.4 ps at SS, TT, FF | `make check-backend` |
+| SLVT share | at most 32% of cells | 10.6% of 69,353 cells (10.8% without the spares) | `make check-backend` |
+| Static IR drop, func | at most 3% per rail | 5.31 mV, 0.76% (VDD; VSS 0.74%), fed at the bump footprints (144 VDD and 121 VSS points), power 79.9 mW | sign-off ir |
+| Power and IR drop, shift and capture | 3% per rail | shift 51.3 mW a copy (41.6 mW SRAMs, 9.8 mW cells), 924 mW for 18 copies, VDD drop 0.76%; capture 41.9 mW (38.6 and 3.3 mW), 754 mW for 18, 0.63% | `make test-power` (sign-off power and ir) |
+| Spare cells | every logic cell within 25 um of a spare of each kind | 87 groups in all 14 regions, farthest logic cell 21.5 um, every input tied, no output used | `make check-spares` |
 | Scan | 8 chains within one flop | 8 chains of 2,360 and 2,361 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
 | Throughput | at most 4.0 core cycles per flit | 3.998 | sign-off bench, workload run |
 | Latency | at most 20 core cycles | 16 | sign-off bench, workload run |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 | sign-off coverage and mutants |
+| DRC | no marker | 0 markers in the release run's 87 windows of 435, and none in the draws of 12 further seeds, which cover 277 windows (63.7%) in all | sign-off drc, `make drc-seeds` |
 
 Every figure of the clock trees, the hold table and the SRAM clocks is
 measured on sign-off's own extracted parasitics of each corner, with
@@ -88,71 +99,57 @@ sign-off's constraints of each mode.
 
 The hold table, the worst hold slack by mode, corner, launch and capture
 tree and path class with the hold cells behind each row, is written by
-`make hold-table` to build/flow/reports/hold_table.rpt, and run record 14
+`make hold-table` to build/flow/reports/hold_table.rpt, and run record 23
 holds the release's table. Its worst row of each mode and corner equals
 sign-off's hold figure within 2 ps, as the check requires. The func rows at
 FF are these:
 
 ```
 mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
-func     FF     clk_core   clk_core   scan hop                   6.6    167     12.84  u_wr_pool.g_entry[1].data[11]$_DFF_P_/SI
-func     FF     clk_core   clk_core   register to SRAM           7.0    180     14.11  u_slice0.u_bank1.u_macro/wd_in[36]
-func     FF     clk_rx     clk_rx     scan hop                   8.3     43      3.25  u_cdc_fifo.entry[0].word[29]$_DFFE_PP_/SI
-func     FF     apb_*      clk_apb    port to register          10.2     21      2.00  u_apb_regs.req_register[0]$_DFFE_PP_/D
-func     FF     clk_core   clk_core   register to register      13.8      0      0.00  u_wr_pool.g_entry[1].data[364]$_DFF_P_/D
-func     FF     clk_apb    clk_apb    scan hop                  19.7      0      0.00  u_apb_regs.apb_prdata[3]$_DFF_P_/SI
+func     FF     clk_core   clk_core   register to SRAM           7.8    177     13.92  u_slice1.u_bank0.u_macro/wd_in[116]
+func     FF     clk_core   clk_core   scan hop                   8.3    164     12.57  u_tlp_parser.cur_data[378]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     scan hop                   9.5     39      2.99  u_cdc_fifo.entry[4].word[49]$_DFFE_PP_/SI
+func     FF     apb_*      clk_apb    port to register           9.6     21      2.00  u_apb_regs.req_register[2]$_DFFE_PP_/D
+func     FF     clk_core   clk_core   register to register      12.7      0      0.00  u_wr_pool.g_entry[8].data[364]$_DFF_P_/D
 func     FF     clk_rx     clk_rx     register to register      21.2      0      0.00  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_apb    clk_apb    register to register      21.7      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     rx_*       clk_rx     port to register          34.8   1406    125.77  u_rx_in.in_data[1]$_DFF_P_/D
-func     FF     clk_apb    clk_rx     scan hop                  36.2      0      0.00  u_rx_in.in_data[14]$_DFF_P_/SI
-func     FF     fab_*      clk_core   port to register          47.4      2      0.15  u_fab_out.header_full$_SDFF_PP0_/D
-func     FF     clk_apb    apb_*      register to port          66.4      0      0.00  apb_prdata[26]
-func     FF     clk_core   fab_*      register to port          76.6      0      0.00  fab_dat[84]
-func     FF     clk_core   clk_core   register to gate          85.3      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
-func     FF     clk_core   tx_*       register to port          87.4      0      0.00  tx_fc_hdr[1]
-func     FF     clk_core   clk_core   SRAM to register         142.9      0      0.00  u_slice0.rd_data[80]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    scan hop                  21.4      0      0.00  u_apb_regs.apb_prdata[3]$_DFF_P_/SI
+func     FF     clk_apb    clk_apb    register to register      21.8      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_apb    clk_rx     scan hop                  26.1      0      0.00  u_rx_in.in_data[14]$_DFF_P_/SI
+func     FF     fab_*      clk_core   port to register          35.6      2      0.15  u_fab_out.header_full$_SDFF_PP0_/D
+func     FF     rx_*       clk_rx     port to register          38.4   1595    138.55  u_rx_in.in_data[25]$_DFF_P_/D
+func     FF     clk_apb    apb_*      register to port          66.1      0      0.00  apb_pslverr
+func     FF     clk_core   clk_core   register to gate          78.8      0      0.00  u_tlp_parser.gen_header[1].u_clock_gate.u_icg/ENA
+func     FF     clk_core   fab_*      register to port          80.3      0      0.00  fab_dat[39]
+func     FF     clk_core   tx_*       register to port          89.7      0      0.00  tx_rack_seq[9]
+func     FF     clk_core   clk_core   SRAM to register         144.9      0      0.00  u_slice0.rd_data[103]$_DFF_P_/D
 ```
 
 Shift and capture at FF add the scan inputs, the reset pins and the
-crossings between trees. Their rows agree with these but for the ports:
-the rx inputs keep +9.4 ps there against +34.8 ps in func, and the worst
-crossing keeps +10.6 ps (run record 14).
+crossings between trees (run record 23).
 
-## After release 1.2
+## From release 1.2 to release 1.3
 
-Release 1.2 stays the hand-off. The runs after it, each with its record
-in runs/:
+Release 1.2 (commit c5c9f65, run record 14) was the hand-off until release
+1.3. The runs between them, each with its record in runs/:
 
 - Run 15 planted a setup miss of -82.8 ps at SS in a copy of the release
-  layout. The ECO stage's setup repair, run for the first time, changed the
-  threshold of 3 cells, rerouted 7 nets with no router violation, and
-  sign-off's timing passed after it (+24.9 ps).
+  1.2 layout, which the ECO stage's setup repair mended (+24.9 ps).
 - Run 16 traced the setup loss from release 1.1 to 1.2 to the router's
-  setup repair at the tree stage, which release 1.2 took back whole after
-  its test-scene change. It measured the flow's estimates against
-  sign-off's, pin by pin, as the basis of each repair margin, and tried
-  copying gates until every gated tree spanned one spine step at most,
-  which cost 483 hold cells and no insertion delay and was not kept.
-- Run 17 was a clean-checkout `make signoff` of commit d1f4e90, which has
-  the ECO stage's new failing rule and net count and no setup margins. It
-  gave SIGNOFF PASS, passed all ten steps and set setup at SS to +60.9 ps
-  with 1,817 hold cells, but was not declared a release. Hold at FF came
-  out at +5.9 ps, 0.1 ps under the block's 6 ps target, on an end that the
-  ECO stage's route had moved from +7.6 ps. The kept setup repair moved
-  fabric output port buffers off their pins (one by 17.4 um in x and
-  10.8 um in y), and the timing views' early clock-to-output ran up to
-  2.98 ps late at FF, against 3 ps allowed and 0.69 ps in release 1.2.
-- Two flow changes followed. The ECO stage runs a second round on
-  sign-off's timing of the first round's layout (commit 9e84808), and the
-  port buffers are held at their pins from the tree-repair stage on
-  (commit 956ed48). Run 18 ran the second round on run 17's layout: it
-  added 8 hold cells, and hold at FF rose to +7.6 ps. Run 19 repeated
-  run 17's build from the tree-repair stage on with both changes. The port
-  buffers stayed at their pins, the second round found nothing to mend,
-  and sign-off's timing gave setup +67.0 ps at SS and hold +7.5 ps at FF,
-  with 1,844 hold cells and views at most 0.79 ps optimistic. Runs 18 and
-  19 had sign-off's slack and electrical checks only, and the flow at HEAD
-  has had no clean-checkout build; the next release is to come from it.
+  setup repair at the tree stage, and measured the flow's estimates
+  against sign-off's as the basis of each repair margin.
+- Run 17, a clean-checkout build of d1f4e90, gave SIGNOFF PASS but was not
+  declared: hold at FF was +5.9 ps, under the block's 6 ps target, and
+  port buffers moved off their pins made the views 2.98 ps optimistic.
+- Runs 18 and 19 tried the ECO stage's second round and the port buffers
+  held by dont_touch on run 17's layout.
+- Run 20, the first layout with spare cells, passed the whole sign-off,
+  and its spare check failed on the reach at the rx clock root (26.6 um).
+- Run 21, a clean-checkout build of 53702fc, gave SIGNOFF PASS and passed
+  eleven of its twelve steps. The view check failed, because the router's
+  moves off sagging supply rails, which dont_touch does not stop, had taken
+  680 port buffers off their sites.
+- Run 22 built commit a4dc4f5, which fixes the port buffers in place, and
+  its record became the release commit. Run 23 is the release run.
 
 ## Checks
 
@@ -173,6 +170,10 @@ what it does not measure, and each was seen to fail on a planted bad case
 | Scan shift simulation through all eight chains | `make scan-shift` (placed), `make signoff-scan` (routed) |
 | Four-state reset simulation, no control output unknown after reset, every APB access answered | `make reset-xcheck`, `make signoff-xcheck` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` |
+| Every flop but the synchronizers and spares on a chain, walked from its scan input at the stitch | `make place` (stitch stage), `make scan-stitch-bad` |
+| Spare groups by kind and region, reach from every logic cell to a spare of each kind, inputs tied, outputs free, none on a chain or counted as a hold cell | `make check-spares` |
+| Power and static IR drop of one copy in shift and capture, by sign-off's power and ir checks, with the figures for 18 copies | `make test-power` |
+| DRC windows drawn by further sign-off seeds, in union and by region, with no marker in any draw | `make drc-seeds`, `make drc-windows` (outside `make signoff`) |
 | Bump feed points of the IR check match the final die | `make check-power-sources` |
 | Murphi models of the link protocol and the release pipeline | `make model` (outside CI) |
 
@@ -194,9 +195,12 @@ Every target runs from the root of a checkout and writes under build/.
 | `make bad-cases` | the planted bad cases of the routed layout's own checks, side by side |
 | `make views gds` | the hand-off views alone, from the final routed database |
 | `make signoff` | everything to GDS, the whole sign-off (recorded in runs/signoff.csv) and the project's own checks on the routed layout |
+| `make signoff RELEASE=1` | the same with sign-off's release bars (`--release`), which compare its figures with runs/signoff.csv in place of recording them |
+| `make test-power` | sign-off's power and ir checks in shift and capture (signoff/frx_shift.toml, frx_capture.toml) on the final layout, side by side |
+| `make drc-seeds`, `make drc-windows` | sign-off's drc with the seeds in `DRC_SEEDS`, side by side, and the map of the windows that they and the release run drew |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
 | `make model` | Murphi models (installs Debian's rumur when missing) |
-| `make routed-picture`, `make hold-picture` | runs/frx_layout.png, runs/frx_hold_cells.png |
+| `make routed-picture`, `make hold-picture`, `make spare-picture` | runs/frx_layout.png, runs/frx_hold_cells.png, runs/frx_spares.png |
 | `make pins-file` | constraints/frx.pins from the port list of rtl/frx.v |
 
 Flow stages are redone only when the content of their inputs changes. The
@@ -213,7 +217,7 @@ that cannot run counts as failed.
 | `ci-function` | `signoff run signoff/frx.toml --only lock,design,bench,coverage,mutants` |
 | `ci-model` | the reference model's self-tests, and the committed cases against a fresh generation |
 | `ci-place` | synthesis and the flow through detailed placement, which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply |
-| `ci-floorplan` | `make check-floorplan` and its planted bad case |
+| `ci-floorplan` | `make check-floorplan`, the spare check on the placed layout, and the planted bad cases of both and of the stitch stage's chain walk |
 | `ci-equivalence` | the placed netlist, scan stitched, against the RTL |
 | `ci-early` | `signoff run --early` on the placed DEF |
 | `ci-dft` | the scan shift and four-state reset simulations, each with its planted bad cases |
@@ -233,21 +237,26 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
-The figures in this README come from the release run of commit c5c9f65
-(run 14), but for those of the section "After release 1.2", which come
-from the runs that it names, at the commits that it names.
+The figures in this README come from the release run of commit 00b42e5
+(run 23), which repeated those of the candidate, run 22, but for those of
+the section "From release 1.2 to release 1.3", which come from the runs
+that it names, at the commits that it names, and the DRC draws of further
+seeds, which ran on run 22's layout (run record 23).
 
 Closed:
 
 - specification, interface, review table with the result behind each
-  finding (three reviews), and the two Murphi models
+  finding (four reviews), and the two Murphi models
 - RTL of all units, frozen, with the top-level testbench passing its nine
   runs, 100% line and branch coverage and 29 of 30 and 20 of 20 mutants
 - the layout through GDS, with setup and hold met in every mode at every
-  corner on sign-off's parasitics, at least 6.6 ps of hold at every end,
-  and hold buffers at 1.27% of the cell area
-- the whole sign-off (SIGNOFF PASS, the die-area goal included) and every
-  check of the project's own, from a clean checkout (release 1.2)
+  corner on sign-off's parasitics, at least 7.8 ps of hold at every end,
+  and hold buffers at 1.37% of the cell area
+- the whole sign-off with its release bars (SIGNOFF PASS, the die-area goal
+  and the comparison with the recorded figures included) and every check
+  of the project's own, from a clean checkout (release 1.3)
+- 87 spare groups within 21.5 um of every logic cell, with their check
+- power and IR drop of one copy in shift and capture
 - the hand-off views with their check, the FRX integration notes and the
   timing ECO stage (FRX floorplan and power grid, section 9), which
   repaired the ends under its hold target in the release run and was
@@ -263,66 +272,64 @@ Open and weak points:
   catch it (FRX verification, section 7).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- Hold at FF is +6.6 ps in every mode, 0.6 ps over the 6 ps that flat
-  timing at the chip may take from it. The worst ends are scan hops in the
-  write pool and a bank's write-data register into its SRAM, which the ECO
-  stage repaired to its target.
-- Setup at SS fell from +75.8 ps in release 1.1 to +50.7 ps, on the rx
-  inputs into the CRC matrix. Run 16 traced it to the router's setup repair
-  at the tree stage, which release 1.2 took back whole after its test-scene
-  change, so that the global-route stage repaired from another design. The
-  repair keeps or takes back its work on small changes of its input (run
-  17 kept it and reached +60.9 ps), so setup at sign-off is not stable
-  from one flow change to the next.
+- Hold at FF is +7.8 ps in every mode, 1.8 ps over the 6 ps that flat
+  timing at the chip may take from it. The worst ends are write-data
+  inputs of slice 1's bank-0 SRAM and scan hops in the parser, which the
+  ECO stage repaired to its target.
+- The hold cells rose from 1,845 in release 1.2 to 2,023, and 1,595 of
+  them (138.6 um2, 80% of the hold area) sit on the rx inputs. Fixing the
+  input port buffers at their pins took 204 more hold cells on those
+  inputs than run 21, whose buffers had moved, and gave 13.7 ps more rx
+  setup. The view check needs only the output buffers fixed. Fixing those
+  alone has not been tried, so the 18 copies may carry about 3,700 hold
+  cells that a later release can save (run record 22).
+- Setup at SS is +67.5 ps, on fab_out's data-valid logic (from
+  u_fab_out.data_read to data_valid_q, two full adders and about 14
+  levels of logic in one core cycle), and the rx group keeps +74.3 ps.
+  Setup at sign-off moved by up to 30 ps from one flow change to the next
+  (+36.9 to +67.5 ps in runs 17 to 22), because the router's repair keeps
+  or takes back its work on small changes of its input.
 - The SRAM clocks reach 40 ps ahead of their registers, as planned, only
-  at three of the ten SRAMs (the upper header-queue SRAM, slice 0's bank 0
-  and slice 1's bank 1). The other clock pins
-  are 13.1 to 27.2 ps ahead at SS, and the SRAM inputs carry 180 hold
-  cells (14.1 um2, 8.8% of the hold area).
-- The rx inputs carry 1,406 of the 1,845 hold cells (125.8 um2, 79% of the
-  hold area). They keep +9.4 ps of hold at FF in shift and capture and
-  +34.8 ps in func, whose input budget is wider.
+  at two of the ten SRAMs (the upper header-queue SRAM and slice 0's
+  bank 0). The other clock pins are 12.5 to 27.2 ps ahead at SS, and the
+  SRAM inputs carry 177 hold cells.
+- The spares have not been used in a metal-only change. Their reach,
+  ties and clocks are checked, but no planted fix has been routed through
+  them, and a change that needs a multiplexer uses an AO22 and an
+  inverter, since the kit has no two-input multiplexer. Each spare group's
+  tie cell drives 35 inputs, which the router warns of (tools/README.rst,
+  section 9) and which has no electrical effect on a constant net.
+- The shift power comes from random data shifted into all eight chains,
+  and the capture power from the test-mode run, not from a pattern set,
+  which the block does not have. A real pattern set can toggle more or
+  less.
 - The ECO stage's setup repair has run on one planted path only (run 15),
-  where it changed thresholds and added no buffer. Its hold repair ran on
-  two release-style layouts (runs 14 and 17) and on a planted miss (run
-  record 14). Its incremental route gives new wires to nets it did not
-  touch, clock nets among them (20 in release 1.2, 40 in run 17), and in
-  run 17 that moved an untouched end under the block's hold target. Each
-  sign-off timing run adds about 17 minutes to a build.
-- The flow at HEAD differs from release 1.2 (runs 15 to 19) and has had no
-  clean-checkout `make signoff`. Release 1.2's figures come from commit
-  c5c9f65 only. In run 19, the nearest build to HEAD, the views read up to
-  5.68 ps optimistic above 25 fF (3.64 ps in release 1.2) and up to
-  19.59 ps pessimistic (15.67 ps), which was not traced.
+  where it changed thresholds and added no buffer. Its incremental route
+  gives new wires to nets it did not touch. In the release run it
+  rerouted 72 nets for 35 new cells, none of them clock nets, against 20
+  clock nets in release 1.2. Each sign-off timing run adds about 10
+  minutes to a build.
 - The flow's stage reports time the functional scene with the flow's own
   constraints, not sign-off's func.sdc, so their setup figures are not
-  sign-off's (24.9 against 31.9 ps on the tree-repair stage of run 14).
-  Sign-off times the flops with its own copy of the SEQ libraries, and the
-  flow reads setup 2.8 ps lower on the same parasitics.
-- The global-route estimate reads hold on the write-data inputs of
-  u_slice1.u_bank1 11 to 14.5 ps above sign-off's figure, more than its
-  5 ps margin; the ECO stage mends them (run 16).
-- Five or six gated trees span more than one spine step (80 um; the widest
-  107.5 um behind u_slice2.u_write_gate.u_icg_west in release 1.2). The
-  span is reported, not judged: splitting them cost hold cells and no
-  insertion delay (run 16).
+  sign-off's. Sign-off times the flops with its own copy of the SEQ
+  libraries, and the flow reads setup 2.8 ps lower on the same parasitics.
+- Five gated trees span more than one spine step (80 um; the widest
+  104.8 um behind u_slice2.u_write_gate.u_icg_west). The span is reported,
+  not judged: splitting them cost hold cells and no insertion delay (run
+  16).
 - The router's timer credits no common clock path between the reference
   registers of an input and an output budget, so it reads the setup of a
   path between two budgets up to 45 ps low in the test modes, and output
   budgets about 11 ps low in func ("Tools of the frx flow", section 4).
   The ECO stage would repair such a path too much, never too little.
-- The Liberty views may be up to 20 ps pessimistic on a path through
-  conditional cells (15.7 ps at most in the release run, against the
-  25 ps that the view check allows), cover the functional mode only, and
-  are not judged above 25 fF of output load, where they read up to 3.6 ps
+- The Liberty views may be about 20 ps pessimistic on a path through
+  conditional cells (20.03 ps at most in the release run, on the setup of
+  rst_core_n at SS, against the 25 ps that the view check allows), cover the functional mode only, and
+  are not judged above 25 fF of output load, where they read up to 5.8 ps
   optimistic. They also leave out the path exceptions that the
   constraints give with -to or -through (the bounds and waived hold checks
   between the clocks and on scan_out), so they may time such a path
   tighter than the block's constraints (FRX integration notes, section 2).
-- No power figure exists for shift and capture. Only the functional mode
-  is measured (80.3 mW a copy), because no shift run or scan pattern set
-  has been simulated for its activity (FRX integration notes,
-  section 9.3).
 - Sign-off's rtl check is not a full proof. 76 of its 58,829 compare
   points, all in the CRC and parity logic, rest on 64 random runs of
   20,000 cycles, which found no difference. The rtl and equiv checks hold
@@ -334,9 +341,13 @@ Open and weak points:
   structure of each scheme only, leaving the Gray coding, pulse widths and
   stability of data to the testbench, which sees them only through the
   outputs (FRX verification, section 8).
-- Sign-off's DRC ran on 87 of the die's 435 windows, the fifth that its
-  seed drew, so about four fifths of the die was not checked for DRC in
-  the release run. Its mutant check set 18 drawn mutants aside by rule
+- Sign-off's DRC draws 87 of the die's 435 windows, favouring windows with
+  more wires. The release run's draw and those of 12 further seeds cover
+  277 windows (63.7%), short of four fifths, and the union had nearly
+  stopped growing (the last four seeds added 7, 2, 3 and 2). Of the 158
+  windows never checked, 105 lie over the SRAMs and most others along the
+  die's edges and in the sparse east region (run record 23). Sign-off's
+  mutant check set 18 drawn mutants aside by rule
   without a proof, and its LVS traced metal and vias to the cell pins
   without extracting devices (run record 14).
 - The IR drop of the header-queue stack depends on its SRAM clocks being
@@ -347,8 +358,6 @@ Open and weak points:
 - The Murphi pipeline model runs at a window of 4 only; the pool rule at
   full size rests on an argument (FRX protocol and release pipeline
   models, section 3.4).
-- A clean-checkout `make signoff` cannot compare the locked limits, which
-  lie outside the repository, so its lock check is not applicable there.
 - Commit 92428de's message ("Specification: decisions of the protocol
   models...") does not say that it also carried the scan-stitch order by
   clock net, the test-input hold margin (since removed) and a fix of the
