@@ -330,7 +330,7 @@ Open and weak points:
   constraints give with -to or -through (the bounds and waived hold checks
   between the clocks and on scan_out), so they may time such a path
   tighter than the block's constraints (FRX integration notes, section 2).
-- Sign-off's rtl check is not a full proof. 76 of its 58,829 compare
+- Sign-off's rtl check is not a full proof. 74 of its 58,829 compare
   points, all in the CRC and parity logic, rest on 64 random runs of
   20,000 cycles, which found no difference. The rtl and equiv checks hold
   scan_en at 0 and leave out scan_out, which the scan shift simulation
@@ -347,9 +347,9 @@ Open and weak points:
   stopped growing (the last four seeds added 7, 2, 3 and 2). Of the 158
   windows never checked, 105 lie over the SRAMs and most others along the
   die's edges and in the sparse east region (run record 23). Sign-off's
-  mutant check set 18 drawn mutants aside by rule
-  without a proof, and its LVS traced metal and vias to the cell pins
-  without extracting devices (run record 14).
+  mutant check set 18 drawn mutants aside by rule without a proof, and its
+  LVS traced metal and vias to the cell pins without extracting devices
+  (run 23, as in run 14).
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (FRX floorplan and
   power grid, section 7.6).
