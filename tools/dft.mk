@@ -9,7 +9,8 @@ DFT_NETLIST ?= $(FLOW_DIR)/10_place.v
 DFT_CHAINS  ?= $(FLOW_DIR)/reports/8_scan_chains.txt
 DFT_CELLS   := $(DFT_BUILD)/cells.v
 DFT_MACROS  := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
-DFT_BEATS   := tests/cases/workload/beats.hex
+DFT_BEATS   ?= tests/cases/workload/beats.hex
+DFT_DESIGN  ?= design.json
 DFT_FLITS   := 208
 DFT_FAULTS  := tests/cases/dft_faults.py
 
@@ -95,7 +96,8 @@ DFT_NETLIST_SOURCES = $(DFT_CELLS) $(DFT_MACROS) $(DFT_NETLIST)
 
 reset-xcheck: SHELL := /bin/bash
 reset-xcheck: dft-netlist $(DFT_CELLS)
-	python3 scripts/reset_xcheck.py rtl-files > $(DFT_BUILD)/xcheck_files.f
+	@mkdir -p $(DFT_BUILD)
+	python3 scripts/reset_xcheck.py rtl-files --design $(DFT_DESIGN) > $(DFT_BUILD)/xcheck_files.f
 	$(call reset_xcheck,$(DFT_RTL_SOURCES),$(DFT_BUILD)/xcheck_rtl)
 	$(call reset_xcheck,$(DFT_NETLIST_SOURCES),$(DFT_BUILD)/xcheck_netlist)
 	@for run in rtl netlist; do \
