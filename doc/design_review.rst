@@ -538,7 +538,10 @@ of commit 00b42e5) carries every fix.
      - ``make drc-seeds`` runs sign-off's drc with further seeds side by
        side on the final layout, and scripts/drc_windows.py maps the
        windows that each run drew and lists those never drawn by region.
-     - run 23: the draws of the release layout (run record 23).
+     - run 23: the release draw and twelve further seeds of the release
+       layout found no marker, but together drew 277 of the 435 windows
+       (63.7%), short of the four fifths asked. 158 windows were never
+       drawn, 105 of them over the SRAMs (run record 23). The miss stands.
    * - E5
      - The router's repair moves cells off the supply rails that sag most,
        and dont_touch does not stop it. In run 21 it took 680 of the 1,307

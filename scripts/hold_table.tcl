@@ -521,10 +521,21 @@ dict for {key row} $rows {
 }
 set ordered [lsort -real -index 3 $ordered]
 
+# The folder is printed as the checkout names it, since build/ is often a
+# link to a folder of the build machine.
+proc checkout_path {path} {
+  set root [pwd]/
+  if {[string first $root $path] == 0} {
+    return [string range $path [string length $root] end]
+  }
+  return $path
+}
+set signoff_folder [checkout_path $signoff_dir]
+
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $reports_dir
 set table [open $reports_dir/hold_table_${mode}_$corner.rpt w]
-puts $table "Hold and removal slack of $mode at $corner, on the parasitics in [file normalize $signoff_dir]"
+puts $table "Hold and removal slack of $mode at $corner, on the parasitics in $signoff_folder"
 puts $table [format "%-8s %-6s %-10s %-10s %-20s %9s %6s %9s  %s" \
   mode corner launch capture class slack_ps cells area_um2 endpoint]
 foreach row $ordered {
@@ -540,7 +551,7 @@ proc record {channel args} {
 }
 
 set listing [open $reports_dir/hold_table_${mode}_$corner.tsv w]
-record $listing session $mode $corner [file normalize $signoff_dir] $load_time $path_time $endpoints
+record $listing session $mode $corner $signoff_folder $load_time $path_time $endpoints
 foreach row $ordered {
   record $listing row {*}$row
 }

@@ -36,14 +36,14 @@ REQUIRED_FIGURES = {
 }
 
 
-def rtl_files(root="."):
-    with open("design.json") as handle:
+def rtl_files(root=".", design="design.json"):
+    with open(design) as handle:
         files = json.load(handle)["files"]
     return [os.path.join(root, name) for name in files]
 
 
 def command_rtl_files(options):
-    for path in rtl_files(options.root):
+    for path in rtl_files(options.root, options.design):
         if not os.path.isfile(path):
             sys.exit(f"reset_xcheck: missing RTL file {path}")
         print(path)
@@ -140,6 +140,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     step = commands.add_parser("rtl-files")
     step.add_argument("--root", default=".")
+    step.add_argument("--design", default="design.json")
     step = commands.add_parser("bad-rtl")
     step.add_argument("--patch", required=True)
     step.add_argument("--out", required=True)
