@@ -168,6 +168,10 @@ The lines below are the verdicts of the own checks on the same layout, as
    PASS reset-xcheck on the RTL and on build/flow/final/frx.v
    9 passed, 1 failed
 
+The sessions line above quotes the build machine's resolved path of the
+checkout's build/signoff/frx, as the hold table printed it then. From
+release 1.3.1 on it prints the path inside the checkout.
+
 Hold table
 ==========
 

@@ -136,6 +136,10 @@ The project's own checks all passed:
    TEST POWER PASS
    12 passed, 0 failed
 
+The sessions line above quotes the build machine's resolved path of the
+checkout's build/signoff/frx, as the hold table printed it then. From
+release 1.3.1 on it prints the path inside the checkout.
+
 The lists of the 90 registers left out by the clock checks are shortened
 to their kinds in brackets, and lines over 200 characters end in dots.
 
