@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 NETLIST   ?= build/synth/frx.v
+SIGNOFF_CONFIG ?= signoff/frx.toml
 FLOW_SDC  ?= constraints/flow.sdc
 FLOW_DIR  ?= build/flow
 PIN_FILE  := constraints/frx.pins
@@ -118,7 +119,7 @@ signoff-early: $(FLOW_DIR)/10_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 SIGNOFF_JOBS ?= 8
-CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-equivalence ci-early ci-dft
+CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-equivalence ci-early ci-dft ci-eco-bench
 
 .PHONY: all ci ci-spares $(CI_CHECKS)
 
@@ -127,6 +128,11 @@ ci-function:
 	  --out build/signoff/ci_function
 
 ci-model: test-model check-cases
+
+# The patched copy of release 1.3.1: its cases from the patched model, and
+# every listed run of the patched bench on the patched RTL
+ci-eco-bench: eco-src
+	signoff run signoff/frx_eco.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/ci_eco_bench
 
 ci-place: place
 
@@ -158,6 +164,7 @@ include flow/backend.mk
 include flow/regions.mk
 include flow/macro_clocks.mk
 include flow/test_power.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off
 # The IR check feeds each supply at the bumps over its footprints. The feed
@@ -179,7 +186,7 @@ SIGNOFF_OWN  := check-power-sources check-backend check-spares check-shift hold-
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 BUILT        := $(foreach stage,16_eco 16_eco2 17_final,-o $(FLOW_DIR)/$(stage).odb)
 
-signoff: views gds
+signoff-layout: views gds
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; missed=""; \
 	echo "==== signoff-run"; \
 	if $(MAKE) --no-print-directory signoff-run; then passed=1; \
@@ -206,7 +213,7 @@ signoff: views gds
 SIGNOFF_MODE := $(if $(RELEASE),--release,--record)
 
 signoff-run:
-	signoff run signoff/frx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_MODE)
 
 # The planted bad cases of the own checks of the routed layout, on a built
 # layout. Each must fail as its header says.
@@ -234,4 +241,4 @@ signoff-scan:
 signoff-xcheck:
 	$(MAKE) reset-xcheck DFT_NETLIST=$(FLOW_DIR)/final/frx.v
 
-.PHONY: power-sources check-power-sources signoff signoff-run bad-cases signoff-scan signoff-xcheck
+.PHONY: power-sources check-power-sources signoff-layout signoff-run bad-cases signoff-scan signoff-xcheck

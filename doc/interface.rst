@@ -110,9 +110,17 @@ The APB is APB3, with a setup phase and one or more access phases. Registers
 in the APB domain complete in the first access phase. Registers in the core
 domain take a few APB cycles, with ``apb_pready`` low meanwhile. An unmapped
 address completes at once with ``apb_pslverr`` set and read data 0. An
-address that is not a multiple of 4 is unmapped. A write
-to a read-only register is ignored without error. Error responses return
-read data 0. A write takes effect at the end of its setup phase.
+address that is not a multiple of 4 is unmapped. A write to a read-only
+register (ID, STATUS) is refused with ``apb_pslverr`` and changes nothing.
+A write to ID is refused in its first access phase, and a write to STATUS
+by the core, so its answer takes as long as any core register access.
+Error responses return read data 0, except a refused write to ID, which
+returns the ID value, since read data has no meaning on a write. A write
+takes effect at the end of its setup phase.
+
+Release 1.3 completed a write to a read-only register without error and
+read ID as 0x46525801. Release 1.3.1 refuses it and reads ID as 0x46525802,
+so software tells the two apart by the ID's low byte.
 
 An access whose setup phase falls inside the APB reset, or in the two APB
 cycles in which the released reset passes its synchronizer, is answered
@@ -135,7 +143,8 @@ counter meet in one core cycle, the clear wins and that increment is lost.
 ======= =============== ==== =========== ==================================
 Address Name            Type Reset       Meaning
 ======= =============== ==== =========== ==================================
-0x000   ID              RO   0x46525801  block identity
+0x000   ID              RO   0x46525802  block identity, bits 7:0
+                                         revision
 0x004   NAK_INTERVAL    RW   0x00000400  bits 15:0: NAK repeat interval in
                                          core cycles, 0 stops repeats
 0x100   STATUS          RO   0           bit 0 synchronized, bit 1 gap

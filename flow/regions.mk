@@ -4,6 +4,7 @@
 
 HOLD_DB  ?= $(FLOW_DIR)/17_final.odb
 HOLD_DEF ?= $(FLOW_DIR)/final/frx.def
+HOLD_FILL_DB ?= $(FLOW_DIR)/15_fill.odb
 
 .PHONY: hold-regions hold-regions-bad hold-picture
 
@@ -12,7 +13,7 @@ HOLD_DEF ?= $(FLOW_DIR)/final/frx.def
 # The filled layout, before the ECO stage, is read too.
 hold-regions: $(HOLD_DB)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	$(call run_check,scripts/hold_regions.tcl,$(FLOW_DIR)/15_fill.odb)
+	$(call run_check,scripts/hold_regions.tcl,$(HOLD_FILL_DB))
 	$(call run_check,scripts/hold_regions.tcl,$(HOLD_DB))
 
 hold-regions-bad: $(HOLD_DB)

@@ -5,7 +5,8 @@
 POWER_MODES  := shift capture
 POWER_JOBS   ?= 4
 POWER_COPIES := 18
-POWER_DIR    := build/signoff
+POWER_DIR    ?= build/signoff
+POWER_CONFIG ?= signoff/frx
 POWER_VIEWS  := $(FLOW_DIR)/final/frx.def $(FLOW_DIR)/final/frx.gds $(FLOW_DIR)/final/frx.v
 
 # power_figures FOLDER: the figures of both modes from the runs under FOLDER
@@ -25,7 +26,7 @@ test-power:
 	@for mode in $(POWER_MODES); do \
 	  rm -f $(POWER_DIR)/power_$$mode.status; \
 	  { /usr/bin/time -f "%e s, %M kB" -o $(POWER_DIR)/power_$$mode.time \
-	      signoff run signoff/frx_$$mode.toml -j $(POWER_JOBS) --only power,ir \
+	      signoff run $(POWER_CONFIG)_$$mode.toml -j $(POWER_JOBS) --only power,ir \
 	      --out $(POWER_DIR)/power_$$mode > $(POWER_DIR)/power_$$mode.log 2>&1; \
 	    echo $$? > $(POWER_DIR)/power_$$mode.status; } & \
 	done; \

@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# eco.mk : release 1.3.1 as a metal-only change of release 1.3
+# ----------------------------------------------------------------------------
+
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_FLOW    := $(ECO_DIR)/flow
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := $(wildcard rtl/*.v tb/*.sv tb/models/*.v model/refmodel/*.py) scripts/gen_cases.py
+ECO_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-src eco-synth
+
+# ---------------------------------------------------------------- patched copy
+# The copy holds the RTL, reference model, testbench and case generator with
+# every patch applied, and the cases that the patched model writes into it.
+# It is made anew when the hash of the committed files or patches changes.
+$(ECO_DIR)/src.hash: $(ECO_COPIED) $(ECO_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.hash
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $$patch || \
+	    { echo "$$patch does not apply to the committed sources"; exit 1; }; \
+	  echo "applied $$patch"; \
+	done
+	@cd $(ECO_SRC) && python3 scripts/gen_cases.py > gen_cases.log 2>&1 || \
+	  { tail -20 gen_cases.log; exit 1; }
+	@echo "cases written by the patched model into $(ECO_SRC)/tests/cases"
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# ---------------------------------------------------------------- synthesis
+# The patched RTL goes through the same synthesis script as release 1.3.
+eco-synth: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" synth
+
+# ---------------------------------------------------------------- base
+# The change starts from the final layout that the unchanged flow builds
+# from the unchanged RTL, which must be release 1.3's to the byte. A base
+# that differs stops here. Given release 1.3's final DEF from another build
+# as ECO_REFERENCE_DEF, sign-off's frozen check then shows what differs.
+BASE_FLOW := build/flow
+ECO_REFERENCE_DEF ?=
+
+.PHONY: eco-base
+
+$(ECO_DIR)/base.checked: $(BASE_FLOW)/17_final.odb eco/base.sha256
+	@mkdir -p $(@D)
+	@if sha256sum --check --quiet eco/base.sha256; then \
+	  echo "PASS base $(BASE_FLOW)/final/frx.def is release 1.3's: $$(cut -c1-16 eco/base.sha256)"; \
+	else \
+	  echo "FAIL base $(BASE_FLOW)/final/frx.def is not release 1.3's: $$(sha256sum $(BASE_FLOW)/final/frx.def | cut -c1-16)"; \
+	  if [ -n "$(ECO_REFERENCE_DEF)" ]; then \
+	    signoff run signoff/frx_base.toml --only frozen -D reference=$(ECO_REFERENCE_DEF) \
+	      --out build/signoff/frx_base | grep -E "frozen|^SIGNOFF"; \
+	  fi; \
+	  exit 1; \
+	fi
+	@touch $@
+
+eco-base: $(ECO_DIR)/base.checked
+
+# ---------------------------------------------------------------- synthesis as a file
+# Outside its own synthesis run, the patched netlist is a file that the
+# change depends on.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
+$(ECO_SYNTH)/frx.v: $(ECO_SRC)/applied FORCE
+	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" synth
+endif
+
+# ---------------------------------------------------------------- sign-off
+# The changed layout is signed off with frx_eco.toml, and every own check of
+# the routed layout reads it: its folder, parasitics, RTL copy and spares.
+# Scan chains and the filled layout before the ECO stage are release 1.3's,
+# which the change leaves as they were.
+ECO_SIGNOFF_DIR := build/signoff/frx_eco
+ECO_MAKE := FLOW_DIR=$(ECO_FLOW) SIGNOFF_CONFIG=signoff/frx_eco.toml SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+            SPARES_USED=eco/spares_used.txt HOLD_FILL_DB=$(BASE_FLOW)/15_fill.odb \
+            DFT_BUILD=$(ECO_DIR)/dft DFT_CHAINS=$(BASE_FLOW)/reports/8_scan_chains.txt \
+            DFT_BEATS=$(ECO_SRC)/tests/cases/workload/beats.hex DFT_DESIGN=eco/design.json \
+            POWER_DIR=build/signoff/frx_eco_power POWER_CONFIG=signoff/frx_eco \
+            DRC_DIR=build/signoff/frx_eco_drc_seeds -o $(ECO_FLOW)/16_eco2.odb
+
+.PHONY: signoff signoff-base eco-layout eco-make
+
+eco-layout: $(ECO_FLOW)/16_eco2.odb eco-src
+	$(MAKE) --no-print-directory $(ECO_MAKE) views gds
+
+signoff: eco-layout
+	$(MAKE) --no-print-directory $(ECO_MAKE) signoff-layout
+
+# Release 1.3 itself, which the change leaves buildable
+signoff-base:
+	$(MAKE) --no-print-directory signoff-layout
+
+# Any target on the changed layout, for example make eco-make ECO_TARGET=hold-table
+eco-make:
+	$(MAKE) --no-print-directory $(ECO_MAKE) $(ECO_TARGET)
+
+# ---------------------------------------------------------------- planted cases
+# A base whose final DEF differs by one character must fail the digest.
+eco-base-bad: $(BASE_FLOW)/17_final.odb
+	@mkdir -p $(ECO_DIR)/base_bad/$(BASE_FLOW)/final
+	@sed '1s/$$/ /' $(BASE_FLOW)/final/frx.def > $(ECO_DIR)/base_bad/$(BASE_FLOW)/final/frx.def
+	@if (cd $(ECO_DIR)/base_bad && sha256sum --check --quiet $(CURDIR)/eco/base.sha256) > /dev/null 2>&1; then \
+	  echo "FAIL a changed base passed the digest of eco/base.sha256"; exit 1; fi
+	@echo "a base changed by one character failed the digest as expected"
+
+# The planted cases of the own checks on the changed layout, and the spares' own
+eco-bad-cases:
+	$(MAKE) --no-print-directory $(ECO_MAKE) bad-cases BAD_CASES="$(BAD_CASES) check-spares-used-bad eco-base-bad"
+
+.PHONY: eco-base-bad eco-bad-cases
