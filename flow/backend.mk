@@ -12,7 +12,7 @@ SCENE_INPUTS  := flow/scenes.tcl $(BACKEND_SDC)
 PNR_ENV += TEST_SDC_FILE=$(FLOW_TEST_SDC) VIEW_SDC_FILE=$(VIEW_SDC)
 
 .PHONY: cts route eco eco-case eco-setup-case final views gds backend check-backend check-backend-bad \
-        check-spares check-spares-bad spare-picture drc-seeds drc-windows \
+        check-spares check-spares-bad check-spares-used-bad spare-picture drc-seeds drc-windows \
         check-shift check-shift-bad check-views check-views-bad backend-checks
 
 # The ECO stage repairs what sign-off reports: each round reads the
@@ -223,8 +223,11 @@ check-backend-bad: $(FLOW_DIR)/17_final.odb
 	$(call expect_failures,scripts/check_backend.tcl,tests/cases/backend_bad.tcl,$(FLOW_DIR)/17_final.odb,check_backend_bad)
 
 # Spare groups: kinds, regions, reach and ties. CI runs it on the placed
-# layout with SPARES_DB=$(FLOW_DIR)/10_place.odb.
-SPARES_DB ?= $(FLOW_DIR)/17_final.odb
+# layout with SPARES_DB=$(FLOW_DIR)/10_place.odb. A metal-only change gives
+# the list of the spares that it uses as SPARES_USED.
+SPARES_DB   ?= $(FLOW_DIR)/17_final.odb
+SPARES_USED ?=
+check-spares check-spares-bad check-spares-used-bad: export SPARES_USED := $(SPARES_USED)
 
 check-spares: $(SPARES_DB)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -233,6 +236,13 @@ check-spares: $(SPARES_DB)
 check-spares-bad: $(SPARES_DB)
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(call expect_failures,scripts/check_spares.tcl,tests/cases/spares_bad.tcl,$(SPARES_DB),check_spares_bad)
+
+# The changed layout with its spares' wiring spoiled must fail the items of
+# the used spares.
+check-spares-used-bad: $(SPARES_DB)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@test -n "$(SPARES_USED)" || { echo "FAIL check-spares-used-bad needs SPARES_USED"; exit 1; }
+	$(call expect_failures,scripts/check_spares.tcl,tests/cases/spares_used_bad.tcl,$(SPARES_DB),check_spares_used_bad)
 
 # The map of the spares: their cells filled, the others in outline
 spare-picture: $(FLOW_DIR)/17_final.odb
@@ -247,12 +257,12 @@ spare-picture: $(FLOW_DIR)/17_final.odb
 # folder, and the windows of all draws are joined with the release run's.
 DRC_SEEDS ?= 1 2 3 4 5 6 7
 DRC_JOBS  ?= 2
-DRC_DIR   := build/signoff/drc_seeds
+DRC_DIR   ?= build/signoff/drc_seeds
 
 drc-seeds: $(FINAL_DIR)/frx.gds
 	@mkdir -p $(DRC_DIR)
 	@for seed in $(DRC_SEEDS); do \
-	  { signoff run signoff/frx.toml -j $(DRC_JOBS) --only drc --seed $$seed --out $(DRC_DIR)/seed$$seed \
+	  { signoff run $(SIGNOFF_CONFIG) -j $(DRC_JOBS) --only drc --seed $$seed --out $(DRC_DIR)/seed$$seed \
 	      > $(DRC_DIR)/seed$$seed.log 2>&1; \
 	    grep -E "^(PASS|FAIL) +drc" $(DRC_DIR)/seed$$seed.log || tail -3 $(DRC_DIR)/seed$$seed.log; } & \
 	done; wait

@@ -69,6 +69,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---------------------------------------------------------------- change
+# A metal-only change lists the spares that it uses (SPARES_USED). Those
+# must be wired in, and ties, outputs and reach are judged on the rest.
+set used {}
+set used_missing {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set source [open $::env(SPARES_USED)]
+  foreach line [split [read $source] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "#*" $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![is_spare $inst]} {
+      lappend used_missing $name
+    } else {
+      lappend used $inst
+    }
+  }
+  close $source
+  if {[llength $used] + [llength $used_missing] == 0} {
+    error "$::env(SPARES_USED) names no spare"
+  }
+}
+set free_spares {}
+foreach inst $spares {
+  if {$inst ni $used} {
+    lappend free_spares $inst
+  }
+}
+
 # Kinds and groups by name: PREFIX g<N> _ kind _ index
 set kinds {}
 foreach {master_name count} $SPARE_GROUP {
@@ -81,7 +112,9 @@ foreach inst $spares {
     set group unnamed
   }
   dict lappend groups $group $inst
-  dict lappend by_kind [[$inst getMaster] getName] $inst
+  if {$inst ni $used} {
+    dict lappend by_kind [[$inst getMaster] getName] $inst
+  }
 }
 
 # ---------------------------------------------------------------- regions
@@ -221,7 +254,7 @@ check inputs_tied {
   set loose {}
   set inputs 0
   set clocked 0
-  foreach inst $::spares {
+  foreach inst $::free_spares {
     if {[string match TIE* [[$inst getMaster] getName]]} {
       continue
     }
@@ -258,7 +291,7 @@ check inputs_tied {
 # A spare's output drives nothing, and a spare tie drives spares alone.
 check outputs_free {
   set used {}
-  foreach inst $::spares {
+  foreach inst $::free_spares {
     set tie [string match TIE* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -281,6 +314,64 @@ check outputs_free {
     set text "connected: [join [lrange $used 0 4] {, }]"
   }
   list [expr {[llength $used] == 0}] $text
+}
+
+# ---------------------------------------------------------------- used spares
+# Each spare of the change has every input off the tie nets and on a driven
+# net, and its output drives a load.
+set used_rows {}
+proc driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0}]
+}
+
+if {[llength $used] + [llength $used_missing] > 0} {
+  check used {
+    set wrong [lmap name $::used_missing {string cat $name " not a spare of the layout"}]
+    foreach inst $::used {
+      set inputs {}
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [$inst getName]/[$mterm getName]
+        if {[$mterm getIoType] eq "INPUT"} {
+          if {[tie_driven $net] || ![driven $net]} {
+            lappend wrong [expr {$net eq "NULL" ? "$pin floating" : "$pin on [$net getName]"}]
+          } else {
+            lappend inputs [$mterm getName]=[$net getName]
+          }
+        } elseif {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {$other ne $iterm} {
+              incr loads
+            }
+          }
+          lappend inputs [$mterm getName]=[$net getName]
+        }
+      }
+      if {$loads == 0} {
+        lappend wrong "[$inst getName] drives nothing"
+      }
+      lassign [centre $inst] x y
+      lappend ::used_rows [list [$inst getName] [um $x] [um $y] [join $inputs { }]]
+    }
+    set text "[llength $::used] spares wired into the logic"
+    if {[llength $wrong] > 0} {
+      set text "not wired as listed: [join [lrange $wrong 0 4] {, }]"
+    }
+    list [expr {[llength $wrong] == 0}] $text
+  }
 }
 
 # ---------------------------------------------------------------- scan and hold
@@ -375,6 +466,15 @@ puts $report [format "%-22s %6s %12s  %s" kind count farthest_um logic_cell]
 foreach row $reach_rows {
   lassign $row kind count farthest cell
   puts $report [format "%-22s %6d %12.1f  %s" $kind $count $farthest $cell]
+}
+if {[llength $used_rows] > 0} {
+  puts $report ""
+  puts $report "reach above is that of the spares left free; spares in use:"
+  puts $report [format "%-28s %8s %8s  %s" spare x_um y_um pins]
+  foreach row $used_rows {
+    lassign $row name x y pins
+    puts $report [format "%-28s %8.2f %8.2f  %s" $name $x $y $pins]
+  }
 }
 close $report
 puts [exec cat $report_file]
