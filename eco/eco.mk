@@ -76,6 +76,69 @@ $(ECO_SYNTH)/frx.v: $(ECO_SRC)/applied FORCE
 	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_RTL="$(ECO_RTL)" synth
 endif
 
+# ---------------------------------------------------------------- change
+# The edit list: the cones that differ between the two syntheses, written
+# as spare cells of release 1.3 and the nets that they tap. It must name
+# exactly the spares of the committed eco/spares_used.txt.
+ECO_EDITS      := $(ECO_FLOW)/edits.txt
+ECO_RELEASE_DB := $(BASE_FLOW)/17_final.odb
+
+$(ECO_FLOW)/edits.hash: $(ECO_DIR)/base.checked $(ECO_SYNTH)/frx.v scripts/eco_spares.py eco/spares_used.txt \
+                        flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/base.sha256 $(filter-out $(ECO_DIR)/base.checked FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_EDITS): $(ECO_FLOW)/edits.hash
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "stage eco_spares"
+	@start=$$(date +%s); \
+	python3 scripts/eco_spares.py > $(ECO_FLOW)/logs/eco_spares.log 2>&1; \
+	status=$$?; \
+	echo "eco_spares $$(( $$(date +%s) - start ))" > $(ECO_FLOW)/logs/eco_spares.time; \
+	if [ $$status -ne 0 ]; then tail -20 $(ECO_FLOW)/logs/eco_spares.log; exit $$status; fi
+	@grep -E "^(changed|u_apb_regs)" $(ECO_FLOW)/logs/eco_spares.log
+
+# Edit, route the touched nets with every other wire held, take their
+# wiring out of the scratch route, and save it into the edited database.
+# Each step keeps its result, and the router runs at a fixed thread count.
+ECO_ROUTE_STEPS := $(addprefix $(ECO_FLOW)/,16_eco2_edit.odb 16_eco2_route.def 16_eco2_wires.def 16_eco2.odb)
+
+ifneq ($(FLOW_DIR),$(ECO_FLOW))
+$(ECO_ROUTE_STEPS): private FLOW_DIR = $(ECO_FLOW)
+$(ECO_ROUTE_STEPS): private PNR_THREADS = 4
+$(ECO_ROUTE_STEPS): private PNR_ENV += ECO_RELEASE_DB=$(ECO_RELEASE_DB) ECO_EDIT_LIST=$(ECO_EDITS)
+
+$(ECO_FLOW)/16_eco2_edit.hash: $(ECO_EDITS) flow/eco_spares_edit.tcl flow/load.tcl flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@test -f $(ECO_RELEASE_DB) || { echo "no release database $(ECO_RELEASE_DB)"; exit 1; }
+	@sha256sum eco/base.sha256 $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/16_eco2_edit.odb: $(ECO_FLOW)/16_eco2_edit.hash
+	$(call run_stage,16_eco2_edit,eco_spares_edit)
+
+$(ECO_FLOW)/16_eco2_route.def: $(ECO_FLOW)/16_eco2_edit.odb flow/eco_spares_route.tcl
+	$(call run_stage,16_eco2_route,eco_spares_route)
+
+$(ECO_FLOW)/16_eco2_wires.def: $(ECO_FLOW)/16_eco2_route.def scripts/eco_def_splice.py
+	@echo "stage 16_eco2_splice"
+	@start=$$(date +%s); \
+	python3 scripts/eco_def_splice.py $(ECO_FLOW)/16_eco2_edit.def $< $(ECO_FLOW)/16_eco2_touched.txt $@ \
+	  > $(ECO_FLOW)/logs/16_eco2_splice.log 2>&1; \
+	status=$$?; \
+	echo "16_eco2_splice $$(( $$(date +%s) - start ))" > $(ECO_FLOW)/logs/16_eco2_splice.time; \
+	if [ $$status -ne 0 ]; then cat $(ECO_FLOW)/logs/16_eco2_splice.log; exit $$status; fi
+
+$(ECO_FLOW)/16_eco2.odb: $(ECO_FLOW)/16_eco2_wires.def flow/eco_spares_save.tcl
+	$(call run_stage,16_eco2,eco_spares_save)
+	@cat $(ECO_FLOW)/reports/eco_route.rpt
+endif
+
+.PHONY: eco-spares eco-route
+eco-spares: $(ECO_EDITS)
+eco-route: $(ECO_FLOW)/16_eco2.odb
+
 # ---------------------------------------------------------------- sign-off
 # The changed layout is signed off with frx_eco.toml, and every own check of
 # the routed layout reads it: its folder, parasitics, RTL copy and spares.
@@ -87,7 +150,9 @@ ECO_MAKE := FLOW_DIR=$(ECO_FLOW) SIGNOFF_CONFIG=signoff/frx_eco.toml SIGNOFF_DIR
             DFT_BUILD=$(ECO_DIR)/dft DFT_CHAINS=$(BASE_FLOW)/reports/8_scan_chains.txt \
             DFT_BEATS=$(ECO_SRC)/tests/cases/workload/beats.hex DFT_DESIGN=eco/design.json \
             POWER_DIR=build/signoff/frx_eco_power POWER_CONFIG=signoff/frx_eco \
-            DRC_DIR=build/signoff/frx_eco_drc_seeds -o $(ECO_FLOW)/16_eco2.odb
+            DRC_DIR=build/signoff/frx_eco_drc_seeds \
+            DRC_CHANGED="--changed-nets $(ECO_FLOW)/16_eco2_touched.txt --changed-cells eco/spares_used.txt" \
+            -o $(ECO_FLOW)/16_eco2.odb
 
 .PHONY: signoff signoff-base eco-layout eco-make
 
