@@ -258,6 +258,8 @@ spare-picture: $(FLOW_DIR)/17_final.odb
 DRC_SEEDS ?= 1 2 3 4 5 6 7
 DRC_JOBS  ?= 2
 DRC_DIR   ?= build/signoff/drc_seeds
+# A metal-only change lists the windows that it touched and which draws held them.
+DRC_CHANGED ?=
 
 drc-seeds: $(FINAL_DIR)/frx.gds
 	@mkdir -p $(DRC_DIR)
@@ -266,13 +268,13 @@ drc-seeds: $(FINAL_DIR)/frx.gds
 	      > $(DRC_DIR)/seed$$seed.log 2>&1; \
 	    grep -E "^(PASS|FAIL) +drc" $(DRC_DIR)/seed$$seed.log || tail -3 $(DRC_DIR)/seed$$seed.log; } & \
 	done; wait
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DIR)/frx.def \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DIR)/frx.def $(DRC_CHANGED) \
 	  --regions $(FLOW_DIR)/reports/hold_regions_17_final.rpt \
 	  release=$(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DIR)/seed$(seed)) \
 	  | tee $(DRC_DIR)/windows.rpt
 
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DIR)/frx.def \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DIR)/frx.def $(DRC_CHANGED) \
 	  --regions $(FLOW_DIR)/reports/hold_regions_17_final.rpt \
 	  release=$(SIGNOFF_DIR) $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(DRC_DIR)/seed$(seed)) \
 	  | tee $(DRC_DIR)/windows.rpt

@@ -317,8 +317,9 @@ check outputs_free {
 }
 
 # ---------------------------------------------------------------- used spares
-# Each spare of the change has every input off the tie nets and on a driven
-# net, and its output drives a load.
+# Each spare of the change has an input off the tie nets, every such input on
+# a driven net, and a load on its output. An input left on the tie net holds
+# its term at 0, as a narrower gate.
 set used_rows {}
 proc driven {net} {
   if {$net eq "NULL"} {
@@ -338,6 +339,7 @@ if {[llength $used] + [llength $used_missing] > 0} {
     foreach inst $::used {
       set inputs {}
       set loads 0
+      set wired 0
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -346,10 +348,13 @@ if {[llength $used] + [llength $used_missing] > 0} {
         set net [$iterm getNet]
         set pin [$inst getName]/[$mterm getName]
         if {[$mterm getIoType] eq "INPUT"} {
-          if {[tie_driven $net] || ![driven $net]} {
-            lappend wrong [expr {$net eq "NULL" ? "$pin floating" : "$pin on [$net getName]"}]
+          if {[tie_driven $net]} {
+            lappend inputs [$mterm getName]=0
+          } elseif {![driven $net]} {
+            lappend wrong [expr {$net eq "NULL" ? "$pin floating" : "$pin on undriven [$net getName]"}]
           } else {
             lappend inputs [$mterm getName]=[$net getName]
+            incr wired
           }
         } elseif {$net ne "NULL"} {
           foreach other [$net getITerms] {
@@ -362,6 +367,9 @@ if {[llength $used] + [llength $used_missing] > 0} {
       }
       if {$loads == 0} {
         lappend wrong "[$inst getName] drives nothing"
+      }
+      if {$wired == 0} {
+        lappend wrong "[$inst getName] has every input tied"
       }
       lassign [centre $inst] x y
       lappend ::used_rows [list [$inst getName] [um $x] [um $y] [join $inputs { }]]

@@ -133,10 +133,55 @@ def die_size(path):
     fail(f"no DIEAREA in {path}")
 
 
+def changed_windows(path, nets, cells, step_x, step_y):
+    """Windows that hold a point of the named nets' wiring or a named cell."""
+    units = None
+    section = None
+    current = None
+    windows = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            if line.startswith(("COMPONENTS", "NETS")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "COMPONENTS" and line.startswith("    - ") and line.split()[1] in cells:
+                match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+                x, y = int(match.group(1)) / units, int(match.group(2)) / units
+                windows.setdefault((int(x // step_x), int(y // step_y)), set()).add(line.split()[1])
+            if section == "NETS":
+                if line.startswith("    - "):
+                    current = line.split()[1] if line.split()[1] in nets else None
+                if current and ("ROUTED" in line or "NEW" in line):
+                    last = None
+                    for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)", line):
+                        x = last[0] if x == "*" else int(x)
+                        y = last[1] if y == "*" else int(y)
+                        last = (x, y)
+                        windows.setdefault((int(x / units // step_x), int(y / units // step_y)), set()).add(current)
+    found = {name for names in windows.values() for name in names}
+    missing = (set(nets) | set(cells)) - found
+    if missing:
+        fail(f"{path}: no wiring or place for {', '.join(sorted(missing)[:3])}")
+    return windows
+
+
+def read_names(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die")
     parser.add_argument("--regions", required=True, help="hold_regions report with the region boxes")
+    parser.add_argument("--changed-nets", help="nets that a metal-only change rerouted, one a line")
+    parser.add_argument("--changed-cells", help="cells that a metal-only change wired in, one a line")
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER")
     options = parser.parse_args()
 
@@ -145,6 +190,7 @@ def main():
     union = set()
     total = None
     rows_out = []
+    drawn_by = {}
     for argument in options.runs:
         label, _, folder = argument.partition("=")
         markers, run_total, paths = run_windows(folder)
@@ -162,6 +208,7 @@ def main():
         new = len(drawn - union)
         union |= drawn
         rows_out.append((label, len(paths), len(drawn), new, len(union), markers))
+        drawn_by[label] = drawn
 
     print(f"die {width:.3f} x {height:.3f} um, {total} windows in {columns} columns and {rows} rows "
           f"of {step_x:.2f} x {step_y:.2f} um")
@@ -180,6 +227,21 @@ def main():
     print(f"never drawn: {total - len(union)} windows")
     for name in sorted(never):
         print(f"  {name:<14} {len(never[name]):4d}  {' '.join(never[name])}")
+
+    if options.changed_nets or options.changed_cells:
+        nets = read_names(options.changed_nets) if options.changed_nets else set()
+        cells = read_names(options.changed_cells) if options.changed_cells else set()
+        changed = changed_windows(options.def_file, nets, cells, step_x, step_y)
+        print()
+        print(f"changed windows: {len(changed)}, with the wiring of {len(nets)} nets and {len(cells)} cells")
+        undrawn = 0
+        for key in sorted(changed):
+            labels = [label for label, drawn in drawn_by.items() if key in drawn]
+            undrawn += not labels
+            x, y = (key[0] + 0.5) * step_x, (key[1] + 0.5) * step_y
+            print(f"  c{key[0]}r{key[1]:<4} {region_of(regions, x, y):<14} {len(changed[key]):3d} objects  "
+                  f"{'drawn by ' + ' '.join(labels) if labels else 'not drawn, not checked by the DRC deck'}")
+        print(f"changed windows drawn: {len(changed) - undrawn} of {len(changed)}")
 
     markers = sum(row[5] for row in rows_out)
     if markers:

@@ -30,16 +30,31 @@ proc free_spare {kind} {
   error "spares case: no free $kind"
 }
 
-# One used spare's input put back on its group's tie net
-set first [$block findInst [lindex [listed_spares] 0]]
+# Every input of one used spare put back on its group's tie net, and one
+# input of another left floating
+set listed [listed_spares]
+set first [$block findInst [lindex $listed 0]]
+$first setDoNotTouch 0
 regexp "^([string map {. \\.} $SPARE_PREFIX]g\[0-9\]+)_" [$first getName] -> group
 set tie_net [$block findNet ${group}_tie_net]
 $tie_net setDoNotTouch 0
 foreach iterm [$first getITerms] {
   if {[$iterm isInputSignal]} {
-    [$iterm getNet] setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
     $iterm connect $tie_net
-    puts "planted: [$first getName]/[[$iterm getMTerm] getName] back on [$tie_net getName]"
+  }
+}
+puts "planted: every input of [$first getName] back on [$tie_net getName]"
+
+set second [$block findInst [lindex $listed end]]
+$second setDoNotTouch 0
+foreach iterm [$second getITerms] {
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal] && $net ne "NULL" && ![string match *_tie_net [$net getName]]} {
+    $iterm disconnect
+    puts "planted: [$second getName]/[[$iterm getMTerm] getName] floating"
     break
   }
 }
