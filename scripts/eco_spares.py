@@ -24,6 +24,8 @@ SETTINGS = "flow/settings.tcl"
 OUT_DIR = "build/eco/flow"
 EDITS = "build/eco/flow/edits.txt"
 PATCHED = "build/eco/flow/frx_patched.v"
+SYNTH_PATCHED = "build/eco/flow/frx_synth.v"
+TIED = "eco_synth_tie_net"
 REPORT = "build/eco/flow/reports/eco_spares.rpt"
 SPARES_USED = "eco/spares_used.txt"
 
@@ -1126,7 +1128,7 @@ def apply_edits(netlist, edits):
     text = netlist.text
     for name, connections in pins.items():
         instance = netlist.instances[name]
-        statement = re.compile(r"^ " + re.escape(instance.cell) + r" " + re.escape(instance.spelling) +
+        statement = re.compile(r"^[ \t]*" + re.escape(instance.cell) + r"[ \t]+" + re.escape(instance.spelling) +
                                r"\s*\(.*?\);\n", re.M | re.S)
         found = list(statement.finditer(text))
         if len(found) != 1:
@@ -1135,11 +1137,84 @@ def apply_edits(netlist, edits):
         gap = " " if instance.spelling.startswith("\\") else ""
         text = text[:found[0].start()] + f" {instance.cell} {instance.spelling}{gap} ({body});\n" + \
             text[found[0].end():]
-    wires = list(re.finditer(r"^ wire [^;\n]*;\n", text, re.M))
+    wires = list(re.finditer(r"^[ \t]*wire [^;\n]*;\n", text, re.M))
     if not wires:
         raise EcoError(f"{netlist.path}: no wire declaration")
     at = wires[-1].end()
     return text[:at] + "".join(f" wire {net};\n" for net in created) + text[at:]
+
+
+def synth_patch(edits, old, laid, cells, created):
+    """Release 1.3's synthesized netlist with the same gates, each tap on the
+    net of equal function there (through an inverter where only the
+    complement exists). Sign-off proves the changed layout equal to this
+    netlist, whose other cones are those that release 1.3's layout was
+    proved against; a fresh synthesis of the patched RTL restructures
+    other units, whose proof then stays open."""
+    spares = {edit[1] for edit in edits if edit[0] == "connect" and edit[1] not in laid.registers}
+    taps = sorted({edit[3] for edit in edits if edit[0] == "connect" and edit[3] not in created})
+    patterns = Patterns(WIDTH, "synthesis")
+    laid_values = laid.simulate(patterns, laid.cone(taps))
+    support = laid.support(taps)
+    old_values = old.simulate(patterns, allowed_gates(old, support)[0])
+    by_value = {}
+    for net in sorted(old_values, key=lambda net: (net.startswith("state "), net)):
+        if not net.startswith("state "):
+            by_value.setdefault(old_values[net], net)
+    mask = patterns.mask
+    netlist = old.netlist
+    mapped = {}
+    added = []
+    for tap in taps:
+        value = laid_values[tap]
+        if tap in old_values and old_values[tap] == value:
+            mapped[tap] = tap
+        elif value in by_value:
+            mapped[tap] = by_value[value]
+        elif mask ^ value in by_value:
+            inverted = f"eco_synth_{len(added)}_n"
+            added.append(("INVx1_ASAP7_75t_R", f"eco_synth_{len(added)}",
+                          {"A": by_value[mask ^ value], "Y": inverted}))
+            mapped[tap] = inverted
+        else:
+            raise EcoError(f"no net of release 1.3's synthesis carries the tap {tap}")
+
+    def spell(net):
+        text = netlist.spelling.get(net, net)
+        return text + " " if text.startswith("\\") else text
+
+    pins = {}
+    register_edits = []
+    for edit in edits:
+        if edit[0] != "connect":
+            continue
+        _, instance, pin, net = edit
+        if instance in spares:
+            pins.setdefault(instance, {})[pin] = net
+        else:
+            register_edits.append(edit)
+    for instance in sorted(spares):
+        cell = cells[laid.netlist.instances[instance].cell]
+        connections = {pin: TIED for pin in cell.inputs}
+        for pin, net in pins[instance].items():
+            connections[pin] = net if net in created else mapped[net]
+        added.append((cell.name, instance, connections))
+
+    if any(TIED in connections.values() for _, _, connections in added):
+        added.append(("TIELOx1_ASAP7_75t_R", "eco_synth_tie", {"L": TIED}))
+    text = apply_edits(netlist, [("create_net", net) for net in sorted(created)] + register_edits)
+    def written(net):
+        return net if net in created or net.startswith("eco_synth_") else spell(net)
+
+    statements = []
+    for cell, name, connections in added:
+        body = ", ".join(f".{pin}({written(net)})" for pin, net in sorted(connections.items()))
+        statements.append(f" {cell} {name} ({body});\n")
+    wires = "".join(f" wire {net};\n" for net in sorted({net for _, _, connections in added
+                                                          for net in connections.values()
+                                                          if net.startswith("eco_synth_")}))
+    at = text.rindex("endmodule")
+    return text[:at] + wires + "".join(statements) + text[at:], mapped
 
 
 def touched_nets(netlist, edits):
@@ -1408,6 +1483,17 @@ def run(options, start):
     checks = [f"patched netlist against the patched synthesis: 0 of {len(compare_points(new, cells))} compare "
               f"points differ in {WIDTH} patterns",
               f"unpatched layout against the patched synthesis: {len(unpatched)} differ, the changed registers"]
+
+    # release 1.3's synthesis with the same gates, for sign-off's equivalence check
+    text, mapped = synth_patch(edits, old, laid, cells, created)
+    with open(SYNTH_PATCHED, "w") as handle:
+        handle.write(text)
+    remaining = differences(Circuit(Netlist(SYNTH_PATCHED), cells), new, cells, "check")
+    if remaining:
+        raise EcoError(f"{SYNTH_PATCHED} still differs from the patched synthesis at {', '.join(remaining[:5])}")
+    renamed = sum(1 for tap, net in mapped.items() if tap != net)
+    checks.append(f"release 1.3's synthesis with the same gates ({SYNTH_PATCHED}): 0 compare points differ, "
+                  f"{len(mapped)} taps, {renamed} of them on a net of another name")
 
     # spares in use against the committed list
     spares = sorted(name for change in changes for name in change.spares)

@@ -9,7 +9,7 @@ design  = "eco/design.json"
 layout = "build/eco/flow/final/frx.def"
 
 [files]
-synth = "build/eco/synth/frx.v"
+synth = "build/eco/flow/frx_synth.v"
 def   = "$layout"
 gds   = "build/eco/flow/final/frx.gds"
 
