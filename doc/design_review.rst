@@ -551,3 +551,82 @@ of commit 00b42e5) carries every fix.
      - Every port buffer is fixed in place (FIRM) beside dont_touch from
        the tree-repair stage on (FRX floorplan and power grid, section 3).
      - run 23: ``make check-views`` passes on the release views.
+
+6 Review of the metal-only change of release 1.3.1
+==================================================
+
+The plan for release 1.3.1, a functional change of release 1.3 made in
+metal alone through its spare cells, was reviewed before the work, which
+gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - No change had been routed through the spares, so the claim that a
+       fix in the 18 copies needs metal masks alone rested on nothing.
+     - high
+     - Release 1.3.1 refuses writes to ID and STATUS and raises the ID
+       revision through 8 spares of two groups, routed on M1 to M4 with
+       every other wire held (FRX floorplan and power grid, section 10.6).
+     - run 25: sign-off's frozen check keeps pins, pin order, outline,
+       placement, base layers, clock tree and every layer from V4 up, and
+       finds no cell added, removed, resized or moved.
+   * - F2
+     - The hold table printed sign-off's folder as the build machine
+       resolves the build link, so runs 09, 11, 14 and 23 quote a path
+       of the machine and not of the checkout.
+     - low
+     - The table prints the folder as the checkout names it. The quoted
+       output of those runs stays as printed, with a note.
+     - run 25: the hold table's sessions line names build/signoff/frx_eco.
+   * - F3
+     - Review row E4 gave run 23's draws as its cover without saying that
+       they reached 63.7% of the die against the four fifths asked.
+     - low
+     - Row E4 states the miss, as the README does.
+     - this table, row E4.
+   * - F4
+     - A patched testbench alone reads the run data of tests/cases at the
+       project's root, so it would expect release 1.3's ID and no error on
+       a write to ID, and fail.
+     - medium
+     - make eco-src applies the patches to a copy and writes its cases
+       with the patched model into the copy, which the patched bench reads.
+     - run 25: every listed run passes on the patched RTL and netlists.
+   * - F5
+     - A configuration that changes only files.synth still names release
+       1.3's RTL and bench, so rtl, bench, gatesim, coverage and mutants
+       would judge the changed layout against release 1.3.
+     - medium
+     - signoff/frx_eco.toml names its own design description
+       (eco/design.json) with the patched RTL, bench and data, and shares
+       modes, macros, scan and crossings with frx.toml through
+       signoff/frx_common.toml.
+     - run 25: rtl and gatesim pass on the changed netlist against the
+       patched RTL.
+   * - F6
+     - A DRC draw that must reach every changed window has no end, since
+       sign-off draws a fifth of the windows by wire density.
+     - low
+     - The release draw and six further seeds are run on the changed GDS,
+       and scripts/drc_windows.py lists which changed windows were drawn.
+       An undrawn changed window is written down as not checked by the
+       DRC deck.
+     - run 25 and its seeds 13 to 18 (run record 25).
+   * - F7
+     - A base checked only against itself can differ from the masks that
+       were handed off.
+     - medium
+     - The change starts only from a base whose final DEF has release
+       1.3's SHA-256 (eco/base.sha256). A base that differs stops the
+       build, and sign-off's frozen check against a reference DEF shows
+       the difference.
+     - run 25: the clean checkout rebuilt release 1.3's final DEF to the
+       byte. A base changed by one character fails (make eco-base-bad).

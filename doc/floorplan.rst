@@ -1300,3 +1300,55 @@ driving the inputs that the change does not use.
 README lists it among the project's own checks. ``make spare-picture``
 draws the map of runs/frx_spares.png, with the spares filled and every
 other cell in outline.
+
+10.6 The change of release 1.3.1
+--------------------------------
+
+Release 1.3.1 is the first change made through the spares. It refuses a
+write to ID or STATUS and raises the ID revision (FRX interface document,
+sections 1.4 and 2), which changes the next state of four registers of the
+APB unit. ``make eco-spares`` (scripts/eco_spares.py) finds them by
+simulating release 1.3's synthesis and that of the patched RTL from the
+same register states and inputs, and expresses each new next state over
+nets that the routed layout already has, with the register's present data
+net always among them. Those nets are taken from the unit's own logic near
+the spares, and a net with wires or vias on M5 or above, a chain hop, a
+clock, a tie or a port is left out while another choice exists. Each
+function is mapped onto spare kinds, and the gates are taken from the
+nearest group that still has them, as long as every logic cell keeps a
+free spare of each kind within 25 um.
+
+The change takes 8 of the 1,479 spares, in two groups. No spare flop is
+used. The table gives each with its place and the register it serves.
+
+============ ============================ =============== ==================
+Group        Spares                       Place (um)      Serves
+============ ============================ =============== ==================
+g3           NOR3, NAND3, XNOR2           10.7-11.6,      resp_error (core)
+                                          114.3-115.7
+g3           AO22                         13.1, 114.9     apb_prdata[0]
+g3           NOR2, XOR2                   10.6-13.1,      apb_prdata[1]
+                                          114.6-115.4
+g4           NOR2, AO22                   29.4-31.9,      apb_pslverr
+                                          106.8
+============ ============================ =============== ==================
+
+Group g3 stands within 11 um of the four registers. Its one AO22 went to
+apb_prdata[0], so the register apb_pslverr, whose new next state wants an
+AO22 too, takes the AO22 and a NOR2 of group g4, 32 um east. That path is
+in the 100 MHz APB domain. Two spare inputs are left on their tie net,
+which turns an AO22 into an AND2.
+
+The edit list cuts the used inputs from their tie nets, connects them and
+the outputs, and moves the four registers' data inputs to the new nets. The
+touched nets, 8 new ones, 12 tapped or left nets and 2 tie nets, are routed
+again on M1 to M4 in a scratch session in which every other net is held as
+special wiring (flow/eco_spares_route.tcl), and only their wiring is
+written into release 1.3's database (flow/eco_spares_save.tcl). M1 serves
+only the access to the cells' pins, and M2 to M4 carry the new wires, so
+the change needs new masks for M1 to M4 and V1 to V3. V4 and every layer
+above stay as they were, as do the cells, the grid and the clock tree,
+which sign-off's frozen check confirms.
+
+After the change 1,471 spares remain free, and the spare check measures
+the reach of each kind over them alone.
