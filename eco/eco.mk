@@ -184,3 +184,55 @@ eco-bad-cases:
 	$(MAKE) --no-print-directory $(ECO_MAKE) bad-cases BAD_CASES="$(BAD_CASES) check-spares-used-bad eco-base-bad"
 
 .PHONY: eco-base-bad eco-bad-cases
+
+# ---------------------------------------------------------------- reason for the change
+# The patched bench's run readonly on release 1.3's RTL must fail: its
+# failures are the change's reason. The target passes only when it does.
+ECO_OLD_RTL_DIR := $(ECO_DIR)/old_rtl
+RELEASE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+eco-old-rtl: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_OLD_RTL_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --build-jobs 4 \
+	  --top-module frx_tb -Mdir $(ECO_OLD_RTL_DIR)/obj -o ../frx_tb \
+	  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RELEASE_RTL) \
+	  tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v $(ECO_SRC)/tb/frx_tb.sv \
+	  > $(ECO_OLD_RTL_DIR)/build.log 2>&1 || { tail -20 $(ECO_OLD_RTL_DIR)/build.log; exit 1; }
+	@$(ECO_OLD_RTL_DIR)/frx_tb +test=readonly +period_ns=0.8889 > $(ECO_OLD_RTL_DIR)/readonly.log 2>&1 || true
+	@grep -v '^- ' $(ECO_OLD_RTL_DIR)/readonly.log | grep -m 4 ERROR || true
+	@grep -v '^- ' $(ECO_OLD_RTL_DIR)/readonly.log | tail -n 1 | grep -qx "BENCH FAIL" || \
+	  { echo "FAIL the run readonly did not fail on release 1.3's RTL"; exit 1; }
+	@echo "the run readonly failed on release 1.3's RTL, as it must"
+
+.PHONY: eco-old-rtl
+
+# ---------------------------------------------------------------- touched paths
+# Worst setup at SS and hold at FF through each touched net and into each
+# changed register, on release 1.3 (with the parasitics of a sign-off run of
+# it, ECO_BASE_SIGNOFF_DIR) and on the change (with its own sign-off's).
+ECO_PATHS_DIR        := $(ECO_DIR)/paths
+ECO_BASE_SIGNOFF_DIR ?= build/signoff/frx
+ECO_PATH_SESSIONS    := func/SS func/FF capture/FF
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@awk '$$1 == "connect" && $$3 == "D" {print $$2}' $(ECO_EDITS) > $(ECO_PATHS_DIR)/registers.txt
+	@test -s $(ECO_PATHS_DIR)/registers.txt || { echo "FAIL no changed register in $(ECO_EDITS)"; exit 1; }
+	@for session in $(ECO_PATH_SESSIONS); do \
+	  set -- $$(echo $$session | tr / ' '); \
+	  for side in before after; do \
+	    if [ $$side = before ]; then def=$(BASE_FLOW)/final/frx.def; dir=$(ECO_BASE_SIGNOFF_DIR); \
+	    else def=$(ECO_FLOW)/final/frx.def; dir=$(ECO_SIGNOFF_DIR); fi; \
+	    CHECK_DEF=$$def SIGNOFF_DIR=$$dir PATHS_MODE=$$1 PATHS_CORNER=$$2 \
+	      PATHS_NETS=$(ECO_FLOW)/16_eco2_touched.txt PATHS_REGISTERS=$(ECO_PATHS_DIR)/registers.txt \
+	      openroad -no_splash -exit -threads 2 scripts/eco_paths.tcl \
+	      > $(ECO_PATHS_DIR)/$${side}_$$1_$$2.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@for log in $(ECO_PATHS_DIR)/*_*_*.log; do \
+	  grep -q "^Error\|^\[ERROR" $$log && { echo "FAIL $$log"; tail -3 $$log; exit 1; }; \
+	  grep -E "^(func|capture) " $$log; \
+	done
+
+.PHONY: eco-paths

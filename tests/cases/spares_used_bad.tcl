@@ -24,6 +24,11 @@ proc free_spare {kind} {
     set name [$inst getName]
     if {[string match $::SPARE_PREFIX*_$kind $name] && $name ni $listed} {
       $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 0
+        }
+      }
       return $inst
     }
   }
