@@ -555,9 +555,11 @@ of commit 00b42e5) carries every fix.
 6 Review of the metal-only change of release 1.3.1
 ==================================================
 
-The plan for release 1.3.1, a functional change of release 1.3 made in
-metal alone through its spare cells, was reviewed before the work, which
-gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
+Release 1.3.1 is a functional change of release 1.3 made in metal alone
+through its spare cells. Cases F1 to F3 were found in release 1.3 and its
+documents, and F4 to F7 in the plan for the change before the work.
+Release 1.3.1 (run 26, the release run of commit dbce8c8) carries every
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +577,7 @@ gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
      - Release 1.3.1 refuses writes to ID and STATUS and raises the ID
        revision through 8 spares of two groups, routed on M1 to M4 with
        every other wire held (FRX floorplan and power grid, section 10.6).
-     - run 25: sign-off's frozen check keeps pins, pin order, outline,
+     - run 26: sign-off's frozen check keeps pins, pin order, outline,
        placement, base layers, clock tree and every layer from V4 up, and
        finds no cell added, removed, resized or moved.
    * - F2
@@ -585,7 +587,7 @@ gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
      - low
      - The table prints the folder as the checkout names it. The quoted
        output of those runs stays as printed, with a note.
-     - run 25: the hold table's sessions line names build/signoff/frx_eco.
+     - run 26: the hold table's sessions line names build/signoff/frx_eco.
    * - F3
      - Review row E4 gave run 23's draws as its cover without saying that
        they reached 63.7% of the die against the four fifths asked.
@@ -599,7 +601,7 @@ gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
      - medium
      - make eco-src applies the patches to a copy and writes its cases
        with the patched model into the copy, which the patched bench reads.
-     - run 25: every listed run passes on the patched RTL and netlists.
+     - run 26: every listed run passes on the patched RTL and netlists.
    * - F5
      - A configuration that changes only files.synth still names release
        1.3's RTL and bench, so rtl, bench, gatesim, coverage and mutants
@@ -609,7 +611,7 @@ gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
        (eco/design.json) with the patched RTL, bench and data, and shares
        modes, macros, scan and crossings with frx.toml through
        signoff/frx_common.toml.
-     - run 25: rtl and gatesim pass on the changed netlist against the
+     - run 26: rtl and gatesim pass on the changed netlist against the
        patched RTL.
    * - F6
      - A DRC draw that must reach every changed window has no end, since
@@ -619,7 +621,7 @@ gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
        and scripts/drc_windows.py lists which changed windows were drawn.
        An undrawn changed window is written down as not checked by the
        DRC deck.
-     - run 25 and its seeds 13 to 18 (run record 25).
+     - run 26 and the seeds 13 to 18 (run record 26).
    * - F7
      - A base checked only against itself can differ from the masks that
        were handed off.
@@ -628,5 +630,5 @@ gave the cases F1 to F7. Release 1.3.1 (run 25) carries every fix.
        1.3's SHA-256 (eco/base.sha256). A base that differs stops the
        build, and sign-off's frozen check against a reference DEF shows
        the difference.
-     - run 25: the clean checkout rebuilt release 1.3's final DEF to the
+     - run 26: the clean checkout rebuilt release 1.3's final DEF to the
        byte. A base changed by one character fails (make eco-base-bad).

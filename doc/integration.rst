@@ -39,6 +39,61 @@ ended without an error, after 6,422 s. No miss of the run remains. The block
 is signed off by the project's own rule, which asks for both the sign-off
 and these checks to pass. The weak points of section 13 still stand.
 
+1.1 Release 1.3.1
+-----------------
+
+Release 1.3.1 is release 1.3 changed in metal only, through 8 of its spare
+cells, and is the hand-off from now on. A write to ID or STATUS is refused
+with ``apb_pslverr`` and changes nothing, where release 1.3 completed it
+without error, and ID reads 0x46525802 in place of 0x46525801 (FRX
+interface document, sections 1.4 and 2). A refused write to ID returns the
+ID value as read data, a refused write to STATUS returns 0, and the STATUS
+answer comes from the core side, a few APB cycles late, as any core
+register access does. Software tells the two releases apart by the ID's low
+byte.
+
+The change needs new masks for M1 to M4 and the vias V1 to V3 only. The
+cells, their places, the grid, the clock tree, the pins and V4 and every
+layer above are those of release 1.3, which sign-off's frozen check
+confirms against release 1.3's final DEF (FRX floorplan and power grid,
+section 10.6). Copies already built from release 1.3's base layers take the
+change with these masks.
+
+The figures of release 1.3.1 come from run 26, ``make signoff RELEASE=1``
+on a clean checkout of commit dbce8c8 with an empty build folder, which
+gave SIGNOFF PASS with signoff/frx_eco.toml (30 checks passed, the frozen
+and record checks among them) and passed all twelve steps. Its timing, power, drop, hold
+cells and clock figures equal those of release 1.3 that these notes give,
+within 0.1 ps and 0.1%, so the sections below keep release 1.3's figures
+and name the change where it differs.
+
+The views of release 1.3.1, from the manifest of run 26:
+
+.. code-block:: text
+
+   view         file                    bytes target  generator              commit
+   netlist      frx.v                12335412 views   flow/final.tcl         dbce8c8
+   DEF          frx.def             142169353 views   flow/final.tcl         dbce8c8
+   LEF          frx.lef                204002 views   flow/final.tcl         dbce8c8
+   SPEF         frx.spef            148107277 views   flow/final.tcl         dbce8c8
+   Liberty_SS   frx_SS.lib            3428417 views   flow/final.tcl         dbce8c8
+   Liberty_TT   frx_TT.lib            3422129 views   flow/final.tcl         dbce8c8
+   Liberty_FF   frx_FF.lib            3417150 views   flow/final.tcl         dbce8c8
+   SDC_func     frx_func.sdc           558676 views   flow/final.tcl         dbce8c8
+   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         dbce8c8
+   SDC_capture  frx_capture.sdc        567485 views   flow/final.tcl         dbce8c8
+   GDS          frx.gds             152466492 gds     scripts/merge_gds.py   dbce8c8
+
+The views lie in build/eco/flow/final. Against release 1.3's, the LEF and
+the three SDC files are the same to the byte. The netlist, DEF, SPEF, GDS
+and the three Liberty views differ: the netlist and DEF by the 8 spares'
+connections and the 22 rerouted nets, the SPEF by those nets'
+parasitics, and the Liberty views in the arcs of 1,263 of the 1,337 pins,
+which the view check judges against the changed layout as it did release
+1.3's (the largest pessimism is still 20.03 ps at SS). A chip that has
+read release 1.3's views needs the new Liberty, netlist and SPEF, and its
+floorplan and LEF stay as they are.
+
 2 Hand-off views
 ================
 
@@ -793,11 +848,25 @@ M2 to M7 and their vias, with the base layers and the grid unchanged. A
 spare flop keeps its clock on the tree, so a register added this way needs
 no change to the clock tree.
 
+Release 1.3.1 uses 8 spares of groups 3 and 4 (two NOR2, a NOR3, a NAND3,
+two AO22, an XOR2 and an XNOR2) and no spare flop, routed on M1 to M4 (FRX
+floorplan and power grid, section 10.6). ``make check-spares`` checks that
+exactly the spares of eco/spares_used.txt are wired in and every other
+spare stays tied with a free output. The 1,471 free spares keep every one
+of the 67,740 logic cells within 23.3 um of a free spare of each kind, where
+release 1.3 had 21.5 um.
+
 13 Known weak points
 ====================
 
 The points below are known in the release and bear on the chip or on the
 confidence in the figures above.
+
+- Release 1.3.1 routes 14 nets of release 1.3 again besides its 8 new ones,
+  among them the buffered apb_pwrite and a branch of the APB reset, whose
+  wire grew from 76.5 to 289.3 um with the new nets. The touched paths keep
+  at least 179.6 ps of setup at SS and 16.8 ps of hold at FF, the least on
+  resp_error in capture mode (section 1.1).
 
 - The SRAM timing views are typical only. Sign-off derates them by 10%, and
   every slack at an SRAM pin is an estimate.

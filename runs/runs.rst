@@ -47,6 +47,9 @@ run 20    routed, sign-off   +36.9             0       +7.5     0          0    
 53702fc   routed, sign-off   +77.0     +60.6   0       +8.1     0          0     12,775
 a4dc4f5   routed, sign-off   +67.5     +74.3   0       +7.8     0          0     12,797
 00b42e5   release, sign-off  +67.5     +74.3   0       +7.8     0          0     12,797
+run 24    metal ECO sign-off +67.5     +74.3   0       +7.8     0          0     12,797
+73cb72a   metal ECO sign-off +67.5     +74.3   0       +7.8     0          0     12,797
+dbce8c8   release, sign-off  +67.5     +74.3   0       +7.8     0          0     12,797
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -84,6 +87,14 @@ The records beside this table describe each run that decided something.
   fixed in place, whose record the release commit holds.
 - 23-release.rst: release 1.3, built and signed off from a clean checkout
   with sign-off's release bars, with the DRC draws of further seeds.
+- 24-eco-first-candidate.rst: the first candidate of release 1.3.1, the
+  metal-only change through the spares, whose equiv check left 9 CRC
+  registers undecided against a fresh synthesis.
+- 25-eco-candidate.rst: the candidate of release 1.3.1, whose record the
+  release commit holds.
+- 26-eco-release.rst: release 1.3.1, built and signed off from a clean
+  checkout with the frozen check, with the DRC draws over the changed
+  windows.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -129,3 +140,9 @@ core and rx groups were not noted apart (run record 20). The row of commit
 stages up to the tree repair from run 21 and a trial of that stage (run
 record 22), and the row of commit 00b42e5 is run 23, the clean-checkout
 release run of release 1.3 (run record 23).
+
+Runs 24 and 25 ran the change's stage and sign-off on the build folder of
+run 23 at the work tree and commit named, and the row of commit dbce8c8 is
+run 26, the clean-checkout release run of release 1.3.1 (run record 26).
+Their figures are those of the changed layout, whose final DEF was the same
+in runs 24, 25 and 26.

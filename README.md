@@ -24,14 +24,85 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.3, drawn by `make
-routed-picture`. The eight reorder SRAMs stand in four pairs along the north
+The picture is the routed block of release 1.3.1, drawn by `make eco-make
+ECO_TARGET=routed-picture` from the candidate's layout, whose final DEF the
+release run repeated. The eight reorder SRAMs stand in four pairs along the north
 edge with a bank-register channel in each pair, the two header-queue SRAMs
 at the north end of the east edge, and the standard cells fill the south
 strip, the channels and the west strip. The lines are the clock spine and
 its branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
-cells of the same layout apart from the other cells, and runs/frx_spares.png
-(`make spare-picture`) its spare cells.
+cells of release 1.3 apart from the other cells, and runs/frx_spares.png
+(`make spare-picture`) its spare cells; release 1.3.1 keeps both, and uses 8
+of those spares.
+
+## Release 1.3.1
+
+Release 1.3.1 of the block is commit dbce8c8, which holds the record of its
+candidate, run 25. From a clean checkout of it, with an empty build folder,
+`make signoff RELEASE=1` built release 1.3 from its RTL, found its final DEF
+equal to release 1.3's to the byte, made the change, and ran the whole
+sign-off with signoff/frx_eco.toml and its release bars (`--release`, which
+compares the figures with the candidate's record) and every check of the
+project's own on the changed layout in 1 h 9 min. It gave SIGNOFF PASS (30
+checks passed, the lock, frozen, equiv, goals and record checks among them;
+antenna, rebuilt, levels and faults not applicable), and passed all twelve steps (run
+record 26). The README's figures come from this run, and later commits add
+its record and documents.
+
+Release 1.3.1 is release 1.3 changed in metal only, through its spare
+cells. A write to a read-only register (ID, STATUS) now ends with
+`apb_pslverr` and changes nothing, where release 1.3 completed it without
+error and software had no sign that it had no effect, and ID reads
+0x46525802 instead of 0x46525801, so that software tells the releases apart
+(FRX interface document, sections 1.4 and 2). The RTL, testbench, run data
+and flow stages of release 1.3 stay as they were, so that `make` still
+builds release 1.3. The change is a pair of patches in eco/ that `make`
+applies to a copy (eco/rtl.patch, and eco/bench.patch for the reference
+model, the case generator and a new listed run, `readonly`), a stage that
+writes the change onto release 1.3's routed database, and its own sign-off
+configuration, signoff/frx_eco.toml, with the same limits, a `[frozen]`
+table and goals of no cell added, removed, resized or moved.
+
+The change starts from release 1.3's final DEF, which the clean build
+repeats to the byte (SHA-256 in eco/base.sha256). scripts/eco_spares.py
+finds the four registers whose next state changed (apb_pslverr,
+apb_prdata[0], apb_prdata[1] and resp_error), expresses each over nets that
+the layout already has, and takes 8 spares of groups 3 and 4 (FRX floorplan
+and power grid, section 10.6). The 22 touched nets are routed again on M1
+to M4 with every other wire held, so the change needs new masks for M1 to
+M4 and V1 to V3 alone. Sign-off's frozen check finds the pins, their
+order, the outline, the placement, the base layers, the clock tree and V4
+to M9 unchanged, and no cell added, removed, resized or moved.
+
+The new run `readonly` fails on release 1.3's RTL (run record 26), its
+first lines being:
+
+```
+ERROR 130.310 ns, core cycle 147, phase 1: APB read 000: expected 46525802 (mask ffffffff), seen 46525801
+ERROR 190.310 ns, core cycle 214, phase 1: APB write 000: pslverr 0, expected 1
+ERROR 400.310 ns, core cycle 450, phase 1: APB write 100: pslverr 0, expected 1
+```
+
+The table gives each target with its measured figure and the check that
+made it, all from the release run of release 1.3.1. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
+
+| Target | Limit | Measured | Check |
+|---|---|---|---|
+| Metal-only change | no cell added, removed, resized or moved; base layers, placement, pins, clock tree kept | 0, 0, 0, 0; 22 nets rerouted on M1 to M4; pins, pin order, outline, placement, base layers, clock tree and V4 to M9 unchanged | sign-off frozen and goals |
+| Base | release 1.3's final DEF | SHA-256 0edaf420... repeated by the clean build | `make eco-base` |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,480 cells in the synthesized form (release 1.3's 55,471 and 9 of the change), 69,353 placed, 8 of them spares now in use | sign-off size, `make check-backend` |
+| Setup, every mode at SS | slack >= 0 | +67.5 ps func (core), +1422.9 ps shift and capture; the touched paths keep at least +179.6 ps | sign-off slack, `make eco-paths` |
+| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +42.1 / +19.9 / +7.8 ps, shift and capture +40.0 / +21.8 / +7.8 ps at SS / TT / FF; the touched paths keep at least +16.8 ps at FF | sign-off slack, `make eco-paths` |
+| Hold buffers | at most 10% of cell area | 2,023 cells, 172.2 um2, 1.37% of the cell area without spares | `make check-backend` |
+| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 22.7 ps; 309 ps core, 301 ps rx; 9.1, 11.4, 12.3 ps | `make check-backend` |
+| Static IR drop, func | at most 3% per rail | 0.76% (VDD; VSS 0.74%), power 79.9 mW | sign-off ir |
+| Power and IR drop, shift and capture | 3% per rail | shift 51.3 mW a copy (41.6 mW SRAMs), 924 mW for 18 copies, VDD drop 0.76%; capture 41.9 mW, 754 mW for 18, 0.63% | `make test-power` |
+| Spare cells | every logic cell within 25 um of a free spare of each kind | 8 in use in groups 3 and 4, 1,471 free, farthest logic cell 23.3 um from a free spare of its kind, every free input tied | `make check-spares` |
+| Scan | 8 chains within one flop | shift simulation passes on the changed netlist | `make signoff-scan` |
+| Throughput, latency | 4.0 cycles per flit, 20 cycles | 3.998, 16 | sign-off bench, workload run |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20, with the ten runs of the patched bench | sign-off coverage and mutants |
+| DRC | no marker | 0 markers in the release run's draw and in seeds 13 to 18 on the changed layout; every one of the 8 windows that the change touched was drawn at least once; the 7 draws cover 241 of 435 windows (55.4%) | sign-off drc, `make drc-seeds` |
 
 ## Release 1.3
 
@@ -247,11 +318,13 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
-The figures in this README come from the release run of commit 00b42e5
-(run 23), which repeated those of the candidate, run 22, but for those of
-the section "From release 1.2 to release 1.3", which come from the runs
-that it names, at the commits that it names, and the DRC draws of further
-seeds, which ran on run 22's layout (run record 23).
+The figures of the section "Release 1.3.1" come from its release run,
+run 26, a clean checkout of commit dbce8c8, but for the DRC draws of
+further seeds, which ran on the candidate's layout (run 25), whose final
+DEF the release run repeated, and the paths before and after the change
+(`make eco-paths`), which read release 1.3's sign-off parasitics of run 23.
+The figures of the section "Release 1.3" come from its release run, run 23,
+and those of "From release 1.2 to release 1.3" from the runs that it names.
 
 Closed:
 
@@ -265,7 +338,12 @@ Closed:
 - the whole sign-off with its release bars (SIGNOFF PASS, the die-area goal
   and the comparison with the recorded figures included) and every check
   of the project's own, from a clean checkout (release 1.3)
-- 87 spare groups within 21.5 um of every logic cell, with their check
+- 87 spare groups within 21.5 um of every logic cell in release 1.3, with
+  their check
+- release 1.3.1, a functional change made in metal alone through 8
+  spares, with SIGNOFF PASS under sign-off's frozen check from a clean
+  checkout, every own check on the changed layout, and its new bench run
+  passing on the patched RTL and netlists and failing on release 1.3's RTL
 - power and IR drop of one copy in shift and capture
 - the hand-off views with their check, the FRX integration notes and the
   timing ECO stage (FRX floorplan and power grid, section 9), which
@@ -303,12 +381,38 @@ Open and weak points:
   at two of the ten SRAMs (the upper header-queue SRAM and slice 0's
   bank 0). The other clock pins are 12.5 to 27.2 ps ahead at SS, and the
   SRAM inputs carry 177 hold cells.
-- The spares have not been used in a metal-only change. Their reach,
-  ties and clocks are checked, but no planted fix has been routed through
-  them, and a change that needs a multiplexer uses an AO22 and an
-  inverter, since the kit has no two-input multiplexer. Each spare group's
-  tie cell drives 35 inputs, which the router warns of (tools/README.rst,
-  section 9) and which has no electrical effect on a constant net.
+- Release 1.3.1 reroutes 14 nets of release 1.3 besides its 8 new ones,
+  because a tapped net is routed again as a whole (flow/eco_spares_route.tcl):
+  their wire grew from 76.5 to 289.3 um with the new nets, on M1 to M4
+  only. Two of them are a port buffer's net (apb_pwrite, the only net
+  with that signal) and a branch of the APB reset, and the spares of
+  apb_pslverr stand in group 4, 32 um from the register, because group 3's
+  one AO22 serves apb_prdata[0]. Every touched path keeps at least
+  179.6 ps of setup at SS and 16.8 ps of hold at FF.
+- The change's taps and the don't-care values of its functions come from
+  random simulation (131,072 biased patterns), and its synthesized form is
+  release 1.3's synthesis with the same gates, not a fresh synthesis of
+  the patched RTL, which restructured the CRC unit and left 9 of its
+  registers undecided in sign-off's equiv check (run record 24). The
+  proofs are sign-off's equiv check of the layout against that form and
+  its rtl check against the patched RTL. The equivalence checker's own job
+  on the routed netlist, tried on release 1.3 and on the change, ended
+  without an answer, because the clock tree copied the 38 clock gates
+  into 177.
+- The patched bench checks pslverr and the register after each refused
+  write, but not the read data of a refused write. No access has its
+  setup phase inside an APB reset, and the first STATUS write after a core
+  reset meets the refusal window of the interface document, so the core's
+  own refusal is tested a few accesses later. Taking the core reset out of
+  resp_error passes all ten runs, as it did in release 1.3, because the
+  APB side refuses a core access during a core reset at once.
+- The unit bench of the APB unit (tests/unit) and `make bench` and `make
+  sim` run release 1.3's RTL and bench; release 1.3.1's bench runs through
+  sign-off and `make ci-eco-bench`.
+- A change that needs a multiplexer uses an AO22 and an inverter, since
+  the kit has no two-input multiplexer. Each spare group's tie cell drives
+  35 inputs, which the router warns of (tools/README.rst, section 9) and
+  which has no electrical effect on a constant net.
 - The shift power comes from random data shifted into all eight chains,
   and the capture power from the test-mode run, not from a pattern set,
   which the block does not have. A real pattern set can toggle more or
@@ -356,7 +460,10 @@ Open and weak points:
   277 windows (63.7%), short of four fifths, and the union had nearly
   stopped growing (the last four seeds added 7, 2, 3 and 2). Of the 158
   windows never checked, 105 lie over the SRAMs and most others along the
-  die's edges and in the sparse east region (run record 23). Sign-off's
+  die's edges and in the sparse east region (run record 23). On release
+  1.3.1's layout the release draw and seeds 13 to 18 found no marker and
+  drew each of the 8 windows that the change touched at least once, and
+  their union is 241 windows (55.4%; run record 26). Sign-off's
   mutant check set 18 drawn mutants aside by rule without a proof, and its
   LVS traced metal and vias to the cell pins without extracting devices
   (run 23, as in run 14).
