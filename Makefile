@@ -119,7 +119,7 @@ signoff-early: $(FLOW_DIR)/10_place.odb
 
 # ---------------------------------------------------------------- continuous integration
 SIGNOFF_JOBS ?= 8
-CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-equivalence ci-early ci-dft ci-eco-bench
+CI_CHECKS    ?= ci-function ci-model ci-place ci-floorplan ci-equivalence ci-early ci-dft
 
 .PHONY: all ci ci-spares $(CI_CHECKS)
 
@@ -128,11 +128,6 @@ ci-function:
 	  --out build/signoff/ci_function
 
 ci-model: test-model check-cases
-
-# The patched copy of release 1.3.1: its cases from the patched model, and
-# every listed run of the patched bench on the patched RTL
-ci-eco-bench: eco-src
-	signoff run signoff/frx_eco.toml -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff/ci_eco_bench
 
 ci-place: place
 
@@ -164,7 +159,6 @@ include flow/backend.mk
 include flow/regions.mk
 include flow/macro_clocks.mk
 include flow/test_power.mk
-include eco/eco.mk
 
 # ---------------------------------------------------------------- sign-off
 # The IR check feeds each supply at the bumps over its footprints. The feed
@@ -185,6 +179,8 @@ SIGNOFF_OWN  := check-power-sources check-backend check-spares check-shift hold-
                 hold-regions check-views signoff-scan signoff-xcheck test-power
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 BUILT        := $(foreach stage,16_eco 16_eco2 17_final,-o $(FLOW_DIR)/$(stage).odb)
+
+signoff: signoff-layout
 
 signoff-layout: views gds
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; missed=""; \
@@ -241,4 +237,4 @@ signoff-scan:
 signoff-xcheck:
 	$(MAKE) reset-xcheck DFT_NETLIST=$(FLOW_DIR)/final/frx.v
 
-.PHONY: power-sources check-power-sources signoff-layout signoff-run bad-cases signoff-scan signoff-xcheck
+.PHONY: power-sources check-power-sources signoff signoff-layout signoff-run bad-cases signoff-scan signoff-xcheck

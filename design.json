@@ -80,7 +80,8 @@
       "+test=resets",
       "+test=apb",
       "+test=testmode",
-      "+test=random"
+      "+test=random",
+      "+test=readonly"
     ]
   },
   "spec": "doc/spec.rst",

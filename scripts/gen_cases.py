@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from refmodel.flit import (Dlp, TYPE_NOP, TYPE_PAYLOAD, TYPE_RESERVED,  # noqa: E402
                            build_flit)
-from refmodel.stimulus import (APB_ANY_END, APB_CLEAR_RACE, APB_RACE_READ, CORE,  # noqa: E402
+from refmodel.stimulus import (APB_ANY_END, APB_CLEAR_RACE, APB_CROSSING,  # noqa: E402
+                               APB_RACE_READ, CORE,
                                COUNTER_ADDR, ID_VALUE, NAK_INTERVAL_RESET,
                                READY_HIGH, READY_LOW, READY_RANDOM, REG_ID,
                                REG_NAK_INTERVAL, REG_STATUS, RX, Script)
@@ -815,6 +816,116 @@ def random_mix():
     return script
 
 
+# ---------------------------------------------------------------- read-only registers
+def readonly():
+    script = new_script("readonly", 19, 40)
+    rng = script.rng
+
+    script.phase("refused writes with the link idle")
+    script.apb_read(REG_ID, expect=ID_VALUE)
+    script.apb_write(REG_NAK_INTERVAL, 0x1234)
+    for data in (0, 0xFFFFFFFF, rng.getrandbits(32)):
+        script.apb_write(REG_ID, data)
+        script.apb_read(REG_ID, expect=ID_VALUE)
+    script.apb_write(REG_STATUS, 0xFFFFFFFF, kind=APB_CROSSING)
+    script.apb_read(REG_STATUS, expect=0)
+
+    # Queued back to back, so that each answer follows a refused write at once
+    # and a stale error would show.
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.apb_read(REG_STATUS, expect=0, wait=False)
+    script.apb_write(REG_ID, rng.getrandbits(32), wait=False)
+    script.apb_read(REG_NAK_INTERVAL, expect=0x1234, mask=0xFFFF, wait=False)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.apb_read(COUNTER_ADDR["FLITS_GOOD"], expect=0, wait=False)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.apb_write(REG_NAK_INTERVAL, NAK_INTERVAL_RESET, wait=False)
+    script.apb_write(REG_ID, rng.getrandbits(32), wait=False)
+    script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+    script.apb_read(REG_NAK_INTERVAL, expect=NAK_INTERVAL_RESET, mask=0xFFFF, wait=False)
+    script.apb_wait()
+
+    script.phase("refused writes among traffic")
+    link_start(script)
+    flits(script, 4)
+    for _ in range(3):
+        script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+        script.apb_write(REG_ID, rng.getrandbits(32), wait=False)
+        script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+        script.apb_read(REG_NAK_INTERVAL, expect=NAK_INTERVAL_RESET, mask=0xFFFF, wait=False)
+        flits(script, 10, gap=8)
+    script.apb_wait()
+    finish_tlp(script)
+    script.drain()
+    script.idle(100)
+    script.check_counters()
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.clear_counter("FLITS_GOOD")
+    script.apb_read(COUNTER_ADDR["FLITS_GOOD"], expect=0)
+    script.apb_wait()
+
+    script.phase("core reset met by a write to STATUS, writes during it and after")
+    script.apb_core_reset(REG_STATUS, 400, write=True, data=rng.getrandbits(32))
+    script.idle(60)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), at_once=True)
+    script.apb_write(REG_ID, rng.getrandbits(32))
+    script.apb_read(REG_STATUS, err=True, at_once=True)
+    script.apb_read(REG_ID, expect=ID_VALUE)
+    script.apb_wait()
+    script.wait_reset(CORE)
+
+    # The first write can still meet the reset as the APB side sees it, and
+    # is refused either way.
+    script.apb_write(REG_STATUS, rng.getrandbits(32), wait=False)
+    script.apb_write(REG_ID, rng.getrandbits(32), wait=False)
+    script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+    script.apb_read(REG_STATUS, expect=0, wait=False)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.apb_read(REG_STATUS, expect=0, wait=False)
+    script.apb_wait()
+    link_start(script, seq=300)
+    flits(script, 6)
+    script.drain()
+    script.idle(100)
+    script.apb_read(REG_STATUS, expect=script.status_value())
+
+    script.phase("APB reset in mid-traffic after a write to ID, STATUS written after")
+    script.apb_write(REG_NAK_INTERVAL, 0x321)
+    script.apb_reset(5, abort_addr=REG_ID, write=True)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), wait=False)
+    script.apb_write(REG_ID, rng.getrandbits(32), wait=False)
+    script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+    script.apb_read(REG_NAK_INTERVAL, expect=NAK_INTERVAL_RESET, mask=0xFFFF, wait=False)
+    flits(script, 12, gap=4)
+    script.apb_wait()
+    script.drain()
+    script.idle(100)
+    script.apb_read(REG_STATUS, expect=script.status_value())
+
+    script.phase("APB reset during a write to STATUS, ID written after")
+    script.apb_reset(5, abort_addr=REG_STATUS, write=True)
+    script.apb_write(REG_ID, rng.getrandbits(32), at_once=False, wait=False)
+    script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.apb_read(REG_STATUS, expect=script.status_value(), wait=False)
+    script.apb_wait()
+
+    script.phase("rx reset with writes to ID and STATUS")
+    script.reset(RX, 100, wait=False)
+    script.apb_write(REG_STATUS, rng.getrandbits(32), kind=APB_CROSSING, wait=False)
+    script.apb_write(REG_ID, rng.getrandbits(32), wait=False)
+    script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+    script.apb_read(REG_STATUS, expect=script.status_value(), wait=False)
+    script.wait_reset(RX)
+    script.apb_read(REG_ID, expect=ID_VALUE, wait=False)
+    script.idle(10)
+    script.apb_wait()
+    flits(script, 6)
+
+    end_run(script)
+    return script
+
+
 RUNS = {
     "workload": workload,
     "errors": errors,
@@ -824,6 +935,7 @@ RUNS = {
     "apb": apb,
     "testmode": testmode,
     "random": random_mix,
+    "readonly": readonly,
 }
 
 

@@ -43,6 +43,7 @@ module frx_tb;
   localparam APB_ANY_END     = 4'd7;
   localparam APB_IDLE        = 4'd8;
   localparam APB_CORE_RESET  = 4'd9;
+  localparam APB_CROSSING    = 4'd10;
 
   localparam NONE14 = 14'h3FFF;
   localparam NONE20 = 20'hFFFFF;
@@ -1024,10 +1025,15 @@ module frx_tb;
         if (at_once && waits != 1) begin
           fail($sformatf("APB access to %h took %0d access cycles, expected to complete at once", addr, waits));
         end
+        if (kind == APB_CROSSING && waits < 2) begin
+          fail($sformatf("APB access to %h complete at once, expected an answer from the core", addr));
+        end
         if (!write && slverr === 1'b1 && rdata !== 32'd0) begin
           fail($sformatf("APB read %h ended with pslverr and read data %h, not 0", addr, rdata));
         end
-        if (kind == APB_ANY_END || kind == APB_CORE_RESET) begin
+        // An access that a core reset meets is refused if the core would
+        // refuse it too, so an error expected of it is still checked.
+        if (kind == APB_ANY_END || (kind == APB_CORE_RESET && !expect_err)) begin
           // either outcome is allowed; completing at all is the check
         end else if (slverr !== expect_err) begin
           fail($sformatf("APB %s %h: pslverr %b, expected %b", write ? "write" : "read", addr, slverr, expect_err));

@@ -46,14 +46,16 @@ APB_RESET_ONLY = 6
 APB_ANY_END = 7
 APB_IDLE = 8
 APB_CORE_RESET = 9
+APB_CROSSING = 10
 
 REG_ID = 0x000
 REG_NAK_INTERVAL = 0x004
 REG_STATUS = 0x100
-ID_VALUE = 0x46525801
+ID_VALUE = 0x46525802
 NAK_INTERVAL_RESET = 0x400
 COUNTER_ADDR = dict(COUNTERS)
 MAPPED = {REG_ID, REG_NAK_INTERVAL, REG_STATUS} | set(COUNTER_ADDR.values())
+READ_ONLY = {REG_ID, REG_STATUS}
 
 NONE14 = 0x3FFF
 NONE20 = 0xFFFFF
@@ -271,16 +273,21 @@ class Script:
             self.rx.core_reset()
             self.tlp_base = 0
 
-    def apb_reset(self, cycles, abort_addr=None):
+    def apb_reset(self, cycles, abort_addr=None, write=False):
         if abort_addr is None:
             self.apb_op(0, kind=APB_RESET_ONLY, param=cycles, wait=False)
         else:
-            self.apb_op(abort_addr, kind=APB_RESET_ABORT, param=cycles, wait=False)
+            self.apb_op(abort_addr, write=write, kind=APB_RESET_ABORT, param=cycles,
+                        wait=False)
 
-    def apb_core_reset(self, addr, cycles, expect=None):
+    def apb_core_reset(self, addr, cycles, expect=None, write=False, data=0):
         """A core access whose setup phase is followed at once by a core reset."""
-        self.apb_op(addr, data=expect or 0, check=expect is not None, kind=APB_CORE_RESET,
-                    param=cycles, wait=False)
+        if write:
+            self.apb_op(addr, write=True, data=data, kind=APB_CORE_RESET, param=cycles,
+                        wait=False)
+        else:
+            self.apb_op(addr, data=expect or 0, check=expect is not None,
+                        kind=APB_CORE_RESET, param=cycles, wait=False)
         self.rx.core_reset()
         self.tlp_base = 0
 
@@ -308,7 +315,7 @@ class Script:
     def apb_op(self, addr, write=False, data=0, mask=0xFFFFFFFF, check=False,
                err=None, at_once=None, kind=APB_PLAIN, param=0, wait=True):
         if err is None:
-            err = addr not in MAPPED
+            err = addr not in MAPPED or (write and addr in READ_ONLY)
         if at_once is None:
             at_once = addr < 0x100 or addr not in MAPPED
         value = addr | (int(write) << 12) | (int(err) << 13) | (int(at_once) << 14)
