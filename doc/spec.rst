@@ -127,32 +127,38 @@ received    the first sequence number not yet received in order
 highest     the highest sequence number known to have been sent
 =========== ==============================================================
 
-``release <= received <= highest + 1`` holds at all times, counted modulo
-1024 from ``release``. A flit with sequence number ``s`` lies at distance
-``d = (s - release) mod 1024``. The reorder buffer slot of ``s`` is
-``s mod 128``, in bank ``s[0]`` at addresses ``{s[6:1], beat}``.
+``release <= received <= highest + 1 <= received + 512`` holds at all
+times, counted modulo 1024 from ``release``. A flit with sequence number
+``s`` lies at distance ``d = (s - release) mod 1024`` from the release
+pointer and at lead ``e = (s - received) mod 1024`` from the received
+pointer. The reorder buffer slot of ``s`` is ``s mod 128``, in bank ``s[0]``
+at addresses ``{s[6:1], beat}``.
 
-A good payload flit is handled by its distance.
+A good payload flit is handled by its lead and distance.
 
-=============== ==========================================================
-Distance        Outcome
-=============== ==========================================================
-d < 128         inside the window. If its slot is pending or present the
-                flit is a duplicate: discarded, counted, and an ACK is
-                sent again. Otherwise it is committed.
-128 <= d < 512  ahead of the window: discarded and counted as out of
-                window.
-512 <= d        behind the window, already released: discarded, counted
-                as a duplicate, and an ACK is sent again.
-=============== ==========================================================
+=============== ========= ================================================
+Lead            Distance  Outcome
+=============== ========= ================================================
+e < 512         d < 128   inside the window. If its slot is pending or
+                          present the flit is a duplicate: discarded,
+                          counted, and an ACK is sent again. Otherwise it
+                          is committed.
+e < 512         128 <= d  ahead of the window: discarded and counted as
+                          out of window.
+512 <= e        any       already received: discarded, counted as a
+                          duplicate, and an ACK is sent again.
+=============== ========= ================================================
 
 A committed flit sets its slot's pending bit. The write of its last beat to
 the bank sets the presence bit. The release reads only present slots. A slot's
 pending and presence bits are cleared as its last beat is read for release.
 ``received`` advances over slots that are pending or present, one slot a
-cycle. ``highest`` moves up to the sequence number of every committed flit,
-and to the sequence number carried by a good NOP or boundary NOP when that
-number lies inside the window and beyond ``highest``.
+cycle. ``highest`` moves to the sequence number ``s`` of a good payload
+flit, NOP or boundary NOP whenever ``e < 512`` and ``s`` lies beyond
+``highest``, that is ``e >= (highest + 1 - received) mod 1024``. A payload
+flit moves it whether it is committed or discarded ahead of the window, so
+``highest`` can lie ahead of the window, and every flit up to it that has
+not been stored is missing and is NAKed in turn (section 3.2).
 
 3.2 Acknowledgements
 --------------------
@@ -162,8 +168,10 @@ says that every flit up to that number has been received. A selective NAK,
 ``tx_ack_nak`` high with ``tx_ack_seq = received``, asks for that one flit to
 be sent again.
 
-A gap is open while ``received != highest + 1``. A NAK is sent when a bad
-flit arrives, when a gap opens, when ``received`` advances and a gap is still
+A gap is open while ``received != highest + 1``. Because ``highest`` can
+lie ahead of the window, a gap can be open while the window is full, and
+its NAK then names a flit that is discarded until the window has moved. A
+NAK is sent when a bad flit arrives, when a gap opens, when ``received`` advances and a gap is still
 open, and each time the NAK repeat timer expires while a gap is open. The
 timer counts core cycles and restarts at each NAK. Its interval is the
 NAK_INTERVAL register, and an interval of 0 stops the repeats. Repeated
@@ -204,9 +212,11 @@ far end to send a boundary NOP. A far end that stays inside a TLP with a
 full replay buffer never sends one, and the link then recovers only through
 the far end's own retrain.
 
-The far end keeps at most 512 flits unacknowledged. A replay older than
-that would not be ACKed again, and one older than 896 would be taken as a
-new flit.
+The far end keeps at most 512 flits unacknowledged. Every new flit that it
+sends then lies at a lead below 512, and every replay at a lead of 512 or
+more, so the lead tells the two apart exactly. The far end needs no replay
+timer of its own, because a flit that it has sent and the receiver has not
+stored keeps a gap open, and the gap is NAKed until the flit arrives.
 
 4 Resets
 ========
@@ -231,9 +241,10 @@ rst_apb_n    The APB registers return to their reset values, and the core
              uses the reset NAK_INTERVAL. Core and rx state is kept.
 ============ ==============================================================
 
-No port accepts a transfer while the logic behind it is in reset. During a
-core reset every fabric and transmit-layer valid output is low. During an APB
-reset ``apb_pready`` is low. An APB access to a core register while the core
+No port accepts a transfer while the logic behind it is in reset. From the
+moment ``rst_core_n`` falls until the core domain leaves reset, every fabric
+and transmit-layer valid output is low. From the moment ``rst_apb_n`` falls
+until the APB domain leaves reset, ``apb_pready`` is low. An APB access to a core register while the core
 domain is in reset completes at once with ``apb_pslverr`` set.
 
 In test modes (``test_mode`` high) the reset synchronizers are bypassed and
