@@ -124,7 +124,10 @@ so software tells the two apart by the ID's low byte.
 
 An access whose setup phase falls inside the APB reset, or in the two APB
 cycles in which the released reset passes its synchronizer, is answered
-from its access phase, one cycle late. An access to a core register that
+from its access phase, one cycle late. An access that is under way when
+``rst_apb_n`` falls is not completed during the reset. Once the reset has
+passed its synchronizer it is answered from its access phase in the same
+way, and a write that took effect before the reset takes effect again. An access to a core register that
 starts up to about two APB cycles after a core reset ends can still be
 refused with ``apb_pslverr``, because the APB side sees the core reset
 through a synchronizer. A counter clear that reaches the core during a core

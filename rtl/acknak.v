@@ -19,7 +19,7 @@ module acknak (
   input  wire [15:0] nak_interval,
 
   // transmit layer
-  output reg         tx_ack_valid,
+  output wire        tx_ack_valid,
   output reg         tx_ack_nak,
   output reg  [9:0]  tx_ack_seq,
 
@@ -88,16 +88,18 @@ module acknak (
   // --------------------------------------------------------------------------
   // Output
   // --------------------------------------------------------------------------
+  reg ack_valid_q;
+
   always @(posedge clk) begin
     if (core_reset) begin
-      tx_ack_valid <= 1'b0;
+      ack_valid_q <= 1'b0;
       tx_ack_nak <= 1'b0;
       tx_ack_seq <= 10'd0;
       ev_nak_sent <= 1'b0;
       ev_ack_sent <= 1'b0;
       st_ack_seq <= 10'd0;
     end else begin
-      tx_ack_valid <= send_nak | send_ack;
+      ack_valid_q <= send_nak | send_ack;
       ev_nak_sent <= send_nak;
       ev_ack_sent <= send_ack;
       if (send_nak) begin
@@ -112,5 +114,9 @@ module acknak (
       end
     end
   end
+
+  // The reset state is asserted as the pin falls, so a message already in
+  // the register is withdrawn at once rather than at the next edge.
+  assign tx_ack_valid = ack_valid_q & ~core_reset;
 
 endmodule

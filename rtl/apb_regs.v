@@ -14,7 +14,7 @@ module apb_regs (
   input  wire [11:0] apb_paddr,
   input  wire [31:0] apb_pwdata,
   output reg  [31:0] apb_prdata,
-  output reg         apb_pready,
+  output wire        apb_pready,
   output reg         apb_pslverr,
 
   // events, core domain
@@ -77,10 +77,11 @@ module apb_regs (
 
   // ---------------------------------------------------------------- decode
   reg         busy;
+  reg         pready_q;
 
   // An access whose setup phase fell inside the APB reset starts from its
   // access phase instead, one cycle late, so that it cannot hang the bus.
-  wire setup     = apb_psel && (!apb_penable || (!apb_pready && !busy));
+  wire setup     = apb_psel && (!apb_penable || (!pready_q && !busy));
   wire at_id     = apb_paddr == 12'h000;
   wire at_nak    = apb_paddr == 12'h004;
   wire at_core   = apb_paddr[11:6] == 6'b000100 && apb_paddr[1:0] == 2'b00 && apb_paddr[5:2] <= COUNTERS;
@@ -143,30 +144,34 @@ module apb_regs (
 
   always @(posedge clk_apb) begin
     if (apb_reset) begin
-      apb_pready  <= 1'b0;
+      pready_q    <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= 32'd0;
     end else if (setup && at_id) begin
-      apb_pready  <= 1'b1;
+      pready_q    <= 1'b1;
       apb_pslverr <= apb_pwrite;
       apb_prdata  <= IDENTITY;
     end else if (setup && at_nak) begin
-      apb_pready  <= 1'b1;
+      pready_q    <= 1'b1;
       apb_pslverr <= 1'b0;
       apb_prdata  <= {16'd0, nak_register};
     end else if (refused) begin
-      apb_pready  <= 1'b1;
+      pready_q    <= 1'b1;
       apb_pslverr <= 1'b1;
       apb_prdata  <= 32'd0;
     end else if (answer) begin
-      apb_pready  <= 1'b1;
+      pready_q    <= 1'b1;
       apb_pslverr <= resp_error;
       apb_prdata  <= resp_error ? 32'd0 : resp_data;
     end else begin
-      apb_pready  <= 1'b0;
+      pready_q    <= 1'b0;
       apb_pslverr <= 1'b0;
     end
   end
+
+  // The reset state is asserted as the pin falls, so an access under way is
+  // held off at once and answered after the reset from its access phase.
+  assign apb_pready = pready_q & ~apb_reset;
 
   // ---------------------------------------------------------------- NAK_INTERVAL to core
   // The value is sent after every write, and while the core reports that a

@@ -18,7 +18,9 @@ module flit_dec (
   // window state
   input  wire         synced,
   input  wire [9:0]   release_ptr,
+  input  wire [9:0]   received_ptr,
   input  wire [9:0]   next_seq,
+  input  wire [9:0]   highest_next,
   input  wire [127:0] slot_pending,
 
   // write pool and reorder control
@@ -27,16 +29,17 @@ module flit_dec (
   output wire         flit_commit,
   output wire [9:0]   flit_seq,
   output wire         flit_extend,
+  output wire         flit_known,
   output wire         flit_sync,
 
   // to acknak
   output reg          flit_bad,
 
   // transmit layer
-  output reg          tx_rack_valid,
+  output wire         tx_rack_valid,
   output reg          tx_rack_nak,
   output reg  [9:0]   tx_rack_seq,
-  output reg          tx_fc_valid,
+  output wire         tx_fc_valid,
   output reg  [2:0]   tx_fc_type,
   output reg  [7:0]   tx_fc_hdr,
   output reg  [11:0]  tx_fc_data,
@@ -110,12 +113,15 @@ module flit_dec (
   // --------------------------------------------------------------------------
   wire [9:0] distance = seq - release_ptr;
   wire [7:0] used     = next_seq[7:0] - release_ptr[7:0];
+  wire [9:0] lead     = seq - received_ptr;
+  wire [9:0] known    = highest_next - received_ptr;
 
-  // beyond: at or past highest + 1
-  wire in_window = (distance[9:7] == 3'd0);
-  wire behind    = distance[9];
-  wire ahead     = ~in_window & ~behind;
-  wire beyond    = (distance[7:0] >= used);
+  // beyond: at or past next_seq; past_known: at or past highest + 1
+  wire in_window  = (distance[9:7] == 3'd0);
+  wire behind     = lead[9];
+  wire ahead      = ~in_window & ~behind;
+  wire beyond     = (distance[7:0] >= used);
+  wire past_known = ~behind & (lead >= known);
 
   // Presence implies pending, so the pending bit alone marks a busy slot.
   wire busy = slot_pending[seq[6:0]];
@@ -127,10 +133,13 @@ module flit_dec (
   // duplicate and flit_extend needs no busy term.
   assign flit_commit = payload_in_sync & in_window & ~busy;
   assign flit_extend = (payload_in_sync | nop_in_sync) & in_window & beyond;
+  assign flit_known  = (payload_in_sync | nop_in_sync) & past_known;
   assign flit_sync   = last_beat & is_boundary & ~synced;
   assign flit_seq    = seq;
 
-  wire duplicate     = payload_in_sync & ((in_window & busy) | behind);
+  // A slot between release and received is pending, so a flit inside the
+  // window that lies behind received is caught by the busy term.
+  wire duplicate     = payload_in_sync & ((in_window & busy) | (~in_window & behind));
   wire out_of_window = payload_in_sync & ahead;
 
   // --------------------------------------------------------------------------
@@ -146,18 +155,21 @@ module flit_dec (
   // --------------------------------------------------------------------------
   wire forward = last_beat & good & ~is_reserved;
 
+  reg rack_valid_q;
+  reg fc_valid_q;
+
   always @(posedge clk) begin
     if (core_reset) begin
-      tx_rack_valid <= 1'b0;
+      rack_valid_q <= 1'b0;
       tx_rack_nak <= 1'b0;
       tx_rack_seq <= 10'd0;
-      tx_fc_valid <= 1'b0;
+      fc_valid_q <= 1'b0;
       tx_fc_type <= 3'd0;
       tx_fc_hdr <= 8'd0;
       tx_fc_data <= 12'd0;
     end else begin
-      tx_rack_valid <= forward & (acknak == 2'd1 | acknak == 2'd2);
-      tx_fc_valid <= forward & fc_present;
+      rack_valid_q <= forward & (acknak == 2'd1 | acknak == 2'd2);
+      fc_valid_q <= forward & fc_present;
       if (forward) begin
         tx_rack_nak <= acknak[1];
         tx_rack_seq <= acknak_seq;
@@ -167,6 +179,11 @@ module flit_dec (
       end
     end
   end
+
+  // The reset state is asserted as the pin falls, so a message already in
+  // the register is withdrawn at once rather than at the next edge.
+  assign tx_rack_valid = rack_valid_q & ~core_reset;
+  assign tx_fc_valid   = fc_valid_q & ~core_reset;
 
   // --------------------------------------------------------------------------
   // Events

@@ -9,10 +9,12 @@ module rob_ctl (
   input  wire         flit_commit,
   input  wire [9:0]   flit_seq,
   input  wire         flit_extend,
+  input  wire         flit_known,
   input  wire         flit_sync,
 
   // window state
   output reg  [9:0]   next_seq,
+  output reg  [9:0]   highest_next,
   output reg  [127:0] slot_pending,
   output wire         spec_ok,
   output wire [6:0]   spec_slot,
@@ -175,7 +177,9 @@ module rob_ctl (
   // Pointers
   // --------------------------------------------------------------------------
   // received walks over pending slots, one a cycle. Presence implies
-  // pending, so the pending bit alone marks a slot as received.
+  // pending, so the pending bit alone marks a slot as received. next_seq
+  // stops at the window's end, while highest_next also follows the flits
+  // and NOP numbers seen ahead of the window.
   wire       walk     = slot_pending[received_ptr[6:0]] & (received_ptr != next_seq);
   wire [9:0] seq_next = flit_seq + 10'd1;
 
@@ -186,12 +190,14 @@ module rob_ctl (
       release_slot_next <= 7'd1;
       received_ptr <= 10'd0;
       next_seq <= 10'd0;
+      highest_next <= 10'd0;
     end else if (flit_sync) begin
       st_synced <= 1'b1;
       st_release_ptr <= seq_next;
       release_slot_next <= seq_next[6:0] + 7'd1;
       received_ptr <= seq_next;
       next_seq <= seq_next;
+      highest_next <= seq_next;
     end else begin
       if (read_done) begin
         st_release_ptr <= st_release_ptr + 10'd1;
@@ -202,6 +208,9 @@ module rob_ctl (
       end
       if (flit_extend) begin
         next_seq <= seq_next;
+      end
+      if (flit_known) begin
+        highest_next <= seq_next;
       end
     end
   end
@@ -214,7 +223,7 @@ module rob_ctl (
     end else begin
       recv_settled <= ~walk;
       if (!walk) begin
-        st_gap_open <= (received_ptr != next_seq);
+        st_gap_open <= (received_ptr != highest_next);
       end
     end
   end
@@ -258,6 +267,7 @@ module rob_ctl (
   // --------------------------------------------------------------------------
   wire [9:0] received_lead = received_ptr - st_release_ptr;
   wire [9:0] next_lead     = next_seq - received_ptr;
+  wire [9:0] known_lead    = highest_next - received_ptr;
 
   always @(posedge clk) begin
     if (!core_reset) begin
@@ -269,6 +279,8 @@ module rob_ctl (
       assert (credits <= 3'd4);
       assert (received_lead <= 10'd128);
       assert (next_lead <= 10'd128);
+      assert (known_lead <= 10'd512);
+      assert (next_lead <= known_lead);
       assert (!(read_go & wr_go & (read_bank == wr_bank)));
     end
   end
