@@ -436,10 +436,12 @@ core reset every fabric and transmit-layer valid output is low, and during
 an APB reset apb_pready is low. The chip should sequence its traffic as
 follows:
 
-- Beats driven in the first two rx cycles after rst_rx_n rises are dropped,
-  and the same holds for the core domain after rst_core_n rises. A flit
-  whose beat 0 is dropped is lost as a whole and is recovered by the NAK of
-  its gap, so the FEC decoder needs no hold-off.
+- Beats driven in the first two rx cycles after rst_rx_n rises are dropped.
+  A flit whose beat 0 is dropped is lost as a whole and is recovered by the
+  NAK of its gap, so the FEC decoder needs no hold-off.
+- After rst_core_n rises, beats driven in the first six rx cycles can be
+  dropped. This holds when rst_core_n was low for at least four core
+  cycles, and a shorter pulse can drop more.
 - An APB access may start its setup phase during rst_apb_n or in the two
   APB cycles after it rises. The block then misses that setup phase, takes
   the access from its first access phase after the reset and completes it

@@ -74,8 +74,9 @@ and reception restarts at the next beat 0.
 The rx reset is released through a two-flop synchronizer, so beats driven in
 the first two rx cycles after ``rst_rx_n`` rises are dropped. A flit whose
 beat 0 is dropped this way is lost as a whole and is recovered by the NAK
-that its gap causes. The same holds in the core domain after ``rst_core_n``
-rises.
+that its gap causes. After ``rst_core_n`` rises, beats driven in the first
+six rx cycles can be dropped. This holds when ``rst_core_n`` was low for at
+least four core cycles, and a shorter pulse can drop more.
 
 1.2 Fabric streams
 ------------------
@@ -90,11 +91,11 @@ first beat holding its data is accepted.
 
 The data stream is packed. The payload DWs of consecutive TLPs follow one
 another without gaps, and a beat can hold the end of one TLP and the start
-of the next. A beat holds 16 DWs, except a beat that ends a TLP's payload
-when no further payload DW is available to pack. That beat is sent partly
-filled, and ``fab_dat_dwen`` marks its DWs. The fabric splits the stream by
-the length in each header. Beat boundaries depend on timing, so a check
-compares the order of the DWs and not the beats.
+of the next. Only a beat that ends a TLP's payload can be partly filled, and
+``fab_dat_dwen`` marks its DWs. Such a beat is sent partly filled when no
+further payload DW is available to pack. Which of those beats are partly
+filled is otherwise free, so a check compares the order of the DWs and not
+the beats. The fabric splits the stream by the length in each header.
 
 1.3 Transmit layer
 ------------------
@@ -117,10 +118,6 @@ by the core, so its answer takes as long as any core register access.
 Error responses return read data 0, except a refused write to ID, which
 returns the ID value, since read data has no meaning on a write. A write
 takes effect at the end of its setup phase.
-
-Release 1.3 completed a write to a read-only register without error and
-read ID as 0x46525801. Release 1.3.1 refuses it and reads ID as 0x46525802,
-so software tells the two apart by the ID's low byte.
 
 An access whose setup phase falls inside the APB reset, or in the two APB
 cycles in which the released reset passes its synchronizer, is answered
@@ -146,10 +143,12 @@ Address Name            Type Reset       Meaning
 0x000   ID              RO   0x46525802  block identity, bits 7:0
                                          revision
 0x004   NAK_INTERVAL    RW   0x00000400  bits 15:0: NAK repeat interval in
-                                         core cycles, 0 stops repeats
+                                         core cycles, 0 stops repeats,
+                                         bits 31:16 read 0
 0x100   STATUS          RO   0           bit 0 synchronized, bit 1 gap
                                          open, bits 11:2 release pointer,
-                                         bits 21:12 last ACKed number
+                                         bits 21:12 last ACKed number,
+                                         bits 31:22 read 0
 0x104   FLITS_GOOD      RC   0           payload flits committed
 0x108   FLITS_NOP       RC   0           good NOP and boundary NOP flits,
                                          also before synchronization

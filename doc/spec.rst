@@ -175,10 +175,13 @@ NAK is sent when a bad flit arrives, when a gap opens, when ``received`` advance
 open, and each time the NAK repeat timer expires while a gap is open. The
 timer counts core cycles and restarts at each NAK. Its interval is the
 NAK_INTERVAL register, and an interval of 0 stops the repeats. Repeated
-NAKs leave N or N + 1 core cycles apart for an interval of N.
+NAKs leave N or N + 1 core cycles apart for an interval of N. After a new
+interval N above 0 reaches the core, the next repeat leaves within N + 1
+core cycles.
 
 An ACK is sent when ``received`` has moved since the last ACK, and again
-after each duplicate. When an ACK and a NAK are due in the same cycle, the
+after each duplicate. One message serves every reason of its kind that is
+due when it is sent. When an ACK and a NAK are due in the same cycle, the
 NAK is sent and the ACK follows in the next free cycle. ``tx_ack_valid`` is
 high for one cycle per message. No ACK or NAK is sent before the receiver is
 synchronized (section 3.4), and the first message after synchronization is
@@ -248,7 +251,10 @@ until the APB domain leaves reset, ``apb_pready`` is low. An APB access to a cor
 domain is in reset completes at once with ``apb_pslverr`` set.
 
 In test modes (``test_mode`` high) the reset synchronizers are bypassed and
-each reset pin acts directly.
+each reset pin acts directly. After ``rst_core_n`` rises in a test mode,
+beats driven in the first three clock cycles are dropped. This holds when
+``rst_core_n`` was low for at least six clock cycles, and a shorter pulse
+can drop more.
 
 5 Units
 =======
@@ -299,7 +305,8 @@ is dropped with the rest of its flit, and the next beat 0 carries
 ``frame_err``. A beat 0 always starts a new flit, and carries ``frame_err``
 when it cuts a flit short. Beats dropped because of a reset or a FIFO flush
 raise no ``frame_err``, so the core discards a partly assembled flit
-whenever a beat 0 arrives. The FEC fields are zero on beats 0 to 2, and
+whenever a beat 0 arrives. A reset or FIFO flush also clears a
+``frame_err`` still pending. The FEC fields are zero on beats 0 to 2, and
 ``crc_ok`` is meaningful on beat 3 only.
 
 The reorder buffer passes released beats to the parser as ``rel_valid``,
@@ -314,9 +321,11 @@ A credit can be spent in the cycle in which its pulse arrives, and
 ``rel_credit`` leaves the parser from a register. The parser finds at most
 one TLP start a cycle, and finishing a header that crossed a beat boundary
 uses that cycle's start. A partial beat that ends a TLP in the same cycle as
-a full beat leaves in the next cycle, so beat boundaries depend only on the
-TLP stream. The header queue raises almost-full at 127 entries, because two
-more headers can still arrive after the parser sees it.
+a full beat leaves in the next cycle. Which beats the parser leaves partly
+filled depends only on the TLP stream and not on stalls, although the
+interface leaves it free. The header queue raises almost-full at 127
+entries, because two more headers can still arrive after the parser sees
+it.
 
 fab_out holds two entries for each stream. Its outputs come from a 2:1
 multiplexer of entry flops whose select is a flop, so the ready inputs reach
