@@ -51,6 +51,9 @@ set_output_delay {*}$apb_edge -min 0.0    $apb_outputs
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 # The synchronizers release the reset, so the pins need no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
+# The APB reset holds apb_pready low from an edge that it falls half an APB
+# cycle or more ahead of, and 5000 ps less the output budget leaves 500 ps.
+set_max_delay 5000.0 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_ports apb_pready]
 
 # ---------------------------------------------------------------- scan ports
 # The tester holds the scan ports still in functional mode, and only the test
