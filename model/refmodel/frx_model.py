@@ -9,6 +9,17 @@ from .tlp import header_lengths
 
 WINDOW = 128
 SPACE = 1024
+LEAD = 512
+
+# rx cycles after which a fill's sweep of received has surely ended: the
+# sweep of 128 slots at one a core cycle, with margin for the crossing
+SWEEP_RX_CYCLES = 200
+
+# Flits that the release can pass once both ready inputs are held low after
+# a full drain, for flits that each carry 32 payload DWs or more. The
+# specification leaves the parser's depth open, so this is a bound of the
+# bench's own, far above the four read credits and two output entries.
+STALL_FLITS = 8
 
 COUNTERS = [
     ("FLITS_GOOD", 0x104),
@@ -114,7 +125,9 @@ class Parser:
 class Receiver:
     """Flit-level reference of the receive side, checked for timing freedom."""
 
-    def __init__(self, streams=None):
+    def __init__(self, streams=None, stall_flits=STALL_FLITS):
+        self.now = 0
+        self.stall_flits = stall_flits
         self.streams = streams if streams is not None else Streams()
         self.parser = Parser(self.streams)
         self.epochs = [self.streams.marks()]
@@ -126,18 +139,50 @@ class Receiver:
         self.synced = False
         self.release_min = 0
         self.received = 0
+        self.received_min = 0
         self.highest = SPACE - 1
         self.have = set()
         self.seq_of_rel = {}
+        self.sweeps = []
+        self.release_cap = None
+
+    def _offset(self, seq):
+        return (seq - self.release_min) % SPACE
 
     # ---------------------------------------------------------------- state
     def gap_open(self):
         return self.synced and self.received != (self.highest + 1) % SPACE
 
+    def release_span(self, received):
+        span = self._offset(received)
+        if self.release_cap is not None:
+            span = min(span, self._offset(self.release_cap) + self.stall_flits)
+        return span
+
     def release_range(self):
-        span = (self.received - self.release_min) % SPACE
+        span = self._offset(self.received)
         assert span <= WINDOW
-        return [(self.release_min + i) % SPACE for i in range(span + 1)]
+        return [(self.release_min + i) % SPACE
+                for i in range(self.release_span(self.received) + 1)]
+
+    def received_low(self):
+        """Lowest value that the block's received pointer can hold now."""
+        while self.sweeps and self.sweeps[0][0] <= self.now - SWEEP_RX_CYCLES:
+            self.note_received(self.sweeps.pop(0)[1])
+        if self._offset(self.received_min) > self._offset(self.received):
+            self.received_min = self.received
+        return self.received_min
+
+    def received_range(self):
+        low = self._offset(self.received_low())
+        span = self._offset(self.received)
+        return [(self.release_min + i) % SPACE for i in range(low, span + 1)]
+
+    def note_received(self, seq):
+        """The block's received pointer has reached seq (an ACK, a NAK, a sweep)."""
+        if self._offset(seq) > self._offset(self.received_min) and \
+                self._offset(seq) <= self._offset(self.received):
+            self.received_min = seq
 
     def core_reset(self):
         self.parser.reset()
@@ -147,32 +192,38 @@ class Receiver:
 
     def set_release_min(self, seq):
         if (seq - self.release_min) % SPACE <= (self.received - self.release_min) % SPACE:
+            if self._offset(self.received_min) < self._offset(seq):
+                self.received_min = seq
             self.release_min = seq
 
     # ---------------------------------------------------------------- outcome
-    def _payload_class(self, seq, release):
+    # Each rule takes one release and one received pointer that the block
+    # can hold. Pending and present slots do not depend on timing, so the
+    # model's own received pointer stands for them.
+    def _payload_class(self, seq, release, received):
+        if (seq - received) % SPACE >= LEAD:
+            return "duplicate"
         distance = (seq - release) % SPACE
-        if distance < WINDOW:
-            behind_received = distance < (self.received - release) % SPACE
-            if behind_received or seq in self.have:
-                return "duplicate"
-            return "commit"
-        if distance < 512:
+        if distance >= WINDOW:
             return "out_of_window"
-        return "duplicate"
+        if distance < (self.received - release) % SPACE or seq in self.have:
+            return "duplicate"
+        return "commit"
 
-    def _nop_moves(self, seq, release):
-        ahead = (seq - release + 1) % SPACE
-        if not 1 <= ahead <= WINDOW:
-            return False
-        return ahead > (self.highest - release + 1) % SPACE
+    def _moves_highest(self, seq, release, received):
+        lead = (seq - received) % SPACE
+        return lead < LEAD and lead >= (self.highest + 1 - received) % SPACE
 
     def _decide(self, function, seq):
-        outcomes = {function(seq, release) for release in self.release_range()}
+        outcomes = set()
+        for received in self.received_range():
+            for offset in range(self.release_span(received) + 1):
+                outcomes.add(function(seq, (self.release_min + offset) % SPACE, received))
         if len(outcomes) != 1:
-            raise AmbiguousCase("seq %d, release %d..%d, received %d: %s"
+            raise AmbiguousCase("seq %d, release %d..%d, received %d..%d: %s"
                                 % (seq, self.release_min, self.received,
-                                   self.received, sorted(map(str, outcomes))))
+                                   self.received_min, self.received,
+                                   sorted(map(str, outcomes))))
         return outcomes.pop()
 
     def payload_outcome(self, seq):
@@ -181,12 +232,15 @@ class Receiver:
         return self._decide(self._payload_class, seq)
 
     def _advance(self):
+        before = self.received
         while self.received in self.have:
             self.have.discard(self.received)
             self.seq_of_rel[len(self.streams.released)] = self.received
             self.parser.flit(self.received, self.flits[self.received])
             self.counts["FLITS_RELEASED"] += 1
             self.received = (self.received + 1) % SPACE
+        if self.received != before:
+            self.sweeps.append((self.now, self.received))
 
     # ---------------------------------------------------------------- flits
     def flit(self, flit, par_err=False, fec_uncorr=False, fec_corr=0):
@@ -227,19 +281,23 @@ class Receiver:
                     self.synced = True
                     self.received = (dlp.seq + 1) % SPACE
                     self.release_min = self.received
+                    self.received_min = self.received
                     self.highest = dlp.seq
                     event["recv_before"] = self.received
                     event["outcome"] = "sync"
                 else:
                     event["outcome"] = "nop_unsynced"
                 return self._close(event)
-            if self._decide(self._nop_moves, dlp.seq):
+            if self._decide(self._moves_highest, dlp.seq):
                 self.highest = dlp.seq
             event["outcome"] = "nop"
             return self._close(event)
 
         outcome = self.payload_outcome(dlp.seq)
         event["outcome"] = outcome
+        if outcome in ("commit", "out_of_window"):
+            if self._decide(self._moves_highest, dlp.seq):
+                self.highest = dlp.seq
         if outcome == "duplicate":
             self.counts["DUPLICATES"] += 1
         elif outcome == "out_of_window":
@@ -249,8 +307,6 @@ class Receiver:
             seq = dlp.seq
             self.flits[seq] = flit_tlp_dws(flit)
             in_order = seq == self.received
-            if (seq - self.highest) % SPACE < 512 and seq != self.highest:
-                self.highest = seq
             self.have.add(seq)
             if in_order:
                 event["rel"] = len(self.streams.released)

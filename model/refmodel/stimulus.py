@@ -47,6 +47,13 @@ APB_ANY_END = 7
 APB_IDLE = 8
 APB_CORE_RESET = 9
 APB_CROSSING = 10
+APB_RESET_HOLD = 11
+
+# transmit-layer valid whose rise starts a core reset
+TRIGGER_NONE = 0
+TRIGGER_ACK = 1
+TRIGGER_RACK = 2
+TRIGGER_FC = 3
 
 REG_ID = 0x000
 REG_NAK_INTERVAL = 0x004
@@ -85,11 +92,20 @@ class Script:
         self.watchdog_us = watchdog_us
         self.test_mode = False
         self.phase_count = 0
+        self.now = 0
+        self.drained = False
 
     # ---------------------------------------------------------------- words
     def op(self, code, value=0):
         assert value < (1 << 60)
         self.ops.append((code << 60) | value)
+        if code not in (OP_IDLE, OP_PHASE, OP_MARK, OP_APB, OP_APB_WAIT):
+            self.drained = False
+        if code == OP_BEAT:
+            self.now += 1
+        elif code == OP_IDLE:
+            self.now += value
+        self.rx.now = self.now
 
     def phase(self, text):
         self.phase_count += 1
@@ -159,7 +175,7 @@ class Script:
         def decide():
             if nop:
                 if self.rx.synced:
-                    self.rx._decide(self.rx._nop_moves, seq)
+                    self.rx._decide(self.rx._moves_highest, seq)
             else:
                 self.rx.payload_outcome(seq)
         try:
@@ -169,13 +185,25 @@ class Script:
                 raise
             # a flit's last DWs can wait for the next flit, so aim one later
             for extra in range(4):
-                self.wait_out_for((seq - 127 + extra) % 1024)
+                target = (seq - 127 + extra) % 1024
+                if self.rx._offset(target) >= self.rx._offset(self.rx.received):
+                    self.pin_release()
+                else:
+                    self.wait_out_for(target)
                 try:
                     decide()
                     return
                 except AmbiguousCase:
                     pass
             raise
+
+    def pin_release(self):
+        """Release reaches received once the last flit before it has shown output."""
+        last = (self.rx.received - 1) % 1024
+        self.wait_out_for(last)
+        if self.rx.release_min == last:
+            self.idle(100)
+            self.rx.set_release_min(self.rx.received)
 
     def payload(self, fields=None, pad_at=None, lost=False, **kw):
         if not self.tx.packer.has_data() and self.filler is not None:
@@ -259,16 +287,21 @@ class Script:
         self.op(OP_WAIT_OUT, len(self.streams.headers) | (dws << 20))
         if dws == len(self.streams.dws) and len(self.streams.released) > self.rx.epochs[-1][4]:
             self.rx.set_release_min(self.rx.received)
+            self.drained = True
 
     # ---------------------------------------------------------------- control
     def ready(self, header, data, percent=50):
         # random ready still drains, so only a held-low ready blocks a wait
         self.ready_low = header == READY_LOW or data == READY_LOW
+        self.rx.release_cap = None
+        if header == READY_LOW and data == READY_LOW and self.drained:
+            self.rx.release_cap = self.rx.release_min
         self.op(OP_READY, header | (data << 2) | (percent << 4))
 
-    def reset(self, domain, cycles, wait=True):
+    def reset(self, domain, cycles, wait=True, trigger=TRIGGER_NONE):
         assert domain in (CORE, RX)
-        self.op(OP_RESET, domain | (cycles << 2) | (int(wait) << 18))
+        assert domain == CORE or trigger == TRIGGER_NONE
+        self.op(OP_RESET, domain | (cycles << 2) | (int(wait) << 18) | (trigger << 19))
         if domain == CORE:
             self.rx.core_reset()
             self.tlp_base = 0
@@ -279,6 +312,11 @@ class Script:
         else:
             self.apb_op(abort_addr, write=write, kind=APB_RESET_ABORT, param=cycles,
                         wait=False)
+
+    def apb_reset_hold(self, addr, cycles, expect):
+        """A read still on the bus when the APB reset falls, half a cycle after its setup edge."""
+        self.apb_op(addr, data=expect, check=True, at_once=False, kind=APB_RESET_HOLD,
+                    param=cycles, wait=False)
 
     def apb_core_reset(self, addr, cycles, expect=None, write=False, data=0):
         """A core access whose setup phase is followed at once by a core reset."""
@@ -299,12 +337,15 @@ class Script:
 
     def wait_nak(self, seq, timeout=400):
         self.op(OP_WAIT_NAK, seq | (timeout << 12))
+        self.rx.note_received(seq)
 
     def wait_ack(self, seq, timeout=400):
         self.op(OP_WAIT_ACK, seq | (timeout << 12))
+        self.rx.note_received((seq + 1) % 1024)
 
     def wait_last_ack(self, seq, timeout=400):
         self.op(OP_WAIT_ACK, seq | (timeout << 12) | (1 << 40))
+        self.rx.note_received((seq + 1) % 1024)
 
     def repeat(self, seq, interval, count):
         self.op(OP_REPEAT, seq | (interval << 10) | (count << 26))
@@ -430,5 +471,5 @@ class Script:
         assert len(out.dws) <= 65536 and len(out.headers) <= 16384
         assert len(self.events) <= 8192 and len(out.released) <= 4096
         assert len(self.apb) <= 512 and len(out.rack) <= 8192 and len(out.fc) <= 8192
-        assert len(self.rx.epochs) <= 4
+        assert 16 + 5 * len(self.rx.epochs) <= 64
         return folder

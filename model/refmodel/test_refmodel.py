@@ -9,7 +9,7 @@ from .crc import MASK, POLY, crc64_bytes, crc64_serial, flit_bits
 from .flit import (Dlp, TYPE_BOUNDARY, TYPE_NOP, TYPE_PAYLOAD, beat_parity,
                    build_flit, dws_to_bytes, flip_bit, flit_beats,
                    flit_crc_ok, flit_dlp)
-from .frx_model import AmbiguousCase, Receiver
+from .frx_model import SWEEP_RX_CYCLES, AmbiguousCase, Receiver
 from .link import Transmitter
 from .tlp import Packer, Tlp, header_lengths, make_tlp
 
@@ -262,6 +262,92 @@ class ReceiverTest(unittest.TestCase):
         self.assertEqual(self.rx.payload_outcome(600), "duplicate")
         self.rx.set_release_min(3)
         self.assertEqual(self.rx.payload_outcome(130), "commit")
+
+
+class LeadRuleTest(unittest.TestCase):
+    def setUp(self):
+        self.rng = random.Random(6)
+        self.rx = Receiver()
+        self.rx.flit(self.flit(TYPE_BOUNDARY, 1023))
+
+    def flit(self, ftype, seq):
+        area = bytes(self.rng.getrandbits(8) for _ in range(236))
+        return build_flit(area, Dlp(ftype=ftype, seq=seq))
+
+    def fill_window(self):
+        # a stalled fabric: 128 flits received, release held near 0
+        for seq in range(128):
+            self.rx.flit(self.flit(TYPE_PAYLOAD, seq))
+        self.rx.now += SWEEP_RX_CYCLES
+        self.rx.release_cap = 0
+
+    def test_ahead_of_window_moves_highest(self):
+        self.fill_window()
+        event = self.rx.flit(self.flit(TYPE_PAYLOAD, 300))
+        self.assertEqual(event["outcome"], "out_of_window")
+        self.assertEqual(self.rx.highest, 300)
+        self.assertTrue(event["gap"])
+        self.assertEqual(event["recv_after"], 128)
+        self.assertEqual(self.rx.counts["OUT_OF_WINDOW"], 1)
+
+    def test_distance_over_512_at_lead_below_512_is_new(self):
+        self.fill_window()
+        event = self.rx.flit(self.flit(TYPE_PAYLOAD, 600))
+        self.assertEqual(event["outcome"], "out_of_window")
+        self.assertEqual(self.rx.highest, 600)
+        self.assertEqual(self.rx.counts["DUPLICATES"], 0)
+
+    def test_lead_of_512_is_a_duplicate(self):
+        self.fill_window()
+        self.assertEqual(self.rx.payload_outcome(128 + 512), "duplicate")
+        self.assertEqual(self.rx.payload_outcome(128 + 511), "out_of_window")
+        self.assertEqual(self.rx.payload_outcome(127), "duplicate")
+        self.assertEqual(self.rx.payload_outcome(136), "out_of_window")
+        # release may have moved up to 8 flits before the stall held
+        with self.assertRaises(AmbiguousCase):
+            self.rx.payload_outcome(130)
+
+    def test_nop_beyond_window_moves_highest(self):
+        self.fill_window()
+        event = self.rx.flit(self.flit(TYPE_NOP, 301))
+        self.assertEqual(self.rx.highest, 301)
+        self.assertTrue(event["gap"])
+        self.rx.flit(self.flit(TYPE_NOP, 200))
+        self.assertEqual(self.rx.highest, 301)
+        self.rx.flit(self.flit(TYPE_NOP, 128 + 512))
+        self.assertEqual(self.rx.highest, 301)
+
+    def test_gap_closes_only_at_highest(self):
+        self.fill_window()
+        self.rx.flit(self.flit(TYPE_PAYLOAD, 140))
+        self.rx.release_cap = None
+        self.rx.set_release_min(128)
+        for seq in range(128, 140):
+            self.assertTrue(self.rx.flit(self.flit(TYPE_PAYLOAD, seq))["gap"])
+        event = self.rx.flit(self.flit(TYPE_PAYLOAD, 140))
+        self.assertFalse(event["gap"])
+        self.assertEqual(event["recv_after"], 141)
+
+    def test_sweep_of_received_is_timing_free(self):
+        for seq in range(1, 100):
+            self.rx.flit(self.flit(TYPE_PAYLOAD, seq))
+        self.rx.now += SWEEP_RX_CYCLES
+        self.rx.flit(self.flit(TYPE_PAYLOAD, 0))
+        self.assertEqual(self.rx.received, 100)
+        # the block's received can still be walking from 0 to 100
+        with self.assertRaises(AmbiguousCase):
+            self.rx.payload_outcome(580)
+        self.rx.note_received(100)
+        self.assertEqual(self.rx.payload_outcome(580), "out_of_window")
+
+    def test_sweep_ends_with_time(self):
+        for seq in range(1, 100):
+            self.rx.flit(self.flit(TYPE_PAYLOAD, seq))
+        self.rx.flit(self.flit(TYPE_PAYLOAD, 0))
+        with self.assertRaises(AmbiguousCase):
+            self.rx.payload_outcome(580)
+        self.rx.now += SWEEP_RX_CYCLES
+        self.assertEqual(self.rx.payload_outcome(580), "out_of_window")
 
 
 if __name__ == "__main__":
