@@ -44,6 +44,12 @@ module frx_tb;
   localparam APB_IDLE        = 4'd8;
   localparam APB_CORE_RESET  = 4'd9;
   localparam APB_CROSSING    = 4'd10;
+  localparam APB_RESET_HOLD  = 4'd11;
+
+  localparam TRIGGER_NONE = 2'd0;
+  localparam TRIGGER_ACK  = 2'd1;
+  localparam TRIGGER_RACK = 2'd2;
+  localparam TRIGGER_FC   = 2'd3;
 
   localparam NONE14 = 14'h3FFF;
   localparam NONE20 = 20'hFFFFF;
@@ -362,11 +368,11 @@ module frx_tb;
   integer core_reset_reqs;
   integer core_reset_done;
   integer core_reset_len;
+  reg [1:0] core_reset_trigger;
   integer rx_reset_reqs;
   integer rx_reset_done;
   integer rx_reset_len;
   reg     core_in_reset;
-  integer core_reset_edges;
   reg     apb_in_reset;
   reg     reset_acted;
 
@@ -382,10 +388,10 @@ module frx_tb;
     rst_apb_n = 1'b0;
     core_in_reset = 1'b1;
     apb_in_reset = 1'b1;
-    core_reset_edges = 0;
     reset_acted = 1'b0;
     core_reset_reqs = 0;
     core_reset_done = 0;
+    core_reset_trigger = TRIGGER_NONE;
     rx_reset_reqs = 0;
     rx_reset_done = 0;
     repeat (3) @(posedge clk_apb);
@@ -407,15 +413,49 @@ module frx_tb;
   // Every input changes on a falling edge of its clock, so that no input
   // changes at an edge where the design samples it. Resets are asserted
   // between edges and released on a falling edge.
+  // A triggered reset falls a third of a core cycle after the chosen
+  // transmit-layer valid rose, so the next edge sees a message that was
+  // due while the pin is already low.
+  function automatic trigger_seen(input [1:0] trigger);
+    begin
+      case (trigger)
+        TRIGGER_ACK:  trigger_seen = tx_ack_valid === 1'b1;
+        TRIGGER_RACK: trigger_seen = tx_rack_valid === 1'b1;
+        TRIGGER_FC:   trigger_seen = tx_fc_valid === 1'b1;
+        default:      trigger_seen = 1'b1;
+      endcase
+    end
+  endfunction
+
+  function automatic string trigger_name(input [1:0] trigger);
+    begin
+      case (trigger)
+        TRIGGER_ACK:  trigger_name = "tx_ack_valid";
+        TRIGGER_RACK: trigger_name = "tx_rack_valid";
+        default:      trigger_name = "tx_fc_valid";
+      endcase
+    end
+  endfunction
+
   initial begin : core_reset_driver
     #2;
     forever begin
       wait (core_reset_reqs > core_reset_done);
-      @(posedge clk_core);
-      #(core_period * 0.4);
+      if (core_reset_trigger != TRIGGER_NONE) begin
+        do begin
+          @(posedge clk_core);
+          #(core_period * 0.05);
+        end while (!trigger_seen(core_reset_trigger));
+        #(core_period / 3.0 - core_period * 0.05);
+        $display("core reset %0.3f ns after %s rose", core_period / 3.0,
+                 trigger_name(core_reset_trigger));
+        core_reset_trigger = TRIGGER_NONE;
+      end else begin
+        @(posedge clk_core);
+        #(core_period * 0.4);
+      end
       rst_core_n = 1'b0;
       core_in_reset = 1'b1;
-      core_reset_edges = 0;
       new_epoch();
       repeat (core_reset_len) @(posedge clk_core);
       @(negedge clk_core);
@@ -595,6 +635,26 @@ module frx_tb;
   end
 
   // ==========================================================================
+  // Ports in reset
+  // ==========================================================================
+  // Checked at every edge from time 0, power-on reset included, since the
+  // reset pins act asynchronously and no output may wait for a clock edge.
+  always @(posedge clk_core) begin : core_reset_gate
+    if (!shift_run && rst_core_n === 1'b0) begin
+      if ({fab_hdr_valid, fab_dat_valid, tx_ack_valid, tx_rack_valid, tx_fc_valid} !== 5'b0) begin
+        fail($sformatf("valid output high at a core edge with rst_core_n low: fab_hdr %b fab_dat %b tx_ack %b tx_rack %b tx_fc %b",
+                       fab_hdr_valid, fab_dat_valid, tx_ack_valid, tx_rack_valid, tx_fc_valid));
+      end
+    end
+  end
+
+  always @(posedge clk_apb) begin : apb_reset_gate
+    if (!shift_run && rst_apb_n === 1'b0 && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready %b at an APB edge with rst_apb_n low", apb_pready));
+    end
+  end
+
+  // ==========================================================================
   // ACK/NAK legality
   // ==========================================================================
   function automatic integer sweep_of(input integer index);
@@ -770,17 +830,7 @@ module frx_tb;
     reg [65:0] rel_word;
     reg done;
     integer hdr_before;
-    // The reset pin acts at once and every valid register clears on the
-    // first core edge of the reset, so its outputs are checked from the
-    // second edge on, which samples what the first one left.
-    if (core_in_reset) begin
-      core_reset_edges = core_reset_edges + 1;
-      if (reset_acted && core_reset_edges > 1) begin
-        if ({fab_hdr_valid, fab_dat_valid, tx_ack_valid, tx_rack_valid, tx_fc_valid} !== 5'b0) begin
-          fail("a valid output is not low during the core reset");
-        end
-      end
-    end else if (reset_acted) begin
+    if (reset_acted && !core_in_reset) begin
       if (fab_hdr_valid !== 1'b0 && fab_hdr_valid !== 1'b1) fail("fab_hdr_valid unknown");
       if (fab_dat_valid !== 1'b0 && fab_dat_valid !== 1'b1) fail("fab_dat_valid unknown");
 
@@ -903,7 +953,6 @@ module frx_tb;
   integer apb_queue [0:APBS_MAX-1];
   integer apb_tail;
   integer apb_head;
-  integer apb_reset_edges;
   integer race_at_setup;
   integer race_at_done;
 
@@ -917,7 +966,6 @@ module frx_tb;
     apb_head = 0;
     race_at_setup = 0;
     race_at_done = 0;
-    apb_reset_edges = 0;
   end
 
   function automatic integer ops_apb_index(input integer position);
@@ -926,22 +974,11 @@ module frx_tb;
     end
   endfunction
 
-  // A registered pready may still be high at the first edge of the reset.
-  always @(posedge clk_apb) begin
-    if (apb_in_reset) begin
-      apb_reset_edges = apb_reset_edges + 1;
-      if (reset_acted && apb_reset_edges > 1 && apb_pready !== 1'b0) begin
-        fail("apb_pready not low during the APB reset");
-      end
-    end
-  end
-
   task automatic apb_reset(input integer cycles);
     begin
       #3.0;
       rst_apb_n = 1'b0;
       apb_in_reset = 1'b1;
-      apb_reset_edges = 0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       repeat (cycles) @(posedge clk_apb);
@@ -995,6 +1032,16 @@ module frx_tb;
       end
       @(negedge clk_apb);
       apb_penable = 1'b1;
+      if (kind == APB_RESET_HOLD) begin
+        // The access stays on the bus through the reset and must be
+        // answered only after the reset has passed its synchronizer.
+        rst_apb_n = 1'b0;
+        apb_in_reset = 1'b1;
+        repeat (entry[99:84]) @(posedge clk_apb);
+        @(negedge clk_apb);
+        rst_apb_n = 1'b1;
+        apb_in_reset = 1'b0;
+      end
       if (kind == APB_RESET_ABORT) begin
         @(posedge clk_apb);
         apb_reset(entry[99:84]);
@@ -1006,6 +1053,10 @@ module frx_tb;
           waits = waits + 1;
           if (apb_pready === 1'b1) begin
             finished = 1'b1;
+            if (kind == APB_RESET_HOLD && waits <= 2) begin
+              fail($sformatf("APB access to %h under way at the APB reset answered %0d cycles after the reset pin rose, before its synchronizer passed",
+                             addr, waits));
+            end
           end else if (apb_pready !== 1'b0) begin
             fail($sformatf("apb_pready unknown in an access to %h", addr));
             finished = 1'b1;
@@ -1477,6 +1528,7 @@ module frx_tb;
         OP_RESET: begin
           if (op[1:0] == 2'd0) begin
             core_reset_len = op[17:2];
+            core_reset_trigger = op[20:19];
             core_reset_reqs = core_reset_reqs + 1;
             if (op[18]) wait (core_reset_done == core_reset_reqs);
           end else begin
