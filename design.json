@@ -81,7 +81,9 @@
       "+test=apb",
       "+test=testmode",
       "+test=random",
-      "+test=readonly"
+      "+test=readonly",
+      "+test=stall",
+      "+test=linerate"
     ]
   },
   "spec": "doc/spec.rst",

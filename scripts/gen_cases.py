@@ -16,8 +16,10 @@ from refmodel.stimulus import (APB_ANY_END, APB_CLEAR_RACE, APB_CROSSING,  # noq
                                APB_RACE_READ, CORE,
                                COUNTER_ADDR, ID_VALUE, NAK_INTERVAL_RESET,
                                READY_HIGH, READY_LOW, READY_RANDOM, REG_ID,
-                               REG_NAK_INTERVAL, REG_STATUS, RX, Script)
+                               REG_NAK_INTERVAL, REG_STATUS, RX, Script,
+                               TRIGGER_ACK, TRIGGER_FC, TRIGGER_RACK)
 from refmodel.tlp import make_tlp  # noqa: E402
+from refmodel.flit import TLP_DWS  # noqa: E402
 
 WORKLOAD_SIZES = [16, 17, 33]
 QUIET_FIELDS = {}
@@ -485,6 +487,38 @@ def backpressure():
     return script
 
 
+def reset_edges(script):
+    """Resets that fall just after a message or APB setup edge."""
+    script.phase("APB read of ID under way when the APB reset falls")
+    script.apb_write(REG_NAK_INTERVAL, 0x333)
+    script.apb_reset_hold(REG_ID, 3, ID_VALUE)
+    flits(script, 12, gap=4)
+    script.apb_wait()
+    script.apb_read(REG_NAK_INTERVAL, expect=NAK_INTERVAL_RESET, mask=0xFFFF)
+    script.apb_reset_hold(REG_ID, 5, ID_VALUE)
+    script.apb_read(REG_ID, expect=ID_VALUE)
+    script.apb_wait()
+
+    triggers = ((TRIGGER_ACK, "tx_ack", QUIET_FIELDS, 400),
+                (TRIGGER_RACK, "tx_rack", {"kind": 1, "ack_seq": 77}, 600),
+                (TRIGGER_FC, "tx_fc", {"fc_valid": 1, "fc_type": 5, "fc_hdr": 33,
+                                       "fc_data": 1234}, 800))
+    for trigger, name, fields, restart in triggers:
+        script.phase("core reset a third of a core cycle after %s_valid rose" % name)
+        finish_tlp(script)
+        script.drain()
+        script.idle(200)
+        if trigger == TRIGGER_ACK:
+            script.tx.packer.push(make_tlp(script.rng, 20))
+            script.payload(fields=fields)
+        else:
+            script.nop(fields=fields)
+        script.reset(CORE, 40, trigger=trigger)
+        script.idle(20)
+        link_start(script, seq=restart)
+        flits(script, 6)
+
+
 # ---------------------------------------------------------------- resets
 def resets():
     script = new_script("resets", 15, 120)
@@ -592,6 +626,7 @@ def resets():
     script.nop(boundary=True)
     flits(script, 20)
 
+    reset_edges(script)
     end_run(script)
     return script
 
@@ -926,6 +961,139 @@ def readonly():
     return script
 
 
+# ---------------------------------------------------------------- far end without a replay timer
+def exact_flits(script, count):
+    """Sends count payload flits whose TLPs end exactly with the last one."""
+    assert not script.tx.packer.has_data()
+    left = count * TLP_DWS
+    while left:
+        payload = min(1024, left - 3)
+        if left - 3 - payload in (1, 2):
+            payload -= 3
+        script.tx.packer.push(make_tlp(script.rng, payload))
+        left -= 3 + payload
+    for _ in range(count):
+        script.payload()
+    assert not script.tx.packer.has_data()
+
+
+def answer_naks(script, timeout=2000):
+    """Answers each NAK with its one flit until no gap is left."""
+    while script.rx.gap_open():
+        seq = script.rx.received
+        script.wait_nak(seq, timeout)
+        script.mark()
+        script.replay(seq)
+
+
+# ---------------------------------------------------------------- stall
+def stall():
+    sizes = list(range(60, 201))
+    script = new_script("stall", 20, 200, sizes=sizes)
+    link_start(script)
+    script.phase("flits 0 and 1 released")
+    exact_flits(script, 2)
+    script.drain()
+    script.idle(100)
+
+    # Flits 130 to 137 are lost on the line, because whether they land in
+    # the window depends on how far the release got before the stall.
+    script.phase("fabric stalled: flits 2 to 301 at line rate")
+    script.ready(READY_LOW, READY_LOW)
+    flits(script, 128, sizes=sizes)
+    for _ in range(8):
+        script.payload(lost=True)
+    script.mark()
+    flits(script, 164, sizes=sizes)
+    assert script.tx.last_seq == 301
+
+    script.phase("NOPs carrying 301, then ready high")
+    for _ in range(20):
+        script.nop(fields=QUIET_FIELDS)
+        script.idle(0)
+    script.idle(200)
+    script.ready(READY_HIGH, READY_HIGH)
+
+    script.phase("each NAK answered by its flit")
+    answer_naks(script, timeout=4000)
+    finish_tlp(script, sizes)
+    script.drain()
+    script.idle(100)
+
+    first = script.rx.received
+    script.phase("fabric stalled: a full window of flits from %d, ACKed" % first)
+    script.ready(READY_LOW, READY_LOW)
+    flits(script, 128, sizes=sizes)
+    script.wait_ack((first + 127) % 1024, timeout=4000)
+
+    # The flits up to 520 past the window's start are lost, so the ones that
+    # arrive lie 512 or more ahead of the release pointer and less than 512
+    # ahead of received.
+    script.phase("the far end sends on to 512 past the last ACK, the last 120 arrive")
+    for _ in range(392):
+        script.payload(lost=True)
+    script.mark()
+    flits(script, 120, sizes=sizes)
+    assert script.tx.last_seq == (first + 639) % 1024
+    for _ in range(8):
+        script.nop(fields=QUIET_FIELDS)
+    script.idle(200)
+    script.ready(READY_HIGH, READY_HIGH)
+
+    script.phase("each NAK answered by its flit")
+    answer_naks(script, timeout=4000)
+    end_run(script)
+    return script
+
+
+# ---------------------------------------------------------------- linerate
+def linerate():
+    script = new_script("linerate", 21, 300)
+    link_start(script)
+    script.phase("flits 0 to 59 at line rate")
+    exact_flits(script, 60)
+    script.drain()
+    script.idle(100)
+
+    # The far end answers a NAK one round trip later, counted in flit
+    # slots at line rate (500 ns after the NAK leaves), and sends new flits
+    # up to 509 meanwhile. With nothing new to send it answers at once.
+    round_trip = 157
+    last_new = 509
+    script.phase("flit 60 loses beat 3, the far end sends on to 509")
+    fill(script, 300)
+    seq, flit = script.tx.payload()
+    script.send_raw([(flit, beat, beat) for beat in range(3)])
+    script.rx.framing()
+    script.mark()
+    due = []
+    slot = 0
+    received = script.rx.received
+    gap = script.rx.gap_open()
+    while script.tx.last_seq != last_new or due:
+        if due and (due[0][0] <= slot or script.tx.last_seq == last_new):
+            _, seq = due.pop(0)
+            script.wait_nak(seq, timeout=4000)
+            script.replay(seq)
+        else:
+            fill(script, 59)
+            script.payload()
+        slot += 1
+        if script.rx.gap_open() and (script.rx.received != received or not gap):
+            if script.rx.received not in [entry[1] for entry in due]:
+                due.append((slot + round_trip, script.rx.received))
+        received = script.rx.received
+        gap = script.rx.gap_open()
+        if script.tx.last_seq == last_new and not due:
+            break
+
+    script.phase("NOPs carrying 509, each NAK answered at once")
+    script.nop(fields=QUIET_FIELDS)
+    answer_naks(script, timeout=4000)
+    end_run(script)
+    return script
+
+
 RUNS = {
     "workload": workload,
     "errors": errors,
@@ -936,6 +1104,8 @@ RUNS = {
     "testmode": testmode,
     "random": random_mix,
     "readonly": readonly,
+    "stall": stall,
+    "linerate": linerate,
 }
 
 
