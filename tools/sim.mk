@@ -5,7 +5,7 @@
 BENCH_BUILD   ?= build/tb
 BENCH_THREADS ?= 4
 BENCH_PERIOD  := 0.8889
-BENCH_RUNS    := workload errors replay backpressure backpressure-seed7 resets apb testmode random readonly
+BENCH_RUNS    := workload errors replay backpressure backpressure-seed7 resets apb testmode random readonly stall linerate
 
 # plusargs of each run; a run is +test=NAME unless listed here
 BENCH_ARGS_backpressure-seed7 := +test=backpressure +seed=7
@@ -14,7 +14,7 @@ BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_FILES := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/frx_tb.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_EXE   := $(BENCH_BUILD)/verilator/frx_tb
-CASE_NAMES  := workload errors replay backpressure resets apb testmode random readonly
+CASE_NAMES  := workload errors replay backpressure resets apb testmode random readonly stall linerate
 
 bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD)
 
