@@ -84,12 +84,27 @@ receiver takes whole flits and returns the counters, the released flits in
 order, the header stream, the packed DW stream and the forwarded messages.
 
 The model decides each flit's outcome at flit level, without the block's
-timing. The one timing-dependent input is the release pointer, which lies
-anywhere between a lower bound and ``received``. The outcome of every flit
-is computed for each release pointer in that range, and the generator stops
-with an error when they differ. The lower bound moves only when the run
-script waits for output that proves a release, so every expected outcome in
-tests/cases holds for any legal timing of the block.
+timing. Two inputs depend on timing. The release pointer lies anywhere
+between a lower bound and ``received``. The block's ``received`` walks one
+slot a core cycle after a fill, so it lies between a lower bound and the
+model's ``received``, and a flit's lead from it can differ from the model's.
+The outcome of every flit is computed for each pair of pointers in those
+ranges, and the generator stops with an error when they differ. The release
+bound moves only when the run script waits for output that proves a
+release. The received bound moves with a wait for an ACK or NAK, with the
+release bound, and once 200 rx cycles of run script have passed since a
+fill, which covers a sweep of 128 slots. Every expected outcome in
+tests/cases therefore holds for any legal timing of the block. A far end
+that sends at most 512 flits past the last ACK that it has seen never meets
+the lead's timing freedom, so only a run script that breaks that limit can
+stop the generator on it.
+
+The self-tests also check the lead rule on hand-built flits: a flit ahead
+of the window and a NOP beyond it move ``highest`` and open a gap, a flit at
+distance 512 or more and lead below 512 is new, a lead of 512 is a
+duplicate, the gap closes only once ``highest`` is stored, and a flit whose
+lead depends on the sweep of ``received`` is refused until a wait or 200 rx
+cycles settle it.
 
 The self-tests check the CRC against a bit-serial form of the
 specification's definition and the catalogue value of CRC-64/WE, the DLP
@@ -135,10 +150,12 @@ NAK                                 ``seq`` is the first missing number of a
                                     current state with a gap open or a bad
                                     flit just taken; none before
                                     synchronization
-core reset                          every valid output low after the first
-                                    core edge of the reset
-APB reset                           ``apb_pready`` low from the second APB
-                                    edge of the reset
+core reset                          every fabric and transmit-layer valid
+                                    output low at every core edge with
+                                    ``rst_core_n`` low, power-on included
+APB reset                           ``apb_pready`` low at every APB edge
+                                    with ``rst_apb_n`` low, power-on
+                                    included
 APB responses                       each access ends within 64 cycles, in
                                     its first access phase where the
                                     interface says so, with the expected
@@ -241,7 +258,8 @@ replay       NAK_INTERVAL 200; link start at 980; selective NAK and R3, R4,
              bound through many orders of its entries; a full
              window (127 flits behind a gap, the 128th out of
              window, a NOP beyond it, flits 300 ahead and 400
-             behind);
+             behind; the flit 300 ahead is never sent by the far
+             end and keeps a gap open to the end of the run);
              duplicates of released flits re-ACKed
 backpressure both ready inputs random (50%, 80%, 20%); header ready R2
              low with data ready high and the reverse; the header
@@ -263,13 +281,43 @@ resets       rx reset in mid-flit with beats during it and a beat 0 R5, S1
 apb          reset values of every register; NAK_INTERVAL write and S1
              read; writes to ID and STATUS ignored; seven unmapped
              addresses and six that are not multiples of 4; every
-             counter moved, cleared, moved again; NAK repeat
+             counter moved, cleared, moved again (a flit 200 ahead
+             of ``received`` keeps a gap open until the core
+             reset); NAK repeat
              intervals 100 and 300, then 0 (no repeats); TLPS_OUT
              cleared while a header is accepted in every cycle; a
              core reset about one core cycle after the setup phase
              of a counter read, which reaches the core during the
              reset; core registers during the reset; link start
              again at 500
+stall        link start, flits 0 and 1 released, then both ready    L1
+             inputs low; flits 2 to 301 at line rate with TLPs of
+             60 to 200 DWs, so 2 to 129 fill the window and 138 to
+             301 arrive ahead of it (130 to 137 lost, see section
+             5); 20 NOPs carrying 301; ready high; a far end without
+             a replay timer answers each NAK with its flit until
+             302 is ACKed, STATUS gap bit 0
+linerate     60 flits drained, flit 60 loses beat 3; the far end    L1
+             answers each NAK 157 flit slots later (500 ns at line
+             rate) and sends new flits up to 509 meanwhile, so 188
+             on and later 316 on arrive ahead of a stuck window;
+             then one NOP carrying 509 and each NAK answered at once
+             until 510 is ACKed
+lead         10 flits drained, then both ready inputs low and a     L1
+             full window of flits 10 to 137 ACKed; the far end sends
+             on to 649, 512 past that ACK, with 138 to 529 lost, so
+             530 to 649 arrive at a distance of 512 or more from
+             ``release`` and a lead below 512; ready high, each NAK
+             answered with its flit until 650 is ACKed
+resetedge    an ID read whose setup phase was sampled, with         R5
+             ``rst_apb_n`` falling half an APB cycle later and the
+             access held on the bus, link idle and in mid-traffic;
+             it must stay unanswered during the reset and the two
+             synchronizer cycles after it, then return ID without
+             error; three core resets, each falling a third of a
+             core cycle after a rise of ``tx_ack_valid``,
+             ``tx_rack_valid`` and ``tx_fc_valid``, each followed by
+             a link start
 testmode     ``test_mode`` high and one 10 ns clock on all three    reset
              clock pins, so the reset pins act without their        bypass
              synchronizers; link start, 18 flits, a CRC error and
@@ -279,6 +327,15 @@ random       NAK_INTERVAL 7, so that repeats meet other NAK causes; R3, R4,
              CRC, parity and FEC errors, losses, replays (some bad
              again), NOPs, bad NOPs, duplicates and idle cycles
 ============ ====================================================== ==========
+
+L1 is the link rule of specification section 3.1: a flit ahead of the
+window, or a NOP beyond it, moves ``highest``, so every flit that the far end
+has sent is NAKed until it is stored. Each L1 run ends with every flit
+released and ACKed, the counters read over APB and STATUS with gap bit 0.
+The stall and lead runs held a NAK wait unmet on the RTL before that rule
+(NAKs of 130 and 138 never sent), and so did the linerate run at 316.
+The resetedge run, and the resets run through its NAK due at the first edge
+of a core reset, failed there on the reset checks of section 3.
 
 The findings are those of section 1 of the FRX design review. R3 is
 covered by stimulus only: the pool's overflow assertion is in the RTL,
@@ -324,6 +381,13 @@ stated here.
 #. A counter read whose setup phase comes just before a core reset ends
    either with ``apb_pslverr`` and read data 0, or with the counter's value
    from before the reset, or with 0.
+#. With both ready inputs held low after every output has been accepted,
+   the release pointer passes at most 8 more flits while each flit carries
+   32 payload DWs or more. The stall and lead runs rely on it, and the flits
+   whose outcome it leaves open (130 to 137 of the stall run) are lost on
+   the line rather than sent.
+#. The block's ``received`` has finished a sweep 200 rx cycles after the
+   fill that started it.
 
 6 Not checked
 =============
