@@ -277,7 +277,15 @@ resets       rx reset in mid-flit with beats during it and a beat 0 R5, S1
              met by a core reset (it must end); core reset in
              mid-flit and inside a TLP, APB accesses during it, a
              beat 0 in the first rx cycle after, unsynchronized
-             flits inside the TLP, then a boundary NOP and new TLPs
+             flits inside the TLP, then a boundary NOP and new TLPs;
+             two ID reads whose setup phase was sampled, with
+             ``rst_apb_n`` falling half an APB cycle later and the
+             access held on the bus, which must stay unanswered
+             during the reset and the two synchronizer cycles after
+             it and then return ID; three core resets, each falling
+             a third of a core cycle after a rise of
+             ``tx_ack_valid``, ``tx_rack_valid`` and
+             ``tx_fc_valid``
 apb          reset values of every register; NAK_INTERVAL write and S1
              read; writes to ID and STATUS ignored; seven unmapped
              addresses and six that are not multiples of 4; every
@@ -294,30 +302,19 @@ stall        link start, flits 0 and 1 released, then both ready    L1
              inputs low; flits 2 to 301 at line rate with TLPs of
              60 to 200 DWs, so 2 to 129 fill the window and 138 to
              301 arrive ahead of it (130 to 137 lost, see section
-             5); 20 NOPs carrying 301; ready high; a far end without
-             a replay timer answers each NAK with its flit until
-             302 is ACKed, STATUS gap bit 0
+             5); 20 NOPs carrying 301; ready high; then a full
+             window of 128 flits ACKed with both ready inputs low,
+             the far end sending on to 512 past that ACK with the
+             first 392 lost, so 120 flits arrive at a distance of
+             512 or more from ``release`` and a lead below 512;
+             a far end without a replay timer answers each NAK with
+             its flit until every flit is ACKed
 linerate     60 flits drained, flit 60 loses beat 3; the far end    L1
              answers each NAK 157 flit slots later (500 ns at line
              rate) and sends new flits up to 509 meanwhile, so 188
              on and later 316 on arrive ahead of a stuck window;
              then one NOP carrying 509 and each NAK answered at once
              until 510 is ACKed
-lead         10 flits drained, then both ready inputs low and a     L1
-             full window of flits 10 to 137 ACKed; the far end sends
-             on to 649, 512 past that ACK, with 138 to 529 lost, so
-             530 to 649 arrive at a distance of 512 or more from
-             ``release`` and a lead below 512; ready high, each NAK
-             answered with its flit until 650 is ACKed
-resetedge    an ID read whose setup phase was sampled, with         R5
-             ``rst_apb_n`` falling half an APB cycle later and the
-             access held on the bus, link idle and in mid-traffic;
-             it must stay unanswered during the reset and the two
-             synchronizer cycles after it, then return ID without
-             error; three core resets, each falling a third of a
-             core cycle after a rise of ``tx_ack_valid``,
-             ``tx_rack_valid`` and ``tx_fc_valid``, each followed by
-             a link start
 testmode     ``test_mode`` high and one 10 ns clock on all three    reset
              clock pins, so the reset pins act without their        bypass
              synchronizers; link start, 18 flits, a CRC error and
@@ -332,10 +329,11 @@ L1 is the link rule of specification section 3.1: a flit ahead of the
 window, or a NOP beyond it, moves ``highest``, so every flit that the far end
 has sent is NAKed until it is stored. Each L1 run ends with every flit
 released and ACKed, the counters read over APB and STATUS with gap bit 0.
-The stall and lead runs held a NAK wait unmet on the RTL before that rule
-(NAKs of 130 and 138 never sent), and so did the linerate run at 316.
-The resetedge run, and the resets run through its NAK due at the first edge
-of a core reset, failed there on the reset checks of section 3.
+On the RTL before that rule the stall run failed at its first NAK wait
+(no NAK of 130) and the linerate run at the NAK of 316. The second part of
+the stall run, run alone, failed at the NAK of the first flit past the full
+window. The resets run failed there on the reset checks of section 3, first
+through its NAK due at the first edge of a core reset.
 
 The findings are those of section 1 of the FRX design review. R3 is
 covered by stimulus only: the pool's overflow assertion is in the RTL,
@@ -383,9 +381,9 @@ stated here.
    from before the reset, or with 0.
 #. With both ready inputs held low after every output has been accepted,
    the release pointer passes at most 8 more flits while each flit carries
-   32 payload DWs or more. The stall and lead runs rely on it, and the flits
-   whose outcome it leaves open (130 to 137 of the stall run) are lost on
-   the line rather than sent.
+   32 payload DWs or more. The stall run relies on it, and the flits whose
+   outcome it leaves open (130 to 137) are lost on the line rather than
+   sent.
 #. The block's ``received`` has finished a sweep 200 rx cycles after the
    fill that started it.
 
