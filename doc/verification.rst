@@ -330,9 +330,7 @@ window, or a NOP beyond it, moves ``highest``, so every flit that the far end
 has sent is NAKed until it is stored. Each L1 run ends with every flit
 released and ACKed, the counters read over APB and STATUS with gap bit 0.
 On the RTL before that rule the stall run failed at its first NAK wait
-(no NAK of 130) and the linerate run at the NAK of 316. The second part of
-the stall run, run alone, failed at the NAK of the first flit past the full
-window. The resets run failed there on the reset checks of section 3, first
+(no NAK of 130) and the linerate run at the NAK of 316. The resets run failed there on the reset checks of section 3, first
 through its NAK due at the first edge of a core reset.
 
 The findings are those of section 1 of the FRX design review. R3 is
