@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from refmodel.flit import (Dlp, TYPE_NOP, TYPE_PAYLOAD, TYPE_RESERVED,  # noqa: E402
                            build_flit)
-from refmodel.stimulus import (APB_ANY_END, APB_CLEAR_RACE, APB_CROSSING,  # noqa: E402
-                               APB_RACE_READ, CORE,
+from refmodel.stimulus import (APB_ACK_COUNT, APB_ANY_END, APB_CLEAR_RACE, APB_CROSSING,  # noqa: E402
+                               APB_NAK_COUNT, APB_RACE_READ, CORE,
                                COUNTER_ADDR, ID_VALUE, NAK_INTERVAL_RESET,
                                READY_HIGH, READY_LOW, READY_RANDOM, REG_ID,
                                REG_NAK_INTERVAL, REG_STATUS, RX, Script,
@@ -698,8 +698,15 @@ def apb():
         script.clear_counter(name)
     script.idle(40)
     script.apb_wait()
+    # The gap that phase 3 left open repeats its NAK at any time, so the two
+    # message counters are compared with the messages seen since the clear.
     for name, addr in COUNTER_ADDR.items():
-        script.apb_read(addr, expect=0)
+        if name == "NAKS_SENT":
+            script.apb_read(addr, kind=APB_NAK_COUNT)
+        elif name == "ACKS_SENT":
+            script.apb_read(addr, kind=APB_ACK_COUNT)
+        else:
+            script.apb_read(addr, expect=0)
     error_mix()
     script.drain()
     script.idle(100)
