@@ -59,9 +59,11 @@ module reorder_cluster (
   wire         flit_commit;
   wire [9:0]   flit_seq;
   wire         flit_extend;
+  wire         flit_known;
   wire         flit_sync;
   wire         flit_bad;
   wire [9:0]   next_seq;
+  wire [9:0]   highest_next;
   wire [127:0] slot_pending;
   wire         spec_ok;
   wire [6:0]   spec_slot;
@@ -99,13 +101,16 @@ module reorder_cluster (
     .beat_fec_corr    (beat_fec_corr),
     .synced           (st_synced),
     .release_ptr      (st_release_ptr),
+    .received_ptr     (received_ptr),
     .next_seq         (next_seq),
+    .highest_next     (highest_next),
     .slot_pending     (slot_pending),
     .pool_load        (pool_load),
     .pool_drop        (pool_drop),
     .flit_commit      (flit_commit),
     .flit_seq         (flit_seq),
     .flit_extend      (flit_extend),
+    .flit_known       (flit_known),
     .flit_sync        (flit_sync),
     .flit_bad         (flit_bad),
     .tx_rack_valid    (tx_rack_valid),
@@ -160,8 +165,10 @@ module reorder_cluster (
     .flit_commit       (flit_commit),
     .flit_seq          (flit_seq),
     .flit_extend       (flit_extend),
+    .flit_known        (flit_known),
     .flit_sync         (flit_sync),
     .next_seq          (next_seq),
+    .highest_next      (highest_next),
     .slot_pending      (slot_pending),
     .spec_ok           (spec_ok),
     .spec_slot         (spec_slot),
