@@ -17,7 +17,9 @@ module tb_flit_dec;
   reg  [1:0]   beat_fec_corr = 2'd0;
   reg          synced = 1'b0;
   reg  [9:0]   release_ptr = 10'd0;
+  reg  [9:0]   received_ptr = 10'd0;
   reg  [9:0]   next_seq = 10'd0;
+  reg  [9:0]   highest_next = 10'd0;
   reg  [127:0] slot_pending = 128'd0;
 
   wire         pool_load;
@@ -25,6 +27,7 @@ module tb_flit_dec;
   wire         flit_commit;
   wire [9:0]   flit_seq;
   wire         flit_extend;
+  wire         flit_known;
   wire         flit_sync;
   wire         flit_bad;
   wire         tx_rack_valid;
@@ -57,13 +60,16 @@ module tb_flit_dec;
     .beat_fec_corr    (beat_fec_corr),
     .synced           (synced),
     .release_ptr      (release_ptr),
+    .received_ptr     (received_ptr),
     .next_seq         (next_seq),
+    .highest_next     (highest_next),
     .slot_pending     (slot_pending),
     .pool_load        (pool_load),
     .pool_drop        (pool_drop),
     .flit_commit      (flit_commit),
     .flit_seq         (flit_seq),
     .flit_extend      (flit_extend),
+    .flit_known       (flit_known),
     .flit_sync        (flit_sync),
     .flit_bad         (flit_bad),
     .tx_rack_valid    (tx_rack_valid),
@@ -131,19 +137,41 @@ module tb_flit_dec;
     #0.1;
   endtask
 
+  task automatic window(input [9:0] release_seq, input [9:0] received_seq, input [9:0] next,
+                        input [9:0] highest);
+    release_ptr = release_seq;
+    received_ptr = received_seq;
+    next_seq = next;
+    highest_next = highest;
+  endtask
+
   // a good payload flit, checked at beat 3 and one cycle later
-  task automatic payload(input [9:0] seq, input commit, input extend, input dup, input oow);
+  task automatic payload(input [9:0] seq, input commit, input extend, input known, input dup,
+                         input oow);
     flit_to_last(make_dlp(2'd1, seq, 2'd0, 10'd0, 1'b0, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd1);
-    expect_bit("commit", flit_commit, commit);
-    expect_bit("extend", flit_extend, extend);
+    expect_bit($sformatf("commit %0d", seq), flit_commit, commit);
+    expect_bit($sformatf("extend %0d", seq), flit_extend, extend);
+    expect_bit($sformatf("known %0d", seq), flit_known, known);
     expect_bit("load", pool_load, 1'b1);
     expect_bit("drop", pool_drop, ~commit);
     expect_bit("seq", flit_seq == seq, 1'b1);
     idle();
     expect_bit("ev_flit_good", ev_flit_good, commit);
-    expect_bit("ev_duplicate", ev_duplicate, dup);
-    expect_bit("ev_out_of_window", ev_out_of_window, oow);
+    expect_bit($sformatf("ev_duplicate %0d", seq), ev_duplicate, dup);
+    expect_bit($sformatf("ev_out_of_window %0d", seq), ev_out_of_window, oow);
     expect_bit("ev_fec_corr", ev_fec_corr == 2'd1, 1'b1);
+  endtask
+
+  // a good NOP or boundary NOP after synchronization
+  task automatic nop(input [1:0] kind, input [9:0] seq, input extend, input known);
+    flit_to_last(make_dlp(kind, seq, 2'd0, 10'd0, 1'b0, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
+    expect_bit($sformatf("nop extend %0d", seq), flit_extend, extend);
+    expect_bit($sformatf("nop known %0d", seq), flit_known, known);
+    expect_bit("nop commit", flit_commit, 1'b0);
+    expect_bit("nop sync", flit_sync, 1'b0);
+    idle();
+    expect_bit("nop counted", ev_flit_nop, 1'b1);
+    expect_bit("nop not counted as payload", ev_duplicate | ev_out_of_window | ev_flit_good, 1'b0);
   endtask
 
   initial begin
@@ -151,53 +179,78 @@ module tb_flit_dec;
     core_reset = 1'b0;
 
     // ------------------------------------------------------------ before sync
-    payload(10'd5, 1'b0, 1'b0, 1'b0, 1'b0);
+    payload(10'd5, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0);
     flit_to_last(make_dlp(2'd2, 10'd1023, 2'd0, 10'd0, 1'b0, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
     expect_bit("sync", flit_sync, 1'b1);
     expect_bit("sync seq", flit_seq == 10'd1023, 1'b1);
+    expect_bit("sync known", flit_known, 1'b0);
     idle();
     expect_bit("nop counted", ev_flit_nop, 1'b1);
 
     // ------------------------------------------------------------ window
+    // Slots 100 to 109 are pending but for 105, so received is 105.
     synced = 1'b1;
-    release_ptr = 10'd100;
-    next_seq = 10'd110;
+    window(10'd100, 10'd105, 10'd110, 10'd110);
     slot_pending = 128'd0;
     for (int s = 100; s < 110; s++) begin
       slot_pending[s % 128] = (s != 105);
     end
-    payload(10'd105, 1'b1, 1'b0, 1'b0, 1'b0);
-    payload(10'd110, 1'b1, 1'b1, 1'b0, 1'b0);
-    payload(10'd103, 1'b0, 1'b0, 1'b1, 1'b0);
-    payload(10'd99, 1'b0, 1'b0, 1'b1, 1'b0);
-    payload(10'd228, 1'b0, 1'b0, 1'b0, 1'b1);
-    payload(10'd227, 1'b1, 1'b1, 1'b0, 1'b0);
-    payload(10'd611, 1'b0, 1'b0, 1'b0, 1'b1);
-    payload(10'd612, 1'b0, 1'b0, 1'b1, 1'b0);
+    payload(10'd105, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+    payload(10'd110, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0);
+    payload(10'd103, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+    payload(10'd99, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+    payload(10'd228, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd227, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0);
+    payload(10'd611, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
 
-    // window across the wrap of the sequence number
-    release_ptr = 10'd1000;
-    next_seq = 10'd1000;
-    slot_pending = 128'd0;
-    payload(10'd3, 1'b1, 1'b1, 1'b0, 1'b0);
-    payload(10'd104, 1'b0, 1'b0, 1'b0, 1'b1);
-    payload(10'd999, 1'b0, 1'b0, 1'b1, 1'b0);
+    // From distance 512 on the lead from received decides.
+    payload(10'd612, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd616, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd617, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+    payload(10'd1023, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
 
-    // NOPs move the highest number only forward inside the window
-    release_ptr = 10'd100;
-    next_seq = 10'd110;
-    flit_to_last(make_dlp(2'd0, 10'd115, 2'd0, 10'd0, 1'b0, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
-    expect_bit("nop extend", flit_extend, 1'b1);
-    expect_bit("nop commit", flit_commit, 1'b0);
-    expect_bit("nop sync", flit_sync, 1'b0);
-    flit_to_last(make_dlp(2'd2, 10'd104, 2'd0, 10'd0, 1'b0, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
-    expect_bit("old nop extend", flit_extend, 1'b0);
-    expect_bit("synced boundary", flit_sync, 1'b0);
+    // ------------------------------------------------------------ highest ahead of the window
+    window(10'd100, 10'd105, 10'd110, 10'd300);
+    payload(10'd200, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0);
+    payload(10'd250, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+    payload(10'd299, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1);
+    payload(10'd300, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd616, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd617, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+    nop(2'd0, 10'd350, 1'b0, 1'b1);
+    nop(2'd0, 10'd299, 1'b0, 1'b0);
+    nop(2'd2, 10'd200, 1'b1, 1'b0);
+    nop(2'd0, 10'd617, 1'b0, 1'b0);
+
+    // a bad flit tells nothing of highest
+    flit_to_last(make_dlp(2'd1, 10'd400, 2'd0, 10'd0, 1'b0, 3'd0, 8'd0, 12'd0), 1'b0, 1'b0, 1'b0, 2'd0);
+    expect_bit("bad flit known", flit_known, 1'b0);
+    expect_bit("bad flit extend", flit_extend, 1'b0);
     idle();
+    expect_bit("bad flit out of window", ev_out_of_window, 1'b0);
+
+    // ------------------------------------------------------------ wrap of the sequence number
+    window(10'd1000, 10'd1000, 10'd1000, 10'd1000);
+    slot_pending = 128'd0;
+    payload(10'd3, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0);
+    payload(10'd104, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd487, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1);
+    payload(10'd488, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+    payload(10'd999, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+
+    // ------------------------------------------------------------ NOPs
+    window(10'd100, 10'd105, 10'd110, 10'd110);
+    nop(2'd0, 10'd115, 1'b1, 1'b1);
+    nop(2'd2, 10'd104, 1'b0, 1'b0);
+    nop(2'd0, 10'd109, 1'b0, 1'b0);
+    nop(2'd0, 10'd300, 1'b0, 1'b1);
+    nop(2'd2, 10'd616, 1'b0, 1'b1);
+    nop(2'd0, 10'd617, 1'b0, 1'b0);
 
     // ------------------------------------------------------------ verdict
     flit_to_last(make_dlp(2'd1, 10'd106, 2'd1, 10'd7, 1'b1, 3'd1, 8'd2, 12'd3), 1'b1, 1'b0, 1'b1, 2'd3);
     expect_bit("bad commit", flit_commit, 1'b0);
+    expect_bit("bad known", flit_known, 1'b0);
     expect_bit("bad drop", pool_drop, 1'b1);
     idle();
     expect_bit("fec counted", ev_err_fec, 1'b1);
@@ -228,7 +281,8 @@ module tb_flit_dec;
     idle();
     expect_bit("nop rack", tx_rack_valid & ~tx_rack_nak & (tx_rack_seq == 10'd78), 1'b1);
     expect_bit("no fc", tx_fc_valid, 1'b0);
-    flit_to_last(make_dlp(2'd3, 10'd104, 2'd1, 10'd79, 1'b1, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
+    flit_to_last(make_dlp(2'd3, 10'd120, 2'd1, 10'd79, 1'b1, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
+    expect_bit("type 3 known", flit_known | flit_extend, 1'b0);
     idle();
     expect_bit("type 3 framing", ev_framing, 1'b1);
     expect_bit("type 3 forwards nothing", tx_rack_valid | tx_fc_valid, 1'b0);
@@ -262,6 +316,29 @@ module tb_flit_dec;
     expect_bit("parity blocks commit", flit_commit, 1'b0);
     idle();
     expect_bit("parity error", ev_err_parity, 1'b1);
+
+    // ------------------------------------------------------------ core reset
+    // A reset that arrives between edges withdraws a message at once.
+    flit_to_last(make_dlp(2'd1, 10'd103, 2'd1, 10'd80, 1'b1, 3'd2, 8'h11, 12'h222), 1'b0, 1'b1, 1'b0, 2'd0);
+    @(posedge clk);
+    #0.2;
+    expect_bit("rack before reset", tx_rack_valid, 1'b1);
+    expect_bit("fc before reset", tx_fc_valid, 1'b1);
+    core_reset = 1'b1;
+    #0.01;
+    expect_bit("rack at reset", tx_rack_valid, 1'b0);
+    expect_bit("fc at reset", tx_fc_valid, 1'b0);
+    #0.78;
+    expect_bit("rack at the next edge", tx_rack_valid, 1'b0);
+    expect_bit("fc at the next edge", tx_fc_valid, 1'b0);
+    idle();
+    expect_bit("rack in reset", tx_rack_valid | tx_fc_valid, 1'b0);
+    idle();
+    core_reset = 1'b0;
+    flit_to_last(make_dlp(2'd0, 10'd104, 2'd1, 10'd81, 1'b1, 3'd0, 8'd0, 12'd0), 1'b0, 1'b1, 1'b0, 2'd0);
+    idle();
+    expect_bit("rack after reset", tx_rack_valid & (tx_rack_seq == 10'd81), 1'b1);
+    expect_bit("fc after reset", tx_fc_valid, 1'b1);
 
     repeat (2) idle();
     if (errors == 0) begin
