@@ -50,7 +50,8 @@ module tb_acknak;
     cycle <= cycle + 1;
   end
 
-  // Each message is logged; the checks below count them.
+  // Each message is logged; the checks below count them. The event strobes
+  // feed counters that a core reset clears, so they are not compared in it.
   reg [10:0] log_msg [0:255];
   integer    log_cycle [0:255];
 
@@ -63,7 +64,7 @@ module tb_acknak;
         errors = errors + 1;
         $display("MISMATCH event strobes at cycle %0d", cycle);
       end
-    end else if (ev_nak_sent | ev_ack_sent) begin
+    end else if ((ev_nak_sent | ev_ack_sent) && !core_reset) begin
       errors = errors + 1;
       $display("MISMATCH event without message at cycle %0d", cycle);
     end
@@ -211,10 +212,30 @@ module tb_acknak;
     step(40);
     expect_messages("interval 0", mark, 1, nak(10'd9), NONE);
 
-    // a core reset forgets everything
+    // A core reset that rises between edges withdraws the message at once
+    // and forgets everything.
     mark = sent;
+    @(negedge clk);
+    flit_dup = 1'b1;
+    @(posedge clk);
+    #0.2;
+    flit_dup = 1'b0;
+    if (tx_ack_valid !== 1'b1) begin
+      errors = errors + 1;
+      $display("MISMATCH no message ahead of the reset");
+    end
     core_reset = 1'b1;
     synced = 1'b0;
+    #0.01;
+    if (tx_ack_valid !== 1'b0) begin
+      errors = errors + 1;
+      $display("MISMATCH tx_ack_valid high as core_reset rises");
+    end
+    #0.78;
+    if (tx_ack_valid !== 1'b0) begin
+      errors = errors + 1;
+      $display("MISMATCH tx_ack_valid high at the first edge in reset");
+    end
     step(2);
     core_reset = 1'b0;
     step(4);
