@@ -74,6 +74,10 @@ module tb_rob_ctl;
     if (st_gap_open !== 1'b1 || last_nak !== 10'd50) begin
       fail("gap at 50 not reported");
     end
+    if (dut.u_rob_ctl.highest_next !== 10'd56 || dut.u_rob_ctl.next_seq !== 10'd56) begin
+      fail($sformatf("highest_next %0d, next_seq %0d, 56 expected", dut.u_rob_ctl.highest_next,
+                     dut.u_rob_ctl.next_seq));
+    end
     push_flit(PAYLOAD, 10'd53, 1'b1);
     push_flit(PAYLOAD, 10'd50, 1'b1);
     push_flit(PAYLOAD, 10'd50, 1'b1);
@@ -103,24 +107,51 @@ module tb_rob_ctl;
     end
 
     // ------------------------------------------------------------ full window
-    // Flit 57 takes the four credits, so 58 to 185 fill the window and 186
-    // lies just ahead of it.
+    // Flit 57 takes the four credits, so 58 to 185 fill the window. Flits 186
+    // to 199 and a NOP of 205 lie ahead of it and are discarded, but highest
+    // follows them, so the gap at 186 stays open after the window drains.
     drain = 1'b0;
-    for (int s = 57; s < 187; s++) begin
+    naks = 0;
+    nak_interval = 16'd200;
+    for (int s = 57; s < 200; s++) begin
       push_flit(PAYLOAD, 10'(s), 1'b1);
     end
+    push_flit(NOP, 10'd199, 1'b1);
+    push_flit(NOP, 10'd205, 1'b1);
     wait_source_empty();
     repeat (20) @(negedge clk);
-    if (out_of_window != 1) begin
-      fail($sformatf("%0d flits out of window, 1 expected", out_of_window));
+    if (out_of_window != 14) begin
+      fail($sformatf("%0d flits out of window, 14 expected", out_of_window));
+    end
+    if (dut.u_rob_ctl.next_seq !== 10'd186 || dut.u_rob_ctl.highest_next !== 10'd206) begin
+      fail($sformatf("next_seq %0d, highest_next %0d with the window full, 186 and 206 expected",
+                     dut.u_rob_ctl.next_seq, dut.u_rob_ctl.highest_next));
+    end
+    if (st_gap_open !== 1'b1 || naks == 0 || last_nak !== 10'd186) begin
+      fail("gap at 186 not reported with the window full");
     end
     drain = 1'b1;
     wait_released(10'd186, 3000);
-    push_flit(PAYLOAD, 10'd186, 1'b1);
-    wait_released(10'd187, 500);
+
+    // The NAK of 186 repeats while nothing arrives.
+    repeat (20) @(negedge clk);
+    naks = 0;
+    repeat (450) @(negedge clk);
+    if (st_gap_open !== 1'b1 || naks < 2 || last_nak !== 10'd186) begin
+      fail($sformatf("%0d NAKs of %0d after the window drained, 2 of 186 expected", naks, last_nak));
+    end
+    for (int s = 186; s < 206; s++) begin
+      push_flit(PAYLOAD, 10'(s), 1'b1);
+    end
+    wait_released(10'd206, 1000);
+    repeat (20) @(negedge clk);
+    if (st_gap_open !== 1'b0 || last_ack !== 10'd205) begin
+      fail($sformatf("gap open %b, last ACK %0d after the replay, 205 expected", st_gap_open, last_ack));
+    end
+    nak_interval = 16'd1024;
 
     // ------------------------------------------------------------ core reset
-    for (int s = 187; s < 197; s++) begin
+    for (int s = 206; s < 216; s++) begin
       push_flit(PAYLOAD, 10'(s), 1'b1);
     end
     repeat (13) @(negedge clk);
@@ -136,6 +167,11 @@ module tb_rob_ctl;
     end
     push_flit(PAYLOAD, 10'd400, 1'b1);
     push_flit(BOUNDARY, 10'd299, 1'b1);
+    wait_source_empty();
+    repeat (4) @(negedge clk);
+    if (dut.u_rob_ctl.highest_next !== 10'd300 || dut.u_rob_ctl.next_seq !== 10'd300) begin
+      fail("highest_next and next_seq not set by synchronization after a core reset");
+    end
     expect_from(10'd300);
     for (int s = 300; s < 310; s++) begin
       push_flit(PAYLOAD, 10'(s), 1'b1);
