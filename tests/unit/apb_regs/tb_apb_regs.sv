@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module tb_apb_regs;
 
-  localparam [31:0] IDENTITY = 32'h46525801;
+  localparam [31:0] IDENTITY = 32'h46525802;
 
   // ---------------------------------------------------------------- clocks
   reg clk_apb = 1'b0;
@@ -242,6 +242,55 @@ module tb_apb_regs;
     end
   endtask
 
+  // An APB reset rises while an access waits for its last edge, lag ps after
+  // the falling edge on which pready shows. The master holds the access, so
+  // it is answered after the reset from its access phase.
+  task reset_under_way(input write, input [11:0] address, input [31:0] data, input integer lag,
+                       input check_data, input [31:0] value);
+    begin
+      @(negedge clk_apb);
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = write;
+      paddr = address;
+      pwdata = data;
+      started = started + 1;
+      @(negedge clk_apb);
+      penable = 1'b1;
+      waits = 0;
+      while (!pready && waits < 40) begin
+        @(negedge clk_apb);
+        waits = waits + 1;
+      end
+      if (!pready) begin
+        fail("no pready ahead of the APB reset", {20'd0, address}, 0);
+      end
+      #(lag);
+      apb_reset = 1'b1;
+      #1;
+      if (pready !== 1'b0) begin
+        fail("pready as the APB reset rises", {31'd0, pready}, 0);
+      end
+      repeat (3) @(negedge clk_apb);
+      apb_reset = 1'b0;
+      waits = 0;
+      while (!pready && waits < 40) begin
+        @(negedge clk_apb);
+        waits = waits + 1;
+      end
+      if (!pready) begin
+        fail("access not answered after the APB reset", {20'd0, address}, 0);
+      end
+      if (pslverr !== 1'b0 || (check_data && prdata !== value)) begin
+        fail("answer after the APB reset", prdata, value);
+      end
+      @(posedge clk_apb);
+      #1;
+      psel = 1'b0;
+      penable = 1'b0;
+    end
+  endtask
+
   // ---------------------------------------------------------------- clear wins
   // A clear that meets an increment leaves the counter at zero.
   reg clear_seen = 1'b0;
@@ -275,7 +324,10 @@ module tb_apb_regs;
     expect_write(12'h004, 32'h1234beef, 1'b0, 1'b0);
     expect_read(12'h004, 32'h0000beef, 1'b0, 1'b0);
     wait_nak(16'hbeef);
-    expect_write(12'h000, 32'hffffffff, 1'b0, 1'b0);
+    expect_write(12'h000, 32'hffffffff, 1'b1, 1'b0);
+    if (rdata !== IDENTITY) begin
+      fail("read data of a refused ID write", rdata, IDENTITY);
+    end
     expect_read(12'h000, IDENTITY, 1'b0, 1'b0);
 
     // Unmapped and misaligned addresses
@@ -295,7 +347,10 @@ module tb_apb_regs;
     check_counters;
     status = $urandom;
     expect_read(12'h100, {10'd0, status}, 1'b0, 1'b1);
-    expect_write(12'h100, 32'hffffffff, 1'b0, 1'b1);
+    expect_write(12'h100, 32'hffffffff, 1'b1, 1'b1);
+    if (rdata !== 32'd0) begin
+      fail("read data of a refused STATUS write", rdata, 0);
+    end
     expect_read(12'h100, {10'd0, status}, 1'b0, 1'b1);
 
     // Clears, one counter at a time
@@ -406,6 +461,15 @@ module tb_apb_regs;
     expect_read(12'h110, expected[4], 1'b0, 1'b1);
     expect_read(12'h004, 32'h00000400, 1'b0, 1'b0);
     check_counters;
+
+    // APB resets with an access under way. A write that took effect before
+    // the reset takes effect again.
+    reset_under_way(1'b0, 12'h000, 32'd0, 0, 1'b1, IDENTITY);
+    reset_under_way(1'b1, 12'h004, 32'h00000123, 1000, 1'b0, 32'd0);
+    expect_read(12'h004, 32'h00000123, 1'b0, 1'b0);
+    wait_nak(16'h0123);
+    reset_under_way(1'b0, 12'h110, 32'd0, 3000, 1'b1, expected[4]);
+    reset_under_way(1'b0, 12'h100, 32'd0, 2000, 1'b1, {10'd0, status});
 
     // An APB reset while a clear waits for the core, twice so that the reset
     // meets both values of the request toggle. Events that come after the
