@@ -57,7 +57,8 @@ Bits   Field            Meaning
 ====== ================ ===================================================
 1:0    type             0 NOP, 1 payload, 2 boundary NOP, 3 reserved
 11:2   seq              payload: own sequence number; NOP and boundary
-                        NOP: sequence number of the last payload flit sent
+                        NOP: sequence number of the last new payload
+                        flit sent, replays not counted
 13:12  acknak kind      0 none, 1 ACK, 2 NAK, 3 reserved
 23:14  acknak seq       sequence number of the far end's ACK or NAK
 24     fc valid         a flow-control update is present
@@ -153,7 +154,7 @@ A committed flit sets its slot's pending bit. The write of its last beat to
 the bank sets the presence bit. The release reads only present slots. A slot's
 pending and presence bits are cleared as its last beat is read for release.
 ``received`` advances over slots that are pending or present, one slot a
-cycle. ``highest`` moves to the sequence number ``s`` of a good payload
+cycle, and stops at the end of the window. ``highest`` moves to the sequence number ``s`` of a good payload
 flit, NOP or boundary NOP whenever ``e < 512`` and ``s`` lies beyond
 ``highest``, that is ``e >= (highest + 1 - received) mod 1024``. A payload
 flit moves it whether it is committed or discarded ahead of the window, so
@@ -174,7 +175,10 @@ its NAK then names a flit that is discarded until the window has moved. A
 NAK is sent when a bad flit arrives, when a gap opens, when ``received`` advances and a gap is still
 open, and each time the NAK repeat timer expires while a gap is open. The
 timer counts core cycles and restarts at each NAK. Its interval is the
-NAK_INTERVAL register, and an interval of 0 stops the repeats. Repeated
+NAK_INTERVAL register, and an interval of 0 stops the repeats. A far end
+without a replay timer of its own needs the repeats, since a NAK that is
+lost, or whose replay arrives while the window is full, is not sent again
+otherwise. Repeated
 NAKs leave N or N + 1 core cycles apart for an interval of N. After a new
 interval N above 0 reaches the core, the next repeat leaves within N + 1
 core cycles.
@@ -215,9 +219,10 @@ far end to send a boundary NOP. A far end that stays inside a TLP with a
 full replay buffer never sends one, and the link then recovers only through
 the far end's own retrain.
 
-The far end keeps at most 512 flits unacknowledged. Every new flit that it
-sends then lies at a lead below 512, and every replay at a lead of 512 or
-more, so the lead tells the two apart exactly. The far end needs no replay
+The far end keeps at most 512 flits unacknowledged. Every flit that it
+sends then lies either in the 512 numbers from ``received`` on, which are
+not yet received, or in the 512 numbers below it, which are, so the lead
+tells the two apart exactly. The far end needs no replay
 timer of its own, because a flit that it has sent and the receiver has not
 stored keeps a gap open, and the gap is NAKed until the flit arrives.
 
@@ -460,8 +465,10 @@ those views are estimates.
 The reorder buffer holds 128 flits, at one flit every 4 ns of line rate
 512 ns of traffic. A NAKed flit must be replayed within that time, so the
 window covers a link round trip of up to about 500 ns. The 10-bit sequence
-space is eight windows, and a flit up to 512 numbers behind the release
-pointer is taken as an old duplicate rather than a new flit.
+space is eight windows. A flit up to 512 numbers behind ``received`` is
+taken as an old duplicate, and one up to 511 numbers from it on as a flit
+not yet received, which matches the far end's limit of 512 flits
+unacknowledged (section 3.4).
 
 9.2 NAK repeat interval
 -----------------------
