@@ -632,3 +632,140 @@ fix.
        the difference.
      - run 26: the clean checkout rebuilt release 1.3's final DEF to the
        byte. A base changed by one character fails (make eco-base-bad).
+
+7 Review of release 1.4
+=======================
+
+Release 1.4 is a new layout of the RTL of release 1.3.1 with three faults
+mended: flits discarded ahead of the window were never NAKed (G1, G2),
+valid outputs and ``apb_pready`` stayed high for one edge of a reset (G3),
+and the switch of ``scan_en`` was timed in no mode (G4). The new window
+rule was then reviewed against the requirements and the specification
+alone, which gave G5 to G13. Release 1.4 is run 28, the release run of the
+candidate of run 27.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With the fabric stalled, flits 130 to 301 arrive ahead of the
+       window and are discarded with no effect on any pointer. Once the
+       window has drained, received equals highest + 1, no gap is open,
+       and a far end without a replay timer of its own keeps 172 flits
+       that nothing asks for. The same happens when flits arrive ahead of
+       a window that waits for a replay.
+     - high
+     - highest moves to every good flit or NOP number at a lead below 512,
+       ahead of the window too, so the gap stays open and each missing
+       flit is NAKed in turn (specification, sections 3.1 and 3.2).
+     - runs stall and linerate, which fail on release 1.3.1's RTL ("no
+       NAK of 130 within 4000 core cycles", "no NAK of 316"); unit tests
+       of flit_dec and rob_ctl with their planted faults; the link model.
+   * - G2
+     - With received ahead of release, the far end may send up to 639
+       numbers past release. A new flit at a distance of 512 or more was
+       taken as a duplicate, ACKed again and lost.
+     - high
+     - A flit is judged by its lead from received: a lead of 512 or more
+       is a duplicate, and the distance from release only tells the window
+       from the space ahead of it (specification, section 3.1).
+     - the second part of run stall; the flit_dec unit test (lead 511
+       against 512, across the wrap).
+   * - G3
+     - rst_core_n falls a third of a core cycle after tx_ack_valid,
+       tx_rack_valid or tx_fc_valid rose, and the valid is still high at
+       the next edge. rst_apb_n falls half an APB cycle after a setup
+       phase, and apb_pready is high at the next edge.
+     - high
+     - The four outputs are gated by their domain's reset state, which the
+       pin asserts at once, as the fabric valids were. apb_pready's path
+       from rst_apb_n is bounded to 500 ps inside the block, and the
+       valid outputs' to one core period less their output budgets.
+     - run resets, whose check at every edge fails on release 1.3.1's
+       RTL; unit tests of acknak, flit_dec and apb_regs.
+   * - G4
+     - shift.sdc and capture.sdc held scan_en by case analysis and the
+       layout's test scene had no hold check from it, so a flop whose
+       clock arrives late could take functional data at the last shift
+       edge.
+     - high
+     - scan_en is free in both test modes and timed against the test
+       clock with its 4000 / 0 ps budget, and the layout repairs its hold.
+       test_mode keeps its case analysis, as static through a test.
+     - the hold table's test_pins check, which fails on release 1.3.1's
+       constraints (0 of 19,062 pins timed); sign-off's slack in shift and
+       capture.
+   * - G5
+     - After a stall, the far end runs 511 flits past received and every
+       new flit lands ahead of the window. Each round trip then stores one
+       replay and discards one new flit, so under sustained traffic the
+       link recovers at one flit a round trip.
+     - high
+     - none in this release. Holding the ACK at most 385 numbers past
+       release would keep the far end's limit inside the window, but it
+       changes the ACK that the transmit layer and the far end rely on.
+     - open (README).
+   * - G6
+     - With NAK_INTERVAL 0 and a far end without a replay timer, a NAK
+       that is lost or whose replay meets a full window is never sent
+       again.
+     - high
+     - The specification (section 3.2) states that such a far end needs
+       the repeats.
+     - text only.
+   * - G7
+     - While the window is full, every NAK names the flit just past it,
+       whose replay is discarded and counted out of window.
+     - medium
+     - none. The repeats at NAK_INTERVAL bring the flit once the window
+       has moved, as run stall shows.
+     - run stall.
+   * - G8
+     - A bad NOP while no gap is open gives a NAK of received, a number
+       that the far end may not have sent.
+     - medium
+     - none. A bad flit's number cannot be read (specification, section
+       3.2), and the far end ignores a NAK of a number that it holds no
+       flit for.
+     - open.
+   * - G9
+     - The text let received advance over every pending or present slot,
+       around the whole window.
+     - high
+     - Section 3.1 stops received at the end of the window, as the RTL's
+       walk does at next_seq (assertion received_lead <= 128).
+     - text; rob_ctl's assertions in every run.
+   * - G10
+     - A core reset while the far end is inside a long TLP with a full
+       replay buffer never resynchronizes.
+     - high
+     - none. The specification (section 3.4) names the far end's retrain
+       as the recovery.
+     - open (README).
+   * - G11
+     - A NAK_INTERVAL of a few cycles repeats the same NAK every cycle or
+       two.
+     - medium
+     - none. The register is the integrator's, and the reset interval is
+       longer than the round trip (specification, section 9.2).
+     - open.
+   * - G12
+     - A core reset in the middle of a TLP that the fabric has partly
+       taken leaves the fabric with a cut TLP.
+     - medium
+     - none in the design. The FRX integration notes (section 6) ask for
+       the fabric to be reset with the core.
+     - text only.
+   * - G13
+     - A NOP's number after a replay was unclear, and a boundary NOP that
+       carried a replayed number would resynchronize in a TLP.
+     - low
+     - Section 2.2 says that a NOP carries the last new payload number,
+       replays not counted.
+     - text only.

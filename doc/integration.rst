@@ -433,12 +433,18 @@ rst_apb_n    The APB registers return to their reset values, and the core
 
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset every fabric and transmit-layer valid output is low, and during
-an APB reset apb_pready is low. The chip should sequence its traffic as
-follows:
+an APB reset apb_pready is low. The reset state is asserted as the pin
+falls. A valid output is low at every core edge that comes one core period
+or more after rst_core_n falls, its output budget included, and apb_pready
+at every APB edge that comes 5 ns or more after rst_apb_n falls. The
+chip should sequence its traffic as follows:
 
 - Beats driven in the first two rx cycles after rst_rx_n rises are dropped.
   A flit whose beat 0 is dropped is lost as a whole and is recovered by the
   NAK of its gap, so the FEC decoder needs no hold-off.
+- A core reset clears the parser, so the fabric must be reset with
+  rst_core_n, or it would keep the first part of a TLP that the reset cut
+  short.
 - After rst_core_n rises, beats driven in the first six rx cycles can be
   dropped. This holds when rst_core_n was low for at least four core
   cycles, and a shorter pulse can drop more.
