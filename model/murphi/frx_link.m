@@ -8,8 +8,8 @@
 
 const
   SEQ_MOD      : 8;
-  WINDOW       : 4;
-  BEHIND       : 4;
+  WINDOW       : 2;
+  LEAD_LIMIT   : 4;
   REPLAY_SIZE  : 4;
   FIRST        : 6;
   LAST         : 10;
@@ -17,12 +17,18 @@ const
   RETURN_DEPTH : 2;
   CORE_RESETS  : 1;
 
+  -- The far end has no timer, so an ACK lost at the end of its traffic is
+  -- never repeated. The return path loses NAKs only, and the variant that
+  -- also loses ACKs must fail.
+  LOSE_ACKS    : 0;
+
   -- 1 as specified, 0 for the variants that must fail
   DUP_ON_PENDING   : 1;
   NAK_REPEAT       : 1;
   WAIT_SETTLED     : 1;
   DROP_CLOSED_GAP  : 1;
   WHOLE_TLPS       : 1;
+  LEAD_RULE        : 1;
 
 type
   id_t    : FIRST - 1 .. LAST + 1;
@@ -96,10 +102,11 @@ begin
   return rx_received != (rx_highest + 1) % SEQ_MOD;
 end;
 
--- received still walking over filled slots
+-- received still walking over filled slots. It must stop at the end of the
+-- window, whose slot is the release slot, because highest can lie beyond it.
 function advancing() : boolean;
 begin
-  return gap_open() & held(rx_received);
+  return held(rx_received) & dist(rx_release, rx_received) < WINDOW;
 end;
 
 function tx_idle() : boolean;
@@ -160,17 +167,28 @@ begin
   rx_ack_due := false;
 end;
 
--- highest moves up to seq when seq lies inside the window and beyond it.
--- Both are compared as distances from release - 1, because highest can
--- equal release - 1.
+-- highest moves up to seq when seq lies at a lead below LEAD_LIMIT and
+-- beyond it. The old rule moves it only inside the window, comparing as
+-- distances from release - 1, because highest can equal release - 1.
+function beyond_highest(seq : seq_t) : boolean;
+var
+  base : seq_t;
+begin
+  if LEAD_RULE = 1 then
+    return dist(rx_received, seq) < LEAD_LIMIT
+      & dist(rx_received, seq)
+        >= dist(rx_received, (rx_highest + 1) % SEQ_MOD);
+  end;
+  base := (rx_release + SEQ_MOD - 1) % SEQ_MOD;
+  return dist(base, seq) >= 1 & dist(base, seq) <= WINDOW
+    & dist(base, seq) > dist(base, rx_highest);
+end;
+
 procedure raise_highest(seq : seq_t);
 var
-  base    : seq_t;
   was_gap : boolean;
 begin
-  base := (rx_release + SEQ_MOD - 1) % SEQ_MOD;
-  if dist(base, seq) >= 1 & dist(base, seq) <= WINDOW
-     & dist(base, seq) > dist(base, rx_highest) then
+  if beyond_highest(seq) then
     was_gap := gap_open();
     rx_highest := seq;
     if !was_gap & gap_open() then
@@ -187,6 +205,7 @@ procedure rx_take(f : flit_t; good : boolean);
 var
   seq     : seq_t;
   d       : dist_t;
+  fresh   : boolean;
   slot    : slot_t;
   dup     : boolean;
   was_gap : boolean;
@@ -225,10 +244,18 @@ begin
     return;
   end;
 
-  -- payload by distance
+  -- payload by lead and distance, or by distance alone in the old rule
   d := dist(rx_release, seq);
   slot := seq % WINDOW;
-  if d < WINDOW then
+  if LEAD_RULE = 1 then
+    fresh := dist(rx_received, seq) < LEAD_LIMIT;
+  else
+    fresh := d < LEAD_LIMIT;
+  end;
+  if !fresh then
+    cover "duplicate of a released flit" d >= WINDOW;
+    rx_ack_due := true;
+  elsif d < WINDOW then
     if DUP_ON_PENDING = 1 then
       dup := rx_pending[slot] | rx_present[slot];
     else
@@ -246,9 +273,11 @@ begin
       rx_data[slot] := f.id;
       raise_highest(seq);
     end;
-  elsif d >= BEHIND then
-    cover "duplicate of a released flit" true;
-    rx_ack_due := true;
+  else
+    cover "flit discarded ahead of the window" true;
+    if LEAD_RULE = 1 then
+      raise_highest(seq);
+    end;
   end;
 end;
 
@@ -320,6 +349,8 @@ begin
   reply_pop();
 end;
 
+-- The far end has no replay timer. It answers NAKs only, and a flit that it
+-- has sent is recovered only through the receiver's NAKs.
 rule "tx takes NAK"
   reply_count > 0 & reply[0].nak
   & (link_count < LINK_DEPTH
@@ -334,16 +365,6 @@ begin
     link_push(PAYLOAD, tx_base + d);
   end;
   reply_pop();
-end;
-
--- The far end's replay timer stands for the recovery of a lost ACK, so it
--- fires only while the receiver has no gap open, and replays only the
--- oldest flit. A gap must be closed by the receiver's own NAKs.
-rule "tx replay timeout"
-  tx_base < tx_next & link_count < LINK_DEPTH & !(rx_synced & gap_open())
-==>
-begin
-  link_push(PAYLOAD, tx_base);
 end;
 
 -- ============================================================================
@@ -378,7 +399,7 @@ begin
 end;
 
 rule "return path drops reply"
-  reply_count > 0 & !calm
+  reply_count > 0 & !calm & (LOSE_ACKS = 1 | reply[0].nak)
 ==>
 begin
   reply_pop();
@@ -446,6 +467,8 @@ begin
     assert !(dist(rx_release, rx_received) < WINDOW & held(rx_received))
       "NAK of a flit already held";
     assert rx_nak_bad | gap_open() "NAK with no gap open";
+    cover "NAK of a flit beyond a full window"
+      dist(rx_release, rx_received) = WINDOW;
     reply_push(true, rx_received);
   end;
   rx_nak_due := false;
@@ -478,7 +501,7 @@ invariant "pointer order"
     (dist(rx_release, rx_received) <= WINDOW
      & dist(rx_release, rx_received)
        <= dist(rx_release, (rx_highest + 1) % SEQ_MOD)
-     & dist(rx_release, (rx_highest + 1) % SEQ_MOD) <= WINDOW);
+     & dist(rx_received, (rx_highest + 1) % SEQ_MOD) <= LEAD_LIMIT);
 
 invariant "checker tracks release"
   rx_synced -> seq_of(expect) = rx_release;
@@ -509,6 +532,9 @@ cover "window full"
 
 cover "far end stalled by a full replay buffer"
   tx_next <= LAST & tx_next - tx_base = REPLAY_SIZE;
+
+cover "highest ahead of the window"
+  rx_synced & dist(rx_release, (rx_highest + 1) % SEQ_MOD) > WINDOW;
 
 -- From every state a run without further faults must finish, so a fault
 -- can never be what recovers the link.
