@@ -6,7 +6,7 @@ MODEL_MK       := $(lastword $(MAKEFILE_LIST))
 MODEL_ROOT     := $(abspath $(dir $(MODEL_MK))/..)
 MODEL_SRC      := $(MODEL_ROOT)/model/murphi
 MODEL_BUILD    := $(MODEL_ROOT)/build/model
-MODEL_THREADS  := 4
+MODEL_THREADS  := 2
 MODEL_TIMEOUT  := 300
 MODEL_CAPACITY := 1073741824
 RUMUR          ?= rumur
@@ -18,10 +18,11 @@ MODELS := frx_link frx_release
 # Variants
 # ============================================================================
 
-# Each variant is one of the models with an edit, and it must fail with the
-# message given. The first group are design alternatives whose
-# counterexamples are written up in tests/cases/model_cex, and the second
-# group break the design to show that each property can fail.
+# Each variant is one of the models with an edit. A variant of size must
+# pass, and every other variant must fail with the message given. The first
+# group are design alternatives whose counterexamples are written up in
+# tests/cases/model_cex, and the last group break the design to show that
+# each property can fail.
 
 link_dup_present.from := frx_link
 link_dup_present.edit := -e 's/^  DUP_ON_PENDING *: 1;/  DUP_ON_PENDING : 0;/'
@@ -45,8 +46,28 @@ link_tlp_span.edit := -e 's/^  WHOLE_TLPS *: 1;/  WHOLE_TLPS : 0;/'
 link_tlp_span.fail := liveness property "every flit released and acknowledged" violated
 
 link_replay_5.from := frx_link
-link_replay_5.edit := -e 's/^  REPLAY_SIZE *: 4;/  REPLAY_SIZE : 5;/'
-link_replay_5.fail := flit committed to the wrong slot
+link_replay_5.edit := -e 's/^  REPLAY_SIZE *: 4;/  REPLAY_SIZE : 5;/' \
+  -e '/^cover "far end stalled by a full replay buffer"$$/,/^$$/d'
+link_replay_5.fail := liveness property "every flit released and acknowledged" violated
+
+link_lost_ahead.from := frx_link
+link_lost_ahead.edit := -e 's/^  LEAD_RULE *: 1;/  LEAD_RULE : 0;/' \
+  -e '/^cover "highest ahead of the window"$$/,/^$$/d' \
+  -e '/^    cover "NAK of a flit beyond a full window"$$/,+1d'
+link_lost_ahead.fail := liveness property "every flit released and acknowledged" violated
+
+link_walk_window.from := frx_link
+link_walk_window.edit := -e 's/^  return held(rx_received) & dist(rx_release, rx_received) < WINDOW;$$/  return held(rx_received);/'
+link_walk_window.fail := invariant "pointer order" failed
+
+link_lost_ahead_1.from := frx_link
+link_lost_ahead_1.edit := $(link_lost_ahead.edit) \
+  -e 's/^  WINDOW *: 2;/  WINDOW : 1;/'
+link_lost_ahead_1.fail := $(link_lost_ahead.fail)
+
+link_lost_ack.from := frx_link
+link_lost_ack.edit := -e 's/^  LOSE_ACKS *: 0;/  LOSE_ACKS : 1;/'
+link_lost_ack.fail := liveness property "every flit released and acknowledged" violated
 
 release_no_override.from := frx_release
 release_no_override.edit := -e 's/^  OVERRIDE *: 1;/  OVERRIDE : 0;/'
@@ -63,6 +84,10 @@ release_dup_present.fail := slot held by two flits
 release_late_target.from := frx_release
 release_late_target.edit := -e 's/^  TARGET_BYPASS *: 1;/  TARGET_BYPASS : 0;/'
 release_late_target.fail := speculative write into a held slot
+
+# link model at the design's ratio of far-end limit to window
+link_window_1.from := frx_link
+link_window_1.edit := -e 's/^  WINDOW *: 2;/  WINDOW : 1;/'
 
 # link model: one break for each property
 link_overrun.from := frx_link
@@ -89,10 +114,6 @@ link_release_slot.from := frx_link
 link_release_slot.edit := -e 's/^  slot := rx_release % WINDOW;$$/  slot := (rx_release + 1) % WINDOW;/'
 link_release_slot.fail := released flit has the wrong data
 
-link_received_past.from := frx_link
-link_received_past.edit := -e 's/^  return gap_open() & held(rx_received);$$/  return held(rx_received);/'
-link_received_past.fail := invariant "pointer order" failed
-
 link_sync_release.from := frx_link
 link_sync_release.edit := -e 's/^      rx_release := seq_of(f.id + 1);$$/      rx_release := seq_of(f.id);/'
 link_sync_release.fail := invariant "checker tracks release" failed
@@ -110,7 +131,7 @@ link_keep_data.edit := -e '/^  undefine rx_data\[slot\];$$/d'
 link_keep_data.fail := invariant "free slot holds nothing" failed
 
 link_received_skip.from := frx_link
-link_received_skip.edit := -e 's/^  rx_synced & advancing()$$/  rx_synced \& gap_open()/'
+link_received_skip.edit := -e 's/^  rx_synced & advancing()$$/  rx_synced \& gap_open() \& dist(rx_release, rx_received) < WINDOW/'
 link_received_skip.fail := invariant "received slots are held" failed
 
 link_no_timer.from := frx_link
@@ -168,13 +189,16 @@ release_deadlock.fail := deadlock
 
 MODEL_VARIANTS := \
   link_dup_present link_no_repeat link_no_wait link_nak_closed link_tlp_span \
-  link_replay_5 \
+  link_replay_5 link_lost_ahead link_lost_ahead_1 link_walk_window \
+  link_lost_ack \
   release_no_override release_late_override release_dup_present \
   release_late_target
 
+MODEL_SIZES := link_window_1
+
 MODEL_BREAKS := \
   link_overrun link_sync_stale link_dup_slot link_ack_ahead link_nak_release \
-  link_release_slot link_received_past link_sync_release link_keep_present \
+  link_release_slot link_sync_release link_keep_present \
   link_slot_shift link_keep_data link_received_skip link_no_timer \
   release_read_pending release_read_order release_wrong_slot \
   release_received_past release_keep_present release_no_highest \
@@ -185,7 +209,7 @@ MODEL_BREAKS := \
 # Build and run
 # ============================================================================
 
-MODEL_PASS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODELS)))
+MODEL_PASS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODELS) $(MODEL_SIZES)))
 MODEL_FAIL := $(addprefix $(MODEL_BUILD)/,$(addsuffix .fail,$(MODEL_VARIANTS) $(MODEL_BREAKS)))
 
 .PHONY: model model-checks
@@ -206,7 +230,7 @@ $(MODEL_BUILD)/%.m: $(MODEL_SRC)/%.m
 	cp $< $@
 
 # variant source
-$(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_VARIANTS) $(MODEL_BREAKS))): \
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_SIZES) $(MODEL_VARIANTS) $(MODEL_BREAKS))): \
   $(MODEL_BUILD)/%.m: $(MODEL_SRC)/frx_link.m $(MODEL_SRC)/frx_release.m \
   $(MODEL_MK)
 	mkdir -p $(@D)
