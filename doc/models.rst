@@ -12,8 +12,9 @@ FRX protocol and release pipeline models
 The link protocol and the core-domain release pipeline are model-checked in
 Murphi, at the smallest sizes at which requests collide. ``make model``
 generates each verifier with Rumur, compiles it with ``cc -O2 -mcx16`` and
-runs it on 4 threads under a limit of 300 s. It then runs the variants of
-sections 5 and 6, each of which must fail with its own message. The target
+runs it on 2 threads under a limit of 300 s. It also runs the link model
+at a window of 1, which must pass, and the variants of sections 5 and 6,
+each of which must fail with its own message. The target
 runs outside CI, and its build folder is build/model. Rumur comes from
 Debian's package rumur, version 2025.02.02.
 
@@ -22,9 +23,10 @@ The two models are listed below.
 ============ ================== ==========================================
 Model        File               Contents
 ============ ================== ==========================================
-link         frx_link.m         far-end transmitter with replay buffer,
-                                lossy link, receiver of section 3 of the
-                                specification, lossy return path
+link         frx_link.m         far-end transmitter that answers NAKs
+                                only, lossy link, receiver of section 3
+                                of the specification, return path that
+                                loses NAKs
 release      frx_release.m      write pool, speculative write, commit,
                                 bank grant with override, bitmaps, release
                                 pointer, cycle by cycle
@@ -42,25 +44,29 @@ states.
 2.1 Contents
 ------------
 
-The far end sends payload flits from its replay buffer and frees them on a
-cumulative ACK. On a selective NAK it sends the named flit again, and it
-ignores a NAK of the number it has not yet sent. When it has nothing new
-to send it sends a NOP or a boundary NOP carrying its last payload number.
-Its replay timer sends its oldest unacknowledged flit again, but only while
-the receiver has no gap open, so that the model cannot close a gap without
-the receiver's own NAKs.
+The far end sends payload flits from its replay buffer and keeps up to
+half the sequence space unacknowledged, as the specification allows at full
+size. It frees flits on a cumulative ACK. On a selective NAK it sends the
+named flit again, and it ignores a NAK of the number it has not yet sent. It
+has no replay timer, so a flit that it has sent comes again only when the
+receiver NAKs it. When it has nothing new to send, or has reached its limit,
+it sends a NOP or a boundary NOP carrying its last payload number.
 
 The link is a queue that may drop or corrupt its head flit and never
-reorders. The return path carries ACKs and NAKs and may drop them. A core
-reset of the receiver clears its state, and the receiver then resynchronizes
-on a boundary NOP.
+reorders. The return path carries ACKs and NAKs and may drop a NAK. It never
+drops an ACK, because the design has no recovery for a lost ACK when the far
+end has no timer (section 7, decision 10). A core reset of the receiver
+clears its state, and the receiver then resynchronizes on a boundary NOP.
 
 The receiver follows section 3 of the specification with the decisions of
-section 7. Its ACK and NAK wait while received advances over filled slots,
-and a NAK raised by a gap that has closed by then is dropped. A flit's data
-is its true number before the wrap, so a flit taken for another is always
-seen. The write of a committed flit's last beat is a separate event at any
-later time, which sets the presence bit.
+section 7. A payload flit is judged by its lead from received and its
+distance from release. highest moves to the number of every good flit and
+NOP at a lead below the limit, ahead of the window too, and received stops
+at the end of the window. Its ACK and NAK wait while received advances over
+filled slots, and a NAK raised by a gap that has closed by then is dropped.
+A flit's data is its true number before the wrap, so a flit taken for
+another is always seen. The write of a committed flit's last beat is a
+separate event at any later time, which sets the presence bit.
 
 2.2 Sizes
 ---------
@@ -71,18 +77,27 @@ The model's sizes are compared with the design's below.
 Quantity                    Design       Model
 =========================== ============ ===================================
 sequence numbers            1024         8
-window                      128          4
-duplicate class             d >= 512     d >= 4
-far-end replay buffer       not stated   4 flits
+window                      128          2
+already received            e >= 512     e >= 4
+far-end unacknowledged      512          4
+far-end replay timer        none         none
 payload flits sent          unbounded    5, crossing the wrap of 7 to 0
 flits on the link           unbounded    2
 ACKs and NAKs on the path   unbounded    2
 core resets                 any          1
 =========================== ============ ===================================
 
-At these sizes the class of flits ahead of the window is empty, because the
-duplicate class starts at the window's end. A window slot is reused by the
-fifth flit, and the far end fills its replay buffer and stalls.
+The far end's limit exceeds the window, so flits arrive ahead of the window
+while it is full, and five flits are the fewest with which the far end's
+last number still lies ahead of the window once the window has moved on. A
+window of 2 is the smallest in which a flit can be stored ahead of a gap,
+and its slots are reused by the third flit. The limit is twice the window
+where the design's is four times. At a window of 1 and the same limit the
+ratio is the design's, and the model passes there with the rule of section
+3.1, while link_lost_ahead_1 fails (section 5). The design's ratio at a window of 2
+(limit 8, 16 numbers, 9 flits) reached 20.7 million states without an
+error in a single run outside ``make model``, but its liveness check had
+not finished at the limit of 300 s, so that size is not checked.
 
 2.3 Properties
 --------------
@@ -112,6 +127,8 @@ NAK with no gap open                       a NAK follows a bad flit or names
                                            the first missing flit of an open
                                            gap
 pointer order                              release <= received <= highest + 1
+                                           <= received + 4, and received at
+                                           most a window beyond release
 checker tracks release                     the checker's count matches release
 present implies pending                    presence is set only on pending
                                            slots
@@ -120,14 +137,17 @@ slot holds the flit of its window position each pending slot holds the flit of
 free slot holds nothing                    a free slot holds no data
 received slots are held                    every slot below received is held
 every flit released and acknowledged       liveness: from every state a run
-                                           with no further faults delivers and
-                                           acknowledges every flit
+                                           with no further faults delivers,
+                                           releases and acknowledges every
+                                           flit that the far end has sent
 ========================================== ====================================
 
 The liveness property is checked through a rule that ends all faults, so a
-corrupted flit can never be what recovers the link. After a core reset the
-flits in flight are lost, so the order check restarts at the number after
-the boundary NOP.
+corrupted flit can never be what recovers the link. A dead link, in which
+the far end holds unacknowledged flits and sends only NOPs, is never stuck,
+because the NOPs keep changing the state, so the deadlock check misses it
+and the liveness property fails on it instead. After a core reset the flits in flight are lost, so the order check
+restarts at the number after the boundary NOP.
 
 2.4 Cases reached
 -----------------
@@ -140,11 +160,19 @@ Cover                                          Case
 NOP reveals a lost last flit                   last flit lost, only NOPs follow
 replay lost                                    a replay is lost on the link
 NAK repeated after a lost replay or NAK        repeat timer
-duplicate of a released flit                   ACK lost, far end replays
+duplicate of a released flit                   a repeated NAK is answered
+                                               after the first replay
 duplicate of a committed, unwritten flit       design review finding R4
+flit discarded ahead of the window             a flit at a lead below 4 and
+                                               a distance of 2 or more
+highest ahead of the window                    section 3.1, the rule of the
+                                               lead
+NAK of a flit beyond a full window             section 3.2, a NAK of a flit
+                                               that is discarded until the
+                                               window moves
 resynchronized after a core reset              section 3.4 of the specification
-window full                                    all four slots pending
-far end stalled by a full replay buffer        replay buffer full
+window full                                    both slots pending
+far end stalled by a full replay buffer        far end at its limit
 ============================================== ===============================
 
 2.5 Left out
@@ -153,11 +181,13 @@ far end stalled by a full replay buffer        replay buffer full
 The model leaves out the beat level, CRC and FEC details (a corrupted flit
 is one bad flit), the NAK_INTERVAL value (the timer may expire at any time
 while a gap is open, and an interval of 0 is not modelled), flow-control
-and far-end ACK/NAK forwarding, counters, and the ahead-of-window class. The
-far end replays only its oldest flit on a time-out and sends idle flits only
-onto an empty link, and plain NOPs only inside a TLP, to keep the state
-count within the time limit. Two messages on the return path instead of
-one nearly tripled the state count, and the model keeps two.
+and far-end ACK/NAK forwarding, and counters. It loses no ACK on the return
+path (section 7, decision 10). The far end sends idle flits only onto an
+empty link, and plain NOPs only inside a TLP, to keep the state count
+within the time limit. Its limit is twice the window rather than four
+times, and the design's ratio is checked only at a window of 1 (section
+2.2). Two messages on the return path instead of one nearly tripled the
+state count, and the model keeps two.
 
 3 Release pipeline model
 ========================
@@ -288,28 +318,32 @@ the FIFO and rx domain.
 4 Runs
 ======
 
-``make model`` gave the figures below on 4 threads, and took 620 s in all
-with the variants. The run times are those of the verifiers.
+``make model`` gave the figures below on 2 threads, and took 270 s in all
+with the variants and their compilation. The run times are those of the
+verifiers.
 
-============ ============ ============== ========
-Model        States       Rules fired    Time (s)
-============ ============ ============== ========
-link         5,960,228    38,614,873     122
-release      16,256       163,584        2
-============ ============ ============== ========
+================ ============ ============== ========
+Model            States       Rules fired    Time (s)
+================ ============ ============== ========
+link             1,289,196    7,030,535      28
+link, window 1   558,904      2,768,719      8
+release          16,256       163,584        3
+================ ============ ============== ========
 
 The variants of section 5 that fail on liveness run through the whole
-state space first. link_no_repeat took 126 s and link_tlp_span 195 s,
-which is the longest single run. A machine under heavier load may push
-it past the limit, and the target then fails.
+state space first. link_lost_ack took 29 s and link_tlp_span 44 s, which
+is the longest single run.
 
 5 Counterexamples
 =================
 
 Each variant below changes one rule or size of a model to another reading
-of the specification or another far end, and each one fails. Its
-counterexample is written as a short trace in tests/cases/model_cex, named
-after the variant, for the testbench to turn into a directed test.
+of the specification, another far end or another return path, and each one
+fails. Its counterexample is written as a short trace in
+tests/cases/model_cex, named after the variant, for the testbench to turn
+into a directed test. link_lost_ahead_1 shares the trace of
+link_lost_ahead, and the trace of link_lost_ack gives what the block does
+today, because the specification has no recovery for it.
 
 ======================= =================================== ==================
 Variant                 Change                              Fails on
@@ -322,8 +356,16 @@ link_no_wait            ACK and NAK sent while received     NAK of a flit
 link_nak_closed         NAK of a closed gap still sent      NAK with no gap
                                                             open
 link_tlp_span           payload flits may end inside a TLP  liveness
-link_replay_5           far end with 5 unacknowledged       flit committed to
-                        flits                               the wrong slot
+link_replay_5           far end with 5 unacknowledged       liveness
+                        flits
+link_lost_ahead         flits ahead of the window leave     liveness
+                        highest alone, NOPs move it only
+                        inside the window, old flits are
+                        judged by distance from release
+link_lost_ahead_1       link_lost_ahead at a window of 1    liveness
+link_walk_window        received walks over every held      pointer order
+                        slot
+link_lost_ack           return path also loses ACKs         liveness
 release_no_override     read always has priority            write pool
                                                             overflow
 release_late_override   threshold 3 with a pool of 5        write pool
@@ -356,13 +398,42 @@ this.
 
 **link_tlp_span.** After a core reset the receiver waits for a boundary
 NOP. A far end inside a TLP with a full replay buffer can send none, so the
-link never recovers on its own. Section 7, decision 8, states what the
+link never recovers on its own. Section 7, decision 7, states what the
 specification must say.
 
-**link_replay_5.** A far end with more unacknowledged flits than the
-sequence space allows replays its oldest flit after a resynchronization,
-and the flit falls inside the window as a newer number. The trace tests
-the distance classes at full size.
+**link_replay_5.** A far end with more unacknowledged flits than half the
+sequence space loses all five on the link and then sends a boundary NOP
+carrying the last. Its number lies at a lead of 4 from received, so it is
+taken as old, no gap opens and nothing is NAKed. The trace tests the lead
+classes at full size, with received ahead of release.
+
+**link_lost_ahead.** The rule of section 3.1 without the lead. In the
+model's trace flits 7 and 8 are corrupted, and the NAKs of the bad flits
+name 6, which is replayed and released. The far end then sends 9 and 10,
+at distances 2 and 3 from release, which are discarded ahead of the window
+without moving highest, and its NOPs carry 10, which lies outside the
+window. No gap opens, the far end waits for a NAK with four flits
+unacknowledged, and no run finishes. No fault is needed. A run with faults
+off from the start (36,668 states, outside ``make model``) ends the same
+way while the release waits: flits 6 and 7 fill the window, flits 8 and 9
+are discarded ahead of it and 10 as a duplicate, and the NOPs that carry
+10 stay outside the window once it has moved. The written case is that
+fabric stall at full size, and link_lost_ahead_1 gives the same at a
+window of 1. With the lead rule the first flit discarded moves highest
+ahead of the full window, the gap opens, and its NAK is repeated until the
+window has moved and the replay is stored.
+
+**link_walk_window.** Once highest can lie ahead of the window, a full
+window no longer stops received at ``highest + 1``. The slot of
+``release + 2`` is the release slot, which is pending, so received walks
+over it and passes the window (decision 2).
+
+**link_lost_ack.** Flits 6 to 10 are received, and the ACK of 10 is lost
+while the far end holds flits 7 to 10, its limit of four. The far end has
+no timer, the receiver sends no further ACK because received does not
+move, and the boundary NOPs that carry 10 change nothing, so the far end
+keeps the four flits for good. This is open (decision 10), and the main
+model loses no ACK.
 
 **release_no_override.** Flits 1, 0 and 2 arrive out of order, so flit 0
 and flit 2 wait for bank 0 while the read of flit 0 holds it. With the read
@@ -394,7 +465,6 @@ link_dup_slot             duplicate test hit another flit
 link_ack_ahead            ACK of a flit not sent
 link_nak_release          NAK of a flit already freed
 link_release_slot         released flit has the wrong data
-link_received_past        pointer order
 link_sync_release         checker tracks release
 link_keep_present         present implies pending
 link_slot_shift           slot holds the flit of its window position
@@ -415,7 +485,11 @@ release_no_speculation    cover of a kept speculative write not reached
 release_deadlock          deadlock (a state with no enabled rule)
 ========================= ==================================================
 
-The edit of each variant is given in tools/model.mk.
+The edit of each variant is given in tools/model.mk. Pointer order fails
+in link_walk_window of section 5. received stops at the end of the window,
+and no held slot lies beyond ``highest`` inside it, so dropping the test of
+``received != highest + 1`` from the walk changes no state, and the model
+leaves it out.
 
 7 Decisions
 ===========
@@ -428,11 +502,10 @@ They are proposed for sections 3 and 6 of the specification.
    settled, and is dropped otherwise. Without this every in-order flit
    causes a NAK of the next number (link_nak_closed). A NAK raised by a bad
    flit is always sent.
-#. received stops at ``highest + 1``. It must not advance over the slot of
-   ``release + 128``, which is the release slot.
-#. ``highest`` can equal ``release - 1``, so the comparisons of section 3.1
-   that place a number beyond ``highest`` are made as distances from
-   ``release - 1``.
+#. received stops at the first slot that is neither pending nor present,
+   and never passes ``release + 128``, whose slot is the release slot.
+   ``highest`` does not bound it, because it can lie ahead of the window
+   (link_walk_window).
 #. A slot is released only after received has passed it. The pipeline
    model shows that the timing keeps ``release <= received`` with received
    advancing one slot a cycle, so no interlock is needed.
@@ -450,11 +523,16 @@ They are proposed for sections 3 and 6 of the specification.
    end inside a TLP with a full replay buffer sends none, and only its own
    recovery, such as a retrain, resynchronizes the link (link_tlp_span).
    The specification should state this.
-#. The far end must keep at most 512 flits unacknowledged. Beyond 512 a
-   replayed old flit falls in the ahead class and is not acknowledged
-   again. Beyond 896 it falls inside the window and is stored as a newer
-   flit (link_replay_5). Up to 384 every new flit beyond the window is
-   counted as out of window, and beyond that some are counted as
-   duplicates.
+#. A far end with more than 512 flits unacknowledged sends numbers at a
+   lead of 512 or more, which are taken as already received. A lost flit
+   among them, or a NOP that carries one, then opens no gap and is never
+   NAKed (link_replay_5).
 #. A NAK for a bad flit when no gap is open names the next number, which
    the far end may not have sent yet. The far end ignores such a NAK.
+#. A far end without a replay timer cannot recover a lost ACK that no later
+   ACK covers. The block sends an ACK only when received moves and after a
+   duplicate, so once the far end has sent its last flit, or has reached
+   its limit of 512, it keeps the flits that the lost ACK covered for good
+   (link_lost_ack). The specification must either oblige the far end to
+   recover a lost ACK or have the block repeat its last ACK. Until it does,
+   the link model loses NAKs only.
