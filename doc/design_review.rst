@@ -769,3 +769,12 @@ candidate of run 27.
      - Section 2.2 says that a NOP carries the last new payload number,
        replays not counted.
      - text only.
+   * - G14
+     - The link model found that an ACK lost on the way back is never sent
+       again while received stands still, so a far end without a timer at
+       its limit of 512 flits waits for good.
+     - high
+     - none in this release. Either the far end must recover a lost ACK
+       by its own means, or the block must repeat its last ACK; both
+       change the protocol that the far end follows.
+     - open (README); the link model's case link_lost_ack.
