@@ -222,11 +222,13 @@ the far end's own retrain.
 The far end keeps at most 512 flits unacknowledged. Every flit that it
 sends then lies either in the 512 numbers from ``received`` on, which are
 not yet received, or in the 512 numbers below it, which are, so the lead
-tells the two apart exactly. The far end needs no replay timer for the flits that it sends, because a
-flit that it has sent and the receiver has not stored keeps a gap open, and
-the gap is NAKed until the flit arrives. An ACK is sent again only when
-``received`` moves or after a duplicate, so a far end at its limit of 512
-flits must recover a lost ACK by its own means.
+tells the two apart exactly.
+
+The far end needs no replay timer for the flits that it sends, because a
+flit that it has sent and the receiver has not stored keeps a gap open,
+and the gap is NAKed until the flit arrives. An ACK is sent again only
+when ``received`` moves or after a duplicate, so a far end at its limit of
+512 flits must recover a lost ACK by its own means.
 
 4 Resets
 ========
