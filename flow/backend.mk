@@ -344,6 +344,8 @@ hold-table-bad: $(FLOW_DIR)/17_final.odb
 	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/hold_table_bad.log || \
 	    { echo "tests/cases/hold_table_bad.tcl was not caught by $$name"; tail -20 $(FLOW_DIR)/logs/hold_table_bad.log; exit 1; }; \
 	done; \
+	grep -q "^FAIL *test_pins .*capture/FF scan_en timed at 0 of" $(FLOW_DIR)/logs/hold_table_bad.log || \
+	  { echo "tests/cases/hold_table_bad.tcl: scan_en held in capture was not caught by test_pins"; exit 1; }; \
 	grep -h "^planted" $(FLOW_DIR)/logs/hold_table_bad_*.log; \
 	grep "^FAIL" $(FLOW_DIR)/logs/hold_table_bad.log; \
 	echo "tests/cases/hold_table_bad.tcl failed as expected: $$expected"

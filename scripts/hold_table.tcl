@@ -505,12 +505,103 @@ foreach {end count area} $chains {
 }
 set path_time [expr {[clock seconds] - $started}]
 
-# Layout repairs hold with the test pins free and no hold path from them
-# (constraints/flow_test.sdc), which holds only while every sign-off mode
-# keeps them constant and so times no hold path from them.
-set test_pin_paths [find_timing_paths -from [get_ports {scan_en test_mode}] -path_delay min \
-                      -group_path_count 1000000 -endpoint_path_count 1]
-set test_pin_ends [lmap path $test_pin_paths {plain [get_full_name [get_property $path endpoint]]}]
+# ---------------------------------------------------------------- test pins
+# scan_en switches between the last shift edge and the capture edge, so it
+# is timed in the test modes to every scan enable and clock gate test
+# enable. test_mode is static and stays under case analysis, so no hold path
+# starts at it.
+proc worst_of {paths} {
+  set worst none
+  set where none
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+      set where [plain [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return [list $worst $where]
+}
+
+set enable_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match $SPARE_PREFIX* [$inst getName]] ||
+      !([string match SDF* $master] || [string match ICG* $master])} {
+    continue
+  }
+  dict set enable_pins [plain [$inst getName]]/SE 1
+}
+
+set enable_hold [find_timing_paths -from [get_ports scan_en] -path_delay min \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+set enable_hold_ends [lmap path $enable_hold {plain [get_full_name [get_property $path endpoint]]}]
+lassign [worst_of $enable_hold] enable_hold_worst enable_hold_where
+set enable_timed 0
+foreach end $enable_hold_ends {
+  if {[dict exists $enable_pins $end]} {
+    incr enable_timed
+  }
+}
+
+set enable_setup [find_timing_paths -from [get_ports scan_en] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+set enable_setup_count [llength $enable_setup]
+lassign [worst_of $enable_setup] enable_setup_worst enable_setup_where
+
+# Hold cells on the scan_en tree, up to the enables
+proc enable_tree_hold_cells {net} {
+  set count 0
+  set area 0.0
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [dict exists $seen $inst] || [$master isBlock] ||
+          [$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      dict set seen $inst 1
+      if {[is_hold_cell $inst]} {
+        incr count
+        set area [expr {$area + [area $master]}]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $count $area]
+}
+lassign [enable_tree_hold_cells [[$block findBTerm scan_en] getNet]] enable_cells enable_area
+
+# Standard-cell area without taps, fill, decaps and spares, which the hold
+# cells' budget counts against
+set logic_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER* $name] ||
+      [string match DECAP* $name] || [string match TAPCELL* $name] ||
+      [string match $SPARE_PREFIX* [$inst getName]]} {
+    continue
+  }
+  set logic_area [expr {$logic_area + [area $master]}]
+  if {[is_hold_cell $inst]} {
+    set hold_area [expr {$hold_area + [area $master]}]
+  }
+}
+
+set mode_paths [find_timing_paths -from [get_ports test_mode] -path_delay min \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+set mode_ends [lmap path $mode_paths {plain [get_full_name [get_property $path endpoint]]}]
 
 # ---------------------------------------------------------------- table
 # The rows go to a table for reading and a list for the join, which holds
@@ -572,10 +663,14 @@ record $listing hold_cells $hold_total $credited [expr {[llength $chains] / 3}]
 foreach end $untimed {
   record $listing untimed $end
 }
-record $listing test_pin_paths [llength $test_pin_ends] [lindex $test_pin_ends 0]
+record $listing scan_enable [dict size $enable_pins] $enable_timed [llength $enable_hold_ends] \
+  $enable_hold_worst $enable_hold_where $enable_setup_count $enable_setup_worst $enable_setup_where
+record $listing scan_enable_cells $enable_cells $enable_area $hold_area $logic_area
+record $listing test_mode_paths [llength $mode_ends] [lindex $mode_ends 0]
 record $listing end
 close $listing
 
+puts "scan_en $mode $corner: $enable_timed of [dict size $enable_pins] enable pins timed, [llength $enable_hold_ends] hold ends, worst hold $enable_hold_worst ps at $enable_hold_where, [llength $enable_setup] setup ends, worst setup $enable_setup_worst ps at $enable_setup_where, $enable_cells hold cells ($enable_area um2); test_mode [llength $mode_ends] hold ends"
 puts "session $mode $corner: $endpoints endpoints, [dict size $rows] rows, [dict size $inner] chains to inner pins ($searched searched alone), loaded in $load_time s, paths in $path_time s"
 
 if {$failures > 0} {

@@ -87,20 +87,41 @@ proc read_session {mode corner} {
       untimed {
         dict lappend session untimed [lindex $values 0]
       }
-      test_pin_paths {
+      scan_enable {
+        lassign $values pins timed ends hold_worst hold_where setup_ends setup_worst setup_where
+        if {[llength $values] != 8 || ![string is integer -strict $pins] ||
+            ![string is integer -strict $timed] || ![string is integer -strict $ends] ||
+            ![string is integer -strict $setup_ends] ||
+            !([string is double -strict $hold_worst] || ($hold_worst eq "none" && $ends == 0)) ||
+            !([string is double -strict $setup_worst] || ($setup_worst eq "none" && $setup_ends == 0))} {
+          error "unread line in $file: $line"
+        }
+        dict set session enable [dict create pins $pins timed $timed ends $ends \
+          hold $hold_worst hold_at $hold_where setup_ends $setup_ends setup $setup_worst setup_at $setup_where]
+      }
+      scan_enable_cells {
+        lassign $values cells area hold_area logic_area
+        if {[llength $values] != 4 || ![string is integer -strict $cells] ||
+            ![string is double -strict $area] || ![string is double -strict $hold_area] ||
+            ![string is double -strict $logic_area] || $logic_area <= 0.0} {
+          error "unread line in $file: $line"
+        }
+        dict set session enable_cells [dict create cells $cells area $area hold_area $hold_area logic_area $logic_area]
+      }
+      test_mode_paths {
         lassign $values count first
         if {![string is integer -strict $count]} {
           error "unread line in $file: $line"
         }
-        dict set session test_pin_paths $count
-        dict set session test_pin_first $first
+        dict set session test_mode_paths $count
+        dict set session test_mode_first $first
       }
       default {
         error "unread line in $file: $line"
       }
     }
   }
-  foreach key {signoff_dir hold_total test_pin_paths} {
+  foreach key {signoff_dir hold_total enable enable_cells test_mode_paths} {
     if {![dict exists $session $key]} {
       error "$file has no $key"
     }
@@ -239,20 +260,75 @@ check hold_cells {
   list [expr {[llength $wrong] == 0 && [llength $idle] == 0}] $text
 }
 
-# Layout leaves out hold from scan_en and test_mode, which is sound only
-# while no sign-off mode times a hold path from them.
+# scan_en must be timed, setup and hold, to every scan enable and clock gate
+# test enable in shift and capture at every corner, and met. Its hold cells
+# are counted with their area, against the hold cells' share of the
+# standard-cell area. test_mode is static and has no hold path in any mode.
+set test_modes      {shift capture}
+set hold_share_max  10.0
+
 check test_pins {
   set wrong {}
+  set figures {}
+  set tested 0
   dict for {key session} $::data {
-    if {[dict get $session test_pin_paths] > 0} {
-      lappend wrong "$key [dict get $session test_pin_paths] (to [dict get $session test_pin_first])"
+    lassign [split $key /] mode corner
+    if {[dict get $session test_mode_paths] > 0} {
+      lappend wrong "$key test_mode has [dict get $session test_mode_paths] hold paths (to [dict get $session test_mode_first])"
+    }
+    if {$mode ni $::test_modes} {
+      continue
+    }
+    incr tested
+    set enable [dict get $session enable]
+    dict with enable {
+      if {$timed != $pins || $setup_ends < $pins} {
+        lappend wrong "$key scan_en timed at $timed of $pins enable pins for hold, $setup_ends ends for setup"
+      }
+      if {$ends > 0 && $hold < 0.0} {
+        lappend wrong [format "%s scan_en hold %.1f ps at %s" $key $hold $hold_at]
+      }
+      if {$setup_ends > 0 && $setup < 0.0} {
+        lappend wrong [format "%s scan_en setup %.1f ps at %s" $key $setup $setup_at]
+      }
+      lappend figures [format "%s %d of %d ends, hold %s, setup %s" $key $timed $pins \
+        [expr {$ends ? [format "%.1f ps" $hold] : "none"}] [expr {$setup_ends ? [format "%.1f ps" $setup] : "none"}]]
     }
   }
-  set text "no hold path from scan_en or test_mode in [dict size $::data] sessions"
+  if {$tested == 0} {
+    lappend wrong "no shift or capture session"
+  }
+  set cells [dict get [lindex $::data 1] enable_cells]
+  set share [expr {100.0 * [dict get $cells area] / [dict get $cells logic_area]}]
+  set total [expr {100.0 * [dict get $cells hold_area] / [dict get $cells logic_area]}]
+  if {$total > $::hold_share_max} {
+    lappend wrong [format "hold cells take %.2f%% of the standard-cell area" $total]
+  }
+  set text [format "scan_en in %s; %d hold cells on its tree, %.2f um2 (%.3f%%), all hold cells %.2f%% of %.1f um2 (at most %.0f%%); no hold path from test_mode" \
+    [join $figures {, }] [dict get $cells cells] [dict get $cells area] $share $total \
+    [dict get $cells logic_area] $::hold_share_max]
   if {[llength $wrong]} {
-    set text "hold paths from scan_en or test_mode: [join $wrong {, }]"
+    set text "[join $wrong {, }]; $text"
   }
   list [expr {[llength $wrong] == 0}] $text
+}
+
+# The test pins' part holds for the test modes at every corner only when
+# the table has all of them.
+check test_sessions {
+  set missing {}
+  foreach mode $::test_modes {
+    foreach corner $::corner_order {
+      if {![dict exists $::data $mode/$corner]} {
+        lappend missing $mode/$corner
+      }
+    }
+  }
+  set text "shift and capture at [join $::corner_order {, }]"
+  if {[llength $missing]} {
+    set text "not in the table: [join $missing {, }]"
+  }
+  list [expr {[llength $missing] == 0}] $text
 }
 
 check hold_rows {

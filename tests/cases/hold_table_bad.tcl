@@ -1,7 +1,14 @@
 # ----------------------------------------------------------------------------
-# hold_table_bad.tcl : hold table with a planted miss and a moved figure
+# hold_table_bad.tcl : hold table with a planted miss and scan_en held
 # ----------------------------------------------------------------------------
 # expect: hold_rows signoff_match test_pins
+
+# Capture mode with scan_en held by case analysis, so that no path from it
+# is timed. Planted first, so that the miss below lands on another path.
+if {$mode eq "capture"} {
+  set_case_analysis 0 [get_ports scan_en]
+  puts "planted: scan_en held at 0 in capture mode at $corner"
+}
 
 # A 300 ps minimum delay to one capture-mode endpoint, which no path meets
 if {$mode eq "capture"} {
@@ -17,10 +24,4 @@ if {$mode eq "func"} {
     dict set signoff_items $kind [expr {[dict get $signoff_items $kind] + 5.0}]
   }
   puts "planted: sign-off's func figures at $corner read as $signoff_items ps"
-}
-
-# Capture mode with scan_en free, so that hold paths start at the test pins
-if {$mode eq "capture"} {
-  unset_case_analysis [get_ports scan_en]
-  puts "planted: scan_en free in capture mode at $corner"
 }
