@@ -96,6 +96,25 @@ timing check requires a clock at every scan flop and lockup latch, and
 leaves out any cell under the prefix. The planted case of each of these checks adds a spare-named flop
 off the chains, which must not be reported.
 
+1.5 Scan enable and test mode
+-----------------------------
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate through a buffer tree, which placement repair builds from
+the port buffer. It falls after the last shift edge and rises again after
+the capture edge, so its switch is timed against the test clock in both
+test modes, with the port budget of 4000 / 0 ps that every test input has
+(FRX integration notes, section 7). The check is setup and hold at SS, TT
+and FF, and hold is repaired on this tree in layout like any other short
+path. A flop whose clock arrives later than the mean arrival by more than
+the delay of its scan_en path would otherwise take its functional input in
+place of its last shift bit.
+
+``test_mode`` is static. The chip sets it before the test clock starts and
+holds it for the whole test, so both test modes hold it at 1 by case
+analysis and time no path from it. In the functional mode both pins are
+held at 0.
+
 2 Scan shift simulation
 =======================
 
@@ -138,7 +157,8 @@ from any state.
 ----------------------
 
 The run has ideal clocks and no cell or wire delays, so hold and setup in
-shift are left to static timing in the shift mode. Capture is not
+shift, and the switch of ``scan_en`` (section 1.5), are left to static
+timing in the test modes. Capture is not
 simulated, no test patterns are generated and no fault coverage is
 measured. The reset pins are held inactive, so the reset bypass is not
 exercised by this check, and the six reset synchronizer flops are neither

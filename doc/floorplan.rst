@@ -732,11 +732,13 @@ Timing repair treats every mode and corner at once, as in "Multi-corner
 multi-mode timing closure method" (section 3), where each scenario is a
 corner and mode pair and all of them are active together. The flow repairs
 the functional and the test mode at SS, TT and FF, from constraints that
-leave scan_en and test_mode free. Hold from these two pins is left out of
-the test scene, because every sign-off mode holds both at a constant, and a
-hold cell on their nets would serve no path that sign-off times. The hold
-table checks in every mode and corner that sign-off times no hold path from
-them.
+leave scan_en and test_mode free. The test scene times the switch of
+scan_en between shift and capture, setup and hold, and its hold is repaired
+on the scan_en tree. Hold from test_mode is left out, because test_mode is
+static through a test and every sign-off mode holds it at a constant. The
+hold table checks that sign-off times scan_en to every scan enable and
+clock gate test enable in shift and capture at every corner, and no hold
+path from test_mode.
 
 8.5 Status
 ----------

@@ -487,7 +487,15 @@ rst_apb_n                              synchronizers
 ======================== ====== ====== ============== ========== ==========
 
 In shift and capture every port other than the clocks has a budget of
-4000 / 0 ps against the test clock. In the functional mode the scan inputs,
+4000 / 0 ps against the test clock. This includes scan_en, which changes
+between the last shift edge and the capture edge and back, and which is
+timed, setup and hold at every corner, to every scan enable and clock gate
+test enable. The chip drives scan_en of all 18 copies from one pin, so its
+tree on the chip must keep every copy's pin within that budget.
+
+test_mode is static. The chip must set it before the test clock starts and
+hold it for the whole test, so shift and capture hold it at 1 by case
+analysis and time no path from it. In the functional mode the scan inputs,
 scan_en and test_mode are held at 0.
 
 8 Hold margin for flat timing
@@ -596,12 +604,12 @@ check accepts. The hold cells take 172.2 um2, 1.37% of the standard-cell
 area without the spares (``make check-backend``, against the limit of
 10%), where release 1.2 had 1,845 cells and 160.1 um2 and release 1.1 had
 3,592 cells and 313.1 um2. The rx input paths take 1,595 of the cells
-(138.6 um2). The check's test_pins part finds no hold path from scan_en or
-test_mode in any of the nine sessions, which the flow's test scene relies
-on when it leaves hold from these pins out (floorplan document,
-section 8.4). In release 1.1 one hold cell sat on the scan_en
-net, on no path that a sign-off mode times, and failed the count of hold
-cells.
+(138.6 um2). The check's test_pins part requires that sign-off time
+scan_en, setup and hold, to each of the 19,062 scan enables and clock gate
+test enables (18,885 scan flops and 177 gates) in shift and capture at SS,
+TT and FF, with both met, and that no hold path start at test_mode
+(section 7). It counts the hold cells on the scan_en tree and their area
+within the hold cells' share of 10%.
 
 9 Power
 =======
