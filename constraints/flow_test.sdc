@@ -10,10 +10,9 @@ source $constraint_dir/common.sdc
 source $constraint_dir/test.sdc
 
 # ---------------------------------------------------------------- test pins
-# Layout leaves scan_en and test_mode free here, so that one scene times
-# both scan modes. Sign-off holds both pins constant in each of its modes
-# (func.sdc, shift.sdc, capture.sdc), so no mode that it signs off has a
-# hold path from them, and a hold cell there serves nothing. The hold table
-# checks in every mode and corner that sign-off times no hold path from
-# these pins.
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# scan_en and test_mode are left free, so that one scene times both scan
+# modes and the switch of scan_en between them, whose hold is repaired on
+# the scan_en tree.
+# test_mode is static through a test (FRX integration notes, section 7) and
+# every sign-off mode holds it by case analysis, so it needs no hold check.
+set_false_path -hold -from [get_ports test_mode]

@@ -43,7 +43,8 @@ set HOLD_ROOM_PADDING  4
 # chains or hold cells leaves them out by it.
 set SPARE_PREFIX       spare_
 
-# Ports whose paths are not counted among the short ones
+# Ports whose paths are not counted among the short ones. scan_en reaches
+# every scan flop, so its hold is repaired on its tree, not beside each flop.
 set HOLD_ROOM_SKIP_PORTS {clk_* rst_* scan_* test_mode}
 
 # ---------------------------------------------------------------- floorplan

@@ -5,10 +5,10 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow scenes.tcl]
 
-# Sign-off's shift mode holds scan_en at 1, and OpenSTA passes no edge through
-# a clock gate whose test enable is held at 1, so the gated registers would
-# go untimed. The run is OpenSTA's, as sign-off's is, on the routed DEF and
-# sign-off's parasitics, with scan_en free and only test_mode held.
+# OpenSTA passes no edge through a clock gate whose test enable is held at
+# 1, so scan_en stays free and the gated registers keep their clocks. The run
+# is OpenSTA's, as sign-off's is, on the routed DEF and sign-off's
+# parasitics, with only test_mode held, as in sign-off's shift mode.
 set check_corners {SS TT FF}
 
 read_lef $TECH_LEF

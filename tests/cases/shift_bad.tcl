@@ -19,5 +19,5 @@ set spare [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_
   ${SPARE_PREFIX}planted_flop]
 puts "planted: [$spare getName] without a clock"
 
-# Sign-off's own shift constraint, which holds every clock gate open
+# scan_en held at 1, which stops the clock at every gate in the timer
 set_case_analysis 1 [get_ports scan_en]
