@@ -9,9 +9,9 @@ FRX floorplan and power grid
 1 Outline
 =========
 
-The block is a rectangle of about 2:1 with its long edge south. The core is
-sized from the synthesized area at a starting utilization of 54%, and the
-core height is a whole number of row groups of eight rows. Eight rows are
+The block is a rectangle of about 2:1 with its long edge south. The core
+was sized from the synthesized area at a starting utilization of 54%, and
+the core height is a whole number of row groups of eight rows. Eight rows are
 2.16 um, which is 45 tracks of M4, so a macro flush with the north edge has
 its M4 pins on track. The same 2.16 um is the margin between core and die on
 every side.
@@ -39,8 +39,13 @@ Scan flops, port buffers and repair raise the placed utilization to 58.9%
 Global placement works at a target density of 0.65.
 
 The same steps on the netlist frozen at commit 8db9ec3 give a core of
-285.012 x 140.40 um and a die of 289.332 x 144.72 um (41,872 um2), which
-every later run keeps.
+285.012 x 140.40 um (520 rows of 5,278 sites) and a die of 289.332 x
+144.72 um (41,872 um2). That outline is now fixed in the settings
+(CORE_ROWS, CORE_SITES), because the chip places the block 18 times and a
+new netlist must fit the same footprint and pins. The netlist of release
+1.4 (9,823.6 um2 of standard cells) fills it to 54.03%, where the steps
+above would have rounded to 528 rows and a die of 285.174 x 146.88 um,
+above the outline of the specification's limits.
 
 2 Macro placement
 =================

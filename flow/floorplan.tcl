@@ -35,12 +35,11 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set rows [expr {sqrt($core_area * $CORE_ASPECT_RATIO) / $row_height}]
-set rows [expr {int(round($rows / $ROW_MULTIPLE)) * $ROW_MULTIPLE}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+if {$CORE_ROWS % $ROW_MULTIPLE != 0} {
+  error "CORE_ROWS $CORE_ROWS is not a multiple of $ROW_MULTIPLE"
+}
+set core_height [expr {$CORE_ROWS * $row_height}]
+set core_width [expr {$CORE_SITES * $site_width}]
 
 set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
 set die_height [expr {$core_height + 2 * $CORE_MARGIN}]

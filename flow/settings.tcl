@@ -52,9 +52,15 @@ set CORE_UTILIZATION   54
 set CORE_ASPECT_RATIO  0.5
 set CORE_MARGIN        2.16
 
-# Core height in rows is rounded to a multiple of this, so that a macro
-# flush with the north edge has its M4 pins on track.
+# Core height in rows is a multiple of this, so that a macro flush with
+# the north edge has its M4 pins on track.
 set ROW_MULTIPLE       8
+
+# The outline stays that of the released block, 289.33 x 144.72 um with the
+# margins, because the chip places it 18 times. The netlist must fill it
+# within half a point of the starting utilization (floorplan check).
+set CORE_ROWS          520
+set CORE_SITES         5278
 
 # ---------------------------------------------------------------- macros
 set REORDER_MACRO      fakeram_256x128
