@@ -77,7 +77,8 @@ gives the test or run that covers each.
        hold repair.
      - medium
      - The flow repairs from constraints that leave scan_en and test_mode
-       free, and only the sign-off modes hold them by case analysis.
+       free. Sign-off holds test_mode by case analysis, and scan_en also
+       until release 1.4, which times it (row G4).
      - shift rows of the hold table from the routed database: +50.2,
        +26.7 and +10.9 ps at SS, TT and FF in sign-off (run record 07)
    * - R8
@@ -156,7 +157,8 @@ A second reading of the plan against the requirements gave four more cases.
    * - S3
      - In shift, case analysis holds every gate's test enable at 1 and the
        timer passes no edge, so a hold miss between two gated flops on a
-       chain is not reported.
+       chain is not reported. Since release 1.4 scan_en is free in shift
+       (row G4), and the check still runs.
      - medium
      - A shift timing run of the project's own on the routed database,
        with the test enables left free, at every hold corner, which fails
@@ -301,12 +303,14 @@ than an earlier one, the table says so.
        35 ps of hold slack at FF, because the tree-repair and global-route
        stages padded ends that already met their margin. The global-route
        stage added 1,474 cells while one end missed. One further hold cell
-       sat on the scan_en net, on no path that a sign-off mode times, and
-       failed the hold table's count of hold cells.
+       sat on the scan_en net, on no path that a sign-off mode timed until
+       release 1.4 (row G4), and failed the hold table's count of hold
+       cells.
      - medium
      - The tree-repair and global-route stages mend only the ends that
-       miss their margin. The flow's test scene leaves out hold from
-       scan_en and test_mode, which every sign-off mode holds constant.
+       miss their margin. The flow's test scene left out hold from
+       scan_en and test_mode until release 1.4, and now leaves out
+       test_mode's alone.
        The ECO stage holds every end to 6 ps of hold on sign-off's
        parasitics and repairs to 8 ps (run 13).
      - run 14: 1,845 hold cells (160.1 um2, 1.27% of the cell

@@ -224,10 +224,9 @@ Release 1.2 (commit c5c9f65, run record 14) was the hand-off until release
 
 ## Checks
 
-Sign-off is the command `signoff`, configured in signoff/frx_eco.toml for
-release 1.3.1 and in signoff/frx.toml for release 1.3, both with the locked
-limits of signoff/frx.limits.toml and the modes, macros, scan and crossings
-of signoff/frx_common.toml. The project's own scripts cover
+Sign-off is the command `signoff`, configured in signoff/frx.toml with the
+locked limits of signoff/frx.limits.toml and the modes, macros, scan and
+crossings of signoff/frx_common.toml. The project's own scripts cover
 what it does not measure, and each was seen to fail on a planted bad case
 (the `-bad` targets; `make bad-cases` runs those of the routed layout).
 `make signoff` runs all of them after the whole sign-off.
@@ -235,7 +234,7 @@ what it does not measure, and each was seen to fail on a planted bad case
 | Check | Target |
 |---|---|
 | Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics; the span of each gated tree as a note | `make check-backend` |
-| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path, no hold path from the test pins | `make hold-table` |
+| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path; scan_en timed to all 19,062 scan enables and clock-gate test enables in shift and capture at every corner, with its hold cells, and no hold path from test_mode | `make hold-table` |
 | SRAM clocks ahead of the registers that drive their inputs | `make macro-clocks` |
 | Hold cells and utilization by region, before and after the ECO stage | `make hold-regions` |
 | Hand-off views against the layout, the pin file and the block's own timing | `make check-views` |
@@ -244,12 +243,12 @@ what it does not measure, and each was seen to fail on a planted bad case
 | Four-state reset simulation, no control output unknown after reset, every APB access answered | `make reset-xcheck`, `make signoff-xcheck` |
 | Floorplan and scan targets of the placed design | `make check-floorplan` |
 | Every flop but the synchronizers and spares on a chain, walked from its scan input at the stitch | `make place` (stitch stage), `make scan-stitch-bad` |
-| Spare groups by kind and region, reach from every logic cell to a free spare of each kind, inputs tied, outputs free, none on a chain or counted as a hold cell; on a changed layout, the spares of eco/spares_used.txt wired in and no other | `make check-spares` |
-| The base of the metal-only change is release 1.3's final DEF to the byte | `make eco-base` |
+| Spare groups by kind and region, reach from every logic cell to a free spare of each kind, inputs tied, outputs free, none on a chain or counted as a hold cell | `make check-spares` |
 | Power and static IR drop of one copy in shift and capture, by sign-off's power and ir checks, with the figures for 18 copies | `make test-power` |
 | DRC windows drawn by further sign-off seeds, in union and by region, with no marker in any draw | `make drc-seeds`, `make drc-windows` (outside `make signoff`) |
 | Bump feed points of the IR check match the final die | `make check-power-sources` |
-| Murphi models of the link protocol and the release pipeline | `make model` (outside CI) |
+| Murphi models of the link protocol and the release pipeline, each planted fault caught | `make model` (outside CI) |
+| Unit tests of the receive, FIFO, APB, reorder and fabric units, with their planted faults | `make unit unit-core unit-fabric` (outside CI) |
 
 Flat timing across a hierarchy does not apply, because the block is one
 level with no hardened partition.
@@ -268,14 +267,8 @@ Every target runs from the root of a checkout and writes under build/.
 | `make eco-setup-case` | the ECO stage on a copy of the final layout with one CRC path moved to slower cells, and sign-off's timing after it (about 45 minutes, run record 15) |
 | `make bad-cases` | the planted bad cases of the routed layout's own checks, side by side |
 | `make views gds` | the hand-off views alone, from the final routed database |
-| `make signoff` | release 1.3.1: release 1.3 to GDS, its digest check, the metal-only change and its views, the whole sign-off with signoff/frx_eco.toml (recorded in runs/signoff.csv) and the project's own checks on the changed layout |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off with signoff/frx.toml (recorded in runs/signoff.csv) and the project's own checks on the final layout |
 | `make signoff RELEASE=1` | the same with sign-off's release bars (`--release`), which compare its figures with runs/signoff.csv in place of recording them |
-| `make signoff-base` | release 1.3 alone: the whole sign-off with signoff/frx.toml and the own checks on build/flow |
-| `make eco-src`, `make eco-synth` | the copy in build/eco/src with eco/rtl.patch and eco/bench.patch applied and its cases written by the patched model, and its synthesis |
-| `make eco-base` | the digest of release 1.3's final DEF against eco/base.sha256, with sign-off's frozen check against `ECO_REFERENCE_DEF` where it differs |
-| `make eco-spares`, `make eco-route`, `make eco-layout` | the edit list of the change (scripts/eco_spares.py), its route with every other wire held (flow/eco_spares_*.tcl), and the changed layout's views and GDS in build/eco/flow |
-| `make eco-make ECO_TARGET=...` | any target on the changed layout, for example `hold-table` or `drc-seeds` |
-| `make eco-bad-cases`, `make eco-base-bad` | the planted bad cases on the changed layout, with that of the used spares, and a base changed by one character against the digest |
 | `make test-power` | sign-off's power and ir checks in shift and capture (signoff/frx_shift.toml, frx_capture.toml) on the final layout, side by side |
 | `make drc-seeds`, `make drc-windows` | sign-off's drc with the seeds in `DRC_SEEDS`, side by side, and the map of the windows that they and the release run drew |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
@@ -301,7 +294,6 @@ that cannot run counts as failed.
 | `ci-equivalence` | the placed netlist, scan stitched, against the RTL |
 | `ci-early` | `signoff run --early` on the placed DEF |
 | `ci-dft` | the scan shift and four-state reset simulations, each with its planted bad cases |
-| `ci-eco-bench` | the patched copy of release 1.3.1 and `signoff run signoff/frx_eco.toml --only design,bench`, every listed run of the patched bench on the patched RTL |
 
 ## Tools
 
