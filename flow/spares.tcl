@@ -141,6 +141,22 @@ foreach {domain port} $SCAN_DOMAINS {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   lappend targets [list [expr {[$core xMin] + [dbu 1.0]}] [$pin_box yMin] 0.0 ""]
 }
+
+# The SRAM clock pins get their drivers and pads at the tree stage too,
+# beside the pin, where the corner of the header-queue stack holds no other
+# logic (run 27).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {clk wclk rclk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 0.0 ""]
+    }
+  }
+}
 set nearest {}
 foreach entry $targets {
   lassign $entry x y
