@@ -77,6 +77,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_sdc $::env(VIEW_SDC_FILE)
   set_propagated_clock [all_clocks]
   read_spef $out_dir/frx.spef
+  stage_hook view
   write_timing_model -library_name frx_$corner $out_dir/frx_$corner.lib
   exit
 }

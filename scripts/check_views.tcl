@@ -19,13 +19,10 @@ set view_files    {frx.v frx.def frx.lef frx.spef frx.gds frx_SS.lib frx_TT.lib 
                    frx_func.sdc frx_shift.sdc frx_capture.sdc}
 
 # Arcs of a timing view against OpenSTA's timing of the netlist, in ps. The
-# router's model takes the spread of conditional cell arcs that OpenSTA
-# narrows by its logic values, so the view may be up to 20 ps pessimistic on
-# a path through such cells (19 ps seen at SS). It may be optimistic only by
-# its rounding, its load steps and the two timers' delay calculation, which
-# came to 0.8 ps at most.
+# view may differ by its rounding, its load steps and the two timers' delay
+# calculation, which came to 1.3 ps at most on either side.
 set arc_optimism_max   3.0
-set arc_pessimism_max  25.0
+set arc_pessimism_max  3.0
 
 # The view puts each added load behind the whole resistance of the port
 # net, where OpenSTA shields part of it, so its clock-to-output grows a
