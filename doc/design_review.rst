@@ -688,9 +688,11 @@ candidate of run 27.
        phase, and apb_pready is high at the next edge.
      - high
      - The four outputs are gated by their domain's reset state, which the
-       pin asserts at once, as the fabric valids were. apb_pready's path
-       from rst_apb_n is bounded to 500 ps inside the block, and the
-       valid outputs' to one core period less their output budgets.
+       pin asserts at once, as the fabric valids were. Sign-off times the
+       valid outputs' paths from rst_core_n within one core period with
+       their output budgets. apb_pready's path from rst_apb_n is a false
+       path, since the pin has no relation to the APB clock, and measured
+       487 ps at SS (run record 27).
      - run resets, whose check at every edge fails on release 1.3.1's
        RTL; unit tests of acknak, flit_dec and apb_regs.
    * - G4

@@ -19,33 +19,34 @@ after a first global placement.
 1.1 Chains as built
 -------------------
 
-The table below lists the chains of run 14, the release run of release 1.2,
-as the stitching step wrote them. Run 17, the clean-checkout build of
-commit d1f4e90, stitched the same chains, and its chain order file is the
-same byte for byte. Release 1.3 (run 23) stitched the same chains again.
-Its chain order file gives every chain the length, domains and lockup latch
-of the table, and the scan shift check found the polarity of the table on
-its routed netlist. The 87 spare flops, whose names start with ``spare_``,
-are left out of the chains and of the scan checks by name, as the six reset
-synchronizer flops are (section 1.4). Each clock domain is stitched in turn
-(apb, rx, core), along a serpentine of 10 um stripes, and the combined
-order is cut into eight chains whose lengths differ by one flop at most.
+The table below lists the chains of run 27, the candidate of release 1.4,
+as the stitching step wrote them, with the polarity that the scan shift
+check found on its routed netlist. The 88 spare flops, whose names start
+with ``spare_``, are left out of the chains and of the scan checks by name,
+as the six reset synchronizer flops are (section 1.4). Each clock domain is
+stitched in turn (apb, rx, core), along a serpentine of 10 um stripes, and
+the combined order is cut into eight chains whose lengths differ by one
+flop at most.
 
 ===== ========= ======================= ============================== ========
 Chain Flops     Domains in shift order  Lockup latch                   Inverts
 ===== ========= ======================= ============================== ========
-0     2361      apb 81, rx 2280         scan_lockup_0_0 (apb to rx)    yes
-1     2361      rx 1568, core 793       scan_lockup_1_1 (rx to core)   yes
-2     2361      core                                                   yes
-3     2361      core                                                   yes
-4     2361      core                                                   yes
-5     2360      core                                                   no
-6     2360      core                                                   no
-7     2360      core                                                   no
+0     2362      apb 81, rx 2281         scan_lockup_0_0 (apb to rx)    no
+1     2362      rx 1567, core 795       scan_lockup_1_1 (rx to core)   no
+2     2362      core                                                   no
+3     2362      core                                                   no
+4     2362      core                                                   no
+5     2362      core                                                   no
+6     2362      core                                                   no
+7     2361      core                                                   yes
 ===== ========= ======================= ============================== ========
 
-The 18,885 scan flops of the routed netlist are 18,881 SDFHx1 and 4 SDFHx2,
-in release 1.2 and in release 1.3.
+A chain inverts where the number of inversions along it is odd, counting
+the inverted output of every scan flop and the inverting cells on some
+hops, so its polarity is read off each build.
+
+The 18,895 scan flops of the routed netlist of run 27 are 18,891 SDFHx1
+and 4 SDFHx2.
 A synchronizer's first stage is always followed by its second stage in the
 same chain, so that no chain ends on a first stage.
 

@@ -1222,16 +1222,17 @@ are split into that many parts of equal area along its longer side, and
 each group stands at the logic cell nearest the centroid of its part, so
 that no group lands on a macro and the densest logic (the CRC and FIFO
 under the rx pins, the write pool, the bank channels and the parser) gets
-the most groups. Where any logic cell, or one of the three clock tree roots
-at the west clock pins, is still farther than 18 um from a group, a group
+the most groups. Where any logic cell, one of the three clock tree roots
+at the west clock pins, or an SRAM clock pin, beside which the tree stage
+puts a driver and pads, is still farther than 18 um from a group, a group
 is added among the cells around it, until none is. No group stands in the
 15 um strip along the south pins, which keeps its room for the hold cells
 of the input paths and the port buffers. Detailed placement then legalizes
 the groups with the rest.
 
-On the frozen netlist the stage places 87 groups, 70 by area and 17 for
-reach: 1,479 cells and 180.1 um2, 1.53% of the 11,742 um2 of logic at that
-stage. One group per 200 um2 of logic puts a group about every 19 um in the
+On the netlist of release 1.4 the stage places 88 groups, 71 by area and
+17 for reach: 1,496 cells and 182.2 um2, 1.54% of the 11,802 um2 of logic
+at that stage (run 27). One group per 200 um2 of logic puts a group about every 19 um in the
 densest regions, so that a fix of a few gates finds its cells within a
 short wire of the logic that it changes. The groups raise the starting
 utilization from 54.0% to 54.5%, on the same locked outline.
@@ -1263,13 +1264,12 @@ east      1,785   8      136    16.6        12.2         12.8
 No region gains more than 1.3 points. The east end holds few cells spread
 over the header-queue stack, so its groups are there for reach.
 
-On the final layout of release 1.3 the same check (``make check-spares``,
-run 23) finds the 87 groups in all 14 regions, and the farthest logic cell
-21.5 um from a spare of its kind. That cell, rebuffer12563, is a buffer
-that the tree-repair stage added after the spares stage, and every kind of
-spare lies within 19.3 to 21.5 um of it. Repair, hold cells and the tree
-raise the utilization of each region by 0.8 to 6.1 points from the table
-above, with the spares' share unchanged.
+On the final layout of release 1.4 the same check (``make check-spares``,
+run 27) finds the 88 groups in all 14 regions, and the farthest logic cell
+21.9 um from a spare of its kind. Cells that the tree and repair stages
+add after the spares stage are the farthest, which is why the clock roots
+and the SRAM clock pins count as places to reach. The table above is that
+of release 1.3's placed layout.
 
 10.4 Connections
 ----------------
@@ -1308,54 +1308,13 @@ README lists it among the project's own checks. ``make spare-picture``
 draws the map of runs/frx_spares.png, with the spares filled and every
 other cell in outline.
 
-10.6 The change of release 1.3.1
---------------------------------
+10.6 A change made through the spares
+--------------------------------------
 
-Release 1.3.1 is the first change made through the spares. It refuses a
-write to ID or STATUS and raises the ID revision (FRX interface document,
-sections 1.4 and 2), which changes the next state of four registers of the
-APB unit. ``make eco-spares`` (scripts/eco_spares.py) finds them by
-simulating release 1.3's synthesis and that of the patched RTL from the
-same register states and inputs, and expresses each new next state over
-nets that the routed layout already has, with the register's present data
-net always among them. Those nets are taken from the unit's own logic near
-the spares, and a net with wires or vias on M5 or above, a chain hop, a
-clock, a tie or a port is left out while another choice exists. Each
-function is mapped onto spare kinds, and the gates are taken from the
-nearest group that still has them, as long as every logic cell keeps a
-free spare of each kind within 25 um.
-
-The change takes 8 of the 1,479 spares, in two groups. No spare flop is
-used. The table gives each with its place and the register it serves.
-
-============ ============================ =============== ==================
-Group        Spares                       Place (um)      Serves
-============ ============================ =============== ==================
-g3           NOR3, NAND3, XNOR2           10.7-11.6,      resp_error (core)
-                                          114.3-115.7
-g3           AO22                         13.1, 114.9     apb_prdata[0]
-g3           NOR2, XOR2                   10.6-13.1,      apb_prdata[1]
-                                          114.6-115.4
-g4           NOR2, AO22                   29.4-31.9,      apb_pslverr
-                                          106.8
-============ ============================ =============== ==================
-
-Group g3 stands within 11 um of the four registers. Its one AO22 went to
-apb_prdata[0], so the register apb_pslverr, whose new next state wants an
-AO22 too, takes the AO22 and a NOR2 of group g4, 32 um east. That path is
-in the 100 MHz APB domain. Two spare inputs are left on their tie net,
-which turns an AO22 into an AND2.
-
-The edit list cuts the used inputs from their tie nets, connects them and
-the outputs, and moves the four registers' data inputs to the new nets. The
-touched nets, 8 new ones, 12 tapped or left nets and 2 tie nets, are routed
-again on M1 to M4 in a scratch session in which every other net is held as
-special wiring (flow/eco_spares_route.tcl), and only their wiring is
-written into release 1.3's database (flow/eco_spares_save.tcl). M1 serves
-only the access to the cells' pins, and M2 to M4 carry the new wires, so
-the change needs new masks for M1 to M4 and V1 to V3. V4 and every layer
-above stay as they were, as do the cells, the grid and the clock tree,
-which sign-off's frozen check confirms.
-
-After the change 1,471 spares remain free, and the spare check measures
-the reach of each kind over them alone.
+Release 1.3.1 (commit dbce8c8) refused writes to ID and STATUS through 8
+spares of release 1.3, in two groups near the APB registers, and rerouted
+22 nets on M1 to M4 with every other wire held, so that it needed new masks
+for M1 to M4 and V1 to V3 alone (run records 24 to 26). Release 1.4 takes
+that change into its RTL. The scripts of the change (scripts/eco_spares.py,
+scripts/eco_def_splice.py, flow/eco_spares_*.tcl and eco/) stay in the tree
+outside the build, and run at commit dbce8c8.

@@ -11,112 +11,103 @@ FRX integration notes
 
 The frx block is one hardened level with the top module ``frx``. The same
 layout is placed once in each of the 18 ports of the switch. The die is
-289.332 x 144.72 um (41,872 um2) with the long edge south, and it is fixed,
-because the RTL is frozen. The ports and registers are specified in the FRX
+289.332 x 144.72 um (41,872 um2) with the long edge south. The outline and
+the pins are kept from one release to the next, because the chip places
+the block 18 times. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 23, the release run of release
-1.3 (commit 00b42e5). It is ``make signoff RELEASE=1`` on a clean checkout
-with an empty build folder, which builds the layout from the RTL, runs the
-whole sign-off with its release bars (``signoff run signoff/frx.toml
---release``), which compare its figures with the record of the candidate
-build (run 22), and then the project's own checks on the routed layout. Its
-final DEF is the same, byte for byte, as that of run 22. The timing ECO ran
-in two rounds, of which the first added 35 hold cells and the second found
-nothing to repair (section 8). Figures measured by the project's own
-scripts say so where they appear.
+The figures in these notes come from run 27, the candidate, whose figures
+the release run 28 repeats. Run 27 is ``make signoff`` on the candidate's
+tree. It builds the layout from synthesis, runs the whole sign-off
+(``signoff run signoff/frx.toml --record``), which writes its figures to
+the record runs/signoff.csv, and then runs the project's own checks on the
+routed layout. The timing ECO ran in two rounds, of which the first added
+47 hold cells and resized 8 cells, and the second found nothing to repair
+(section 8). Figures measured by the project's own scripts say so where
+they appear.
 
-The sign-off gave SIGNOFF PASS with 29 checks passed and none failed, the
-record check among them, which found every recorded figure met again.
-Frozen, antenna, rebuilt, levels and faults were not applicable. The lock
-check passed. It compared the limits with the locked copy kept outside the
-repository, which sign-off finds beside the checkout, and found no locked
-file missing or changed. All eleven checks of the project's own passed,
-among them the spare check (section 12) and the power of the test modes
-(section 9.3), so ``make signoff`` counted 12 of its 12 steps passed and
-ended without an error, after 6,422 s. No miss of the run remains. The block
-is signed off by the project's own rule, which asks for both the sign-off
-and these checks to pass. The weak points of section 13 still stand.
+The sign-off gave SIGNOFF PASS with 28 checks passed and none failed.
+Frozen, antenna, rebuilt, levels, faults and record were not applicable.
+The record check compares nothing in a candidate run, which only writes
+the figures. The lock check passed. It compared the limits with the locked
+copy kept outside the repository, which sign-off finds beside the
+checkout, and found no locked file missing or changed. All eleven checks
+of the project's own passed, among them the hold table (section 8), the
+spare check (section 12) and the power of the test modes (section 9.3), so
+``make signoff`` counted 12 of its 12 steps passed. No miss of the run
+remains, and run 27 meets the project's own rule of sign-off, which asks
+for both the sign-off and these checks to pass. The weak points of section
+13 still stand.
 
-1.1 Release 1.3.1
------------------
+1.1 Release 1.4
+---------------
 
-Release 1.3.1 is release 1.3 changed in metal only, through 8 of its spare
-cells, and is the hand-off from now on. A write to ID or STATUS is refused
-with ``apb_pslverr`` and changes nothing, where release 1.3 completed it
-without error, and ID reads 0x46525802 in place of 0x46525801 (FRX
-interface document, sections 1.4 and 2). A refused write to ID returns the
-ID value as read data, a refused write to STATUS returns 0, and the STATUS
-answer comes from the core side, a few APB cycles late, as any core
-register access does. Software tells the two releases apart by the ID's low
-byte.
+Release 1.4 is a new layout of release 1.3.1's RTL with three faults
+mended (FRX design review, section 7). The table gives what the chip sees
+change against release 1.3.1.
 
-The change needs new masks for M1 to M4 and the vias V1 to V3 only. The
-cells, their places, the grid, the clock tree, the pins and V4 and every
-layer above are those of release 1.3, which sign-off's frozen check
-confirms against release 1.3's final DEF (FRX floorplan and power grid,
-section 10.6). Copies already built from release 1.3's base layers take the
-change with these masks.
+================ ==========================================================
+Item             Release 1.4
+================ ==========================================================
+far end          A far end that answers NAKs only, without a replay timer
+                 of its own, is served. A flit discarded ahead of the
+                 window keeps its gap open and is NAKed in turn until it is
+                 stored (section 11.2).
+reset gating     tx_ack_valid, tx_rack_valid, tx_fc_valid and apb_pready
+                 are low from the moment their domain's reset pin falls, as
+                 the fabric valids already were, with the timing of
+                 section 6.
+scan_en          timed in shift and capture against the test clock with
+                 its budget of 4000 / 0 ps, setup and hold, to every scan
+                 enable and clock gate test enable. test_mode is static
+                 (section 7).
+registers        unchanged. ID reads 0x46525802, and a write to ID or
+                 STATUS is refused with apb_pslverr (FRX interface,
+                 sections 1.4 and 2).
+outline, pins    unchanged: the same die, pins, pin layers and pin order
+                 (section 4)
+layout           new cells, placement, clock trees and wiring
+================ ==========================================================
 
-The figures of release 1.3.1 come from run 26, ``make signoff RELEASE=1``
-on a clean checkout of commit dbce8c8 with an empty build folder, which
-gave SIGNOFF PASS with signoff/frx_eco.toml (30 checks passed, the frozen
-and record checks among them) and passed all twelve steps. Its timing, power, drop, hold
-cells and clock figures equal those of release 1.3 that these notes give,
-within 0.1 ps and 0.1%, so the sections below keep release 1.3's figures
-and name the change where it differs.
+The base layers of release 1.4 differ from those of release 1.3, so copies
+already built from release 1.3's base layers cannot take release 1.4
+through metal masks. It needs a full mask set.
 
-The views of release 1.3.1, from the manifest of run 26:
+The views of run 27 lie in build/flow/final. Its manifest (section 2) reads
+as below.
 
 .. code-block:: text
 
    view         file                    bytes target  generator              commit
-   netlist      frx.v                12335412 views   flow/final.tcl         dbce8c8
-   DEF          frx.def             142169353 views   flow/final.tcl         dbce8c8
-   LEF          frx.lef                204002 views   flow/final.tcl         dbce8c8
-   SPEF         frx.spef            148107277 views   flow/final.tcl         dbce8c8
-   Liberty_SS   frx_SS.lib            3428417 views   flow/final.tcl         dbce8c8
-   Liberty_TT   frx_TT.lib            3422129 views   flow/final.tcl         dbce8c8
-   Liberty_FF   frx_FF.lib            3417150 views   flow/final.tcl         dbce8c8
-   SDC_func     frx_func.sdc           558676 views   flow/final.tcl         dbce8c8
-   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         dbce8c8
-   SDC_capture  frx_capture.sdc        567485 views   flow/final.tcl         dbce8c8
-   GDS          frx.gds             152466492 gds     scripts/merge_gds.py   dbce8c8
+   netlist      frx.v                12267087 views   flow/final.tcl         cd34065
+   DEF          frx.def             141982428 views   flow/final.tcl         cd34065
+   LEF          frx.lef                204002 views   flow/final.tcl         cd34065
+   SPEF         frx.spef            147299630 views   flow/final.tcl         cd34065
+   Liberty_SS   frx_SS.lib            3539391 views   flow/final.tcl         cd34065
+   Liberty_TT   frx_TT.lib            3483690 views   flow/final.tcl         cd34065
+   Liberty_FF   frx_FF.lib            3472075 views   flow/final.tcl         cd34065
+   SDC_func     frx_func.sdc           557788 views   flow/final.tcl         cd34065
+   SDC_shift    frx_shift.sdc          564779 views   flow/final.tcl         cd34065
+   SDC_capture  frx_capture.sdc        564779 views   flow/final.tcl         cd34065
+   GDS          frx.gds             152559336 gds     scripts/merge_gds.py   cd34065
 
-The views lie in build/eco/flow/final. Against release 1.3's, the LEF and
-the three SDC files are the same to the byte. The netlist, DEF, SPEF, GDS
-and the three Liberty views differ: the netlist and DEF by the 8 spares'
-connections and the 22 rerouted nets, the SPEF by those nets'
-parasitics, and the Liberty views in the arcs of 1,263 of the 1,337 pins,
-which the view check judges against the changed layout as it did release
-1.3's (the largest pessimism is still 20.03 ps at SS). A chip that has
-read release 1.3's views needs the new Liberty, netlist and SPEF, and its
-floorplan and LEF stay as they are.
+The LEF is the same, byte for byte, as that of release 1.3 and 1.3.1. Every
+other view is new: the netlist, DEF, SPEF, GDS and Liberty views because
+the layout is new, and the SDC files because of the exceptions of the
+gated reset paths, the timing of scan_en in the test modes and other
+reference registers (section 5.3). The shift and capture files are the
+same, byte for byte. A chip
+that has read release 1.3.1's views keeps its floorplan and LEF and needs
+every other view again.
 
 2 Hand-off views
 ================
 
 ``make backend`` writes the views of the routed block into build/flow/final,
 and ``make`` records them in the manifest of that folder with their size,
-the target and script that wrote them and the commit of the tree. The
-manifest of run 23 reads as below. The views were built from commit
-00b42e5 as checked out.
-
-.. code-block:: text
-
-   view         file                    bytes target  generator              commit
-   netlist      frx.v                12334997 views   flow/final.tcl         00b42e5
-   DEF          frx.def             142157957 views   flow/final.tcl         00b42e5
-   LEF          frx.lef                204002 views   flow/final.tcl         00b42e5
-   SPEF         frx.spef            148079698 views   flow/final.tcl         00b42e5
-   Liberty_SS   frx_SS.lib            3428524 views   flow/final.tcl         00b42e5
-   Liberty_TT   frx_TT.lib            3421928 views   flow/final.tcl         00b42e5
-   Liberty_FF   frx_FF.lib            3416625 views   flow/final.tcl         00b42e5
-   SDC_func     frx_func.sdc           558676 views   flow/final.tcl         00b42e5
-   SDC_shift    frx_shift.sdc          564821 views   flow/final.tcl         00b42e5
-   SDC_capture  frx_capture.sdc        567485 views   flow/final.tcl         00b42e5
-   GDS          frx.gds             152450758 gds     scripts/merge_gds.py   00b42e5
+the target and script that wrote them and the commit of the tree. Section
+1.1 gives the manifest of run 27.
 
 The table gives the other files that the chip needs, with the target and
 the script that writes each.
@@ -152,19 +143,20 @@ of its own, so that no other corner's delays enter it. It is timed on
 frx.spef from the functional constraints without the port driving cells, so
 that the chip's own drivers are not counted twice. The views model the
 functional mode only, and a chip that times the test modes must do so flat.
-Through a cell with conditional arcs the model takes the spread of the
-cell's arcs, where OpenSTA narrows them by logic values, so a view can read
-about 20 ps pessimistic on such a path.
+The pins of a gate are timed one at a time, as sign-off's timer does, also
+where two pins of one gate share a net (section 13).
 
 The model's writer also leaves out every path exception that the
 constraints give with -to or -through, and the log of each view warns that
 the model may then be tighter than the constraints. In the functional
 constraints these are the one-period bounds and the waived hold checks
-between the three clocks and on scan_out. The exceptions of the reset pins
-are given with -from alone, which the warning does not cover. A path that
-one of the left-out exceptions relaxes can therefore read tighter in a view
-than in the block's own timing, and a chip that finds such a path critical
-should time it flat.
+between the three clocks and on scan_out, and the false path from
+rst_apb_n to apb_pready, which the views therefore carry as a
+combinational arc. The other exceptions of the reset pins are given with
+-from alone, which the warning does not cover. A path that one of the
+left-out exceptions relaxes can therefore read tighter in a view than in
+the block's own timing, and a chip that finds such a path critical should
+time it flat.
 
 The constraints of each mode are written in an OpenSTA session of their
 own, on the final netlist and frx.spef with a scene for every corner, from
@@ -180,40 +172,35 @@ constraints. It reads each SDC file alone, compares its commands with the
 project's constraints written out in the same way, and accepts another
 reference register only where its clock arrives within 0.5 ps of the
 project's at every corner. It times every arc of each Liberty view against
-OpenSTA's timing of the netlist and frx.spef, and allows 25 ps of pessimism
-and 3 ps of optimism.
+OpenSTA's timing of the netlist and frx.spef, and allows 3 ps either way.
 
-In release 1.3 every part of this check passes: the file set, the netlist,
-the LEF, the three SDC files with their port budgets and the three Liberty
-views. The capture file's reference register is not the project's, and
-its clock arrives within 0.093 ps of the project's at every corner. The
-table gives, for each view, the number of values judged and the largest
-difference from OpenSTA's timing.
+In run 27 every part of this check passes: the file set, the netlist, the
+LEF, the three SDC files, whose reference registers and port budgets are
+the project's, and the three Liberty views. The table gives, for each
+view, the number of values judged and the largest difference from
+OpenSTA's timing.
 
 ====== ======== ================= ==================
 View   Values   Most optimistic   Most pessimistic
                 (ps)              (ps)
 ====== ======== ================= ==================
-SS     10,545   0.68              20.03
-TT     9,662    0.80              13.88
-FF     9,714    0.74              10.89
+SS     10,846   0.96              1.26
+TT     9,884    0.79              1.11
+FF     9,909    0.80              1.04
 ====== ======== ================= ==================
 
-The largest pessimism, 20.03 ps at SS on the setup of rst_core_n against
-clk_core, stays 5.0 ps inside the 25 ps that the check allows, and TT and FF
-stay 11.1 and 14.1 ps inside it. The allowance lies about 5 ps above the
-spread that conditional arcs add, so the check fails a view only where it
-is further off than that spread explains. The check times the netlist with
-the inputs on no clock, as the model's writer does, so its figures measure
-the delay calculation and do not show where a left-out exception would have
-relaxed a path.
+Every view stays within 1.26 ps of OpenSTA's timing, 1.74 ps inside the
+allowance. The check times the netlist with the inputs on no clock, as the
+model's writer does, so its figures measure the delay calculation and do
+not show where a left-out exception would have relaxed a path.
 
 The check judges loads up to 25 fF, and the specified load of every output
 is 10 fF. The 6,000 values of each view above 25 fF are not judged, and
-they read up to 5.77 ps optimistic (at SS). A chip that drives more than
+they read up to 5.42 ps optimistic (at SS). A chip that drives more than
 25 fF from a block output should time that output flat. The pulse-width,
-period and clock-tree values of each view and its four combinational arcs
-are not judged either.
+period and clock-tree values of each view are not judged either, nor are
+its 12 combinational values, which are the arcs from rst_core_n and
+rst_apb_n to the six outputs that these resets gate.
 
 3 Placement
 ===========
@@ -268,7 +255,7 @@ scan_en, test_mode   the chip's scan enable and test mode, shared by all
 
 Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
 and the coordinates below are its centre, measured from the die origin in
-the final DEF of release 1.3. Each group is placed in the order of the port
+the final DEF of run 27. Each group is placed in the order of the port
 list, with ascending bit order within each bus.
 
 The flit input and the fabric ports share the south edge, because both
@@ -354,27 +341,27 @@ check.
 
 Each clock has its own tree inside the block, built from its west-edge pin
 (floorplan document, section 8). The table gives the tree figures of
-release 1.3 against the specification's limits, as ``make check-backend``
+run 27 against the specification's limits, as ``make check-backend``
 measures them on sign-off's parasitics of each corner. Each arrival is the
 late arrival that a hold check takes for its capture clock, with the late
 derate of 5% on cells and wires. The SRAM clock pins are left out, and so
-are the first stage of each reset synchronizer and the 87 spare flops, which
+are the first stage of each reset synchronizer and the 88 spare flops, which
 no timed path ends at.
 
 ==================================== ========== ===========================
-Figure                               Limit (ps) Release 1.3 (ps)
+Figure                               Limit (ps) Run 27 (ps)
 ==================================== ========== ===========================
-insertion at SS, latest register     350        309 (core), 301 (rx)
-widest spread of arrivals in a tree  80         22.7 (core at SS)
-test trees apart, SS / TT / FF       30         9.1 / 11.4 / 12.4
+insertion at SS, latest register     350        316 (core), 305 (rx)
+widest spread of arrivals in a tree  80         37.5 (core at SS)
+test trees apart, SS / TT / FF       30         10.7 / 6.5 / 6.6
 ==================================== ========== ===========================
 
 The last row compares the mean arrivals of the three trees in capture,
 where the test clock drives all of them.
 
-The insertion delay of core and rx keeps 41 ps under the limit at SS.
-Sign-off reports for the same run a clock skew of 37.6 ps, and a clock slew
-of 29.9 ps at TT against its limit of 60 ps.
+The insertion delay of core and rx keeps 34 ps under the limit at SS.
+Sign-off reports for the same run a clock skew of 50.0 ps, and a clock slew
+of 30.1 ps at TT against its limit of 60 ps.
 
 5.3 Arrival at the port registers
 ---------------------------------
@@ -385,24 +372,23 @@ own trees against this arrival, and a neighbour's register that talks to
 the block must be clocked at the block's pin time plus the mean arrival,
 within the chip's share of the uncertainty. The table gives the mean
 arrival after the clock pin, as sign-off resolves it for the port budgets
-of release 1.3, and the register whose clock pin stands for it in the
+of run 27, and the register whose clock pin stands for it in the
 constraint files of the views (section 2).
 
 ======= ======== ======== ======== ========================================
 Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
 ======= ======== ======== ======== ========================================
-core    277.0    220.3    191.7    u_wr_pool.g_entry[1].data[485]
-rx      271.6    214.2    185.3    u_cdc_fifo.entry[4].word[396]
-apb     270.7    211.3    181.4    u_apb_regs.nak_register[4]
-test    275.8    219.0    190.4    u_cdc_fifo.entry[3].word[83] (shift),
-                                   u_cdc_fifo.entry[3].word[367]
-                                   (capture)
+core    276.9    220.1    191.3    u_wr_pool.g_entry[2].data[467]
+rx      272.3    214.7    185.6    u_cdc_fifo.entry[3].word[113]
+apb     284.1    221.9    190.7    u_apb_regs.nak_send[6]
+test    276.0    219.0    190.1    u_cdc_fifo.entry[3].word[28] (shift and
+                                   capture)
 ======= ======== ======== ======== ========================================
 
 The registers on port paths stay close to the mean, and one figure for each
-clock serves every port. In release 1.3 the farthest of them lies 8.4 ps
-from the mean on core (at SS, 1,380 port registers), 8.3 ps on rx, 0.9 ps
-on apb and 11.9 ps on test, each the most at any corner, against
+clock serves every port. In run 27 the farthest of them lies 10.2 ps from
+the mean on core (at SS, 1,380 port registers), 11.3 ps on rx (520), 0.9 ps
+on apb (59) and 18.5 ps on test, each the most at any corner, against
 sign-off's limit of 5% of the period.
 
 6 Resets
@@ -533,91 +519,93 @@ mends what the first round's rerouted nets lost (floorplan document,
 section 9). It counts every net whose wires changed and lists the clock
 nets apart.
 
-In release 1.3 sign-off's hold at FF on the filled layout was +4.5 ps in
-every mode. The first round found 37 ends under its aim of 8 ps, added 35
-hold cells and resized 3 cells, and gave new wires to 72 nets, none of them
-a clock net, without a router violation. Sign-off's timing of its result
-read +7.8 ps at FF in every mode, so the second round found no mode and
-corner to repair and kept the layout. In release 1.2 the single round had
-rewired 20 clock nets that its repair did not touch. The slack and clock
-figures of these notes rest on sign-off's own extraction of the final
-layout (section 2).
+In run 27 sign-off's hold at FF on the filled layout was +3.8 ps in the
+functional mode and -1.3 ps in shift and capture (from scan_in[3] to a
+scan input of u_apb_regs.counter[9]). The first round added 47 hold cells
+and resized 8 cells, and gave new wires to 107 nets, none of them a clock
+net, without a router violation. Sign-off's timing of its result read
++7.7 ps at FF in every mode, so the second round found no mode and corner
+to repair and kept the layout. The slack and clock figures of these notes
+rest on sign-off's own extraction of the final layout (section 2).
 
-Sign-off's worst hold path of each mode and corner in release 1.3 is given
+Sign-off's worst hold path of each mode and corner in run 27 is given
 below. Capture has the same paths as shift.
 
 =============== ====== ========== ==========================================
 Mode            Corner Slack (ps) Endpoint of the worst path
 =============== ====== ========== ==========================================
-func            SS     42.1       u_cdc_fifo.entry[3].word[26]
+func            SS     39.3       u_tlp_parser.gen_buffer[1].entry_beat[160]
                                   (scan hop)
-func            TT     19.8       u_apb_regs.req_register[2]
-                                  (from apb_paddr[4])
-func            FF     7.8        u_slice1.u_bank0.u_macro (wd_in[116]),
+func            TT     21.7       u_tlp_parser.gen_buffer[1].entry_beat[160]
+                                  (scan hop)
+func            FF     7.7        u_slice2.u_bank0.u_macro (wd_in[106]),
                                   an estimate
-shift, capture  SS     40.0       u_apb_regs.nak_register[7]
-                                  (from scan_in[0])
-shift, capture  TT     21.8       u_tlp_parser.cur_data[378]
-                                  (scan hop)
-shift, capture  FF     7.8        u_slice1.u_bank0.u_macro (wd_in[116]),
+shift, capture  SS     35.5       u_apb_regs.nak_send[5]
+                                  (scan enable, from scan_en)
+shift, capture  TT     17.5       u_apb_regs.req_register[0]
+                                  (from apb_paddr[2])
+shift, capture  FF     7.7        u_slice2.u_bank0.u_macro (wd_in[106]),
                                   an estimate
 =============== ====== ========== ==========================================
 
 The project's hold table (``make hold-table``) times every mode and corner
 on sign-off's parasitics, with its rows by launch and capture tree and by
 kind of path. The table gives the least hold slack at FF of each kind in
-the functional mode of release 1.3, with the endpoint of the worst path.
-Every other corner has more, except on the SRAM read paths, whose least
-slack is 135.1 ps at SS.
+the functional mode of run 27, with the endpoint of the worst path. Every
+other corner has more, except on the SRAM read paths, whose least slack is
+126.6 ps at SS.
 
 ========================== ========== =========================================
 Path                       Slack (ps) Endpoint of the worst path
 ========================== ========== =========================================
-register to SRAM input     7.8        u_slice1.u_bank0.u_macro (wd_in[116]),
+register to SRAM input     7.7        u_slice2.u_bank0.u_macro (wd_in[106]),
                                       an estimate
-register to scan input     8.3        u_tlp_parser.cur_data[378]
-input port to register     9.6        u_apb_regs.req_register[2]
-                                      (from apb_paddr[4])
-register to register       12.7       u_wr_pool.g_entry[8].data[364]
-register to output port    66.1       apb_pslverr
-register to gate enable    78.8       u_tlp_parser.gen_header[1].u_clock_gate
-SRAM to register           144.9      u_slice0.rd_data[103], an estimate
+register to scan input     8.1        u_wr_pool.g_entry[7].data[192]
+input port to register     10.9       u_apb_regs.nak_register[9]
+                                      (from an APB input)
+register to register       12.1       u_wr_pool.g_entry[0].data[222]
+register to output port    65.2       apb_prdata[24]
+register to gate enable    94.4       u_tlp_parser.gen_header[2].u_clock_gate
+SRAM to register           139.3      u_slice1.rd_data[108], an estimate
 ========================== ========== =========================================
 
 At FF, shift and capture agree with each other and with this table except
-in the input and output rows. Their input row reads 13.2 ps on the rx
-inputs (rx_dat[25]), whose least input delay is 0 ps in the test modes
-against 30 ps in the functional mode, and 17.0 ps on the same APB path.
-Their output row reads 58.7 ps (apb_pslverr). They add the crossings
-between the trees at 12.5 ps (into u_cdc_fifo.u_core_busy_sync), the scan
-inputs at 14.4 ps and the removal checks of the reset pins at 19.8 ps
-(rst_rx_n). In every mode and corner the worst row agrees with sign-off's
-hold, output hold and removal slack to within 0.01 ps.
+in the input and output rows. Their input rows read 8.8 ps on the rx
+inputs (into u_rx_in.in_data[64]), whose least input delay is 0 ps in the
+test modes against 30 ps in the functional mode, 8.9 ps on the APB inputs
+and 12.0 ps on the fabric's ready inputs. Their output row reads 60.0 ps
+(fab_dat[9]). They add the crossings between the trees at 10.7 ps (into
+u_apb_regs.u_nak_stale_sync), the scan inputs at 12.7 ps, the removal
+checks of the reset pins at 15.3 ps (rst_apb_n), scan_en at 17.5 ps and
+the paths from the reset pins to the outputs that they gate at 158.1 ps
+(rst_apb_n to apb_pready). In every mode and corner the worst row agrees
+with sign-off's hold, output hold and removal slack to within 0.01 ps.
 
 Inside the block every register-to-register hold check, scan hops and SRAM
-inputs included, keeps at least 7.8 ps at FF, which is the timing ECO's
-target of 6 ps with 1.8 ps to spare. That covers the 4 to 6 ps of flat
-timing. The least is at the SRAM write-data inputs (7.8 ps, an estimate),
-and the scan hops follow at 8.3 ps. At the ports the least is 9.6 ps on
-the APB inputs in the functional mode and 13.2 ps on the rx inputs in the
-test modes, provided that the chip's drivers meet the least input
-delay of 0 ps against the mean arrival. A chip that clocks the registers
-driving these inputs ahead of the mean arrival of section 5.3 must add the
+inputs included, keeps at least 7.7 ps at FF, which is the timing ECO's
+target of 6 ps with 1.7 ps to spare. That covers the 4 to 6 ps of flat
+timing. The least is at the SRAM write-data inputs (7.7 ps, an estimate),
+and the scan hops follow at 8.1 ps. At the ports the least is 10.9 ps on
+the APB inputs in the functional mode and 8.8 ps on the rx inputs in the
+test modes, provided that the chip's drivers meet the least input delay of
+0 ps against the mean arrival. A chip that clocks the registers driving
+these inputs ahead of the mean arrival of section 5.3 must add the
 difference as hold delay on its own side of the pin.
 
-``make hold-table`` passes in release 1.3. It counts 2,023 hold cells in
-854 chains, and every chain lies on a path that a sign-off mode times.
-Another 9 chains are timed in some sessions and not in others, which the
-check accepts. The hold cells take 172.2 um2, 1.37% of the standard-cell
-area without the spares (``make check-backend``, against the limit of
-10%), where release 1.2 had 1,845 cells and 160.1 um2 and release 1.1 had
-3,592 cells and 313.1 um2. The rx input paths take 1,595 of the cells
-(138.6 um2). The check's test_pins part requires that sign-off time
-scan_en, setup and hold, to each of the 19,062 scan enables and clock gate
-test enables (18,885 scan flops and 177 gates) in shift and capture at SS,
-TT and FF, with both met, and that no hold path start at test_mode
-(section 7). It counts the hold cells on the scan_en tree and their area
-within the hold cells' share of 10%.
+``make hold-table`` passes in run 27. It counts 1,636 hold cells in 815
+chains, and every chain lies on a path that a sign-off mode times. Of these
+chains, 6 are timed in some sessions and not in others, which the check
+accepts. The hold cells take 141.3 um2, 1.12% of the standard-cell area
+without the spares (``make check-backend``, against the limit of 10%). The
+rx input paths take 1,307 of the cells (115.4 um2). The check's test_pins
+part requires that sign-off time scan_en, setup and hold, to each of the
+19,070 scan enables and clock gate test enables (18,895 scan flops and 175
+gates) in shift and capture at SS, TT and FF, with both met, and that no
+hold path start at test_mode (section 7). It counts the hold cells on the
+scan_en tree and their area within the hold cells' share of 10%. In run 27
+every one of these pins is timed in all six sessions, scan_en's worst hold
+is 35.5, 24.0 and 17.5 ps at SS, TT and FF and its worst setup 4,956.3 ps
+at SS, and its tree has no hold cell.
 
 9 Power
 =======
@@ -659,15 +647,15 @@ The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop. The table gives the
-worst static drop of release 1.3 in the functional mode, with the power of
+worst static drop of run 27 in the functional mode, with the power of
 the workload run and the stated SRAM power, fed at the points of
 section 9.1.
 
 ====== =========== ============ ===================================
 Rail   Drop (mV)   Drop (%)     Place
 ====== =========== ============ ===================================
-VDD    5.31        0.76         core_trunk_31 at (118.6, 84.5) um
-VSS    5.17        0.74         trunk_pad12996 at (68.5, 102.1) um
+VDD    5.41        0.77         core_trunk_26 at (115.8, 83.4) um
+VSS    5.58        0.80         core_trunk_12 at (66.3, 106.9) um
 ====== =========== ============ ===================================
 
 The supplies at the feed points are ideal in this analysis, and the figures
@@ -682,26 +670,26 @@ functional mode is signoff/frx.toml with the bench's workload run. Shift is
 signoff/frx_shift.toml with the bench's shift run (``+test=shift``), which
 shifts random data into all eight chains on the test clock with the
 functional checkers off. Its power is counted over the second load of the
-chains, after the first full load of 2,361 cycles, so that every scan flop
+chains, after their first full load, so that every scan flop
 shifts random data in the window. Capture is signoff/frx_capture.toml with
 the bench's test-mode run, which carries traffic on the test clock with
 scan_en low, counted over the whole run. ``make test-power`` runs the two
 test modes with sign-off's power and IR checks. The table gives the power
-of one copy in release 1.3, with the SRAMs apart from the cells.
+of one copy in run 27, with the SRAMs apart from the cells.
 
 ======== =========== =========== =========== ==============================
 Mode     Total (mW)  SRAMs (mW)  Cells (mW)  Source
 ======== =========== =========== =========== ==============================
-func     79.9        43.5        36.4        sign-off, workload run
-shift    51.3        41.6        9.8         ``make test-power``, shift run
-capture  41.9        38.6        3.3         ``make test-power``, test-mode
+func     79.3        43.5        35.8        sign-off, workload run
+shift    51.2        41.6        9.7         ``make test-power``, shift run
+capture  41.8        38.6        3.2         ``make test-power``, test-mode
                                              run
 ======== =========== =========== =========== ==============================
 
 The SRAM column holds the 37.0 mW that is stated for the ten SRAMs, counted
 in full in every mode, and 6.5, 4.6 and 1.6 mW from their Liberty views in
 func, shift and capture. In the functional mode the clock trees take
-16.7 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
+16.3 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
 SRAM views are typical only and carry no power of their own beyond a
 clock-pin energy and leakage. The activity comes from runs without cell
 delays, so glitch power is left out.
@@ -711,14 +699,14 @@ The table gives the power of the 18 copies.
 ======== =========== =========== ===========
 Mode     Total (mW)  SRAMs (mW)  Cells (mW)
 ======== =========== =========== ===========
-func     1,438.7     783.5       655.2
-shift    923.6       748.1       175.5
-capture  754.1       695.2       58.9
+func     1,427.4     783.5       643.9
+shift    922.4       748.1       174.2
+capture  753.1       695.2       57.9
 ======== =========== =========== ===========
 
 The test modes were also checked for static drop, on the same feed points
 as section 9.2 and against the same limit of 3% on each rail. The table
-gives the worst drop of one copy.
+gives the worst drop of one copy in run 27.
 
 ======== ============ ============ ============ ============
 Mode     VDD (mV)     VDD (%)      VSS (mV)     VSS (%)
@@ -747,39 +735,41 @@ shift    1        1          the test clock on all three pins
 capture  0        1          the test clock on all three pins
 ======== ======== ========== ==============================================
 
-Every flop but the six reset synchronizer flops and the 87 spare flops
+Every flop but the six reset synchronizer flops and the 88 spare flops
 (section 12) is a scan flop. The synchronizer flops keep their
 asynchronous reset, and the spare flops hold a tied input and drive
-nothing, so neither has anything for a test to observe. The 18,885 scan
+nothing, so neither has anything for a test to observe. The 18,895 scan
 flops form eight chains, from scan_in[k] to scan_out[k], whose
 lengths differ by one flop at most. The chains take the apb flops first, then
 the rx flops and then the core flops, so only a chain in which one domain
 ends and the next begins changes domain, and it does so through a lockup
 latch clocked by the domain that it leaves. The clock gates pass the clock
 while scan_en is high. The SRAMs are not scanned. The table gives the chains
-of release 1.3.
+of run 27.
 
 ===== ====== ============================ ============================ ========
 Chain Flops  Domains in shift order       Lockup latch                 Inverts
 ===== ====== ============================ ============================ ========
-0     2,361  apb 81, rx 2,280             scan_lockup_0_0, apb to rx   yes
-1     2,361  rx 1,568, core 793           scan_lockup_1_1, rx to core  yes
-2     2,361  core                                                      yes
-3     2,361  core                                                      yes
-4     2,361  core                                                      yes
-5     2,360  core                                                      no
-6     2,360  core                                                      no
-7     2,360  core                                                      no
+0     2,362  apb 81, rx 2,281             scan_lockup_0_0, apb to rx   no
+1     2,362  rx 1,567, core 795           scan_lockup_1_1, rx to core  no
+2     2,362  core                                                      no
+3     2,362  core                                                      no
+4     2,362  core                                                      no
+5     2,362  core                                                      no
+6     2,362  core                                                      no
+7     2,361  core                                                      yes
 ===== ====== ============================ ============================ ========
 
-The scan flops have an inverted output only, so each chain inverts its data
-once for each flop that it passes, and a chain of odd length inverts. A bit
-leaves a chain of L flops after L test clock cycles. The chain order file
-(build/flow/reports/8_scan_chains.txt) lists every chain with its length and
-its members in shift order, and the tester's chain description is made from
-it for each build. The chip connects the eight chains of each copy to its
-own scan, either as chains of their own or joined to others, and drives
-scan_en and test_mode of every copy from the same pins.
+The scan flops have an inverted output only, and some hops between them pass
+through inverting cells as well, so a chain inverts its data where the
+number of inversions along it is odd. The scan shift simulation counts them
+for each build. A bit leaves a chain of L flops after L test clock cycles.
+The chain order file (build/flow/reports/8_scan_chains.txt) lists every
+chain with its length and its members in shift order, and the tester's chain
+description is made from it for each build. The chip connects the eight
+chains of each copy to its own scan, either as chains of their own or joined
+to others, and drives scan_en and test_mode of every copy from the same
+pins.
 
 11 Neighbours
 =============
@@ -809,9 +799,17 @@ the far end's flow-control updates.
 
 The far end's transmitter must send a boundary NOP at link start, whose
 sequence number is 1023, and at least one every 4,096 flits while it has no
-TLP to send. It must replay a NAKed flit within the 128 flits of the reorder
-window, about 512 ns of traffic. While a gap stays open the block repeats
-its NAK every 1,024 or 1,025 core cycles (about 910 ns) by default.
+TLP to send. It must keep at most 512 flits unacknowledged, and replay a
+NAKed flit within the 128 flits of the reorder window, about 512 ns of
+traffic. It needs no replay timer of its own, because a flit that it has
+sent and the block has not stored keeps a gap open, also when the flit was
+discarded ahead of the window, and the gap is NAKed until the flit arrives.
+While a gap stays open the block repeats its NAK every 1,024 or 1,025 core
+cycles (about 910 ns) by default, and such a far end needs these repeats,
+so NAK_INTERVAL must then stay above 0. An ACK is sent again only when the
+received pointer moves or after a duplicate, so a far end at its limit of
+512 flits must recover a lost ACK by its own means (specification, section
+3.4).
 
 11.3 Fabric
 -----------
@@ -825,8 +823,8 @@ fabric splits it by the length in each header.
 12 Spare cells
 ==============
 
-Each copy carries 87 groups of spare cells for a metal-only change, 1,479
-cells and 180.1 um2 in all, named with the prefix ``spare_``
+Each copy carries 88 groups of spare cells for a metal-only change, 1,496
+cells and 182.2 um2 in all, named with the prefix ``spare_``
 (``spare_g<N>_<cell>_<k>``).
 Every group holds two inverters, two buffers, two NAND2, two NOR2, a NAND3,
 a NOR3, an AOI22, an OAI22, an AO22 that serves as a multiplexer, an XOR2,
@@ -835,12 +833,12 @@ power grid, section 10). Every logic cell of the block must lie within
 25 um of a spare of each kind, and no group stands in the 15 um strip along
 the south pins.
 
-In release 1.3 ``make check-spares`` finds the 87 groups in all 14 layout
-regions and every one of the 67,740 logic cells within 21.5 um of a spare
-of each kind. All 3,045 spare inputs are tied, every spare flop is clocked
+In run 27 ``make check-spares`` finds the 88 groups in all 14 layout
+regions and every one of the 67,419 logic cells within 21.9 um of a spare
+of each kind. All 3,080 spare inputs are tied, every spare flop is clocked
 on its domain, no spare output reaches a logic cell or port, and no spare
 lies on a chain or counts as a hold cell. The spares raise the starting
-utilization from 54.0% to 54.5%, and take 1.43% of the 12,610.9 um2 of
+utilization from 54.0% to 54.5%, and take 1.44% of the 12,636.8 um2 of
 logic.
 
 The table gives what the chip sees of them.
@@ -850,11 +848,11 @@ Item               Spares
 ================== ==========================================================
 inputs             on the group's TIELO net, to be cut on M1 or M2 for use
 outputs            unconnected
-flip-flops         clocked from their domain's tree (70 core, 16 rx, 1 apb),
+flip-flops         clocked from their domain's tree (69 core, 18 rx, 1 apb),
                    data tied low, not scanned, never read
 timing             no timed path, so they add nothing to the views but the
-                   load of 87 clock pins on the trees
-power              leakage and the clock pins of the 87 flops
+                   load of 88 clock pins on the trees
+power              leakage and the clock pins of the 88 flops
 hand-off views     present in the netlist, DEF, GDS and SPEF as ordinary
                    instances
 ================== ==========================================================
@@ -864,78 +862,88 @@ M2 to M7 and their vias, with the base layers and the grid unchanged. A
 spare flop keeps its clock on the tree, so a register added this way needs
 no change to the clock tree.
 
-Release 1.3.1 uses 8 spares of groups 3 and 4 (two NOR2, a NOR3, a NAND3,
-two AO22, an XOR2 and an XNOR2) and no spare flop, routed on M1 to M4 (FRX
-floorplan and power grid, section 10.6). ``make check-spares`` checks that
-exactly the spares of eco/spares_used.txt are wired in and every other
-spare stays tied with a free output. The 1,471 free spares keep every one
-of the 67,740 logic cells within 23.3 um of a free spare of each kind, where
-release 1.3 had 21.5 um.
-
 13 Known weak points
 ====================
 
-The points below are known in the release and bear on the chip or on the
+The points below are known in release 1.4 and bear on the chip or on the
 confidence in the figures above.
-
-- Release 1.3.1 routes 14 nets of release 1.3 again besides its 8 new ones,
-  among them the buffered apb_pwrite and a branch of the APB reset, whose
-  wire grew from 76.5 to 289.3 um with the new nets. The touched paths keep
-  at least 179.6 ps of setup at SS and 16.8 ps of hold at FF, the least on
-  resp_error in capture mode (section 1.1).
 
 - The SRAM timing views are typical only. Sign-off derates them by 10%, and
   every slack at an SRAM pin is an estimate.
-- The timing views cover the functional mode only. Through conditional
-  cells they can read about 20 ps pessimistic. The view check allows 25 ps
-  of pessimism and 3 ps of optimism, and release 1.3 measured at most
-  20.03, 13.88 and 10.89 ps of pessimism at SS, TT and FF (section 2).
+- The timing views cover the functional mode only (section 2).
 - The timing views leave out the path exceptions that the constraints give
   with -to or -through, which are the bounds and waived hold checks between
   the clocks and on scan_out, so a view may time such a path tighter than
   the block's constraints do. The view check does not measure this
   (section 2).
+- A cell with two input pins on one net switches 7 to 8 ps faster at SS, in
+  a circuit simulation of AO32x1 and AO332x1 with both pins switching, than
+  every timer here assumes, since sign-off, the router and the views time
+  one pin at a time. In run 27's netlist 11,046 cells, spares aside, have
+  two input pins on one net, most of them AO32x1 and OA332x1. A hold path
+  through one of them can be that much shorter than its reported slack. The
+  effect at TT and FF has not been simulated, and the least hold at FF is
+  7.7 ps (section 8).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
-  planned. On sign-off's parasitics (``make macro-clocks``) the upper
-  header-queue SRAM is 39.0 to 42.0 ps ahead of the mean of its registers
-  at SS, the reorder SRAMs 12.5 to 42.0 ps and the lower header-queue SRAM
-  14.0 to 19.1 ps. The least is the clock of bank 1 of u_slice2. Every SRAM
-  clock is ahead, so the check passes. Hold repair covers the SRAM inputs
-  with 177 cells (13.9 um2, 8.1% of the hold-cell area), and sign-off's hold
-  check passes at every SRAM input with at least 7.8 ps at FF.
-- Above 25 fF of load the Liberty views read up to 5.8 ps optimistic, and
+  planned. On sign-off's parasitics of run 27 (``make macro-clocks``) the
+  upper header-queue SRAM is 41.3 to 44.8 ps ahead of the mean of its
+  registers at SS, the reorder SRAMs 13.6 to 45.8 ps and the lower
+  header-queue SRAM 10.9 to 16.2 ps. The least is the read clock of the
+  lower header-queue SRAM. Every SRAM clock is ahead, so the check passes.
+  Hold repair covers the SRAM inputs with 32 cells (2.5 um2, 1.8% of the
+  hold-cell area), and sign-off's hold check passes at every SRAM input
+  with at least 7.7 ps at FF.
+- Above 25 fF of load the Liberty views read up to 5.4 ps optimistic, and
   the view check does not judge those values (section 2).
-- Hold at FF keeps 7.8 ps inside the block, 1.8 ps over the block's hold
+- Hold at FF keeps 7.7 ps inside the block, 1.7 ps over the block's hold
   target of 6 ps, which is meant to cover the 4 to 6 ps that flat timing
   takes (section 8). The worst path ends at an SRAM write-data input, so
   this figure is an estimate.
+- The path from rst_apb_n to apb_pready is a false path in the functional
+  constraints, because the pin has no relation to the APB clock, and no
+  check of the project holds it to the 5 ns that section 6 allows. Run 27
+  measured 487 ps at SS on sign-off's parasitics through the reset
+  synchronizers' clear arcs, without the port's drive and load (run record
+  27). Sign-off's setup timing of shift and capture, where the
+  synchronizers are bypassed, reads 428 ps from the pin to apb_pready at
+  SS.
 - The timing ECO's setup repair has not run on a release layout, because
   no mode or corner has missed setup. It has run only on a setup miss
   planted in a copy of the layout of release 1.2 (run 15).
 - The timing ECO's incremental route can rewire clock nets that its repair
-  did not touch, as it did on 20 clock nets in release 1.2. In release 1.3
-  it rewired none (section 8). Sign-off's timing of the final layout would
+  did not touch, as it did on 20 clock nets in release 1.2. In run 27 it
+  rewired none (section 8). Sign-off's timing of the final layout would
   cover such nets, because it extracts that layout afresh.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (floorplan document,
   section 7.6).
 - The throughput of 3.998 core cycles per flit sits on the limit of 4.0 by
   construction, because a drain reads one beat a cycle.
-- A core reset alone relies on the far end to send a boundary NOP
+- After a stall of the fabric, a far end at its limit runs 511 flits past
+  the received pointer, and every new flit lands ahead of the window. Each
+  round trip then stores one replay and discards one new flit, so under
+  sustained traffic the link recovers at one flit a round trip (FRX design
+  review, row G5).
+- An ACK lost on the way to the far end is not sent again while the
+  received pointer stands still, so a far end without a timer at its limit
+  of 512 flits waits for good unless it recovers the ACK by its own means
+  (FRX design review, row G14).
+- A core reset alone relies on the far end to send a boundary NOP. A far
+  end that stays inside a long TLP with a full replay buffer never sends
+  one, and the link then recovers only through the far end's retrain
   (specification, section 3.4).
 - The power of shift and capture comes from the bench's shift and
   test-mode runs, not from a tester's pattern set (section 9.3).
-- Sign-off's DRC checks 87 of the die's 435 windows in a run. With the
-  draws of 12 further seeds on the same layout, 277 windows (63.7%) were
-  checked, with no marker. The 158 others, 105 of them over the SRAMs,
-  were never checked (run record 23).
-- No metal-only change has yet been made with the spare cells (section
-  12). Their reach, ties and clocks are checked, but no fix has been routed
-  through them.
-- The rx inputs carry 1,595 of the 2,023 hold cells. Fixing the input port
-  buffers at their pins cost about 200 of them against a layout whose
-  buffers had moved (run record 22), and fixing only the output buffers,
-  which the views need, has not been tried.
+- Sign-off's DRC checks 87 of the die's 435 windows in a run, and in run
+  27 it found no marker outside the 16 rules that stock blocks break too.
+  No further seed was drawn on this layout, so 348 of its windows were
+  never checked.
+- No metal-only change has been made through the spare cells of this
+  layout (section 12). Their reach, ties and clocks are checked, but no fix
+  has been routed through them.
+- The rx inputs carry 1,307 of the 1,636 hold cells. Fixing the input port
+  buffers at their pins cost about 200 of them in run 22, and fixing only
+  the output buffers, which the views need, has not been tried.
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives
   the testbench, because it changes only read data that no register takes
   (FRX verification).
