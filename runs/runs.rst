@@ -50,6 +50,10 @@ a4dc4f5   routed, sign-off   +67.5     +74.3   0       +7.8     0          0    
 run 24    metal ECO sign-off +67.5     +74.3   0       +7.8     0          0     12,797
 73cb72a   metal ECO sign-off +67.5     +74.3   0       +7.8     0          0     12,797
 dbce8c8   release, sign-off  +67.5     +74.3   0       +7.8     0          0     12,797
+9390aa0   routed, sign-off   +56.6             0       +8.1     0          0     12,768
+e3b833e   routed, slack      +66.7             0       +7.7     0          0
+cd34065   routed, sign-off   +58.7     +77.5   0       +7.7     0          0     12,825
+a901025   release, sign-off  +58.7     +77.5   0       +7.7     0          0     12,825
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -95,6 +99,9 @@ The records beside this table describe each run that decided something.
 - 26-eco-release.rst: release 1.3.1, built and signed off from a clean
   checkout with the frozen check, with the DRC draws over the changed
   windows.
+- 27-candidate.rst: the layouts of release 1.4, the outline fixed, the
+  spares' reach and the views mended, and the candidate, recorded.
+- 28-release.rst: release 1.4, built and signed off from a clean checkout.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -146,3 +153,10 @@ run 23 at the work tree and commit named, and the row of commit dbce8c8 is
 run 26, the clean-checkout release run of release 1.3.1 (run record 26).
 Their figures are those of the changed layout, whose final DEF was the same
 in runs 24, 25 and 26.
+
+The row of commit 9390aa0 is run 27a, whose layout had the derived outline
+and whose sign-off failed its sdc, goals and ir checks. The row of commit
+e3b833e is run 27b, whose slack is that of the ECO stage's sign-off timing
+run, since its own sign-off was stopped for memory. The row of commit
+cd34065 is run 27, the candidate of release 1.4, and that of commit a901025
+is run 28, its clean-checkout release run (run records 27 and 28).

@@ -24,203 +24,120 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.3.1, drawn by `make eco-make
-ECO_TARGET=routed-picture` from the candidate's layout, whose final DEF the
-release run repeated. The eight reorder SRAMs stand in four pairs along the north
-edge with a bank-register channel in each pair, the two header-queue SRAMs
-at the north end of the east edge, and the standard cells fill the south
-strip, the channels and the west strip. The lines are the clock spine and
-its branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
-cells of release 1.3 apart from the other cells, and runs/frx_spares.png
-(`make spare-picture`) its spare cells; release 1.3.1 keeps both, and uses 8
-of those spares.
+The picture is the routed block of release 1.4 (`make routed-picture`).
+The eight reorder SRAMs stand in four pairs along the north edge with a
+bank-register channel in each pair, the two header-queue SRAMs at the north
+end of the east edge, and the standard cells fill the south strip, the
+channels and the west strip. The lines are the clock spine and its
+branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
+cells apart from the other cells, and runs/frx_spares.png (`make
+spare-picture`) the spare cells.
 
-## Release 1.3.1
+## Release 1.4
 
-Release 1.3.1 of the block is commit dbce8c8, which holds the record of its
-candidate, run 25. From a clean checkout of it, with an empty build folder,
-`make signoff RELEASE=1` built release 1.3 from its RTL, found its final DEF
-equal to release 1.3's to the byte, made the change, and ran the whole
-sign-off with signoff/frx_eco.toml and its release bars (`--release`, which
-compares the figures with the candidate's record) and every check of the
-project's own on the changed layout in 1 h 9 min. It gave SIGNOFF PASS (30
-checks passed, the lock, frozen, equiv, goals and record checks among them;
-antenna, rebuilt, levels and faults not applicable), and passed all twelve steps (run
-record 26). The README's figures come from this run, and later commits add
-its record and documents.
+Release 1.4 of the block is commit a901025, which holds the record of its
+candidate, run 27. From a clean checkout of it, with an empty build folder,
+`make signoff RELEASE=1` ran the whole flow from synthesis to GDS, the
+whole sign-off with signoff/frx.toml and its release bars (`--release`,
+which compares the figures with the candidate's record) and every check of
+the project's own in 1 h 8 min. It gave SIGNOFF PASS (29 checks passed,
+the lock, goals and record checks among them; frozen, antenna, rebuilt,
+levels and faults not applicable) and passed all twelve steps (run record
+28). Its final DEF is the candidate's, byte for byte. The README's figures
+come from this run, and later commits add its run records and documents.
 
-Release 1.3.1 is release 1.3 changed in metal only, through its spare
-cells. A write to a read-only register (ID, STATUS) now ends with
-`apb_pslverr` and changes nothing, where release 1.3 completed it without
-error and software had no sign that it had no effect, and ID reads
-0x46525802 instead of 0x46525801, so that software tells the releases apart
-(FRX interface document, sections 1.4 and 2). The RTL, testbench, run data
-and flow stages of release 1.3 stay as they were, so that `make` still
-builds release 1.3. The change is a pair of patches in eco/ that `make`
-applies to a copy (eco/rtl.patch, and eco/bench.patch for the reference
-model, the case generator and a new listed run, `readonly`), a stage that
-writes the change onto release 1.3's routed database, and its own sign-off
-configuration, signoff/frx_eco.toml, with the same limits, a `[frozen]`
-table and goals of no cell added, removed, resized or moved.
+Release 1.4 is a new layout of release 1.3.1's RTL, with the same outline
+and pins, and three faults mended (FRX design review, section 7):
 
-The change starts from release 1.3's final DEF, which the clean build
-repeats to the byte (SHA-256 in eco/base.sha256). scripts/eco_spares.py
-finds the four registers whose next state changed (apb_pslverr,
-apb_prdata[0], apb_prdata[1] and resp_error), expresses each over nets that
-the layout already has, and takes 8 spares of groups 3 and 4 (FRX floorplan
-and power grid, section 10.6). The 22 touched nets are routed again on M1
-to M4 with every other wire held, so the change needs new masks for M1 to
-M4 and V1 to V3 alone. Sign-off's frozen check finds the pins, their
-order, the outline, the placement, the base layers, the clock tree and V4
-to M9 unchanged, and no cell added, removed, resized or moved.
+- Good flits that arrive ahead of the reorder window are discarded, as
+  before, but now move `highest`, so the gap stays open and each of them
+  is NAKed in turn until it is stored. A far end that only answers NAKs
+  lost the link for good before (specification, sections 3.1 to 3.4). A
+  flit is also judged by its lead from `received`, so that a new flit up
+  to 639 numbers past release is no longer taken as a duplicate. The new
+  runs `stall` and `linerate` fail on release 1.3.1's RTL and pass on
+  release 1.4's.
+- `tx_ack_valid`, `tx_rack_valid`, `tx_fc_valid` and `apb_pready` are gated
+  by their domain's reset state, which the pin asserts at once, so none is
+  high at an edge while its reset pin is low. The run `resets` checks this
+  at every edge of every run and fails on release 1.3.1's RTL. An access
+  under way when `rst_apb_n` falls is answered after the reset (FRX
+  interface, section 1.4).
+- `scan_en` is timed in shift and capture against the test clock with its
+  4000 / 0 ps budget, setup and hold at SS, TT and FF, and the layout
+  repairs its hold. The hold table's test_pins check demands it, and fails
+  with release 1.3.1's constraints on release 1.3's layout, where none of
+  its 19,062 scan enables and clock-gate test enables was timed.
 
-The new run `readonly` fails on release 1.3's RTL (run record 26), its
-first lines being:
-
-```
-ERROR 130.310 ns, core cycle 147, phase 1: APB read 000: expected 46525802 (mask ffffffff), seen 46525801
-ERROR 190.310 ns, core cycle 214, phase 1: APB write 000: pslverr 0, expected 1
-ERROR 400.310 ns, core cycle 450, phase 1: APB write 100: pslverr 0, expected 1
-```
+Release 1.3.1's change (a write to ID or STATUS is refused with
+`apb_pslverr`, and ID reads 0x46525802) is now in the RTL. The scripts,
+patches and sign-off configurations of its metal-only change (eco/,
+scripts/eco_spares.py, scripts/eco_def_splice.py, flow/eco_spares_*.tcl,
+signoff/frx_eco*.toml, signoff/frx_base.toml) stay in the tree outside the
+build and CI, and run at commit dbce8c8.
 
 The table gives each target with its measured figure and the check that
-made it, all from the release run of release 1.3.1. Figures that rest on
-the SRAMs' typical-only timing views are estimates.
-
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Metal-only change | no cell added, removed, resized or moved; base layers, placement, pins, clock tree kept | 0, 0, 0, 0; 22 nets rerouted on M1 to M4; pins, pin order, outline, placement, base layers, clock tree and V4 to M9 unchanged | sign-off frozen and goals |
-| Base | release 1.3's final DEF | SHA-256 0edaf420... repeated by the clean build | `make eco-base` |
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,480 cells in the synthesized form (release 1.3's 55,471 and 9 of the change), 69,353 placed, 8 of them spares now in use | sign-off size, `make check-backend` |
-| Setup, every mode at SS | slack >= 0 | +67.5 ps func (core), +1422.9 ps shift and capture; the touched paths keep at least +179.6 ps | sign-off slack, `make eco-paths` |
-| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +42.1 / +19.9 / +7.8 ps, shift and capture +40.0 / +21.8 / +7.8 ps at SS / TT / FF; the touched paths keep at least +16.8 ps at FF | sign-off slack, `make eco-paths` |
-| Hold buffers | at most 10% of cell area | 2,023 cells, 172.2 um2, 1.37% of the cell area without spares | `make check-backend` |
-| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 22.7 ps; 309 ps core, 301 ps rx; 9.1, 11.4, 12.3 ps | `make check-backend` |
-| Static IR drop, func | at most 3% per rail | 0.76% (VDD; VSS 0.74%), power 79.9 mW | sign-off ir |
-| Power and IR drop, shift and capture | 3% per rail | shift 51.3 mW a copy (41.6 mW SRAMs), 924 mW for 18 copies, VDD drop 0.76%; capture 41.9 mW, 754 mW for 18, 0.63% | `make test-power` |
-| Spare cells | every logic cell within 25 um of a free spare of each kind | 8 in use in groups 3 and 4, 1,471 free, farthest logic cell 23.3 um from a free spare of its kind, every free input tied | `make check-spares` |
-| Scan | 8 chains within one flop | shift simulation passes on the changed netlist | `make signoff-scan` |
-| Throughput, latency | 4.0 cycles per flit, 20 cycles | 3.998, 16 | sign-off bench, workload run |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20, with the ten runs of the patched bench | sign-off coverage and mutants |
-| DRC | no marker | 0 markers in the release run's draw and in seeds 13 to 18 on the changed layout; every one of the 8 windows that the change touched was drawn at least once; the 7 draws cover 241 of 435 windows (55.4%) | sign-off drc, `make drc-seeds` |
-
-## Release 1.3
-
-Release 1.3 of the block is commit 00b42e5. From a clean checkout of it,
-with an empty build folder, `make signoff RELEASE=1` ran the whole flow, the
-two-round ECO stage, the whole sign-off with its release bars (`signoff run
-signoff/frx.toml --release`, which compares the figures with the candidate's
-record in runs/signoff.csv) and every check of the project's own in 1 h 47
-min, and gave SIGNOFF PASS (29 checks passed, the lock and record checks
-among them; frozen, antenna, rebuilt, levels and faults not applicable). All
-twelve steps passed (run record 23). The figures below come from the release
-run, which repeated those of the candidate, run 22. Later commits add its
-record and documents.
-
-Release 1.3 differs from release 1.2 (commit c5c9f65, run record 14) by
-these changes, each with its run record:
-
-- 87 groups of spare cells for metal-only changes in the 18 copies (1,479
-  cells, 180.1 um2, 1.43% of the logic area), placed before the clock tree
-  and checked by `make check-spares` (FRX floorplan and power grid,
-  section 10; runs 20 to 22).
-- Power and IR drop in shift and capture, measured by sign-off's power and
-  ir checks in a configuration for each mode (`make test-power`; FRX
-  integration notes, section 9.3).
-- The ECO stage runs a second round on sign-off's timing of the first
-  round's layout (run 18), the tree-repair and global-route stages repair
-  setup with no margin, with hold margins taken from measured differences
-  against sign-off (run 16), and the port buffers are held at their sites
-  from the tree-repair stage on, by dont_touch and a fixed placement (runs
-  19 and 21).
-- The release ran with sign-off's release bars, which no earlier release
-  did.
-
-The RTL is frozen at commit 8db9ec3. At 54% starting utilization without
-the spares (54.5% with them) the frozen netlist gives a die of 289.3 x
-144.7 um (41,872 um2, the locked goal) and a core of 40,016 um2.
-
-The table gives each target with its measured figure and the check that
-made it, all from the release run. Figures that rest on the SRAMs'
+made it, from the release run. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,471 cells synthesized, 69,353 placed with clock, repair, hold and 1,479 spare cells | sign-off size, `make check-backend` |
-| Starting utilization | 54% | 54.0% without spares, 54.5% with them, 61.5% routed | `make check-backend`, `make check-spares` |
-| Setup, every mode at SS | slack >= 0 | +67.5 ps func (core; rx +74.3 ps), +1422.9 ps shift and capture (+159.1 and +205.1 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +42.1 / +19.8 / +7.8 ps, shift and capture +40.0 / +21.8 / +7.8 ps at SS / TT / FF | sign-off slack |
-| Hold buffers | at most 10% of cell area | 2,023 cells, 172.2 um2, 1.37% of the cell area without spares | `make check-backend` |
-| Skew per domain | at most 80 ps | 22.7 ps worst (core at SS) | `make check-backend` |
-| Insertion delay, core and rx | at most 350 ps at SS | 309 ps core, 301 ps rx | `make check-backend` |
-| Test-mode trees matched | within 30 ps | 9.1, 11.4, 12.4 ps at SS, TT, FF | `make check-backend` |
-| SLVT share | at most 32% of cells | 10.6% of 69,353 cells (10.8% without the spares) | `make check-backend` |
-| Static IR drop, func | at most 3% per rail | 5.31 mV, 0.76% (VDD; VSS 0.74%), fed at the bump footprints (144 VDD and 121 VSS points), power 79.9 mW | sign-off ir |
-| Power and IR drop, shift and capture | 3% per rail | shift 51.3 mW a copy (41.6 mW SRAMs, 9.8 mW cells), 924 mW for 18 copies, VDD drop 0.76%; capture 41.9 mW (38.6 and 3.3 mW), 754 mW for 18, 0.63% | `make test-power` (sign-off power and ir) |
-| Spare cells | every logic cell within 25 um of a spare of each kind | 87 groups in all 14 regions, farthest logic cell 21.5 um, every input tied, no output used | `make check-spares` |
-| Scan | 8 chains within one flop | 8 chains of 2,360 and 2,361 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
-| Throughput | at most 4.0 core cycles per flit | 3.998 | sign-off bench, workload run |
-| Latency | at most 20 core cycles | 16 | sign-off bench, workload run |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 29 of 30 and 20 of 20 | sign-off coverage and mutants |
-| DRC | no marker | 0 markers in the release run's 87 windows of 435, and none in the draws of 12 further seeds, which cover 277 windows (63.7%) in all | sign-off drc, `make drc-seeds` |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,702 cells synthesized, 69,049 placed with clock, repair, hold and 1,496 spare cells | sign-off size, `make check-backend` |
+| Outline, starting utilization | 289.3 x 144.7 um (41,873 um2 at most); 54% | 289.332 x 144.72 um, 41,872 um2; 54.0% without spares, 54.5% with them, 61.5% routed | sign-off goals, `make check-backend`, `make check-spares` |
+| Setup, every mode at SS | slack >= 0 | +58.7 ps func (core; rx +77.5 ps), +1263.1 ps shift and capture (+152.7 and +201.5 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +39.3 / +21.7 / +7.7 ps, shift and capture +35.5 / +17.5 / +7.7 ps at SS / TT / FF | sign-off slack |
+| scan_en's switch, shift and capture | 4000 / 0 ps budget, setup and hold at SS, TT, FF | 19,070 of 19,070 ends timed in each of the six sessions, hold +35.5 / +24.0 / +17.5 ps, setup +4956.3 ps at SS, no hold cell on its tree | `make hold-table` (test_pins), sign-off slack |
+| Hold buffers | at most 10% of cell area | 1,636 cells, 141.3 um2, 1.12% of the cell area without spares | `make check-backend` |
+| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 37.5 ps; 316 ps core, 305 ps rx; 10.7, 6.5, 6.6 ps | `make check-backend` |
+| SLVT share | at most 32% of cells | 8.9% of 69,049 cells (9.1% without the spares) | `make check-backend` |
+| Static IR drop, func | at most 3% per rail | 5.58 mV, 0.80%, fed at the bump footprints, power 79.3 mW | sign-off ir |
+| Power and IR drop, shift and capture | 3% per rail | shift 51.2 mW a copy (41.6 mW SRAMs), 922 mW for 18 copies, VDD drop 0.76%; capture 41.8 mW, 753 mW for 18, 0.63% | `make test-power` |
+| Spare cells | every logic cell within 25 um of a spare of each kind | 88 groups in all 14 regions, 1,496 cells, farthest logic cell 21.9 um | `make check-spares` |
+| Scan | 8 chains within one flop | 8 chains of 2,361 and 2,362 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
+| Throughput, latency | 4.0 cycles per flit, 20 cycles | 3.998, 16 | sign-off bench, workload run |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | sign-off coverage and mutants |
+| Timing views | within 3 ps of the timer | at most 0.96 ps optimistic and 1.26 ps pessimistic (SS) | `make check-views` |
+| DRC | no marker | 0 markers in sign-off's draw of 87 of the 435 windows | sign-off drc |
+
+The hold table (`make hold-table`, build/flow/reports/hold_table.rpt) gives
+the worst hold slack by mode, corner, launch and capture tree and path
+class with the hold cells behind each row. Its worst row of each mode and
+corner equals sign-off's hold figure within 2 ps, as the check requires.
+The func rows at FF are these:
+
+```
+mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
+func     FF     clk_core   clk_core   register to SRAM           7.7     32      2.51  u_slice2.u_bank0.u_macro/wd_in[106]
+func     FF     clk_core   clk_core   scan hop                   8.1    224     17.18  u_wr_pool.g_entry[7].data[192]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     scan hop                   8.5     22      1.72  u_cdc_fifo.entry[1].word[257]$_DFFE_PP_/SI
+func     FF     apb_*      clk_apb    port to register          10.9     28      2.54  u_apb_regs.nak_register[9]$_DFFE_PP_/D
+func     FF     clk_core   clk_core   register to register      12.1      1      0.07  u_wr_pool.g_entry[0].data[222]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    scan hop                  18.8      0      0.00  u_apb_regs.apb_prdata[22]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     register to register      18.8      0      0.00  u_rx_in.beat_data[132]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    register to register      21.5      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     fab_*      clk_core   port to register          33.1      6      0.44  u_fab_out.header_full$_SDFF_PP0_/D
+func     FF     rx_*       clk_rx     port to register          35.5   1307    115.43  u_rx_in.in_data[64]$_DFF_P_/D
+func     FF     clk_apb    clk_rx     scan hop                  36.0      0      0.00  u_rx_in.in_data[24]$_DFF_P_/SI
+func     FF     clk_apb    apb_*      register to port          65.2      0      0.00  apb_prdata[24]
+func     FF     clk_core   fab_*      register to port          79.0      0      0.00  fab_dat[9]
+func     FF     clk_core   tx_*       register to port          80.7      0      0.00  tx_rack_valid
+func     FF     clk_core   clk_core   register to gate          94.4      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
+func     FF     clk_core   clk_core   SRAM to register         139.3      0      0.00  u_slice1.rd_data[108]$_DFF_P_/D
+```
 
 Every figure of the clock trees, the hold table and the SRAM clocks is
 measured on sign-off's own extracted parasitics of each corner, with
 sign-off's constraints of each mode.
 
-The hold table, the worst hold slack by mode, corner, launch and capture
-tree and path class with the hold cells behind each row, is written by
-`make hold-table` to build/flow/reports/hold_table.rpt, and run record 23
-holds the release's table. Its worst row of each mode and corner equals
-sign-off's hold figure within 2 ps, as the check requires. The func rows at
-FF are these:
+## Earlier releases
 
-```
-mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
-func     FF     clk_core   clk_core   register to SRAM           7.8    177     13.92  u_slice1.u_bank0.u_macro/wd_in[116]
-func     FF     clk_core   clk_core   scan hop                   8.3    164     12.57  u_tlp_parser.cur_data[378]$_DFF_P_/SI
-func     FF     clk_rx     clk_rx     scan hop                   9.5     39      2.99  u_cdc_fifo.entry[4].word[49]$_DFFE_PP_/SI
-func     FF     apb_*      clk_apb    port to register           9.6     21      2.00  u_apb_regs.req_register[2]$_DFFE_PP_/D
-func     FF     clk_core   clk_core   register to register      12.7      0      0.00  u_wr_pool.g_entry[8].data[364]$_DFF_P_/D
-func     FF     clk_rx     clk_rx     register to register      21.2      0      0.00  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_apb    clk_apb    scan hop                  21.4      0      0.00  u_apb_regs.apb_prdata[3]$_DFF_P_/SI
-func     FF     clk_apb    clk_apb    register to register      21.8      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_apb    clk_rx     scan hop                  26.1      0      0.00  u_rx_in.in_data[14]$_DFF_P_/SI
-func     FF     fab_*      clk_core   port to register          35.6      2      0.15  u_fab_out.header_full$_SDFF_PP0_/D
-func     FF     rx_*       clk_rx     port to register          38.4   1595    138.55  u_rx_in.in_data[25]$_DFF_P_/D
-func     FF     clk_apb    apb_*      register to port          66.1      0      0.00  apb_pslverr
-func     FF     clk_core   clk_core   register to gate          78.8      0      0.00  u_tlp_parser.gen_header[1].u_clock_gate.u_icg/ENA
-func     FF     clk_core   fab_*      register to port          80.3      0      0.00  fab_dat[39]
-func     FF     clk_core   tx_*       register to port          89.7      0      0.00  tx_rack_seq[9]
-func     FF     clk_core   clk_core   SRAM to register         144.9      0      0.00  u_slice0.rd_data[103]$_DFF_P_/D
-```
+| Release | Commit | Release run | What it was |
+|---|---|---|---|
+| 1.3.1 | dbce8c8 | run 26 | release 1.3 changed in metal alone through 8 spares: writes to ID and STATUS refused, ID 0x46525802 |
+| 1.3 | 00b42e5 | run 23 | 87 spare groups, power in shift and capture, two-round ECO stage, port buffers fixed at their pins |
+| 1.2 | c5c9f65 | run 14 | the first hand-off with the ECO stage on sign-off's parasitics |
 
-Shift and capture at FF add the scan inputs, the reset pins and the
-crossings between trees (run record 23).
-
-## From release 1.2 to release 1.3
-
-Release 1.2 (commit c5c9f65, run record 14) was the hand-off until release
-1.3. The runs between them, each with its record in runs/:
-
-- Run 15 planted a setup miss of -82.8 ps at SS in a copy of the release
-  1.2 layout, which the ECO stage's setup repair mended (+24.9 ps).
-- Run 16 traced the setup loss from release 1.1 to 1.2 to the router's
-  setup repair at the tree stage, and measured the flow's estimates
-  against sign-off's as the basis of each repair margin.
-- Run 17, a clean-checkout build of d1f4e90, gave SIGNOFF PASS but was not
-  declared: hold at FF was +5.9 ps, under the block's 6 ps target, and
-  port buffers moved off their pins made the views 2.98 ps optimistic.
-- Runs 18 and 19 tried the ECO stage's second round and the port buffers
-  held by dont_touch on run 17's layout.
-- Run 20, the first layout with spare cells, passed the whole sign-off,
-  and its spare check failed on the reach at the rx clock root (26.6 um).
-- Run 21, a clean-checkout build of 53702fc, gave SIGNOFF PASS and passed
-  eleven of its twelve steps. The view check failed, because the router's
-  moves off sagging supply rails, which dont_touch does not stop, had taken
-  680 port buffers off their sites.
-- Run 22 built commit a4dc4f5, which fixes the port buffers in place, and
-  its record became the release commit. Run 23 is the release run.
+Each release's record and run records in runs/ give its figures.
 
 ## Checks
 
@@ -310,41 +227,59 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
-The figures of the section "Release 1.3.1" come from its release run,
-run 26, a clean checkout of commit dbce8c8, but for the DRC draws of
-further seeds, which ran on the candidate's layout (run 25), whose final
-DEF the release run repeated, and the paths before and after the change
-(`make eco-paths`), which read release 1.3's sign-off parasitics of run 23.
-The figures of the section "Release 1.3" come from its release run, run 23,
-and those of "From release 1.2 to release 1.3" from the runs that it names.
+The figures of the section "Release 1.4" come from its release run, run
+28, a clean checkout of commit a901025, but for the delays from the reset
+pins to the gated outputs, which were measured on the candidate's layout
+(run 27), whose final DEF the release run repeated. Earlier releases'
+figures are in their run records.
 
 Closed:
 
 - specification, interface, review table with the result behind each
-  finding (four reviews), and the two Murphi models
-- RTL of all units, frozen, with the top-level testbench passing its nine
-  runs, 100% line and branch coverage and 29 of 30 and 20 of 20 mutants
-- the layout through GDS, with setup and hold met in every mode at every
-  corner on sign-off's parasitics, at least 7.8 ps of hold at every end,
-  and hold buffers at 1.37% of the cell area
-- the whole sign-off with its release bars (SIGNOFF PASS, the die-area goal
-  and the comparison with the recorded figures included) and every check
-  of the project's own, from a clean checkout (release 1.3)
-- 87 spare groups within 21.5 um of every logic cell in release 1.3, with
-  their check
-- release 1.3.1, a functional change made in metal alone through 8
-  spares, with SIGNOFF PASS under sign-off's frozen check from a clean
-  checkout, every own check on the changed layout, and its new bench run
-  passing on the patched RTL and netlists and failing on release 1.3's RTL
+  finding (five reviews), and the two Murphi models, whose link model
+  fails on the old window rule and passes on the new one
+- RTL of all units, with the top-level testbench passing its twelve runs
+  at RTL and on the netlists, 100% line and branch coverage and 29 of 30
+  and 20 of 20 mutants, and every unit test with its planted faults
+- the three faults of release 1.3.1 (link lost after flits discarded ahead
+  of the window, valid outputs and apb_pready high in the first edge of a
+  reset, scan_en's switch untimed), each with a test that fails on release
+  1.3.1's RTL or constraints and passes on release 1.4's
+- the layout through GDS in the released outline, with setup and hold met
+  in every mode at every corner on sign-off's parasitics, scan_en timed in
+  shift and capture, and hold buffers within their budget
+- the whole sign-off with its release bars and every check of the
+  project's own, from a clean checkout (release 1.4)
 - power and IR drop of one copy in shift and capture
 - the hand-off views with their check, the FRX integration notes and the
-  timing ECO stage (FRX floorplan and power grid, section 9), which
-  repaired the ends under its hold target in the release run and was
-  exercised on a planted hold miss (run record 12) and a planted setup
-  miss (run record 15)
+  timing ECO stage (FRX floorplan and power grid, section 9)
 
 Open and weak points:
 
+- After a stall, a far end that keeps sending at its limit of 512 flits
+  runs 511 flits past `received`, and each round trip then stores one
+  replay and discards one new flit ahead of the window, so the link
+  recovers at one flit a round trip while that traffic lasts (review row
+  G5). Holding the ACK back would keep the far end inside the window, but
+  changes the ACK that the far end relies on, and was not made.
+- A lost ACK is not sent again until `received` moves, so a far end at its
+  limit must recover it by its own means (specification, section 3.4;
+  review row G14, link model case link_lost_ack). With NAK_INTERVAL 0 a far
+  end without a replay timer can stop (row G6).
+- The bench's stall run assumes that release moves at most 8 flits after
+  a drain while both ready inputs are low, and its linerate run replays
+  157 flit slots after each NAK, longer than the 128 flits of integration
+  notes section 11.2. The link model checks the design's ratio of far-end
+  limit to window only at a window of 1.
+- The path from rst_apb_n to apb_pready is a false path, since sign-off's
+  limits allow no bound above one core period and the APB output budget
+  is 4500 ps.It
+  was measured at 487 ps at SS on the candidate's layout (run record 27),
+  so apb_pready is low at an APB edge that comes 4.99 ns or more after the
+  pin falls, output budget included. The valid outputs fall within 442 ps,
+  which sign-off times within one core period with their output budgets;
+  at an edge closer to the pin's fall than that delay and the budget, a
+  neighbour can still see a valid high.
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives.
   It changes only read data that no parser register takes, because every
   register that reads it loads behind a clock gate enabled by rel_valid. A
@@ -352,55 +287,38 @@ Open and weak points:
   catch it (FRX verification, section 7).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- Hold at FF is +7.8 ps in every mode, 1.8 ps over the 6 ps that flat
+- Hold at FF is +7.7 ps in every mode, 1.7 ps over the 6 ps that flat
   timing at the chip may take from it. The worst ends are write-data
-  inputs of slice 1's bank-0 SRAM and scan hops in the parser, which the
-  ECO stage repaired to its target.
-- The hold cells rose from 1,845 in release 1.2 to 2,023, and 1,595 of
-  them (138.6 um2, 80% of the hold area) sit on the rx inputs. Fixing the
-  input port buffers at their pins took 204 more hold cells on those
-  inputs than run 21, whose buffers had moved, and gave 13.7 ps more rx
-  setup. The view check needs only the output buffers fixed. Fixing those
-  alone has not been tried, so the 18 copies may carry about 3,700 hold
-  cells that a later release can save (run record 22).
-- Setup at SS is +67.5 ps, on fab_out's data-valid logic (from
-  u_fab_out.data_read to data_valid_q, two full adders and about 14
-  levels of logic in one core cycle), and the rx group keeps +74.3 ps.
-  Setup at sign-off moved by up to 30 ps from one flow change to the next
-  (+36.9 to +67.5 ps in runs 17 to 22), because the router's repair keeps
-  or takes back its work on small changes of its input.
-- The SRAM clocks reach 40 ps ahead of their registers, as planned, only
-  at two of the ten SRAMs (the upper header-queue SRAM and slice 0's
-  bank 0). The other clock pins are 12.5 to 27.2 ps ahead at SS, and the
-  SRAM inputs carry 177 hold cells.
-- Release 1.3.1 reroutes 14 nets of release 1.3 besides its 8 new ones,
-  because a tapped net is routed again as a whole (flow/eco_spares_route.tcl):
-  their wire grew from 76.5 to 289.3 um with the new nets, on M1 to M4
-  only. Two of them are a port buffer's net (apb_pwrite, the only net
-  with that signal) and a branch of the APB reset, and the spares of
-  apb_pslverr stand in group 4, 32 um from the register, because group 3's
-  one AO22 serves apb_prdata[0]. Every touched path keeps at least
-  179.6 ps of setup at SS and 16.8 ps of hold at FF.
-- The change's taps and the don't-care values of its functions come from
-  random simulation (131,072 biased patterns), and its synthesized form is
-  release 1.3's synthesis with the same gates, not a fresh synthesis of
-  the patched RTL, which restructured the CRC unit and left 9 of its
-  registers undecided in sign-off's equiv check (run record 24). The
-  proofs are sign-off's equiv check of the layout against that form and
-  its rtl check against the patched RTL. The equivalence checker's own job
-  on the routed netlist, tried on release 1.3 and on the change, ended
-  without an answer, because the clock tree copied the 38 clock gates
-  into 177.
-- The patched bench checks pslverr and the register after each refused
-  write, but not the read data of a refused write. No access has its
-  setup phase inside an APB reset, and the first STATUS write after a core
-  reset meets the refusal window of the interface document, so the core's
-  own refusal is tested a few accesses later. Taking the core reset out of
-  resp_error passes all ten runs, as it did in release 1.3, because the
-  APB side refuses a core access during a core reset at once.
-- The unit bench of the APB unit (tests/unit) and `make bench` and `make
-  sim` run release 1.3's RTL and bench; release 1.3.1's bench runs through
-  sign-off and `make ci-eco-bench`.
+  inputs of slice 2's bank-0 SRAM and scan hops in the write pool, which
+  the ECO stage repaired to its target.
+- 1,307 of the 1,636 hold cells (115.4 um2, 82% of the hold area) sit on
+  the rx inputs, whose port buffers are fixed at their pins. The view
+  check needs only the output buffers fixed. Fixing those alone has not
+  been tried, so the 18 copies may carry hold cells that a later release
+  can save (run record 22).
+- Setup at SS is +58.7 ps, from fab_hdr_ready to fab_out's skid state,
+  and the rx group keeps +77.5 ps. Setup at sign-off moved by up to 30 ps
+  from one flow change to the next (+36.9 to +67.5 ps in runs 17 to 22),
+  because the router's repair keeps or takes back its work on small
+  changes of its input.
+- The SRAM clocks reach 40 ps ahead of their registers, as planned, at
+  five of the twelve clock pins. The others are 10.9 to 35.0 ps ahead at
+  SS (the lower header-queue SRAM's read clock least), and the SRAM
+  inputs carry 32 hold cells.
+- The equivalence checker's own job on a routed netlist ends without an
+  answer, because the clock tree copies the 38 clock gates into 177; it
+  proves the placed netlist, and sign-off's equiv and rtl checks prove the
+  routed one.
+- The bench checks pslverr and the register after each refused write, but
+  not the read data of a refused write. Taking the core reset out of
+  resp_error passes all twelve runs, because the APB side refuses a core
+  access during a core reset at once.
+- Sign-off's timer, the view check and the views time the pins of one gate
+  that share a net one at a time. A circuit simulation of AO32x1 and
+  AO332x1 at SS found such a cell 7 to 8 ps faster when both pins switch,
+  which one cell on a hold path can take from the 8 ps hold uncertainty
+  and two cannot. 11,046 cells of run 27's netlist, spares aside, have
+  such pins (run record 27).
 - A change that needs a multiplexer uses an AO22 and an inverter, since
   the kit has no two-input multiplexer. Each spare group's tie cell drives
   35 inputs, which the router warns of (tools/README.rst, section 9) and
@@ -412,35 +330,34 @@ Open and weak points:
 - The ECO stage's setup repair has run on one planted path only (run 15),
   where it changed thresholds and added no buffer. Its incremental route
   gives new wires to nets it did not touch. In the release run it
-  rerouted 72 nets for 35 new cells, none of them clock nets, against 20
-  clock nets in release 1.2. Each sign-off timing run adds about 10
+  rerouted 107 nets for 47 new and 8 changed cells, none of them clock
+  nets, against 20 clock nets in release 1.2. Each sign-off timing run adds about 10
   minutes to a build.
 - The flow's stage reports time the functional scene with the flow's own
   constraints, not sign-off's func.sdc, so their setup figures are not
   sign-off's. Sign-off times the flops with its own copy of the SEQ
   libraries, and the flow reads setup 2.8 ps lower on the same parasitics.
-- Five gated trees span more than one spine step (80 um; the widest
-  104.8 um behind u_slice2.u_write_gate.u_icg_west). The span is reported,
-  not judged: splitting them cost hold cells and no insertion delay (run
-  16).
+- 29 of the 175 gated trees span more than one spine step (80 um; the
+  widest 165.3 um behind u_slice3.u_write_gate.u_icg_south3), where
+  release 1.3 had five. The span is reported, not judged: splitting them
+  cost hold cells and no insertion delay (run 16).
 - The router's timer credits no common clock path between the reference
   registers of an input and an output budget, so it reads the setup of a
   path between two budgets up to 45 ps low in the test modes, and output
   budgets about 11 ps low in func ("Tools of the frx flow", section 4).
   The ECO stage would repair such a path too much, never too little.
-- The Liberty views may be about 20 ps pessimistic on a path through
-  conditional cells (20.03 ps at most in the release run, on the setup of
-  rst_core_n at SS, against the 25 ps that the view check allows), cover the functional mode only, and
-  are not judged above 25 fF of output load, where they read up to 5.8 ps
-  optimistic. They also leave out the path exceptions that the
-  constraints give with -to or -through (the bounds and waived hold checks
-  between the clocks and on scan_out), so they may time such a path
-  tighter than the block's constraints (FRX integration notes, section 2).
-- Sign-off's rtl check is not a full proof. 74 of its 58,829 compare
-  points, all in the CRC and parity logic, rest on 64 random runs of
-  20,000 cycles, which found no difference. The rtl and equiv checks hold
-  scan_en at 0 and leave out scan_out, which the scan shift simulation
-  covers instead (FRX verification, section 8).
+- The Liberty views cover the functional mode only, and are not judged
+  above 25 fF of output load, where they read up to 5.4 ps optimistic.
+  They also leave out the path exceptions that the constraints give with
+  -to or -through (the bounds and waived hold checks between the clocks,
+  on scan_out and from rst_apb_n to apb_pready), so they may time such a
+  path tighter than the block's constraints (FRX integration notes,
+  section 2).
+- Sign-off's rtl check is not a full proof. 77 of its 58,859 compare
+  points, in the beat FIFO's words and the CRC and parity logic, rest on
+  20,000 random cycles, which found no difference. The rtl and equiv
+  checks hold scan_en at 0 and leave out scan_out, which the scan shift
+  simulation covers instead (FRX verification, section 8).
 - Sign-off's crossings check took the entry for the assertion of
   rst_core_n (scheme other, 1,677 crossings) on its written reason and
   did not verify it. It did not search shift mode, and it checks the
@@ -448,17 +365,11 @@ Open and weak points:
   stability of data to the testbench, which sees them only through the
   outputs (FRX verification, section 8).
 - Sign-off's DRC draws 87 of the die's 435 windows, favouring windows with
-  more wires. The release run's draw and those of 12 further seeds cover
-  277 windows (63.7%), short of four fifths, and the union had nearly
-  stopped growing (the last four seeds added 7, 2, 3 and 2). Of the 158
-  windows never checked, 105 lie over the SRAMs and most others along the
-  die's edges and in the sparse east region (run record 23). On release
-  1.3.1's layout the release draw and seeds 13 to 18 found no marker and
-  drew each of the 8 windows that the change touched at least once, and
-  their union is 241 windows (55.4%; run record 26). Sign-off's
+  more wires, and no further seed was drawn on release 1.4's layout. On
+  release 1.3's layout the release draw and 12 further seeds covered 277
+  windows (63.7%), short of four fifths (run record 23). Sign-off's
   mutant check set 18 drawn mutants aside by rule without a proof, and its
-  LVS traced metal and vias to the cell pins without extracting devices
-  (run 23, as in run 14).
+  LVS traced metal and vias to the cell pins without extracting devices.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (FRX floorplan and
   power grid, section 7.6).
