@@ -158,30 +158,49 @@ cycle, and stops at the end of the window. ``highest`` moves to the sequence num
 flit, NOP or boundary NOP whenever ``e < 512`` and ``s`` lies beyond
 ``highest``, that is ``e >= (highest + 1 - received) mod 1024``. A payload
 flit moves it whether it is committed or discarded ahead of the window, so
-``highest`` can lie ahead of the window, and every flit up to it that has
-not been stored is missing and is NAKed in turn (section 3.2).
+``highest`` can lie ahead of the window. Every flit from ``received`` up to
+``highest`` that has not been stored is missing, and is NAKed once the
+window has a slot for it (section 3.2).
 
 3.2 Acknowledgements
 --------------------
 
 An ACK is cumulative. ``tx_ack_nak`` low with ``tx_ack_seq = received - 1``
 says that every flit up to that number has been received. A selective NAK,
-``tx_ack_nak`` high with ``tx_ack_seq = received``, asks for that one flit to
-be sent again.
+``tx_ack_nak`` high, asks for the one flit named by ``tx_ack_seq`` to be
+sent again.
 
-A gap is open while ``received != highest + 1``. Because ``highest`` can
-lie ahead of the window, a gap can be open while the window is full, and
-its NAK then names a flit that is discarded until the window has moved. A
-NAK is sent when a bad flit arrives, when a gap opens, when ``received`` advances and a gap is still
-open, and each time the NAK repeat timer expires while a gap is open. The
-timer counts core cycles and restarts at each NAK. Its interval is the
-NAK_INTERVAL register, and an interval of 0 stops the repeats. A far end
-without a replay timer of its own needs the repeats, since a NAK that is
-lost, or whose replay arrives while the window is full, is not sent again
-otherwise. Repeated
-NAKs leave N or N + 1 core cycles apart for an interval of N. After a new
-interval N above 0 reaches the core, the next repeat leaves within N + 1
-core cycles.
+A flit ``s`` is missing while it lies at a lead below that of
+``highest + 1``, inside the window (``d < 128``), and its slot is not
+pending. Missing flits are NAKed in sequence order by a NAK pointer, which
+never falls behind ``received`` and never passes ``highest + 1`` or the end
+of the window. Each cycle in which messages may leave, the flit at the
+pointer is NAKed and the pointer steps on if that flit is missing. It steps
+over a pending slot without a message, and it waits at ``highest + 1`` or
+at the window's end. A gap is open while ``received != highest + 1``.
+
+Each missing flit is therefore NAKed once, as soon as it is known to be
+missing and the window has a slot for it, and later gaps are NAKed without
+waiting for ``received`` to reach them. When ``received`` moves onto a flit
+that the pointer has already NAKed, no new NAK is sent. While the window is
+full, ``received`` lies at its end and nothing is NAKed, because a replay
+would be discarded. As the window drains, the flits behind it are NAKed one
+by one as their slots become free, so a backlog of discarded flits is asked
+for at the rate at which the window makes room.
+
+The NAK repeat timer counts core cycles. It restarts when ``received``
+advances, at each NAK of ``received`` and at each repeat. It expires after
+the NAK_INTERVAL register's value, and an interval of 0 stops the repeats.
+When it expires while a gap is open, the pointer goes back to ``received``,
+and ``received`` is NAKed at once if it lies inside the window. Every
+missing flit behind it is then NAKed again in turn. A far end without a
+replay timer of its own needs the repeats, since a NAK or replay that is
+lost is not asked for again otherwise. Repeated NAKs of ``received`` leave
+N or N + 1 core cycles apart for an interval of N. After a new interval N
+above 0 reaches the core, the next repeat leaves within N + 1 core cycles.
+
+A bad flit is NAKed at once with ``tx_ack_seq = received``, even when no
+gap is open, because its sequence number cannot be read.
 
 An ACK is sent when ``received`` has moved since the last ACK, and again
 after each duplicate. One message serves every reason of its kind that is
@@ -193,10 +212,7 @@ an ACK of the boundary NOP's number.
 
 Both messages wait while ``received`` is still advancing over slots that
 are already filled, so a NAK always names a missing flit and an ACK never
-lags a fill that is under way. A NAK raised by a gap, by an advance of
-``received`` or by the timer is dropped if the gap has closed once
-``received`` settles. A bad flit is NAKed even when no gap is open,
-because its sequence number cannot be read.
+lags a fill that is under way.
 
 3.3 Forwarding
 --------------
@@ -225,10 +241,11 @@ not yet received, or in the 512 numbers below it, which are, so the lead
 tells the two apart exactly.
 
 The far end needs no replay timer for the flits that it sends, because a
-flit that it has sent and the receiver has not stored keeps a gap open,
-and the gap is NAKed until the flit arrives. An ACK is sent again only
-when ``received`` moves or after a duplicate, so a far end at its limit of
-512 flits must recover a lost ACK by its own means.
+flit that it has sent and the receiver has not stored lies below
+``highest + 1`` and is NAKed, and NAKed again at each repeat, until it
+arrives. An ACK is sent again only when ``received`` moves or after a
+duplicate, so a far end at its limit of 512 flits must recover a lost ACK
+by its own means.
 
 4 Resets
 ========
@@ -473,6 +490,15 @@ space is eight windows. A flit up to 512 numbers behind ``received`` is
 taken as an old duplicate, and one up to 511 numbers from it on as a flit
 not yet received, which matches the far end's limit of 512 flits
 unacknowledged (section 3.4).
+
+A far end at that limit sends each new flit up to 511 numbers past
+``received``, ahead of the window, so after the window has overflowed its
+new flits are discarded until the NAKs have brought ``received`` up to
+them. Because each slot that the drain frees is NAKed at once (section 3.2),
+replays fill the window as fast as it drains, and with a round trip within
+the window's 512 ns the far end has a replay ready for every flit slot. The
+link then runs at line rate on replays until ``received`` has caught up
+with the far end.
 
 9.2 NAK repeat interval
 -----------------------
