@@ -7,7 +7,10 @@ module acknak (
 
   // receiver state
   input  wire        synced,
+  input  wire [9:0]  release_ptr,
   input  wire [9:0]  received_ptr,
+  input  wire [9:0]  highest_next,
+  input  wire [127:0] slot_pending,
   input  wire        recv_settled,
   input  wire        gap_open,
 
@@ -33,41 +36,67 @@ module acknak (
   // Requests
   // --------------------------------------------------------------------------
   reg        armed;
-  reg        gap_seen;
-  reg [9:0]  nak_seq;
   reg        bad_req;
   reg        ack_req;
   reg [15:0] timer;
+  reg [9:0]  last_received;
 
   wire [9:0] ack_next    = received_ptr - 10'd1;
   wire       bad_pending = bad_req | flit_bad;
   wire       ack_pending = ack_req | flit_dup;
   wire       expired     = (nak_interval != 16'd0) & (timer >= nak_interval);
+  wire       moved       = received_ptr != last_received;
 
   // Messages wait while received walks, so that a NAK names a missing flit.
-  wire ready    = armed & recv_settled;
-  // a gap that opened, moved on, or outlived the repeat interval
-  wire gap_news = gap_open & (~gap_seen | (received_ptr != nak_seq) | expired);
-  wire send_nak = ready & (bad_pending | gap_news);
-  wire send_ack = ready & ~send_nak & (ack_pending | (ack_next != st_ack_seq));
+  wire ready = armed & recv_settled;
+
+  // --------------------------------------------------------------------------
+  // NAK pointer
+  // --------------------------------------------------------------------------
+  // The pointer lies at most 128 ahead of received, so a lead with bit 9 set
+  // means received has just passed it.
+  reg  [9:0] nak_ptr;
+
+  wire [9:0] nak_lead   = nak_ptr - received_ptr;
+  wire       nak_behind = nak_lead[9];
+  wire [9:0] scan_seq   = nak_behind ? received_ptr : nak_ptr;
+  wire [9:0] scan_lead  = nak_behind ? 10'd0 : nak_lead;
+  wire [9:0] known      = highest_next - received_ptr;
+  wire [9:0] scan_dist  = scan_seq - release_ptr;
+  wire [9:0] recv_dist  = received_ptr - release_ptr;
+  wire       scan_open  = (scan_lead < known) & (scan_dist[9:7] == 3'd0);
+  wire       scan_held  = slot_pending[scan_seq[6:0]];
+  wire       recv_open  = recv_dist[9:7] == 3'd0;
+
+  // A repeat NAKs received at once and rescans the window behind it.
+  wire repeat_due = ready & gap_open & expired;
+  wire nak_recv   = ready & (bad_pending | (repeat_due & recv_open));
+  wire scan_nak   = ready & ~repeat_due & scan_open & ~scan_held;
+  wire send_nak   = nak_recv | scan_nak;
+  wire [9:0] nak_seq = nak_recv ? received_ptr : scan_seq;
+  wire scan_step  = armed & ~repeat_due & scan_open
+                  & (scan_held | scan_nak | (nak_recv & (scan_seq == received_ptr)));
+  wire send_ack   = ready & ~send_nak & (ack_pending | (ack_next != st_ack_seq));
 
   always @(posedge clk) begin
     if (core_reset) begin
       armed <= 1'b0;
-      gap_seen <= 1'b0;
-      nak_seq <= 10'd0;
       bad_req <= 1'b0;
       ack_req <= 1'b0;
+      nak_ptr <= 10'd0;
+      last_received <= 10'd0;
     end else begin
       armed <= synced;
       bad_req <= armed & bad_pending & ~send_nak;
       // Synchronization owes the far end an ACK of the boundary NOP's number.
       ack_req <= (armed & ack_pending & ~send_ack) | (synced & ~armed);
-      if (ready) begin
-        gap_seen <= gap_open;
-      end
-      if (send_nak) begin
-        nak_seq <= received_ptr;
+      last_received <= received_ptr;
+      if (!armed | nak_behind) begin
+        nak_ptr <= received_ptr;
+      end else if (repeat_due) begin
+        nak_ptr <= recv_open ? received_ptr + 10'd1 : received_ptr;
+      end else if (scan_step) begin
+        nak_ptr <= scan_seq + 10'd1;
       end
     end
   end
@@ -75,10 +104,12 @@ module acknak (
   // --------------------------------------------------------------------------
   // Repeat timer
   // --------------------------------------------------------------------------
+  wire restart = moved | repeat_due | (send_nak & (nak_seq == received_ptr));
+
   always @(posedge clk) begin
     if (core_reset) begin
       timer <= 16'd0;
-    end else if (send_nak) begin
+    end else if (restart) begin
       timer <= 16'd1;
     end else if (!expired) begin
       timer <= timer + 16'd1;
@@ -104,7 +135,7 @@ module acknak (
       ev_ack_sent <= send_ack;
       if (send_nak) begin
         tx_ack_nak <= 1'b1;
-        tx_ack_seq <= received_ptr;
+        tx_ack_seq <= nak_seq;
       end else if (send_ack) begin
         tx_ack_nak <= 1'b0;
         tx_ack_seq <= ack_next;
