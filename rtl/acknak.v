@@ -53,29 +53,26 @@ module acknak (
   // --------------------------------------------------------------------------
   // NAK pointer
   // --------------------------------------------------------------------------
-  // The pointer lies at most 128 ahead of received, so a lead with bit 9 set
-  // means received has just passed it.
+  // The pointer stays between received and highest + 1 and never passes the
+  // window's end, so equality tests stand in for the lead and distance
+  // compares. It steps with received over pending slots, which keeps it from
+  // falling behind.
   reg  [9:0] nak_ptr;
 
-  wire [9:0] nak_lead   = nak_ptr - received_ptr;
-  wire       nak_behind = nak_lead[9];
-  wire [9:0] scan_seq   = nak_behind ? received_ptr : nak_ptr;
-  wire [9:0] scan_lead  = nak_behind ? 10'd0 : nak_lead;
-  wire [9:0] known      = highest_next - received_ptr;
-  wire [9:0] scan_dist  = scan_seq - release_ptr;
-  wire [9:0] recv_dist  = received_ptr - release_ptr;
-  wire       scan_open  = (scan_lead < known) & (scan_dist[9:7] == 3'd0);
-  wire       scan_held  = slot_pending[scan_seq[6:0]];
-  wire       recv_open  = recv_dist[9:7] == 3'd0;
+  wire scan_known  = nak_ptr != highest_next;
+  wire scan_inside = (nak_ptr[6:0] != release_ptr[6:0]) | (nak_ptr[9:7] == release_ptr[9:7]);
+  wire recv_open   = (received_ptr[6:0] != release_ptr[6:0]) | (received_ptr[9:7] == release_ptr[9:7]);
+  wire scan_open   = scan_known & scan_inside;
+  wire scan_held   = slot_pending[nak_ptr[6:0]];
 
   // A repeat NAKs received at once and rescans the window behind it.
   wire repeat_due = ready & gap_open & expired;
   wire nak_recv   = ready & (bad_pending | (repeat_due & recv_open));
   wire scan_nak   = ready & ~repeat_due & scan_open & ~scan_held;
   wire send_nak   = nak_recv | scan_nak;
-  wire [9:0] nak_seq = nak_recv ? received_ptr : scan_seq;
+  wire [9:0] nak_seq = nak_recv ? received_ptr : nak_ptr;
   wire scan_step  = armed & ~repeat_due & scan_open
-                  & (scan_held | scan_nak | (nak_recv & (scan_seq == received_ptr)));
+                  & (scan_held | scan_nak | (nak_recv & (nak_ptr == received_ptr)));
   wire send_ack   = ready & ~send_nak & (ack_pending | (ack_next != st_ack_seq));
 
   always @(posedge clk) begin
@@ -91,12 +88,12 @@ module acknak (
       // Synchronization owes the far end an ACK of the boundary NOP's number.
       ack_req <= (armed & ack_pending & ~send_ack) | (synced & ~armed);
       last_received <= received_ptr;
-      if (!armed | nak_behind) begin
+      if (!armed) begin
         nak_ptr <= received_ptr;
       end else if (repeat_due) begin
         nak_ptr <= recv_open ? received_ptr + 10'd1 : received_ptr;
       end else if (scan_step) begin
-        nak_ptr <= scan_seq + 10'd1;
+        nak_ptr <= nak_ptr + 10'd1;
       end
     end
   end
@@ -149,5 +146,20 @@ module acknak (
   // The reset state is asserted as the pin falls, so a message already in
   // the register is withdrawn at once rather than at the next edge.
   assign tx_ack_valid = ack_valid_q & ~core_reset;
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  wire [9:0] nak_lead   = nak_ptr - received_ptr;
+  wire [9:0] known_lead = highest_next - received_ptr;
+  wire [9:0] nak_dist   = nak_ptr - release_ptr;
+
+  always @(posedge clk) begin
+    if (!core_reset && armed) begin
+      assert (nak_lead <= known_lead);
+      assert (nak_dist <= 10'd128);
+      assert (!send_nak | (nak_seq == received_ptr) | ~slot_pending[nak_seq[6:0]]);
+    end
+  end
 
 endmodule
