@@ -505,7 +505,13 @@ with the far end.
 
 The reset interval is 1024 core cycles (910 ns). It is longer than the
 round trip that the window allows, so a repeated NAK is sent only when the
-replay it asked for has had time to arrive.
+replay it asked for has had time to arrive. Each repeat sends the NAK
+pointer back to ``received``, and the pointer steps over one pending slot a
+cycle, so an interval below 128 core cycles can keep it from reaching the
+missing flits near the window's end while ``received`` stands still. An
+interval above 0 must therefore be at least 128 core cycles, and one above
+the round trip (about 560 core cycles) also avoids asking for replays that
+are still under way.
 
 9.3 Write pool
 --------------

@@ -11,6 +11,7 @@ module acknak (
   input  wire [9:0]  received_ptr,
   input  wire [9:0]  highest_next,
   input  wire [127:0] slot_pending,
+  input  wire        recv_walk,
   input  wire        recv_settled,
   input  wire        gap_open,
 
@@ -48,7 +49,9 @@ module acknak (
   wire       moved       = received_ptr != last_received;
 
   // Messages wait while received walks, so that a NAK names a missing flit.
-  wire ready = armed & recv_settled;
+  // The walk itself is taken too, since recv_settled falls a cycle after a
+  // slot at received turns pending.
+  wire ready = armed & recv_settled & ~recv_walk;
 
   // --------------------------------------------------------------------------
   // NAK pointer

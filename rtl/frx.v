@@ -210,6 +210,7 @@ module frx (
   wire [7:0]   mem_addr1;
   wire         rd_bank;
   wire [9:0]   received_ptr;
+  wire         recv_walk;
   wire         recv_settled;
 
   flit_dec u_flit_dec (
@@ -317,6 +318,7 @@ module frx (
     .rel_beat          (rel_beat),
     .rel_credit        (rel_credit),
     .received_ptr      (received_ptr),
+    .recv_walk         (recv_walk),
     .recv_settled      (recv_settled),
     .st_synced         (st_synced),
     .st_gap_open       (st_gap_open),
@@ -384,6 +386,7 @@ module frx (
     .received_ptr (received_ptr),
     .highest_next (highest_next),
     .slot_pending (slot_pending),
+    .recv_walk    (recv_walk),
     .recv_settled (recv_settled),
     .gap_open     (st_gap_open),
     .flit_bad     (flit_bad),

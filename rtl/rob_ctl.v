@@ -47,6 +47,7 @@ module rob_ctl (
 
   // acknak
   output reg  [9:0]   received_ptr,
+  output wire         recv_walk,
   output reg          recv_settled,
 
   // status and events
@@ -181,6 +182,8 @@ module rob_ctl (
   // stops at the window's end, while highest_next also follows the flits
   // and NOP numbers seen ahead of the window.
   wire       walk     = slot_pending[received_ptr[6:0]] & (received_ptr != next_seq);
+
+  assign recv_walk = walk;
   wire [9:0] seq_next = flit_seq + 10'd1;
 
   always @(posedge clk) begin
