@@ -280,12 +280,14 @@
   int acks = 0;
   logic [9:0] last_nak = 10'd0;
   logic [9:0] last_ack = 10'd0;
+  logic [9:0] nak_list[$];
 
   always @(negedge clk) begin
     if (tx_ack_valid) begin
       if (tx_ack_nak) begin
         naks = naks + 1;
         last_nak = tx_ack_seq;
+        nak_list.push_back(tx_ack_seq);
       end else begin
         acks = acks + 1;
         last_ack = tx_ack_seq;

@@ -19,6 +19,20 @@ module tb_rob_ctl;
     released_events = released_events + ev_flit_released;
   end
 
+  // NAKs from index first name first_seq up to end_seq - 1 in order
+  task automatic check_naks(input string what, input int first, input int first_seq, input int end_seq);
+    for (int i = 0; i < end_seq - first_seq; i++) begin
+      if (first + i >= nak_list.size()) begin
+        fail($sformatf("%s: %0d NAKs, %0d expected", what, nak_list.size() - first, end_seq - first_seq));
+        return;
+      end
+      if (nak_list[first + i] !== 10'(first_seq + i)) begin
+        fail($sformatf("%s: NAK %0d is %0d, %0d expected", what, i, nak_list[first + i], first_seq + i));
+        return;
+      end
+    end
+  endtask
+
   initial begin
     repeat (4) @(negedge clk);
     core_reset = 1'b0;
@@ -109,10 +123,12 @@ module tb_rob_ctl;
     // ------------------------------------------------------------ full window
     // Flit 57 takes the four credits, so 58 to 185 fill the window. Flits 186
     // to 199 and a NOP of 205 lie ahead of it and are discarded, but highest
-    // follows them, so the gap at 186 stays open after the window drains.
+    // follows them. Nothing is NAKed while the window is full, and 186 to 205
+    // are NAKed once each, in order, as the window drains.
     drain = 1'b0;
     naks = 0;
-    nak_interval = 16'd200;
+    nak_list.delete();
+    nak_interval = 16'd0;
     for (int s = 57; s < 200; s++) begin
       push_flit(PAYLOAD, 10'(s), 1'b1);
     end
@@ -127,18 +143,24 @@ module tb_rob_ctl;
       fail($sformatf("next_seq %0d, highest_next %0d with the window full, 186 and 206 expected",
                      dut.u_rob_ctl.next_seq, dut.u_rob_ctl.highest_next));
     end
-    if (st_gap_open !== 1'b1 || naks == 0 || last_nak !== 10'd186) begin
-      fail("gap at 186 not reported with the window full");
+    if (st_gap_open !== 1'b1 || naks != 0) begin
+      fail($sformatf("gap open %b, %0d NAKs with the window full, none expected", st_gap_open, naks));
     end
     drain = 1'b1;
     wait_released(10'd186, 3000);
-
-    // The NAK of 186 repeats while nothing arrives.
     repeat (20) @(negedge clk);
-    naks = 0;
+    check_naks("window drained", 0, 186, 206);
+
+    // A repeat NAKs 186 and the rest again while nothing arrives.
+    nak_list.delete();
+    nak_interval = 16'd200;
     repeat (450) @(negedge clk);
-    if (st_gap_open !== 1'b1 || naks < 2 || last_nak !== 10'd186) begin
-      fail($sformatf("%0d NAKs of %0d after the window drained, 2 of 186 expected", naks, last_nak));
+    if (st_gap_open !== 1'b1 || nak_list.size() < 40) begin
+      fail($sformatf("%0d NAKs after the window drained, two rounds of 186 to 205 expected",
+                     nak_list.size()));
+    end else begin
+      check_naks("first repeat", 0, 186, 206);
+      check_naks("second repeat", 20, 186, 206);
     end
     for (int s = 186; s < 206; s++) begin
       push_flit(PAYLOAD, 10'(s), 1'b1);
