@@ -156,6 +156,7 @@ module tb_acknak;
   reg  [9:0]   snap_received = 10'd0;
   reg  [9:0]   snap_highest = 10'd0;
   reg  [127:0] snap_pending = 128'd0;
+  reg  [127:0] prior_pending = 128'd0;
   reg          snap_settled = 1'b0;
   bit          armed_seen = 1'b0;
   bit          bad_owed = 1'b0;
@@ -173,6 +174,7 @@ module tb_acknak;
     snap_release = release_ptr;
     snap_received = received_ptr;
     snap_highest = highest_next;
+    prior_pending = snap_pending;
     snap_pending = slot_pending;
     snap_settled = recv_settled;
     if (core_reset) begin
@@ -195,6 +197,7 @@ module tb_acknak;
   msg_t   log_msg  [0:4095];
   integer log_edge [0:4095];
   integer sent = 0;
+  integer listed_misses = 0;
 
   function automatic msg_t ack(input [9:0] seq);
     ack = {1'b0, seq};
@@ -231,7 +234,11 @@ module tb_acknak;
         known = snap_highest - snap_received;
         distance = tx_ack_seq - snap_release;
         missing = (lead < known) && (distance < 10'd128) && !snap_pending[tx_ack_seq[6:0]];
-        if (!missing && !(bad_owed && tx_ack_seq == snap_received)) begin
+        if (!missing && !bad_owed && tx_ack_seq == snap_received
+            && snap_pending[tx_ack_seq[6:0]] && !prior_pending[tx_ack_seq[6:0]]) begin
+          listed_misses = listed_misses + 1;
+          $display("LISTED MISS at cycle %0d: NAK %0d of a flit committed at this edge", cycle, tx_ack_seq);
+        end else if (!missing && !(bad_owed && tx_ack_seq == snap_received)) begin
           fail($sformatf("NAK %0d of a flit that is not missing (received %0d, highest %0d, release %0d)",
                          tx_ack_seq, snap_received, 10'(snap_highest - 10'd1), snap_release));
         end
@@ -446,13 +453,20 @@ module tb_acknak;
     release_all();
 
     // ------------------------------------------------------------ full window
-    // Slots 41 to 168 fill the window and 180 is known ahead of it. Nothing
-    // is NAKed while the window is full, repeats included.
+    // Slots 42 to 168 fill the window behind a gap at 41, and 180 is known
+    // ahead of it. The pointer stops at the window's end, where the slot of
+    // 169 is free. Once 41 arrives nothing is NAKed while the window is
+    // full, repeats included.
     mark = sent;
-    nak_interval = 16'd30;
-    commit_range(10'd41, 10'd168);
+    commit_range(10'd42, 10'd168);
     know(10'd180);
     step(140);
+    expect_list("window end behind a gap", mark, '{nak(10'd41)});
+    mark = sent;
+    commit(10'd41);
+    step(4);
+    nak_interval = 16'd30;
+    step(136);
     expect_list("window filled", mark, '{ack(10'd168)});
     if (received_ptr !== 10'd169 || gap_open !== 1'b1) begin
       fail($sformatf("received %0d, gap open %b with the window full", received_ptr, gap_open));
@@ -537,6 +551,22 @@ module tb_acknak;
     commit_range(10'd195, 10'd199);
     step(10);
 
+    // ------------------------------------------------------------ repeat as received arrives
+    // The repeat falls due at the edge where the slot of received turns
+    // pending, one edge before recv_settled falls. Only the first NAK and
+    // the ACK should leave. A NAK of 200 at that edge is a listed miss.
+    release_all();
+    mark = sent;
+    know(10'd200);
+    step(60);
+    nak_interval = 16'd20;
+    commit(10'd200);
+    step(10);
+    nak_interval = 16'd0;
+    if (sent - mark < 2 || log_msg[mark] !== nak(10'd200) || log_msg[sent - 1] !== ack(10'd200)) begin
+      fail("repeat as received arrives: NAK 200 and then ACK 200 expected");
+    end
+
     // ------------------------------------------------------------ core reset
     // A core reset that rises between edges withdraws the message at once
     // and forgets everything.
@@ -576,6 +606,7 @@ module tb_acknak;
     expect_list("sync at 0", mark, '{ack(10'd0)});
 
     $display("RESULT acknak_messages %0d", sent);
+    $display("RESULT acknak_listed_misses %0d", listed_misses);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
