@@ -13,6 +13,7 @@ module tb_acknak;
   reg  [9:0]   highest_next = 10'd0;
   reg  [127:0] slot_pending = 128'd0;
   reg          recv_settled = 1'b0;
+  wire         recv_walk = slot_pending[received_ptr[6:0]] && (10'(received_ptr - release_ptr) < 10'd128);
   reg          gap_open = 1'b0;
   reg          flit_bad = 1'b0;
   reg          flit_dup = 1'b0;
@@ -32,6 +33,7 @@ module tb_acknak;
     .received_ptr (received_ptr),
     .highest_next (highest_next),
     .slot_pending (slot_pending),
+    .recv_walk    (recv_walk),
     .recv_settled (recv_settled),
     .gap_open     (gap_open),
     .flit_bad     (flit_bad),
@@ -69,6 +71,7 @@ module tb_acknak;
   // controller drives them. The tasks below commit, announce and release
   // flits between edges.
   bit walk;
+
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -197,7 +200,6 @@ module tb_acknak;
   msg_t   log_msg  [0:4095];
   integer log_edge [0:4095];
   integer sent = 0;
-  integer listed_misses = 0;
 
   function automatic msg_t ack(input [9:0] seq);
     ack = {1'b0, seq};
@@ -234,11 +236,7 @@ module tb_acknak;
         known = snap_highest - snap_received;
         distance = tx_ack_seq - snap_release;
         missing = (lead < known) && (distance < 10'd128) && !snap_pending[tx_ack_seq[6:0]];
-        if (!missing && !bad_owed && tx_ack_seq == snap_received
-            && snap_pending[tx_ack_seq[6:0]] && !prior_pending[tx_ack_seq[6:0]]) begin
-          listed_misses = listed_misses + 1;
-          $display("LISTED MISS at cycle %0d: NAK %0d of a flit committed at this edge", cycle, tx_ack_seq);
-        end else if (!missing && !(bad_owed && tx_ack_seq == snap_received)) begin
+        if (!missing && !(bad_owed && tx_ack_seq == snap_received)) begin
           fail($sformatf("NAK %0d of a flit that is not missing (received %0d, highest %0d, release %0d)",
                          tx_ack_seq, snap_received, 10'(snap_highest - 10'd1), snap_release));
         end
@@ -554,7 +552,7 @@ module tb_acknak;
     // ------------------------------------------------------------ repeat as received arrives
     // The repeat falls due at the edge where the slot of received turns
     // pending, one edge before recv_settled falls. Only the first NAK and
-    // the ACK should leave. A NAK of 200 at that edge is a listed miss.
+    // the ACK may leave.
     release_all();
     mark = sent;
     know(10'd200);
@@ -606,7 +604,6 @@ module tb_acknak;
     expect_list("sync at 0", mark, '{ack(10'd0)});
 
     $display("RESULT acknak_messages %0d", sent);
-    $display("RESULT acknak_listed_misses %0d", listed_misses);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin

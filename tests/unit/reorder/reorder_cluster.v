@@ -86,6 +86,7 @@ module reorder_cluster (
   wire [7:0]   mem_addr1;
   wire         rd_bank;
   wire [9:0]   received_ptr;
+  wire         recv_walk;
   wire         recv_settled;
 
   flit_dec u_flit_dec (
@@ -193,6 +194,7 @@ module reorder_cluster (
     .rel_beat          (rel_beat),
     .rel_credit        (rel_credit),
     .received_ptr      (received_ptr),
+    .recv_walk         (recv_walk),
     .recv_settled      (recv_settled),
     .st_synced         (st_synced),
     .st_gap_open       (st_gap_open),
@@ -260,6 +262,7 @@ module reorder_cluster (
     .received_ptr (received_ptr),
     .highest_next (highest_next),
     .slot_pending (slot_pending),
+    .recv_walk    (recv_walk),
     .recv_settled (recv_settled),
     .gap_open     (st_gap_open),
     .flit_bad     (flit_bad),
