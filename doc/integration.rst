@@ -801,12 +801,16 @@ The far end's transmitter must send a boundary NOP at link start, whose
 sequence number is 1023, and at least one every 4,096 flits while it has no
 TLP to send. It must keep at most 512 flits unacknowledged, and replay a
 NAKed flit within the 128 flits of the reorder window, about 512 ns of
-traffic. It needs no replay timer of its own, because a flit that it has
-sent and the block has not stored keeps a gap open, also when the flit was
-discarded ahead of the window, and the gap is NAKed until the flit arrives.
-While a gap stays open the block repeats its NAK every 1,024 or 1,025 core
-cycles (about 910 ns) by default, and such a far end needs these repeats,
-so NAK_INTERVAL must then stay above 0. An ACK is sent again only when the
+traffic, and send replays ahead of new flits. The block NAKs every missing
+flit inside the window, so several NAKs can be outstanding and the far end
+must queue them. It needs no replay timer of its own, because a flit that
+it has sent and the block has not stored is NAKed once the window has a
+slot for it, also when it was discarded ahead of the window, and again at
+each repeat until it arrives. While the received pointer stands still the
+block repeats its NAKs every 1,024 or 1,025 core cycles (about 910 ns) by
+default, and such a far end needs these repeats, so NAK_INTERVAL must then
+stay above 0. An interval above 0 must be at least 128 core cycles
+(specification, section 9.2). An ACK is sent again only when the
 received pointer moves or after a duplicate, so a far end at its limit of
 512 flits must recover a lost ACK by its own means (specification, section
 3.4).
@@ -919,11 +923,6 @@ confidence in the figures above.
   section 7.6).
 - The throughput of 3.998 core cycles per flit sits on the limit of 4.0 by
   construction, because a drain reads one beat a cycle.
-- After a stall of the fabric, a far end at its limit runs 511 flits past
-  the received pointer, and every new flit lands ahead of the window. Each
-  round trip then stores one replay and discards one new flit, so under
-  sustained traffic the link recovers at one flit a round trip (FRX design
-  review, row G5).
 - An ACK lost on the way to the far end is not sent again while the
   received pointer stands still, so a far end without a timer at its limit
   of 512 flits waits for good unless it recovers the ACK by its own means

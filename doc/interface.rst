@@ -147,7 +147,8 @@ Address Name            Type Reset       Meaning
                                          revision
 0x004   NAK_INTERVAL    RW   0x00000400  bits 15:0: NAK repeat interval in
                                          core cycles, 0 stops repeats,
-                                         bits 31:16 read 0
+                                         else at least 128, bits 31:16
+                                         read 0
 0x100   STATUS          RO   0           bit 0 synchronized, bit 1 gap
                                          open, bits 11:2 release pointer,
                                          bits 21:12 last ACKed number,
