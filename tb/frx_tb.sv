@@ -169,7 +169,7 @@ module frx_tb;
   // ==========================================================================
   reg [63:0]  ops      [0:OPS_MAX-1];
   reg [511:0] beat_mem [0:BEATS_MAX-1];
-  reg [39:0]  ev_mem   [0:EVENTS_MAX-1];
+  reg [191:0] ev_mem   [0:EVENTS_MAX-1];
   reg [127:0] hdr_mem  [0:HDRS_MAX-1];
   reg [63:0]  dw_mem   [0:DWS_MAX-1];
   reg [65:0]  rel_mem  [0:RELS_MAX-1];
@@ -683,17 +683,87 @@ module frx_tb;
     end
   endfunction
 
+  // A flit is open while it lies from received up to highest and is not
+  // stored. It is missing while open and inside the window of the highest
+  // release that the state allows.
+  function automatic nak_open(input [191:0] state, input [9:0] seq);
+    reg [9:0] lead;
+    reg [9:0] known;
+    begin
+      lead = seq - state[19:10];
+      known = state[49:40] + 10'd1 - state[19:10];
+      nak_open = state[21] && lead < known && !state[64 + seq[6:0]];
+    end
+  endfunction
+
+  function automatic nak_missing(input [191:0] state, input [9:0] seq);
+    reg [9:0] distance;
+    begin
+      distance = seq - state[59:50];
+      nak_missing = nak_open(state, seq) && distance < 10'd128;
+    end
+  endfunction
+
   function automatic nak_legal(input [9:0] seq);
     integer j;
-    reg [39:0] state;
+    reg [191:0] state;
     begin
       nak_legal = 1'b0;
       for (j = ev_sent - 1; j >= ev_epoch_start && j >= ev_sent - 200; j = j - 1) begin
         state = ev_mem[j];
-        if (possible_state(j) && state[21] && state[22] && state[19:10] == seq) begin
+        if (possible_state(j) && ((state[22] && state[19:10] == seq) || nak_missing(state, seq))) begin
           nak_legal = 1'b1;
         end
       end
+    end
+  endfunction
+
+  // NAK order
+  integer nak_restarts;
+  integer nak_round [0:1023];
+  integer nak_event [0:1023];
+
+  initial begin : nak_order_setup
+    integer i;
+    nak_restarts = 0;
+    for (i = 0; i < 1024; i = i + 1) begin
+      nak_round[i] = -1;
+      nak_event[i] = -1;
+    end
+  end
+
+  // Only a NAK of received sends the NAK pointer back, so a flit is NAKed
+  // again only after such a NAK, or as a new flit of the same number once
+  // the old one was stored or passed. Any NAK that can name received of a
+  // current state counts as one.
+  function automatic nak_repeated(input [9:0] seq);
+    integer j;
+    reg restart;
+    reg renewed;
+    reg [191:0] state;
+    begin
+      restart = 1'b0;
+      for (j = ev_sent - 1; j >= ev_epoch_start && j >= ev_sent - 200; j = j - 1) begin
+        state = ev_mem[j];
+        if (possible_state(j) && state[21] && state[19:10] == seq) begin
+          restart = 1'b1;
+        end
+      end
+      nak_repeated = 1'b0;
+      if (!restart && nak_round[seq] == nak_restarts && nak_event[seq] >= ev_epoch_start) begin
+        renewed = 1'b0;
+        for (j = nak_event[seq] > ev_epoch_start ? nak_event[seq] - 1 : ev_epoch_start;
+             j < ev_sent && !renewed; j = j + 1) begin
+          state = ev_mem[j];
+          if (!nak_open(state, seq)) begin
+            renewed = 1'b1;
+          end
+        end
+        nak_repeated = !renewed;
+      end
+      if (restart) nak_restarts = nak_restarts + 1;
+      nak_round[seq] = nak_restarts;
+      nak_event[seq] = ev_sent;
     end
   endfunction
 
@@ -753,8 +823,11 @@ module frx_tb;
           nak_total = nak_total + 1;
           nak_serial[tx_ack_seq] = msg_serial;
           if (!nak_legal(tx_ack_seq)) begin
-            fail($sformatf("NAK of %0d is not the first missing flit of any state of the last %0d cycles",
+            fail($sformatf("NAK of %0d names no missing flit of any state of the last %0d cycles",
                            tx_ack_seq, SETTLE_CYCLES));
+          end else if (nak_repeated(tx_ack_seq)) begin
+            fail($sformatf("NAK of %0d sent again with no NAK of received in between",
+                           tx_ack_seq));
           end
         end else begin
           ack_count = ack_count + 1;

@@ -15,6 +15,11 @@ LEAD = 512
 # sweep of 128 slots at one a core cycle, with margin for the crossing
 SWEEP_RX_CYCLES = 200
 
+# rx cycles for which the bench can still take a state as current after the
+# next flit: 48 core cycles to settle and a sweep of up to 128 slots, with a
+# core clock no slower than the rx clock
+STATE_RX_CYCLES = 200
+
 # Flits that the release can pass once both ready inputs are held low after
 # a full drain, for flits that each carry 32 payload DWs or more. The
 # specification leaves the parser's depth open, so this is a bound of the
@@ -40,6 +45,20 @@ COUNTERS = [
 
 class AmbiguousCase(Exception):
     """The outcome would depend on timing that the specification leaves free."""
+
+
+def nak_allowed(state, seq, release_top):
+    """Whether a NAK of seq is legal in a receiver state, for a release
+    pointer anywhere up to release_top."""
+    if not state["synced"]:
+        return False
+    received = state["recv_after"]
+    if state["bad"] and seq == received:
+        return True
+    lead = (seq - received) % SPACE
+    known = (state["highest"] + 1 - received) % SPACE
+    return (lead < known and (seq - release_top) % SPACE < WINDOW
+            and seq not in state["stored"])
 
 
 class Streams:
@@ -159,6 +178,10 @@ class Receiver:
             span = min(span, self._offset(self.release_cap) + self.stall_flits)
         return span
 
+    def release_top(self):
+        """Highest release pointer that the block can hold now."""
+        return (self.release_min + self.release_span(self.received)) % SPACE
+
     def release_range(self):
         span = self._offset(self.received)
         assert span <= WINDOW
@@ -179,7 +202,7 @@ class Receiver:
         return [(self.release_min + i) % SPACE for i in range(low, span + 1)]
 
     def note_received(self, seq):
-        """The block's received pointer has reached seq (an ACK, a NAK, a sweep)."""
+        """The block's received pointer has reached seq (an ACK or a sweep)."""
         if self._offset(seq) > self._offset(self.received_min) and \
                 self._offset(seq) <= self._offset(self.received):
             self.received_min = seq
@@ -318,7 +341,11 @@ class Receiver:
         event["recv_after"] = self.received
         event["gap"] = self.gap_open()
         event["synced"] = self.synced
-        event["nak_ok"] = self.synced and (event["gap"] or event["bad"])
+        event["highest"] = self.highest
+        event["stored"] = frozenset(self.have)
+        event["release_top"] = self.release_top()
+        event["capped"] = event["release_top"] != self.received
+        event["nak_ok"] = nak_allowed(event, self.received, event["release_top"])
         return event
 
     def framing(self):

@@ -7,7 +7,8 @@ import random
 
 from .flit import (TYPE_PAYLOAD, TYPE_RESERVED, flit_beats, flit_crc_ok,
                    flit_dlp)
-from .frx_model import COUNTERS, AmbiguousCase, Receiver, Streams
+from .frx_model import (COUNTERS, STATE_RX_CYCLES, AmbiguousCase, Receiver,
+                         Streams, nak_allowed)
 from .link import Transmitter
 
 # schedule opcodes, bits 63:60 of each word
@@ -94,6 +95,7 @@ class Script:
         self.phase_count = 0
         self.now = 0
         self.drained = False
+        self.cap_lifts = []
 
     # ---------------------------------------------------------------- words
     def op(self, code, value=0):
@@ -162,6 +164,7 @@ class Script:
                 self.beat(image, slot, fec_uncorr=self.rng.randrange(2),
                           fec_corr=self.rng.randrange(4), par_flip=par_flip.get(slot, 0))
                 self.idle(gaps if isinstance(gaps, int) else gaps[slot])
+        event["now"] = self.now
         return event
 
     def send_raw(self, beats):
@@ -293,9 +296,12 @@ class Script:
     def ready(self, header, data, percent=50):
         # random ready still drains, so only a held-low ready blocks a wait
         self.ready_low = header == READY_LOW or data == READY_LOW
-        self.rx.release_cap = None
+        cap = None
         if header == READY_LOW and data == READY_LOW and self.drained:
-            self.rx.release_cap = self.rx.release_min
+            cap = self.rx.release_min
+        if self.rx.release_cap is not None and cap != self.rx.release_cap:
+            self.cap_lifts.append(self.now)
+        self.rx.release_cap = cap
         self.op(OP_READY, header | (data << 2) | (percent << 4))
 
     def reset(self, domain, cycles, wait=True, trigger=TRIGGER_NONE):
@@ -335,9 +341,10 @@ class Script:
     def mark(self):
         self.op(OP_MARK)
 
+    # A NAK can name any missing flit from received on, so unlike an ACK it
+    # does not pin the block's received pointer.
     def wait_nak(self, seq, timeout=400):
         self.op(OP_WAIT_NAK, seq | (timeout << 12))
-        self.rx.note_received(seq)
 
     def wait_ack(self, seq, timeout=400):
         self.op(OP_WAIT_ACK, seq | (timeout << 12))
@@ -413,6 +420,18 @@ class Script:
         self.op(OP_END)
 
     # ---------------------------------------------------------------- files
+    def release_top(self, index):
+        """Highest release pointer over the time that the bench can take the
+        state after event index as current."""
+        event = self.events[index]
+        if not event["capped"]:
+            return event["release_top"]
+        if index + 1 < len(self.events):
+            ends = self.events[index + 1]["now"] + STATE_RX_CYCLES
+            if all(lift < event["now"] or lift >= ends for lift in self.cap_lifts):
+                return event["release_top"]
+        return event["recv_after"]
+
     def write(self, root):
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -429,17 +448,22 @@ class Script:
         dump("ops.hex", self.ops, 16)
 
         events = []
-        for event in self.events:
+        for index, event in enumerate(self.events):
+            top = self.release_top(index)
             word = event["recv_before"] | (event["recv_after"] << 10)
             word |= int(event["gap"]) << 20
             word |= int(event["synced"]) << 21
-            word |= int(event["nak_ok"]) << 22
+            word |= int(nak_allowed(event, event["recv_after"], top)) << 22
             word |= 1 << 23
             rel = event["rel"]
             word |= (NONE14 if rel is None else rel) << 24
             word |= int(event["bad"]) << 38
+            word |= event["highest"] << 40
+            word |= top << 50
+            for seq in event["stored"]:
+                word |= 1 << (64 + seq % 128)
             events.append(word)
-        dump("events.hex", events, 10)
+        dump("events.hex", events, 48)
 
         dump("hdr.hex", [h[0] for h in out.headers], 32)
         dws = []

@@ -9,8 +9,9 @@ from .crc import MASK, POLY, crc64_bytes, crc64_serial, flit_bits
 from .flit import (Dlp, TYPE_BOUNDARY, TYPE_NOP, TYPE_PAYLOAD, beat_parity,
                    build_flit, dws_to_bytes, flip_bit, flit_beats,
                    flit_crc_ok, flit_dlp)
-from .frx_model import SWEEP_RX_CYCLES, AmbiguousCase, Receiver
+from .frx_model import SWEEP_RX_CYCLES, AmbiguousCase, Receiver, nak_allowed
 from .link import Transmitter
+from .stimulus import READY_HIGH, READY_LOW, Script
 from .tlp import Packer, Tlp, header_lengths, make_tlp
 
 
@@ -349,6 +350,103 @@ class LeadRuleTest(unittest.TestCase):
         self.rx.now += SWEEP_RX_CYCLES
         self.assertEqual(self.rx.payload_outcome(580), "out_of_window")
 
+
+class NakRuleTest(unittest.TestCase):
+    def setUp(self):
+        self.rng = random.Random(7)
+        self.rx = Receiver()
+        self.rx.flit(self.flit(TYPE_BOUNDARY, 1023))
+
+    def flit(self, ftype, seq):
+        area = bytes(self.rng.getrandbits(8) for _ in range(236))
+        return build_flit(area, Dlp(ftype=ftype, seq=seq))
+
+    def legal(self, event, seq):
+        return nak_allowed(event, seq, event["release_top"])
+
+    def test_every_missing_flit_up_to_highest(self):
+        self.rx.flit(self.flit(TYPE_PAYLOAD, 0))
+        self.rx.flit(self.flit(TYPE_PAYLOAD, 3))
+        event = self.rx.flit(self.flit(TYPE_PAYLOAD, 6))
+        self.assertEqual((event["recv_after"], event["highest"]), (1, 6))
+        self.assertEqual([s for s in range(1020, 1024) if self.legal(event, s)], [])
+        self.assertEqual([s for s in range(0, 10) if self.legal(event, s)], [1, 2, 4, 5])
+        self.assertTrue(event["nak_ok"])
+
+    def test_window_of_the_highest_release(self):
+        self.rx.flit(self.flit(TYPE_PAYLOAD, 0))
+        event = self.rx.flit(self.flit(TYPE_NOP, 300))
+        # release can have reached received, so the window can end at 128
+        self.assertEqual(event["release_top"], 1)
+        self.assertTrue(self.legal(event, 128))
+        self.assertFalse(self.legal(event, 129))
+        self.assertFalse(self.legal(event, 300))
+
+    def test_stalled_window(self):
+        for seq in range(128):
+            self.rx.flit(self.flit(TYPE_PAYLOAD, seq))
+        self.rx.now += SWEEP_RX_CYCLES
+        self.rx.release_cap = 0
+        event = self.rx.flit(self.flit(TYPE_PAYLOAD, 300))
+        # release can have passed at most 8 flits, so 128 to 135 can be NAKed
+        self.assertEqual(event["release_top"], 8)
+        self.assertTrue(event["capped"])
+        self.assertEqual([s for s in range(120, 301) if self.legal(event, s)],
+                         list(range(128, 136)))
+
+    def test_bad_flit_names_received(self):
+        event = self.rx.flit(flip_bit(self.flit(TYPE_PAYLOAD, 0), 9))
+        self.assertFalse(event["gap"])
+        self.assertTrue(event["nak_ok"])
+        self.assertTrue(self.legal(event, 0))
+        self.assertFalse(self.legal(event, 1))
+
+    def test_no_nak_before_sync(self):
+        rx = Receiver()
+        event = rx.flit(flip_bit(self.flit(TYPE_PAYLOAD, 0), 9))
+        self.assertFalse(event["nak_ok"])
+        self.assertFalse(nak_allowed(event, 0, event["release_top"]))
+
+
+class NakStateTest(unittest.TestCase):
+    def stalled(self, wait_before_ready):
+        script = Script("nak_state", 8)
+        script.filler = lambda: script.tx.packer.push(make_tlp(script.rng, 200))
+        script.tx.last_seq = 1023
+        script.nop(boundary=True)
+        script.payload()
+        finish = script.tx.packer
+        while finish.in_tlp():
+            script.payload()
+        script.drain()
+        script.idle(100)
+        script.ready(READY_LOW, READY_LOW)
+        start = script.rx.received
+        for _ in range(128):
+            script.payload()
+        for _ in range(8):
+            script.payload(lost=True)
+        script.payload()
+        self.assertEqual(script.events[-1]["outcome"], "out_of_window")
+        self.assertEqual(script.events[-1]["release_top"], (start + 8) % 1024)
+        script.idle(wait_before_ready)
+        script.ready(READY_HIGH, READY_HIGH)
+        script.payload()
+        return script
+
+    def test_cap_holds_while_the_state_is_current(self):
+        # Ready rises while the last stalled state is current, and within
+        # 200 rx cycles of the one before, so neither keeps the bound.
+        script = self.stalled(0)
+        for index in (-3, -2):
+            self.assertTrue(script.events[index]["capped"])
+            self.assertEqual(script.release_top(len(script.events) + index),
+                             script.events[index]["recv_after"])
+        script = self.stalled(400)
+        self.assertEqual(script.release_top(len(script.events) - 3),
+                         script.events[-3]["release_top"])
+        self.assertEqual(script.release_top(len(script.events) - 2),
+                         script.events[-2]["recv_after"])
 
 if __name__ == "__main__":
     unittest.main()
