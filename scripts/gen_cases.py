@@ -985,11 +985,11 @@ def exact_flits(script, count):
 
 
 def answer_naks(script, timeout=2000):
-    """Answers each NAK with its one flit until no gap is left."""
+    """Answers each NAK since the caller's mark with its one flit, in order,
+    until no gap is left."""
     while script.rx.gap_open():
         seq = script.rx.received
         script.wait_nak(seq, timeout)
-        script.mark()
         script.replay(seq)
 
 

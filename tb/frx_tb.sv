@@ -1077,6 +1077,7 @@ module frx_tb;
     integer    waits;
     integer    low;
     integer    high;
+    integer    count_at_setup;
     reg        finished;
     begin
       addr = entry[11:0];
@@ -1095,6 +1096,7 @@ module frx_tb;
       apb_paddr = addr;
       apb_pwdata = write ? data : 32'hDEAD_BEEF;
       if (kind == APB_CLEAR_RACE) race_at_setup = hdr_accepted;
+      count_at_setup = kind == APB_NAK_COUNT ? nak_count : ack_count;
       @(posedge clk_apb);
 
       // A core reset that starts about one core cycle after the setup edge
@@ -1187,6 +1189,12 @@ module frx_tb;
             high = hdr_accepted - race_at_setup;
             if (rdata < low || rdata > high) begin
               fail($sformatf("counter at %h after a clear: %0d, expected %0d to %0d", addr, rdata, low, high));
+            end
+          end else if (kind == APB_NAK_COUNT || kind == APB_ACK_COUNT) begin
+            // messages can leave while the read crosses to the core
+            if (rdata < count_at_setup || rdata > expected) begin
+              fail($sformatf("APB read %h: %0d messages counted, %0d to %0d seen at the port during the access",
+                             addr, rdata, count_at_setup, expected));
             end
           end else if (check && ((rdata & mask) !== (expected & mask))) begin
             fail($sformatf("APB read %h: expected %h (mask %h), seen %h", addr, expected, mask, rdata));
@@ -1417,26 +1425,26 @@ module frx_tb;
       start = msg_serial;
       wait_message(1'b1, seq, 2 * interval + 400, start);
       previous = last_msg_cyc;
-      serial = last_msg_serial;
+      serial = nak_serial[seq];
+      // NAKs of the missing flits behind seq come between the repeats.
       for (i = 0; i < count; i = i + 1) begin
         waited = 0;
-        while (last_msg_serial == serial && waited < interval + 64) begin
+        while (nak_serial[seq] == serial && waited < interval + 64) begin
           @(negedge clk_core);
           waited = waited + 1;
         end
-        if (last_msg_serial == serial) begin
+        if (nak_serial[seq] == serial) begin
           fail($sformatf("NAK of %0d not repeated within %0d cycles of the last", seq, interval + 64));
           i = count;
         end else begin
-          if (!last_msg_nak || last_msg_seq != seq) begin
-            fail($sformatf("repeat %0d: expected NAK of %0d, seen %s of %0d", i,
-                           seq, last_msg_nak ? "NAK" : "ACK", last_msg_seq));
+          if (last_msg_serial != nak_serial[seq]) begin
+            fail($sformatf("repeat %0d: NAK of %0d not the last message at the next falling edge", i, seq));
           end
           if (last_msg_cyc - previous < interval || last_msg_cyc - previous > interval + 1) begin
             fail($sformatf("NAK repeat after %0d core cycles, interval is %0d", last_msg_cyc - previous, interval));
           end
           previous = last_msg_cyc;
-          serial = last_msg_serial;
+          serial = nak_serial[seq];
         end
       end
     end
