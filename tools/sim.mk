@@ -26,7 +26,7 @@ define bench_verdict
 	@echo "PASS $(2)"
 endef
 
-.PHONY: bench sim test-model cases check-cases
+.PHONY: bench sim test-model cases check-cases bench-nak-faults
 
 # ---------------------------------------------------------------- Verilator
 $(BENCH_EXE): $(BENCH_FILES) design.json $(BENCH_RTL)
@@ -45,6 +45,28 @@ bench-%: $(BENCH_EXE)
 	@/usr/bin/time -f "%e s" -o $(BENCH_BUILD)/logs/bench-$*.time \
 	  $(BENCH_EXE) $(call bench_args,$*) > $(BENCH_BUILD)/logs/bench-$*.log 2>&1 || true
 	$(call bench_verdict,$(BENCH_BUILD)/logs/bench-$*.log,bench-$* ($$(cat $(BENCH_BUILD)/logs/bench-$*.time)))
+
+# ---------------------------------------------------------------- NAK faults are caught
+# Each fault is applied to a copy of the RTL, and its run must fail on a NAK
+# legality check.
+BENCH_FAULTS      := tests/cases/bench_nak_faults.txt
+BENCH_NAK_MESSAGE := NAK of [0-9]* \(names no missing flit\|sent again with no NAK of received\)
+
+bench-nak-faults:
+	@mkdir -p $(BENCH_BUILD)/inject
+	@for name in $$(awk '!/^#/ && NF {print $$1}' $(BENCH_FAULTS)); do \
+	  dir=$(BENCH_BUILD)/inject/$$name; \
+	  run=$$(python3 tests/unit/reorder/apply_fault.py $(BENCH_FAULTS) $$name $$dir/rtl) || exit 1; \
+	  files=$$(echo $(BENCH_RTL) | sed "s|rtl/|$$dir/rtl/|g"); \
+	  if $(MAKE) --no-print-directory bench-$$run BENCH_BUILD=$$dir BENCH_RTL="$$files" \
+	       > $$dir/make.log 2>&1; then \
+	    echo "FAIL fault $$name: the $$run run passed"; exit 1; \
+	  fi; \
+	  grep -m 1 "$(BENCH_NAK_MESSAGE)" $$dir/logs/bench-$$run.log > $$dir/caught.txt || \
+	    { echo "FAIL fault $$name: the $$run run failed on no NAK legality check"; \
+	      tail -n 5 $$dir/make.log; exit 1; }; \
+	  echo "PASS fault $$name caught by the $$run run: $$(cat $$dir/caught.txt)"; \
+	done
 
 # ---------------------------------------------------------------- poppy
 sim: $(addprefix sim-,$(BENCH_RUNS))
