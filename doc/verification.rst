@@ -42,8 +42,11 @@ config.hex    counts, the throughput window, the watchdog and the start of
 ops.hex       the run script: beats, idle cycles, ready modes, resets, APB
               steps and waits (64-bit steps, code in bits 63:60)
 beats.hex     512-bit beats, four per distinct flit
-events.hex    per complete flit sent: the received pointer before and after
-              it, gap open, synchronized, NAK allowed, release number
+events.hex    per complete flit sent, the receiver state after it: the
+              received pointer before and after it, gap open,
+              synchronized, NAK of received allowed, release number, bad
+              flit, ``highest``, the highest release pointer that the
+              state allows, and the slots stored ahead of ``received``
 hdr.hex       expected 128-bit headers in order
 dw.hex        expected payload DWs in order, with first and last DW of
               their TLP, TLP number and release number
@@ -67,6 +70,8 @@ Target               Action
 make test-model      self-tests of the reference model
 make cases           rewrites tests/cases from the generator
 make check-cases     the committed run data equals a fresh generation
+make bench-nak-faults each NAK fault of tests/cases/bench_nak_faults.txt
+                     fails its run on a NAK legality check
 make bench           every run in the two-state simulator, as sign-off
                      builds the bench
 make bench-NAME      one run, two-state
@@ -91,9 +96,10 @@ model's ``received``, and a flit's lead from it can differ from the model's.
 The outcome of every flit is computed for each pair of pointers in those
 ranges, and the generator stops with an error when they differ. The release
 bound moves only when the run script waits for output that proves a
-release. The received bound moves with a wait for an ACK or NAK, with the
-release bound, and once 200 rx cycles of run script have passed since a
-fill, which covers a sweep of 128 slots. Every expected outcome in
+release. The received bound moves with a wait for an ACK, with the release
+bound, and once 200 rx cycles of run script have passed since a fill, which
+covers a sweep of 128 slots. A NAK does not move it, because a NAK can name
+any missing flit from ``received`` on. Every expected outcome in
 tests/cases therefore holds for any legal timing of the block. A far end
 that sends at most 512 flits past the last ACK that it has seen never meets
 the lead's timing freedom, so only a run script that breaks that limit can
@@ -105,6 +111,14 @@ distance 512 or more and lead below 512 is new, a lead of 512 is a
 duplicate, the gap closes only once ``highest`` is stored, and a flit whose
 lead depends on the sweep of ``received`` is refused until a wait or 200 rx
 cycles settle it.
+
+The NAK state is checked too: every flit from ``received`` up to
+``highest`` that is not stored may be NAKed, the window of a stalled
+fabric ends 8 flits past the release bound, a bad flit allows a NAK of
+``received`` only, nothing may be NAKed before synchronization, and a
+stall's bound is dropped for a state that is still current when a ready
+input rises. These tests were seen to fail on a copy of the model whose
+NAK rule ignored stored flits, and on one that kept the stall's bound.
 
 The self-tests check the CRC against a bit-serial form of the
 specification's definition and the catalogue value of CRC-64/WE, the DLP
@@ -146,10 +160,13 @@ ACK                                 ``seq + 1`` is the settled ``received``
                                     decrease, modulo the window, and the
                                     first message after synchronization is
                                     an ACK of the boundary NOP's number
-NAK                                 ``seq`` is the first missing number of a
-                                    current state with a gap open or a bad
-                                    flit just taken; none before
-                                    synchronization
+NAK                                 ``seq`` is a missing flit of a current
+                                    state, or its ``received`` after a bad
+                                    flit; none before synchronization
+NAK order                           a flit is NAKed again only after a NAK
+                                    that can name ``received`` of a current
+                                    state, or once a state has it stored or
+                                    passed
 core reset                          every fabric and transmit-layer valid
                                     output low at every core edge with
                                     ``rst_core_n`` low, power-on included
@@ -178,7 +195,20 @@ as current from the rx edge that takes that flit's last beat until 48 core
 cycles, plus one cycle for each slot that the next flit makes ``received``
 pass, after the next flit's last beat. NAKS_SENT and ACKS_SENT are compared
 with the NAKs and ACKs seen at the port since the last core reset or clear,
-because their number depends on the block's timing.
+because their number depends on the block's timing. The value read must lie
+between the count at the access's setup phase and the count at its end,
+since NAKs can leave in every core cycle while the read crosses to the core.
+
+In a state, a flit is missing when it lies from ``received`` up to
+``highest``, is not stored, and lies inside the window (distance below 128)
+of the highest release pointer that the state allows. The model does not
+know the release pointer, so the window is taken from the highest value
+that keeps the check exact. That value is ``received``, or, while both
+ready inputs are held low after a full drain, the release bound plus 8
+flits (decision 11). The lower value holds only for a state whose whole
+time as a current state lies inside the stall. The model drops it for a
+state that is current within 200 rx cycles of run script before either
+ready input rises again.
 
 Waits in the run script also check liveness: a NAK of a given number must
 appear within a given number of core cycles after a mark (a bad flit, a gap,
@@ -349,8 +379,9 @@ gated registers in shift, belongs to a timing run and not to the bench.
 The specification leaves the points below open. The bench checks them as
 stated here.
 
-#. Repeated NAKs from the timer are N or N + 1 core cycles apart, for a
-   NAK_INTERVAL of N.
+#. Repeated NAKs of ``received`` from the timer are N or N + 1 core cycles
+   apart, for a NAK_INTERVAL of N. The NAKs of the missing flits behind
+   ``received`` that follow each repeat are not counted as repeats.
 #. A beat at the pins before the rx reset synchronizer releases is dropped,
    so the beat 0 sent in the first rx cycle after ``rst_rx_n`` rises starts
    no flit.
@@ -402,6 +433,15 @@ The points below are not checked by any run.
   while ``rel_valid`` is low. No register takes it then, so no output
   changes.
 * The backlog drain rate against its limit (section 3.1).
+* A NAK beyond the end of the window while the release pointer lags the
+  highest value that the state allows (section 3). With ready high the
+  window is judged from ``received``, so only a stalled fabric, or a gap
+  that holds the release pointer, shows a NAK past the window's end.
+* That every missing flit is NAKed, and in sequence order. Only the NAKs
+  that a run waits for are required, and the order is checked only as far
+  as the NAK order rule of section 3 goes.
+* Whether a NAK of ``received`` came from the timer or from a bad flit. Any
+  NAK that can name ``received`` ends the NAK order rule's round.
 
 7 Checks of the checks
 ======================
@@ -457,6 +497,25 @@ chip enable of the bank 0 macro of slice 3    none: every output port, valid
 held high                                     or not, equal in every cycle
 rx inputs six rx cycles late                  workload: figure 23, over the
                                               limit of 20
+============================================= ================================
+
+The NAK checks of section 3 were also run on copies of the RTL with one
+fault each in the NAK pointer, listed in tests/cases/bench_nak_faults.txt.
+``make bench-nak-faults`` applies each fault, runs the run named with it
+and requires a failure on a NAK check. The table gives the first error of
+each run.
+
+============================================= ================================
+Fault in a copy of the RTL                    Run and first error
+============================================= ================================
+a pending slot is NAKed instead of stepped    workload: NAK of 0 names no
+over                                          missing flit
+the pointer waits one past ``highest + 1``    random: NAK of 701 names no
+                                              missing flit
+no window test on the pointer                 stall: NAK of 258 names no
+                                              missing flit
+the pointer does not step after a NAK         random: NAK of 748 sent again
+                                              with no NAK of received
 ============================================= ================================
 
 8 Equivalence and crossings
