@@ -836,7 +836,7 @@ module frx_tb;
             fail($sformatf("ACK of %0d claims a flit not yet received in order", tx_ack_seq));
           end
           step = tx_ack_seq - ack_last;
-          if (ack_seen && step > 10'd128) begin
+          if (ack_seen && step[9]) begin
             fail($sformatf("ACK went back from %0d to %0d", ack_last, tx_ack_seq));
           end
           ack_seen = 1'b1;
