@@ -501,14 +501,14 @@ rx inputs six rx cycles late                  workload: figure 23, over the
 
 The NAK checks of section 3 were also run on copies of the RTL with one
 fault each in the NAK pointer, listed in tests/cases/bench_nak_faults.txt.
-``make bench-nak-faults`` applies each fault, runs the run named with it
-and requires a failure on a NAK check. The table gives the first error of
-each run.
+``make bench-nak-faults`` applies each fault, drops the RTL's own
+assertions from the copy, runs the run named with it and requires a failure
+on a NAK check. The table gives the first error of each run.
 
 ============================================= ================================
 Fault in a copy of the RTL                    Run and first error
 ============================================= ================================
-a pending slot is NAKed instead of stepped    workload: NAK of 0 names no
+a pending slot is NAKed instead of stepped    random: NAK of 718 names no
 over                                          missing flit
 the pointer waits one past ``highest + 1``    random: NAK of 701 names no
                                               missing flit
