@@ -48,7 +48,8 @@ bench-%: $(BENCH_EXE)
 
 # ---------------------------------------------------------------- NAK faults are caught
 # Each fault is applied to a copy of the RTL, and its run must fail on a NAK
-# legality check.
+# legality check. The copy drops the RTL's own assertions, which would
+# otherwise stop the run before the bench sees the fault.
 BENCH_FAULTS      := tests/cases/bench_nak_faults.txt
 BENCH_NAK_MESSAGE := NAK of [0-9]* \(names no missing flit\|sent again with no NAK of received\)
 
@@ -57,6 +58,7 @@ bench-nak-faults:
 	@for name in $$(awk '!/^#/ && NF {print $$1}' $(BENCH_FAULTS)); do \
 	  dir=$(BENCH_BUILD)/inject/$$name; \
 	  run=$$(python3 tests/unit/reorder/apply_fault.py $(BENCH_FAULTS) $$name $$dir/rtl) || exit 1; \
+	  sed -i '/^ *assert (/d' $$dir/rtl/*.v; \
 	  files=$$(echo $(BENCH_RTL) | sed "s|rtl/|$$dir/rtl/|g"); \
 	  if $(MAKE) --no-print-directory bench-$$run BENCH_BUILD=$$dir BENCH_RTL="$$files" \
 	       > $$dir/make.log 2>&1; then \
