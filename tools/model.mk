@@ -24,6 +24,28 @@ MODELS := frx_link frx_release
 # tests/cases/model_cex, and the last group break the design to show that
 # each property can fail.
 
+# deletes a cover of the link model that a variant cannot reach
+link_cover = -e '/cover "$(1)"$$/,/;$$/d'
+
+# covers of the NAK pointer, which the older NAK rule leaves out
+link_pointer_covers := \
+  $(call link_cover,second NAK before the first replay) \
+  $(call link_cover,NAK pointer passes a held slot) \
+  $(call link_cover,NAK ahead of received) \
+  $(call link_cover,NAK as the window makes room) \
+  $(call link_cover,NAK pointer waits at the end of the window) \
+  $(call link_cover,two replays on the link)
+
+link_nak_received_edit := -e 's/^  NAK_POINTER *: 1;/  NAK_POINTER : 0;/' \
+  $(link_pointer_covers)
+
+# A window of 1 has no room for a flit ahead of received.
+link_window_1_covers := \
+  $(call link_cover,second NAK before the first replay) \
+  $(call link_cover,NAK pointer passes a held slot) \
+  $(call link_cover,NAK ahead of received) \
+  $(call link_cover,two replays on the link)
+
 link_dup_present.from := frx_link
 link_dup_present.edit := -e 's/^  DUP_ON_PENDING *: 1;/  DUP_ON_PENDING : 0;/'
 link_dup_present.fail := slot held by two flits
@@ -38,7 +60,8 @@ link_no_wait.edit := -e 's/^  WAIT_SETTLED *: 1;/  WAIT_SETTLED : 0;/'
 link_no_wait.fail := NAK of a flit already held
 
 link_nak_closed.from := frx_link
-link_nak_closed.edit := -e 's/^  DROP_CLOSED_GAP *: 1;/  DROP_CLOSED_GAP : 0;/'
+link_nak_closed.edit := -e 's/^  DROP_CLOSED_GAP *: 1;/  DROP_CLOSED_GAP : 0;/' \
+  $(link_nak_received_edit)
 link_nak_closed.fail := NAK with no gap open
 
 link_tlp_span.from := frx_link
@@ -48,12 +71,14 @@ link_tlp_span.fail := liveness property "every flit released and acknowledged" v
 link_replay_5.from := frx_link
 link_replay_5.edit := -e 's/^  REPLAY_SIZE *: 4;/  REPLAY_SIZE : 5;/' \
   -e '/^cover "far end stalled by a full replay buffer"$$/,/^$$/d'
-link_replay_5.fail := liveness property "every flit released and acknowledged" violated
+link_replay_5.fail := NAK of a flit already freed
 
 link_lost_ahead.from := frx_link
 link_lost_ahead.edit := -e 's/^  LEAD_RULE *: 1;/  LEAD_RULE : 0;/' \
-  -e '/^cover "highest ahead of the window"$$/,/^$$/d' \
-  -e '/^    cover "NAK of a flit beyond a full window"$$/,+1d'
+  $(call link_cover,highest ahead of the window) \
+  $(call link_cover,NAK of a flit beyond a full window) \
+  $(call link_cover,NAK as the window makes room) \
+  $(call link_cover,NAK pointer waits at the end of the window)
 link_lost_ahead.fail := liveness property "every flit released and acknowledged" violated
 
 link_walk_window.from := frx_link
@@ -61,13 +86,17 @@ link_walk_window.edit := -e 's/^  return held(rx_received) & dist(rx_release, rx
 link_walk_window.fail := invariant "pointer order" failed
 
 link_lost_ahead_1.from := frx_link
-link_lost_ahead_1.edit := $(link_lost_ahead.edit) \
+link_lost_ahead_1.edit := $(link_lost_ahead.edit) $(link_window_1_covers) \
   -e 's/^  WINDOW *: 2;/  WINDOW : 1;/'
 link_lost_ahead_1.fail := $(link_lost_ahead.fail)
 
 link_lost_ack.from := frx_link
 link_lost_ack.edit := -e 's/^  LOSE_ACKS *: 0;/  LOSE_ACKS : 1;/'
 link_lost_ack.fail := liveness property "every flit released and acknowledged" violated
+
+link_bad_skip.from := frx_link
+link_bad_skip.edit := -e 's/^       & rx_nak_ptr = rx_received then$$/       then/'
+link_bad_skip.fail := invariant "missing flit passed without a NAK" failed
 
 release_no_override.from := frx_release
 release_no_override.edit := -e 's/^  OVERRIDE *: 1;/  OVERRIDE : 0;/'
@@ -87,7 +116,11 @@ release_late_target.fail := speculative write into a held slot
 
 # link model at the design's ratio of far-end limit to window
 link_window_1.from := frx_link
-link_window_1.edit := -e 's/^  WINDOW *: 2;/  WINDOW : 1;/'
+link_window_1.edit := -e 's/^  WINDOW *: 2;/  WINDOW : 1;/' $(link_window_1_covers)
+
+# link model with the older NAK rule, which is slower but must still pass
+link_nak_received.from := frx_link
+link_nak_received.edit := $(link_nak_received_edit)
 
 # link model: one break for each property
 link_overrun.from := frx_link
@@ -107,7 +140,7 @@ link_ack_ahead.edit := -e 's/^  reply_push(false, (rx_received + SEQ_MOD - 1) % 
 link_ack_ahead.fail := ACK of a flit not sent
 
 link_nak_release.from := frx_link
-link_nak_release.edit := -e 's/^    reply_push(true, rx_received);$$/    reply_push(true, rx_release);/'
+link_nak_release.edit := -e 's/^    nak_push(rx_received, rx_nak_bad);$$/    nak_push((rx_release + SEQ_MOD - 1) % SEQ_MOD, true);/'
 link_nak_release.fail := NAK of a flit already freed
 
 link_release_slot.from := frx_link
@@ -137,6 +170,18 @@ link_received_skip.fail := invariant "received slots are held" failed
 link_no_timer.from := frx_link
 link_no_timer.edit := -e 's/^  NAK_REPEAT *: 1;/  NAK_REPEAT : 0;/'
 link_no_timer.fail := cover "NAK repeated after a lost replay or NAK" not hit
+
+link_nak_window.from := frx_link
+link_nak_window.edit := -e '/^rule "NAK pointer sends NAK"$$/,/^==>$$/s/^  & dist(rx_release, rx_nak_ptr) < WINDOW$$/  \& true/'
+link_nak_window.fail := NAK of a flit not missing
+
+link_nak_past.from := frx_link
+link_nak_past.edit := -e '/^rule "NAK pointer steps over a held slot"$$/,/^==>$$/s/^  & dist(rx_release, rx_nak_ptr) < WINDOW$$/  \& true/'
+link_nak_past.fail := invariant "NAK pointer order" failed
+
+link_nak_at_received.from := frx_link
+link_nak_at_received.edit := -e 's/^  & !held(rx_nak_ptr)$$/  \& !held(rx_nak_ptr) \& rx_nak_ptr = rx_received/'
+link_nak_at_received.fail := cover "second NAK before the first replay" not hit
 
 # release model: one break for each property
 release_read_pending.from := frx_release
@@ -190,16 +235,17 @@ release_deadlock.fail := deadlock
 MODEL_VARIANTS := \
   link_dup_present link_no_repeat link_no_wait link_nak_closed link_tlp_span \
   link_replay_5 link_lost_ahead link_lost_ahead_1 link_walk_window \
-  link_lost_ack \
+  link_lost_ack link_bad_skip \
   release_no_override release_late_override release_dup_present \
   release_late_target
 
-MODEL_SIZES := link_window_1
+MODEL_SIZES := link_window_1 link_nak_received
 
 MODEL_BREAKS := \
   link_overrun link_sync_stale link_dup_slot link_ack_ahead link_nak_release \
   link_release_slot link_sync_release link_keep_present \
   link_slot_shift link_keep_data link_received_skip link_no_timer \
+  link_nak_window link_nak_past link_nak_at_received \
   release_read_pending release_read_order release_wrong_slot \
   release_received_past release_keep_present release_no_highest \
   release_received_skip release_present_early release_no_retarget \

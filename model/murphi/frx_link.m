@@ -30,6 +30,9 @@ const
   WHOLE_TLPS       : 1;
   LEAD_RULE        : 1;
 
+  -- 1 for the NAK pointer, 0 for the older rule that NAKs only received
+  NAK_POINTER      : 1;
+
 type
   id_t    : FIRST - 1 .. LAST + 1;
   seq_t   : 0 .. SEQ_MOD - 1;
@@ -71,12 +74,17 @@ var
   rx_nak_due  : boolean;
   rx_nak_bad  : boolean;
   rx_ack_due  : boolean;
+  rx_nak_ptr  : seq_t;
   rx_resets   : 0 .. CORE_RESETS;
 
   -- checker: true number of the next flit to be released, and the end of
   -- faults for the liveness check
   expect : id_t;
   calm   : boolean;
+
+  -- checker: a NAK has been sent for the missing flit of this slot since
+  -- the pointer last went back
+  nak_sent : array [slot_t] of boolean;
 
 -- ============================================================================
 -- Functions and procedures
@@ -107,6 +115,23 @@ end;
 function advancing() : boolean;
 begin
   return held(rx_received) & dist(rx_release, rx_received) < WINDOW;
+end;
+
+-- A flit is missing while it lies below highest + 1 and inside the window,
+-- and its slot is free.
+function missing(seq : seq_t) : boolean;
+begin
+  return dist(rx_received, seq) < dist(rx_received, (rx_highest + 1) % SEQ_MOD)
+    & dist(rx_release, seq) < WINDOW
+    & !held(seq);
+end;
+
+-- the NAK pointer has a flit below highest + 1 in front of it
+function pointer_open() : boolean;
+begin
+  return NAK_POINTER = 1 & rx_synced
+    & dist(rx_received, rx_nak_ptr)
+      < dist(rx_received, (rx_highest + 1) % SEQ_MOD);
 end;
 
 function tx_idle() : boolean;
@@ -165,6 +190,26 @@ begin
   rx_nak_due := false;
   rx_nak_bad := false;
   rx_ack_due := false;
+  undefine rx_nak_ptr;
+  for i : slot_t do
+    nak_sent[i] := false;
+  end;
+end;
+
+-- Every NAK goes through here. Only a bad flit's NAK may name a flit that
+-- is not missing.
+procedure nak_push(seq : seq_t; bad : boolean);
+begin
+  assert !(dist(rx_release, seq) < WINDOW & held(seq))
+    "NAK of a flit already held";
+  assert bad | NAK_POINTER = 0 | missing(seq) "NAK of a flit not missing";
+  assert bad | gap_open() "NAK with no gap open";
+  if NAK_POINTER = 1 & missing(seq) then
+    cover "second NAK before the first replay"
+      exists i : slot_t do nak_sent[i] & i != seq % WINDOW end;
+    nak_sent[seq % WINDOW] := true;
+  end;
+  reply_push(true, seq);
 end;
 
 -- highest moves up to seq when seq lies at a lead below LEAD_LIMIT and
@@ -191,7 +236,7 @@ begin
   if beyond_highest(seq) then
     was_gap := gap_open();
     rx_highest := seq;
-    if !was_gap & gap_open() then
+    if NAK_POINTER = 0 & !was_gap & gap_open() then
       rx_nak_due := true;
     end;
   end;
@@ -227,6 +272,9 @@ begin
       rx_release := seq_of(f.id + 1);
       rx_received := seq_of(f.id + 1);
       rx_highest := seq_of(f.id);
+      if NAK_POINTER = 1 then
+        rx_nak_ptr := rx_received;
+      end;
       rx_ack_due := true;
       expect := f.id + 1;
     end;
@@ -271,6 +319,7 @@ begin
       assert f.id = expect + d "flit committed to the wrong slot";
       rx_pending[slot] := true;
       rx_data[slot] := f.id;
+      nak_sent[slot] := false;
       raise_highest(seq);
     end;
   else
@@ -413,9 +462,12 @@ rule "received advances"
   rx_synced & advancing()
 ==>
 begin
+  if NAK_POINTER = 1 & rx_nak_ptr = rx_received then
+    rx_nak_ptr := (rx_nak_ptr + 1) % SEQ_MOD;
+  end;
   rx_received := (rx_received + 1) % SEQ_MOD;
   rx_ack_due := true;
-  if gap_open() then
+  if NAK_POINTER = 0 & gap_open() then
     rx_nak_due := true;
   end;
 end;
@@ -447,29 +499,78 @@ begin
   expect := expect + 1;
 end;
 
+-- The timer may expire at any time while a gap is open, and takes effect
+-- only when messages may leave. With the pointer a repeat NAKs received
+-- at once, when it lies inside the window, and sends the pointer back to
+-- it. The older rule only raises a NAK of received.
 rule "NAK timer expires"
-  NAK_REPEAT = 1 & rx_synced & gap_open() & !rx_nak_due
+  NAK_REPEAT = 1 & rx_synced & gap_open()
+  & (NAK_POINTER = 0 & !rx_nak_due
+     | NAK_POINTER = 1 & (WAIT_SETTLED = 0 | !advancing())
+       & (reply_count < RETURN_DEPTH | dist(rx_release, rx_received) = WINDOW))
 ==>
 begin
   cover "NAK repeated after a lost replay or NAK" true;
-  rx_nak_due := true;
+  if NAK_POINTER = 1 then
+    for i : slot_t do
+      nak_sent[i] := false;
+    end;
+    rx_nak_ptr := rx_received;
+    if dist(rx_release, rx_received) < WINDOW then
+      nak_push(rx_received, false);
+      rx_nak_ptr := (rx_received + 1) % SEQ_MOD;
+    end;
+  else
+    rx_nak_due := true;
+  end;
 end;
 
--- Both messages wait while received is advancing. A NAK raised by a gap
--- that has closed by then is dropped, because every in-order commit opens
--- a gap until received passes it.
+-- pointer over a filled slot, without a message
+rule "NAK pointer steps over a held slot"
+  pointer_open()
+  & dist(rx_release, rx_nak_ptr) < WINDOW
+  & held(rx_nak_ptr)
+==>
+begin
+  cover "NAK pointer passes a held slot"
+    rx_nak_ptr != rx_received;
+  rx_nak_ptr := (rx_nak_ptr + 1) % SEQ_MOD;
+end;
+
+rule "NAK pointer sends NAK"
+  pointer_open()
+  & dist(rx_release, rx_nak_ptr) < WINDOW
+  & !held(rx_nak_ptr)
+  & reply_count < RETURN_DEPTH
+  & (WAIT_SETTLED = 0 | !advancing())
+==>
+begin
+  cover "NAK ahead of received"
+    rx_nak_ptr != rx_received;
+  cover "NAK as the window makes room"
+    dist(rx_release, rx_nak_ptr) = WINDOW - 1
+    & dist(rx_release, (rx_highest + 1) % SEQ_MOD) > WINDOW;
+  nak_push(rx_nak_ptr, false);
+  rx_nak_ptr := (rx_nak_ptr + 1) % SEQ_MOD;
+end;
+
+-- Both messages wait while received is advancing. With the older rule a
+-- NAK raised by a gap that has closed by then is dropped, because every
+-- in-order commit opens a gap until received passes it. A bad flit's NAK
+-- of received also serves as the pointer's NAK when the pointer is on it.
 rule "receiver sends NAK"
   (rx_nak_due | rx_nak_bad) & reply_count < RETURN_DEPTH
   & (WAIT_SETTLED = 0 | !advancing())
 ==>
 begin
   if rx_nak_bad | gap_open() | DROP_CLOSED_GAP = 0 then
-    assert !(dist(rx_release, rx_received) < WINDOW & held(rx_received))
-      "NAK of a flit already held";
-    assert rx_nak_bad | gap_open() "NAK with no gap open";
     cover "NAK of a flit beyond a full window"
       dist(rx_release, rx_received) = WINDOW;
-    reply_push(true, rx_received);
+    if NAK_POINTER = 1 & missing(rx_nak_ptr)
+       & rx_nak_ptr = rx_received then
+      rx_nak_ptr := (rx_nak_ptr + 1) % SEQ_MOD;
+    end;
+    nak_push(rx_received, rx_nak_bad);
   end;
   rx_nak_due := false;
   rx_nak_bad := false;
@@ -477,6 +578,8 @@ end;
 
 rule "receiver sends ACK"
   rx_ack_due & !rx_nak_due & !rx_nak_bad & reply_count < RETURN_DEPTH
+  & !(pointer_open() & dist(rx_release, rx_nak_ptr) < WINDOW
+      & !held(rx_nak_ptr))
   & (WAIT_SETTLED = 0 | !advancing())
 ==>
 begin
@@ -502,6 +605,22 @@ invariant "pointer order"
      & dist(rx_release, rx_received)
        <= dist(rx_release, (rx_highest + 1) % SEQ_MOD)
      & dist(rx_received, (rx_highest + 1) % SEQ_MOD) <= LEAD_LIMIT);
+
+invariant "NAK pointer order"
+  (NAK_POINTER = 1 & rx_synced) ->
+    (dist(rx_release, rx_received) <= dist(rx_release, rx_nak_ptr)
+     & dist(rx_release, rx_nak_ptr) <= WINDOW
+     & dist(rx_received, rx_nak_ptr)
+       <= dist(rx_received, (rx_highest + 1) % SEQ_MOD));
+
+-- every missing flit that the pointer has passed has been NAKed
+invariant "missing flit passed without a NAK"
+  (NAK_POINTER = 1 & rx_synced) ->
+    forall i : slot_t do
+      (i < dist(rx_received, rx_nak_ptr)
+       & missing((rx_received + i) % SEQ_MOD))
+        -> nak_sent[(rx_received + i) % WINDOW]
+    end;
 
 invariant "checker tracks release"
   rx_synced -> seq_of(expect) = rx_release;
@@ -535,6 +654,17 @@ cover "far end stalled by a full replay buffer"
 
 cover "highest ahead of the window"
   rx_synced & dist(rx_release, (rx_highest + 1) % SEQ_MOD) > WINDOW;
+
+cover "NAK pointer waits at the end of the window"
+  pointer_open() & dist(rx_release, rx_nak_ptr) = WINDOW;
+
+-- the far end answers two NAKs before either replay arrives
+cover "two replays on the link"
+  rx_synced & link_count = 2
+  & forall i : 0 .. LINK_DEPTH - 1 do
+      link[i].kind = PAYLOAD & missing(seq_of(link[i].id))
+    end
+  & link[0].id != link[1].id;
 
 -- From every state a run without further faults must finish, so a fault
 -- can never be what recovers the link.
