@@ -13,8 +13,9 @@ The link protocol and the core-domain release pipeline are model-checked in
 Murphi, at the smallest sizes at which requests collide. ``make model``
 generates each verifier with Rumur, compiles it with ``cc -O2 -mcx16`` and
 runs it on 2 threads under a limit of 300 s. It also runs the link model
-at a window of 1, which must pass, and the variants of sections 5 and 6,
-each of which must fail with its own message. The target
+at a window of 1 and with the older NAK rule, both of which must pass, and
+the variants of sections 5 and 6, each of which must fail with its own
+message. The target
 runs outside CI, and its build folder is build/model. Rumur comes from
 Debian's package rumur, version 2025.02.02.
 
@@ -62,11 +63,27 @@ The receiver follows section 3 of the specification with the decisions of
 section 7. A payload flit is judged by its lead from received and its
 distance from release. highest moves to the number of every good flit and
 NOP at a lead below the limit, ahead of the window too, and received stops
-at the end of the window. Its ACK and NAK wait while received advances over
-filled slots, and a NAK raised by a gap that has closed by then is dropped.
-A flit's data is its true number before the wrap, so a flit taken for
-another is always seen. The write of a committed flit's last beat is a
-separate event at any later time, which sets the presence bit.
+at the end of the window. A flit's data is its true number before the
+wrap, so a flit taken for another is always seen. The write of a committed
+flit's last beat is a separate event at any later time, which sets the
+presence bit.
+
+Missing flits are NAKed by the NAK pointer of section 3.2 of the
+specification. The pointer is set to received at synchronization and moves
+with received when received passes it. Stepping over a held slot is an
+event of its own, and a NAK of the flit at the pointer is another, which
+waits for room on the return path and for received to settle. The repeat
+timer is an event that may occur at any time while a gap is open and
+messages may leave. It sends the pointer back to received and NAKs
+received at once when it lies inside the window, so the pointer continues
+behind it. A bad flit's NAK names received, and when the pointer stands on
+received and received is missing, that NAK also counts as the pointer's
+and the pointer steps on. The ACK waits while the pointer's NAK is due.
+
+The older rule, which NAKs only received, is kept behind the switch
+NAK_POINTER. Under it a NAK is raised when a gap opens, when received
+advances with a gap still open and at each repeat, and it is dropped if
+the gap has closed once received settles.
 
 2.2 Sizes
 ---------
@@ -84,6 +101,7 @@ far-end replay timer        none         none
 payload flits sent          unbounded    5, crossing the wrap of 7 to 0
 flits on the link           unbounded    2
 ACKs and NAKs on the path   unbounded    2
+missing flits in the window 128          2
 core resets                 any          1
 =========================== ============ ===================================
 
@@ -91,7 +109,12 @@ The far end's limit exceeds the window, so flits arrive ahead of the window
 while it is full, and five flits are the fewest with which the far end's
 last number still lies ahead of the window once the window has moved on. A
 window of 2 is the smallest in which a flit can be stored ahead of a gap,
-and its slots are reused by the third flit. The limit is twice the window
+and its slots are reused by the third flit. It is also the smallest in
+which two flits can be missing at once, so that the NAK pointer runs ahead
+of received. Two messages on the return path and two flits on the link
+let the far end answer a second NAK before the first replay arrives, which
+the covers of section 2.4 show. Two messages instead of one nearly tripled
+the state count of the older rule. The limit is twice the window
 where the design's is four times. At a window of 1 and the same limit the
 ratio is the design's, and the model passes there with the rule of section
 3.1, while link_lost_ahead_1 fails (section 5). The design's ratio at a window of 2
@@ -123,12 +146,21 @@ NAK of a flit already freed                the far end never gets an unexpected
                                            NAK
 NAK of a flit already held                 a NAK never asks for a flit the
                                            receiver holds
-NAK with no gap open                       a NAK follows a bad flit or names
-                                           the first missing flit of an open
-                                           gap
+NAK of a flit not missing                  a NAK of the pointer or of a repeat
+                                           names a flit below highest + 1,
+                                           inside the window, whose slot is
+                                           free
+NAK with no gap open                       a NAK follows a bad flit or is sent
+                                           while a gap is open
 pointer order                              release <= received <= highest + 1
                                            <= received + 4, and received at
                                            most a window beyond release
+NAK pointer order                          received <= pointer <= highest + 1,
+                                           and the pointer at most a window
+                                           beyond release
+missing flit passed without a NAK          every missing flit between received
+                                           and the pointer has been NAKed since
+                                           the pointer last went back
 checker tracks release                     the checker's count matches release
 present implies pending                    presence is set only on pending
                                            slots
@@ -167,9 +199,22 @@ flit discarded ahead of the window             a flit at a lead below 4 and
                                                a distance of 2 or more
 highest ahead of the window                    section 3.1, the rule of the
                                                lead
-NAK of a flit beyond a full window             section 3.2, a NAK of a flit
-                                               that is discarded until the
-                                               window moves
+NAK of a flit beyond a full window             a bad flit's NAK names
+                                               received at the end of a full
+                                               window (decision 12)
+NAK pointer waits at the end of the window     highest lies beyond a full
+                                               window, and the pointer waits
+NAK as the window makes room                   the flit at the window's end
+                                               is NAKed while highest lies
+                                               beyond it
+NAK ahead of received                          a later gap is NAKed before
+                                               received reaches it
+NAK pointer passes a held slot                 the pointer steps over a
+                                               pending slot ahead of received
+second NAK before the first replay             two missing flits are NAKed
+                                               before either is stored
+two replays on the link                        the far end answers two NAKs
+                                               before either replay arrives
 resynchronized after a core reset              section 3.4 of the specification
 window full                                    both slots pending
 far end stalled by a full replay buffer        far end at its limit
@@ -186,8 +231,14 @@ path (section 7, decision 10). The far end sends idle flits only onto an
 empty link, and plain NOPs only inside a TLP, to keep the state count
 within the time limit. Its limit is twice the window rather than four
 times, and the design's ratio is checked only at a window of 1 (section
-2.2). Two messages on the return path instead of one nearly tripled the
-state count, and the model keeps two.
+2.2).
+
+The model has no time, so no property depends on the NAK pointer going
+back to received at a repeat. A copy of the model in which a repeat NAKs
+received and leaves the pointer where it is passed every check (1,577,350
+states, outside ``make model``), because the repeats of received alone
+recover the link, more slowly. That step is covered by the testbench
+only.
 
 3 Release pipeline model
 ========================
@@ -318,21 +369,23 @@ the FIFO and rx domain.
 4 Runs
 ======
 
-``make model`` gave the figures below on 2 threads, and took 270 s in all
-with the variants and their compilation. The run times are those of the
-verifiers.
+``make model`` gave the figures below on 2 threads, and took 9 min 7 s in
+all with the 42 variants and their compilation, on a machine shared with
+other jobs. The four passing runs and every variant gave their expected
+result. The run times are those of the verifiers.
 
-================ ============ ============== ========
-Model            States       Rules fired    Time (s)
-================ ============ ============== ========
-link             1,289,196    7,030,535      28
-link, window 1   558,904      2,768,719      8
-release          16,256       163,584        3
-================ ============ ============== ========
+================== ============ ============== ========
+Model              States       Rules fired    Time (s)
+================== ============ ============== ========
+link               1,842,544    10,221,875     67
+link, window 1     490,224      2,474,054      16
+link, older rule   1,289,196    7,030,535      34
+release            16,256       163,584        3
+================== ============ ============== ========
 
-The variants of section 5 that fail on liveness run through the whole
-state space first. link_lost_ack took 29 s and link_tlp_span 44 s, which
-is the longest single run.
+The variants of section 5 that fail on liveness run
+through the whole state space first. link_lost_ack took 79 s and
+link_tlp_span 87 s, which is the longest single run.
 
 5 Counterexamples
 =================
@@ -343,7 +396,9 @@ fails. Its counterexample is written as a short trace in
 tests/cases/model_cex, named after the variant, for the testbench to turn
 into a directed test. link_lost_ahead_1 shares the trace of
 link_lost_ahead, and the trace of link_lost_ack gives what the block does
-today, because the specification has no recovery for it.
+today, because the specification has no recovery for it. link_nak_closed
+changes the older NAK rule, because the NAK pointer sends a NAK only for a
+flit that is missing when it leaves.
 
 ======================= =================================== ==================
 Variant                 Change                              Fails on
@@ -353,11 +408,11 @@ link_dup_present        duplicate test on presence alone    slot held by two
 link_no_repeat          no NAK repeat timer                 liveness
 link_no_wait            ACK and NAK sent while received     NAK of a flit
                         advances                            already held
-link_nak_closed         NAK of a closed gap still sent      NAK with no gap
-                                                            open
+link_nak_closed         older NAK rule, NAK of a closed     NAK with no gap
+                        gap still sent                      open
 link_tlp_span           payload flits may end inside a TLP  liveness
-link_replay_5           far end with 5 unacknowledged       liveness
-                        flits
+link_replay_5           far end with 5 unacknowledged       NAK of a flit
+                        flits                               already freed
 link_lost_ahead         flits ahead of the window leave     liveness
                         highest alone, NOPs move it only
                         inside the window, old flits are
@@ -366,6 +421,9 @@ link_lost_ahead_1       link_lost_ahead at a window of 1    liveness
 link_walk_window        received walks over every held      pointer order
                         slot
 link_lost_ack           return path also loses ACKs         liveness
+link_bad_skip           a bad flit's NAK lets the NAK       missing flit
+                        pointer step past its own flit      passed without a
+                                                            NAK
 release_no_override     read always has priority            write pool
                                                             overflow
 release_late_override   threshold 3 with a pool of 5        write pool
@@ -386,15 +444,16 @@ and both NAKs are lost. Without the repeat timer nothing asks for flit 3
 again (finding R6). The same holds for a lost replay.
 
 **link_no_wait.** received advances one slot a cycle, so after an in-order
-commit it differs from ``highest + 1`` for a cycle or more. A NAK sent in
-that cycle names the flit just committed. The wait of section 3.2 removes
-this.
+commit it differs from ``highest + 1`` for a cycle or more. A bad flit's
+NAK or a repeat sent in that cycle names received, which is the flit just
+committed. The wait of section 3.2 removes this. The pointer's own NAK
+never names a held flit, because it tests the slot itself.
 
 **link_nak_closed.** The same commit opens a gap in the sense of section
 3.2 until received passes the flit. If the NAK that this raises is sent once
 received has settled, it names the next number, which is not missing, and
-the far end sends the next flit twice for every in-order flit. Decision 1 of section 7 removes
-this.
+the far end sends the next flit twice for every in-order flit. Decision 1
+of section 7 removed this from the older rule.
 
 **link_tlp_span.** After a core reset the receiver waits for a boundary
 NOP. A far end inside a TLP with a full replay buffer can send none, so the
@@ -402,31 +461,45 @@ link never recovers on its own. Section 7, decision 7, states what the
 specification must say.
 
 **link_replay_5.** A far end with more unacknowledged flits than half the
-sequence space loses all five on the link and then sends a boundary NOP
-carrying the last. Its number lies at a lead of 4 from received, so it is
-taken as old, no gap opens and nothing is NAKed. The trace tests the lead
-classes at full size, with received ahead of release.
+sequence space sends numbers that the lead cannot classify. In the model's
+trace the far end holds flits 6 to 10 and has been asked for 6 when a core
+reset clears the receiver. The receiver synchronizes on a boundary NOP
+carrying 10, and the replay of 6 then lies at a lead of 3, is taken as a
+flit not yet received and moves highest. A repeat NAKs 11 and the pointer
+NAKs 12, and the far end, which has not sent 12, cannot tell it from a
+number that it has freed. With the older rule the same far end instead lost five flits
+for good, because the NOP that carried the last was taken as old and no
+gap opened. The trace tests the lead classes at full size, with received
+ahead of release.
 
 **link_lost_ahead.** The rule of section 3.1 without the lead. In the
-model's trace flits 7 and 8 are corrupted, and the NAKs of the bad flits
-name 6, which is replayed and released. The far end then sends 9 and 10,
-at distances 2 and 3 from release, which are discarded ahead of the window
-without moving highest, and its NOPs carry 10, which lies outside the
-window. No gap opens, the far end waits for a NAK with four flits
-unacknowledged, and no run finishes. No fault is needed. A run with faults
+model's trace flits 6 and 7 are lost, 8 arrives at a distance of 2 from
+release and is discarded ahead of the window without moving highest, and 9
+is corrupted. The bad flit's NAK names 6, which is replayed, stored and
+released. The far end's NOPs carry 9, which lies outside the window, so
+no gap opens, the far end waits for a NAK with three flits unacknowledged,
+and no run finishes. No fault is needed. A run with faults
 off from the start (36,668 states, outside ``make model``) ends the same
 way while the release waits: flits 6 and 7 fill the window, flits 8 and 9
 are discarded ahead of it and 10 as a duplicate, and the NOPs that carry
 10 stay outside the window once it has moved. The written case is that
 fabric stall at full size, and link_lost_ahead_1 gives the same at a
 window of 1. With the lead rule the first flit discarded moves highest
-ahead of the full window, the gap opens, and its NAK is repeated until the
-window has moved and the replay is stored.
+ahead of the full window and the gap opens. The NAK pointer waits at the
+window's end and NAKs each flit as the window makes room for it.
 
 **link_walk_window.** Once highest can lie ahead of the window, a full
 window no longer stops received at ``highest + 1``. The slot of
 ``release + 2`` is the release slot, which is pending, so received walks
 over it and passes the window (decision 2).
+
+**link_bad_skip.** The NAK pointer and a bad flit's NAK can fall due in
+the same cycle, and only one message leaves. In the model's trace flit 6
+is lost, flit 7 is corrupted and flit 8 arrives ahead of the window, so 6
+and 7 are missing. A repeat NAKs 6 and leaves the pointer on 7. If the bad
+flit's NAK of 6 then lets the pointer step on, as if 7 had been NAKed, 7
+is asked for only at the next repeat, one NAK interval later. The pointer
+must stay on its flit unless that flit is received (decision 11).
 
 **link_lost_ack.** Flits 6 to 10 are received, and the ACK of 10 is lost
 while the far end holds flits 7 to 10, its limit of four. The far end has
@@ -471,6 +544,12 @@ link_slot_shift           slot holds the flit of its window position
 link_keep_data            free slot holds nothing
 link_received_skip        received slots are held
 link_no_timer             cover of the repeat timer not reached
+link_nak_window           NAK of a flit not missing (the pointer NAKs past
+                          the window's end)
+link_nak_past             NAK pointer order (the pointer steps over the
+                          release slot at the window's end)
+link_nak_at_received      cover of a second NAK before the first replay
+                          not reached (the pointer NAKs only at received)
 release_read_pending      read of a beat still in the pool
 release_read_order        read returns the wrong beat
 release_wrong_slot        write to a slot not owned
@@ -486,7 +565,8 @@ release_deadlock          deadlock (a state with no enabled rule)
 ========================= ==================================================
 
 The edit of each variant is given in tools/model.mk. Pointer order fails
-in link_walk_window of section 5. received stops at the end of the window,
+in link_walk_window of section 5, and missing flit passed without a NAK in
+link_bad_skip. received stops at the end of the window,
 and no held slot lies beyond ``highest`` inside it, so dropping the test of
 ``received != highest + 1`` from the walk changes no state, and the model
 leaves it out.
@@ -497,11 +577,13 @@ leaves it out.
 The models needed the rules below, which the specification does not state.
 They are proposed for sections 3 and 6 of the specification.
 
-#. A NAK raised by a gap (its opening, an advance of received or the
-   repeat timer) is sent only if the gap is still open once received has
-   settled, and is dropped otherwise. Without this every in-order flit
-   causes a NAK of the next number (link_nak_closed). A NAK raised by a bad
-   flit is always sent.
+#. Under the older NAK rule, a NAK raised by a gap (its opening, an
+   advance of received or the repeat timer) is sent only if the gap is
+   still open once received has settled, and is dropped otherwise. Without
+   this every in-order flit causes a NAK of the next number
+   (link_nak_closed). The NAK pointer needs no such rule, because it NAKs a
+   flit only while that flit is missing. A NAK raised by a bad flit is
+   always sent.
 #. received stops at the first slot that is neither pending nor present,
    and never passes ``release + 128``, whose slot is the release slot.
    ``highest`` does not bound it, because it can lie ahead of the window
@@ -526,7 +608,9 @@ They are proposed for sections 3 and 6 of the specification.
 #. A far end with more than 512 flits unacknowledged sends numbers at a
    lead of 512 or more, which are taken as already received. A lost flit
    among them, or a NOP that carries one, then opens no gap and is never
-   NAKed (link_replay_5).
+   NAKed. After a core reset the NAK pointer also NAKs numbers that such a
+   far end has not sent, which it cannot tell from numbers that it has
+   freed (link_replay_5).
 #. A NAK for a bad flit when no gap is open names the next number, which
    the far end may not have sent yet. The far end ignores such a NAK.
 #. A far end without a replay timer cannot recover a lost ACK that no later
@@ -536,3 +620,24 @@ They are proposed for sections 3 and 6 of the specification.
    (link_lost_ack). The specification must either oblige the far end to
    recover a lost ACK or have the block repeat its last ACK. Until it does,
    the link model loses NAKs only.
+#. When a bad flit's NAK and the NAK pointer's NAK fall due in the same
+   cycle, the bad flit's NAK of received leaves and the pointer stays on
+   its flit, which is NAKed in the next free cycle. Only when the pointer
+   stands on received and received is missing does the bad flit's NAK
+   serve as the pointer's, and the pointer steps on. If the pointer stepped
+   on in every such cycle, its flit would wait for the next repeat
+   (link_bad_skip).
+#. A bad flit's NAK is sent also while the window is full, and then names
+   received at the window's end, whose replay is discarded. The rule that
+   nothing is NAKed while the window is full holds for the pointer and the
+   repeats only.
+#. The NAK pointer starts at received on synchronization and moves with
+   received whenever received passes it. A repeat takes effect only in a
+   cycle in which a message may leave. While received lies at the window's
+   end, a repeat sends the pointer back to received and sends no NAK.
+#. The pointer steps over a pending slot whether or not a message may
+   leave, and only its NAKs wait for a free cycle. The model takes steps
+   and messages in any order, and every order passes its checks.
+#. The ACK waits while the pointer's NAK is due, since the NAK has
+   priority. After a loss of up to 128 flits the ACK can wait up to 128
+   cycles in which NAKs leave.
