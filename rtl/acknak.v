@@ -74,8 +74,10 @@ module acknak (
   wire scan_nak   = ready & ~repeat_due & scan_open & ~scan_held;
   wire send_nak   = nak_recv | scan_nak;
   wire [9:0] nak_seq = nak_recv ? received_ptr : nak_ptr;
+  // A bad flit's NAK names received, so the pointer steps on only when it
+  // stands at received.
   wire scan_step  = armed & ~repeat_due & scan_open
-                  & (scan_held | scan_nak | (nak_recv & (nak_ptr == received_ptr)));
+                  & (scan_held | (scan_nak & (~nak_recv | (nak_ptr == received_ptr))));
   wire send_ack   = ready & ~send_nak & (ack_pending | (ack_next != st_ack_seq));
 
   always @(posedge clk) begin
