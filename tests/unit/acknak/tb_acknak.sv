@@ -603,6 +603,29 @@ module tb_acknak;
     step(4);
     expect_list("sync at 0", mark, '{ack(10'd0)});
 
+    // ------------------------------------------------------------ bad flit during a run of NAKs
+    // Flits 1 to 10 are lost and 11 arrives, so the pointer NAKs 1 to 10 in
+    // consecutive cycles. A bad flit in the middle NAKs received, and none of
+    // the missing flits may lose its NAK to it (link model case
+    // link_bad_skip).
+    mark = sent;
+    commit(10'd11);
+    step(4);
+    pulse_bad();
+    step(20);
+    for (int k = 1; k <= 10; k++) begin
+      round = 0;
+      for (int i = mark; i < sent; i++) begin
+        if (log_msg[i] === nak(10'(k))) round = round + 1;
+      end
+      if (round != (k == 1 ? 2 : 1)) begin
+        fail($sformatf("bad flit during a run of NAKs: NAK %0d seen %0d times", k, round));
+      end
+    end
+    if (sent - mark != 11) begin
+      fail($sformatf("bad flit during a run of NAKs: %0d messages, 11 expected", sent - mark));
+    end
+
     $display("RESULT acknak_messages %0d", sent);
     if (errors == 0) begin
       $display("UNIT PASS");
