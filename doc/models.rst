@@ -574,8 +574,9 @@ leaves it out.
 7 Decisions
 ===========
 
-The models needed the rules below, which the specification does not state.
-They are proposed for sections 3 and 6 of the specification.
+The models needed the rules below. Decisions 11 to 15 are stated in section
+3.2 of the specification, and the others are proposed for sections 3 and 6
+of the specification where it does not state them yet.
 
 #. Under the older NAK rule, a NAK raised by a gap (its opening, an
    advance of received or the repeat timer) is sent only if the gap is

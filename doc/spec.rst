@@ -173,39 +173,49 @@ sent again.
 A flit ``s`` is missing while it lies at a lead below that of
 ``highest + 1``, inside the window (``d < 128``), and its slot is not
 pending. Missing flits are NAKed in sequence order by a NAK pointer, which
-never falls behind ``received`` and never passes ``highest + 1`` or the end
-of the window. Each cycle in which messages may leave, the flit at the
-pointer is NAKed and the pointer steps on if that flit is missing. It steps
-over a pending slot without a message, and it waits at ``highest + 1`` or
-at the window's end. A gap is open while ``received != highest + 1``.
+starts at ``received`` on synchronization, moves with ``received`` when
+``received`` passes it, and never passes ``highest + 1`` or the end of the
+window. Each cycle in which messages may leave, the flit at the pointer is
+NAKed and the pointer steps on if that flit is missing. It steps over a
+pending slot in any cycle, without a message, and it waits at
+``highest + 1`` or at the window's end. A gap is open while
+``received != highest + 1``.
 
 Each missing flit is therefore NAKed once, as soon as it is known to be
 missing and the window has a slot for it, and later gaps are NAKed without
 waiting for ``received`` to reach them. When ``received`` moves onto a flit
 that the pointer has already NAKed, no new NAK is sent. While the window is
-full, ``received`` lies at its end and nothing is NAKed, because a replay
-would be discarded. As the window drains, the flits behind it are NAKed one
-by one as their slots become free, so a backlog of discarded flits is asked
-for at the rate at which the window makes room.
+full, ``received`` lies at its end and neither the pointer nor a repeat
+NAKs anything, because a replay would be discarded. As the window drains,
+the flits behind it are NAKed one by one as their slots become free, so a
+backlog of discarded flits is asked for at the rate at which the window
+makes room.
 
 The NAK repeat timer counts core cycles. It restarts when ``received``
 advances, at each NAK of ``received`` and at each repeat. It expires after
 the NAK_INTERVAL register's value, and an interval of 0 stops the repeats.
-When it expires while a gap is open, the pointer goes back to ``received``,
-and ``received`` is NAKed at once if it lies inside the window. Every
-missing flit behind it is then NAKed again in turn. A far end without a
-replay timer of its own needs the repeats, since a NAK or replay that is
-lost is not asked for again otherwise. Repeated NAKs of ``received`` leave
-N or N + 1 core cycles apart for an interval of N. After a new interval N
-above 0 reaches the core, the next repeat leaves within N + 1 core cycles.
+When it expires while a gap is open, in a cycle in which messages may
+leave, the pointer goes back to ``received``, and ``received`` is NAKed at
+once if it lies inside the window. Every missing flit behind it is then
+NAKed again in turn. With ``received`` at the window's end a repeat only
+moves the pointer. A far end without a replay timer of its own needs the
+repeats, since a NAK or replay that is lost is not asked for again
+otherwise. Repeated NAKs of ``received`` leave N or N + 1 core cycles apart
+for an interval of N. After a new interval N above 0 reaches the core, the
+next repeat leaves within N + 1 core cycles.
 
 A bad flit is NAKed at once with ``tx_ack_seq = received``, even when no
-gap is open, because its sequence number cannot be read.
+gap is open or the window is full, because its sequence number cannot be
+read. When the pointer's NAK falls due in the same cycle, the bad flit's
+NAK leaves and the pointer stays on its flit, unless the pointer stands on
+``received``, which that NAK then serves.
 
 An ACK is sent when ``received`` has moved since the last ACK, and again
 after each duplicate. One message serves every reason of its kind that is
 due when it is sent. When an ACK and a NAK are due in the same cycle, the
-NAK is sent and the ACK follows in the next free cycle. ``tx_ack_valid`` is
+NAK is sent and the ACK follows in the next free cycle, so after a loss
+of many flits the ACK can wait up to 128 cycles behind the pointer's NAKs.
+``tx_ack_valid`` is
 high for one cycle per message. No ACK or NAK is sent before the receiver is
 synchronized (section 3.4), and the first message after synchronization is
 an ACK of the boundary NOP's number.
