@@ -14,7 +14,9 @@ from refmodel.flit import (Dlp, TYPE_NOP, TYPE_PAYLOAD, TYPE_RESERVED,  # noqa: 
                            build_flit)
 from refmodel.stimulus import (APB_ACK_COUNT, APB_ANY_END, APB_CLEAR_RACE, APB_CROSSING,  # noqa: E402
                                APB_NAK_COUNT, APB_RACE_READ, CORE,
-                               COUNTER_ADDR, ID_VALUE, NAK_INTERVAL_RESET,
+                               COUNTER_ADDR, DISTURB_ERRORS, DISTURB_LOSS,
+                               DISTURB_STALL, FAR_COPIES, FAR_LAP, ID_VALUE,
+                               LINE_CRC, LINE_FEC, LINE_LOST, NAK_INTERVAL_RESET,
                                READY_HIGH, READY_LOW, READY_RANDOM, REG_ID,
                                REG_NAK_INTERVAL, REG_STATUS, RX, Script,
                                TRIGGER_ACK, TRIGGER_FC, TRIGGER_RACK)
@@ -993,10 +995,74 @@ def answer_naks(script, timeout=2000):
         script.replay(seq)
 
 
+# ---------------------------------------------------------------- closed-loop far end
+FAR_SIZES = list(range(16, 201))
+
+# Lost copies lie about 33 flits apart at 3%, and each costs at most one NAK
+# interval and one round trip (about 1.4 us), so ACKs advance at least about
+# 24 flits/us.
+FAR_ERRORS_THRESHOLD = 20
+
+# counters whose value depends on how the far end met the block's timing
+FAR_TIMED_COUNTERS = ("ERR_CRC", "ERR_FEC", "FRAMING", "DUPLICATES", "OUT_OF_WINDOW")
+
+
+def far_lap(script):
+    """1024 payload flits whose TLPs of 16 to 200 DWs end exactly with the last."""
+    rng = script.rng
+    left = FAR_LAP * TLP_DWS
+    while left:
+        four_dw = rng.random() < 0.5
+        header = 4 if four_dw else 3
+        if 16 <= left - header <= 200:
+            size = left - header
+        else:
+            size = rng.choice(FAR_SIZES)
+            if left - header - size < 20:
+                continue
+        script.tx.packer.push(make_tlp(rng, size, four_dw=four_dw))
+        left -= header + size
+    last_seq = script.tx.last_seq
+    lap = [script.tx.payload(QUIET_FIELDS)[1] for _ in range(FAR_LAP)]
+    assert not script.tx.packer.has_data()
+    script.tx.last_seq = last_seq
+    return lap
+
+
+def far_errors(script, count, rate):
+    """Line damage of each copy of each flit, two bits a copy."""
+    words = []
+    for _ in range(count):
+        word = 0
+        for copy in range(FAR_COPIES):
+            if script.rng.random() < rate:
+                word |= script.rng.choice((LINE_CRC, LINE_FEC, LINE_LOST)) << (2 * copy)
+        words.append(word)
+    return words
+
+
+def far_end(script, text, laps, errors=None, **settings):
+    """A phase in which the bench's far end answers the block's ACKs and NAKs."""
+    script.phase(text)
+    script.ready(READY_HIGH, READY_HIGH)
+    finish_tlp(script)
+    script.drain()
+    script.idle(100)
+    script.wait_last_ack((script.rx.received - 1) % 1024, timeout=4000)
+    lap = far_lap(script)
+    if errors is None:
+        errors = [0] * (laps * FAR_LAP)
+    script.far_end(lap, errors, **settings)
+    for name in FAR_TIMED_COUNTERS:
+        script.clear_counter(name)
+    script.wait_last_ack((script.rx.received - 1) % 1024, timeout=4000)
+    script.drain()
+
+
 # ---------------------------------------------------------------- stall
 def stall():
     sizes = list(range(60, 201))
-    script = new_script("stall", 20, 200, sizes=sizes)
+    script = new_script("stall", 20, 300, sizes=sizes)
     link_start(script)
     script.phase("flits 0 and 1 released")
     exact_flits(script, 2)
@@ -1049,6 +1115,9 @@ def stall():
 
     script.phase("each NAK answered by its flit")
     answer_naks(script, timeout=4000)
+
+    far_end(script, "closed loop: both ready inputs low for 4 us, no replay timer", 9,
+            disturb=DISTURB_STALL, stall_ns=(2000, 4000), before_ns=(1000, 2000))
     end_run(script)
     return script
 
@@ -1097,6 +1166,19 @@ def linerate():
     script.phase("NOPs carrying 509, each NAK answered at once")
     script.nop(fields=QUIET_FIELDS)
     answer_naks(script, timeout=4000)
+
+    # Flit 520 of the phase goes out about 2 us in, after the rate before
+    # the loss has been taken. Its first two copies lose beat 3, so the
+    # block sees no bad flit and asks for the lost replay only by a repeat.
+    lost = 520
+    errors = [0] * (9 * FAR_LAP)
+    errors[lost] = LINE_LOST | (LINE_LOST << 2)
+    far_end(script, "closed loop: a flit and its first replay lose beat 3, replay timer 6 us", 9,
+            errors, timer_ns=6000, disturb=DISTURB_LOSS, lost=lost, before_ns=(1000, 2000))
+
+    far_end(script, "closed loop: 3% of copies bad, round trips of 300 to 430 ns", 4,
+            far_errors(script, 4 * FAR_LAP, 0.03), delay_ns=(300, 430),
+            disturb=DISTURB_ERRORS, window_ns=(5000, 15000), threshold=FAR_ERRORS_THRESHOLD)
     end_run(script)
     return script
 

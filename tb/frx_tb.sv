@@ -12,8 +12,8 @@ module frx_tb;
   localparam BEATS_MAX  = 16384;
   localparam EVENTS_MAX = 8192;
   localparam HDRS_MAX   = 16384;
-  localparam DWS_MAX    = 65536;
-  localparam RELS_MAX   = 4096;
+  localparam DWS_MAX    = 262144;
+  localparam RELS_MAX   = 16384;
   localparam MSGS_MAX   = 8192;
   localparam APBS_MAX   = 512;
 
@@ -635,6 +635,543 @@ module frx_tb;
   end
 
   // ==========================================================================
+  // Closed-loop far end
+  // ==========================================================================
+  localparam FAR_PHASES_MAX = 4;
+  localparam FAR_LAP        = 1024;
+  localparam FAR_IMAGES_MAX = FAR_PHASES_MAX * FAR_LAP;
+  localparam FAR_FLITS_MAX  = 16384;
+  localparam FAR_ERRORS_MAX = 32768;
+  localparam FAR_MSGS_MAX   = 2048;
+  localparam FAR_QUEUE      = 1024;
+  localparam FAR_LIMIT      = 512;
+  localparam FAR_TAIL_NS    = 1000;
+
+  // sub-code in bits 59:56 of step code 15, which is a scan shift otherwise
+  localparam SUB_FAR_END = 4'd1;
+
+  localparam DISTURB_STALL  = 0;
+  localparam DISTURB_LOSS   = 1;
+  localparam DISTURB_ERRORS = 2;
+
+  localparam LINE_GOOD = 2'd0;
+  localparam LINE_CRC  = 2'd1;
+  localparam LINE_FEC  = 2'd2;
+  localparam LINE_LOST = 2'd3;
+
+  reg [511:0] far_beat  [0:4*FAR_IMAGES_MAX-1];
+  reg [15:0]  far_error [0:FAR_ERRORS_MAX-1];
+  reg [31:0]  far_cfg   [0:16*FAR_PHASES_MAX-1];
+
+  reg         far_on;
+  reg         far_trace;
+  integer     far_count;
+  reg [9:0]   far_first;
+  integer     far_sent;
+  integer     far_acked;
+  integer     far_port_acked;
+  integer     far_good;
+  real        far_bad_time;
+  real        far_progress;
+  integer     far_delay_min;
+  integer     far_delay_max;
+  real        far_last_due;
+
+  integer     far_copies [0:FAR_FLITS_MAX-1];
+  reg         far_intact [0:FAR_FLITS_MAX-1];
+  reg         far_queued [0:FAR_FLITS_MAX-1];
+  integer     far_replay [0:FAR_QUEUE-1];
+  integer     far_replay_head;
+  integer     far_replay_tail;
+
+  reg         far_msg_nak [0:FAR_MSGS_MAX-1];
+  reg [9:0]   far_msg_seq [0:FAR_MSGS_MAX-1];
+  real        far_msg_due [0:FAR_MSGS_MAX-1];
+  integer     far_msg_head;
+  integer     far_msg_tail;
+
+  reg [31:0]  far_lap_mark [0:9*FAR_PHASES_MAX-1];
+  integer     far_phases;
+  integer     far_released [0:FAR_PHASES_MAX-1];
+
+  initial begin : far_end_setup
+    integer p;
+    far_on = 1'b0;
+    far_trace = $test$plusargs("far_trace");
+    far_count = 0;
+    far_first = 10'd0;
+    far_sent = 0;
+    far_acked = 0;
+    far_port_acked = 0;
+    far_good = 0;
+    far_bad_time = -1.0e9;
+    far_progress = 0.0;
+    far_delay_min = 0;
+    far_delay_max = 0;
+    far_last_due = 0.0;
+    far_replay_head = 0;
+    far_replay_tail = 0;
+    far_msg_head = 0;
+    far_msg_tail = 0;
+    far_phases = 0;
+    for (p = 0; p < FAR_PHASES_MAX; p = p + 1) far_released[p] = 0;
+    #0.003;
+    if (cfg[14] > 0) begin
+      $readmemh({folder, "farcfg.hex"}, far_cfg);
+      $readmemh({folder, "farend.hex"}, far_beat);
+      $readmemh({folder, "farerr.hex"}, far_error);
+      $readmemh({folder, "farlap.hex"}, far_lap_mark);
+      far_phases = cfg[14];
+    end
+  end
+
+  // ==========================================================================
+  // Far-end laps in the expected streams
+  // ==========================================================================
+  // The run data hold the first lap of each far-end phase, and the checkers
+  // count entries over the whole run as if every lap were written out. An
+  // entry of a later lap is the same entry of the first lap with its TLP,
+  // header, DW and release numbers moved on by whole laps. Each phase has
+  // nine marks: its first header, DW and released flit, their counts in one
+  // lap, and their counts in the whole phase.
+  localparam STREAM_HDR = 0;
+  localparam STREAM_DW  = 1;
+  localparam STREAM_REL = 2;
+
+  function automatic integer lap_phase(input integer kind, input integer index);
+    integer p;
+    begin
+      lap_phase = -1;
+      for (p = 0; p < far_phases; p = p + 1) begin
+        if (index >= far_lap_mark[9*p + kind] &&
+            index < far_lap_mark[9*p + kind] + far_lap_mark[9*p + 6 + kind]) begin
+          lap_phase = p;
+        end
+      end
+    end
+  endfunction
+
+  // entries of stream field in the laps before the one that holds the entry
+  function automatic integer lap_step(input integer kind, input integer index, input integer field);
+    integer p;
+    begin
+      p = lap_phase(kind, index);
+      if (p < 0) lap_step = 0;
+      else lap_step = (index - far_lap_mark[9*p + kind]) / far_lap_mark[9*p + 3 + kind]
+                      * far_lap_mark[9*p + 3 + field];
+    end
+  endfunction
+
+  function automatic integer lap_slot(input integer kind, input integer index);
+    integer p;
+    begin
+      lap_slot = index - lap_step(kind, index, kind);
+      for (p = 0; p < far_phases; p = p + 1) begin
+        if (index >= far_lap_mark[9*p + kind] + far_lap_mark[9*p + 6 + kind]) begin
+          lap_slot = lap_slot - far_lap_mark[9*p + 6 + kind] + far_lap_mark[9*p + 3 + kind];
+        end
+      end
+    end
+  endfunction
+
+  function automatic [127:0] hdr_entry(input integer index);
+    begin
+      hdr_entry = hdr_mem[lap_slot(STREAM_HDR, index)];
+    end
+  endfunction
+
+  function automatic [63:0] dw_entry(input integer index);
+    reg [63:0] word;
+    begin
+      word = dw_mem[lap_slot(STREAM_DW, index)];
+      word[49:34] = word[49:34] + lap_step(STREAM_DW, index, STREAM_HDR);
+      word[63:50] = word[63:50] + lap_step(STREAM_DW, index, STREAM_REL);
+      dw_entry = word;
+    end
+  endfunction
+
+  function automatic [65:0] rel_entry(input integer index);
+    reg [65:0] word;
+    integer headers;
+    begin
+      word = rel_mem[lap_slot(STREAM_REL, index)];
+      headers = lap_step(STREAM_REL, index, STREAM_HDR);
+      if (word[19:0] != NONE20) word[19:0] = word[19:0] + headers;
+      if (word[41:20] != NONE22) word[41:20] = word[41:20] + lap_step(STREAM_REL, index, STREAM_DW);
+      if (word[61:42] != NONE20) word[61:42] = word[61:42] + headers;
+      rel_entry = word;
+    end
+  endfunction
+
+  task automatic count_release(input integer index);
+    integer p;
+    begin
+      p = lap_phase(STREAM_REL, index);
+      if (p >= 0) far_released[p] = far_released[p] + 1;
+    end
+  endtask
+
+  function automatic [9:0] far_seq(input integer ordinal);
+    begin
+      far_seq = far_first + ordinal[9:0];
+    end
+  endfunction
+
+  // Each message is checked as it leaves the block, against what the far end
+  // has put on the line, and reaches the far end after its delay in order.
+  always @(posedge clk_core) begin : far_end_port
+    reg [9:0] step;
+    reg [9:0] offset;
+    reg [31:0] draw;
+    integer slot;
+    real due;
+    if (far_on && reset_acted && !core_in_reset && tx_ack_valid === 1'b1) begin
+      if (!tx_ack_nak) begin
+        step = tx_ack_seq + 10'd1 - far_seq(far_port_acked);
+        if (step >= FAR_LIMIT) begin
+          fail($sformatf("far end: ACK of %0d goes back behind the ACK of %0d", tx_ack_seq,
+                         far_seq(far_port_acked) - 10'd1));
+        end else if (far_port_acked + step > far_good) begin
+          fail($sformatf("far end: ACK of %0d claims flit %0d, which has not been delivered good",
+                         tx_ack_seq, far_seq(far_good)));
+        end else begin
+          far_port_acked = far_port_acked + step;
+        end
+      end else begin
+        // A bad flit is NAKed with received, which can be the next new flit
+        // once every flit sent so far is stored.
+        offset = tx_ack_seq - far_seq(far_port_acked);
+        if (offset > far_sent - far_port_acked ||
+            (offset == far_sent - far_port_acked &&
+             $realtime - far_bad_time > (SETTLE_CYCLES + 128) * core_period)) begin
+          fail($sformatf("far end: NAK of %0d, which is ACKed or not sent (ACKed up to %0d, %0d sent)",
+                         tx_ack_seq, far_seq(far_port_acked) - 10'd1, far_sent));
+        end
+      end
+
+      if (far_trace) begin
+        $display("far end: %s of %0d at %0.3f ns, %0d flits sent, %0d delivered, ACKed to %0d",
+                 tx_ack_nak ? "NAK" : "ACK", tx_ack_seq, $realtime, far_sent, far_good, far_port_acked);
+      end
+      random_word(draw);
+      due = $realtime + far_delay_min;
+      if (far_delay_max > far_delay_min) due = due + draw % (far_delay_max - far_delay_min + 1);
+      if (due < far_last_due) due = far_last_due;
+      far_last_due = due;
+      if (far_msg_tail - far_msg_head >= FAR_MSGS_MAX) begin
+        fail($sformatf("far end: more than %0d messages on the way", FAR_MSGS_MAX));
+      end else begin
+        slot = far_msg_tail % FAR_MSGS_MAX;
+        far_msg_nak[slot] = tx_ack_nak;
+        far_msg_seq[slot] = tx_ack_seq;
+        far_msg_due[slot] = due;
+        far_msg_tail = far_msg_tail + 1;
+      end
+    end
+  end
+
+  task automatic far_queue(input integer ordinal);
+    begin
+      if (!far_queued[ordinal]) begin
+        if (far_replay_tail - far_replay_head >= FAR_QUEUE) begin
+          fail("far end: replay queue overflow");
+        end else begin
+          far_queued[ordinal] = 1'b1;
+          far_replay[far_replay_tail % FAR_QUEUE] = ordinal;
+          far_replay_tail = far_replay_tail + 1;
+        end
+      end
+    end
+  endtask
+
+  // The far end ignores an ACK older than the last and a NAK of a flit that
+  // it holds no longer or has not sent.
+  task automatic far_take_messages();
+    reg [9:0] step;
+    reg [9:0] offset;
+    integer slot;
+    begin
+      while (far_msg_head < far_msg_tail && far_msg_due[far_msg_head % FAR_MSGS_MAX] <= $realtime) begin
+        slot = far_msg_head % FAR_MSGS_MAX;
+        if (!far_msg_nak[slot]) begin
+          step = far_msg_seq[slot] + 10'd1 - far_seq(far_acked);
+          if (step != 10'd0 && step <= far_sent - far_acked) begin
+            far_acked = far_acked + step;
+            far_progress = $realtime;
+          end
+        end else begin
+          offset = far_msg_seq[slot] - far_seq(far_acked);
+          if (offset < far_sent - far_acked) far_queue(far_acked + offset);
+        end
+        far_msg_head = far_msg_head + 1;
+      end
+    end
+  endtask
+
+  task automatic far_idle_slot();
+    integer b;
+    begin
+      for (b = 0; b < 4; b = b + 1) begin
+        @(negedge clk_rx);
+        drive_idle();
+        @(posedge clk_rx);
+      end
+    end
+  endtask
+
+  // One copy of a flit in one slot. The error script gives the line's
+  // damage to each of the first eight copies, and a clean line sends every
+  // copy intact.
+  task automatic far_send(input integer ordinal, input integer image_base, input integer error_base,
+                          input reg clean);
+    integer copy;
+    integer b;
+    reg [1:0] line;
+    reg [15:0] damage;
+    reg [511:0] data;
+    reg [31:0] word;
+    begin
+      copy = far_copies[ordinal];
+      far_copies[ordinal] = copy + 1;
+      damage = far_error[error_base + ordinal];
+      line = copy < 8 && !clean ? damage[2*copy +: 2] : LINE_GOOD;
+      if (far_trace) begin
+        $display("far end: flit %0d (%0d of the phase), copy %0d, line damage %0d at %0.3f ns",
+                 far_seq(ordinal), ordinal, copy, line, $realtime);
+      end
+      for (b = 0; b < 4; b = b + 1) begin
+        @(negedge clk_rx);
+        if (b == 3 && line == LINE_LOST) begin
+          drive_idle();
+        end else begin
+          data = far_beat[4 * (image_base + ordinal % FAR_LAP) + b];
+          if (b == 3 && line == LINE_CRC) data[0] = ~data[0];
+          random_word(word);
+          rx_dat = data;
+          rx_valid = 1'b1;
+          rx_beat = b;
+          rx_fec_uncorr = b == 3 ? line == LINE_FEC : word[0];
+          rx_fec_corr = b == 3 ? 2'd0 : word[2:1];
+          rx_par = {^data[511:256], ^data[255:0]};
+        end
+        @(posedge clk_rx);
+      end
+      if (line == LINE_CRC || line == LINE_FEC) begin
+        far_bad_time = $realtime;
+      end else if (line == LINE_GOOD) begin
+        far_intact[ordinal] = 1'b1;
+        while (far_good < far_count && far_intact[far_good]) far_good = far_good + 1;
+      end
+    end
+  endtask
+
+  function automatic string far_name(input integer disturb);
+    begin
+      case (disturb)
+        DISTURB_STALL: far_name = "stall";
+        DISTURB_LOSS:  far_name = "lost_replay";
+        default:       far_name = "line_errors";
+      endcase
+    end
+  endfunction
+
+  // The far end sends one flit every four rx cycles, a NAKed flit before any
+  // new one, and a new flit only while fewer than 512 are unacknowledged.
+  // The rate is the advance of the ACKs at the port over a window that
+  // starts a set time after the disturbance has ended.
+  task automatic far_end_phase(input integer index);
+    integer w;
+    integer image_base;
+    integer error_base;
+    integer timer;
+    integer disturb;
+    integer stall_at;
+    integer stall_length;
+    integer lost;
+    integer window_from;
+    integer window_to;
+    integer threshold;
+    integer before_from;
+    integer before_to;
+    integer stall_state;
+    integer ordinal;
+    integer i;
+    integer expiries;
+    integer copies;
+    integer acked_from;
+    integer before_acked;
+    reg     from_taken;
+    reg     to_taken;
+    reg     before_taken;
+    reg     before_done;
+    real    start;
+    real    quiet_at;
+    real    last_new;
+    real    taken_at;
+    real    before_at;
+    real    rate;
+    real    ends;
+    begin
+      w = 16 * index;
+      image_base    = far_cfg[w];
+      far_count     = far_cfg[w+1];
+      far_first     = far_cfg[w+2];
+      far_delay_min = far_cfg[w+3];
+      far_delay_max = far_cfg[w+4];
+      timer         = far_cfg[w+5];
+      disturb       = far_cfg[w+6];
+      stall_at      = far_cfg[w+7];
+      stall_length  = far_cfg[w+8];
+      lost          = far_cfg[w+9];
+      window_from   = far_cfg[w+10];
+      window_to     = far_cfg[w+11];
+      threshold     = far_cfg[w+12];
+      error_base    = far_cfg[w+13];
+      before_from   = far_cfg[w+14];
+      before_to     = far_cfg[w+15];
+      if (index >= cfg[14] || far_count > FAR_FLITS_MAX) begin
+        fail($sformatf("run data: far-end phase %0d of %0d, %0d flits", index, cfg[14], far_count));
+      end
+      if (!ack_seen || ack_last != far_first - 10'd1) begin
+        fail($sformatf("run data: far end starts at %0d with the last ACK at %0d", far_first, ack_last));
+      end
+
+      for (i = 0; i < far_count; i = i + 1) begin
+        far_copies[i] = 0;
+        far_intact[i] = 1'b0;
+        far_queued[i] = 1'b0;
+      end
+      far_sent = 0;
+      far_acked = 0;
+      far_port_acked = 0;
+      far_good = 0;
+      far_bad_time = -1.0e9;
+      far_replay_head = 0;
+      far_replay_tail = 0;
+      far_msg_head = 0;
+      far_msg_tail = 0;
+      far_last_due = 0.0;
+      start = $realtime;
+      far_progress = start;
+      quiet_at = -1.0;
+      if (disturb == DISTURB_ERRORS) quiet_at = start;
+      if (disturb == DISTURB_STALL) quiet_at = start + stall_at + stall_length;
+      last_new = -1.0;
+      stall_state = 0;
+      expiries = 0;
+      copies = 0;
+      from_taken = 1'b0;
+      to_taken = 1'b0;
+      before_taken = 1'b0;
+      before_done = before_to <= before_from;
+      $display("far end from %0d: %0d flits, delay %0d to %0d ns, replay timer %0d ns, %s",
+               far_first, far_count, far_delay_min, far_delay_max, timer, far_name(disturb));
+      far_on = 1'b1;
+
+      while (far_acked < far_count) begin
+        far_take_messages();
+
+        // fabric stall
+        if (disturb == DISTURB_STALL && stall_state == 0 && $realtime >= start + stall_at) begin
+          hdr_mode = 2'd1;
+          dat_mode = 2'd1;
+          stall_state = 1;
+          $display("far end: both ready inputs low at %0.3f ns", $realtime);
+        end
+        if (stall_state == 1 && $realtime >= start + stall_at + stall_length) begin
+          hdr_mode = 2'd0;
+          dat_mode = 2'd0;
+          stall_state = 2;
+          $display("far end: both ready inputs high at %0.3f ns", $realtime);
+        end
+
+        // replay timer
+        if (timer > 0 && far_acked < far_sent && $realtime - far_progress >= timer) begin
+          for (i = far_acked; i < far_sent; i = i + 1) far_queue(i);
+          far_progress = $realtime;
+          expiries = expiries + 1;
+        end
+
+        // rate before the disturbance
+        if (!before_done && !before_taken && $realtime >= start + before_from) begin
+          before_acked = far_port_acked;
+          before_at = $realtime;
+          before_taken = 1'b1;
+        end
+        if (!before_done && before_taken && $realtime >= start + before_to) begin
+          rate = (far_port_acked - before_acked) * 1000.0 / ($realtime - before_at);
+          $display("FIGURE acks_per_us_before_%s %0.1f", far_name(disturb), rate);
+          if (rate < threshold) begin
+            fail($sformatf("far end: %0.1f flits/us acknowledged before the disturbance, below %0d",
+                           rate, threshold));
+          end
+          before_done = 1'b1;
+        end
+
+        // rate after the disturbance
+        if (quiet_at >= 0.0 && !from_taken && $realtime >= quiet_at + window_from) begin
+          acked_from = far_port_acked;
+          taken_at = $realtime;
+          from_taken = 1'b1;
+        end
+        if (from_taken && !to_taken && $realtime >= quiet_at + window_to) begin
+          rate = (far_port_acked - acked_from) * 1000.0 / ($realtime - taken_at);
+          to_taken = 1'b1;
+          $display("far end: ACKs advanced by %0d flits from %0.3f to %0.3f ns, %0.3f to %0.3f us after the disturbance",
+                   far_port_acked - acked_from, taken_at, $realtime,
+                   (taken_at - quiet_at) / 1000.0, ($realtime - quiet_at) / 1000.0);
+          $display("FIGURE acks_per_us_after_%s %0.1f", far_name(disturb), rate);
+          if (last_new >= 0.0 && last_new < $realtime) begin
+            fail("run data: the far end ran out of new flits inside the window");
+          end
+          if (rate < threshold) begin
+            fail($sformatf("far end: %0.1f flits/us acknowledged %0d to %0d us after the %s, below %0d",
+                           rate, window_from / 1000, window_to / 1000, far_name(disturb), threshold));
+            $display("BENCH FAIL");
+            $finish;
+          end
+        end
+
+        // next slot: replays first, then a new flit within the limit
+        ordinal = -1;
+        while (ordinal < 0 && far_replay_head < far_replay_tail) begin
+          i = far_replay[far_replay_head % FAR_QUEUE];
+          far_replay_head = far_replay_head + 1;
+          far_queued[i] = 1'b0;
+          if (i >= far_acked) ordinal = i;
+        end
+        if (ordinal < 0 && far_sent < far_count && far_sent - far_acked < FAR_LIMIT) begin
+          ordinal = far_sent;
+          far_sent = far_sent + 1;
+          if (far_sent == far_count) last_new = $realtime;
+        end
+        if (ordinal >= 0) begin
+          far_send(ordinal, image_base, error_base, disturb == DISTURB_ERRORS && to_taken);
+          copies = copies + 1;
+          if (disturb == DISTURB_LOSS && quiet_at < 0.0 && ordinal == lost && far_intact[lost]) begin
+            quiet_at = $realtime;
+            $display("far end: flit %0d delivered at %0.3f ns after %0d copies", far_seq(lost),
+                     $realtime, far_copies[lost]);
+          end
+        end else begin
+          far_idle_slot();
+        end
+      end
+
+      // Messages still on the way are checked and then dropped.
+      ends = $realtime + far_delay_max + FAR_TAIL_NS;
+      while ($realtime < ends) begin
+        far_take_messages();
+        far_idle_slot();
+      end
+      far_on = 1'b0;
+      $display("far end: %0d flits in %0d copies, %0d replay timer expiries, done at %0.3f ns",
+               far_count, copies, expiries, $realtime);
+      if (!to_taken) fail("run data: the far end finished before the end of its window");
+    end
+  endtask
+
+  // ==========================================================================
   // Ports in reset
   // ==========================================================================
   // Checked at every edge from time 0, power-on reset included, since the
@@ -822,17 +1359,17 @@ module frx_tb;
           nak_count = nak_count + 1;
           nak_total = nak_total + 1;
           nak_serial[tx_ack_seq] = msg_serial;
-          if (!nak_legal(tx_ack_seq)) begin
+          if (!far_on && !nak_legal(tx_ack_seq)) begin
             fail($sformatf("NAK of %0d names no missing flit of any state of the last %0d cycles",
                            tx_ack_seq, SETTLE_CYCLES));
-          end else if (nak_repeated(tx_ack_seq)) begin
+          end else if (!far_on && nak_repeated(tx_ack_seq)) begin
             fail($sformatf("NAK of %0d sent again with no NAK of received in between",
                            tx_ack_seq));
           end
         end else begin
           ack_count = ack_count + 1;
           ack_serial[tx_ack_seq] = msg_serial;
-          if (!ack_legal(tx_ack_seq)) begin
+          if (!far_on && !ack_legal(tx_ack_seq)) begin
             fail($sformatf("ACK of %0d claims a flit not yet received in order", tx_ack_seq));
           end
           step = tx_ack_seq - ack_last;
@@ -925,8 +1462,8 @@ module frx_tb;
       if (fab_hdr_valid === 1'b1 && fab_hdr_ready) begin
         if (hdr_idx >= hdr_end) begin
           fail($sformatf("header %0d beyond the %0d expected: %h", hdr_idx, hdr_end, fab_hdr));
-        end else if (fab_hdr !== hdr_mem[hdr_idx]) begin
-          fail($sformatf("header %0d: expected %h, seen %h", hdr_idx, hdr_mem[hdr_idx], fab_hdr));
+        end else if (fab_hdr !== hdr_entry(hdr_idx)) begin
+          fail($sformatf("header %0d: expected %h, seen %h", hdr_idx, hdr_entry(hdr_idx), fab_hdr));
         end
         hdr_idx = hdr_idx + 1;
         hdr_accepted = hdr_accepted + 1;
@@ -937,7 +1474,7 @@ module frx_tb;
       if (fab_dat_valid === 1'b1) begin
         count = dwen_count(fab_dat_dwen);
         for (i = 0; i < count && dw_idx + i < dw_end; i = i + 1) begin
-          expect_dw = dw_mem[dw_idx + i];
+          expect_dw = dw_entry(dw_idx + i);
           if (expect_dw[32] && expect_dw[49:34] >= hdr_before) begin
             fail($sformatf("data beat with the first DW of TLP %0d offered before its header was accepted (%0d headers out)",
                            expect_dw[49:34], hdr_before));
@@ -960,7 +1497,7 @@ module frx_tb;
           if (dw_idx + i >= dw_end) begin
             if (i == 0) fail($sformatf("data beat beyond the %0d DWs expected", dw_end));
           end else begin
-            expect_dw = dw_mem[dw_idx + i];
+            expect_dw = dw_entry(dw_idx + i);
             if (fab_dat[32*i +: 32] !== expect_dw[31:0]) begin
               fail($sformatf("payload DW %0d (beat DW %0d): expected %h, seen %h",
                              dw_idx + i, i, expect_dw[31:0], fab_dat[32*i +: 32]));
@@ -992,13 +1529,15 @@ module frx_tb;
       // first output of each released flit
       done = 1'b0;
       while (!done && rel_ptr < rel_end) begin
-        rel_word = rel_mem[rel_ptr];
+        rel_word = rel_entry(rel_ptr);
         if (rel_word[19:0] == NONE20 && rel_word[41:20] == NONE22) begin
+          count_release(rel_ptr);
           rel_ptr = rel_ptr + 1;
         end else if ((rel_word[19:0] != NONE20 && hdr_idx > rel_word[19:0]) ||
                      (rel_word[41:20] != NONE22 && dw_idx > rel_word[41:20])) begin
           out_cyc[rel_ptr] = cyc;
           out_time[rel_ptr] = $realtime - core_period;
+          count_release(rel_ptr);
           rel_ptr = rel_ptr + 1;
         end else begin
           done = 1'b1;
@@ -1006,7 +1545,7 @@ module frx_tb;
       end
       done = 1'b0;
       while (!done && start_ptr < rel_end) begin
-        rel_word = rel_mem[start_ptr];
+        rel_word = rel_entry(start_ptr);
         if (rel_word[61:42] == NONE20) begin
           start_ptr = start_ptr + 1;
         end else if (hdr_idx > rel_word[61:42]) begin
@@ -1467,6 +2006,8 @@ module frx_tb;
 
   task automatic finish_run();
     integer r;
+    integer p;
+    reg [65:0] rel_word;
     integer worst;
     integer latency;
     integer over_budget;
@@ -1484,6 +2025,12 @@ module frx_tb;
       if (dw_idx != dw_end) fail($sformatf("%0d of %0d payload DWs out at the end", dw_idx, dw_end));
       if (rack_idx != rack_end) fail($sformatf("%0d of %0d tx_rack messages seen", rack_idx, rack_end));
       if (fc_idx != fc_end) fail($sformatf("%0d of %0d tx_fc messages seen", fc_idx, fc_end));
+      for (p = 0; p < far_phases; p = p + 1) begin
+        if (far_released[p] != far_cfg[16*p + 1] || far_lap_mark[9*p + 8] != far_cfg[16*p + 1]) begin
+          fail($sformatf("far-end phase %0d: %0d of %0d flits released, %0d in the run data",
+                         p, far_released[p], far_cfg[16*p + 1], far_lap_mark[9*p + 8]));
+        end
+      end
 
       // The figure counts core edges, which rounds a latency up to whole
       // cycles, and the budget is checked on the time itself. A header that
@@ -1493,7 +2040,8 @@ module frx_tb;
       measured = 0;
       over_budget = 0;
       for (r = 0; r < rel_total; r = r + 1) begin
-        if (rel_mem[r][62]) begin
+        rel_word = rel_entry(r);
+        if (rel_word[62]) begin
           measured = measured + 1;
           if (in_cyc[r] < 0 || out_cyc[r] < 0) begin
             fail($sformatf("no latency for released flit %0d", r));
@@ -1501,8 +2049,8 @@ module frx_tb;
             latency = out_cyc[r] - in_cyc[r];
             exact = (out_time[r] - in_time[r]) / core_period;
             budget = LATENCY_BUDGET;
-            if (rel_mem[r][61:42] != NONE20) begin
-              budget = LATENCY_BUDGET + rel_mem[r][64:63];
+            if (rel_word[61:42] != NONE20) begin
+              budget = LATENCY_BUDGET + rel_word[64:63];
               if (head_cyc[r] < 0) begin
                 fail($sformatf("no latency for the header that starts in released flit %0d", r));
               end else begin
@@ -1668,7 +2216,8 @@ module frx_tb;
           $display("phase %0d at %0.3f ns", phase, $realtime);
         end
         OP_SHIFT: begin
-          shift_chains();
+          if (op[59:56] == SUB_FAR_END) far_end_phase(op[15:0]);
+          else shift_chains();
         end
         default: begin
           fail($sformatf("run data: unknown step %h at %0d", op, pc - 1));

@@ -27,6 +27,28 @@ OP_WAIT_OUT = 11
 OP_REPEAT = 12
 OP_QUIET = 13
 OP_PHASE = 14
+OP_SHIFT = 15
+
+# sub-codes of OP_SHIFT, bits 59:56
+SUB_FAR_END = 1
+
+# closed-loop far end: disturbance and line damage of one copy of a flit
+DISTURB_STALL = 0
+DISTURB_LOSS = 1
+DISTURB_ERRORS = 2
+
+LINE_GOOD = 0
+LINE_CRC = 1
+LINE_FEC = 2
+LINE_LOST = 3
+
+FAR_LAP = 1024
+FAR_COPIES = 8
+
+# expected streams, in the order of each far-end phase's lap marks
+STREAM_HDR = 0
+STREAM_DW = 1
+STREAM_REL = 2
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -96,6 +118,10 @@ class Script:
         self.now = 0
         self.drained = False
         self.cap_lifts = []
+        self.far_settings = []
+        self.far_images = []
+        self.far_errors = []
+        self.far_laps = []
 
     # ---------------------------------------------------------------- words
     def op(self, code, value=0):
@@ -419,6 +445,51 @@ class Script:
     def finish(self):
         self.op(OP_END)
 
+    # ---------------------------------------------------------------- far end
+    def far_end(self, lap, errors, delay_ns=(400, 400), timer_ns=0,
+                disturb=DISTURB_ERRORS, stall_ns=(0, 0), lost=0,
+                window_ns=(20000, 30000), threshold=200, before_ns=(0, 0)):
+        """Hands the line to the bench's far end for len(errors) flits.
+
+        lap holds the payload flits of one pass through the sequence space,
+        from the next sequence number on, and the far end sends it again and
+        again. Every flit is released exactly once and in order, so the model
+        takes each of them once.
+        """
+        assert len(lap) == FAR_LAP and 0 < len(errors) <= 16384
+        first = flit_dlp(lap[0]).seq
+        assert first == self.rx.received and not self.rx.gap_open()
+        count = len(errors)
+        settings = [len(self.far_images), count, first, delay_ns[0], delay_ns[1],
+                    timer_ns, disturb, stall_ns[0], stall_ns[1], lost,
+                    window_ns[0], window_ns[1], threshold,
+                    sum(len(e) for e in self.far_errors), before_ns[0], before_ns[1]]
+        self.op(OP_SHIFT, (SUB_FAR_END << 56) | len(self.far_settings))
+        self.far_settings.append(settings)
+        self.far_images.extend(lap)
+        self.far_errors.append(list(errors))
+
+        start = self.stream_counts()
+        for ordinal in range(count):
+            flit = lap[ordinal % FAR_LAP]
+            self.rx.set_release_min(self.rx.received)
+            event = self.rx.flit(flit)
+            assert event["outcome"] == "commit" and event["rel"] is not None
+            if ordinal == min(count, FAR_LAP) - 1:
+                first_lap = self.stream_counts()
+        end = self.stream_counts()
+        self.far_laps.append(start + tuple(a - b for a, b in zip(first_lap, start))
+                             + tuple(a - b for a, b in zip(end, start)))
+        self.rx.sweeps = []
+        self.rx.received_min = self.rx.received
+        for flit in lap:
+            self.tx.sent[flit_dlp(flit).seq] = flit
+        self.tx.last_seq = (first + count - 1) % 1024
+
+    def stream_counts(self):
+        out = self.streams
+        return (len(out.headers), len(out.dws), len(out.released))
+
     # ---------------------------------------------------------------- files
     def release_top(self, index):
         """Highest release pointer over the time that the bench can take the
@@ -465,35 +536,99 @@ class Script:
             events.append(word)
         dump("events.hex", events, 48)
 
-        dump("hdr.hex", [h[0] for h in out.headers], 32)
-        dws = []
-        for value, first, last, tlp, rel in out.dws:
-            dws.append(value | (int(first) << 32) | (int(last) << 33) | (tlp << 34) | (rel << 50))
-        dump("dw.hex", dws, 16)
-        rels = []
-        for entry in out.released:
-            word = NONE20 if entry.first_header is None else entry.first_header
-            word |= (NONE22 if entry.first_dw is None else entry.first_dw) << 20
-            word |= (NONE20 if entry.header_start is None else entry.header_start) << 42
-            word |= int(entry.measure) << 62
-            word |= entry.header_beat << 63
-            rels.append(word)
-        dump("rel.hex", rels, 17)
+        # Every lap of a far-end phase gives the same entries, so only the
+        # first lap of each is written, and its unfolding must give back
+        # every entry of the run.
+        folded = []
+        for kind, words in enumerate(stream_words(out)):
+            kept = fold_laps(self.far_laps, kind, words)
+            for index, word in enumerate(words):
+                entry, steps = lap_entry(self.far_laps, kind, index)
+                assert lap_word(kind, kept[entry], steps) == word, \
+                    "a far-end lap differs from the first in stream %d, entry %d" % (kind, index)
+            folded.append(kept)
+        dump("hdr.hex", folded[STREAM_HDR], 32)
+        dump("dw.hex", folded[STREAM_DW], 16)
+        dump("rel.hex", folded[STREAM_REL], 17)
         dump("rack.hex", [nak << 10 | seq for nak, seq in out.rack], 3)
         dump("fc.hex", [t | (h << 3) | (d << 11) for t, h, d in out.fc], 6)
         dump("apb.hex", self.apb, 25)
+        if self.far_settings:
+            dump("farcfg.hex", [w for words in self.far_settings for w in words], 8)
+            dump("farend.hex", [b for flit in self.far_images for b in flit_beats(flit)], 128)
+            dump("farerr.hex", [w for words in self.far_errors for w in words], 4)
+            dump("farlap.hex", [w for marks in self.far_laps for w in marks], 8)
 
         rate = self.rate or (0xFFFFFFFF, 0xFFFFFFFF)
         config = [len(self.ops), len(out.headers), len(out.dws), len(out.rack),
                   len(out.fc), len(out.released), rate[0], rate[1],
                   self.watchdog_us, len(self.rx.epochs), len(self.events),
-                  len(self.images), len(self.apb), int(self.test_mode), 0, 0]
+                  len(self.images), len(self.apb), int(self.test_mode),
+                  len(self.far_settings), 0]
         for epoch in self.rx.epochs:
             config.extend(epoch)
         dump("config.hex", config, 8)
         assert len(beats) <= 16384 and len(self.ops) <= 32768
-        assert len(out.dws) <= 65536 and len(out.headers) <= 16384
-        assert len(self.events) <= 8192 and len(out.released) <= 4096
+        assert len(out.dws) <= 1048576 and len(out.headers) <= 16384
+        assert len(folded[STREAM_DW]) <= 262144
+        assert len(self.events) <= 8192 and len(out.released) <= 16384
+        assert len(self.far_settings) <= 4 and len(self.far_images) <= 4 * FAR_LAP
+        assert sum(len(e) for e in self.far_errors) <= 32768
         assert len(self.apb) <= 512 and len(out.rack) <= 8192 and len(out.fc) <= 8192
         assert 16 + 5 * len(self.rx.epochs) <= 64
         return folder
+
+
+# ---------------------------------------------------------------- far-end laps
+def stream_words(streams):
+    """Header, DW and release words of the expected streams."""
+    headers = [h[0] for h in streams.headers]
+    dws = []
+    for value, first, last, tlp, rel in streams.dws:
+        dws.append(value | (int(first) << 32) | (int(last) << 33) | (tlp << 34) | (rel << 50))
+    rels = []
+    for entry in streams.released:
+        word = NONE20 if entry.first_header is None else entry.first_header
+        word |= (NONE22 if entry.first_dw is None else entry.first_dw) << 20
+        word |= (NONE20 if entry.header_start is None else entry.header_start) << 42
+        word |= int(entry.measure) << 62
+        word |= entry.header_beat << 63
+        rels.append(word)
+    return headers, dws, rels
+
+
+def lap_entry(far_laps, kind, index):
+    """Written entry of entry index of a stream, with the steps that its lap
+    adds to the header, DW and release numbers in it."""
+    entry = index
+    for marks in far_laps:
+        start = marks[kind]
+        length = marks[3 + kind]
+        total = marks[6 + kind]
+        if index >= start + total:
+            entry -= total - length
+        elif index >= start:
+            lap = (index - start) // length
+            return entry - lap * length, tuple(lap * n for n in marks[3:6])
+    return entry, (0, 0, 0)
+
+
+def fold_laps(far_laps, kind, words):
+    kept = []
+    for index, word in enumerate(words):
+        if not any(marks[kind] + marks[3 + kind] <= index < marks[kind] + marks[6 + kind]
+                   for marks in far_laps):
+            kept.append(word)
+    return kept
+
+
+def lap_word(kind, word, steps):
+    """An entry of a later lap, from the same entry of the first lap."""
+    headers, dws, rels = steps
+    if kind == STREAM_DW:
+        return word + (headers << 34) + (rels << 50)
+    if kind == STREAM_REL:
+        for low, none, step in ((0, NONE20, headers), (20, NONE22, dws), (42, NONE20, headers)):
+            if (word >> low) & none != none:
+                word += step << low
+    return word

@@ -2,7 +2,9 @@
 # test_refmodel.py : self-tests of the reference model
 # ----------------------------------------------------------------------------
 
+import os
 import random
+import tempfile
 import unittest
 
 from .crc import MASK, POLY, crc64_bytes, crc64_serial, flit_bits
@@ -11,7 +13,8 @@ from .flit import (Dlp, TYPE_BOUNDARY, TYPE_NOP, TYPE_PAYLOAD, beat_parity,
                    flit_crc_ok, flit_dlp)
 from .frx_model import SWEEP_RX_CYCLES, AmbiguousCase, Receiver, nak_allowed
 from .link import Transmitter
-from .stimulus import READY_HIGH, READY_LOW, Script
+from .stimulus import (FAR_LAP, OP_SHIFT, READY_HIGH, READY_LOW, SUB_FAR_END, Script,
+                       stream_words)
 from .tlp import Packer, Tlp, header_lengths, make_tlp
 
 
@@ -447,6 +450,101 @@ class NakStateTest(unittest.TestCase):
                          script.events[-3]["release_top"])
         self.assertEqual(script.release_top(len(script.events) - 2),
                          script.events[-2]["recv_after"])
+
+class FarEndTest(unittest.TestCase):
+    def setUp(self):
+        self.script = Script("far", 7)
+        self.script.send(self.script.tx.nop(boundary=True))
+        self.lap = []
+        for _ in range(FAR_LAP):
+            # one TLP of 3 + 56 DWs fills a flit's TLP area exactly
+            self.script.tx.packer.push(make_tlp(self.script.rng, 56))
+            self.lap.append(self.script.tx.payload()[1])
+        self.script.tx.last_seq = 1023
+
+    def test_every_flit_released_once_in_order(self):
+        script = self.script
+        script.far_end(self.lap, [0] * (2 * FAR_LAP + 5))
+        released = [entry.seq for entry in script.streams.released]
+        self.assertEqual(released, [k % 1024 for k in range(2 * FAR_LAP + 5)])
+        self.assertEqual(len(script.streams.headers), 2 * FAR_LAP + 5)
+        self.assertEqual(script.streams.headers[FAR_LAP][0], script.streams.headers[0][0])
+        self.assertEqual(script.rx.received, 5)
+        self.assertEqual(script.tx.last_seq, 4)
+        self.assertEqual(script.rx.counts["FLITS_GOOD"], 2 * FAR_LAP + 5)
+        self.assertEqual(script.ops[-1], (OP_SHIFT << 60) | (SUB_FAR_END << 56))
+
+    def test_lap_must_start_at_received(self):
+        with self.assertRaises(AssertionError):
+            self.script.far_end(self.lap[1:] + self.lap[:1], [0] * FAR_LAP)
+
+    def phase_between_flits(self):
+        script = self.script
+        script.tx.packer.push(make_tlp(script.rng, 56))
+        script.payload(fields={})
+        lap = []
+        for _ in range(FAR_LAP):
+            script.tx.packer.push(make_tlp(script.rng, 56))
+            lap.append(script.tx.payload()[1])
+        script.tx.last_seq = 0
+        script.far_end(lap, [0] * (2 * FAR_LAP + 5))
+        script.tx.packer.push(make_tlp(script.rng, 56))
+        script.tx.packer.push(make_tlp(script.rng, 56))
+        script.payload(fields={})
+        script.payload(fields={})
+        return script
+
+    def test_lap_marks(self):
+        script = self.phase_between_flits()
+        flits = 2 * FAR_LAP + 5
+        self.assertEqual(script.far_laps, [(1, 56, 1, FAR_LAP, 56 * FAR_LAP, FAR_LAP,
+                                            flits, 56 * flits, flits)])
+
+    def read_words(self, folder, name):
+        with open(os.path.join(folder, name)) as handle:
+            return [int(line, 16) for line in handle if not line.startswith("//")]
+
+    def test_one_lap_written_and_repeated(self):
+        script = self.phase_between_flits()
+        with tempfile.TemporaryDirectory() as root:
+            folder = script.write(root)
+            marks = self.read_words(folder, "farlap.hex")
+            written = [self.read_words(folder, name) for name in ("hdr.hex", "dw.hex", "rel.hex")]
+        self.assertEqual(marks, list(script.far_laps[0]))
+        self.assertEqual([len(words) for words in written], [FAR_LAP + 3, 56 * (FAR_LAP + 3), FAR_LAP + 3])
+
+        # the bench's reading: the lap's entries again and again with the
+        # header, DW and release numbers moved on by one lap each time
+        def field(word, low, width, step):
+            value = (word >> low) & ((1 << width) - 1)
+            if value == (1 << width) - 1:
+                return word
+            return word + (step << low)
+
+        for kind, full in enumerate(stream_words(script.streams)):
+            start, length, total = marks[kind], marks[3 + kind], marks[6 + kind]
+            words = written[kind]
+            seen = words[:start]
+            for index in range(total):
+                lap, offset = divmod(index, length)
+                word = words[start + offset]
+                headers, dws, rels = (lap * n for n in marks[3:6])
+                if kind == 1:
+                    word += (headers << 34) + (rels << 50)
+                elif kind == 2:
+                    word = field(field(field(word, 0, 20, headers), 20, 22, dws), 42, 20, headers)
+                seen.append(word)
+            seen += words[start + length:]
+            self.assertEqual(seen, full)
+
+    def test_differing_lap_is_refused(self):
+        script = self.phase_between_flits()
+        value, first, last, tlp, rel = script.streams.dws[56 * (FAR_LAP + 7)]
+        script.streams.dws[56 * (FAR_LAP + 7)] = (value ^ 1, first, last, tlp, rel)
+        with tempfile.TemporaryDirectory() as root:
+            with self.assertRaises(AssertionError):
+                script.write(root)
+
 
 if __name__ == "__main__":
     unittest.main()
