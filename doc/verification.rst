@@ -16,9 +16,11 @@ lossy channel, and predicts what the block must put out. The case generator
 (scripts/gen_cases.py) writes each run into tests/cases/NAME/, and the
 testbench reads those files with ``$readmemh`` from the project root. A run
 is chosen with ``+test=NAME``. ``+seed=N`` changes the bench's own random
-draws (fabric ready and idle-cycle filler), and ``+period_ns`` sets the
-core clock period (0.8889 ns by default). The rx clock runs at 1.0 ns and
-the APB clock at 10 ns, all three free of each other in phase.
+draws (fabric ready, idle-cycle filler and the far end's delays), and
+``+period_ns`` sets the core clock period (0.8889 ns by default).
+``+far_trace`` prints every copy that the far end of section 3.2 sends and
+every message that it sees. The rx clock runs at 1.0 ns and the APB clock
+at 10 ns, all three free of each other in phase.
 
 Every input changes on a falling edge of its own clock, so that no input
 changes at an edge where the block samples it. Resets are asserted between
@@ -37,26 +39,46 @@ names its generator.
 ============= ==============================================================
 File          Content
 ============= ==============================================================
-config.hex    counts, the throughput window, the watchdog and the start of
-              each reset epoch in every expected stream
+config.hex    counts, the throughput window, the watchdog, the number of
+              far-end phases and the start of each reset epoch in every
+              expected stream
 ops.hex       the run script: beats, idle cycles, ready modes, resets, APB
-              steps and waits (64-bit steps, code in bits 63:60)
+              steps and waits (64-bit steps, code in bits 63:60); code 15
+              with 1 in bits 59:56 runs the far-end phase of bits 15:0
 beats.hex     512-bit beats, four per distinct flit
 events.hex    per complete flit sent, the receiver state after it: the
               received pointer before and after it, gap open,
               synchronized, NAK of received allowed, release number, bad
               flit, ``highest``, the highest release pointer that the
               state allows, and the slots stored ahead of ``received``
-hdr.hex       expected 128-bit headers in order
+hdr.hex       expected 128-bit headers in order, of a far-end phase the
+              first pass only
 dw.hex        expected payload DWs in order, with first and last DW of
-              their TLP, TLP number and release number
+              their TLP, TLP number and release number, of a far-end
+              phase the first pass only
 rel.hex       per released flit: first header and first DW that carry its
               bytes, first header that starts in it and the beat of its
-              first DW, measured for latency
+              first DW, measured for latency, of a far-end phase the first
+              pass only
 rack.hex      expected ``tx_rack`` messages in order
 fc.hex        expected ``tx_fc`` messages in order
 apb.hex       APB steps: address, data, mask, expected error and whether the
               access must complete in its first access phase
+farcfg.hex    per far-end phase, 16 words: first flit image, flit count,
+              first sequence number, smallest and largest delay (ns),
+              replay timer (ns, 0 for none), kind of disturbance, stall
+              start and length (ns), the lost flit, window start and end
+              (ns), threshold (flits/us), first error word, and the
+              window before the disturbance (ns)
+farend.hex    512-bit beats, four per flit, 1024 flits per far-end phase
+              in sequence order from the phase's first number
+farerr.hex    per flit of each far-end phase, the line damage of its first
+              eight copies, two bits a copy from bit 0: intact, CRC error,
+              FEC uncorrectable, beat 3 lost
+farlap.hex    per far-end phase, 9 words: number of its first header, DW
+              and released flit in the run, the counts of headers, DWs and
+              released flits in one pass, and the same counts in the whole
+              phase
 ============= ==============================================================
 
 1.2 Commands
@@ -64,20 +86,20 @@ apb.hex       APB steps: address, data, mask, expected error and whether the
 
 The make targets below run the model, the generator and the testbench.
 
-==================== =======================================================
-Target               Action
-==================== =======================================================
-make test-model      self-tests of the reference model
-make cases           rewrites tests/cases from the generator
-make check-cases     the committed run data equals a fresh generation
-make bench-nak-faults each NAK fault of tests/cases/bench_nak_faults.txt
-                     fails its run on a NAK legality check
-make bench           every run in the two-state simulator, as sign-off
-                     builds the bench
-make bench-NAME      one run, two-state
-make sim             every run in the four-state simulator
-make sim-NAME        one run, four-state
-==================== =======================================================
+====================== =====================================================
+Target                 Action
+====================== =====================================================
+make test-model        self-tests of the reference model
+make cases             rewrites tests/cases from the generator
+make check-cases       the committed run data equals a fresh generation
+make bench-nak-faults  each NAK fault of tests/cases/bench_nak_faults.txt
+                       fails its run on a NAK legality check
+make bench             every run in the two-state simulator, as sign-off
+                       builds the bench
+make bench-NAME        one run, two-state
+make sim               every run in the four-state simulator
+make sim-NAME          one run, four-state
+====================== =====================================================
 
 2 Reference model
 =================
@@ -159,14 +181,18 @@ ACK                                 ``seq + 1`` is the settled ``received``
                                     of some current state, ACKs never
                                     decrease, modulo the window, and the
                                     first message after synchronization is
-                                    an ACK of the boundary NOP's number
+                                    an ACK of the boundary NOP's number;
+                                    in a far-end phase the rules of section
+                                    3.2 stand instead
 NAK                                 ``seq`` is a missing flit of a current
                                     state, or its ``received`` after a bad
-                                    flit; none before synchronization
+                                    flit; none before synchronization; in a
+                                    far-end phase the rules of section 3.2
+                                    stand instead
 NAK order                           a flit is NAKed again only after a NAK
                                     that can name ``received`` of a current
                                     state, or once a state has it stored or
-                                    passed
+                                    passed; not in a far-end phase
 core reset                          every fabric and transmit-layer valid
                                     output low at every core edge with
                                     ``rst_core_n`` low, power-on included
@@ -249,6 +275,112 @@ value is exactly the limit of 4.0, and the TLP mix of the drained flits moves
 the slope by a few thousandths either way. A check at the limit would
 therefore fail on a change of run data alone.
 
+3.2 Closed-loop far end
+-----------------------
+
+In a far-end phase the bench itself plays the far end, so that what comes
+after a window overflow depends on the block's own ACKs and NAKs. The
+generator writes one pass of 1024 payload flits from ``received`` on, whose
+TLPs of 16 to 200 payload DWs end with the last flit and whose DLPs carry
+no ACK/NAK or flow-control field. The far end sends that pass again and
+again, for a whole number of passes. Every flit is released exactly once
+and in order, so the expected fabric streams hold for any timing and the
+fabric checks of section 3 run as in every other phase.
+
+Every pass gives the same headers, DWs and released flits, so the run data
+hold those of the first pass only. The bench counts entries over the whole
+run and reads an entry of a later pass from the same entry of the first,
+with its TLP, header, DW and release numbers moved on by whole passes. The
+generator unfolds what it writes and refuses a run in which any pass
+differs from the first. At the end of the run each phase must have released
+exactly the flits that its far end sent.
+
+The far end works as follows.
+
+* It fills one flit slot every four rx cycles, and leaves a slot idle when
+  it has nothing to send.
+* A NAKed flit is sent again in the next slot, before any new flit. NAKs
+  wait in arrival order, and a flit that is already waiting is not queued
+  twice. A NAK of a flit that the far end holds no longer is ignored.
+* A new flit is sent only while fewer than 512 flits are unacknowledged, as
+  far as the far end has seen.
+* Every ACK and NAK reaches it after a delay, fixed or drawn per message
+  from a range. A message never overtakes the one before it, so with a
+  drawn delay most messages arrive near the top of the range. Flits reach
+  the block at once, so the delay is the whole round trip.
+* With a replay timer, it queues every unacknowledged flit again after the
+  timer's time without ACK progress.
+* The error script gives each of the first eight copies of each flit its
+  line damage. A CRC error inverts bit 0 of beat 3, and a lost beat 3
+  leaves that rx cycle idle, so the flit is cut short by the next beat 0.
+
+The table below gives the checks made while the far end runs, from what it
+knows exactly. The trace-based ACK and NAK rules of section 3, and the
+check that an ACK never steps back by more than 128, are off for the
+phase. The phase ends 1 us plus the largest delay after the far end has
+seen its last flit acknowledged, so that the last messages are checked as
+well. The counters of bad flits, framing errors, duplicates and flits out
+of window are then cleared, because their values depend on timing.
+
+========== ==================================================================
+Check      Rule
+========== ==================================================================
+ACK        claims only flits that were delivered intact at least once, and
+           never steps back (a step of 512 or more)
+NAK        names a flit that has been sent and is not acknowledged at the
+           port, or the next new flit within 176 core cycles after a bad
+           flit, since a bad flit is NAKed with ``received``
+rate       the ACKs advance by at least the threshold, in flits per
+           microsecond, over the phase's window, or the run fails and stops
+before     where the phase has one, the rate in the window before the
+           disturbance meets the same threshold
+run data   the far end still sends new flits at the end of the window, so
+           that the rate is not limited by the run data
+========== ==================================================================
+
+The rate counts the advance of ``tx_ack_seq`` over the ACKs at the port.
+Line rate is 250 flits/us. The phases are listed below.
+
+============ ========================== ========== ====== ============== ==========
+Phase        Disturbance                Round trip Replay Window         Threshold
+                                        (ns)       timer                 (flits/us)
+============ ========================== ========== ====== ============== ==========
+stall 9      both ready inputs low for  400        none   20 to 30 us    200
+             4 us, from 2 us into the                     after ready
+             phase                                        rises
+linerate 5   the first two copies of    400        6 us   20 to 30 us    200
+             flit 520 of the phase lose                   after that
+             beat 3                                       flit arrives
+linerate 6   3% of copies damaged, the  300 to 430 none   5 to 15 us     20
+             three kinds equally likely                   into the phase
+============ ========================== ========== ====== ============== ==========
+
+The stall and loss phases also measure the rate from 1 to 2 us into the
+phase, before the disturbance. The figures are
+``acks_per_us_before_stall``, ``acks_per_us_after_stall``,
+``acks_per_us_before_lost_replay``, ``acks_per_us_after_lost_replay`` and
+``acks_per_us_after_line_errors``.
+
+The link rule of specification section 9.1 brings the link back to line
+rate once a stall or a loss is over, so the first two phases ask for 200
+flits/us, 80% of line rate. The loss phase loses beat 3 rather than
+damaging the CRC. A bad replay is NAKed at once, so its next copy follows
+one round trip later and the window overflows only briefly, whereas a lost
+replay is asked for again only by the NAK repeat. A block that NAKs only
+``received`` recovers one flit a round trip once the window has
+overflowed, about 2.4 flits/us.
+
+The rule does not bring the link back to line rate while 3% of copies are
+damaged. A replay that is lost while it is not at ``received`` is NAKed
+again only once ``received`` has reached it and the repeat timer has run
+one NAK interval (1024 core cycles, 910 ns), and its next copy comes one
+round trip later, about 1.4 us in all, in which the window overflows. At
+3%, lost copies lie about 33 flits apart, so even if each of them cost the
+whole wait the ACKs would advance by 33 flits every 1.4 us, about 24
+flits/us. The threshold is therefore 20 flits/us. In the error phase the
+line is clean after the window, so that the rest of the phase drains at
+line rate.
+
 4 Runs
 ======
 
@@ -307,7 +439,7 @@ resets       rx reset in mid-flit with beats during it and a beat 0 R5, S1
              met by a core reset (it must end); core reset in
              mid-flit and inside a TLP, APB accesses during it, a
              beat 0 in the first rx cycle after, unsynchronized
-             flits inside the TLP, then a boundary NOP and new TLPs;
+             flits inside the TLP, then a boundary NOP, new TLPs;
              two ID reads whose setup phase was sampled, with
              ``rst_apb_n`` falling half an APB cycle later and the
              access held on the bus, which must stay unanswered
@@ -338,13 +470,18 @@ stall        link start, flits 0 and 1 released, then both ready    L1
              first 392 lost, so 120 flits arrive at a distance of
              512 or more from ``release`` and a lead below 512;
              a far end without a replay timer answers each NAK with
-             its flit until every flit is ACKed
+             its flit until every flit is ACKed; the closed-loop
+             far end of section 3.2 with both ready inputs low
+             for 4 us (9,216 flits)
 linerate     60 flits drained, flit 60 loses beat 3; the far end    L1
              answers each NAK 157 flit slots later (500 ns at line
              rate) and sends new flits up to 509 meanwhile, so 188
              on and later 316 on arrive ahead of a stuck window;
-             then one NOP carrying 509 and each NAK answered at once
-             until 510 is ACKed
+             then one NOP carrying 509 and each NAK answered at
+             once until 510 is ACKed; the closed-loop far end of
+             section 3.2 with a flit whose first replay is lost
+             too (9,216 flits), then with 3% of copies damaged
+             (4,096 flits)
 testmode     ``test_mode`` high and one 10 ns clock on all three    reset
              clock pins, so the reset pins act without their        bypass
              synchronizers; link start, 18 flits, a CRC error and
@@ -442,6 +579,14 @@ The points below are not checked by any run.
   as the NAK order rule of section 3 goes.
 * Whether a NAK of ``received`` came from the timer or from a bad flit. Any
   NAK that can name ``received`` ends the NAK order rule's round.
+* The counters of bad flits, framing errors, duplicates and flits out of
+  window over a far-end phase, which are cleared after it.
+* In a far-end phase, an ACK one flit too high when that flit has already
+  arrived intact, and a NAK of a flit that has been sent and is not
+  missing. The far end cannot tell these from legal messages, and only the
+  rate sees a block that NAKs too little.
+* The far end's replay timer. In the loss phase the ACKs never stand still
+  for 6 us, so it never expires.
 
 7 Checks of the checks
 ======================
@@ -517,6 +662,32 @@ no window test on the pointer                 stall: NAK of 258 names no
 the pointer does not step after a NAK         random: NAK of 748 sent again
                                               with no NAK of received
 ============================================= ================================
+
+The checks of the closed-loop far end (section 3.2) were seen to fail on
+faults planted one at a time in a copy of acknak. Each fault was run in
+short runs made of a link start and one far-end phase, with the settings of
+the stall phase and of the error phase. The table lists what failed.
+
+============================================= ================================
+Fault in a copy of acknak                     What failed
+============================================= ================================
+ACK of ``received`` instead of                stall phase: a NAK named as
+``received - 1``                              acknowledged; error phase: 0
+                                              flits/us
+ACK of ``received + 7``                       stall phase: an ACK claims a
+                                              flit not delivered intact
+NAK of the flit after the pointer's flit      stall phase: a NAK named as
+                                              acknowledged or not sent; error
+                                              phase: 18.2 flits/us
+an ACK whose number ends in binary 101        both: an ACK steps back
+replaced by the last ACK's number less one
+============================================= ================================
+
+The acknak and frx of release 1.4, which NAK only ``received``, fail the
+rate of every phase. The stall run gave 2.4 flits/us after the stall and
+the linerate run 2.4 flits/us after the lost replay, where it stops. The
+error phase, run alone, gave 2.3 to 2.7 flits/us over eight error scripts,
+on which the present RTL gave 46 to 70 flits/us.
 
 8 Equivalence and crossings
 ===========================
