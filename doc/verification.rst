@@ -315,9 +315,8 @@ The far end works as follows.
   leaves that rx cycle idle, so the flit is cut short by the next beat 0.
 
 The table below gives the checks made while the far end runs, from what it
-knows exactly. The trace-based ACK and NAK rules of section 3, and the
-check that an ACK never steps back by more than 128, are off for the
-phase. The phase ends 1 us plus the largest delay after the far end has
+knows exactly. The trace-based ACK and NAK rules of section 3 are off for
+the phase. The phase ends 1 us plus the largest delay after the far end has
 seen its last flit acknowledged, so that the last messages are checked as
 well. The counters of bad flits, framing errors, duplicates and flits out
 of window are then cleared, because their values depend on timing.
