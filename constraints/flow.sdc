@@ -17,8 +17,9 @@ source $constraint_dir/functional.sdc
 set_input_delay -clock core 0.0 [get_ports {scan_en test_mode}]
 # Test pins are static in functional use: bounded like the reset pins.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-# test_mode selects the APB reset that gates apb_pready, a path with no
-# relation to the APB clock, like the reset pin's own (functional.sdc).
+# test_mode selects the APB reset that gates apb_pready but never changes in
+# functional use, so that path has no figure to meet. The bound above would
+# hold it to the APB output budget instead.
 set_false_path -from [get_ports test_mode] -to [get_ports apb_pready]
 # Test pins are static in functional use, so they need no hold check.
 set_false_path -hold -from [get_ports {scan_en test_mode}]

@@ -51,11 +51,17 @@ set_output_delay {*}$apb_edge -min 0.0    $apb_outputs
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 # The synchronizers release the reset, so the pins need no hold check.
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
-# The APB reset state gates apb_pready as the pin falls. The pin has no
-# relation to the APB clock, so this path is not held to the 4500 ps output
-# budget of the APB outputs. Its delay is a few hundred ps against the half
-# APB cycle that integration notes section 6 allows it.
-set_false_path -from [get_ports rst_apb_n] -to [get_ports apb_pready]
+
+# The reset state reaches apb_pready and the valid outputs through the
+# asynchronous clear of each synchronizer. The timer leaves preset and clear
+# arcs out unless told, and would then time only the bypass path of test mode.
+set sta_preset_clear_arcs_enabled 1
+
+# apb_pready must be low at every APB edge 5000 ps or more after rst_apb_n
+# falls (FRX integration notes, section 6). The bound ends at the port, so
+# the timer takes the APB output budget of 4500 ps off it and leaves the
+# block 500 ps. It overrides the one-period bound of the pin above.
+set_max_delay 5000.0 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_ports apb_pready]
 
 # ---------------------------------------------------------------- scan ports
 # The tester holds the scan ports still in functional mode, and only the test
