@@ -176,7 +176,7 @@ check-power-sources: $(FLOW_DIR)/17_final.odb
 # layout and sign-off's parasitics only, so they run side by side, each with
 # its log, once the layout and its views are built.
 SIGNOFF_OWN  := check-power-sources check-backend check-spares check-shift hold-table macro-clocks \
-                hold-regions check-views signoff-scan signoff-xcheck test-power
+                hold-regions check-views signoff-scan signoff-xcheck test-power check-reset-out
 SIGNOFF_LOGS := $(FLOW_DIR)/logs/signoff
 BUILT        := $(foreach stage,16_eco 16_eco2 17_final,-o $(FLOW_DIR)/$(stage).odb)
 
@@ -214,7 +214,7 @@ signoff-run:
 # The planted bad cases of the own checks of the routed layout, on a built
 # layout. Each must fail as its header says.
 BAD_CASES := check-backend-bad check-spares-bad check-shift-bad hold-table-bad macro-clocks-bad test-power-bad \
-             hold-regions-bad check-views-bad
+             hold-regions-bad check-views-bad check-reset-out-bad
 
 bad-cases:
 	@mkdir -p $(SIGNOFF_LOGS); missed=""; \

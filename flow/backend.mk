@@ -200,7 +200,8 @@ backend: views gds
 # of a sign-off run that holds them, either a whole run or one of
 # 'signoff run signoff/frx.toml --only slack --out DIR', given as SIGNOFF_DIR=DIR.
 SIGNOFF_DIR ?= build/signoff/frx
-check-backend check-backend-bad check-shift check-shift-bad hold-table hold-table-bad: export SIGNOFF_DIR := $(SIGNOFF_DIR)
+check-backend check-backend-bad check-shift check-shift-bad hold-table hold-table-bad \
+  check-reset-out check-reset-out-bad: export SIGNOFF_DIR := $(SIGNOFF_DIR)
 
 # Each check script has a planted case that it must fail, as its header says.
 define expect_failures
@@ -350,6 +351,27 @@ hold-table-bad: $(FLOW_DIR)/17_final.odb
 	grep "^FAIL" $(FLOW_DIR)/logs/hold_table_bad.log; \
 	echo "tests/cases/hold_table_bad.tcl failed as expected: $$expected"
 
-.PHONY: hold-table hold-table-bad
+# The path from rst_apb_n to apb_pready at SS in the functional mode, on
+# sign-off's parasitics. The bad case is release 1.4's constraints, which
+# cut that path.
+RESET_OUT_CHECK = CHECK_DEF=$(FINAL_DIR)/frx.def RESET_OUT_SDC=$(1) \
+                  openroad -no_splash -exit -threads $(PNR_THREADS) scripts/check_reset_out.tcl
+
+check-reset-out: $(FLOW_DIR)/17_final.odb
+	$(call RESET_OUT_CHECK,constraints/func.sdc)
+
+check-reset-out-bad: $(FLOW_DIR)/17_final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@expected=$$(sed -n 's/^# expect: //p' tests/cases/reset_out_bad/func.sdc); \
+	if $(call RESET_OUT_CHECK,tests/cases/reset_out_bad/func.sdc) > $(FLOW_DIR)/logs/check_reset_out_bad.log 2>&1; then \
+	  echo "tests/cases/reset_out_bad passed scripts/check_reset_out.tcl"; exit 1; fi; \
+	for name in $$expected; do \
+	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_reset_out_bad.log || \
+	    { echo "tests/cases/reset_out_bad was not caught by $$name"; tail -20 $(FLOW_DIR)/logs/check_reset_out_bad.log; exit 1; }; \
+	done; \
+	grep "^FAIL" $(FLOW_DIR)/logs/check_reset_out_bad.log; \
+	echo "tests/cases/reset_out_bad failed as expected: $$expected"
+
+.PHONY: hold-table hold-table-bad check-reset-out check-reset-out-bad
 
 backend-checks: check-backend check-shift hold-table check-backend-bad check-shift-bad hold-table-bad
