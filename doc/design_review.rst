@@ -690,11 +690,12 @@ candidate of run 27.
      - The four outputs are gated by their domain's reset state, which the
        pin asserts at once, as the fabric valids were. Sign-off times the
        valid outputs' paths from rst_core_n within one core period with
-       their output budgets. apb_pready's path from rst_apb_n is a false
-       path, since the pin has no relation to the APB clock, and measured
-       487 ps at SS (run record 27).
+       their output budgets. apb_pready's path from rst_apb_n is bounded
+       to 500 ps after its output budget, through the synchronizer's clear
+       (FRX integration notes, section 6).
      - run resets, whose check at every edge fails on release 1.3.1's
-       RTL; unit tests of acknak, flit_dec and apb_regs.
+       RTL; unit tests of acknak, flit_dec and apb_regs; make
+       check-reset-out.
    * - G4
      - shift.sdc and capture.sdc held scan_en by case analysis and the
        layout's test scene had no hold check from it, so a flop whose

@@ -150,8 +150,8 @@ The model's writer also leaves out every path exception that the
 constraints give with -to or -through, and the log of each view warns that
 the model may then be tighter than the constraints. In the functional
 constraints these are the one-period bounds and the waived hold checks
-between the three clocks and on scan_out, and the false path from
-rst_apb_n to apb_pready, which the views therefore carry as a
+between the three clocks and on scan_out, and the bound from rst_apb_n
+to apb_pready (section 6), which the views therefore carry as a
 combinational arc. The other exceptions of the reset pins are given with
 -from alone, which the warning does not cover. A path that one of the
 left-out exceptions relaxes can therefore read tighter in a view than in
@@ -420,10 +420,30 @@ rst_apb_n    The APB registers return to their reset values, and the core
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset every fabric and transmit-layer valid output is low, and during
 an APB reset apb_pready is low. The reset state is asserted as the pin
-falls. A valid output is low at every core edge that comes one core period
-or more after rst_core_n falls, its output budget included, and apb_pready
-at every APB edge that comes 5 ns or more after rst_apb_n falls. The
-chip should sequence its traffic as follows:
+falls, through the asynchronous clear of the domain's synchronizer. A valid
+output is low at every core edge that comes one core period or more after
+rst_core_n falls, its output budget included, and apb_pready at every APB
+edge that comes 5 ns or more after rst_apb_n falls. The functional
+constraints bound each of these paths from the pin to the port, and the
+timer takes the output budget of section 7 off the bound. The table gives
+what is left to the block, counted from the pin with its driver and load
+and timed through the synchronizer's clear at SS.
+
+============================ ============ ========== ====================
+Path                         Bound (ps)   Output     Block (ps)
+                                          budget
+                                          (ps)
+============================ ============ ========== ====================
+rst_core_n to fab_hdr_valid, 888.9        400        488.9
+fab_dat_valid
+rst_core_n to tx_ack_valid,  888.9        320        568.9
+tx_rack_valid, tx_fc_valid
+rst_apb_n to apb_pready      5000         4500       500
+============================ ============ ========== ====================
+
+``make check-reset-out`` holds the path from rst_apb_n to apb_pready to its
+500 ps at SS in the functional mode, on sign-off's parasitics of the final
+layout. The chip should sequence its traffic as follows:
 
 - Beats driven in the first two rx cycles after rst_rx_n rises are dropped.
   A flit whose beat 0 is dropped is lost as a whole and is recovered by the
@@ -479,6 +499,8 @@ apb_* outputs (34)       out    apb    4500 / 0       west       M4
 rst_core_n, rst_rx_n,    in            888.9 to the   west       M4
 rst_apb_n                              synchronizers
 ======================== ====== ====== ============== ========== ==========
+
+The reset pins' bounds to the outputs that they gate are given in section 6.
 
 In shift and capture every port other than the clocks has a budget of
 4000 / 0 ps against the test clock. This includes scan_en, which changes
@@ -899,14 +921,22 @@ confidence in the figures above.
   target of 6 ps, which is meant to cover the 4 to 6 ps that flat timing
   takes (section 8). The worst path ends at an SRAM write-data input, so
   this figure is an estimate.
-- The path from rst_apb_n to apb_pready is a false path in the functional
-  constraints, because the pin has no relation to the APB clock, and no
-  check of the project holds it to the 5 ns that section 6 allows. Run 27
-  measured 487 ps at SS on sign-off's parasitics through the reset
-  synchronizers' clear arcs, without the port's drive and load (run record
-  27). Sign-off's setup timing of shift and capture, where the
-  synchronizers are bypassed, reads 428 ps from the pin to apb_pready at
-  SS.
+- Release 1.4's layout misses the 500 ps of section 6 from rst_apb_n to
+  apb_pready. Its constraints left that path untimed, and on its final
+  layout the path through the APB synchronizer's clear takes 547.6 ps at SS
+  with the port's drive and load, 47.6 ps over (``make check-reset-out``
+  on sign-off's parasitics of run 27). Four hold cells at the pin take
+  154 ps of it. Sign-off's setup slack of the functional mode at SS reads
+  the same miss. The flow's constraints carry the bound, so the repair of
+  the next layout sees it. The valid outputs meet theirs on the same
+  layout, with 42.2 ps to spare at fab_dat_valid and 74.5 ps at
+  tx_ack_valid.
+- Sign-off's constraint check refuses the 5000 ps bound from rst_apb_n to
+  apb_pready, because it holds every set_max_delay to one core period.
+  A bound to an output port includes that port's output budget, so the
+  500 ps left to the block can only be written this way. The refusal
+  stands in the pending list, and ``make check-reset-out`` holds the
+  figure in its place.
 - The timing ECO's setup repair has not run on a release layout, because
   no mode or corner has missed setup. It has run only on a setup miss
   planted in a copy of the layout of release 1.2 (run 15).
