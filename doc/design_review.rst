@@ -714,10 +714,8 @@ candidate of run 27.
        replay and discards one new flit, so under sustained traffic the
        link recovers at one flit a round trip.
      - high
-     - none in this release. Holding the ACK at most 385 numbers past
-       release would keep the far end's limit inside the window, but it
-       changes the ACK that the transmit layer and the far end rely on.
-     - open (README).
+     - mended in release 1.5 (H1).
+     - section 8.
    * - G6
      - With NAK_INTERVAL 0 and a far end without a replay timer, a NAK
        that is lost or whose replay meets a full window is never sent
@@ -730,9 +728,11 @@ candidate of run 27.
      - While the window is full, every NAK names the flit just past it,
        whose replay is discarded and counted out of window.
      - medium
-     - none. The repeats at NAK_INTERVAL bring the flit once the window
-       has moved, as run stall shows.
-     - run stall.
+     - Since release 1.5 neither the NAK pointer nor a repeat NAKs anything
+       while the window is full, and each freed slot is NAKed at once
+       (specification, section 3.2). A bad flit's NAK still names
+       received there.
+     - run stall; the rob_ctl unit test's full-window case.
    * - G8
      - A bad NOP while no gap is open gives a NAK of received, a number
        that the far end may not have sent.
@@ -759,9 +759,10 @@ candidate of run 27.
      - A NAK_INTERVAL of a few cycles repeats the same NAK every cycle or
        two.
      - medium
-     - none. The register is the integrator's, and the reset interval is
-       longer than the round trip (specification, section 9.2).
-     - open.
+     - Since release 1.5 the specification (section 9.2) asks for an
+       interval of 0 or at least 128 core cycles, because each repeat also
+       sends the NAK pointer back to received.
+     - text only; no test runs a shorter interval.
    * - G12
      - A core reset in the middle of a TLP that the fabric has partly
        taken leaves the fabric with a cut TLP.
@@ -785,3 +786,82 @@ candidate of run 27.
        by its own means, or the block must repeat its last ACK; both
        change the protocol that the far end follows.
      - open (README); the link model's case link_lost_ack.
+
+8 Review of release 1.5
+=======================
+
+Release 1.5 mends two faults of release 1.4: the link rate after a window
+overflow (H1) and the untimed fall of ``apb_pready`` after ``rst_apb_n``
+(H2). The link model and the unit tests of the new NAK rule found H3 and H4
+before layout. H5 and H6 are what the new rule and bound leave open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - After the window overflows (a fabric stall of 4 us, or a replay lost
+       twice), a far end at its limit of 512 sends each new flit ahead of
+       the window, and NAKs named received only, so one discarded flit was
+       recovered each round trip: 2.4 flits/us acknowledged where 250 came
+       before.
+     - high
+     - A NAK pointer NAKs every missing flit inside the window in sequence
+       order, each slot as soon as the drain frees it, and a repeat sends it
+       back to received (specification, sections 3.2 and 9.1).
+     - the closed-loop far-end phases of runs stall and linerate (at least
+       200 flits/us 20 to 30 us after the disturbance, 250.0 measured,
+       2.4 on release 1.4's RTL); the link model's pointer properties; the
+       acknak and rob_ctl unit tests with 16 new planted faults; the bench's
+       NAK faults.
+   * - H2
+     - ``apb_pready`` is promised low 5 ns after ``rst_apb_n`` falls, which
+       leaves the block 500 ps before the APB output budget. The path was a
+       false path and took 547.6 ps at SS with the port's drive and load on
+       release 1.4's layout.
+     - high
+     - The functional constraints bound the path with 5000 ps to the port,
+       of which the timer takes the 4500 ps budget, and time it through the
+       synchronizers' clear arcs. The layout repairs it. Sign-off's
+       constraint check refuses a bound above one core period, so the item
+       stands in the pending list with a 'tool:' reason and
+       ``make check-reset-out`` holds the 500 ps.
+     - ``make check-reset-out``, which fails on release 1.4's constraints;
+       sign-off's slack of the functional mode.
+   * - H3
+     - A bad flit's NAK of received, due in the cycle of the pointer's NAK
+       of a later flit, let the pointer step over that flit, which then
+       waited for the next repeat.
+     - medium
+     - The pointer stays on its flit unless it stands on received
+       (specification, section 3.2).
+     - the link model (link_bad_skip); the acknak unit test's bad flit in a
+       run of ten NAKs, with fault bad_skip.
+   * - H4
+     - A repeat that fell due in the cycle in which the slot of received
+       turned pending NAKed a flit that had arrived, since recv_settled
+       falls a cycle later.
+     - low
+     - Messages also wait in the first cycle of a walk of received.
+     - the acknak unit test, with fault walk_blind.
+   * - H5
+     - With 3% of flit copies damaged and round trips of 300 to 430 ns the
+       link carries 67.7 flits/us. A lost replay of a flit above received
+       is asked for again only once received has reached it and one NAK
+       interval has passed, about 1.4 us, in which the window overflows.
+     - medium
+     - none in this release. Re-NAKing a flit whose later neighbour's
+       replay has arrived first would find such a loss within a round
+       trip, but adds a rule.
+     - run linerate's error phase (at least 20 flits/us).
+   * - H6
+     - An ACK that repeats the last one without a duplicate was not seen by
+       any run (surviving mutant 103 in acknak's ack_req).
+     - medium
+     - The bench checks that every repeated ACK follows a duplicate.
+     - the bench's ack_flood fault.
