@@ -529,6 +529,7 @@ class Script:
             rel = event["rel"]
             word |= (NONE14 if rel is None else rel) << 24
             word |= int(event["bad"]) << 38
+            word |= int(event["outcome"] == "duplicate") << 39
             word |= event["highest"] << 40
             word |= top << 50
             for seq in event["stored"]:
