@@ -545,6 +545,7 @@ module frx_tb;
   reg     ack_seen;
   reg     epoch_message;
   reg [9:0] ack_last;
+  real    ack_last_time;
   integer nak_count;
   integer ack_count;
   integer msg_serial;
@@ -615,6 +616,7 @@ module frx_tb;
     ack_seen = 1'b0;
     epoch_message = 1'b0;
     ack_last = 10'd0;
+    ack_last_time = 0.0;
     nak_count = 0;
     ack_count = 0;
     msg_serial = 0;
@@ -672,6 +674,7 @@ module frx_tb;
   integer     far_port_acked;
   integer     far_good;
   real        far_bad_time;
+  real        far_dup_time;
   real        far_progress;
   integer     far_delay_min;
   integer     far_delay_max;
@@ -705,6 +708,7 @@ module frx_tb;
     far_port_acked = 0;
     far_good = 0;
     far_bad_time = -1.0e9;
+    far_dup_time = -1.0e9;
     far_progress = 0.0;
     far_delay_min = 0;
     far_delay_max = 0;
@@ -959,6 +963,7 @@ module frx_tb;
       if (line == LINE_CRC || line == LINE_FEC) begin
         far_bad_time = $realtime;
       end else if (line == LINE_GOOD) begin
+        if (far_intact[ordinal]) far_dup_time = $realtime;
         far_intact[ordinal] = 1'b1;
         while (far_good < far_count && far_intact[far_good]) far_good = far_good + 1;
       end
@@ -1337,6 +1342,22 @@ module frx_tb;
     end
   endfunction
 
+  // An ACK is repeated only after a duplicate that can have acted since the
+  // previous ACK was decided, two core edges before the checker saw it. In a
+  // far-end phase a duplicate is a good copy of a flit already delivered
+  // intact, which also covers a replay of a stored flit.
+  function automatic ack_repeat_legal();
+    integer j;
+    real since;
+    begin
+      since = ack_last_time - (SETTLE_CYCLES + 2) * core_period;
+      ack_repeat_legal = far_dup_time >= since;
+      for (j = ev_sent - 1; j >= ev_epoch_start && ev_time[j] >= since && !ack_repeat_legal; j = j - 1) begin
+        if (ev_mem[j][39]) ack_repeat_legal = 1'b1;
+      end
+    end
+  endfunction
+
   always @(posedge clk_core) begin : ack_checker
     reg [9:0] step;
     if (reset_acted && !core_in_reset) begin
@@ -1375,9 +1396,12 @@ module frx_tb;
           step = tx_ack_seq - ack_last;
           if (ack_seen && step[9]) begin
             fail($sformatf("ACK went back from %0d to %0d", ack_last, tx_ack_seq));
+          end else if (ack_seen && step == 10'd0 && !ack_repeat_legal()) begin
+            fail($sformatf("ACK of %0d sent again with no duplicate since the last ACK", tx_ack_seq));
           end
           ack_seen = 1'b1;
           ack_last = tx_ack_seq;
+          ack_last_time = $realtime;
         end
       end
     end
