@@ -46,12 +46,12 @@ bench-%: $(BENCH_EXE)
 	  $(BENCH_EXE) $(call bench_args,$*) > $(BENCH_BUILD)/logs/bench-$*.log 2>&1 || true
 	$(call bench_verdict,$(BENCH_BUILD)/logs/bench-$*.log,bench-$* ($$(cat $(BENCH_BUILD)/logs/bench-$*.time)))
 
-# ---------------------------------------------------------------- NAK faults are caught
-# Each fault is applied to a copy of the RTL, and its run must fail on a NAK
-# legality check. The copy drops the RTL's own assertions, which would
+# ---------------------------------------------------------------- ACK/NAK faults are caught
+# Each fault is applied to a copy of the RTL, and its run must fail on an
+# ACK/NAK legality check. The copy drops the RTL's own assertions, which would
 # otherwise stop the run before the bench sees the fault.
 BENCH_FAULTS      := tests/cases/bench_nak_faults.txt
-BENCH_NAK_MESSAGE := NAK of [0-9]* \(names no missing flit\|sent again with no NAK of received\)
+BENCH_NAK_MESSAGE := \(NAK of [0-9]* \(names no missing flit\|sent again with no NAK of received\)\|ACK of [0-9]* sent again with no duplicate\)
 
 bench-nak-faults:
 	@mkdir -p $(BENCH_BUILD)/inject
@@ -65,7 +65,7 @@ bench-nak-faults:
 	    echo "FAIL fault $$name: the $$run run passed"; exit 1; \
 	  fi; \
 	  grep -m 1 "$(BENCH_NAK_MESSAGE)" $$dir/logs/bench-$$run.log > $$dir/caught.txt || \
-	    { echo "FAIL fault $$name: the $$run run failed on no NAK legality check"; \
+	    { echo "FAIL fault $$name: the $$run run failed on no ACK/NAK legality check"; \
 	      tail -n 5 $$dir/make.log; exit 1; }; \
 	  echo "PASS fault $$name caught by the $$run run: $$(cat $$dir/caught.txt)"; \
 	done
