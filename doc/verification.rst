@@ -49,8 +49,9 @@ beats.hex     512-bit beats, four per distinct flit
 events.hex    per complete flit sent, the receiver state after it: the
               received pointer before and after it, gap open,
               synchronized, NAK of received allowed, release number, bad
-              flit, ``highest``, the highest release pointer that the
-              state allows, and the slots stored ahead of ``received``
+              flit, duplicate (bit 39), ``highest``, the highest release
+              pointer that the state allows, and the slots stored ahead of
+              ``received``
 hdr.hex       expected 128-bit headers in order, of a far-end phase the
               first pass only
 dw.hex        expected payload DWs in order, with first and last DW of
@@ -184,6 +185,12 @@ ACK                                 ``seq + 1`` is the settled ``received``
                                     an ACK of the boundary NOP's number;
                                     in a far-end phase the rules of section
                                     3.2 stand instead
+ACK repeat                          an ACK equal to the previous ACK of the
+                                    epoch follows a duplicate that reached
+                                    the pins no earlier than 50 core cycles
+                                    before the previous ACK was seen; in a
+                                    far-end phase the duplicate is a good
+                                    copy of a flit already delivered intact
 NAK                                 ``seq`` is a missing flit of a current
                                     state, or its ``received`` after a bad
                                     flit; none before synchronization; in a
@@ -316,10 +323,11 @@ The far end works as follows.
 
 The table below gives the checks made while the far end runs, from what it
 knows exactly. The trace-based ACK and NAK rules of section 3 are off for
-the phase. The phase ends 1 us plus the largest delay after the far end has
-seen its last flit acknowledged, so that the last messages are checked as
-well. The counters of bad flits, framing errors, duplicates and flits out
-of window are then cleared, because their values depend on timing.
+the phase, except the ACK repeat rule, whose duplicates the far end gives.
+The phase ends 1 us plus the largest delay after the far end has seen its
+last flit acknowledged, so that the last messages are checked as well.
+The counters of bad flits, framing errors, duplicates and flits out of
+window are then cleared, because their values depend on timing.
 
 ========== ==================================================================
 Check      Rule
@@ -584,6 +592,11 @@ The points below are not checked by any run.
   arrived intact, and a NAK of a flit that has been sent and is not
   missing. The far end cannot tell these from legal messages, and only the
   rate sees a block that NAKs too little.
+* A repeated ACK within 50 core cycles of the previous ACK after a
+  duplicate, since the duplicate may have acted after either. A block that
+  sends two ACKs for one duplicate in quick succession passes. In a
+  far-end phase, a good copy of a flit whose first intact copy was
+  discarded out of window also counts as a duplicate.
 * The far end's replay timer. In the loss phase the ACKs never stand still
   for 6 us, so it never expires.
 
@@ -643,11 +656,11 @@ rx inputs six rx cycles late                  workload: figure 23, over the
                                               limit of 20
 ============================================= ================================
 
-The NAK checks of section 3 were also run on copies of the RTL with one
-fault each in the NAK pointer, listed in tests/cases/bench_nak_faults.txt.
+The ACK and NAK checks of section 3 were also run on copies of the RTL
+with one fault each in acknak, listed in tests/cases/bench_nak_faults.txt.
 ``make bench-nak-faults`` applies each fault, drops the RTL's own
 assertions from the copy, runs the run named with it and requires a failure
-on a NAK check. The table gives the first error of each run.
+on an ACK or NAK check. The table gives the first error of each run.
 
 ============================================= ================================
 Fault in a copy of the RTL                    Run and first error
@@ -660,6 +673,9 @@ no window test on the pointer                 stall: NAK of 258 names no
                                               missing flit
 the pointer does not step after a NAK         random: NAK of 748 sent again
                                               with no NAK of received
+the ACK request is never cleared after        workload: ACK of 1023 sent again
+synchronization                               with no duplicate since the last
+                                              ACK
 ============================================= ================================
 
 The checks of the closed-loop far end (section 3.2) were seen to fail on
