@@ -43,6 +43,11 @@ set sdc_commands {current_design create_clock create_generated_clock set_clock_u
                   set_load set_driving_cell set_input_transition set_max_transition
                   set_max_capacitance set_max_fanout set_units}
 
+# Timer variables that a stand-alone SDC may set, with their values. The
+# functional constraints time the reset outputs through the synchronizers'
+# clear arcs, which the timer passes only with this one set.
+set sdc_variables {sta_preset_clear_arcs_enabled 1}
+
 set failures 0
 
 # Each check runs apart; one that cannot run fails.
@@ -524,6 +529,11 @@ proc sdc_session {mode} {
     foreach statement [sdc_statements $view] {
       lassign $statement line text
       set command [lindex [regexp -inline {^\S+} $text] 0]
+      if {$command eq "set" && [llength $text] == 3
+          && [dict exists $::sdc_variables [lindex $text 1]]
+          && [dict get $::sdc_variables [lindex $text 1]] eq [lindex $text 2]} {
+        continue
+      }
       if {$command ni $::sdc_commands} {
         lappend problems "line $line is not an SDC command ($command)"
       }
