@@ -1809,7 +1809,7 @@ module frx_tb;
       shift_run = 1'b1;
 
       // longest chain as stitched
-      chain_length = 2361;
+      chain_length = 2363;
       if ($value$plusargs("chain_length=%d", chain_length)) begin
         $display("chains of %0d flops", chain_length);
       end
