@@ -17,89 +17,97 @@ the block 18 times. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 27, the candidate, whose figures
-the release run 28 repeats. Run 27 is ``make signoff`` on the candidate's
-tree. It builds the layout from synthesis, runs the whole sign-off
-(``signoff run signoff/frx.toml --record``), which writes its figures to
-the record runs/signoff.csv, and then runs the project's own checks on the
-routed layout. The timing ECO ran in two rounds, of which the first added
-47 hold cells and resized 8 cells, and the second found nothing to repair
+The figures in these notes come from run 29, the candidate of release 1.5.
+Run 29 is ``make signoff`` on the candidate's tree (commit 42351b9). It
+builds the layout from synthesis, runs the whole sign-off (``signoff run
+signoff/frx.toml --record``), which writes its figures to the record
+runs/signoff.csv, and then runs the project's own checks on the routed
+layout. The timing ECO ran in two rounds, of which the first added 44 hold
+cells and resized one cell, and the second found nothing to repair
 (section 8). Figures measured by the project's own scripts say so where
 they appear.
 
-The sign-off gave SIGNOFF PASS with 28 checks passed and none failed.
-Frozen, antenna, rebuilt, levels, faults and record were not applicable.
-The record check compares nothing in a candidate run, which only writes
-the figures. The lock check passed. It compared the limits with the locked
-copy kept outside the repository, which sign-off finds beside the
-checkout, and found no locked file missing or changed. All eleven checks
-of the project's own passed, among them the hold table (section 8), the
-spare check (section 12) and the power of the test modes (section 9.3), so
-``make signoff`` counted 12 of its 12 steps passed. No miss of the run
-remains, and run 27 meets the project's own rule of sign-off, which asks
-for both the sign-off and these checks to pass. The weak points of section
-13 still stand.
+The sign-off gave SIGNOFF OPEN with 26 checks passed, none failed and the
+constraint check open. Its one open item is the 5000 ps bound from
+rst_apb_n to apb_pready, which that check refuses and which stands as a
+tool row in the pending list (section 13). Frozen, antenna, rebuilt,
+levels, faults and record were not applicable, and the record check
+compares nothing in a candidate run. The lock check was not applicable
+either, because no locked copy of the limits was found beside the
+checkout, so the limits of this run were not compared with it.
 
-1.1 Release 1.4
+``make signoff`` counted 11 of its 13 steps passed. The view check and
+the power check of the test modes failed on faults of their own, and
+both passed on the same layout once mended (run record 29). Sections 2
+and 9.3 give their figures from those runs. The other ten checks of the
+project's own passed, among them the hold table (section 8), the spare
+check (section 12) and the reset output check (section 6). Because the
+sign-off is open, release 1.5 is not signed off. Its layout meets every
+target, and the weak points of section 13 still stand.
+
+1.1 Release 1.5
 ---------------
 
-Release 1.4 is a new layout of release 1.3.1's RTL with three faults
-mended (FRX design review, section 7). The table gives what the chip sees
-change against release 1.3.1.
+Release 1.5 is release 1.4's design with two faults mended (FRX design
+review, section 8), the NAK rule in the RTL and the reset path to
+apb_pready in the constraints, on a new layout. The table gives what the
+chip sees change against release 1.4.
 
 ================ ==========================================================
-Item             Release 1.4
+Item             Release 1.5
 ================ ==========================================================
-far end          A far end that answers NAKs only, without a replay timer
-                 of its own, is served. A flit discarded ahead of the
-                 window keeps its gap open and is NAKed in turn until it is
-                 stored (section 11.2).
-reset gating     tx_ack_valid, tx_rack_valid, tx_fc_valid and apb_pready
-                 are low from the moment their domain's reset pin falls, as
-                 the fabric valids already were, with the timing of
-                 section 6.
-scan_en          timed in shift and capture against the test clock with
-                 its budget of 4000 / 0 ps, setup and hold, to every scan
-                 enable and clock gate test enable. test_mode is static
-                 (section 7).
-registers        unchanged. ID reads 0x46525802, and a write to ID or
-                 STATUS is refused with apb_pslverr (FRX interface,
-                 sections 1.4 and 2).
+NAKs             Every missing flit inside the window is NAKed in sequence
+                 order, each as soon as the window has a slot for it, so
+                 the link returns to line rate after a window overflow.
+                 Several NAKs can be outstanding, and the far end must
+                 queue them and send replays ahead of new flits
+                 (section 11.2).
+NAK_INTERVAL     A value above 0 must be at least 128 core cycles. The
+                 reset value (1,024) is unchanged.
+reset to pready  The path from rst_apb_n to apb_pready is timed through
+                 the APB synchronizer's clear and meets the 500 ps that
+                 section 6 leaves to the block.
+registers        unchanged. ID still reads 0x46525802, so software cannot
+                 tell release 1.5 from release 1.4 by the ID.
 outline, pins    unchanged: the same die, pins, pin layers and pin order
                  (section 4)
 layout           new cells, placement, clock trees and wiring
 ================ ==========================================================
 
-The base layers of release 1.4 differ from those of release 1.3, so copies
-already built from release 1.3's base layers cannot take release 1.4
+The base layers of release 1.5 differ from those of release 1.4, so copies
+already built from release 1.4's base layers cannot take release 1.5
 through metal masks. It needs a full mask set.
 
-The views of run 27 lie in build/flow/final. Its manifest (section 2) reads
+The views of run 29 lie in build/flow/final. Its manifest (section 2) reads
 as below.
 
 .. code-block:: text
 
    view         file                    bytes target  generator              commit
-   netlist      frx.v                12267087 views   flow/final.tcl         cd34065
-   DEF          frx.def             141982428 views   flow/final.tcl         cd34065
-   LEF          frx.lef                204002 views   flow/final.tcl         cd34065
-   SPEF         frx.spef            147299630 views   flow/final.tcl         cd34065
-   Liberty_SS   frx_SS.lib            3539391 views   flow/final.tcl         cd34065
-   Liberty_TT   frx_TT.lib            3483690 views   flow/final.tcl         cd34065
-   Liberty_FF   frx_FF.lib            3472075 views   flow/final.tcl         cd34065
-   SDC_func     frx_func.sdc           557788 views   flow/final.tcl         cd34065
-   SDC_shift    frx_shift.sdc          564779 views   flow/final.tcl         cd34065
-   SDC_capture  frx_capture.sdc        564779 views   flow/final.tcl         cd34065
-   GDS          frx.gds             152559336 gds     scripts/merge_gds.py   cd34065
+   netlist      frx.v                12313521 views   flow/final.tcl         ab07734+changes
+   DEF          frx.def             141599803 views   flow/final.tcl         ab07734+changes
+   LEF          frx.lef                204002 views   flow/final.tcl         ab07734+changes
+   SPEF         frx.spef            146986097 views   flow/final.tcl         ab07734+changes
+   Liberty_SS   frx_SS.lib            3420476 views   flow/final.tcl         ab07734+changes
+   Liberty_TT   frx_TT.lib            3417049 views   flow/final.tcl         ab07734+changes
+   Liberty_FF   frx_FF.lib            3410885 views   flow/final.tcl         ab07734+changes
+   SDC_func     frx_func.sdc           558341 views   flow/final.tcl         ab07734+changes
+   SDC_shift    frx_shift.sdc          538139 views   flow/final.tcl         ab07734+changes
+   SDC_capture  frx_capture.sdc        538139 views   flow/final.tcl         ab07734+changes
+   GDS          frx.gds             151864606 gds     scripts/merge_gds.py   ab07734+changes
 
-The LEF is the same, byte for byte, as that of release 1.3 and 1.3.1. Every
-other view is new: the netlist, DEF, SPEF, GDS and Liberty views because
-the layout is new, and the SDC files because of the exceptions of the
-gated reset paths, the timing of scan_en in the test modes and other
+The views were written by run 29 at commit 42351b9. The second run of the
+view check rewrote the manifest at commit ab07734, on a tree with changes not yet
+committed, which its commit column names, and wrote no view again.
+
+The LEF is the same, byte for byte, as that of releases 1.3, 1.3.1 and
+1.4. The netlist, DEF, SPEF, GDS and Liberty views are new because the
+layout is new. The functional SDC file is new because it bounds the path
+from rst_apb_n to apb_pready in place of a false path and sets the timer
+to time clear arcs (section 2), and all three SDC files name other
 reference registers (section 5.3). The shift and capture files are the
-same, byte for byte. A chip
-that has read release 1.3.1's views keeps its floorplan and LEF and needs
-every other view again.
+same, byte for byte. A chip that has read release 1.4's views keeps its
+floorplan and LEF and needs every other view again.
 
 2 Hand-off views
 ================
@@ -107,7 +115,7 @@ every other view again.
 ``make backend`` writes the views of the routed block into build/flow/final,
 and ``make`` records them in the manifest of that folder with their size,
 the target and script that wrote them and the commit of the tree. Section
-1.1 gives the manifest of run 27.
+1.1 gives the manifest of run 29.
 
 The table gives the other files that the chip needs, with the target and
 the script that writes each.
@@ -146,6 +154,14 @@ functional mode only, and a chip that times the test modes must do so flat.
 The pins of a gate are timed one at a time, as sign-off's timer does, also
 where two pins of one gate share a net (section 13).
 
+The functional constraints time the paths from the reset pins to the
+outputs that these resets gate through the asynchronous clear arcs of the
+synchronizers (section 6), which OpenSTA passes only when its variable
+sta_preset_clear_arcs_enabled is set. The functional SDC file therefore
+ends with ``set sta_preset_clear_arcs_enabled 1``, the one line of the file
+that is not an SDC command. A timer that does not take this line must be
+set to time clear arcs by its own means, or it leaves these paths untimed.
+
 The model's writer also leaves out every path exception that the
 constraints give with -to or -through, and the log of each view warns that
 the model may then be tighter than the constraints. In the functional
@@ -174,29 +190,31 @@ reference register only where its clock arrives within 0.5 ps of the
 project's at every corner. It times every arc of each Liberty view against
 OpenSTA's timing of the netlist and frx.spef, and allows 3 ps either way.
 
-In run 27 every part of this check passes: the file set, the netlist, the
-LEF, the three SDC files, whose reference registers and port budgets are
-the project's, and the three Liberty views. The table gives, for each
-view, the number of values judged and the largest difference from
-OpenSTA's timing.
+On the layout of run 29 every part of this check passes: the file set, the
+netlist, the LEF, the three SDC files, whose reference registers and port
+budgets are the project's, and the three Liberty views. The check accepts
+the timer variable above in a stand-alone SDC file and nothing else that
+is not an SDC command. The table gives, for each view, the number of values
+judged and the largest difference from OpenSTA's timing.
 
 ====== ======== ================= ==================
 View   Values   Most optimistic   Most pessimistic
                 (ps)              (ps)
 ====== ======== ================= ==================
-SS     10,846   0.96              1.26
-TT     9,884    0.79              1.11
-FF     9,909    0.80              1.04
+SS     10,361   2.87              1.67
+TT     9,446    2.02              1.47
+FF     9,425    1.59              1.13
 ====== ======== ================= ==================
 
-Every view stays within 1.26 ps of OpenSTA's timing, 1.74 ps inside the
+Every view stays within 2.87 ps of OpenSTA's timing, 0.13 ps inside the
 allowance. The check times the netlist with the inputs on no clock, as the
 model's writer does, so its figures measure the delay calculation and do
 not show where a left-out exception would have relaxed a path.
 
 The check judges loads up to 25 fF, and the specified load of every output
-is 10 fF. The 6,000 values of each view above 25 fF are not judged, and
-they read up to 5.42 ps optimistic (at SS). A chip that drives more than
+is 10 fF. The values above 25 fF (6,000 in the SS and TT views and 6,001
+in the FF view) are not judged, and they read up to 9.98 ps optimistic (at
+SS). A chip that drives more than
 25 fF from a block output should time that output flat. The pulse-width,
 period and clock-tree values of each view are not judged either, nor are
 its 12 combinational values, which are the arcs from rst_core_n and
@@ -255,7 +273,8 @@ scan_en, test_mode   the chip's scan enable and test mode, shared by all
 
 Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
 and the coordinates below are its centre, measured from the die origin in
-the final DEF of run 27. Each group is placed in the order of the port
+the final DEF of run 29, whose pin section is the same as release 1.4's.
+Each group is placed in the order of the port
 list, with ascending bit order within each bus.
 
 The flit input and the fabric ports share the south edge, because both
@@ -341,27 +360,27 @@ check.
 
 Each clock has its own tree inside the block, built from its west-edge pin
 (floorplan document, section 8). The table gives the tree figures of
-run 27 against the specification's limits, as ``make check-backend``
+run 29 against the specification's limits, as ``make check-backend``
 measures them on sign-off's parasitics of each corner. Each arrival is the
 late arrival that a hold check takes for its capture clock, with the late
 derate of 5% on cells and wires. The SRAM clock pins are left out, and so
-are the first stage of each reset synchronizer and the 88 spare flops, which
+are the first stage of each reset synchronizer and the 87 spare flops, which
 no timed path ends at.
 
 ==================================== ========== ===========================
-Figure                               Limit (ps) Run 27 (ps)
+Figure                               Limit (ps) Run 29 (ps)
 ==================================== ========== ===========================
-insertion at SS, latest register     350        316 (core), 305 (rx)
-widest spread of arrivals in a tree  80         37.5 (core at SS)
-test trees apart, SS / TT / FF       30         10.7 / 6.5 / 6.6
+insertion at SS, latest register     350        316 (core), 306 (rx)
+widest spread of arrivals in a tree  80         29.1 (core at SS)
+test trees apart, SS / TT / FF       30         4.4 / 5.3 / 7.3
 ==================================== ========== ===========================
 
 The last row compares the mean arrivals of the three trees in capture,
 where the test clock drives all of them.
 
 The insertion delay of core and rx keeps 34 ps under the limit at SS.
-Sign-off reports for the same run a clock skew of 50.0 ps, and a clock slew
-of 30.1 ps at TT against its limit of 60 ps.
+Sign-off reports for the same run a clock skew of 43.1 ps, and a clock slew
+of 29.6 ps at TT against its limit of 60 ps.
 
 5.3 Arrival at the port registers
 ---------------------------------
@@ -372,23 +391,22 @@ own trees against this arrival, and a neighbour's register that talks to
 the block must be clocked at the block's pin time plus the mean arrival,
 within the chip's share of the uncertainty. The table gives the mean
 arrival after the clock pin, as sign-off resolves it for the port budgets
-of run 27, and the register whose clock pin stands for it in the
+of run 29, and the register whose clock pin stands for it in the
 constraint files of the views (section 2).
 
 ======= ======== ======== ======== ========================================
 Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
 ======= ======== ======== ======== ========================================
-core    276.9    220.1    191.3    u_wr_pool.g_entry[2].data[467]
-rx      272.3    214.7    185.6    u_cdc_fifo.entry[3].word[113]
-apb     284.1    221.9    190.7    u_apb_regs.nak_send[6]
-test    276.0    219.0    190.1    u_cdc_fifo.entry[3].word[28] (shift and
-                                   capture)
+core    280.8    223.3    194.3    u_wr_pool.g_entry[4].data[233]
+rx      277.5    219.1    189.6    u_cdc_fifo.entry[0].word[300]
+apb     281.9    220.1    188.9    u_apb_regs.apb_prdata[10]
+test    280.1    222.5    193.3    u_slice0.rd_data[99] (shift and capture)
 ======= ======== ======== ======== ========================================
 
 The registers on port paths stay close to the mean, and one figure for each
-clock serves every port. In run 27 the farthest of them lies 10.2 ps from
-the mean on core (at SS, 1,380 port registers), 11.3 ps on rx (520), 0.9 ps
-on apb (59) and 18.5 ps on test, each the most at any corner, against
+clock serves every port. In run 29 the farthest of them lies 13.3 ps from
+the mean on core (at FF, 1,380 port registers), 9.7 ps on rx (520), 1.3 ps
+on apb (59) and 14.9 ps on test, each the most at any corner, against
 sign-off's limit of 5% of the period.
 
 6 Resets
@@ -443,7 +461,13 @@ rst_apb_n to apb_pready      5000         4500       500
 
 ``make check-reset-out`` holds the path from rst_apb_n to apb_pready to its
 500 ps at SS in the functional mode, on sign-off's parasitics of the final
-layout. The chip should sequence its traffic as follows:
+layout. In run 29 that path takes 368.9 ps through the APB synchronizer's
+clear, 131.1 ps inside its bound, and sign-off's setup timing of the
+functional mode reads the same slack. The valid outputs keep at least
+50.2 ps of their bounds at SS (fab_dat_valid), and the transmit-layer
+valids at least 67.9 ps (tx_fc_valid).
+
+The chip should sequence its traffic as follows:
 
 - Beats driven in the first two rx cycles after rst_rx_n rises are dropped.
   A flit whose beat 0 is dropped is lost as a whole and is recovered by the
@@ -541,92 +565,95 @@ mends what the first round's rerouted nets lost (floorplan document,
 section 9). It counts every net whose wires changed and lists the clock
 nets apart.
 
-In run 27 sign-off's hold at FF on the filled layout was +3.8 ps in the
-functional mode and -1.3 ps in shift and capture (from scan_in[3] to a
-scan input of u_apb_regs.counter[9]). The first round added 47 hold cells
-and resized 8 cells, and gave new wires to 107 nets, none of them a clock
-net, without a router violation. Sign-off's timing of its result read
-+7.7 ps at FF in every mode, so the second round found no mode and corner
-to repair and kept the layout. The slack and clock figures of these notes
+In run 29 sign-off's hold at FF on the filled layout was +5.2 ps in every
+mode, at the scan input of u_tlp_parser.u_pack.out_data[125]. The first
+round added 44 hold cells and resized one cell, and gave new wires to 92
+nets without a router violation. Four of them are clock nets of the core
+tree that the repair did not touch (trunk_pad_net11493, 11782, 11784 and
+12043). Sign-off's timing of its result read +7.6 ps at FF in every mode,
+so the second round found no mode and corner to repair and kept the
+layout. The slack and clock figures of these notes
 rest on sign-off's own extraction of the final layout (section 2).
 
-Sign-off's worst hold path of each mode and corner in run 27 is given
+Sign-off's worst hold path of each mode and corner in run 29 is given
 below. Capture has the same paths as shift.
 
 =============== ====== ========== ==========================================
 Mode            Corner Slack (ps) Endpoint of the worst path
 =============== ====== ========== ==========================================
-func            SS     39.3       u_tlp_parser.gen_buffer[1].entry_beat[160]
+func            SS     39.5       u_cdc_fifo.entry[1].word[318]
                                   (scan hop)
-func            TT     21.7       u_tlp_parser.gen_buffer[1].entry_beat[160]
+func            TT     21.1       u_tlp_parser.gen_buffer[2].entry_beat[149]
                                   (scan hop)
-func            FF     7.7        u_slice2.u_bank0.u_macro (wd_in[106]),
+func            FF     7.6        u_slice0.u_bank0.u_macro (wd_in[118]),
                                   an estimate
-shift, capture  SS     35.5       u_apb_regs.nak_send[5]
+shift, capture  SS     22.2       u_apb_regs.u_nak_stale_sync.stage2
                                   (scan enable, from scan_en)
-shift, capture  TT     17.5       u_apb_regs.req_register[0]
-                                  (from apb_paddr[2])
-shift, capture  FF     7.7        u_slice2.u_bank0.u_macro (wd_in[106]),
+shift, capture  TT     18.0       u_apb_regs.u_nak_stale_sync.stage1
+                                  (crossing from u_apb_regs.nak_stale)
+shift, capture  FF     7.6        u_slice0.u_bank0.u_macro (wd_in[118]),
                                   an estimate
 =============== ====== ========== ==========================================
 
 The project's hold table (``make hold-table``) times every mode and corner
 on sign-off's parasitics, with its rows by launch and capture tree and by
 kind of path. The table gives the least hold slack at FF of each kind in
-the functional mode of run 27, with the endpoint of the worst path. Every
+the functional mode of run 29, with the endpoint of the worst path. Every
 other corner has more, except on the SRAM read paths, whose least slack is
-126.6 ps at SS.
+131.1 ps at SS.
 
 ========================== ========== =========================================
 Path                       Slack (ps) Endpoint of the worst path
 ========================== ========== =========================================
-register to SRAM input     7.7        u_slice2.u_bank0.u_macro (wd_in[106]),
+register to SRAM input     7.6        u_slice0.u_bank0.u_macro (wd_in[118]),
                                       an estimate
-register to scan input     8.1        u_wr_pool.g_entry[7].data[192]
-input port to register     10.9       u_apb_regs.nak_register[9]
+register to scan input     8.1        u_tlp_parser.gen_buffer[2].entry_beat[149]
+input port to register     10.6       u_apb_regs.nak_register[10]
                                       (from an APB input)
-register to register       12.1       u_wr_pool.g_entry[0].data[222]
-register to output port    65.2       apb_prdata[24]
-register to gate enable    94.4       u_tlp_parser.gen_header[2].u_clock_gate
-SRAM to register           139.3      u_slice1.rd_data[108], an estimate
+register to register       12.7       u_clocking.u_rx_reset_sync.stage2_n
+register to output port    63.3       apb_prdata[23]
+register to gate enable    72.3       u_tlp_parser.gen_header[2].u_clock_gate
+SRAM to register           143.1      u_slice2.rd_data[78], an estimate
 ========================== ========== =========================================
 
 At FF, shift and capture agree with each other and with this table except
-in the input and output rows. Their input rows read 8.8 ps on the rx
-inputs (into u_rx_in.in_data[64]), whose least input delay is 0 ps in the
-test modes against 30 ps in the functional mode, 8.9 ps on the APB inputs
-and 12.0 ps on the fabric's ready inputs. Their output row reads 60.0 ps
-(fab_dat[9]). They add the crossings between the trees at 10.7 ps (into
-u_apb_regs.u_nak_stale_sync), the scan inputs at 12.7 ps, the removal
-checks of the reset pins at 15.3 ps (rst_apb_n), scan_en at 17.5 ps and
-the paths from the reset pins to the outputs that they gate at 158.1 ps
-(rst_apb_n to apb_pready). In every mode and corner the worst row agrees
+in the input, output and register-to-register rows. Their input rows read
+13.6 ps on the rx inputs (into u_rx_in.in_data[10]), whose least input
+delay is 0 ps in the test modes against 30 ps in the functional mode,
+13.9 ps on the APB inputs and 20.0 ps on the fabric's ready inputs. Their
+output row reads 55.1 ps (tx_fc_data[5]), and their least register to
+register 13.1 ps (u_clocking.u_rx_reset_sync.stage2_n). They add the
+crossings between the trees at 8.3 ps (into u_apb_regs.u_nak_stale_sync),
+scan_en at 12.1 ps, the removal checks of the reset pins at 12.7 ps
+(rst_core_n), the scan inputs at 15.7 ps and the paths from the reset
+pins to the outputs that they gate at 113.7 ps (rst_apb_n to
+apb_pready). In every mode and corner the worst row agrees
 with sign-off's hold, output hold and removal slack to within 0.01 ps.
 
 Inside the block every register-to-register hold check, scan hops and SRAM
-inputs included, keeps at least 7.7 ps at FF, which is the timing ECO's
-target of 6 ps with 1.7 ps to spare. That covers the 4 to 6 ps of flat
-timing. The least is at the SRAM write-data inputs (7.7 ps, an estimate),
-and the scan hops follow at 8.1 ps. At the ports the least is 10.9 ps on
-the APB inputs in the functional mode and 8.8 ps on the rx inputs in the
+inputs included, keeps at least 7.6 ps at FF, which is the timing ECO's
+target of 6 ps with 1.6 ps to spare. That covers the 4 to 6 ps of flat
+timing. The least is at the SRAM write-data inputs (7.6 ps, an estimate),
+and the scan hops follow at 8.1 ps. At the ports the least is 10.6 ps on
+the APB inputs in the functional mode and 13.6 ps on the rx inputs in the
 test modes, provided that the chip's drivers meet the least input delay of
 0 ps against the mean arrival. A chip that clocks the registers driving
 these inputs ahead of the mean arrival of section 5.3 must add the
 difference as hold delay on its own side of the pin.
 
-``make hold-table`` passes in run 27. It counts 1,636 hold cells in 815
+``make hold-table`` passes in run 29. It counts 1,898 hold cells in 843
 chains, and every chain lies on a path that a sign-off mode times. Of these
-chains, 6 are timed in some sessions and not in others, which the check
-accepts. The hold cells take 141.3 um2, 1.12% of the standard-cell area
+chains, 7 are timed in some sessions and not in others, which the check
+accepts. The hold cells take 164.5 um2, 1.30% of the standard-cell area
 without the spares (``make check-backend``, against the limit of 10%). The
-rx input paths take 1,307 of the cells (115.4 um2). The check's test_pins
+rx input paths take 1,529 of the cells (136.1 um2). The check's test_pins
 part requires that sign-off time scan_en, setup and hold, to each of the
-19,070 scan enables and clock gate test enables (18,895 scan flops and 175
+19,095 scan enables and clock gate test enables (18,904 scan flops and 191
 gates) in shift and capture at SS, TT and FF, with both met, and that no
 hold path start at test_mode (section 7). It counts the hold cells on the
-scan_en tree and their area within the hold cells' share of 10%. In run 27
+scan_en tree and their area within the hold cells' share of 10%. In run 29
 every one of these pins is timed in all six sessions, scan_en's worst hold
-is 35.5, 24.0 and 17.5 ps at SS, TT and FF and its worst setup 4,956.3 ps
+is 22.2, 19.4 and 12.1 ps at SS, TT and FF and its worst setup 4,881.6 ps
 at SS, and its tree has no hold cell.
 
 9 Power
@@ -669,15 +696,15 @@ The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop. The table gives the
-worst static drop of run 27 in the functional mode, with the power of
+worst static drop of run 29 in the functional mode, with the power of
 the workload run and the stated SRAM power, fed at the points of
 section 9.1.
 
 ====== =========== ============ ===================================
 Rail   Drop (mV)   Drop (%)     Place
 ====== =========== ============ ===================================
-VDD    5.41        0.77         core_trunk_26 at (115.8, 83.4) um
-VSS    5.58        0.80         core_trunk_12 at (66.3, 106.9) um
+VDD    5.33        0.76         trunk_pad11761 at (32.3, 45.1) um
+VSS    5.61        0.80         trunk_pad11638 at (60.1, 99.9) um
 ====== =========== ============ ===================================
 
 The supplies at the feed points are ideal in this analysis, and the figures
@@ -697,21 +724,23 @@ shifts random data in the window. Capture is signoff/frx_capture.toml with
 the bench's test-mode run, which carries traffic on the test clock with
 scan_en low, counted over the whole run. ``make test-power`` runs the two
 test modes with sign-off's power and IR checks. The table gives the power
-of one copy in run 27, with the SRAMs apart from the cells.
+of one copy on the layout of run 29, with the SRAMs apart from the cells.
+The test modes' figures come from ``make test-power`` after its mend
+(section 1).
 
 ======== =========== =========== =========== ==============================
 Mode     Total (mW)  SRAMs (mW)  Cells (mW)  Source
 ======== =========== =========== =========== ==============================
-func     79.3        43.5        35.8        sign-off, workload run
-shift    51.2        41.6        9.7         ``make test-power``, shift run
-capture  41.8        38.6        3.2         ``make test-power``, test-mode
+func     80.7        43.5        37.2        sign-off, workload run
+shift    51.3        41.6        9.7         ``make test-power``, shift run
+capture  42.0        38.6        3.3         ``make test-power``, test-mode
                                              run
 ======== =========== =========== =========== ==============================
 
 The SRAM column holds the 37.0 mW that is stated for the ten SRAMs, counted
 in full in every mode, and 6.5, 4.6 and 1.6 mW from their Liberty views in
 func, shift and capture. In the functional mode the clock trees take
-16.3 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
+17.6 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
 SRAM views are typical only and carry no power of their own beyond a
 clock-pin energy and leakage. The activity comes from runs without cell
 delays, so glitch power is left out.
@@ -721,19 +750,19 @@ The table gives the power of the 18 copies.
 ======== =========== =========== ===========
 Mode     Total (mW)  SRAMs (mW)  Cells (mW)
 ======== =========== =========== ===========
-func     1,427.4     783.5       643.9
-shift    922.4       748.1       174.2
-capture  753.1       695.2       57.9
+func     1,452.3     783.5       668.8
+shift    923.6       748.1       175.5
+capture  755.2       695.2       60.0
 ======== =========== =========== ===========
 
 The test modes were also checked for static drop, on the same feed points
 as section 9.2 and against the same limit of 3% on each rail. The table
-gives the worst drop of one copy in run 27.
+gives the worst drop of one copy on the layout of run 29.
 
 ======== ============ ============ ============ ============
 Mode     VDD (mV)     VDD (%)      VSS (mV)     VSS (%)
 ======== ============ ============ ============ ============
-shift    5.33         0.76         2.14         0.31
+shift    5.33         0.76         2.15         0.31
 capture  4.42         0.63         1.93         0.28
 ======== ============ ============ ============ ============
 
@@ -757,29 +786,29 @@ shift    1        1          the test clock on all three pins
 capture  0        1          the test clock on all three pins
 ======== ======== ========== ==============================================
 
-Every flop but the six reset synchronizer flops and the 88 spare flops
+Every flop but the six reset synchronizer flops and the 87 spare flops
 (section 12) is a scan flop. The synchronizer flops keep their
 asynchronous reset, and the spare flops hold a tied input and drive
-nothing, so neither has anything for a test to observe. The 18,895 scan
-flops form eight chains, from scan_in[k] to scan_out[k], whose
-lengths differ by one flop at most. The chains take the apb flops first, then
-the rx flops and then the core flops, so only a chain in which one domain
-ends and the next begins changes domain, and it does so through a lockup
-latch clocked by the domain that it leaves. The clock gates pass the clock
-while scan_en is high. The SRAMs are not scanned. The table gives the chains
-of run 27.
+nothing, so neither has anything for a test to observe. The 18,904 scan
+flops form eight chains, from scan_in[k] to scan_out[k], whose lengths
+differ by one flop at most, and in run 29 all eight hold 2,363. The
+chains take the apb flops first, then the rx flops and then the core
+flops, so only a chain in which one domain ends and the next begins
+changes domain, and it does so through a lockup latch clocked by the
+domain that it leaves. The clock gates pass the clock while scan_en is
+high. The SRAMs are not scanned. The table gives the chains of run 29.
 
 ===== ====== ============================ ============================ ========
 Chain Flops  Domains in shift order       Lockup latch                 Inverts
 ===== ====== ============================ ============================ ========
-0     2,362  apb 81, rx 2,281             scan_lockup_0_0, apb to rx   no
-1     2,362  rx 1,567, core 795           scan_lockup_1_1, rx to core  no
-2     2,362  core                                                      no
-3     2,362  core                                                      no
-4     2,362  core                                                      no
-5     2,362  core                                                      no
-6     2,362  core                                                      no
-7     2,361  core                                                      yes
+0     2,363  apb 81, rx 2,282             scan_lockup_0_0, apb to rx   yes
+1     2,363  rx 1,566, core 797           scan_lockup_1_1, rx to core  yes
+2     2,363  core                                                      yes
+3     2,363  core                                                      yes
+4     2,363  core                                                      yes
+5     2,363  core                                                      yes
+6     2,363  core                                                      yes
+7     2,363  core                                                      yes
 ===== ====== ============================ ============================ ========
 
 The scan flops have an inverted output only, and some hops between them pass
@@ -849,8 +878,8 @@ fabric splits it by the length in each header.
 12 Spare cells
 ==============
 
-Each copy carries 88 groups of spare cells for a metal-only change, 1,496
-cells and 182.2 um2 in all, named with the prefix ``spare_``
+Each copy carries 87 groups of spare cells for a metal-only change, 1,479
+cells and 180.1 um2 in all, named with the prefix ``spare_``
 (``spare_g<N>_<cell>_<k>``).
 Every group holds two inverters, two buffers, two NAND2, two NOR2, a NAND3,
 a NOR3, an AOI22, an OAI22, an AO22 that serves as a multiplexer, an XOR2,
@@ -859,12 +888,12 @@ power grid, section 10). Every logic cell of the block must lie within
 25 um of a spare of each kind, and no group stands in the 15 um strip along
 the south pins.
 
-In run 27 ``make check-spares`` finds the 88 groups in all 14 layout
-regions and every one of the 67,419 logic cells within 21.9 um of a spare
-of each kind. All 3,080 spare inputs are tied, every spare flop is clocked
+In run 29 ``make check-spares`` finds the 87 groups in all 14 layout
+regions and every one of the 68,005 logic cells within 20.2 um of a spare
+of each kind. All 3,045 spare inputs are tied, every spare flop is clocked
 on its domain, no spare output reaches a logic cell or port, and no spare
 lies on a chain or counts as a hold cell. The spares raise the starting
-utilization from 54.0% to 54.5%, and take 1.44% of the 12,636.8 um2 of
+utilization from 54.1% to 54.6%, and take 1.42% of the 12,691.1 um2 of
 logic.
 
 The table gives what the chip sees of them.
@@ -874,11 +903,11 @@ Item               Spares
 ================== ==========================================================
 inputs             on the group's TIELO net, to be cut on M1 or M2 for use
 outputs            unconnected
-flip-flops         clocked from their domain's tree (69 core, 18 rx, 1 apb),
+flip-flops         clocked from their domain's tree (69 core, 17 rx, 1 apb),
                    data tied low, not scanned, never read
 timing             no timed path, so they add nothing to the views but the
-                   load of 88 clock pins on the trees
-power              leakage and the clock pins of the 88 flops
+                   load of 87 clock pins on the trees
+power              leakage and the clock pins of the 87 flops
 hand-off views     present in the netlist, DEF, GDS and SPEF as ordinary
                    instances
 ================== ==========================================================
@@ -891,9 +920,18 @@ no change to the clock tree.
 13 Known weak points
 ====================
 
-The points below are known in release 1.4 and bear on the chip or on the
+The points below are known in release 1.5 and bear on the chip or on the
 confidence in the figures above.
 
+- The path from rst_apb_n to apb_pready is timed through the APB
+  synchronizer's clear and meets the 500 ps of section 6, with 368.9 ps at
+  SS against 500 in run 29. Sign-off's constraint check refuses the 5000 ps
+  bound that times it, because it holds every set_max_delay to one core
+  period, while a bound to an output port includes that port's output
+  budget, so the 500 ps left to the block can only be written this way.
+  The refusal stands as a tool row in the pending list, ``make
+  check-reset-out`` holds the figure in its place, and release 1.5 is not
+  signed off.
 - The SRAM timing views are typical only. Sign-off derates them by 10%, and
   every slack at an SRAM pin is an estimate.
 - The timing views cover the functional mode only (section 2).
@@ -902,57 +940,50 @@ confidence in the figures above.
   the clocks and on scan_out, so a view may time such a path tighter than
   the block's constraints do. The view check does not measure this
   (section 2).
+- The SS Liberty view reads up to 2.87 ps optimistic at loads up to 25 fF,
+  0.13 ps inside the view check's allowance, and up to 9.98 ps above
+  25 fF, where the check judges nothing (section 2).
 - A cell with two input pins on one net switches 7 to 8 ps faster at SS, in
   a circuit simulation of AO32x1 and AO332x1 with both pins switching, than
   every timer here assumes, since sign-off, the router and the views time
-  one pin at a time. In run 27's netlist 11,046 cells, spares aside, have
+  one pin at a time. In run 29's netlist 10,797 cells, spares aside, have
   two input pins on one net, most of them AO32x1 and OA332x1. A hold path
   through one of them can be that much shorter than its reported slack. The
   effect at TT and FF has not been simulated, and the least hold at FF is
-  7.7 ps (section 8).
+  7.6 ps (section 8).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
-  planned. On sign-off's parasitics of run 27 (``make macro-clocks``) the
-  upper header-queue SRAM is 41.3 to 44.8 ps ahead of the mean of its
-  registers at SS, the reorder SRAMs 13.6 to 45.8 ps and the lower
-  header-queue SRAM 10.9 to 16.2 ps. The least is the read clock of the
-  lower header-queue SRAM. Every SRAM clock is ahead, so the check passes.
-  Hold repair covers the SRAM inputs with 32 cells (2.5 um2, 1.8% of the
-  hold-cell area), and sign-off's hold check passes at every SRAM input
-  with at least 7.7 ps at FF.
-- Above 25 fF of load the Liberty views read up to 5.4 ps optimistic, and
-  the view check does not judge those values (section 2).
-- Hold at FF keeps 7.7 ps inside the block, 1.7 ps over the block's hold
+  planned. On sign-off's parasitics of run 29 (``make macro-clocks``) the
+  upper header-queue SRAM is 42.9 to 48.3 ps ahead of the mean of its
+  registers at SS, the reorder SRAMs 8.8 to 43.2 ps and the lower
+  header-queue SRAM 12.3 to 19.1 ps. The least is the clock of bank 1 of
+  u_slice2, whose inputs take 39 hold cells. Every SRAM clock is ahead, so
+  the check passes. Hold repair covers the SRAM inputs with 62 cells
+  (4.7 um2, 2.9% of the hold-cell area), and sign-off's hold check passes
+  at every SRAM input with at least 7.6 ps at FF.
+- Hold at FF keeps 7.6 ps inside the block, 1.6 ps over the block's hold
   target of 6 ps, which is meant to cover the 4 to 6 ps that flat timing
   takes (section 8). The worst path ends at an SRAM write-data input, so
   this figure is an estimate.
-- Release 1.4's layout misses the 500 ps of section 6 from rst_apb_n to
-  apb_pready. Its constraints left that path untimed, and on its final
-  layout the path through the APB synchronizer's clear takes 547.6 ps at SS
-  with the port's drive and load, 47.6 ps over (``make check-reset-out``
-  on sign-off's parasitics of run 27). Four hold cells at the pin take
-  154 ps of it. Sign-off's setup slack of the functional mode at SS reads
-  the same miss. The flow's constraints carry the bound, so the repair of
-  the next layout sees it. The valid outputs meet theirs on the same
-  layout, with 42.2 ps to spare at fab_dat_valid and 74.5 ps at
-  tx_ack_valid.
-- Sign-off's constraint check refuses the 5000 ps bound from rst_apb_n to
-  apb_pready, because it holds every set_max_delay to one core period.
-  A bound to an output port includes that port's output budget, so the
-  500 ps left to the block can only be written this way. The refusal
-  stands in the pending list, and ``make check-reset-out`` holds the
-  figure in its place.
 - The timing ECO's setup repair has not run on a release layout, because
   no mode or corner has missed setup. It has run only on a setup miss
   planted in a copy of the layout of release 1.2 (run 15).
-- The timing ECO's incremental route can rewire clock nets that its repair
-  did not touch, as it did on 20 clock nets in release 1.2. In run 27 it
-  rewired none (section 8). Sign-off's timing of the final layout would
-  cover such nets, because it extracts that layout afresh.
+- The timing ECO's incremental route rewires clock nets that its repair
+  did not touch, 4 nets of the core tree in run 29 (section 8). Sign-off's
+  timing of the final layout covers them, because it extracts that layout
+  afresh, and its clock checks pass on it.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (floorplan document,
   section 7.6).
 - The throughput of 3.998 core cycles per flit sits on the limit of 4.0 by
   construction, because a drain reads one beat a cycle.
+- With 3% of flit copies damaged and round trips of 300 to 430 ns, the
+  link carries 67.7 flits/us in the bench. A lost replay of a flit above
+  the received pointer is asked for again only once the pointer has
+  reached it and one NAK interval has passed, about 1.4 us, in which the
+  window overflows (FRX design review, row H5).
+- NAK_INTERVAL takes any value. One from 1 to 127 can keep the NAKs from
+  reaching missing flits near the window's end while the received pointer
+  stands still, and no test covers such an interval (section 11.2).
 - An ACK lost on the way to the far end is not sent again while the
   received pointer stands still, so a far end without a timer at its limit
   of 512 flits waits for good unless it recovers the ACK by its own means
@@ -964,13 +995,13 @@ confidence in the figures above.
 - The power of shift and capture comes from the bench's shift and
   test-mode runs, not from a tester's pattern set (section 9.3).
 - Sign-off's DRC checks 87 of the die's 435 windows in a run, and in run
-  27 it found no marker outside the 16 rules that stock blocks break too.
+  29 it found no marker outside the 15 rules that stock blocks break too.
   No further seed was drawn on this layout, so 348 of its windows were
   never checked.
 - No metal-only change has been made through the spare cells of this
   layout (section 12). Their reach, ties and clocks are checked, but no fix
   has been routed through them.
-- The rx inputs carry 1,307 of the 1,636 hold cells. Fixing the input port
+- The rx inputs carry 1,529 of the 1,898 hold cells. Fixing the input port
   buffers at their pins cost about 200 of them in run 22, and fixing only
   the output buffers, which the views need, has not been tried.
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives
