@@ -54,6 +54,7 @@ dbce8c8   release, sign-off  +67.5     +74.3   0       +7.8     0          0    
 e3b833e   routed, slack      +66.7             0       +7.7     0          0
 cd34065   routed, sign-off   +58.7     +77.5   0       +7.7     0          0     12,825
 a901025   release, sign-off  +58.7     +77.5   0       +7.7     0          0     12,825
+42351b9   routed, sign-off   +38.3     +55.2   0       +7.6     0          0     12,877
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -102,6 +103,8 @@ The records beside this table describe each run that decided something.
 - 27-candidate.rst: the layouts of release 1.4, the outline fixed, the
   spares' reach and the views mended, and the candidate, recorded.
 - 28-release.rst: release 1.4, built and signed off from a clean checkout.
+- 29-candidate.rst: the candidate of release 1.5, sign-off open on the
+  refused reset bound, and the view and shift power checks mended.
 
 Runs 03 to 06 were made in their own build folders from the work tree of
 their day, and name in their records the state they ran; their commit is
@@ -159,4 +162,6 @@ and whose sign-off failed its sdc, goals and ir checks. The row of commit
 e3b833e is run 27b, whose slack is that of the ECO stage's sign-off timing
 run, since its own sign-off was stopped for memory. The row of commit
 cd34065 is run 27, the candidate of release 1.4, and that of commit a901025
-is run 28, its clean-checkout release run (run records 27 and 28).
+is run 28, its clean-checkout release run (run records 27 and 28). The
+row of commit 42351b9 is run 29, the candidate of release 1.5, whose
+sign-off stayed open on the constraint check (run record 29).
