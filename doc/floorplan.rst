@@ -1288,7 +1288,7 @@ its region. Sign-off sees every spare flop clocked, and a later change that
 uses one leaves the clock tree as it is. Spare flops are not scanned
 (FRX integration notes, section 10).
 
-Every spare carries the prefix spare_ (SPARE_PREFIX), and every check that
+Every spare carries the prefix ``spare_`` (SPARE_PREFIX), and every check that
 counts flops, chains or hold cells leaves spares out by that prefix. The
 hold-buffer share is taken of the cell area without the spares, while the
 SLVT share and the cell count include them and are also given without them
