@@ -17,33 +17,32 @@ the block 18 times. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 29, the candidate of release 1.5.
-Run 29 is ``make signoff`` on the candidate's tree (commit 42351b9). It
-builds the layout from synthesis, runs the whole sign-off (``signoff run
-signoff/frx.toml --record``), which writes its figures to the record
-runs/signoff.csv, and then runs the project's own checks on the routed
-layout. The timing ECO ran in two rounds, of which the first added 44 hold
-cells and resized one cell, and the second found nothing to repair
-(section 8). Figures measured by the project's own scripts say so where
-they appear.
+The figures in these notes come from run 29, the candidate of release 1.5,
+whose figures the release run, run 30, repeats. Run 29 is ``make signoff``
+on the candidate's tree (commit 42351b9). It builds the layout from
+synthesis, runs the whole sign-off (``signoff run signoff/frx.toml
+--record``), which writes its figures to the record runs/signoff.csv, and
+then runs the project's own checks on the routed layout. The timing ECO
+ran in two rounds, of which the first added 44 hold cells and resized one
+cell, and the second found nothing to repair (section 8). Figures measured
+by the project's own scripts say so where they appear. Run 30 is ``make
+signoff RELEASE=1`` on a clean checkout of commit 2f1755c, which holds the
+record, and its final DEF is run 29's, byte for byte.
 
-The sign-off gave SIGNOFF OPEN with 26 checks passed, none failed and the
-constraint check open. Its one open item is the 5000 ps bound from
-rst_apb_n to apb_pready, which that check refuses and which stands as a
-tool row in the pending list (section 13). Frozen, antenna, rebuilt,
-levels, faults and record were not applicable, and the record check
-compares nothing in a candidate run. The lock check was not applicable
-either, because no locked copy of the limits was found beside the
-checkout, so the limits of this run were not compared with it.
+The candidate's sign-off gave SIGNOFF OPEN with 26 checks passed, none
+failed and the constraint check open. Its one open item is the 5000 ps
+bound from rst_apb_n to apb_pready, which that check refuses and which
+stands as a tool row in the pending list (section 13). The release run's
+sign-off, whose release bars accept no open item, gave SIGNOFF FAIL on that
+item alone, with 28 checks passed, the lock and record checks among them.
+Release 1.5 is therefore not signed off. Its layout meets every target,
+and the weak points of section 13 still stand.
 
-``make signoff`` counted 11 of its 13 steps passed. The view check and
-the power check of the test modes failed on faults of their own, and
-both passed on the same layout once mended (run record 29). Sections 2
-and 9.3 give their figures from those runs. The other ten checks of the
-project's own passed, among them the hold table (section 8), the spare
-check (section 12) and the reset output check (section 6). Because the
-sign-off is open, release 1.5 is not signed off. Its layout meets every
-target, and the weak points of section 13 still stand.
+In run 29 the view check and the power check of the test modes failed on
+faults of their own, and both passed on the same layout once mended (run
+record 29). In run 30 all twelve of the project's own checks passed, among
+them the hold table (section 8), the spare check (section 12) and the reset
+output check (section 6).
 
 1.1 Release 1.5
 ---------------

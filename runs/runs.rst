@@ -55,6 +55,7 @@ e3b833e   routed, slack      +66.7             0       +7.7     0          0
 cd34065   routed, sign-off   +58.7     +77.5   0       +7.7     0          0     12,825
 a901025   release, sign-off  +58.7     +77.5   0       +7.7     0          0     12,825
 42351b9   routed, sign-off   +38.3     +55.2   0       +7.6     0          0     12,877
+2f1755c   release, sign-off  +38.3     +55.2   0       +7.6     0          0     12,877
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -164,4 +165,6 @@ run, since its own sign-off was stopped for memory. The row of commit
 cd34065 is run 27, the candidate of release 1.4, and that of commit a901025
 is run 28, its clean-checkout release run (run records 27 and 28). The
 row of commit 42351b9 is run 29, the candidate of release 1.5, whose
-sign-off stayed open on the constraint check (run record 29).
+sign-off stayed open on the constraint check (run record 29), and that of
+commit 2f1755c is run 30, its clean-checkout release run, whose release
+bars fail that check (run record 30).

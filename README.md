@@ -24,7 +24,7 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.4 (`make routed-picture`).
+The picture is the routed block of release 1.5 (`make routed-picture`).
 The eight reorder SRAMs stand in four pairs along the north edge with a
 bank-register channel in each pair, the two header-queue SRAMs at the north
 end of the east edge, and the standard cells fill the south strip, the
@@ -33,48 +33,62 @@ branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
 cells apart from the other cells, and runs/frx_spares.png (`make
 spare-picture`) the spare cells.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 of the block is commit a901025, which holds the record of its
-candidate, run 27. From a clean checkout of it, with an empty build folder,
+Release 1.5 of the block is commit 2f1755c, which holds the record of its
+candidate, run 29. From a clean checkout of it, with an empty build folder,
 `make signoff RELEASE=1` ran the whole flow from synthesis to GDS, the
-whole sign-off with signoff/frx.toml and its release bars (`--release`,
-which compares the figures with the candidate's record) and every check of
-the project's own in 1 h 8 min. It gave SIGNOFF PASS (29 checks passed,
-the lock, goals and record checks among them; frozen, antenna, rebuilt,
-levels and faults not applicable) and passed all twelve steps (run record
-28). Its final DEF is the candidate's, byte for byte. The README's figures
-come from this run, and later commits add its run records and documents.
+whole sign-off with signoff/frx.toml and its release bars and every check
+of the project's own in 1 h 8 min (run record 30). Sign-off gave SIGNOFF
+FAIL: 28 checks passed, the lock, goals and record checks among them (22 of
+22 recorded figures met again; frozen, antenna, rebuilt, levels and faults
+not applicable), and the constraint check failed on its one item that
+stands in signoff/pending, since the release bars accept no open item. All
+twelve of the project's own steps passed. Its final DEF is the candidate's,
+byte for byte. The README's figures come from this run, and later commits
+add its run records and documents.
 
-Release 1.4 is a new layout of release 1.3.1's RTL, with the same outline
-and pins, and three faults mended (FRX design review, section 7):
+Release 1.5 is not signed off. Sign-off's constraint check holds every
+set_max_delay to one core period (the specification's max_delay_ns of
+0.8889 ns) and refuses the 5000 ps bound from rst_apb_n to apb_pready. A
+bound to an output port has that port's output budget taken off it, so the
+500 ps that FRX integration notes section 6 leaves the block after the
+4500 ps APB budget can only be written as 5000 ps. The item stands in
+signoff/pending with a reason that starts with 'tool:', and `make
+check-reset-out` holds the path to its 500 ps in its place. Every other
+check of the sign-off passed.
 
-- Good flits that arrive ahead of the reorder window are discarded, as
-  before, but now move `highest`, so the gap stays open and each of them
-  is NAKed in turn until it is stored. A far end that only answers NAKs
-  lost the link for good before (specification, sections 3.1 to 3.4). A
-  flit is also judged by its lead from `received`, so that a new flit up
-  to 639 numbers past release is no longer taken as a duplicate. The new
-  runs `stall` and `linerate` fail on release 1.3.1's RTL and pass on
-  release 1.4's.
-- `tx_ack_valid`, `tx_rack_valid`, `tx_fc_valid` and `apb_pready` are gated
-  by their domain's reset state, which the pin asserts at once, so none is
-  high at an edge while its reset pin is low. The run `resets` checks this
-  at every edge of every run and fails on release 1.3.1's RTL. An access
-  under way when `rst_apb_n` falls is answered after the reset (FRX
-  interface, section 1.4).
-- `scan_en` is timed in shift and capture against the test clock with its
-  4000 / 0 ps budget, setup and hold at SS, TT and FF, and the layout
-  repairs its hold. The hold table's test_pins check demands it, and fails
-  with release 1.3.1's constraints on release 1.3's layout, where none of
-  its 19,062 scan enables and clock-gate test enables was timed.
+Release 1.5 mends two faults of release 1.4 in its RTL and constraints, on
+a new layout with the same outline and pins (FRX design review, section
+8):
 
-Release 1.3.1's change (a write to ID or STATUS is refused with
-`apb_pslverr`, and ID reads 0x46525802) is now in the RTL. The scripts,
-patches and sign-off configurations of its metal-only change (eco/,
-scripts/eco_spares.py, scripts/eco_def_splice.py, flow/eco_spares_*.tcl,
-signoff/frx_eco*.toml, signoff/frx_base.toml) stay in the tree outside the
-build and CI, and run at commit dbce8c8.
+- After the reorder window overflows, a far end at its limit of 512 flits
+  sends each new flit ahead of the window. NAKs named only `received`, so
+  one flit was recovered each round trip and the link ran at 2.4 flits/us
+  for as long as the far end had traffic. A NAK pointer now NAKs every
+  missing flit inside the window in sequence order, each slot as soon as
+  the drain frees it, so the window refills with replays as fast as it
+  drains (specification, sections 3.2 and 9.1). The stall and linerate
+  runs have closed-loop far-end phases that ask for 200 flits/us from 20 to
+  30 us after a 4 us fabric stall and after a replay lost twice. They get
+  250.0 flits/us, and release 1.4's RTL gets 2.4 and fails both.
+- The fall of apb_pready after rst_apb_n, which was a false path, is timed
+  from the pin with its driver and load, through the APB synchronizer's
+  clear, to the port with its load, against the 500 ps of integration
+  notes section 6. It takes 368.9 ps at SS (`make check-reset-out`, which
+  fails on release 1.4's constraints; release 1.4's layout took 547.6 ps).
+
+The link model of the new rule found that a bad flit's NAK could make the
+pointer skip a missing flit until the next repeat, and the acknak unit
+test that a repeat could NAK a flit whose slot had just turned pending.
+Both are mended in the RTL before this layout. The bench also checks now
+that an ACK is repeated only after a duplicate, which kills sign-off's
+surviving mutant 103 of an earlier sign-off run of the new RTL.
+
+The scripts, patches and sign-off configurations of release 1.3.1's
+metal-only change (eco/, scripts/eco_spares.py, scripts/eco_def_splice.py,
+flow/eco_spares_*.tcl, signoff/frx_eco*.toml, signoff/frx_base.toml) stay
+in the tree outside the build and CI, and run at commit dbce8c8.
 
 The table gives each target with its measured figure and the check that
 made it, from the release run. Figures that rest on the SRAMs'
@@ -82,21 +96,23 @@ typical-only timing views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,702 cells synthesized, 69,049 placed with clock, repair, hold and 1,496 spare cells | sign-off size, `make check-backend` |
-| Outline, starting utilization | 289.3 x 144.7 um (41,873 um2 at most); 54% | 289.332 x 144.72 um, 41,872 um2; 54.0% without spares, 54.5% with them, 61.5% routed | sign-off goals, `make check-backend`, `make check-spares` |
-| Setup, every mode at SS | slack >= 0 | +58.7 ps func (core; rx +77.5 ps), +1263.1 ps shift and capture (+152.7 and +201.5 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +39.3 / +21.7 / +7.7 ps, shift and capture +35.5 / +17.5 / +7.7 ps at SS / TT / FF | sign-off slack |
-| scan_en's switch, shift and capture | 4000 / 0 ps budget, setup and hold at SS, TT, FF | 19,070 of 19,070 ends timed in each of the six sessions, hold +35.5 / +24.0 / +17.5 ps, setup +4956.3 ps at SS, no hold cell on its tree | `make hold-table` (test_pins), sign-off slack |
-| Hold buffers | at most 10% of cell area | 1,636 cells, 141.3 um2, 1.12% of the cell area without spares | `make check-backend` |
-| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 37.5 ps; 316 ps core, 305 ps rx; 10.7, 6.5, 6.6 ps | `make check-backend` |
-| SLVT share | at most 32% of cells | 8.9% of 69,049 cells (9.1% without the spares) | `make check-backend` |
-| Static IR drop, func | at most 3% per rail | 5.58 mV, 0.80%, fed at the bump footprints, power 79.3 mW | sign-off ir |
-| Power and IR drop, shift and capture | 3% per rail | shift 51.2 mW a copy (41.6 mW SRAMs), 922 mW for 18 copies, VDD drop 0.76%; capture 41.8 mW, 753 mW for 18, 0.63% | `make test-power` |
-| Spare cells | every logic cell within 25 um of a spare of each kind | 88 groups in all 14 regions, 1,496 cells, farthest logic cell 21.9 um | `make check-spares` |
-| Scan | 8 chains within one flop | 8 chains of 2,361 and 2,362 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,963 cells synthesized, 69,619 placed with clock, repair, hold and 1,479 spare cells | sign-off size, `make check-backend` |
+| Outline, starting utilization | 289.3 x 144.7 um (41,873 um2 at most); 54% | 289.332 x 144.72 um, 41,872 um2; 54.1% without spares, 54.6% with them, 61.7% routed | sign-off goals, `make check-backend`, `make check-spares` |
+| Setup, every mode at SS | slack >= 0 | +38.3 ps func (core; rx +55.2 ps), +1251.0 ps shift and capture (+145.9 and +193.2 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +39.5 / +21.1 / +7.6 ps, shift and capture +22.2 / +18.0 / +7.6 ps at SS / TT / FF | sign-off slack |
+| scan_en's switch, shift and capture | 4000 / 0 ps budget, setup and hold at SS, TT, FF | 19,095 of 19,095 ends timed in each of the six sessions, hold +22.2 / +19.4 / +12.1 ps, setup +4881.6 ps at SS, no hold cell on its tree | `make hold-table` (test_pins), sign-off slack |
+| Link rate after a window overflow | 200 flits/us from 20 to 30 us after a 4 us stall or a replay lost twice (line rate 250) | 250.0 and 250.0 flits/us; 67.7 flits/us with 3% of copies damaged (threshold 20) | sign-off bench, runs stall and linerate |
+| apb_pready after rst_apb_n | low at every APB edge 5 ns after the pin falls, 500 ps to the block after the 4500 ps budget | 368.9 ps at SS with the port's driver and load, through the APB synchronizer's clear | `make check-reset-out` (sign-off's sdc check refuses the bound, see above) |
+| Hold buffers | at most 10% of cell area | 1,898 cells, 164.5 um2, 1.30% of the cell area without spares | `make check-backend` |
+| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 29.1 ps; 316 ps core, 306 ps rx; 4.4, 5.3, 7.3 ps | `make check-backend` |
+| SLVT share | at most 32% of cells | 7.9% of 69,619 cells (8.1% without the spares) | `make check-backend` |
+| Static IR drop, func | at most 3% per rail | 5.61 mV, 0.80%, fed at the bump footprints, power 80.7 mW | sign-off ir |
+| Power and IR drop, shift and capture | 3% per rail | shift 51.3 mW a copy (41.6 mW SRAMs), 924 mW for 18 copies, VDD drop 0.76%; capture 42.0 mW, 755 mW for 18, 0.63% | `make test-power` |
+| Spare cells | every logic cell within 25 um of a spare of each kind | 87 groups in all 14 regions, 1,479 cells, farthest logic cell 20.2 um | `make check-spares` |
+| Scan | 8 chains within one flop | 8 chains of 2,363 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
 | Throughput, latency | 4.0 cycles per flit, 20 cycles | 3.998, 16 | sign-off bench, workload run |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | sign-off coverage and mutants |
-| Timing views | within 3 ps of the timer | at most 0.96 ps optimistic and 1.26 ps pessimistic (SS) | `make check-views` |
+| Timing views | within 3 ps of the timer | at most 2.87 ps optimistic and 1.67 ps pessimistic (SS) | `make check-views` |
 | DRC | no marker | 0 markers in sign-off's draw of 87 of the 435 windows | sign-off drc |
 
 The hold table (`make hold-table`, build/flow/reports/hold_table.rpt) gives
@@ -107,22 +123,22 @@ The func rows at FF are these:
 
 ```
 mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
-func     FF     clk_core   clk_core   register to SRAM           7.7     32      2.51  u_slice2.u_bank0.u_macro/wd_in[106]
-func     FF     clk_core   clk_core   scan hop                   8.1    224     17.18  u_wr_pool.g_entry[7].data[192]$_DFF_P_/SI
-func     FF     clk_rx     clk_rx     scan hop                   8.5     22      1.72  u_cdc_fifo.entry[1].word[257]$_DFFE_PP_/SI
-func     FF     apb_*      clk_apb    port to register          10.9     28      2.54  u_apb_regs.nak_register[9]$_DFFE_PP_/D
-func     FF     clk_core   clk_core   register to register      12.1      1      0.07  u_wr_pool.g_entry[0].data[222]$_DFF_P_/D
-func     FF     clk_apb    clk_apb    scan hop                  18.8      0      0.00  u_apb_regs.apb_prdata[22]$_DFF_P_/SI
-func     FF     clk_rx     clk_rx     register to register      18.8      0      0.00  u_rx_in.beat_data[132]$_DFF_P_/D
-func     FF     clk_apb    clk_apb    register to register      21.5      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     fab_*      clk_core   port to register          33.1      6      0.44  u_fab_out.header_full$_SDFF_PP0_/D
-func     FF     rx_*       clk_rx     port to register          35.5   1307    115.43  u_rx_in.in_data[64]$_DFF_P_/D
-func     FF     clk_apb    clk_rx     scan hop                  36.0      0      0.00  u_rx_in.in_data[24]$_DFF_P_/SI
-func     FF     clk_apb    apb_*      register to port          65.2      0      0.00  apb_prdata[24]
-func     FF     clk_core   fab_*      register to port          79.0      0      0.00  fab_dat[9]
-func     FF     clk_core   tx_*       register to port          80.7      0      0.00  tx_rack_valid
-func     FF     clk_core   clk_core   register to gate          94.4      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
-func     FF     clk_core   clk_core   SRAM to register         139.3      0      0.00  u_slice1.rd_data[108]$_DFF_P_/D
+func     FF     clk_core   clk_core   register to SRAM           7.6     62      4.69  u_slice0.u_bank0.u_macro/wd_in[118]
+func     FF     clk_core   clk_core   scan hop                   8.1    232     17.53  u_tlp_parser.gen_buffer[2].entry_beat[149]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     scan hop                   8.4     30      2.22  u_cdc_fifo.entry[1].word[221]$_DFFE_PP_/SI
+func     FF     apb_*      clk_apb    port to register          10.6     21      2.03  u_apb_regs.nak_register[10]$_DFFE_PP_/D
+func     FF     clk_rx     clk_rx     register to register      12.7      1      0.10  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_core   clk_core   register to register      16.5      0      0.00  u_wr_pool.g_entry[8].data[76]$_DFF_P_/D
+func     FF     clk_apb    clk_apb    scan hop                  20.2      0      0.00  u_apb_regs.nak_send[8]$_DFF_P_/SI
+func     FF     clk_apb    clk_apb    register to register      24.0      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_apb    clk_rx     scan hop                  31.0      0      0.00  u_cdc_fifo.entry[1].word[395]$_DFFE_PP_/SI
+func     FF     fab_*      clk_core   port to register          40.0      4      0.32  u_fab_out.ahead[3]$_DFFE_PP_/D
+func     FF     rx_*       clk_rx     port to register          40.6   1529    136.08  u_rx_in.in_data[10]$_DFF_P_/D
+func     FF     clk_apb    apb_*      register to port          63.3      0      0.00  apb_prdata[23]
+func     FF     clk_core   clk_core   register to gate          72.3      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
+func     FF     clk_core   tx_*       register to port          75.1      0      0.00  tx_fc_data[5]
+func     FF     clk_core   fab_*      register to port          83.7      0      0.00  fab_dat[45]
+func     FF     clk_core   clk_core   SRAM to register         143.1      0      0.00  u_slice2.rd_data[78]$_DFF_P_/D
 ```
 
 Every figure of the clock trees, the hold table and the SRAM clocks is
@@ -133,6 +149,7 @@ sign-off's constraints of each mode.
 
 | Release | Commit | Release run | What it was |
 |---|---|---|---|
+| 1.4 | a901025 | run 28 | flits discarded ahead of the window NAKed, valids and apb_pready gated by the reset state, scan_en timed; signed off |
 | 1.3.1 | dbce8c8 | run 26 | release 1.3 changed in metal alone through 8 spares: writes to ID and STATUS refused, ID 0x46525802 |
 | 1.3 | 00b42e5 | run 23 | 87 spare groups, power in shift and capture, two-round ECO stage, port buffers fixed at their pins |
 | 1.2 | c5c9f65 | run 14 | the first hand-off with the ECO stage on sign-off's parasitics |
@@ -151,8 +168,9 @@ what it does not measure, and each was seen to fail on a planted bad case
 | Check | Target |
 |---|---|
 | Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics; the span of each gated tree as a note | `make check-backend` |
-| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path; scan_en timed to all 19,062 scan enables and clock-gate test enables in shift and capture at every corner, with its hold cells, and no hold path from test_mode | `make hold-table` |
+| Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path; scan_en timed to all 19,095 scan enables and clock-gate test enables in shift and capture at every corner, with its hold cells, and no hold path from test_mode | `make hold-table` |
 | SRAM clocks ahead of the registers that drive their inputs | `make macro-clocks` |
+| rst_apb_n to apb_pready timed through the synchronizer's clear and within its 500 ps at SS | `make check-reset-out` |
 | Hold cells and utilization by region, before and after the ECO stage | `make hold-regions` |
 | Hand-off views against the layout, the pin file and the block's own timing | `make check-views` |
 | Shift-mode timing with the clock gates' test enables free, every scan flop clocked | `make check-shift` |
@@ -189,6 +207,7 @@ Every target runs from the root of a checkout and writes under build/.
 | `make test-power` | sign-off's power and ir checks in shift and capture (signoff/frx_shift.toml, frx_capture.toml) on the final layout, side by side |
 | `make drc-seeds`, `make drc-windows` | sign-off's drc with the seeds in `DRC_SEEDS`, side by side, and the map of the windows that they and the release run drew |
 | `make bench`, `make sim` | top-level testbench runs in the two-state and the four-state simulator |
+| `make bench-nak-faults` | the ACK and NAK faults of tests/cases/bench_nak_faults.txt, each applied to a copy of the RTL, must fail its run on an ACK or NAK check (outside CI) |
 | `make model` | Murphi models (installs Debian's rumur when missing) |
 | `make routed-picture`, `make hold-picture`, `make spare-picture` | runs/frx_layout.png, runs/frx_hold_cells.png, runs/frx_spares.png |
 | `make pins-file` | constraints/frx.pins from the port list of rtl/frx.v |
@@ -227,41 +246,53 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
-The figures of the section "Release 1.4" come from its release run, run
-28, a clean checkout of commit a901025, but for the delays from the reset
-pins to the gated outputs, which were measured on the candidate's layout
-(run 27), whose final DEF the release run repeated. Earlier releases'
-figures are in their run records.
+The figures of the section "Release 1.5" come from its release run, run
+30, a clean checkout of commit 2f1755c, whose final DEF repeats that of
+the candidate, run 29. Earlier releases' figures are in their run records.
 
 Closed:
 
 - specification, interface, review table with the result behind each
-  finding (five reviews), and the two Murphi models, whose link model
-  fails on the old window rule and passes on the new one
+  finding (six reviews), and the two Murphi models, whose link model
+  checks the NAK pointer's order, that every NAK names a missing flit and
+  that no missing flit is passed without a NAK
 - RTL of all units, with the top-level testbench passing its twelve runs
   at RTL and on the netlists, 100% line and branch coverage and 29 of 30
   and 20 of 20 mutants, and every unit test with its planted faults
-- the three faults of release 1.3.1 (link lost after flits discarded ahead
-  of the window, valid outputs and apb_pready high in the first edge of a
-  reset, scan_en's switch untimed), each with a test that fails on release
-  1.3.1's RTL or constraints and passes on release 1.4's
+- the two faults of release 1.4 (the link rate after a window overflow,
+  and the untimed fall of apb_pready after rst_apb_n), each with a test
+  that fails on release 1.4's RTL or constraints and passes on release
+  1.5's
 - the layout through GDS in the released outline, with setup and hold met
   in every mode at every corner on sign-off's parasitics, scan_en timed in
   shift and capture, and hold buffers within their budget
 - the whole sign-off with its release bars and every check of the
-  project's own, from a clean checkout (release 1.4)
+  project's own, from a clean checkout, with every check passed but the
+  constraint check's refusal of the reset bound
 - power and IR drop of one copy in shift and capture
 - the hand-off views with their check, the FRX integration notes and the
   timing ECO stage (FRX floorplan and power grid, section 9)
 
 Open and weak points:
 
-- After a stall, a far end that keeps sending at its limit of 512 flits
-  runs 511 flits past `received`, and each round trip then stores one
-  replay and discards one new flit ahead of the window, so the link
-  recovers at one flit a round trip while that traffic lasts (review row
-  G5). Holding the ACK back would keep the far end inside the window, but
-  changes the ACK that the far end relies on, and was not made.
+- sign-off's constraint check refuses the bound from rst_apb_n to
+  apb_pready (signoff/pending, 'tool:'), so release 1.5 is not signed off.
+  `make check-reset-out` times the path on sign-off's parasitics at SS in
+  the functional mode only, and the views carry it as a combinational arc
+  (FRX integration notes, section 2).
+- With 3% of flit copies damaged the link carries 67.7 flits/us. A lost
+  replay of a flit above `received` is asked for again only once
+  `received` has reached it and one NAK interval has passed, about 1.4 us,
+  in which the window overflows (review row H5).
+- NAK_INTERVAL accepts values from 1 to 127, which the specification
+  (section 9.2) rules out because each repeat sends the NAK pointer back to
+  `received`, and no test runs them.
+- ID still reads 0x46525802, so software cannot tell release 1.5 from
+  release 1.4.
+- The bench's far end delivers flits at once and puts the whole round trip
+  into its message delay, sends no NOPs at its limit, and carries no
+  ACK/NAK or flow-control fields in its flits; its replay timer never
+  expires in the runs (FRX verification, section 3.2).
 - A lost ACK is not sent again until `received` moves, so a far end at its
   limit must recover it by its own means (specification, section 3.4;
   review row G14, link model case link_lost_ack). With NAK_INTERVAL 0 a far
@@ -271,15 +302,6 @@ Open and weak points:
   157 flit slots after each NAK, longer than the 128 flits of integration
   notes section 11.2. The link model checks the design's ratio of far-end
   limit to window only at a window of 1.
-- The path from rst_apb_n to apb_pready is a false path, since sign-off's
-  limits allow no bound above one core period and the APB output budget
-  is 4500 ps.It
-  was measured at 487 ps at SS on the candidate's layout (run record 27),
-  so apb_pready is low at an APB edge that comes 4.99 ns or more after the
-  pin falls, output budget included. The valid outputs fall within 442 ps,
-  which sign-off times within one core period with their output budgets;
-  at an edge closer to the pin's fall than that delay and the budget, a
-  neighbour can still see a valid high.
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives.
   It changes only read data that no parser register takes, because every
   register that reads it loads behind a clock gate enabled by rel_valid. A
@@ -287,24 +309,25 @@ Open and weak points:
   catch it (FRX verification, section 7).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- Hold at FF is +7.7 ps in every mode, 1.7 ps over the 6 ps that flat
+- Hold at FF is +7.6 ps in every mode, 1.6 ps over the 6 ps that flat
   timing at the chip may take from it. The worst ends are write-data
-  inputs of slice 2's bank-0 SRAM and scan hops in the write pool, which
+  inputs of slice 0's bank-0 SRAM and scan hops in the TLP parser, which
   the ECO stage repaired to its target.
-- 1,307 of the 1,636 hold cells (115.4 um2, 82% of the hold area) sit on
-  the rx inputs, whose port buffers are fixed at their pins. The view
+- 1,529 of the 1,898 hold cells (136.1 um2, 83% of the hold area) sit on
+  the rx inputs, whose port buffers are fixed at their pins. Release 1.4
+  had 1,307 there and 1,636 in all, on a layout of nearly the same
+  netlist. The view
   check needs only the output buffers fixed. Fixing those alone has not
   been tried, so the 18 copies may carry hold cells that a later release
   can save (run record 22).
-- Setup at SS is +58.7 ps, from fab_hdr_ready to fab_out's skid state,
-  and the rx group keeps +77.5 ps. Setup at sign-off moved by up to 30 ps
+- Setup at SS is +38.3 ps, from rob_ctl's received pointer to its
+  highest_next register, and the rx group keeps +55.2 ps. Setup at sign-off moved by up to 30 ps
   from one flow change to the next (+36.9 to +67.5 ps in runs 17 to 22),
   because the router's repair keeps or takes back its work on small
   changes of its input.
-- The SRAM clocks reach 40 ps ahead of their registers, as planned, at
-  five of the twelve clock pins. The others are 10.9 to 35.0 ps ahead at
-  SS (the lower header-queue SRAM's read clock least), and the SRAM
-  inputs carry 32 hold cells.
+- The SRAM clocks reach ahead of their registers at every clock pin, at
+  least 8.8 ps (slice 2's bank-1 SRAM at SS), less than the 40 ps that
+  the clock plan aims at, and the SRAM inputs carry 62 hold cells.
 - The equivalence checker's own job on a routed netlist ends without an
   answer, because the clock tree copies the 38 clock gates into 177; it
   proves the placed netlist, and sign-off's equiv and rtl checks prove the
@@ -330,15 +353,16 @@ Open and weak points:
 - The ECO stage's setup repair has run on one planted path only (run 15),
   where it changed thresholds and added no buffer. Its incremental route
   gives new wires to nets it did not touch. In the release run it
-  rerouted 107 nets for 47 new and 8 changed cells, none of them clock
-  nets, against 20 clock nets in release 1.2. Each sign-off timing run adds about 10
+  rerouted 92 nets for 44 new cells and one changed cell, 4 of them clock
+  nets, against 20 clock nets in release 1.2. Sign-off's timing of the
+  final layout covers them, since it extracts that layout afresh. Each sign-off timing run adds about 10
   minutes to a build.
 - The flow's stage reports time the functional scene with the flow's own
   constraints, not sign-off's func.sdc, so their setup figures are not
   sign-off's. Sign-off times the flops with its own copy of the SEQ
   libraries, and the flow reads setup 2.8 ps lower on the same parasitics.
-- 29 of the 175 gated trees span more than one spine step (80 um; the
-  widest 165.3 um behind u_slice3.u_write_gate.u_icg_south3), where
+- 32 of the 191 gated trees span more than one spine step (80 um; the
+  widest 194.3 um behind u_slice3.u_write_gate.u_icg_channel3), where
   release 1.3 had five. The span is reported, not judged: splitting them
   cost hold cells and no insertion delay (run 16).
 - The router's timer credits no common clock path between the reference
@@ -347,25 +371,25 @@ Open and weak points:
   budgets about 11 ps low in func ("Tools of the frx flow", section 4).
   The ECO stage would repair such a path too much, never too little.
 - The Liberty views cover the functional mode only, and are not judged
-  above 25 fF of output load, where they read up to 5.4 ps optimistic.
+  above 25 fF of output load, where they read up to 10.0 ps optimistic.
   They also leave out the path exceptions that the constraints give with
   -to or -through (the bounds and waived hold checks between the clocks,
   on scan_out and from rst_apb_n to apb_pready), so they may time such a
   path tighter than the block's constraints (FRX integration notes,
   section 2).
-- Sign-off's rtl check is not a full proof. 77 of its 58,859 compare
+- Sign-off's rtl check is not a full proof. 72 of its 58,886 compare
   points, in the beat FIFO's words and the CRC and parity logic, rest on
   20,000 random cycles, which found no difference. The rtl and equiv
   checks hold scan_en at 0 and leave out scan_out, which the scan shift
   simulation covers instead (FRX verification, section 8).
 - Sign-off's crossings check took the entry for the assertion of
-  rst_core_n (scheme other, 1,677 crossings) on its written reason and
+  rst_core_n (scheme other, 1,696 crossings) on its written reason and
   did not verify it. It did not search shift mode, and it checks the
   structure of each scheme only, leaving the Gray coding, pulse widths and
   stability of data to the testbench, which sees them only through the
   outputs (FRX verification, section 8).
 - Sign-off's DRC draws 87 of the die's 435 windows, favouring windows with
-  more wires, and no further seed was drawn on release 1.4's layout. On
+  more wires, and no further seed was drawn on release 1.5's layout. On
   release 1.3's layout the release draw and 12 further seeds covered 277
   windows (63.7%), short of four fifths (run record 23). Sign-off's
   mutant check set 18 drawn mutants aside by rule without a proof, and its
