@@ -58,6 +58,9 @@ link_design
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # ---------------------------------------------------------------- constraints
+# The reset bound of apb_pready ends at the port's driver, which is not built
+# before synthesize; the constraints leave it out when told so.
+set sdc_before_mapping 1
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
 # Port budgets count from the mean clock arrival at the registers, so the
