@@ -58,10 +58,21 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_apb_n}]
 set sta_preset_clear_arcs_enabled 1
 
 # apb_pready must be low at every APB edge 5000 ps or more after rst_apb_n
-# falls (FRX integration notes, section 6). The bound ends at the port, so
-# the timer takes the APB output budget of 4500 ps off it and leaves the
-# block 500 ps. It overrides the one-period bound of the pin above.
-set_max_delay 5000.0 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_ports apb_pready]
+# falls (FRX integration notes, section 6). The APB output budget takes
+# 4500 ps of that and leaves the block 500 ps, from the pin to the output of
+# apb_pready's port driver, whose delay holds the port's load. Synthesis
+# reads this file before it has built that driver, says so by
+# sdc_before_mapping, and leaves the path to the layout.
+if {![info exists sdc_before_mapping]} {
+    set ready_driver [get_pins -of_objects [get_nets apb_pready] -filter "direction == output"]
+    # As a probe, the driver's output is an endpoint of the bound and still
+    # passes the clocked paths from the APB registers to the port.
+    set_max_delay 500.0 -probe -ignore_clock_latency -from [get_ports rst_apb_n] -to $ready_driver
+}
+# The bound above times this path up to the port's driver. At the port, the
+# reset pins' bound of one core period would have the APB output budget taken
+# off it, which no path can meet.
+set_false_path -from [get_ports rst_apb_n] -to [get_ports apb_pready]
 
 # ---------------------------------------------------------------- scan ports
 # The tester holds the scan ports still in functional mode, and only the test
