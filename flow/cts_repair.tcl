@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] probe_repair.tcl]
 
 load_scene_stage 11_cts
 stage_hook cts_repair
@@ -53,6 +54,23 @@ repair_design -slew_margin 10 -cap_margin 10
 # layout (+24.9 ps here against +50.7 ps at SS in run 14).
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# The reset bound of apb_pready ends at a probe, which the repair above
+# misjudges (probe_repair.tcl). It gets 20 ps in hand here: in run 31 the
+# routed layout read that path 35.7 ps faster at sign-off than this stage's
+# estimate did. The hold repair may slow the reset pin for its removal
+# checks, so the bound is repaired again after it.
+set PROBE_MARGIN 20
+set ready_driver [get_pins -of_objects [get_nets apb_pready] -filter "direction == output"]
+proc repair_ready_bound {when} {
+  lassign [repair_probe_bound [get_ports rst_apb_n] $::ready_driver $::PROBE_MARGIN] changes slack
+  foreach change $changes {
+    puts "Probe repair $when: [join $change { }]"
+  }
+  puts [format "Probe repair %s: rst_apb_n to %s slack %.1f ps, %d cells changed" \
+          $when [get_full_name $::ready_driver] $slack [llength $changes]]
+}
+repair_ready_bound "after setup repair"
+
 # ---------------------------------------------------------------- hold
 # Every scene is repaired together. The margin covers the step from these
 # estimates to the global route's, which took 5.2 ps (func) and 10.8 ps
@@ -70,6 +88,7 @@ if {![info exists ::cts_repair_hold_args]} {
 }
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_CAP \
   {*}$::cts_repair_hold_args
+repair_ready_bound "after hold repair"
 
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] probe_repair.tcl]
 
 # ---------------------------------------------------------------- scenes
 # The routed design is timed as sign-off times it: its three modes at every
@@ -125,6 +126,15 @@ if {[failing -max] || [failing -min]} {
   global_route -start_incremental
   if {[failing -max]} {
     repair_timing -setup -setup_margin 0 {*}$::eco_setup_args
+    # The reset bound of apb_pready ends at a probe, which the repair above
+    # misjudges and sets apart (probe_repair.tcl).
+    set ready_driver [get_pins -of_objects [get_nets apb_pready] -filter "direction == output"]
+    lassign [repair_probe_bound [get_ports rst_apb_n] $ready_driver 2.0] changes slack
+    foreach change $changes {
+      puts "Probe repair: [join $change { }]"
+    }
+    puts [format "Probe repair: rst_apb_n to %s slack %.1f ps, %d cells changed" \
+            [get_full_name $ready_driver] $slack [llength $changes]]
   }
   if {[failing -min]} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN -max_buffer_percent 25 {*}$::eco_hold_args

@@ -20,6 +20,11 @@ foreach port [get_ports $SCAN_IN_PORT*] {
     -buffer_name ${base}buffer -net_name ${base}buffered
 }
 
+# The reset bound of apb_pready ends at the output of the port's driver,
+# which is now the new buffer: the constraints are read again, so that the
+# repair below times the buffer too.
+read_constraints
+
 # ---------------------------------------------------------------- fabric header buffers
 # The fab_header region keeps out every cell outside its group. Left out,
 # the fab_hdr buffers were legalized 10 to 17 um from their pins, and port
