@@ -123,7 +123,7 @@ $(FINAL_DIR)/frx.spef: $(FLOW_DIR)/17_final.odb flow/final.tcl
 $(FINAL_DIR)/frx_%.lib: $(FINAL_DIR)/frx.spef flow/final.tcl $(SCENE_INPUTS)
 	$(call run_view,$*)
 
-$(FINAL_DIR)/frx_%.sdc: $(FINAL_DIR)/frx.spef flow/final.tcl $(SCENE_INPUTS)
+$(FINAL_DIR)/frx_%.sdc: $(FINAL_DIR)/frx.spef flow/final.tcl flow/probe_bounds.tcl $(SCENE_INPUTS)
 	$(call open_view,$*,VIEW_MODE=$*)
 
 views: $(FLOW_DIR)/17_final.odb $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/frx_$(corner).lib) \
@@ -172,6 +172,8 @@ check-views-bad: views gds
 	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_views_bad.log || \
 	    { echo "tests/cases/views_bad.tcl was not caught by $$name"; tail -20 $(FLOW_DIR)/logs/check_views_bad.log; exit 1; }; \
 	done; \
+	grep -q "^FAIL *sdc_func .*output apb_pready has a delay and no timed path" $(FLOW_DIR)/logs/check_views_bad.log || \
+	  { echo "tests/cases/views_bad.tcl: the probe bound written without -probe was not caught by sdc_func"; exit 1; }; \
 	grep "^FAIL" $(FLOW_DIR)/logs/check_views_bad.log; \
 	echo "tests/cases/views_bad.tcl failed as expected: $$expected"
 
@@ -352,25 +354,31 @@ hold-table-bad: $(FLOW_DIR)/17_final.odb
 	echo "tests/cases/hold_table_bad.tcl failed as expected: $$expected"
 
 # The path from rst_apb_n to apb_pready at SS in the functional mode, on
-# sign-off's parasitics. The bad case is release 1.4's constraints, which
-# cut that path.
+# sign-off's parasitics. The bad cases are release 1.4's constraints, which
+# cut that path, and the bound written without -probe, which cuts the
+# clocked path to the port.
 RESET_OUT_CHECK = CHECK_DEF=$(FINAL_DIR)/frx.def RESET_OUT_SDC=$(1) \
                   openroad -no_splash -exit -threads $(PNR_THREADS) scripts/check_reset_out.tcl
+RESET_OUT_CASES := tests/cases/reset_out_bad/func.sdc tests/cases/reset_out_cut.sdc
 
 check-reset-out: $(FLOW_DIR)/17_final.odb
 	$(call RESET_OUT_CHECK,constraints/func.sdc)
 
 check-reset-out-bad: $(FLOW_DIR)/17_final.odb
 	@mkdir -p $(FLOW_DIR)/logs
-	@expected=$$(sed -n 's/^# expect: //p' tests/cases/reset_out_bad/func.sdc); \
-	if $(call RESET_OUT_CHECK,tests/cases/reset_out_bad/func.sdc) > $(FLOW_DIR)/logs/check_reset_out_bad.log 2>&1; then \
-	  echo "tests/cases/reset_out_bad passed scripts/check_reset_out.tcl"; exit 1; fi; \
-	for name in $$expected; do \
-	  grep -q "^FAIL *$$name " $(FLOW_DIR)/logs/check_reset_out_bad.log || \
-	    { echo "tests/cases/reset_out_bad was not caught by $$name"; tail -20 $(FLOW_DIR)/logs/check_reset_out_bad.log; exit 1; }; \
-	done; \
-	grep "^FAIL" $(FLOW_DIR)/logs/check_reset_out_bad.log; \
-	echo "tests/cases/reset_out_bad failed as expected: $$expected"
+	@for case in $(RESET_OUT_CASES); do \
+	  log=$(FLOW_DIR)/logs/check_reset_out_bad_$$(basename $$(dirname $$case))_$$(basename $$case .sdc).log; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  [ -n "$$expected" ] || { echo "$$case names no expected failure"; exit 1; }; \
+	  if $(call RESET_OUT_CHECK,$$case) > $$log 2>&1; then \
+	    echo "$$case passed scripts/check_reset_out.tcl"; exit 1; fi; \
+	  for name in $$expected; do \
+	    grep -q "^FAIL *$$name " $$log || \
+	      { echo "$$case was not caught by $$name"; tail -20 $$log; exit 1; }; \
+	  done; \
+	  grep "^FAIL" $$log; \
+	  echo "$$case failed as expected: $$expected"; \
+	done
 
 .PHONY: hold-table hold-table-bad check-reset-out check-reset-out-bad
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] probe_bounds.tcl]
 
 set out_dir $::env(RESULTS_DIR)/final
 file mkdir $out_dir
@@ -56,8 +57,11 @@ if {[info exists ::env(VIEW_MODE)]} {
   }
   read_spef $out_dir/frx.spef
   set ::clock_tree_built 1
+  # write_sdc leaves out -probe, which probe_bounds_restore puts back.
+  probe_bounds_watch
   read_sdc -mode $mode [file join [file dirname $::env(VIEW_SDC_FILE)] $mode.sdc]
   write_sdc -no_timestamp $out_dir/frx_$mode.sdc
+  puts "probe bounds: [probe_bounds_restore $out_dir/frx_$mode.sdc]"
   exit
 }
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow scenes.tcl]
+source [file join [file dirname [info script]] .. flow probe_bounds.tcl]
 
 set script_file [file normalize [info script]]
 set view_dir    $::env(VIEW_DIR)
@@ -526,6 +527,8 @@ proc sdc_session {mode} {
     set view $::view
     set problems {}
     set bounded [dict create]
+    # Pins that a bound of the view ends at as a probe
+    set probes [dict create]
     foreach statement [sdc_statements $view] {
       lassign $statement line text
       set command [lindex [regexp -inline {^\S+} $text] 0]
@@ -542,6 +545,11 @@ proc sdc_session {mode} {
           dict set bounded $name 1
         }
       }
+      if {$command eq "set_max_delay" && [regexp -- {-probe\M} $text] && [regexp -- {-to (.*)$} $text -> to]} {
+        foreach {- name} [regexp -all -inline {get_pins \{([^\}]+)\}} $to] {
+          dict set probes $name 1
+        }
+      }
     }
     if {[info commands at_mean_arrival] ne ""} {
       error "the session is not a plain one"
@@ -549,10 +557,21 @@ proc sdc_session {mode} {
     with_output_to_variable messages {
       set ::read_status [catch {read_sdc -mode $::mode $::view} ::read_error]
     }
+    # OpenSTA warns of a probe's pin as of any inner pin that ends a bound,
+    # so that warning stands for the view's probes alone.
+    set told {}
+    foreach line [split [string trim $messages] "\n"] {
+      if {[regexp {STA-1551 .*'([^']+)' is not a valid endpoint} $line -> name] && [dict exists $probes $name]} {
+        continue
+      }
+      if {[string trim $line] ne ""} {
+        lappend told [string trim $line]
+      }
+    }
     if {$::read_status} {
       lappend problems "read_sdc stops: $::read_error"
-    } elseif {[string trim $messages] ne ""} {
-      lappend problems "read_sdc reports: [string range [string trim $messages] 0 300]"
+    } elseif {[llength $told]} {
+      lappend problems "read_sdc reports: [string range [join $told { }] 0 300]"
     }
 
     # Every input a delay, a bound or a constant, every output a delay or a
@@ -570,6 +589,22 @@ proc sdc_session {mode} {
         set listing 1
       } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
         lappend unbounded $name
+      }
+    }
+    # An output with a delay that no timed path reaches: a bound that ends
+    # inside the block without -probe cuts the paths through its pin.
+    set delayed {}
+    foreach statement [sdc_statements $view] {
+      set text [lindex $statement 1]
+      if {[regexp {^set_output_delay\s} $text]} {
+        foreach {- name} [regexp -all -inline {get_ports \{([^\}]+)\}} $text] {
+          dict set delayed $name 1
+        }
+      }
+    }
+    foreach name $unbounded {
+      if {[dict exists $delayed $name]} {
+        lappend problems "output $name has a delay and no timed path"
       }
     }
     set kind ""
@@ -600,7 +635,7 @@ proc sdc_session {mode} {
       }
     }
     list [expr {[llength $problems] == 0}] \
-      [expr {[llength $problems] ? [some $problems 3] : "reads alone, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs, clocks on [join [clock_ports] {, }]"}]
+      [expr {[llength $problems] ? [some $problems 4] : "reads alone, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs, clocks on [join [clock_ports] {, }]"}]
   }
 
   # The project's constraints take the port budgets from sign-off's procedure
@@ -613,6 +648,10 @@ proc sdc_session {mode} {
       define_scene project_${mode}_$corner -mode project_$mode -liberty [corner_libraries $corner]
     }
     set ::clock_tree_built 1
+    # Written as the views are: write_sdc leaves out -probe, which
+    # probe_bounds_restore puts back.
+    probe_bounds_watch
+    set ::probe_bounds::bounds {}
     with_output_to_variable messages {
       set ::read_status [catch {read_sdc -mode project_$::mode constraints/$::mode.sdc} ::read_error]
     }
@@ -621,6 +660,7 @@ proc sdc_session {mode} {
     }
     set project [file join $::work_dir project_$mode.sdc]
     write_sdc -no_timestamp $project
+    probe_bounds_restore $project
     set references [dict create]
     set lines [dict create]
     foreach {name file} [list view $view project $project] {

@@ -79,10 +79,14 @@ plant frx_FF.lib {
 }
 
 # ---------------------------------------------------------------- constraints
-# func: one input budget 10 ps off the project's, and a command that no
-# timer reads as SDC
+# func: one input budget 10 ps off the project's, a command that no timer
+# reads as SDC, and the reset bound of apb_pready without -probe, as
+# write_sdc leaves it
 plant frx_func.sdc {
   regsub -line {set_input_delay 450.0000( -clock \[get_clocks \{rx\}\] -max -add_delay .*?\[get_ports \{rx_dat\[0\]\}\])} $text {set_input_delay 440.0000\1} text
+  if {[regsub -all {set_max_delay -probe } $text {set_max_delay } text] != 1} {
+    error "planting found no one probe bound"
+  }
   insert_at $text [after_match $text {current_design frx\n}] "report_checks -path_delay max\n"
 }
 

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # func.sdc : release 1.4 functional mode, reset path cut
 # ----------------------------------------------------------------------------
-# expect: clear_arcs bound clear_path met
+# expect: clear_arcs bound clear_path met port
 
 set constraint_dir [file dirname [info script]]
 source $constraint_dir/common.sdc
