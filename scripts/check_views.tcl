@@ -561,7 +561,7 @@ proc sdc_session {mode} {
     # so that warning stands for the view's probes alone.
     set told {}
     foreach line [split [string trim $messages] "\n"] {
-      if {[regexp {STA-1551 .*'([^']+)' is not a valid endpoint} $line -> name] && [dict exists $probes $name]} {
+      if {[regexp {1551\M.*'([^']+)' is not a valid endpoint} $line -> name] && [dict exists $probes $name]} {
         continue
       }
       if {[string trim $line] ne ""} {
