@@ -825,12 +825,9 @@ before layout. H5 and H6 are what the new rule and bound leave open.
        false path and took 547.6 ps at SS with the port's drive and load on
        release 1.4's layout.
      - high
-     - The functional constraints bound the path with 5000 ps to the port,
-       of which the timer takes the 4500 ps budget, and time it through the
-       synchronizers' clear arcs. The layout repairs it. Sign-off's
-       constraint check refuses a bound above one core period, so the item
-       stands in the pending list with a 'tool:' reason and
-       ``make check-reset-out`` holds the 500 ps.
+     - The functional constraints time the path through the
+       synchronizers' clear arcs and bound it to 500 ps at the output of
+       the port's driver, as a probe (section 9, I1). The layout repairs it.
      - ``make check-reset-out``, which fails on release 1.4's constraints;
        sign-off's slack of the functional mode.
    * - H3
@@ -865,3 +862,58 @@ before layout. H5 and H6 are what the new rule and bound leave open.
      - medium
      - The bench checks that every repeated ACK follows a duplicate.
      - the bench's ack_flood fault.
+
+9 Review of release 1.5's sign-off
+==================================
+
+Release 1.5 met its reset figure but wrote the bound in a form that
+sign-off's constraint check refuses (I1). Writing it as a probe bound
+brought two faults of the tools' handling of probes to light (I2, I3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The bound of H2 was a set_max_delay of 5000 ps to the port
+       apb_pready, above the specification's limit of one core period on
+       set_max_delay, so sign-off's constraint check failed and the block
+       was not signed off.
+     - high
+     - The bound is the block's 500 ps, from rst_apb_n to the output of
+       apb_pready's port driver, whose delay holds the port's load, given
+       with -probe so that the clocked path from the APB registers still
+       reaches the port. The pair has a false path at the port, where the
+       reset pins' bound would have the output budget taken off it.
+       Synthesis leaves the bound out, since it reads the constraints
+       before the driver exists.
+     - sign-off's sdc, constrained, exceptions and slack checks; ``make
+       check-reset-out`` (the bound's 500 ps, the clocked path through the
+       driver, and the path to the port itself with its wire), which fails
+       on release 1.4's constraints and on the bound without -probe.
+   * - I2
+     - OpenSTA's write_sdc writes the probe bound without -probe, and a
+       timer that reads the functional view then ends every path at the
+       driver's output: apb_pready had no timed path in that view.
+     - high
+     - The view writer notes each probe bound as it reads the constraints
+       and puts -probe back into the written file.
+     - ``make check-views`` (an output with a delay and no timed path
+       fails, and the view must equal the project's constraints);
+       views_bad.tcl plants the dropped -probe.
+   * - I3
+     - The router's setup repair misjudges the probe end: its last step
+       read +0.5 ps there and its full timing -51.5 ps, so it took the
+       step back and set the end apart. The hold repair of the reset
+       pins' removal checks in the test modes then left the path 9.7 ps
+       short at sign-off after the ECO stage.
+     - medium
+     - The clock-tree repair and the ECO stage repair that path alone,
+       timing each change in full: its cells from the synchronizer on take
+       the fastest threshold of their size, then the driver larger sizes.
+     - sign-off's slack of the functional mode; ``make check-reset-out``.
