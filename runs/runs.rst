@@ -56,6 +56,8 @@ cd34065   routed, sign-off   +58.7     +77.5   0       +7.7     0          0    
 a901025   release, sign-off  +58.7     +77.5   0       +7.7     0          0     12,825
 42351b9   routed, sign-off   +38.3     +55.2   0       +7.6     0          0     12,877
 2f1755c   release, sign-off  +38.3     +55.2   0       +7.6     0          0     12,877
+9256950   routed, sign-off   +68.6     +92.5   0       +7.95    0          0     12,835
+842f1f7   release, sign-off  +68.6     +92.5   0       +7.95    0          0     12,835
 ========= ================== ========= ======= ======= ======== ========== ===== ============
 
 The records beside this table describe each run that decided something.
@@ -167,4 +169,9 @@ is run 28, its clean-checkout release run (run records 27 and 28). The
 row of commit 42351b9 is run 29, the candidate of release 1.5, whose
 sign-off stayed open on the constraint check (run record 29), and that of
 commit 2f1755c is run 30, its clean-checkout release run, whose release
-bars fail that check (run record 30).
+bars fail that check (run record 30). The row of commit 9256950 is run 31, the
+candidate of release 1.6, whose reset bound of apb_pready, at +54.2 ps the
+worst setup path at SS, is not in the core or rx group; the first layout
+with its constraints, run 31a, missed that bound by 9.7 ps and has no row
+(run record 31). The row of commit 842f1f7 is run 32, its clean-checkout
+release run (run record 32).
