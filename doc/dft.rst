@@ -19,9 +19,9 @@ after a first global placement.
 1.1 Chains as built
 -------------------
 
-The table below lists the chains of run 29, the candidate of release 1.5,
+The table below lists the chains of run 31, the candidate of release 1.6,
 as the stitching step wrote them, with the polarity that the scan shift
-check found on its routed netlist. The 87 spare flops, whose names start
+check found on its routed netlist. The 89 spare flops, whose names start
 with ``spare_``, are left out of the chains and of the scan checks by name,
 as the six reset synchronizer flops are (section 1.4). Each clock domain is
 stitched in turn (apb, rx, core), along a serpentine of 10 um stripes, and
@@ -45,8 +45,8 @@ A chain inverts where the number of inversions along it is odd, counting
 the inverted output of every scan flop and the inverting cells on some
 hops, so its polarity is read off each build.
 
-The 18,904 scan flops of the routed netlist of run 29 are 18,899 SDFHx1
-and 5 SDFHx2, and its 191 clock gates take scan_en as their test enable.
+The 18,904 scan flops of the routed netlist of run 31 are 18,899 SDFHx1
+and 5 SDFHx2, and its 190 clock gates take scan_en as their test enable.
 A synchronizer's first stage is always followed by its second stage in the
 same chain, so that no chain ends on a first stage.
 
@@ -282,18 +282,19 @@ on the routed netlist, and so did run 17. Release 1.3 (run 23) gave them
 again on its routed netlist, which holds the spare cells. Its scan shift
 simulation passed with 8 chains, 18,885 flops, 4,786 cycles and no
 mismatch, and left out the 6 reset synchronizer flops and the 87 spare
-flops by name. On the routed netlist of run 29, the candidate of release
-1.5, the scan shift simulation passed with 8 chains of 2,363 flops
-(18,904 in all), 4,790 cycles, 2,427 bits checked on each chain and no
-mismatch, and left out the same 6 synchronizer flops and 87 spare flops.
-Its reset check passed on the RTL and on that netlist with no unknown
-sample, no access timed out and the counts of the table, except that the
-NAK rule of release 1.5 sends 54 NAKs in each run in place of 9. Its reset check passed on the RTL and on the netlist with
-the counts of the table and no APB access timed out. The planted log of an
-unanswered access came after release 1.2. Its result comes from
+flops by name. Its reset check passed on the RTL and on the netlist with
+the counts of the table and no APB access timed out. On the routed netlist
+of run 31, the candidate of release 1.6, the scan shift simulation passed
+with 8 chains of 2,363 flops (18,904 in all), 4,790 cycles, 2,427 bits
+checked on each chain and no mismatch, and left out the 6 synchronizer
+flops and the 89 spare flops by name. Its reset check passed on the RTL
+and on that netlist with no unknown sample, no access timed out and the
+counts of the table, except that the NAK rule of release 1.5, which
+release 1.6 keeps, sends 54 NAKs in each run in place of 9. The planted
+log of an unanswered access came after release 1.2. Its result comes from
 reset-xcheck-bad with the reset check of commit 459432c, which commit
-d1f4e90 keeps unchanged, on the placed netlist of release 1.2, which run 17
-placed again unchanged.
+d1f4e90 keeps unchanged, on the placed netlist of release 1.2, which run
+17 placed again unchanged.
 
 =================== ==========================================================
 Target              Result

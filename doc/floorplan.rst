@@ -1230,13 +1230,13 @@ is added among the cells around it, until none is. No group stands in the
 of the input paths and the port buffers. Detailed placement then legalizes
 the groups with the rest.
 
-On the netlist of release 1.5 the stage places 87 groups, 71 by area and
-16 for reach: 1,479 cells and 180.1 um2, 1.52% of the 11,830 um2 of logic
-at that stage (run 29). One group per 200 um2 of logic puts a group about
-every 19 um in the densest regions, so that a fix of a few gates finds its
-cells within a short wire of the logic that it changes. The groups raise
-the starting utilization from 54.1% to 54.6%, on the same locked
-outline.
+On the netlist of release 1.5, which release 1.6 keeps, the stage places
+89 groups in run 31, 72 by area and 17 for reach: 1,513 cells and
+184.3 um2, 1.56% of the 11,825 um2 of logic at that stage. One group per
+200 um2 of logic puts a group about every 19 um in the densest regions, so
+that a fix of a few gates finds its cells within a short wire of the logic
+that it changes. The groups raise the starting utilization from 54.1% to
+54.6%, on the same locked outline.
 
 The table gives the groups by region with the local utilization, in
 percent of the free row area, without and with the spares, on the placed
@@ -1265,11 +1265,12 @@ east      1,785   8      136    16.6        12.2         12.8
 No region gains more than 1.3 points. The east end holds few cells spread
 over the header-queue stack, so its groups are there for reach.
 
-On the final layout of release 1.5 the same check (``make check-spares``,
-run 29) finds the 87 groups in all 14 regions, and the farthest logic cell
-20.2 um from a spare of its kind. That cell is the first flop of the rx
-reset synchronizer, 20.2 um from an AO22, and a buffer of the core tree's
-east tap follows at up to 19.5 um. The spares stage cannot see the cells
+On the final layout of release 1.6 the same check (``make check-spares``,
+run 31) finds the 89 groups in all 14 regions, and the farthest logic cell
+18.9 um from a spare of its kind. Two cells stand at that distance: an
+inverter of u_slice2's write data in its channel (u_slice2._1566_),
+18.9 um from an AO22, and the port buffer of fab_hdr[75] in the south
+strip, 18.9 um from a spare flop. The spares stage cannot see the cells
 that the tree and repair stages add later, which is why the clock roots
 and the SRAM clock pins count as places to reach. The table above is that
 of release 1.3's placed layout.
@@ -1282,10 +1283,10 @@ tie net, driven by its TIELO cell, and no output is connected. The gates,
 the tie cell and the tie net are held (dont_touch), so that no repair
 resizes, moves or removes them. The flop is left free, because the tree
 builder must connect its clock: the stage hangs it on the clock pin of the
-domain that clocks most flops of its part (69 on core, 17 on rx, 1 on
-apb in release 1.5), and the tree builder then makes it a sink of that domain's tap in
-its region. Sign-off sees every spare flop clocked, and a later change that
-uses one leaves the clock tree as it is. Spare flops are not scanned
+domain that clocks most flops of its part (71 on core and 18 on rx in
+run 31), and the tree builder then makes it a sink of that domain's tap
+in its region. Sign-off sees every spare flop clocked, and a later change
+that uses one leaves the clock tree as it is. Spare flops are not scanned
 (FRX integration notes, section 10).
 
 Every spare carries the prefix ``spare_`` (SPARE_PREFIX), and every check that
@@ -1318,6 +1319,7 @@ Release 1.3.1 (commit dbce8c8) refused writes to ID and STATUS through 8
 spares of release 1.3, in two groups near the APB registers, and rerouted
 22 nets on M1 to M4 with every other wire held, so that it needed new masks
 for M1 to M4 and V1 to V3 alone (run records 24 to 26). Release 1.4 took
-that change into its RTL, and release 1.5 keeps it. The scripts of the change (scripts/eco_spares.py,
-scripts/eco_def_splice.py, flow/eco_spares_*.tcl and eco/) stay in the tree
-outside the build, and run at commit dbce8c8.
+that change into its RTL, and releases 1.5 and 1.6 keep it. The scripts
+of the change (scripts/eco_spares.py, scripts/eco_def_splice.py,
+flow/eco_spares_*.tcl and eco/) stay in the tree outside the build, and
+run at commit dbce8c8.

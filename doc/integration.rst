@@ -17,95 +17,102 @@ the block 18 times. The ports and registers are specified in the FRX
 interface document, and the floorplan, power grid and clock trees in the
 FRX floorplan and power grid document.
 
-The figures in these notes come from run 29, the candidate of release 1.5,
-whose figures the release run, run 30, repeats. Run 29 is ``make signoff``
-on the candidate's tree (commit 42351b9). It builds the layout from
-synthesis, runs the whole sign-off (``signoff run signoff/frx.toml
---record``), which writes its figures to the record runs/signoff.csv, and
-then runs the project's own checks on the routed layout. The timing ECO
-ran in two rounds, of which the first added 44 hold cells and resized one
-cell, and the second found nothing to repair (section 8). Figures measured
-by the project's own scripts say so where they appear. Run 30 is ``make
-signoff RELEASE=1`` on a clean checkout of commit 2f1755c, which holds the
-record, and its final DEF is run 29's, byte for byte.
+The figures in these notes come from run 31, the candidate of release 1.6,
+whose figures the release run, run 32, repeats. Run 31 is
+``make signoff`` on the candidate's tree (commit 9256950). It builds the
+layout from synthesis, runs the whole sign-off (``signoff run
+signoff/frx.toml --record``), which writes its figures to the record
+runs/signoff.csv, and then runs the project's own checks on the routed
+layout. The timing ECO ran in two rounds, of which the first added 74 hold
+cells and resized 39 cells, and the second found nothing to repair
+(section 8). Figures measured by the project's own scripts say so where
+they appear. Run 32 is ``make signoff RELEASE=1`` on a clean checkout of
+commit 842f1f7, which holds the record, and its final DEF is run 31's,
+byte for byte.
 
-The candidate's sign-off gave SIGNOFF OPEN with 26 checks passed, none
-failed and the constraint check open. Its one open item is the 5000 ps
-bound from rst_apb_n to apb_pready, which that check refuses and which
-stands as a tool row in the pending list (section 13). The release run's
-sign-off, whose release bars accept no open item, gave SIGNOFF FAIL on that
-item alone, with 28 checks passed, the lock and record checks among them.
-Release 1.5 is therefore not signed off. Its layout meets every target,
-and the weak points of section 13 still stand.
+The candidate's sign-off gave SIGNOFF PASS with 28 checks passed, the
+constraint check among them, and none failed. The frozen, antenna,
+rebuilt, levels, faults and record checks do not apply to this run.
+The release run's sign-off, with its release bars, gave SIGNOFF PASS with
+29 checks passed, the lock and record checks among them, and no pending
+item. Release 1.6 is signed off. The layout meets every target, and the
+weak points of section 13 still stand.
 
-In run 29 the view check and the power check of the test modes failed on
-faults of their own, and both passed on the same layout once mended (run
-record 29). In run 30 all twelve of the project's own checks passed, among
-them the hold table (section 8), the spare check (section 12) and the reset
-output check (section 6).
+In run 31 the view check failed on a fault of its own. The stand-alone
+timer words its warning about the endpoint of the probe bound (section 6)
+differently from the router, and the check took that warning for an
+error. Once the check was mended (commit a58d5b7), it passed on the same
+views (run record 31). The other eleven of
+the project's own checks passed, among them the hold table (section 8),
+the spare check (section 12) and the reset output check (section 6).
 
-1.1 Release 1.5
+1.1 Release 1.6
 ---------------
 
-Release 1.5 is release 1.4's design with two faults mended (FRX design
-review, section 8), the NAK rule in the RTL and the reset path to
-apb_pready in the constraints, on a new layout. The table gives what the
-chip sees change against release 1.4.
+Release 1.6 is release 1.5's RTL and synthesized netlist, byte for byte
+(55,963 cells), with one change of the functional constraints, which
+mends the fault of release 1.5's sign-off (FRX design review, section 9).
+The layout reads the constraints from its first stage, so its placement,
+clock trees and wiring are new, within the same outline and pins. The
+table gives what the chip sees change against release 1.5.
 
 ================ ==========================================================
-Item             Release 1.5
+Item             Release 1.6
 ================ ==========================================================
-NAKs             Every missing flit inside the window is NAKed in sequence
-                 order, each as soon as the window has a slot for it, so
-                 the link returns to line rate after a window overflow.
-                 Several NAKs can be outstanding, and the far end must
-                 queue them and send replays ahead of new flits
-                 (section 11.2).
-NAK_INTERVAL     A value above 0 must be at least 128 core cycles. The
-                 reset value (1,024) is unchanged.
-reset to pready  The path from rst_apb_n to apb_pready is timed through
-                 the APB synchronizer's clear and meets the 500 ps that
-                 section 6 leaves to the block.
-registers        unchanged. ID still reads 0x46525802, so software cannot
-                 tell release 1.5 from release 1.4 by the ID.
+reset to pready  The path from rst_apb_n is bounded to the block's 500 ps
+                 at the output of apb_pready's port driver, as a probe,
+                 and the pair has a false path at the port (section 6).
+                 In run 31 it takes 445.8 ps to the driver's output and
+                 447.1 ps to the port.
+functional SDC   carries that bound with -probe and the false path in
+                 place of release 1.5's bound to the port, and names
+                 other reference registers (section 5.3)
+shift and        name another reference register (section 5.3), with the
+capture SDC      same commands
+spare cells      89 groups in place of 87, placed anew (section 12)
+RTL, registers   unchanged. ID still reads 0x46525802, so software cannot
+                 tell release 1.6 from releases 1.5 and 1.4 by the ID.
 outline, pins    unchanged: the same die, pins, pin layers and pin order
                  (section 4)
 layout           new cells, placement, clock trees and wiring
 ================ ==========================================================
 
-The base layers of release 1.5 differ from those of release 1.4, so copies
-already built from release 1.4's base layers cannot take release 1.5
-through metal masks. It needs a full mask set.
+The base layers of release 1.6 differ from those of release 1.5, so copies
+already built from release 1.5's base layers cannot take release 1.6
+through metal masks. Release 1.6 needs a full mask set, as release 1.5
+did.
 
-The views of run 29 lie in build/flow/final. Its manifest (section 2) reads
-as below.
+The views of run 32 lie in build/flow/final of its checkout. Its manifest
+(section 2) reads as below.
 
 .. code-block:: text
 
    view         file                    bytes target  generator              commit
-   netlist      frx.v                12313521 views   flow/final.tcl         ab07734+changes
-   DEF          frx.def             141599803 views   flow/final.tcl         ab07734+changes
-   LEF          frx.lef                204002 views   flow/final.tcl         ab07734+changes
-   SPEF         frx.spef            146986097 views   flow/final.tcl         ab07734+changes
-   Liberty_SS   frx_SS.lib            3420476 views   flow/final.tcl         ab07734+changes
-   Liberty_TT   frx_TT.lib            3417049 views   flow/final.tcl         ab07734+changes
-   Liberty_FF   frx_FF.lib            3410885 views   flow/final.tcl         ab07734+changes
-   SDC_func     frx_func.sdc           558341 views   flow/final.tcl         ab07734+changes
-   SDC_shift    frx_shift.sdc          538139 views   flow/final.tcl         ab07734+changes
-   SDC_capture  frx_capture.sdc        538139 views   flow/final.tcl         ab07734+changes
-   GDS          frx.gds             151864606 gds     scripts/merge_gds.py   ab07734+changes
+   netlist      frx.v                12280294 views   flow/final.tcl         842f1f7
+   DEF          frx.def             141877749 views   flow/final.tcl         842f1f7
+   LEF          frx.lef                204002 views   flow/final.tcl         842f1f7
+   SPEF         frx.spef            147302038 views   flow/final.tcl         842f1f7
+   Liberty_SS   frx_SS.lib            3466150 views   flow/final.tcl         842f1f7
+   Liberty_TT   frx_TT.lib            3436753 views   flow/final.tcl         842f1f7
+   Liberty_FF   frx_FF.lib            3408322 views   flow/final.tcl         842f1f7
+   SDC_func     frx_func.sdc           546886 views   flow/final.tcl         842f1f7
+   SDC_shift    frx_shift.sdc          564779 views   flow/final.tcl         842f1f7
+   SDC_capture  frx_capture.sdc        564779 views   flow/final.tcl         842f1f7
+   GDS          frx.gds             152472004 gds     scripts/merge_gds.py   842f1f7
 
-The views were written by run 29 at commit 42351b9. The second run of the
-view check rewrote the manifest at commit ab07734, on a tree with changes not yet
-committed, which its commit column names, and wrote no view again.
+Run 32 wrote every view at commit 842f1f7. Its netlist, DEF, LEF and
+Liberty views are run 31's, byte for byte. Its SPEF differs in the date
+line alone, its GDS in the time stamps of its library and cells, and its
+SDC files in the order of the SRAM macros' derate lines.
 
-The LEF is the same, byte for byte, as that of releases 1.3, 1.3.1 and
-1.4. The netlist, DEF, SPEF, GDS and Liberty views are new because the
-layout is new. The functional SDC file is new because it bounds the path
-from rst_apb_n to apb_pready in place of a false path and sets the timer
-to time clear arcs (section 2), and all three SDC files name other
+The LEF is the same, byte for byte, as that of releases 1.3, 1.3.1, 1.4
+and 1.5. The netlist, DEF, SPEF, GDS and Liberty views are new because the
+layout is new. The functional SDC file is new because it carries the probe
+bound and the false path of section 6, and all three SDC files name other
 reference registers (section 5.3). The shift and capture files are the
-same, byte for byte. A chip that has read release 1.4's views keeps its
+same as each other, byte for byte, and differ from those of release 1.5
+in their reference register and in the order of the two derate lines of
+the reorder SRAMs. A chip that has read release 1.5's views keeps its
 floorplan and LEF and needs every other view again.
 
 2 Hand-off views
@@ -114,7 +121,7 @@ floorplan and LEF and needs every other view again.
 ``make backend`` writes the views of the routed block into build/flow/final,
 and ``make`` records them in the manifest of that folder with their size,
 the target and script that wrote them and the commit of the tree. Section
-1.1 gives the manifest of run 29.
+1.1 gives the manifest of run 31.
 
 The table gives the other files that the chip needs, with the target and
 the script that writes each.
@@ -166,12 +173,13 @@ constraints give with -to or -through, and the log of each view warns that
 the model may then be tighter than the constraints. In the functional
 constraints these are the one-period bounds and the waived hold checks
 between the three clocks and on scan_out, and the bound from rst_apb_n
-to apb_pready (section 6), which the views therefore carry as a
-combinational arc. The other exceptions of the reset pins are given with
--from alone, which the warning does not cover. A path that one of the
-left-out exceptions relaxes can therefore read tighter in a view than in
-the block's own timing, and a chip that finds such a path critical should
-time it flat.
+to the output of apb_pready's driver with the false path of that pair at
+the port (section 6), so the views carry that path as a combinational
+arc. The other exceptions of the reset pins are given with -from alone,
+which the warning does not cover. A path that one of the left-out
+exceptions relaxes can therefore read tighter in a view than in the
+block's own timing, and a chip that finds such a path critical should time
+it flat.
 
 The constraints of each mode are written in an OpenSTA session of their
 own, on the final netlist and frx.spef with a scene for every corner, from
@@ -189,31 +197,35 @@ reference register only where its clock arrives within 0.5 ps of the
 project's at every corner. It times every arc of each Liberty view against
 OpenSTA's timing of the netlist and frx.spef, and allows 3 ps either way.
 
-On the layout of run 29 every part of this check passes: the file set, the
-netlist, the LEF, the three SDC files, whose reference registers and port
-budgets are the project's, and the three Liberty views. The check accepts
-the timer variable above in a stand-alone SDC file and nothing else that
-is not an SDC command. The table gives, for each view, the number of values
-judged and the largest difference from OpenSTA's timing.
+On the views of run 31 every part of this check passes, with the check as
+mended after the run (section 1): the file set, the netlist, the LEF, the
+three SDC files, whose reference registers and port budgets are the
+project's, and the three Liberty views. The check accepts the timer
+variable above in a stand-alone SDC file and nothing else that is not an
+SDC command. Read alone, the functional SDC file gives one warning, that
+output9452/Y is not a valid endpoint, because the bound of section 6 ends
+there as a probe. The check accepts that warning for the view's probes and
+for no other pin, and fails an output that has a delay and no timed path.
+The table gives, for each view, the number of values judged and the
+largest difference from OpenSTA's timing.
 
 ====== ======== ================= ==================
 View   Values   Most optimistic   Most pessimistic
                 (ps)              (ps)
 ====== ======== ================= ==================
-SS     10,361   2.87              1.67
-TT     9,446    2.02              1.47
-FF     9,425    1.59              1.13
+SS     10,623   1.71              1.51
+TT     9,569    1.19              1.16
+FF     9,462    0.81              1.05
 ====== ======== ================= ==================
 
-Every view stays within 2.87 ps of OpenSTA's timing, 0.13 ps inside the
+Every view stays within 1.71 ps of OpenSTA's timing, 1.29 ps inside the
 allowance. The check times the netlist with the inputs on no clock, as the
 model's writer does, so its figures measure the delay calculation and do
 not show where a left-out exception would have relaxed a path.
 
 The check judges loads up to 25 fF, and the specified load of every output
-is 10 fF. The values above 25 fF (6,000 in the SS and TT views and 6,001
-in the FF view) are not judged, and they read up to 9.98 ps optimistic (at
-SS). A chip that drives more than
+is 10 fF. The values above 25 fF (6,000 in each view) are not judged, and
+they read up to 4.25 ps optimistic (at SS). A chip that drives more than
 25 fF from a block output should time that output flat. The pulse-width,
 period and clock-tree values of each view are not judged either, nor are
 its 12 combinational values, which are the arcs from rst_core_n and
@@ -272,7 +284,8 @@ scan_en, test_mode   the chip's scan enable and test mode, shared by all
 
 Every pin is a rectangle on the die edge, 0.024 um wide and 0.084 um deep,
 and the coordinates below are its centre, measured from the die origin in
-the final DEF of run 29, whose pin section is the same as release 1.4's.
+the final DEF of run 31, whose pin section is the same as that of releases
+1.4 and 1.5.
 Each group is placed in the order of the port
 list, with ascending bit order within each bus.
 
@@ -359,27 +372,27 @@ check.
 
 Each clock has its own tree inside the block, built from its west-edge pin
 (floorplan document, section 8). The table gives the tree figures of
-run 29 against the specification's limits, as ``make check-backend``
+run 31 against the specification's limits, as ``make check-backend``
 measures them on sign-off's parasitics of each corner. Each arrival is the
 late arrival that a hold check takes for its capture clock, with the late
 derate of 5% on cells and wires. The SRAM clock pins are left out, and so
-are the first stage of each reset synchronizer and the 87 spare flops, which
+are the first stage of each reset synchronizer and the 89 spare flops, which
 no timed path ends at.
 
 ==================================== ========== ===========================
-Figure                               Limit (ps) Run 29 (ps)
+Figure                               Limit (ps) Run 31 (ps)
 ==================================== ========== ===========================
-insertion at SS, latest register     350        316 (core), 306 (rx)
-widest spread of arrivals in a tree  80         29.1 (core at SS)
-test trees apart, SS / TT / FF       30         4.4 / 5.3 / 7.3
+insertion at SS, latest register     350        312 (core), 303 (rx)
+widest spread of arrivals in a tree  80         27.8 (core at SS)
+test trees apart, SS / TT / FF       30         14.4 / 9.2 / 6.9
 ==================================== ========== ===========================
 
 The last row compares the mean arrivals of the three trees in capture,
 where the test clock drives all of them.
 
-The insertion delay of core and rx keeps 34 ps under the limit at SS.
-Sign-off reports for the same run a clock skew of 43.1 ps, and a clock slew
-of 29.6 ps at TT against its limit of 60 ps.
+The insertion delay of core and rx keeps 38 ps under the limit at SS.
+Sign-off reports for the same run a clock skew of 52.8 ps, and a clock slew
+of 30.0 ps at TT against its limit of 60 ps.
 
 5.3 Arrival at the port registers
 ---------------------------------
@@ -390,22 +403,23 @@ own trees against this arrival, and a neighbour's register that talks to
 the block must be clocked at the block's pin time plus the mean arrival,
 within the chip's share of the uncertainty. The table gives the mean
 arrival after the clock pin, as sign-off resolves it for the port budgets
-of run 29, and the register whose clock pin stands for it in the
+of run 31, and the register whose clock pin stands for it in the
 constraint files of the views (section 2).
 
 ======= ======== ======== ======== ========================================
 Clock   SS (ps)  TT (ps)  FF (ps)  Reference register in the views
 ======= ======== ======== ======== ========================================
-core    280.8    223.3    194.3    u_wr_pool.g_entry[4].data[233]
-rx      277.5    219.1    189.6    u_cdc_fifo.entry[0].word[300]
-apb     281.9    220.1    188.9    u_apb_regs.apb_prdata[10]
-test    280.1    222.5    193.3    u_slice0.rd_data[99] (shift and capture)
+core    276.8    220.0    191.4    u_wr_pool.g_entry[10].data[362]
+rx      271.6    214.4    185.4    u_rx_in.in_data[95]
+apb     286.7    224.0    192.5    u_apb_regs.nak_send[4]
+test    275.8    218.9    190.2    u_wr_pool.g_entry[7].data[358] (shift
+                                   and capture)
 ======= ======== ======== ======== ========================================
 
 The registers on port paths stay close to the mean, and one figure for each
-clock serves every port. In run 29 the farthest of them lies 13.3 ps from
-the mean on core (at FF, 1,380 port registers), 9.7 ps on rx (520), 1.3 ps
-on apb (59) and 14.9 ps on test, each the most at any corner, against
+clock serves every port. In run 31 the farthest of them lies 12.0 ps from
+the mean on core (at SS, 1,380 port registers), 6.4 ps on rx (520), 0.7 ps
+on apb (59) and 14.7 ps on test, each the most at any corner, against
 sign-off's limit of 5% of the period.
 
 6 Resets
@@ -441,10 +455,15 @@ falls, through the asynchronous clear of the domain's synchronizer. A valid
 output is low at every core edge that comes one core period or more after
 rst_core_n falls, its output budget included, and apb_pready at every APB
 edge that comes 5 ns or more after rst_apb_n falls. The functional
-constraints bound each of these paths from the pin to the port, and the
-timer takes the output budget of section 7 off the bound. The table gives
-what is left to the block, counted from the pin with its driver and load
-and timed through the synchronizer's clear at SS.
+constraints bound each valid output's path from the pin to the port, and
+the timer takes the output budget of section 7 off the bound. apb_pready's
+path is bounded to the 500 ps that the 4500 ps APB output budget leaves,
+from the pin to the output of the port's driver, whose delay holds the
+port's load. That bound is a probe (set_max_delay -probe), so the clocked
+path from the APB registers to apb_pready stays timed, and the pair has a
+false path at the port itself. The table gives what is left to the block,
+counted from the pin with its driver and load and timed through the
+synchronizer's clear at SS.
 
 ============================ ============ ========== ====================
 Path                         Bound (ps)   Output     Block (ps)
@@ -455,16 +474,20 @@ rst_core_n to fab_hdr_valid, 888.9        400        488.9
 fab_dat_valid
 rst_core_n to tx_ack_valid,  888.9        320        568.9
 tx_rack_valid, tx_fc_valid
-rst_apb_n to apb_pready      5000         4500       500
+rst_apb_n to the output of   500          outside    500
+apb_pready's port driver                  the bound
 ============================ ============ ========== ====================
 
 ``make check-reset-out`` holds the path from rst_apb_n to apb_pready to its
 500 ps at SS in the functional mode, on sign-off's parasitics of the final
-layout. In run 29 that path takes 368.9 ps through the APB synchronizer's
-clear, 131.1 ps inside its bound, and sign-off's setup timing of the
-functional mode reads the same slack. The valid outputs keep at least
-50.2 ps of their bounds at SS (fab_dat_valid), and the transmit-layer
-valids at least 67.9 ps (tx_fc_valid).
+layout, both at the output of the port's driver and at the port with its
+wire. It also checks that the clocked path through the driver to the port
+is timed against the APB clock. In run 31 the path takes 445.8 ps to the
+driver's output through the APB synchronizer's clear, 54.2 ps inside its
+bound, and 447.1 ps to the port (52.9 ps inside). Sign-off's setup timing
+of the functional mode reads the same 54.2 ps. The valid outputs keep at
+least 62.6 ps of their bounds at SS (fab_dat_valid), and the
+transmit-layer valids at least 104.0 ps (tx_fc_valid).
 
 The chip should sequence its traffic as follows:
 
@@ -564,95 +587,95 @@ mends what the first round's rerouted nets lost (floorplan document,
 section 9). It counts every net whose wires changed and lists the clock
 nets apart.
 
-In run 29 sign-off's hold at FF on the filled layout was +5.2 ps in every
-mode, at the scan input of u_tlp_parser.u_pack.out_data[125]. The first
-round added 44 hold cells and resized one cell, and gave new wires to 92
-nets without a router violation. Four of them are clock nets of the core
-tree that the repair did not touch (trunk_pad_net11493, 11782, 11784 and
-12043). Sign-off's timing of its result read +7.6 ps at FF in every mode,
-so the second round found no mode and corner to repair and kept the
-layout. The slack and clock figures of these notes
-rest on sign-off's own extraction of the final layout (section 2).
+In run 31 sign-off's hold on the filled layout was under the 6 ps target
+in seven of the nine modes and corners. The worst was -4.6 ps at FF in
+shift and capture, from scan_in[3] into the scan input of
+u_apb_regs.counter[7].value[20], and the functional mode read +1.1 ps at
+FF, at wd_in[38] of u_slice1.u_bank1.u_macro. The first round added 74
+hold cells and resized 39 cells, and gave new wires to 214 nets without a
+router violation, none of them a clock net. Sign-off's timing of its
+result read +8.1 ps at FF in the functional mode and +7.95 ps in shift
+and capture, so the second round found no mode and corner to repair and
+kept the layout. The slack and clock figures of these notes rest on
+sign-off's own extraction of the final layout (section 2).
 
-Sign-off's worst hold path of each mode and corner in run 29 is given
+Sign-off's worst hold path of each mode and corner in run 31 is given
 below. Capture has the same paths as shift.
 
 =============== ====== ========== ==========================================
 Mode            Corner Slack (ps) Endpoint of the worst path
 =============== ====== ========== ==========================================
-func            SS     39.5       u_cdc_fifo.entry[1].word[318]
+func            SS     39.9       u_wr_pool.g_entry[11].data[485]
                                   (scan hop)
-func            TT     21.1       u_tlp_parser.gen_buffer[2].entry_beat[149]
+func            TT     22.0       u_wr_pool.g_entry[11].data[485]
                                   (scan hop)
-func            FF     7.6        u_slice0.u_bank0.u_macro (wd_in[118]),
+func            FF     8.1        u_slice0.u_bank0.u_macro (wd_in[118]),
                                   an estimate
-shift, capture  SS     22.2       u_apb_regs.u_nak_stale_sync.stage2
-                                  (scan enable, from scan_en)
-shift, capture  TT     18.0       u_apb_regs.u_nak_stale_sync.stage1
-                                  (crossing from u_apb_regs.nak_stale)
-shift, capture  FF     7.6        u_slice0.u_bank0.u_macro (wd_in[118]),
-                                  an estimate
+shift, capture  SS     33.0       u_rx_crc.state[4]
+                                  (scan input, from scan_in[1])
+shift, capture  TT     18.8       u_rx_in.in_data[457]
+                                  (from rx_dat[457])
+shift, capture  FF     7.95       u_rx_in.in_data[84]
+                                  (from rx_dat[84])
 =============== ====== ========== ==========================================
 
 The project's hold table (``make hold-table``) times every mode and corner
 on sign-off's parasitics, with its rows by launch and capture tree and by
 kind of path. The table gives the least hold slack at FF of each kind in
-the functional mode of run 29, with the endpoint of the worst path. Every
+the functional mode of run 31, with the endpoint of the worst path. Every
 other corner has more, except on the SRAM read paths, whose least slack is
-131.1 ps at SS.
+137.3 ps at SS.
 
 ========================== ========== =========================================
 Path                       Slack (ps) Endpoint of the worst path
 ========================== ========== =========================================
-register to SRAM input     7.6        u_slice0.u_bank0.u_macro (wd_in[118]),
+register to SRAM input     8.1        u_slice0.u_bank0.u_macro (wd_in[118]),
                                       an estimate
-register to scan input     8.1        u_tlp_parser.gen_buffer[2].entry_beat[149]
-input port to register     10.6       u_apb_regs.nak_register[10]
+register to scan input     8.2        u_wr_pool.g_entry[11].data[137]
+register to register       12.5       u_cdc_fifo.u_wr_gray_sync.stage2[0]
+input port to register     15.1       u_apb_regs.req_write
                                       (from an APB input)
-register to register       12.7       u_clocking.u_rx_reset_sync.stage2_n
-register to output port    63.3       apb_prdata[23]
-register to gate enable    72.3       u_tlp_parser.gen_header[2].u_clock_gate
-SRAM to register           143.1      u_slice2.rd_data[78], an estimate
+register to output port    63.5       apb_prdata[18]
+register to gate enable    83.6       u_tlp_parser.gen_header[2].u_clock_gate
+SRAM to register           150.4      u_slice2.rd_data[50], an estimate
 ========================== ========== =========================================
 
 At FF, shift and capture agree with each other and with this table except
-in the input, output and register-to-register rows. Their input rows read
-13.6 ps on the rx inputs (into u_rx_in.in_data[10]), whose least input
-delay is 0 ps in the test modes against 30 ps in the functional mode,
-13.9 ps on the APB inputs and 20.0 ps on the fabric's ready inputs. Their
-output row reads 55.1 ps (tx_fc_data[5]), and their least register to
-register 13.1 ps (u_clocking.u_rx_reset_sync.stage2_n). They add the
-crossings between the trees at 8.3 ps (into u_apb_regs.u_nak_stale_sync),
-scan_en at 12.1 ps, the removal checks of the reset pins at 12.7 ps
-(rst_core_n), the scan inputs at 15.7 ps and the paths from the reset
-pins to the outputs that they gate at 113.7 ps (rst_apb_n to
-apb_pready). In every mode and corner the worst row agrees
-with sign-off's hold, output hold and removal slack to within 0.01 ps.
+in the input and output rows. Their input rows read 7.95 ps on the rx
+inputs (into u_rx_in.in_data[84]), whose least input delay is 0 ps in the
+test modes against 30 ps in the functional mode, 11.4 ps on the APB inputs
+and 14.4 ps on the fabric's ready inputs. Their output row reads 58.9 ps
+(fab_dat[212]). They add the removal checks of the reset pins at 10.0 ps
+(rst_apb_n), the scan inputs at 11.7 ps, the crossings between the trees
+at 15.3 ps (into u_apb_regs.u_ack_sync), scan_en at 25.9 ps and the paths
+from the reset pins to the outputs that they gate at 138.5 ps (rst_apb_n
+to apb_pready). In every mode and corner the worst row agrees with
+sign-off's hold, output hold and removal slack to within 0.01 ps.
 
 Inside the block every register-to-register hold check, scan hops and SRAM
-inputs included, keeps at least 7.6 ps at FF, which is the timing ECO's
-target of 6 ps with 1.6 ps to spare. That covers the 4 to 6 ps of flat
-timing. The least is at the SRAM write-data inputs (7.6 ps, an estimate),
-and the scan hops follow at 8.1 ps. At the ports the least is 10.6 ps on
-the APB inputs in the functional mode and 13.6 ps on the rx inputs in the
+inputs included, keeps at least 8.1 ps at FF, which is the timing ECO's
+target of 6 ps with 2.1 ps to spare. That covers the 4 to 6 ps of flat
+timing. The least is at the SRAM write-data inputs (8.1 ps, an estimate),
+and the scan hops follow at 8.2 ps. At the ports the least is 15.1 ps on
+the APB inputs in the functional mode and 7.95 ps on the rx inputs in the
 test modes, provided that the chip's drivers meet the least input delay of
 0 ps against the mean arrival. A chip that clocks the registers driving
 these inputs ahead of the mean arrival of section 5.3 must add the
 difference as hold delay on its own side of the pin.
 
-``make hold-table`` passes in run 29. It counts 1,898 hold cells in 843
+``make hold-table`` passes in run 31. It counts 1,433 hold cells in 839
 chains, and every chain lies on a path that a sign-off mode times. Of these
-chains, 7 are timed in some sessions and not in others, which the check
-accepts. The hold cells take 164.5 um2, 1.30% of the standard-cell area
+chains, 13 are timed in some sessions and not in others, which the check
+accepts. The hold cells take 125.8 um2, 0.99% of the standard-cell area
 without the spares (``make check-backend``, against the limit of 10%). The
-rx input paths take 1,529 of the cells (136.1 um2). The check's test_pins
+rx input paths take 1,039 of the cells (95.8 um2). The check's test_pins
 part requires that sign-off time scan_en, setup and hold, to each of the
-19,095 scan enables and clock gate test enables (18,904 scan flops and 191
+19,094 scan enables and clock gate test enables (18,904 scan flops and 190
 gates) in shift and capture at SS, TT and FF, with both met, and that no
 hold path start at test_mode (section 7). It counts the hold cells on the
-scan_en tree and their area within the hold cells' share of 10%. In run 29
+scan_en tree and their area within the hold cells' share of 10%. In run 31
 every one of these pins is timed in all six sessions, scan_en's worst hold
-is 22.2, 19.4 and 12.1 ps at SS, TT and FF and its worst setup 4,881.6 ps
+is 49.4, 35.5 and 25.9 ps at SS, TT and FF and its worst setup 4,952.6 ps
 at SS, and its tree has no hold cell.
 
 9 Power
@@ -695,15 +718,15 @@ The static drop limit of 3% on each rail is counted inside the block, from
 its bump footprints to its cells. Whatever the chip adds between its supply
 and the bumps comes on top, because the drops of the two levels add, and it
 must be held within the chip's own share of the drop. The table gives the
-worst static drop of run 29 in the functional mode, with the power of
+worst static drop of run 31 in the functional mode, with the power of
 the workload run and the stated SRAM power, fed at the points of
 section 9.1.
 
 ====== =========== ============ ===================================
 Rail   Drop (mV)   Drop (%)     Place
 ====== =========== ============ ===================================
-VDD    5.33        0.76         trunk_pad11761 at (32.3, 45.1) um
-VSS    5.61        0.80         trunk_pad11638 at (60.1, 99.9) um
+VDD    5.54        0.79         core_trunk_12 at (33.9, 99.6) um
+VSS    5.56        0.79         core_trunk_13 at (66.9, 97.7) um
 ====== =========== ============ ===================================
 
 The supplies at the feed points are ideal in this analysis, and the figures
@@ -723,23 +746,21 @@ shifts random data in the window. Capture is signoff/frx_capture.toml with
 the bench's test-mode run, which carries traffic on the test clock with
 scan_en low, counted over the whole run. ``make test-power`` runs the two
 test modes with sign-off's power and IR checks. The table gives the power
-of one copy on the layout of run 29, with the SRAMs apart from the cells.
-The test modes' figures come from ``make test-power`` after its mend
-(section 1).
+of one copy on the layout of run 31, with the SRAMs apart from the cells.
 
 ======== =========== =========== =========== ==============================
 Mode     Total (mW)  SRAMs (mW)  Cells (mW)  Source
 ======== =========== =========== =========== ==============================
-func     80.7        43.5        37.2        sign-off, workload run
-shift    51.3        41.6        9.7         ``make test-power``, shift run
-capture  42.0        38.6        3.3         ``make test-power``, test-mode
+func     81.1        43.5        37.6        sign-off, workload run
+shift    51.4        41.6        9.8         ``make test-power``, shift run
+capture  42.0        38.6        3.4         ``make test-power``, test-mode
                                              run
 ======== =========== =========== =========== ==============================
 
 The SRAM column holds the 37.0 mW that is stated for the ten SRAMs, counted
 in full in every mode, and 6.5, 4.6 and 1.6 mW from their Liberty views in
 func, shift and capture. In the functional mode the clock trees take
-17.6 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
+18.0 mW and leakage is 1.5 mW. The SRAM figures are estimates, because the
 SRAM views are typical only and carry no power of their own beyond a
 clock-pin energy and leakage. The activity comes from runs without cell
 delays, so glitch power is left out.
@@ -749,20 +770,20 @@ The table gives the power of the 18 copies.
 ======== =========== =========== ===========
 Mode     Total (mW)  SRAMs (mW)  Cells (mW)
 ======== =========== =========== ===========
-func     1,452.3     783.5       668.8
-shift    923.6       748.1       175.5
-capture  755.2       695.2       60.0
+func     1,460.2     783.5       676.7
+shift    924.9       748.1       176.7
+capture  756.2       695.2       61.0
 ======== =========== =========== ===========
 
 The test modes were also checked for static drop, on the same feed points
 as section 9.2 and against the same limit of 3% on each rail. The table
-gives the worst drop of one copy on the layout of run 29.
+gives the worst drop of one copy on the layout of run 31.
 
 ======== ============ ============ ============ ============
 Mode     VDD (mV)     VDD (%)      VSS (mV)     VSS (%)
 ======== ============ ============ ============ ============
 shift    5.33         0.76         2.15         0.31
-capture  4.42         0.63         1.93         0.28
+capture  4.42         0.63         1.94         0.28
 ======== ============ ============ ============ ============
 
 In both test modes the worst VDD drop lies at the upper header-queue SRAM,
@@ -785,17 +806,17 @@ shift    1        1          the test clock on all three pins
 capture  0        1          the test clock on all three pins
 ======== ======== ========== ==============================================
 
-Every flop but the six reset synchronizer flops and the 87 spare flops
+Every flop but the six reset synchronizer flops and the 89 spare flops
 (section 12) is a scan flop. The synchronizer flops keep their
 asynchronous reset, and the spare flops hold a tied input and drive
 nothing, so neither has anything for a test to observe. The 18,904 scan
 flops form eight chains, from scan_in[k] to scan_out[k], whose lengths
-differ by one flop at most, and in run 29 all eight hold 2,363. The
+differ by one flop at most, and in run 31 all eight hold 2,363. The
 chains take the apb flops first, then the rx flops and then the core
 flops, so only a chain in which one domain ends and the next begins
 changes domain, and it does so through a lockup latch clocked by the
 domain that it leaves. The clock gates pass the clock while scan_en is
-high. The SRAMs are not scanned. The table gives the chains of run 29.
+high. The SRAMs are not scanned. The table gives the chains of run 31.
 
 ===== ====== ============================ ============================ ========
 Chain Flops  Domains in shift order       Lockup latch                 Inverts
@@ -877,8 +898,8 @@ fabric splits it by the length in each header.
 12 Spare cells
 ==============
 
-Each copy carries 87 groups of spare cells for a metal-only change, 1,479
-cells and 180.1 um2 in all, named with the prefix ``spare_``
+Each copy carries 89 groups of spare cells for a metal-only change, 1,513
+cells and 184.3 um2 in all, named with the prefix ``spare_``
 (``spare_g<N>_<cell>_<k>``).
 Every group holds two inverters, two buffers, two NAND2, two NOR2, a NAND3,
 a NOR3, an AOI22, an OAI22, an AO22 that serves as a multiplexer, an XOR2,
@@ -887,12 +908,12 @@ power grid, section 10). Every logic cell of the block must lie within
 25 um of a spare of each kind, and no group stands in the 15 um strip along
 the south pins.
 
-In run 29 ``make check-spares`` finds the 87 groups in all 14 layout
-regions and every one of the 68,005 logic cells within 20.2 um of a spare
-of each kind. All 3,045 spare inputs are tied, every spare flop is clocked
+In run 31 ``make check-spares`` finds the 89 groups in all 14 layout
+regions and every one of the 67,267 logic cells within 18.9 um of a spare
+of each kind. All 3,115 spare inputs are tied, every spare flop is clocked
 on its domain, no spare output reaches a logic cell or port, and no spare
 lies on a chain or counts as a hold cell. The spares raise the starting
-utilization from 54.1% to 54.6%, and take 1.42% of the 12,691.1 um2 of
+utilization from 54.1% to 54.6%, and take 1.46% of the 12,644.4 um2 of
 logic.
 
 The table gives what the chip sees of them.
@@ -902,11 +923,11 @@ Item               Spares
 ================== ==========================================================
 inputs             on the group's TIELO net, to be cut on M1 or M2 for use
 outputs            unconnected
-flip-flops         clocked from their domain's tree (69 core, 17 rx, 1 apb),
+flip-flops         clocked from their domain's tree (71 core, 18 rx),
                    data tied low, not scanned, never read
 timing             no timed path, so they add nothing to the views but the
-                   load of 87 clock pins on the trees
-power              leakage and the clock pins of the 87 flops
+                   load of 89 clock pins on the trees
+power              leakage and the clock pins of the 89 flops
 hand-off views     present in the netlist, DEF, GDS and SPEF as ordinary
                    instances
 ================== ==========================================================
@@ -919,18 +940,9 @@ no change to the clock tree.
 13 Known weak points
 ====================
 
-The points below are known in release 1.5 and bear on the chip or on the
+The points below are known in release 1.6 and bear on the chip or on the
 confidence in the figures above.
 
-- The path from rst_apb_n to apb_pready is timed through the APB
-  synchronizer's clear and meets the 500 ps of section 6, with 368.9 ps at
-  SS against 500 in run 29. Sign-off's constraint check refuses the 5000 ps
-  bound that times it, because it holds every set_max_delay to one core
-  period, while a bound to an output port includes that port's output
-  budget, so the 500 ps left to the block can only be written this way.
-  The refusal stands as a tool row in the pending list, ``make
-  check-reset-out`` holds the figure in its place, and release 1.5 is not
-  signed off.
 - The SRAM timing views are typical only. Sign-off derates them by 10%, and
   every slack at an SRAM pin is an estimate.
 - The timing views cover the functional mode only (section 2).
@@ -939,37 +951,39 @@ confidence in the figures above.
   the clocks and on scan_out, so a view may time such a path tighter than
   the block's constraints do. The view check does not measure this
   (section 2).
-- The SS Liberty view reads up to 2.87 ps optimistic at loads up to 25 fF,
-  0.13 ps inside the view check's allowance, and up to 9.98 ps above
+- The SS Liberty view reads up to 1.71 ps optimistic at loads up to 25 fF,
+  1.29 ps inside the view check's allowance, and up to 4.25 ps above
   25 fF, where the check judges nothing (section 2).
 - A cell with two input pins on one net switches 7 to 8 ps faster at SS, in
   a circuit simulation of AO32x1 and AO332x1 with both pins switching, than
   every timer here assumes, since sign-off, the router and the views time
-  one pin at a time. In run 29's netlist 10,797 cells, spares aside, have
+  one pin at a time. In run 31's netlist 11,213 cells, spares aside, have
   two input pins on one net, most of them AO32x1 and OA332x1. A hold path
   through one of them can be that much shorter than its reported slack. The
   effect at TT and FF has not been simulated, and the least hold at FF is
-  7.6 ps (section 8).
+  7.95 ps (section 8).
 - The SRAM clocks do not all stand 40 ps ahead of their registers as
-  planned. On sign-off's parasitics of run 29 (``make macro-clocks``) the
-  upper header-queue SRAM is 42.9 to 48.3 ps ahead of the mean of its
-  registers at SS, the reorder SRAMs 8.8 to 43.2 ps and the lower
-  header-queue SRAM 12.3 to 19.1 ps. The least is the clock of bank 1 of
-  u_slice2, whose inputs take 39 hold cells. Every SRAM clock is ahead, so
-  the check passes. Hold repair covers the SRAM inputs with 62 cells
-  (4.7 um2, 2.9% of the hold-cell area), and sign-off's hold check passes
-  at every SRAM input with at least 7.6 ps at FF.
-- Hold at FF keeps 7.6 ps inside the block, 1.6 ps over the block's hold
+  planned. On sign-off's parasitics of run 31 (``make macro-clocks``) the
+  upper header-queue SRAM is 44.0 to 45.9 ps ahead of the mean of its
+  registers at SS, the reorder SRAMs 6.3 to 44.9 ps and the lower
+  header-queue SRAM 13.5 to 15.4 ps. The least is the clock of bank 1 of
+  u_slice2, whose inputs take 54 hold cells. Every SRAM clock is ahead, so
+  the check passes. Hold repair covers the SRAM inputs with 96 cells
+  (7.2 um2, 5.7% of the hold-cell area), and sign-off's hold check passes
+  at every SRAM input with at least 8.1 ps at FF.
+- Hold at FF keeps 8.1 ps inside the block, 2.1 ps over the block's hold
   target of 6 ps, which is meant to cover the 4 to 6 ps that flat timing
-  takes (section 8). The worst path ends at an SRAM write-data input, so
-  this figure is an estimate.
+  takes (section 8). The worst path inside the block ends at an SRAM
+  write-data input, so this figure is an estimate. The least at a port is
+  7.95 ps, on the rx inputs in the test modes.
 - The timing ECO's setup repair has not run on a release layout, because
   no mode or corner has missed setup. It has run only on a setup miss
   planted in a copy of the layout of release 1.2 (run 15).
-- The timing ECO's incremental route rewires clock nets that its repair
-  did not touch, 4 nets of the core tree in run 29 (section 8). Sign-off's
-  timing of the final layout covers them, because it extracts that layout
-  afresh, and its clock checks pass on it.
+- The timing ECO's incremental route can rewire clock nets that its repair
+  did not touch, as it did on 4 nets of the core tree in run 29. In run 31
+  it rewired none (section 8). Sign-off's timing of the final layout covers
+  such nets, because it extracts that layout afresh, and its clock checks
+  pass on it.
 - The IR drop of the header-queue stack depends on its SRAM clocks being
   gated most of the time, as the workload gates them (floorplan document,
   section 7.6).
@@ -994,13 +1008,13 @@ confidence in the figures above.
 - The power of shift and capture comes from the bench's shift and
   test-mode runs, not from a tester's pattern set (section 9.3).
 - Sign-off's DRC checks 87 of the die's 435 windows in a run, and in run
-  29 it found no marker outside the 15 rules that stock blocks break too.
+  31 it found no marker outside the 16 rules that stock blocks break too.
   No further seed was drawn on this layout, so 348 of its windows were
   never checked.
 - No metal-only change has been made through the spare cells of this
   layout (section 12). Their reach, ties and clocks are checked, but no fix
   has been routed through them.
-- The rx inputs carry 1,529 of the 1,898 hold cells. Fixing the input port
+- The rx inputs carry 1,039 of the 1,433 hold cells. Fixing the input port
   buffers at their pins cost about 200 of them in run 22, and fixing only
   the output buffers, which the views need, has not been tried.
 - Mutant 11 (slice 3's bank-0 chip enable held high during reset) survives
