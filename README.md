@@ -24,7 +24,7 @@ integration notes (doc/integration.rst).
 
 ![Routed frx block](runs/frx_layout.png)
 
-The picture is the routed block of release 1.5 (`make routed-picture`).
+The picture is the routed block of release 1.6 (`make routed-picture`).
 The eight reorder SRAMs stand in four pairs along the north edge with a
 bank-register channel in each pair, the two header-queue SRAMs at the north
 end of the east edge, and the standard cells fill the south strip, the
@@ -33,57 +33,37 @@ branches. runs/frx_hold_cells.png (`make hold-picture`) draws the hold
 cells apart from the other cells, and runs/frx_spares.png (`make
 spare-picture`) the spare cells.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 of the block is commit 2f1755c, which holds the record of its
-candidate, run 29. From a clean checkout of it, with an empty build folder,
+Release 1.6 of the block is commit 842f1f7, which holds the record of its
+candidate, run 31. From a clean checkout of it, with an empty build folder,
 `make signoff RELEASE=1` ran the whole flow from synthesis to GDS, the
 whole sign-off with signoff/frx.toml and its release bars and every check
-of the project's own in 1 h 8 min (run record 30). Sign-off gave SIGNOFF
-FAIL: 28 checks passed, the lock, goals and record checks among them (22 of
-22 recorded figures met again; frozen, antenna, rebuilt, levels and faults
-not applicable), and the constraint check failed on its one item that
-stands in signoff/pending, since the release bars accept no open item. All
-twelve of the project's own steps passed. Its final DEF is the candidate's,
-byte for byte. The README's figures come from this run, and later commits
-add its run records and documents.
+of the project's own in 1 h 16 min (run record 32). Sign-off gave SIGNOFF
+PASS: 29 checks passed, the lock, goals and record checks among them (22
+of 22 recorded figures met again; frozen, antenna, rebuilt, levels and
+faults not applicable), with no pending item. All twelve of the project's
+own steps passed. Its final DEF is the candidate's, byte for byte.
+Release 1.6 is signed off. The README's figures come from this run, and
+later commits add its run records and documents.
 
-Release 1.5 is not signed off. Sign-off's constraint check holds every
-set_max_delay to one core period (the specification's max_delay_ns of
-0.8889 ns) and refuses the 5000 ps bound from rst_apb_n to apb_pready. A
-bound to an output port has that port's output budget taken off it, so the
-500 ps that FRX integration notes section 6 leaves the block after the
-4500 ps APB budget can only be written as 5000 ps. The item stands in
-signoff/pending with a reason that starts with 'tool:', and `make
-check-reset-out` holds the path to its 500 ps in its place. Every other
-check of the sign-off passed.
-
-Release 1.5 mends two faults of release 1.4 in its RTL and constraints, on
-a new layout with the same outline and pins (FRX design review, section
-8):
-
-- After the reorder window overflows, a far end at its limit of 512 flits
-  sends each new flit ahead of the window. NAKs named only `received`, so
-  one flit was recovered each round trip and the link ran at 2.4 flits/us
-  for as long as the far end had traffic. A NAK pointer now NAKs every
-  missing flit inside the window in sequence order, each slot as soon as
-  the drain frees it, so the window refills with replays as fast as it
-  drains (specification, sections 3.2 and 9.1). The stall and linerate
-  runs have closed-loop far-end phases that ask for 200 flits/us from 20 to
-  30 us after a 4 us fabric stall and after a replay lost twice. They get
-  250.0 flits/us, and release 1.4's RTL gets 2.4 and fails both.
-- The fall of apb_pready after rst_apb_n, which was a false path, is timed
-  from the pin with its driver and load, through the APB synchronizer's
-  clear, to the port with its load, against the 500 ps of integration
-  notes section 6. It takes 368.9 ps at SS (`make check-reset-out`, which
-  fails on release 1.4's constraints; release 1.4's layout took 547.6 ps).
-
-The link model of the new rule found that a bad flit's NAK could make the
-pointer skip a missing flit until the next repeat, and the acknak unit
-test that a repeat could NAK a flit whose slot had just turned pending.
-Both are mended in the RTL before this layout. The bench also checks now
-that an ACK is repeated only after a duplicate, which kills sign-off's
-surviving mutant 103 of an earlier sign-off run of the new RTL.
+Release 1.6 is release 1.5's RTL and synthesized netlist with one change
+of the functional constraints, on a new layout with the same outline and
+pins (FRX design review, section 9). The path from rst_apb_n to
+apb_pready is bounded to the 500 ps that FRX integration notes section 6
+leaves the block after the 4500 ps APB output budget, from the pin to the
+output of apb_pready's port driver, whose delay holds the port's load. The
+bound is a set_max_delay with -probe, so the clocked path from the APB
+registers to the port stays timed, and the pair has a false path at the
+port itself. It lies within the specification's limit of one core period
+on set_max_delay, so sign-off's constraint check passes it and
+signoff/pending is gone. The path takes 445.8 ps at SS to the driver's
+output and 447.1 ps to the port with its wire (`make check-reset-out`,
+which fails on release 1.4's constraints and on the bound without -probe).
+The functional SDC view carries the bound with -probe, which the view
+writer restores after OpenSTA's write_sdc drops it, and the layout repairs
+the path on its own, since the router's repair misjudges a probe end
+(review rows I2 and I3).
 
 The scripts, patches and sign-off configurations of release 1.3.1's
 metal-only change (eco/, scripts/eco_spares.py, scripts/eco_def_splice.py,
@@ -96,23 +76,23 @@ typical-only timing views are estimates.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Size | about 50,000 cells (specification corrected to 55,000) | 55,963 cells synthesized, 69,619 placed with clock, repair, hold and 1,479 spare cells | sign-off size, `make check-backend` |
-| Outline, starting utilization | 289.3 x 144.7 um (41,873 um2 at most); 54% | 289.332 x 144.72 um, 41,872 um2; 54.1% without spares, 54.6% with them, 61.7% routed | sign-off goals, `make check-backend`, `make check-spares` |
-| Setup, every mode at SS | slack >= 0 | +38.3 ps func (core; rx +55.2 ps), +1251.0 ps shift and capture (+145.9 and +193.2 ps func at TT and FF) | sign-off slack |
-| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +39.5 / +21.1 / +7.6 ps, shift and capture +22.2 / +18.0 / +7.6 ps at SS / TT / FF | sign-off slack |
-| scan_en's switch, shift and capture | 4000 / 0 ps budget, setup and hold at SS, TT, FF | 19,095 of 19,095 ends timed in each of the six sessions, hold +22.2 / +19.4 / +12.1 ps, setup +4881.6 ps at SS, no hold cell on its tree | `make hold-table` (test_pins), sign-off slack |
+| Size | about 50,000 cells (specification corrected to 55,000) | 55,963 cells synthesized, 68,914 placed with clock, repair, hold and 1,513 spare cells | sign-off size, `make check-backend` |
+| Outline, starting utilization | 289.3 x 144.7 um (41,873 um2 at most); 54% | 289.332 x 144.72 um, 41,872 um2; 54.1% without spares, 54.6% with them, 61.6% routed | sign-off goals, `make check-backend`, `make check-spares` |
+| Setup, every mode at SS | slack >= 0 | +54.2 ps func (the reset bound; core +68.6 ps, rx +92.5 ps), +1316.3 ps shift and capture (+164.8 and +215.2 ps func at TT and FF) | sign-off slack |
+| Hold, every mode at SS, TT and FF | slack >= 0, block target 6 ps | func +39.9 / +22.0 / +8.1 ps, shift and capture +33.0 / +18.8 / +7.95 ps at SS / TT / FF | sign-off slack |
+| scan_en's switch, shift and capture | 4000 / 0 ps budget, setup and hold at SS, TT, FF | 19,094 of 19,094 ends timed in each of the six sessions, hold +49.4 / +35.5 / +25.9 ps, setup +4952.6 ps at SS, no hold cell on its tree | `make hold-table` (test_pins), sign-off slack |
 | Link rate after a window overflow | 200 flits/us from 20 to 30 us after a 4 us stall or a replay lost twice (line rate 250) | 250.0 and 250.0 flits/us; 67.7 flits/us with 3% of copies damaged (threshold 20) | sign-off bench, runs stall and linerate |
-| apb_pready after rst_apb_n | low at every APB edge 5 ns after the pin falls, 500 ps to the block after the 4500 ps budget | 368.9 ps at SS with the port's driver and load, through the APB synchronizer's clear | `make check-reset-out` (sign-off's sdc check refuses the bound, see above) |
-| Hold buffers | at most 10% of cell area | 1,898 cells, 164.5 um2, 1.30% of the cell area without spares | `make check-backend` |
-| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 29.1 ps; 316 ps core, 306 ps rx; 4.4, 5.3, 7.3 ps | `make check-backend` |
-| SLVT share | at most 32% of cells | 7.9% of 69,619 cells (8.1% without the spares) | `make check-backend` |
-| Static IR drop, func | at most 3% per rail | 5.61 mV, 0.80%, fed at the bump footprints, power 80.7 mW | sign-off ir |
-| Power and IR drop, shift and capture | 3% per rail | shift 51.3 mW a copy (41.6 mW SRAMs), 924 mW for 18 copies, VDD drop 0.76%; capture 42.0 mW, 755 mW for 18, 0.63% | `make test-power` |
-| Spare cells | every logic cell within 25 um of a spare of each kind | 87 groups in all 14 regions, 1,479 cells, farthest logic cell 20.2 um | `make check-spares` |
+| apb_pready after rst_apb_n | low at every APB edge 5 ns after the pin falls, 500 ps to the block after the 4500 ps budget | 445.8 ps at SS to the port driver's output (slack 54.2 ps, sign-off's bound), 447.1 ps to the port, through the APB synchronizer's clear | sign-off slack and sdc, `make check-reset-out` |
+| Hold buffers | at most 10% of cell area | 1,433 cells, 125.8 um2, 0.99% of the cell area without spares | `make check-backend` |
+| Skew, insertion delay, test-mode trees | 80 ps; 350 ps; 30 ps | 27.8 ps; 312 ps core, 303 ps rx; 14.4, 9.2, 6.9 ps | `make check-backend` |
+| SLVT share | at most 32% of cells | 10.2% of 68,914 cells (10.5% without the spares) | `make check-backend` |
+| Static IR drop, func | at most 3% per rail | 5.56 mV, 0.79%, fed at the bump footprints, power 81.1 mW | sign-off ir |
+| Power and IR drop, shift and capture | 3% per rail | shift 51.4 mW a copy (41.6 mW SRAMs), 925 mW for 18 copies, VDD drop 0.76%; capture 42.0 mW, 756 mW for 18, 0.63% | `make test-power` |
+| Spare cells | every logic cell within 25 um of a spare of each kind | 89 groups in all 14 regions, 1,513 cells, farthest logic cell 18.9 um | `make check-spares` |
 | Scan | 8 chains within one flop | 8 chains of 2,363 flops, shift simulation passes on the routed netlist | `make signoff-scan` |
 | Throughput, latency | 4.0 cycles per flit, 20 cycles | 3.998, 16 | sign-off bench, workload run |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 100% and 100%; 29 of 30 and 20 of 20 | sign-off coverage and mutants |
-| Timing views | within 3 ps of the timer | at most 2.87 ps optimistic and 1.67 ps pessimistic (SS) | `make check-views` |
+| Timing views | within 3 ps of the timer | at most 1.71 ps optimistic and 1.51 ps pessimistic (SS) | `make check-views` |
 | DRC | no marker | 0 markers in sign-off's draw of 87 of the 435 windows | sign-off drc |
 
 The hold table (`make hold-table`, build/flow/reports/hold_table.rpt) gives
@@ -123,22 +103,22 @@ The func rows at FF are these:
 
 ```
 mode     corner launch     capture    class                 slack_ps  cells  area_um2  endpoint
-func     FF     clk_core   clk_core   register to SRAM           7.6     62      4.69  u_slice0.u_bank0.u_macro/wd_in[118]
-func     FF     clk_core   clk_core   scan hop                   8.1    232     17.53  u_tlp_parser.gen_buffer[2].entry_beat[149]$_DFF_P_/SI
-func     FF     clk_rx     clk_rx     scan hop                   8.4     30      2.22  u_cdc_fifo.entry[1].word[221]$_DFFE_PP_/SI
-func     FF     apb_*      clk_apb    port to register          10.6     21      2.03  u_apb_regs.nak_register[10]$_DFFE_PP_/D
-func     FF     clk_rx     clk_rx     register to register      12.7      1      0.10  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_core   clk_core   register to register      16.5      0      0.00  u_wr_pool.g_entry[8].data[76]$_DFF_P_/D
-func     FF     clk_apb    clk_apb    scan hop                  20.2      0      0.00  u_apb_regs.nak_send[8]$_DFF_P_/SI
-func     FF     clk_apb    clk_apb    register to register      24.0      0      0.00  u_clocking.u_apb_reset_sync.stage2_n$_DFF_PN0_/D
-func     FF     clk_apb    clk_rx     scan hop                  31.0      0      0.00  u_cdc_fifo.entry[1].word[395]$_DFFE_PP_/SI
-func     FF     fab_*      clk_core   port to register          40.0      4      0.32  u_fab_out.ahead[3]$_DFFE_PP_/D
-func     FF     rx_*       clk_rx     port to register          40.6   1529    136.08  u_rx_in.in_data[10]$_DFF_P_/D
-func     FF     clk_apb    apb_*      register to port          63.3      0      0.00  apb_prdata[23]
-func     FF     clk_core   clk_core   register to gate          72.3      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
-func     FF     clk_core   tx_*       register to port          75.1      0      0.00  tx_fc_data[5]
-func     FF     clk_core   fab_*      register to port          83.7      0      0.00  fab_dat[45]
-func     FF     clk_core   clk_core   SRAM to register         143.1      0      0.00  u_slice2.rd_data[78]$_DFF_P_/D
+func     FF     clk_core   clk_core   register to SRAM           8.1     96      7.17  u_slice0.u_bank0.u_macro/wd_in[118]
+func     FF     clk_core   clk_core   scan hop                   8.2    224     16.80  u_wr_pool.g_entry[11].data[137]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     scan hop                   8.6      6      0.44  u_rx_in.beat_data[14]$_DFF_P_/SI
+func     FF     clk_core   clk_core   register to register      12.5      0      0.00  u_cdc_fifo.u_wr_gray_sync.stage2[0]$_DFF_P_/D
+func     FF     apb_*      clk_apb    port to register          15.1     40      3.47  u_apb_regs.req_write$_DFFE_PP_/D
+func     FF     clk_apb    clk_apb    scan hop                  20.1      0      0.00  u_apb_regs.apb_prdata[16]$_DFF_P_/SI
+func     FF     clk_rx     clk_rx     register to register      20.5      0      0.00  u_clocking.u_rx_reset_sync.stage2_n$_DFF_PN0_/D
+func     FF     clk_apb    clk_apb    register to register      31.7      1      0.07  u_apb_regs.u_ack_sync.stage2$_DFF_P_/D
+func     FF     rx_*       clk_rx     port to register          33.9   1039     95.75  u_rx_in.in_data[84]$_DFF_P_/D
+func     FF     clk_apb    clk_rx     scan hop                  35.6      0      0.00  u_cdc_fifo.entry[1].word[392]$_DFFE_PP_/SI
+func     FF     fab_*      clk_core   port to register          36.6      2      0.15  u_fab_out.ahead[3]$_DFFE_PP_/D
+func     FF     clk_apb    apb_*      register to port          63.5      0      0.00  apb_prdata[18]
+func     FF     clk_core   fab_*      register to port          76.8      0      0.00  fab_dat[212]
+func     FF     clk_core   tx_*       register to port          81.7      0      0.00  tx_rack_seq[8]
+func     FF     clk_core   clk_core   register to gate          83.6      0      0.00  u_tlp_parser.gen_header[2].u_clock_gate.u_icg/ENA
+func     FF     clk_core   clk_core   SRAM to register         150.4      0      0.00  u_slice2.rd_data[50]$_DFF_P_/D
 ```
 
 Every figure of the clock trees, the hold table and the SRAM clocks is
@@ -149,6 +129,7 @@ sign-off's constraints of each mode.
 
 | Release | Commit | Release run | What it was |
 |---|---|---|---|
+| 1.5 | 2f1755c | run 30 | NAK pointer for the link rate after a window overflow, reset path to apb_pready timed; not signed off, since sign-off's constraint check refused its 5000 ps bound |
 | 1.4 | a901025 | run 28 | flits discarded ahead of the window NAKed, valids and apb_pready gated by the reset state, scan_en timed; signed off |
 | 1.3.1 | dbce8c8 | run 26 | release 1.3 changed in metal alone through 8 spares: writes to ID and STATUS refused, ID 0x46525802 |
 | 1.3 | 00b42e5 | run 23 | 87 spare groups, power in shift and capture, two-round ECO stage, port buffers fixed at their pins |
@@ -246,14 +227,14 @@ The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Closed and open
 
-The figures of the section "Release 1.5" come from its release run, run
-30, a clean checkout of commit 2f1755c, whose final DEF repeats that of
-the candidate, run 29. Earlier releases' figures are in their run records.
+The figures of the section "Release 1.6" come from its release run, run
+32, a clean checkout of commit 842f1f7, whose final DEF repeats that of
+the candidate, run 31. Earlier releases' figures are in their run records.
 
 Closed:
 
 - specification, interface, review table with the result behind each
-  finding (six reviews), and the two Murphi models, whose link model
+  finding (seven reviews), and the two Murphi models, whose link model
   checks the NAK pointer's order, that every NAK names a missing flit and
   that no missing flit is passed without a NAK
 - RTL of all units, with the top-level testbench passing its twelve runs
@@ -262,24 +243,32 @@ Closed:
 - the two faults of release 1.4 (the link rate after a window overflow,
   and the untimed fall of apb_pready after rst_apb_n), each with a test
   that fails on release 1.4's RTL or constraints and passes on release
-  1.5's
+  1.5's and 1.6's
+- release 1.5's reset bound, which sign-off's constraint check refused,
+  written as the block's 500 ps to the port driver's output within the
+  limit, with the check of its own that fails without -probe
 - the layout through GDS in the released outline, with setup and hold met
   in every mode at every corner on sign-off's parasitics, scan_en timed in
   shift and capture, and hold buffers within their budget
 - the whole sign-off with its release bars and every check of the
-  project's own, from a clean checkout, with every check passed but the
-  constraint check's refusal of the reset bound
+  project's own, from a clean checkout: SIGNOFF PASS and all twelve own
+  steps passed (run 32)
 - power and IR drop of one copy in shift and capture
 - the hand-off views with their check, the FRX integration notes and the
   timing ECO stage (FRX floorplan and power grid, section 9)
 
 Open and weak points:
 
-- sign-off's constraint check refuses the bound from rst_apb_n to
-  apb_pready (signoff/pending, 'tool:'), so release 1.5 is not signed off.
-  `make check-reset-out` times the path on sign-off's parasitics at SS in
-  the functional mode only, and the views carry it as a combinational arc
-  (FRX integration notes, section 2).
+- `make check-reset-out` times the reset path to apb_pready on sign-off's
+  parasitics at SS in the functional mode only, and the views carry it as
+  a combinational arc (FRX integration notes, section 2). Its bound ends
+  at the port driver's output, and the wire to the pin (1.3 ps in run 31)
+  is timed by that check, not by sign-off.
+- The router's repair misjudges the probe end of the reset bound, so the
+  layout repairs that path with a script of its own, which only changes
+  thresholds and the driver's size (flow/probe_repair.tcl). OpenSTA's
+  write_sdc drops -probe, which the view writer puts back; a view written
+  by other means would leave apb_pready untimed.
 - With 3% of flit copies damaged the link carries 67.7 flits/us. A lost
   replay of a flit above `received` is asked for again only once
   `received` has reached it and one NAK interval has passed, about 1.4 us,
@@ -287,8 +276,8 @@ Open and weak points:
 - NAK_INTERVAL accepts values from 1 to 127, which the specification
   (section 9.2) rules out because each repeat sends the NAK pointer back to
   `received`, and no test runs them.
-- ID still reads 0x46525802, so software cannot tell release 1.5 from
-  release 1.4.
+- ID still reads 0x46525802, so software cannot tell releases 1.6 and 1.5
+  from release 1.4.
 - The bench's far end delivers flits at once and puts the whole round trip
   into its message delay, sends no NOPs at its limit, and carries no
   ACK/NAK or flow-control fields in its flits; its replay timer never
@@ -309,25 +298,25 @@ Open and weak points:
   catch it (FRX verification, section 7).
 - The throughput figure, 3.998 core cycles per flit, sits on the 4.0 limit
   by construction, because a drain reads one beat a cycle.
-- Hold at FF is +7.6 ps in every mode, 1.6 ps over the 6 ps that flat
-  timing at the chip may take from it. The worst ends are write-data
-  inputs of slice 0's bank-0 SRAM and scan hops in the TLP parser, which
-  the ECO stage repaired to its target.
-- 1,529 of the 1,898 hold cells (136.1 um2, 83% of the hold area) sit on
-  the rx inputs, whose port buffers are fixed at their pins. Release 1.4
-  had 1,307 there and 1,636 in all, on a layout of nearly the same
-  netlist. The view
+- Hold at FF is +7.95 ps in the test modes and +8.1 ps in func, about
+  2 ps over the 6 ps that flat timing at the chip may take from it. The
+  worst ends are rx inputs in shift, write-data inputs of slice 0's bank-0
+  SRAM and scan hops in the write pool, which the ECO stage repaired to
+  its target.
+- 1,039 of the 1,433 hold cells (95.8 um2, 76% of the hold area) sit on
+  the rx inputs, whose port buffers are fixed at their pins. Release 1.5
+  had 1,529 there and 1,898 in all, with the same netlist. The view
   check needs only the output buffers fixed. Fixing those alone has not
   been tried, so the 18 copies may carry hold cells that a later release
   can save (run record 22).
-- Setup at SS is +38.3 ps, from rob_ctl's received pointer to its
-  highest_next register, and the rx group keeps +55.2 ps. Setup at sign-off moved by up to 30 ps
-  from one flow change to the next (+36.9 to +67.5 ps in runs 17 to 22),
-  because the router's repair keeps or takes back its work on small
-  changes of its input.
+- Setup at SS is +54.2 ps on the reset bound to apb_pready's driver, and
+  the core and rx groups keep +68.6 and +92.5 ps. Setup at sign-off moved
+  by up to 30 ps from one flow change to the next (+36.9 to +67.5 ps in
+  runs 17 to 22), because the router's repair keeps or takes back its
+  work on small changes of its input.
 - The SRAM clocks reach ahead of their registers at every clock pin, at
-  least 8.8 ps (slice 2's bank-1 SRAM at SS), less than the 40 ps that
-  the clock plan aims at, and the SRAM inputs carry 62 hold cells.
+  least 6.3 ps (slice 2's bank-1 SRAM at SS), less than the 40 ps that
+  the clock plan aims at, and the SRAM inputs carry 96 hold cells.
 - The equivalence checker's own job on a routed netlist ends without an
   answer, because the clock tree copies the 38 clock gates into 177; it
   proves the placed netlist, and sign-off's equiv and rtl checks prove the
@@ -353,16 +342,16 @@ Open and weak points:
 - The ECO stage's setup repair has run on one planted path only (run 15),
   where it changed thresholds and added no buffer. Its incremental route
   gives new wires to nets it did not touch. In the release run it
-  rerouted 92 nets for 44 new cells and one changed cell, 4 of them clock
-  nets, against 20 clock nets in release 1.2. Sign-off's timing of the
+  rerouted 214 nets for 74 new cells and 39 changed cells, none of them a
+  clock net, against 20 clock nets in release 1.2. Sign-off's timing of the
   final layout covers them, since it extracts that layout afresh. Each sign-off timing run adds about 10
   minutes to a build.
 - The flow's stage reports time the functional scene with the flow's own
   constraints, not sign-off's func.sdc, so their setup figures are not
   sign-off's. Sign-off times the flops with its own copy of the SEQ
   libraries, and the flow reads setup 2.8 ps lower on the same parasitics.
-- 32 of the 191 gated trees span more than one spine step (80 um; the
-  widest 194.3 um behind u_slice3.u_write_gate.u_icg_channel3), where
+- 27 of the 190 gated trees span more than one spine step (80 um; the
+  widest 194.6 um behind u_slice3.u_write_gate.u_icg_channel3), where
   release 1.3 had five. The span is reported, not judged: splitting them
   cost hold cells and no insertion delay (run 16).
 - The router's timer credits no common clock path between the reference
@@ -374,22 +363,22 @@ Open and weak points:
   above 25 fF of output load, where they read up to 10.0 ps optimistic.
   They also leave out the path exceptions that the constraints give with
   -to or -through (the bounds and waived hold checks between the clocks,
-  on scan_out and from rst_apb_n to apb_pready), so they may time such a
-  path tighter than the block's constraints (FRX integration notes,
+  on scan_out, and the reset bound and false path of apb_pready), so they
+  may time such a path tighter than the block's constraints (FRX integration notes,
   section 2).
-- Sign-off's rtl check is not a full proof. 72 of its 58,886 compare
+- Sign-off's rtl check is not a full proof. 77 of its 58,886 compare
   points, in the beat FIFO's words and the CRC and parity logic, rest on
   20,000 random cycles, which found no difference. The rtl and equiv
   checks hold scan_en at 0 and leave out scan_out, which the scan shift
   simulation covers instead (FRX verification, section 8).
 - Sign-off's crossings check took the entry for the assertion of
-  rst_core_n (scheme other, 1,696 crossings) on its written reason and
+  rst_core_n (scheme other) on its written reason and
   did not verify it. It did not search shift mode, and it checks the
   structure of each scheme only, leaving the Gray coding, pulse widths and
   stability of data to the testbench, which sees them only through the
   outputs (FRX verification, section 8).
 - Sign-off's DRC draws 87 of the die's 435 windows, favouring windows with
-  more wires, and no further seed was drawn on release 1.5's layout. On
+  more wires, and no further seed was drawn on release 1.6's layout. On
   release 1.3's layout the release draw and 12 further seeds covered 277
   windows (63.7%), short of four fifths (run record 23). Sign-off's
   mutant check set 18 drawn mutants aside by rule without a proof, and its
