@@ -151,7 +151,7 @@ what it does not measure, and each was seen to fail on a planted bad case
 | Utilization, insertion delay, skew, test-mode tree match, SLVT share, hold-buffer area, cell count, on sign-off's parasitics; the span of each gated tree as a note | `make check-backend` |
 | Hold table by mode, corner, tree pair and path class, within 2 ps of sign-off, every hold cell on a timed path; scan_en timed to all 19,095 scan enables and clock-gate test enables in shift and capture at every corner, with its hold cells, and no hold path from test_mode | `make hold-table` |
 | SRAM clocks ahead of the registers that drive their inputs | `make macro-clocks` |
-| rst_apb_n to apb_pready timed through the synchronizer's clear and within its 500 ps at SS | `make check-reset-out` |
+| rst_apb_n to apb_pready timed through the synchronizer's clear and within its 500 ps at SS, at the port driver's output and at the port with its wire, and the clocked path through the driver still timed | `make check-reset-out` |
 | Hold cells and utilization by region, before and after the ECO stage | `make hold-regions` |
 | Hand-off views against the layout, the pin file and the block's own timing | `make check-views` |
 | Shift-mode timing with the clock gates' test enables free, every scan flop clocked | `make check-shift` |
